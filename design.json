@@ -1,0 +1,34 @@
+{
+  "top": "vrf_lane",
+  "files": [
+    "rtl/vrf_pkg.sv",
+    "rtl/vrf_clock_gate.sv",
+    "rtl/vrf_sync.sv",
+    "rtl/vrf_reset_sync.sv",
+    "rtl/vrf_scheduler.sv",
+    "rtl/vrf_bank.sv",
+    "rtl/vrf_read_xbar.sv",
+    "rtl/vrf_write_xbar.sv",
+    "rtl/vrf_skew_buffer.sv",
+    "rtl/vrf_bypass.sv",
+    "rtl/vrf_write_port.sv",
+    "rtl/vrf_ring_node.sv",
+    "rtl/vrf_csr.sv",
+    "rtl/vrf_lane.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 1.176, "target_ns": 1.176},
+    {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "bench": null,
+  "spec": "doc/specification.rst",
+  "model": "model/vrf_lane_model.sv",
+  "macros": ["fakeram7_128x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/vrf_lane.func.sdc"]},
+  "goal": {"figure": "bench_accesses_per_cycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
