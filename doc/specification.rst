@@ -14,7 +14,10 @@ The block ``vrf_lane`` is one lane slice of the vector register file of a
 lane-sliced RISC-V vector unit. It holds 64 elements of each of the 32 vector
 registers, as 64-bit words, in 16 single-port SRAM banks (``fakeram7_128x64``),
 and serves ten read streams and four write streams at once. Each core has four
-lanes, so the die carries 64 copies of one layout. The block is built in ASAP7
+lanes, so the die carries 64 copies of one layout. The vector unit that the
+lane serves is described in "eProcessor: European, Extendable,
+Energy-Efficient, Extreme-Scale, Extensible, Processor Ecosystem" (CF 2023),
+section 2.2. The block is built in ASAP7
 at 850 MHz (period 1.176 ns) at the SS corner (0.63 V, 100 C) as one flat level.
 
 Element i of register r is stored in bank (i + r) mod 16 at address
