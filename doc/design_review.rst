@@ -1,0 +1,120 @@
+.. ----------------------------------------------------------------------------
+.. design_review.rst
+.. Review findings of the lane plan and their cover
+.. ----------------------------------------------------------------------------
+
+==========================================
+vrf_lane: Design Review Findings
+==========================================
+
+1 Findings
+==========
+
+The plan was reviewed against the requirements before design work, in three
+independent passes that looked for faults in ordinary operation, in limits,
+errors and mode changes, and in budgets. Each finding below gives its failing
+case, its severity, the fix that the specification carries, and the bench run
+or flow run that covers it. Bench runs are named as the sign-off names them
+(``test=NAME``), and flow runs by their record in ``runs/``. A row whose cover
+has not run yet says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - high
+     - Read streams that find a free slot by stalling at element 0 land cycles
+       apart. With ten older streams in slots 6 to 15 and an FMA command on
+       v0, v8 and v4, the pipe runs at 5/7 and credit stalls let operands pass
+       each other.
+     - Slots are assigned at dispatch. The read streams of a command form one
+       read group in lockstep, congruent operands are offset by one or two
+       cycles, and the command waits until its slots are free.
+     - not yet run
+   * - R2
+     - high
+     - A pipe that takes its next command only after its write-backs end idles
+       5 + L cycles in 69 + L, about 12.5 accesses per cycle.
+     - In-order dispatch once the pipe's read ports are free, an active and a
+       pending context on each write port, and a throughput figure that spans
+       command boundaries.
+     - not yet run
+   * - R3
+     - high
+     - Dependencies released only by grants block followers of a short stream
+       for ever (a load of count 1 then a store, a writer of count 8 and a
+       reader of count 64), and context reuse can make two streams wait on
+       each other.
+     - A recorded stream has passed every element at or above its count, and
+       its record is cleared when it ends, before its context is reused.
+     - not yet run
+   * - R4
+     - medium
+     - With no bypass in the cycle after a reader's own bank grant, a reader
+       that catches up with its writer stays one element behind, so a write
+       reaches it in 5 cycles.
+     - A port takes a crossbar word and a bypass word at one edge, into
+       consecutive entries.
+     - not yet run
+   * - R5
+     - medium
+     - Valid and ready registered at the block edge reach the scheduler a cycle
+       later, moving the write grant to cycle 2 and holding each credit for
+       5 cycles.
+     - The valid and ready inputs of the operand and write-back ports go from
+       the pin straight into scheduler registers.
+     - not yet run
+   * - R6
+     - medium
+     - Followers of the load port read through the banks, so even with ECO A a
+       load reaches a reader in 5 cycles, and a load bypass would exceed the
+       size of ECO A.
+     - The load port is a bypass source in the base revision, and its
+       chaining-ready term releases whole groups of four. ECO A changes only
+       that term.
+     - not yet run
+   * - R7
+     - medium
+     - Synchronously reset crossing words change while the other domain
+       samples them, so a reset returns a cleared word as a good response or
+       executes a cleared address.
+     - The request and response words have no reset and load only when their
+       side starts a handshake. A request that the core has seen is
+       completed.
+     - not yet run
+   * - R8
+     - medium
+     - With synchronous reset, ready and valid are still high at the first edge
+       after reset asserts, and registers behind closed clock gates keep
+       stale counts.
+     - The synchronized reset forces every ready and valid low at once and
+       opens every clock gate.
+     - not yet run
+   * - R9
+     - medium
+     - The grant drives bank registers in the farthest channel, about 120 um
+       away with a 64-load fanout, which no budget covered.
+     - The scheduler sits under the two middle pair columns, and the bank
+       selects are the one unregistered path out of the loop, budgeted at
+       1,000 ps.
+     - not yet run
+   * - R10
+     - medium
+     - An SRAM clock 60 ps early at SS is only about 30 ps early at FF, short
+       of the SRAM's hold and uncertainty, and SLVT bank registers fail hold.
+     - The SRAM branch is at least 50 ps early at FF after derates, and bank
+       registers are not SLVT.
+     - not yet run
+   * - R11
+     - low
+     - The SRAM read path assumed 200 um of wire and the typical access, while
+       the farthest SRAM to the mask port is about 270 um and a slow-corner
+       access is nearer 1.5 times the typical one.
+     - The read path is planned with 270 um and a 330 ps access.
+     - not yet run
