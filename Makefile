@@ -1,0 +1,106 @@
+# ----------------------------------------------------------------------------
+# Makefile
+# Build of the vector register file lane slice
+# ----------------------------------------------------------------------------
+
+SHELL      := /bin/bash
+NUM_CORES  ?= 8
+BUILD      := build/flow
+RESULTS    := $(BUILD)/results/asap7/vrf_lane/base
+STAMPS     := $(BUILD)/stamps
+PLACE_DEF  := $(BUILD)/place/vrf_lane.placed.def
+FLOW_HOME  ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+
+include tools/tools.mk
+
+RTL_FILES  ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FUNC_SDC   := constraints/vrf_lane.func.sdc
+SDC_FILES  := $(wildcard constraints/*.sdc)
+
+# Cells kept out of synthesis and layout. Flops without a scan twin, latches
+# and SLVT flops stay out, and the platform's own list is replaced.
+DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL* DFF*_ASAP7_75t_SL
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(BUILD) \
+  OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)'
+
+.PHONY: all synth floorplan place early check picture clean FORCE
+all: place
+
+# ----------------------------------------------------------------------------
+# Stage stamps
+# ----------------------------------------------------------------------------
+
+# A stamp holds the hash of a stage's inputs and changes only with their
+# content, so a stage is redone when an input changes and not when it is
+# merely touched.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1); echo '$(2)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+$(STAMPS)/synth.sha: FORCE
+	$(call stamp,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk,$(DONT_USE_CELLS))
+
+$(STAMPS)/floorplan.sha: $(STAMPS)/synth.sha FORCE
+	$(call stamp,$< flow/config.mk flow/plan.tcl flow/floorplan.tcl flow/pins.tcl flow/scan_swap.tcl flow/macro_place.tcl flow/pdn.tcl,$(NUM_CORES))
+
+$(STAMPS)/place.sha: $(STAMPS)/floorplan.sha FORCE
+	$(call stamp,$< flow/report_place.tcl,$(NUM_CORES))
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+synth: $(RESULTS)/1_synth.odb
+
+$(RESULTS)/1_synth.odb: $(STAMPS)/synth.sha
+	@mkdir -p $(BUILD)/synth $(RESULTS)
+	NUM_CORES=$(NUM_CORES) PLATFORM_DIR=$(PLATFORM_DIR) VRF_SDC=$(FUNC_SDC) DONT_USE_CELLS='$(DONT_USE_CELLS)' \
+	  $(SYNTH_CMD) $(BUILD)/synth/vrf_lane.v $(BUILD)/synth $(RTL_FILES) > $(BUILD)/synth/synth.log 2>&1 \
+	  || { tail -20 $(BUILD)/synth/synth.log; exit 1; }
+	@grep -E 'FLOW-040|^cells|^area|worst slack' $(BUILD)/synth/synth.log
+	cp $(BUILD)/synth/vrf_lane.v $(RESULTS)/1_2_yosys.v
+	echo 'source $(CURDIR)/$(FUNC_SDC)' > $(RESULTS)/1_2_yosys.sdc
+	$(ORFS) do-1_synth
+
+# ----------------------------------------------------------------------------
+# Floorplan, macros, taps and power grid
+# ----------------------------------------------------------------------------
+
+floorplan: $(RESULTS)/2_floorplan.odb
+
+$(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.sha | $(RESULTS)/1_synth.odb
+	$(ORFS) do-floorplan
+
+# ----------------------------------------------------------------------------
+# Placement, through detailed placement
+# ----------------------------------------------------------------------------
+
+place: $(PLACE_DEF)
+
+$(PLACE_DEF): $(STAMPS)/place.sha | $(RESULTS)/2_floorplan.odb
+	@mkdir -p $(@D)
+	$(ORFS) do-place
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=3_6_report \
+	  PLACE_DEF=$(CURDIR)/$@ PLACE_REPORTS=$(CURDIR)/$(@D)
+
+# ----------------------------------------------------------------------------
+# Checks on the placed design
+# ----------------------------------------------------------------------------
+
+early: $(PLACE_DEF)
+	signoff run signoff/vrf_lane.toml --early $(PLACE_DEF) --out build/signoff_early
+
+check: $(PLACE_DEF)
+	CHECK_DEF=$(PLACE_DEF) openroad -no_splash -exit scripts/check_floorplan.tcl
+
+picture: $(PLACE_DEF)
+	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(PLACE_DEF) PICTURE_PNG=$(CURDIR)/$(BUILD)/place/vrf_lane.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl
+
+clean:
+	rm -rf $(BUILD)/* build/signoff_early

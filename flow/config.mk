@@ -1,0 +1,58 @@
+# ----------------------------------------------------------------------------
+# config.mk
+# Layout flow settings of the lane slice
+# ----------------------------------------------------------------------------
+
+FLOW_DIR := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+
+export DESIGN_NAME       = vrf_lane
+export DESIGN_NICKNAME   = vrf_lane
+export PLATFORM          = asap7
+
+# ----------------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------------
+
+export ASAP7_USE_VT      = RVT LVT SLVT
+export CORNER            = WC
+export ADDITIONAL_LEFS   = $(PLATFORM_DIR)/lef/fakeram7_128x64.lef
+export ADDITIONAL_LIBS   = $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
+
+# ----------------------------------------------------------------------------
+# Synthesis hand-over
+# ----------------------------------------------------------------------------
+
+export SDC_FILE          = $(FLOW_DIR)/../constraints/vrf_lane.func.sdc
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Core of 3944 sites by 511 rows (212.976 x 137.970 um), 2.16 um inside the die
+export DIE_AREA          = 0 0 217.296 142.290
+export CORE_AREA         = 2.160 2.160 215.136 140.130
+
+export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/floorplan.tcl
+export FOOTPRINT_TCL       = $(FLOW_DIR)/pins.tcl
+export PRE_MACRO_PLACE_TCL = $(FLOW_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
+export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
+
+# Rows stop 0.54 um short of each macro, so the 8 um channels keep their rows.
+export MACRO_ROWS_HALO_X = 0.54
+export MACRO_ROWS_HALO_Y = 0.54
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+export PLACE_DENSITY     = 0.62
+export GPL_TIMING_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# ----------------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------------
+
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
