@@ -1,0 +1,272 @@
+# ----------------------------------------------------------------------------
+# check_floorplan.tcl
+# Floorplan and scan targets on a placed DEF
+# ----------------------------------------------------------------------------
+
+# Usage: CHECK_DEF=placed.def openroad -no_splash -exit scripts/check_floorplan.tcl
+# Exits 1 on any violation.
+
+set project  [file dirname [file dirname [file normalize [info script]]]]
+set platform [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "/opt/orfs/flow/platforms/asap7"}]
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} { read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }
+read_lef $platform/lef/fakeram7_128x64.lef
+read_def $::env(CHECK_DEF)
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set failures 0
+
+proc um {value} { return [expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])}] }
+
+proc result {ok text} {
+  global failures
+  if {$ok} {
+    puts "pass  $text"
+  } else {
+    puts "FAIL  $text"
+    incr failures
+  }
+}
+
+proc overlaps {box x0 y0 x1 y1} {
+  return [expr {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0}]
+}
+
+# ----------------------------------------------------------------------------
+# Targets
+# ----------------------------------------------------------------------------
+
+set utilization_band {43.0 47.0}
+set aspect_band      {1.3 1.6}
+set keepout_size     30.0
+set control_top      31.0
+set control_free     10.0
+set channel_band     {7.5 8.5}
+set signal_layers    {M1 M2 M3 M4 M5 M6 M7}
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+
+set core [$block getCoreArea]
+set die  [$block getDieArea]
+set core_w [um [$core dx]]
+set core_h [um [$core dy]]
+set aspect [expr {$core_w / $core_h}]
+result [expr {$aspect >= [lindex $aspect_band 0] && $aspect <= [lindex $aspect_band 1]}] \
+  [format "aspect ratio %.3f (core %.2f x %.2f um)" $aspect $core_w $core_h]
+
+# ----------------------------------------------------------------------------
+# Keep-out
+# ----------------------------------------------------------------------------
+
+set keepout_x0 [expr {[$core xMax] - round($keepout_size * $dbu)}]
+set keepout_y1 [expr {[$core yMin] + round($keepout_size * $dbu)}]
+set keepout    [list $keepout_x0 [$core yMin] [$core xMax] $keepout_y1]
+
+set intruders {}
+foreach inst [$block getInsts] {
+  if {[overlaps [$inst getBBox] {*}$keepout]} { lappend intruders [$inst getName] }
+}
+result [expr {[llength $intruders] == 0}] "keep-out free of cells ([llength $intruders] inside: [lrange $intruders 0 4])"
+
+set hard 0
+foreach blockage [$block getBlockages] {
+  set box [$blockage getBBox]
+  if {![$blockage isSoft] && [$blockage getMaxDensity] == 0 && [$box xMin] <= [lindex $keepout 0] \
+      && [$box yMin] <= [lindex $keepout 1] && [$box xMax] >= [lindex $keepout 2] && [$box yMax] >= [lindex $keepout 3]} {
+    set hard 1
+  }
+}
+result $hard "keep-out covered by a hard placement blockage"
+
+foreach layer {M1 M2 M3 M4 M5} {
+  set covered 0
+  foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] eq $layer && [$box xMin] <= [lindex $keepout 0] && [$box yMin] <= [lindex $keepout 1] \
+        && [$box xMax] >= [lindex $keepout 2] && [$box yMax] >= [lindex $keepout 3]} {
+      set covered 1
+    }
+  }
+  result $covered "keep-out covered by a routing blockage on $layer"
+}
+
+set grid_inside 0
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia]} {
+        set layer [[$wire getBlockVia] getBottomLayer]
+      } else {
+        set layer [$wire getTechLayer]
+      }
+      if {[$layer getRoutingLevel] <= 5 && [overlaps $wire {*}$keepout]} { incr grid_inside }
+    }
+  }
+}
+result [expr {$grid_inside == 0}] "power grid below M6 stays out of the keep-out ($grid_inside shapes inside)"
+
+# ----------------------------------------------------------------------------
+# Utilization
+# ----------------------------------------------------------------------------
+
+set cell_area  0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set free_area [expr {$core_w * $core_h - $keepout_size * $keepout_size}]
+set utilization [expr {100.0 * ($cell_area + $macro_area) / $free_area}]
+result [expr {$utilization >= [lindex $utilization_band 0] && $utilization <= [lindex $utilization_band 1]}] \
+  [format "utilization %.1f%% (cells with taps %.0f um2, macros %.0f um2, core less keep-out %.0f um2)" \
+     $utilization $cell_area $macro_area $free_area]
+
+# The control band keeps a tenth of its area free for the ECO cells.
+set band [list [$core xMin] [$core yMin] $keepout_x0 [expr {[$core yMin] + round($control_top * $dbu)}]]
+set band_cells 0.0
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[[$inst getMaster] isBlock] || ![overlaps $box {*}$band]} continue
+  set width  [expr {min([$box xMax], [lindex $band 2]) - max([$box xMin], [lindex $band 0])}]
+  set height [expr {min([$box yMax], [lindex $band 3]) - max([$box yMin], [lindex $band 1])}]
+  set band_cells [expr {$band_cells + [um $width] * [um $height]}]
+}
+set band_area [expr {[um [expr {[lindex $band 2] - [lindex $band 0]}]] * [um [expr {[lindex $band 3] - [lindex $band 1]}]]}]
+set band_free [expr {100.0 * (1 - $band_cells / $band_area)}]
+result [expr {$band_free >= $control_free}] [format "control band %.1f%% free for ECO cells" $band_free]
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+
+# Edge of each prefix, checked on the pin's own shapes.
+set edges {
+  op_*       north
+  wb_*       north
+  ld_*       east
+  st_*       east
+  seq_*      west
+  ring_*     south
+  scan_*     south
+  core_clk   south
+  core_rst_n south
+}
+set misplaced {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set name [$bterm getName]
+  set want ""
+  foreach {pattern edge} $edges {
+    if {[string match $pattern $name]} { set want $edge; break }
+  }
+  set boxes {}
+  foreach bpin [$bterm getBPins] { lappend boxes {*}[$bpin getBoxes] }
+  if {$want eq "" || [llength $boxes] == 0} {
+    lappend misplaced "$name:unplaced"
+    continue
+  }
+  set box [lindex $boxes 0]
+  set side [expr {[$box yMax] >= [$die yMax] ? "north" : [$box yMin] <= [$die yMin] ? "south" : \
+                  [$box xMax] >= [$die xMax] ? "east" : [$box xMin] <= [$die xMin] ? "west" : "inside"}]
+  set beside_keepout [expr {($side eq "south" && [$box xMax] > [lindex $keepout 0]) || \
+                            ($side eq "east" && [$box yMin] < [lindex $keepout 3])}]
+  if {$side ne $want || $beside_keepout} { lappend misplaced "$name:$side" }
+}
+result [expr {[llength $misplaced] == 0}] "pins on their edges ([llength $misplaced] misplaced: [lrange $misplaced 0 4])"
+
+# ----------------------------------------------------------------------------
+# SRAM orientation
+# ----------------------------------------------------------------------------
+
+# A west-facing SRAM is FS (MX), an east-facing one S (R180); both put the
+# read data at the north end and face the other SRAM of the pair across the
+# channel.
+set srams {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram7_128x64"} { lappend srams $inst }
+}
+result [expr {[llength $srams] == 16}] "16 SRAMs placed ([llength $srams] found)"
+foreach inst $srams {
+  set name   [$inst getName]
+  set box    [$inst getBBox]
+  set orient [$inst getOrient]
+  lassign [[$inst findITerm rd_out\[0\]] getAvgXY] found data_x data
+  lassign [[$inst findITerm clk] getAvgXY] found pins_x control
+  set facing [expr {$pins_x - [$box xMin] < [$box xMax] - $pins_x ? "west" : "east"}]
+  set expected [expr {$facing eq "west" ? "MX" : "R180"}]
+  set channel ""
+  foreach other $srams {
+    set other_box [$other getBBox]
+    if {$other eq $inst || [$other_box yMin] != [$box yMin]} continue
+    set gap [expr {$facing eq "west" ? [um [expr {[$box xMin] - [$other_box xMax]}]] : [um [expr {[$other_box xMin] - [$box xMax]}]]}]
+    if {$gap > 0 && ($channel eq "" || $gap < $channel)} { set channel $gap }
+  }
+  set ok [expr {$orient eq $expected && $data > $control - 1 && $data > [$box yMin] + [$box getDY] / 2 \
+                && $channel ne "" && $channel >= [lindex $channel_band 0] && $channel <= [lindex $channel_band 1]}]
+  result $ok [format "%s %s facing %s, read data at %s end, channel %s um" $name $orient $facing \
+    [expr {$data > [$box yMin] + [$box getDY] / 2 ? "north" : "south"}] [expr {$channel eq "" ? "none" : [format %.2f $channel]}]]
+}
+
+# ----------------------------------------------------------------------------
+# Scan flops
+# ----------------------------------------------------------------------------
+
+# Reset synchronizer flops have an asynchronous reset and no scan twin, so
+# they are the only flops left without scan.
+set scan 0
+set plain {}
+set synchronizers 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match SDF* $master]} {
+    incr scan
+  } elseif {[string match DFFASRHQN* $master]} {
+    incr synchronizers
+  } elseif {[regexp {^(DFF|DHL|DLL)} $master]} {
+    lappend plain [$inst getName]
+  }
+}
+result [expr {[llength $plain] == 0 && $scan > 0}] \
+  "flops swapped for scan ($scan scan flops, [llength $plain] plain, $synchronizers reset synchronizer flops listed)"
+
+# ----------------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------------
+
+set config [read [open $project/flow/config.mk]]
+foreach variable {MIN_ROUTING_LAYER MAX_ROUTING_LAYER} {
+  set value ""
+  regexp "export\\s+$variable\\s*=\\s*(\\S+)" $config -> value
+  result [expr {$value in $signal_layers}] "$variable = $value in the flow settings"
+}
+regexp {export\s+MAX_ROUTING_LAYER\s*=\s*(\S+)} $config -> top_layer
+result [expr {$top_layer eq "M7"}] "signals end at $top_layer"
+
+set high {}
+foreach bterm [$block getBTerms] {
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[[$box getTechLayer] getName] ni $signal_layers} { lappend high [$bterm getName] }
+    }
+  }
+}
+result [expr {[llength $high] == 0}] "pins on M1 to M7 only ([llength $high] above)"
+
+# ----------------------------------------------------------------------------
+# Verdict
+# ----------------------------------------------------------------------------
+
+if {$failures} {
+  puts "check_floorplan: $failures violations"
+  exit 1
+}
+puts "check_floorplan: all targets met"
