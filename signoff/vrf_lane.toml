@@ -1,0 +1,72 @@
+# ----------------------------------------------------------------------------
+# vrf_lane.toml
+# Sign-off configuration of the lane slice
+# ----------------------------------------------------------------------------
+
+include = "signoff/vrf_lane.limits.toml"
+design  = "design.json"
+name    = "vrf_lane-$variant"
+
+[vars]
+variant = "base"                 # base, or b for stepping B
+
+[files]
+synth = "build/flow/results/asap7/vrf_lane/$variant/1_2_yosys.v"
+def   = "build/flow/results/asap7/vrf_lane/$variant/6_final.def"
+gds   = "build/flow/results/asap7/vrf_lane/$variant/6_final.gds"
+
+# ----------------------------------------------------------------------------
+# Modes
+# ----------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/vrf_lane.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/vrf_lane.shift.sdc"]
+
+# ----------------------------------------------------------------------------
+# Memories
+# ----------------------------------------------------------------------------
+
+[[macro]]
+name  = "fakeram7_128x64"
+model = ["sim/fakeram7_128x64.sv"]
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after placement"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "ring_rst_n"]
+modes  = ["func"]
+reason = "asynchronous resets, each released by its own reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "ring_rst_n"]
+modes  = ["shift"]
+reason = "resets stay released while the chains shift"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring_node.request", "u_ring_node.acknowledge", "core_rst_n"]
+reason = "four-phase handshake between the ring node and the core, and the core reset seen from the ring"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring_node.request_word", "u_ring_node.response_word"]
+reason = "request and response words hold while the other side samples them"
