@@ -1,0 +1,692 @@
+// ----------------------------------------------------------------------------
+// vrf_scheduler.sv
+// Slot scheduler of the lane
+// ----------------------------------------------------------------------------
+
+module vrf_scheduler
+  import vrf_pkg::*;
+  import vrf_sched_pkg::*;
+#(
+  parameter int SKEW_DEPTH = 4
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+
+  // commands
+  input  logic             seq_cmd_valid,
+  output logic             seq_cmd_ready,
+  input  logic [2:0]       seq_cmd_pipe,
+  input  logic [4:0]       seq_cmd_src_a,
+  input  logic [4:0]       seq_cmd_src_b,
+  input  logic [4:0]       seq_cmd_src_c,
+  input  logic [2:0]       seq_cmd_read_en,
+  input  logic [4:0]       seq_cmd_dst,
+  input  logic             seq_cmd_write_en,
+  input  logic [6:0]       seq_cmd_count,
+  output logic [5:0]       seq_busy,
+
+  // port handshakes
+  input  logic [9:0]       port_take,
+  input  logic [3:0]       wport_accept,
+
+  // banks
+  output logic [15:0]      bank_en,
+  output logic [15:0]      bank_we,
+  output logic [15:0][6:0] bank_addr,
+  output logic [15:0][3:0] bank_wsel,
+  output logic [3:0]       wport_pop,
+
+  // read ports
+  output logic [9:0]       rd_grant,
+  output logic [9:0][15:0] rd_bank,
+  output logic [9:0]       byp_take,
+  output logic [9:0][3:0]  byp_src,
+
+  // status and events
+  output logic             idle,
+  output logic [4:0]       event_access,
+  output logic [3:0]       event_conflict,
+  output logic [3:0]       event_chain
+);
+
+  localparam int CREDITS = SKEW_DEPTH + 1;
+
+  function automatic logic [4:0] ones(input logic [15:0] bits);
+    logic [4:0] total;
+    total = '0;
+    for (int i = 0; i < 16; i++) begin
+      total = total + {4'd0, bits[i]};
+    end
+    return total;
+  endfunction
+
+  // command queue and head
+  logic                              dispatch;
+  logic                              queue_empty_next;
+  logic                              head_valid;
+  logic [2:0]                        head_pipe;
+  logic [4:0]                        head_src_a;
+  logic [4:0]                        head_src_b;
+  logic [4:0]                        head_src_c;
+  logic [2:0]                        head_read_en;
+  logic [4:0]                        head_dst;
+  logic                              head_write_en;
+  logic [5:0]                        head_last;
+
+  // head decode
+  logic                              head_fma;
+  logic                              head_alu;
+  logic [3:0]                        head_port;
+  logic                              head_has_write;
+  logic [2:0]                        head_op_en;
+  logic [2:0][4:0]                   head_op_reg;
+  logic [2:0][1:0]                   head_offset;
+  logic [1:0]                        head_offset_max;
+  logic [GROUPS-1:0]                 head_pipe_group;
+  logic [GROUPS-1:0]                 head_group;
+  logic [3:0]                        head_slot_b;
+  logic [3:0]                        head_slot_c_late;
+  logic                              head_c_taken_0;
+  logic                              head_c_taken_1;
+  logic [2:0][3:0]                   head_op_position;
+  logic [3:0]                        head_write_lead;
+  logic [3:0]                        head_write_position;
+  logic [15:0]                       head_write_predicted;
+
+  // slot map and dispatch
+  logic [15:0]                       slot_taken;
+  logic                              head_slots_free;
+  logic                              head_context_free;
+  logic                              head_ports_idle;
+  logic                              head_ports_ending;
+
+  // read groups
+  logic [GROUPS-1:0]                 group_valid_q;
+  logic [GROUPS-1:0][6:0]            group_step_q;
+  logic [GROUPS-1:0][6:0]            group_final_q;
+  logic [GROUPS-1:0][5:0]            group_last_q;
+  logic [GROUPS-1:0]                 group_alloc;
+  logic [GROUPS-1:0]                 group_at_final;
+  logic [GROUPS-1:0]                 group_go;
+  logic [GROUPS-1:0]                 group_end;
+  logic [GROUPS-1:0]                 group_valid_next;
+
+  // read operands
+  logic [9:0]                        op_enable_q;
+  logic [9:0][4:0]                   op_reg_q;
+  logic [9:0][7:0]                   op_element_q;
+  logic [9:0][15:0]                  op_bank_q;
+  logic [9:0]                        op_in_range_q;
+  logic [9:0]                        op_done_q;
+  logic [9:0]                        op_started_q;
+  logic [9:0]                        op_live;
+  logic [9:0]                        op_go;
+  logic [9:0]                        op_alloc;
+  logic [9:0]                        op_new;
+  logic [9:0]                        op_new_en;
+  logic [9:0][4:0]                   op_new_reg;
+  logic [9:0][1:0]                   op_new_offset;
+  logic [9:0]                        op_last_element;
+  logic [9:0]                        op_in_range_next;
+  logic [9:0]                        op_done_next;
+  logic [9:0]                        op_started_next;
+  logic [9:0][6:0]                   op_addr;
+
+  // write contexts, 0 to 3 active and 4 to 7 pending
+  logic [CONTEXTS-1:0]               context_valid_q;
+  logic [CONTEXTS-1:0][4:0]          context_dst_q;
+  logic [CONTEXTS-1:0][5:0]          context_last_q;
+  logic [3:0][5:0]                   write_element_q;
+  logic [3:0][15:0]                  write_bank_q;
+  logic [2:0][15:0]                  predicted_active_q;
+  logic [2:0][15:0]                  predicted_pending_q;
+  logic [2:0]                        own_active_q;
+  logic [2:0]                        own_pending_q;
+  logic [CONTEXTS-1:0]               context_new;
+  logic [CONTEXTS-1:0]               context_valid_next;
+  logic [3:0]                        write_go;
+  logic [3:0]                        write_at_last;
+  logic [3:0]                        write_end;
+  logic [3:0]                        promote;
+  logic [2:0][15:0]                  predicted_active_kept;
+  logic [2:0][15:0]                  predicted_pending_kept;
+  logic [3:0][6:0]                   write_addr;
+
+  // write buffers and credits
+  logic [3:0]                        accept_q;
+  logic [3:0][1:0]                   held_count_q;
+  logic [3:0]                        held_q;
+  logic [3:0][1:0]                   held_count_next;
+  logic [9:0]                        take_q;
+  logic [9:0][2:0]                   credit_count_q;
+  logic [9:0]                        op_credit_q;
+  logic [9:0][2:0]                   credit_count_next;
+  logic [9:0]                        op_granted;
+
+  // age, chaining and grant
+  logic [AGES-1:0][AGES-1:0]         older;
+  logic [REQUESTERS-1:0][REQUESTERS-1:0] older_requesters;
+  logic [9:0]                        op_use_bank;
+  logic [9:0][3:0]                   op_bypass_port;
+  logic [GROUPS-1:0]                 group_dep_ok;
+  logic [GROUPS-1:0][3:0]            group_bypass_port;
+  logic [3:0]                        write_dep_ok;
+  logic [REQUESTERS-1:0]             requested;
+
+  // events
+  logic [REQUESTERS-1:0]             conflict;
+  logic [REQUESTERS-1:0]             chain;
+  logic [15:0]                       access_q;
+  logic [REQUESTERS-1:0]             conflict_q;
+  logic [REQUESTERS-1:0]             chain_q;
+
+  // --------------------------------------------------------------------------
+  // Command queue
+  // --------------------------------------------------------------------------
+
+  vrf_sched_queue u_queue (
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .seq_cmd_valid    (seq_cmd_valid),
+    .seq_cmd_ready    (seq_cmd_ready),
+    .seq_cmd_pipe     (seq_cmd_pipe),
+    .seq_cmd_src_a    (seq_cmd_src_a),
+    .seq_cmd_src_b    (seq_cmd_src_b),
+    .seq_cmd_src_c    (seq_cmd_src_c),
+    .seq_cmd_read_en  (seq_cmd_read_en),
+    .seq_cmd_dst      (seq_cmd_dst),
+    .seq_cmd_write_en (seq_cmd_write_en),
+    .seq_cmd_count    (seq_cmd_count),
+    .seq_busy         (seq_busy),
+    .dispatch         (dispatch),
+    .head_valid       (head_valid),
+    .head_pipe        (head_pipe),
+    .head_src_a       (head_src_a),
+    .head_src_b       (head_src_b),
+    .head_src_c       (head_src_c),
+    .head_read_en     (head_read_en),
+    .head_dst         (head_dst),
+    .head_write_en    (head_write_en),
+    .head_last        (head_last),
+    .empty_next       (queue_empty_next)
+  );
+
+  // --------------------------------------------------------------------------
+  // Head decode
+  // --------------------------------------------------------------------------
+
+  assign head_fma = (head_pipe == PIPE_FMA0) | (head_pipe == PIPE_FMA1);
+  assign head_alu = head_pipe == PIPE_ALU;
+
+  // streams
+  assign head_op_en[0] = head_read_en[0] & (head_pipe < PIPE_LOAD);
+  assign head_op_en[1] = head_read_en[1] & (head_fma | head_alu);
+  assign head_op_en[2] = head_read_en[2] & head_fma;
+  assign head_op_reg   = {head_src_c, head_src_b, head_src_a};
+
+  assign head_port[W_FMA0] = head_pipe == PIPE_FMA0;
+  assign head_port[W_FMA1] = head_pipe == PIPE_FMA1;
+  assign head_port[W_ALU]  = head_pipe == PIPE_ALU;
+  assign head_port[W_LOAD] = head_pipe == PIPE_LOAD;
+  assign head_has_write    = head_write_en & (|head_port);
+
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      head_pipe_group[g] = head_pipe == 3'(g);
+      head_group[g]      = head_pipe_group[g] & (|head_op_en);
+    end
+  end
+
+  // offsets of operands whose slots would coincide
+  assign head_offset[0]   = 2'd0;
+  assign head_offset[1]   = {1'b0, head_op_en[0] & (head_src_b[3:0] == head_src_a[3:0])};
+  assign head_slot_b      = head_src_b[3:0] - {3'b000, head_offset[1][0]};
+  assign head_slot_c_late = head_src_c[3:0] - 4'd1;
+  assign head_c_taken_0   = (head_op_en[0] & (head_src_c[3:0] == head_src_a[3:0]))
+                            | (head_op_en[1] & (head_src_c[3:0] == head_slot_b));
+  assign head_c_taken_1   = (head_op_en[0] & (head_slot_c_late == head_src_a[3:0]))
+                            | (head_op_en[1] & (head_slot_c_late == head_slot_b));
+  assign head_offset[2]   = ~head_c_taken_0 ? 2'd0 : ~head_c_taken_1 ? 2'd1 : 2'd2;
+
+  always_comb begin
+    head_offset_max = 2'd0;
+    for (int p = 0; p < 3; p++) begin
+      if (head_op_en[p] && head_offset[p] > head_offset_max) begin
+        head_offset_max = head_offset[p];
+      end
+    end
+  end
+
+  // slots as the banks they reach in the dispatch cycle
+  always_comb begin
+    for (int p = 0; p < 3; p++) begin
+      head_op_position[p] = head_op_reg[p][3:0] - {2'b00, head_offset[p]} - 4'd1;
+    end
+  end
+
+  // The write of element 0 is granted d_max + L + 4 cycles after the group's
+  // first grant.
+  assign head_write_lead      = {2'b00, head_offset_max} + (head_fma ? 4'(LATENCY_FMA) : 4'(LATENCY_ALU)) + 4'd4;
+  assign head_write_position  = head_dst[3:0] - head_write_lead - 4'd1;
+  assign head_write_predicted = decode(head_dst[3:0] - head_write_lead);
+
+  // --------------------------------------------------------------------------
+  // Slot map and dispatch
+  // --------------------------------------------------------------------------
+
+  // The head's own group and the other context of its own write port end
+  // before its streams start, so they are left out.
+  always_comb begin
+    slot_taken = '0;
+    for (int s = 0; s < 10; s++) begin
+      slot_taken = slot_taken | (op_bank_q[s] & {16{op_live[s] & ~head_pipe_group[group_of(s)]}});
+    end
+    for (int w = 0; w < 3; w++) begin
+      slot_taken = slot_taken | (predicted_active_q[w] & {16{context_valid_q[w] & ~head_port[w]}});
+      slot_taken = slot_taken | (predicted_pending_q[w] & {16{context_valid_q[4+w] & ~head_port[w]}});
+    end
+    slot_taken = slot_taken
+                 | (write_bank_q[W_LOAD] & {16{context_valid_q[W_LOAD] & (write_element_q[W_LOAD] != 6'd0)
+                                               & ~head_port[W_LOAD]}});
+  end
+
+  assign head_slots_free   = ~(head_op_en[0] & slot_taken[head_op_position[0]])
+                             & ~(head_op_en[1] & slot_taken[head_op_position[1]])
+                             & ~(head_op_en[2] & slot_taken[head_op_position[2]])
+                             & ~(head_has_write & (head_fma | head_alu) & slot_taken[head_write_position]);
+  assign head_context_free = ~head_has_write | ~|(head_port & context_valid_q[7:4]);
+  assign head_ports_idle   = ~|(head_group & group_valid_q);
+  assign head_ports_ending = |(head_group & group_end);
+
+  assign dispatch = head_valid & head_slots_free & head_context_free & (head_ports_idle | head_ports_ending);
+
+  // contexts of the dispatched command
+  assign group_alloc = head_group & {GROUPS{dispatch}};
+
+  always_comb begin
+    for (int w = 0; w < 4; w++) begin
+      context_new[w]   = dispatch & head_has_write & head_port[w] & (~context_valid_q[w] | write_end[w]);
+      context_new[4+w] = dispatch & head_has_write & head_port[w] & context_valid_q[w] & ~write_end[w];
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Read groups
+  // --------------------------------------------------------------------------
+
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      group_at_final[g] = group_step_q[g] == group_final_q[g];
+    end
+  end
+
+  assign group_end        = group_go & group_at_final;
+  assign group_valid_next = group_alloc | (group_valid_q & ~group_end);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      group_valid_q <= '0;
+      group_step_q  <= '0;
+      group_final_q <= '0;
+      group_last_q  <= '0;
+    end else begin
+      group_valid_q <= group_valid_next;
+      for (int g = 0; g < GROUPS; g++) begin
+        if (group_alloc[g]) begin
+          group_step_q[g]  <= '0;
+          group_final_q[g] <= {1'b0, head_last} + {5'b00000, head_offset_max};
+          group_last_q[g]  <= head_last;
+        end else if (group_go[g]) begin
+          group_step_q[g] <= group_step_q[g] + 7'd1;
+        end
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Read operands
+  // --------------------------------------------------------------------------
+
+  // An operand with offset d reads element e - d, held here as its own
+  // element number, which is negative before the first.
+  always_comb begin
+    for (int s = 0; s < 10; s++) begin
+      op_live[s]          = group_valid_q[group_of(s)] & op_enable_q[s];
+      op_go[s]            = group_go[group_of(s)];
+      op_alloc[s]         = group_alloc[group_of(s)];
+      op_new_en[s]        = head_op_en[position_of(s)];
+      op_new_reg[s]       = head_op_reg[position_of(s)];
+      op_new_offset[s]    = head_offset[position_of(s)];
+      op_new[s]           = op_alloc[s] & op_new_en[s];
+      op_last_element[s]  = op_element_q[s] == {2'b00, group_last_q[group_of(s)]};
+      op_addr[s]          = {op_reg_q[s], op_element_q[s][5:4]};
+      if (op_alloc[s]) begin
+        op_in_range_next[s] = op_new_en[s] & (op_new_offset[s] == 2'd0);
+        op_done_next[s]     = 1'b0;
+        op_started_next[s]  = 1'b0;
+      end else if (op_go[s]) begin
+        op_in_range_next[s] = (op_enable_q[s] & (op_element_q[s] == 8'hff)) | (op_in_range_q[s] & ~op_last_element[s]);
+        op_done_next[s]     = op_done_q[s] | (op_in_range_q[s] & op_last_element[s]);
+        op_started_next[s]  = op_in_range_q[s] | op_done_q[s];
+      end else begin
+        op_in_range_next[s] = op_in_range_q[s];
+        op_done_next[s]     = op_done_q[s];
+        op_started_next[s]  = op_started_q[s];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      op_enable_q   <= '0;
+      op_reg_q      <= '0;
+      op_element_q  <= '0;
+      op_bank_q     <= '0;
+      op_in_range_q <= '0;
+      op_done_q     <= '0;
+      op_started_q  <= '0;
+    end else begin
+      op_in_range_q <= op_in_range_next;
+      op_done_q     <= op_done_next;
+      op_started_q  <= op_started_next;
+      for (int s = 0; s < 10; s++) begin
+        if (op_alloc[s]) begin
+          op_enable_q[s]  <= op_new_en[s];
+          op_reg_q[s]     <= op_new_reg[s];
+          op_element_q[s] <= 8'd0 - {6'd0, op_new_offset[s]};
+          op_bank_q[s]    <= decode(op_new_reg[s][3:0] - {2'b00, op_new_offset[s]});
+        end else if (op_go[s]) begin
+          op_element_q[s] <= op_element_q[s] + 8'd1;
+          op_bank_q[s]    <= rotate(op_bank_q[s]);
+        end
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Write contexts
+  // --------------------------------------------------------------------------
+
+  // The pending context becomes active in the cycle after the active one
+  // takes its last element.
+  always_comb begin
+    for (int w = 0; w < 4; w++) begin
+      write_at_last[w]        = write_element_q[w] == context_last_q[w];
+      write_end[w]            = write_go[w] & write_at_last[w];
+      promote[w]              = write_end[w] & context_valid_q[4+w];
+      context_valid_next[w]   = context_new[w] | promote[w] | (context_valid_q[w] & ~write_end[w]);
+      context_valid_next[4+w] = context_new[4+w] | (context_valid_q[4+w] & ~promote[w]);
+      write_addr[w]           = {context_dst_q[w], write_element_q[w][5:4]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      context_valid_q <= '0;
+      context_dst_q   <= '0;
+      context_last_q  <= '0;
+      write_element_q <= '0;
+      write_bank_q    <= '0;
+    end else begin
+      context_valid_q <= context_valid_next;
+      for (int w = 0; w < 4; w++) begin
+        if (context_new[w]) begin
+          context_dst_q[w]   <= head_dst;
+          context_last_q[w]  <= head_last;
+          write_element_q[w] <= '0;
+          write_bank_q[w]    <= decode(head_dst[3:0]);
+        end else if (promote[w]) begin
+          context_dst_q[w]   <= context_dst_q[4+w];
+          context_last_q[w]  <= context_last_q[4+w];
+          write_element_q[w] <= '0;
+          write_bank_q[w]    <= decode(context_dst_q[4+w][3:0]);
+        end else if (write_go[w]) begin
+          write_element_q[w] <= write_element_q[w] + 6'd1;
+          write_bank_q[w]    <= rotate(write_bank_q[w]);
+        end
+        if (context_new[4+w]) begin
+          context_dst_q[4+w]  <= head_dst;
+          context_last_q[4+w] <= head_last;
+        end
+      end
+    end
+  end
+
+  // The predicted slot moves back while the command's read group stalls,
+  // and once the stream has written, in each cycle that it does not write.
+  always_comb begin
+    for (int w = 0; w < 3; w++) begin
+      if ((own_active_q[w] & ~group_go[w]) | ((write_element_q[w] != 6'd0) & ~write_go[w])) begin
+        predicted_active_kept[w] = predicted_active_q[w];
+      end else begin
+        predicted_active_kept[w] = rotate(predicted_active_q[w]);
+      end
+      if (own_pending_q[w] & ~group_go[w]) begin
+        predicted_pending_kept[w] = predicted_pending_q[w];
+      end else begin
+        predicted_pending_kept[w] = rotate(predicted_pending_q[w]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      predicted_active_q  <= '0;
+      predicted_pending_q <= '0;
+      own_active_q        <= '0;
+      own_pending_q       <= '0;
+    end else begin
+      for (int w = 0; w < 3; w++) begin
+        if (context_new[w]) begin
+          predicted_active_q[w] <= head_write_predicted;
+          own_active_q[w]       <= |head_op_en;
+        end else if (promote[w]) begin
+          predicted_active_q[w] <= predicted_pending_kept[w];
+          own_active_q[w]       <= own_pending_q[w] & ~group_end[w];
+        end else begin
+          predicted_active_q[w] <= predicted_active_kept[w];
+          own_active_q[w]       <= own_active_q[w] & ~group_end[w];
+        end
+        if (context_new[4+w]) begin
+          predicted_pending_q[w] <= head_write_predicted;
+          own_pending_q[w]       <= |head_op_en;
+        end else begin
+          predicted_pending_q[w] <= predicted_pending_kept[w];
+          own_pending_q[w]       <= own_pending_q[w] & ~group_end[w];
+        end
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Write buffers
+  // --------------------------------------------------------------------------
+
+  // The count lags the buffer by the accept of the last cycle, which the
+  // request adds back.
+  always_comb begin
+    for (int w = 0; w < 4; w++) begin
+      held_count_next[w] = held_count_q[w] + {1'b0, accept_q[w]} - {1'b0, write_go[w]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      accept_q     <= '0;
+      held_count_q <= '0;
+      held_q       <= '0;
+    end else begin
+      accept_q     <= wport_accept;
+      held_count_q <= held_count_next;
+      for (int w = 0; w < 4; w++) begin
+        held_q[w] <= held_count_next[w] != 2'd0;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Credits
+  // --------------------------------------------------------------------------
+
+  // A take returns its credit one cycle late, through take_q.
+  always_comb begin
+    for (int s = 0; s < 10; s++) begin
+      op_granted[s]        = op_go[s] & op_in_range_q[s];
+      credit_count_next[s] = credit_count_q[s] + {2'b00, op_granted[s]} - {2'b00, take_q[s]};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      take_q         <= '0;
+      credit_count_q <= '0;
+      op_credit_q    <= '0;
+    end else begin
+      take_q         <= port_take;
+      credit_count_q <= credit_count_next;
+      for (int s = 0; s < 10; s++) begin
+        op_credit_q[s] <= ~op_in_range_next[s] | (credit_count_next[s] < 3'(CREDITS));
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Age
+  // --------------------------------------------------------------------------
+
+  vrf_sched_age u_age (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .alloc_group ({8'd0, group_alloc}),
+    .alloc_write ({context_new, 5'd0}),
+    .promote     (promote),
+    .older       (older)
+  );
+
+  always_comb begin
+    for (int k = 0; k < REQUESTERS; k++) begin
+      for (int j = 0; j < REQUESTERS; j++) begin
+        older_requesters[k][j] = older[k][j];
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Dependencies and chaining
+  // --------------------------------------------------------------------------
+
+  vrf_sched_depend u_depend (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .op_live           (op_live),
+    .op_reg            (op_reg_q),
+    .op_element        (op_element_q),
+    .op_new            (op_new),
+    .op_new_reg        (op_new_reg),
+    .op_in_range_next  (op_in_range_next),
+    .op_started_next   (op_started_next),
+    .op_done_next      (op_done_next),
+    .group_go          (group_go),
+    .group_end         (group_end),
+    .group_valid_next  (group_valid_next),
+    .context_valid     (context_valid_q),
+    .context_dst       (context_dst_q),
+    .context_new       (context_new),
+    .new_dst           (head_dst),
+    .write_element     (write_element_q),
+    .write_go          (write_go),
+    .write_end         (write_end),
+    .promote           (promote),
+    .active_next       (context_valid_next[3:0]),
+    .op_use_bank       (op_use_bank),
+    .op_bypass_port    (op_bypass_port),
+    .group_dep_ok      (group_dep_ok),
+    .group_bypass_port (group_bypass_port),
+    .write_dep_ok      (write_dep_ok)
+  );
+
+  // --------------------------------------------------------------------------
+  // Grant
+  // --------------------------------------------------------------------------
+
+  vrf_sched_grant u_grant (
+    .rst_n             (rst_n),
+    .group_dep_ok      (group_dep_ok),
+    .group_bypass_port (group_bypass_port),
+    .op_credit         (op_credit_q),
+    .op_take           (take_q),
+    .op_use_bank       (op_use_bank),
+    .op_bank           (op_bank_q),
+    .op_addr           (op_addr),
+    .write_dep_ok      (write_dep_ok),
+    .write_held        (held_q),
+    .write_accept      (accept_q),
+    .write_bank        (write_bank_q),
+    .write_addr        (write_addr),
+    .older             (older_requesters),
+    .group_go          (group_go),
+    .write_go          (write_go),
+    .requested         (requested),
+    .bank_en           (bank_en),
+    .bank_we           (bank_we),
+    .bank_addr         (bank_addr),
+    .bank_wsel         (bank_wsel),
+    .wport_pop         (wport_pop)
+  );
+
+  // --------------------------------------------------------------------------
+  // Read port registers
+  // --------------------------------------------------------------------------
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rd_grant <= '0;
+      rd_bank  <= '0;
+      byp_take <= '0;
+      byp_src  <= '0;
+    end else begin
+      for (int s = 0; s < 10; s++) begin
+        rd_grant[s] <= op_go[s] & op_use_bank[s];
+        rd_bank[s]  <= op_bank_q[s] & {16{op_go[s] & op_use_bank[s]}};
+        byp_take[s] <= op_go[s] & (|op_bypass_port[s]);
+        byp_src[s]  <= op_bypass_port[s] & {4{op_go[s]}};
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Events and idle
+  // --------------------------------------------------------------------------
+
+  assign conflict = requested & ~{write_go, group_go};
+
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      chain[g] = group_valid_q[g] & ~group_dep_ok[g];
+    end
+    for (int w = 0; w < 4; w++) begin
+      chain[GROUPS+w] = context_valid_q[w] & (held_q[w] | accept_q[w]) & ~write_dep_ok[w];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      access_q       <= '0;
+      conflict_q     <= '0;
+      chain_q        <= '0;
+      event_access   <= '0;
+      event_conflict <= '0;
+      event_chain    <= '0;
+      idle           <= 1'b1;
+    end else begin
+      access_q       <= bank_en;
+      conflict_q     <= conflict;
+      chain_q        <= chain;
+      event_access   <= ones(access_q);
+      event_conflict <= 4'(ones({7'd0, conflict_q}));
+      event_chain    <= 4'(ones({7'd0, chain_q}));
+      idle           <= queue_empty_next & ~|group_valid_next & ~|context_valid_next;
+    end
+  end
+
+endmodule
