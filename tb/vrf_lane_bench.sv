@@ -1,0 +1,1910 @@
+// ----------------------------------------------------------------------------
+// vrf_lane_bench.sv
+// Drivers, monitors and tests of the lane testbench
+// ----------------------------------------------------------------------------
+
+package vrf_lane_bench_pkg;
+
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  import vrf_lane_model_pkg::*;
+
+  // ==========================================================================
+  // Settings
+  // ==========================================================================
+
+  localparam logic [5:0] NODE_ID         = 6'd21;
+  localparam real        RING_PERIOD_NS  = 10.0;
+  localparam int         STALL_LIMIT     = 1500;
+  localparam int         RING_TIMEOUT    = 400;
+  localparam int         SKEW_DEPTH_MIN  = 3;
+
+  // sequencer timing model and load chaining of the base revision
+  localparam int REQUEST_TO_OPERAND = 6;
+  localparam int WRITE_TO_READER    = 3;
+  localparam int LOAD_TO_FOLLOWER   = 5;
+
+  // ==========================================================================
+  // Transactions
+  // ==========================================================================
+
+  typedef struct packed {
+    logic        valid;
+    logic        resp;
+    logic        write;
+    logic        error;
+    logic [5:0]  node;
+    logic [7:0]  addr;
+    logic [31:0] data;
+  } ring_packet_t;
+
+  typedef struct {
+    int       pipe;
+    int       src_a;
+    int       src_b;
+    int       src_c;
+    bit [2:0] read_en;
+    int       dst;
+    bit       write_en;
+    int       count;
+    int       not_before;
+  } command_t;
+
+
+  typedef struct {
+    logic [63:0] data;
+    int          due;
+  } result_t;
+
+
+  typedef struct {
+    int id;
+    int element;
+    int cycles;
+  } pause_t;
+
+
+  typedef struct {
+    int          tag;
+    bit          foreign;
+    bit          write;
+    logic [7:0]  addr;
+    logic [31:0] data;
+    int          not_before;
+    int          epoch;
+    bit          core_reset_at_send;
+    realtime     core_reset_age;
+    bit          quiet_at_send;
+    bit          exact_at_send;
+    logic [31:0] value_at_send;
+  } ring_request_t;
+
+
+  typedef struct {
+    bit          done;
+    bit          lost;
+    bit          taken;
+    realtime     taken_time;
+    bit          error;
+    logic [31:0] data;
+  } ring_result_t;
+
+
+  // ==========================================================================
+  // Testbench
+  // ==========================================================================
+
+  class vrf_lane_bench;
+
+    virtual vrf_lane_if vif;
+    real                period_ns;
+
+    function new(virtual vrf_lane_if bus);
+      vif       = bus;
+      period_ns = 1.176;
+      void'($value$plusargs("period_ns=%f", period_ns));
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Random numbers
+    // ------------------------------------------------------------------------
+
+    logic [63:0] random_state;
+
+    function logic [31:0] random32();
+      random_state ^= random_state << 13;
+      random_state ^= random_state >> 7;
+      random_state ^= random_state << 17;
+      return random_state[31:0];
+    endfunction
+
+    function logic [63:0] random64();
+      return {random32(), random32()};
+    endfunction
+
+    function int random_range(int low, int high);
+      return low + int'(random32() % 32'(high - low + 1));
+    endfunction
+
+    function bit chance(int percent);
+      return int'(random32() % 100) < percent;
+    endfunction
+
+    // ==========================================================================
+    // Bench state
+    // ==========================================================================
+
+    vrf_lane_model model;
+    string         test_name;
+    int            error_count;
+    int            cycle;
+    event          core_done;
+    event          ring_done;
+
+    // reset bookkeeping
+    int            core_live_cycles;
+    int            core_reset_cycles;
+    int            core_release_cycle;
+    int            core_epoch;
+    realtime       core_reset_time;
+    int            first_cycle_checks;
+
+    // sequencer
+    command_t      seq_queue [$];
+    bit            seq_holding;
+    int            seq_percent;
+
+    // pipes, write-backs and the load unit (pipe code 5 is the load unit)
+    int            pipe_queue   [5][$];
+    int            pipe_element [5];
+    int            pipe_ready   [5];
+    int            pause_until  [6];
+    pause_t        pauses       [6][$];
+    result_t       results      [3][$];
+    int            late_percent;
+    int            load_queue   [$];
+    int            load_element;
+    int            load_percent;
+    bit            load_holding;
+
+    // read ports
+    int            first_valid  [READ_PORTS];
+    bit            was_waiting  [READ_PORTS];
+    logic [63:0]   held_data    [READ_PORTS];
+    int            last_present [READ_PORTS];
+    int            last_id      [READ_PORTS];
+
+    // measurements per command
+    int            take_first   [int];
+    int            take_last    [int];
+    int            write_first  [int];
+    int            write_last   [int];
+    int            cumulative   [$];
+    int            total_transfers;
+    int            all_ports_first;
+    int            all_ports_last;
+    int            last_progress;
+
+    // latency checks
+    bit            request_armed;
+    int            request_port;
+    int            request_accept;
+    int            request_latency_max;
+    int            request_checks;
+    int            chain_writer;
+    int            chain_reader;
+    int            chain_latency_max;
+    int            chain_checks;
+    int            group_writer;
+    int            group_reader;
+    int            group_latency_min;
+    int            group_checks;
+
+    // ==========================================================================
+    // Errors and the end of a run
+    // ==========================================================================
+
+    function void fail(string message);
+      error_count++;
+      if (error_count <= 25)
+        $display("ERROR cycle %0d (%0t): %s", cycle, $realtime, message);
+    endfunction
+
+    function void end_bench();
+      $display("FIGURE cycles %0d", cycle);
+      if (error_count == 0) begin
+        $display("BENCH PASS");
+      end else begin
+        $display("BENCH FAIL: %0d errors in test %s", error_count, test_name);
+        $error("testbench found %0d errors", error_count);
+      end
+      $finish;
+    endfunction
+
+    // ==========================================================================
+    // Core side, once a cycle at the falling edge
+    // ==========================================================================
+
+    function void core_step();
+      int transfers;
+      bit accepted;
+
+      cycle++;
+      transfers = 0;
+      accepted  = 0;
+
+      // reset forces every ready and valid low
+      if (vif.core_high_edges < 2) begin
+        if (cycle > 2 && (vif.seq_cmd_ready !== 1'b0 || vif.rd_valid !== '0 || vif.wr_ready !== '0))
+          fail("ready or valid output high while the core is in reset");
+        if (core_reset_cycles >= 2 && vif.seq_busy !== '0)
+          fail("vif.seq_busy not cleared in core reset");
+        core_reset_cycles++;
+        core_live_cycles = 0;
+        vif.wr_valid = '0;
+        for (int p = 0; p < READ_PORTS; p++)
+          was_waiting[p] = 0;
+        cumulative.push_back(total_transfers);
+        model.tick(cycle);
+        return;
+      end
+      core_reset_cycles = 0;
+      if (core_live_cycles == 0 && cycle > 2) begin
+        core_release_cycle = cycle;
+        first_cycle_checks++;
+        if (vif.seq_cmd_ready !== 1'b1 || vif.wr_ready !== '1)
+          fail("a ready output is low in the first cycle after core reset");
+      end
+      core_live_cycles++;
+      if ($isunknown({vif.seq_cmd_ready, vif.seq_busy, vif.rd_valid, vif.wr_ready}))
+        fail("unknown ready, valid or busy output");
+
+      observe_read_ports();
+      sequencer_step(accepted);
+      pipes_step(transfers);
+      writeback_step(transfers);
+      load_step(transfers);
+
+      // vif.seq_busy follows a waiting command
+      for (int p = 0; p < PIPES; p++)
+        if (vif.seq_busy[p] && !model.pipe_waiting(p))
+          fail($sformatf("vif.seq_busy[%0d] high with no command waiting for that pipe", p));
+
+      // throughput
+      total_transfers += transfers;
+      cumulative.push_back(total_transfers);
+      if (transfers == READ_PORTS + WRITE_PORTS) begin
+        if (all_ports_first < 0)
+          all_ports_first = cycle;
+        all_ports_last = cycle;
+      end
+
+      // watchdog
+      if (transfers > 0 || accepted)
+        last_progress = cycle;
+      if ((model.incomplete() > 0 || seq_queue.size() > 0) && cycle - last_progress > STALL_LIMIT) begin
+        fail($sformatf("no transfer for %0d cycles with %0d commands outstanding", STALL_LIMIT, model.incomplete()));
+        end_bench();
+      end
+
+      for (int p = 0; p < READ_PORTS; p++) begin
+        was_waiting[p] = vif.rd_valid[p] && !vif.rd_ready[p];
+        held_data[p]   = vif.rd_data[p];
+      end
+      model.tick(cycle);
+    endfunction
+
+    // --------------------------------------------------------------------------
+    // Read ports
+    // --------------------------------------------------------------------------
+
+    function void observe_read_ports();
+      for (int p = 0; p < READ_PORTS; p++) begin
+        if (was_waiting[p] && (vif.rd_valid[p] !== 1'b1 || vif.rd_data[p] !== held_data[p]))
+          fail($sformatf("R%0d dropped or changed an element before it was taken", p));
+        if (vif.rd_valid[p] && !model.expects_read(p))
+          fail($sformatf("R%0d presents an element with no stream", p));
+        if (vif.rd_valid[p] && !was_waiting[p]) begin
+          first_valid[p] = cycle;
+          if (request_armed && p == request_port) begin
+            request_armed = 0;
+            request_checks++;
+            if (cycle - request_accept > request_latency_max)
+              request_latency_max = cycle - request_accept;
+            if (cycle - request_accept > REQUEST_TO_OPERAND)
+              fail($sformatf("R%0d operand valid %0d cycles after the command", p, cycle - request_accept));
+          end
+        end
+      end
+      if (request_armed && cycle - request_accept > REQUEST_TO_OPERAND) begin
+        request_armed = 0;
+        fail($sformatf("R%0d no operand %0d cycles after a command on an idle lane", request_port, REQUEST_TO_OPERAND));
+      end
+    endfunction
+
+    // --------------------------------------------------------------------------
+    // Sequencer
+    // --------------------------------------------------------------------------
+
+    function void sequencer_step(output bit accepted);
+      command_t command;
+      bit       was_quiet;
+      int       id;
+
+      accepted = 0;
+      if (!seq_holding) begin
+        vif.seq_cmd_valid    = 0;
+        vif.seq_cmd_pipe     = 3'(random32());
+        vif.seq_cmd_src_a    = 5'(random32());
+        vif.seq_cmd_src_b    = 5'(random32());
+        vif.seq_cmd_src_c    = 5'(random32());
+        vif.seq_cmd_read_en  = 3'(random32());
+        vif.seq_cmd_dst      = 5'(random32());
+        vif.seq_cmd_write_en = 1'(random32());
+        vif.seq_cmd_count    = 7'(random32());
+        if (seq_queue.size() == 0 || seq_queue[0].not_before > cycle || !chance(seq_percent))
+          return;
+        command          = seq_queue[0];
+        vif.seq_cmd_valid    = 1;
+        vif.seq_cmd_pipe     = 3'(command.pipe);
+        vif.seq_cmd_src_a    = 5'(command.src_a);
+        vif.seq_cmd_src_b    = 5'(command.src_b);
+        vif.seq_cmd_src_c    = 5'(command.src_c);
+        vif.seq_cmd_read_en  = command.read_en;
+        vif.seq_cmd_dst      = 5'(command.dst);
+        vif.seq_cmd_write_en = command.write_en;
+        vif.seq_cmd_count    = 7'(command.count);
+        seq_holding      = 1;
+      end
+      if (!vif.seq_cmd_ready)
+        return;
+
+      command   = seq_queue.pop_front();
+      was_quiet = model.quiet(cycle) && bench_idle();
+      id        = model.accept(cycle, command.pipe, command.src_a, command.src_b, command.src_c,
+                               command.read_en, command.dst, command.write_en, command.count);
+      seq_holding = 0;
+      accepted    = 1;
+      if (command.pipe < PIPE_LOAD)
+        pipe_queue[command.pipe].push_back(id);
+      else if (command.pipe == PIPE_LOAD)
+        load_queue.push_back(id);
+      if (was_quiet && command.pipe < PIPE_LOAD) begin
+        request_armed  = 1;
+        request_port   = read_port(command.pipe, 0);
+        request_accept = cycle;
+      end
+    endfunction
+
+    // --------------------------------------------------------------------------
+    // Pipes that consume operands
+    // --------------------------------------------------------------------------
+
+    // An arithmetic pipe takes the operands of one element together.
+    function void pipes_step(inout int transfers);
+      for (int pipe = 0; pipe < PIPE_LOAD; pipe++) begin
+        vrf_command command;
+        bit         allow;
+        bit         all_valid;
+
+        for (int s = 0; s < 3; s++)
+          if (read_port(pipe, s) >= 0)
+            vif.rd_ready[read_port(pipe, s)] = 0;
+        allow = cycle >= pause_until[pipe] && chance(pipe_ready[pipe]);
+
+        if (pipe_queue[pipe].size() == 0) begin
+          for (int s = 0; s < 3; s++)
+            if (read_port(pipe, s) >= 0)
+              vif.rd_ready[read_port(pipe, s)] = allow;
+          continue;
+        end
+
+        command = model.get(pipe_queue[pipe][0]);
+        if (pauses[pipe].size() > 0 && pauses[pipe][0].id == command.id &&
+            pauses[pipe][0].element == pipe_element[pipe]) begin
+          pause_until[pipe] = cycle + pauses[pipe][0].cycles;
+          void'(pauses[pipe].pop_front());
+          allow = 0;
+        end
+
+        all_valid = 1;
+        for (int s = 0; s < 3; s++)
+          if (command.reads[s] && !vif.rd_valid[read_port(pipe, s)])
+            all_valid = 0;
+        for (int s = 0; s < 3; s++) begin
+          bit others_valid;
+          if (!command.reads[s])
+            continue;
+          others_valid = 1;
+          for (int t = 0; t < 3; t++)
+            if (t != s && command.reads[t] && !vif.rd_valid[read_port(pipe, t)])
+              others_valid = 0;
+          vif.rd_ready[read_port(pipe, s)] = allow && others_valid;
+        end
+        if (allow && all_valid)
+          take_element(pipe, command, transfers);
+      end
+    endfunction
+
+    function void take_element(int pipe, vrf_command command, inout int transfers);
+      logic [63:0] operand [3];
+      int          element;
+      int          late;
+
+      element = pipe_element[pipe];
+      for (int s = 0; s < 3; s++) begin
+        int         port;
+        read_info_t info;
+        string      message;
+        operand[s] = '0;
+        if (!command.reads[s])
+          continue;
+        port    = read_port(pipe, s);
+        message = model.check_read(port, vif.rd_data[port], first_valid[port], cycle, info);
+        if (message != "")
+          fail(message);
+        else if (info.id != command.id || info.element != element)
+          fail($sformatf("R%0d element %0d of command %0d taken with element %0d of command %0d",
+                         port, info.element, info.id, element, command.id));
+        timing_checks(port, info);
+        operand[s]         = vif.rd_data[port];
+        last_present[port] = first_valid[port];
+        last_id[port]      = info.id;
+        transfers++;
+      end
+
+      if (!take_first.exists(command.id))
+        take_first[command.id] = cycle;
+      take_last[command.id] = cycle;
+
+      if (command.writes) begin
+        result_t result;
+        late = late_percent > 0 && chance(late_percent) ? random_range(1, 3) : 0;
+        result.data = pipe_result(pipe, command.id, element, operand[0], operand[1], operand[2]);
+        result.due  = cycle + pipe_latency(pipe) + late;
+        results[write_port(pipe)].push_back(result);
+      end
+
+      pipe_element[pipe]++;
+      if (pipe_element[pipe] == command.count) begin
+        pipe_element[pipe] = 0;
+        void'(pipe_queue[pipe].pop_front());
+      end
+    endfunction
+
+    // Latency rules of chained reads, checked on each taken element
+    function void timing_checks(int port, read_info_t info);
+      int present;
+      present = first_valid[port];
+
+      if (info.producer >= 0 && info.producer_pipe == PIPE_LOAD) begin
+        if (info.group_done < 0)
+          fail($sformatf("R%0d element %0d presented before its load group was complete", port, info.element));
+        else if (present < info.group_done + LOAD_TO_FOLLOWER)
+          fail($sformatf("R%0d element %0d presented %0d cycles after the last load element of its group",
+                         port, info.element, present - info.group_done));
+        if (info.group_done >= 0 && present - info.group_done < group_latency_min)
+          group_latency_min = present - info.group_done;
+      end
+
+      if (info.id == group_reader && info.producer == group_writer && info.group_done >= 0) begin
+        int bound;
+        bit applies;
+        bound   = info.group_done + LOAD_TO_FOLLOWER + info.element % 4;
+        applies = 1;
+        if (info.element > 0 && last_id[port] == info.id && last_present[port] + 1 > bound)
+          bound = last_present[port] + 1;
+        if (info.element == 0 && model.get(info.id).accept_cycle + 2 > info.group_done)
+          applies = 0;
+        if (applies) begin
+          group_checks++;
+          if (present > bound)
+            fail($sformatf("R%0d load follower element %0d presented in cycle %0d, due by %0d",
+                           port, info.element, present, bound));
+        end
+      end
+
+      if (info.id == chain_reader && info.producer == chain_writer && info.element > 0 &&
+          last_id[port] == info.id && info.delivered >= 0 && last_present[port] <= info.delivered + 2) begin
+        chain_checks++;
+        if (present - info.delivered > chain_latency_max)
+          chain_latency_max = present - info.delivered;
+        if (present > info.delivered + WRITE_TO_READER)
+          fail($sformatf("R%0d chained element %0d presented %0d cycles after its write-back",
+                         port, info.element, present - info.delivered));
+      end
+    endfunction
+
+    // --------------------------------------------------------------------------
+    // Write-backs and the load unit
+    // --------------------------------------------------------------------------
+
+    function void writeback_step(inout int transfers);
+      for (int w = 0; w < W_LOAD; w++) begin
+        vif.wr_valid[w] = 0;
+        vif.wr_data[w]  = random64();
+        if (results[w].size() == 0 || results[w][0].due > cycle)
+          continue;
+        vif.wr_valid[w] = 1;
+        vif.wr_data[w]  = results[w][0].data;
+        if (vif.wr_ready[w])
+          deliver(w, transfers);
+      end
+    endfunction
+
+    function void load_step(inout int transfers);
+      int id;
+      vif.wr_valid[W_LOAD] = 0;
+      vif.wr_data[W_LOAD]  = random64();
+      if (load_queue.size() == 0)
+        return;
+      id = load_queue[0];
+      if (!load_holding && pauses[PIPE_LOAD].size() > 0 && pauses[PIPE_LOAD][0].id == id &&
+          pauses[PIPE_LOAD][0].element == load_element) begin
+        pause_until[PIPE_LOAD] = cycle + pauses[PIPE_LOAD][0].cycles;
+        void'(pauses[PIPE_LOAD].pop_front());
+      end
+      if (!load_holding && (cycle < pause_until[PIPE_LOAD] || !chance(load_percent)))
+        return;
+      load_holding     = 1;
+      vif.wr_valid[W_LOAD] = 1;
+      vif.wr_data[W_LOAD]  = load_word(id, load_element);
+      if (!vif.wr_ready[W_LOAD])
+        return;
+      load_holding = 0;
+      deliver(W_LOAD, transfers);
+      load_element++;
+      if (load_element == model.get(id).count) begin
+        load_element = 0;
+        void'(load_queue.pop_front());
+      end
+    endfunction
+
+    function void deliver(int w, inout int transfers);
+      string message;
+      int    id;
+      int    element;
+      message = model.check_write(w, vif.wr_data[w], cycle, id, element);
+      if (message != "")
+        fail(message);
+      if (w < W_LOAD)
+        void'(results[w].pop_front());
+      if (id >= 0) begin
+        if (!write_first.exists(id))
+          write_first[id] = cycle;
+        write_last[id] = cycle;
+      end
+      transfers++;
+    endfunction
+
+    function bit bench_idle();
+      bit idle;
+      idle = seq_queue.size() == 0 && !seq_holding && load_queue.size() == 0;
+      for (int p = 0; p < PIPE_LOAD; p++)
+        if (pipe_queue[p].size() > 0)
+          idle = 0;
+      for (int w = 0; w < W_LOAD; w++)
+        if (results[w].size() > 0)
+          idle = 0;
+      return idle;
+    endfunction
+
+    // Everything in flight is lost with the core reset.
+    function void flush_core();
+      model.core_reset(cycle);
+      seq_queue.delete();
+      seq_holding   = 0;
+      vif.seq_cmd_valid = 0;
+      for (int p = 0; p < PIPE_LOAD; p++) begin
+        pipe_queue[p].delete();
+        pipe_element[p] = 0;
+      end
+      for (int p = 0; p <= PIPE_LOAD; p++)
+        pauses[p].delete();
+      for (int w = 0; w < W_LOAD; w++)
+        results[w].delete();
+      load_queue.delete();
+      load_element  = 0;
+      load_holding  = 0;
+      vif.wr_valid      = '0;
+      request_armed = 0;
+      chain_reader  = -1;
+      group_reader  = -1;
+    endfunction
+
+    // ==========================================================================
+    // Ring side, once a ring cycle at the falling edge
+    // ==========================================================================
+
+    ring_request_t ring_tx [$];
+    ring_result_t  ring_results [int];
+    int            ring_next_tag;
+    ring_packet_t  ring_last_in;
+    bit            ring_last_live;
+    bit            ring_last_ours;
+    ring_request_t ring_last_request;
+    bit            ring_holding;
+    ring_request_t ring_held;
+    int            ring_traffic;
+    bit            ring_insist;
+    int            ring_cycle;
+    int            ring_bounces;
+    int            ring_responses;
+
+    function ring_packet_t ring_out_packet();
+      return {vif.ring_out_valid, vif.ring_out_resp, vif.ring_out_write, vif.ring_out_error,
+              vif.ring_out_node, vif.ring_out_addr, vif.ring_out_data};
+    endfunction
+
+    function ring_packet_t random_packet(bit valid);
+      ring_packet_t packet;
+      packet       = {random32(), random32()};
+      packet.valid = valid;
+      if (valid && !packet.resp && packet.node == NODE_ID)
+        packet.node = NODE_ID + 6'd1;
+      return packet;
+    endfunction
+
+    function void ring_step();
+      ring_packet_t out;
+      ring_packet_t packet;
+      bit           live;
+
+      ring_cycle++;
+      live = vif.ring_high_edges >= 2;
+      out  = ring_out_packet();
+
+      if (!live) begin
+        if (ring_cycle > 2 && out.valid !== 1'b0)
+          fail("ring_out valid while the ring is in reset");
+        if (ring_holding)
+          ring_lose(ring_held);
+        if (ring_last_ours)
+          ring_lose(ring_last_request);
+        ring_holding   = 0;
+        ring_last_ours = 0;
+        ring_last_live = 0;
+        vif.ring_in        = random_packet(chance(50));
+        return;
+      end
+
+      if ($isunknown(out.valid))
+        fail("ring_out valid is unknown");
+      else if (!ring_last_live) begin
+        if (out.valid)
+          fail("ring_out carries a packet captured in ring reset");
+      end else if (ring_last_in.valid && !(ring_last_in.resp == 0 && ring_last_in.node == NODE_ID)) begin
+        if (out !== ring_last_in)
+          fail($sformatf("ring packet %h left as %h", ring_last_in, out));
+      end else if (ring_last_in.valid) begin
+        if (out === ring_last_in) begin
+          ring_bounces++;
+          if (!ring_holding)
+            fail("request to this node passed on while the node held none");
+          if (ring_last_ours)
+            ring_tx.push_front(ring_last_request);
+        end else begin
+          if (out.valid)
+            ring_response(out);
+          if (ring_holding)
+            fail("request taken while the node held an earlier one");
+          ring_holding = 1;
+          ring_held    = ring_last_request;
+          ring_results[ring_held.tag].taken      = 1;
+          ring_results[ring_held.tag].taken_time = $realtime;
+        end
+      end else if (out.valid)
+        ring_response(out);
+
+      // next packet onto the ring
+      ring_last_ours = 0;
+      if (ring_tx.size() > 0 && ring_tx[0].not_before <= ring_cycle &&
+          (ring_tx[0].foreign || ring_insist || !ring_holding)) begin
+        ring_request_t request;
+        request      = ring_tx.pop_front();
+        packet       = random_packet(1);
+        packet.resp  = 0;
+        packet.write = request.write;
+        packet.addr  = request.addr;
+        packet.data  = request.data;
+        if (!request.foreign) begin
+          packet.node                = NODE_ID;
+          request.epoch              = core_epoch;
+          request.core_reset_at_send = !vif.core_rst_n;
+          request.core_reset_age     = $realtime - core_reset_time;
+          request.quiet_at_send      = model.quiet(cycle) && bench_idle();
+          request.exact_at_send      = model.predict(request.addr, request.quiet_at_send, request.value_at_send);
+          if (request.write)
+            model.write_sent(request.addr, request.quiet_at_send);
+          ring_last_ours    = 1;
+          ring_last_request = request;
+        end
+      end else
+        packet = random_packet(chance(ring_traffic));
+      vif.ring_in        = packet;
+      ring_last_in   = packet;
+      ring_last_live = 1;
+    endfunction
+
+    function void ring_lose(ring_request_t request);
+      ring_results[request.tag].done = 1;
+      ring_results[request.tag].lost = 1;
+      if (request.write)
+        model.write_lost(request.addr, request.data);
+    endfunction
+
+    function void ring_response(ring_packet_t out);
+      ring_request_t request;
+      if (!ring_holding) begin
+        fail($sformatf("ring packet %h inserted with no request held", out));
+        return;
+      end
+      request      = ring_held;
+      ring_holding = 0;
+      ring_responses++;
+      if (out.resp !== 1'b1 || out.node !== NODE_ID || out.write !== request.write || out.addr !== request.addr ||
+          $isunknown(out.error) || (request.write && out.data !== '0))
+        fail($sformatf("ring response %h does not match request write %0d addr %h", out, request.write, request.addr));
+      ring_results[request.tag].done  = 1;
+      ring_results[request.tag].error = out.error;
+      ring_results[request.tag].data  = out.data;
+      check_register_response(request, out.error, out.data);
+    endfunction
+
+    // A core reset during a request allows an error response.
+    function void check_register_response(ring_request_t request, logic error, logic [31:0] data);
+      bit    overlap;
+      bit    must_error;
+      bit    quiet_now;
+      string message;
+
+      overlap    = request.core_reset_at_send || core_epoch != request.epoch || !vif.core_rst_n;
+      must_error = request.core_reset_at_send && core_epoch == request.epoch && !vif.core_rst_n &&
+                   request.core_reset_age > 3 * RING_PERIOD_NS;
+      quiet_now  = model.quiet(cycle) && bench_idle() && request.quiet_at_send;
+
+      if (!model.mapped(request.addr)) begin
+        if (error !== 1'b1)
+          fail($sformatf("request to unmapped address %h answered without error", request.addr));
+        return;
+      end
+      if (must_error) begin
+        if (error !== 1'b1)
+          fail($sformatf("request to %h answered without error while the core is in reset", request.addr));
+        return;
+      end
+      if (overlap) begin
+        if (error === 1'b1 || request.write)
+          return;
+        if (request.exact_at_send && data !== request.value_at_send)
+          fail($sformatf("good response across a core reset reads %h from %h, expected %h",
+                         data, request.addr, request.value_at_send));
+        return;
+      end
+      if (error !== 1'b0) begin
+        fail($sformatf("error response to register %h", request.addr));
+        return;
+      end
+      if (request.write)
+        model.write_done(request.addr, request.data);
+      else begin
+        message = model.check_register(request.addr, data, quiet_now);
+        if (message != "")
+          fail(message);
+      end
+    endfunction
+
+    // ==========================================================================
+    // Ring requests from the tests
+    // ==========================================================================
+
+    function int ring_send(bit write, logic [7:0] addr, logic [31:0] data, int delay = 0);
+      ring_request_t request;
+      int            tag;
+      tag                = ring_next_tag++;
+      request            = '{default: 0};
+      request.tag        = tag;
+      request.write      = write;
+      request.addr       = addr;
+      request.data       = data;
+      request.not_before = ring_cycle + delay;
+      ring_results[tag]  = '{default: 0};
+      ring_tx.push_back(request);
+      return tag;
+    endfunction
+
+    task automatic ring_wait(int tag, output ring_result_t result);
+      for (int t = 0; !ring_results[tag].done; t++) begin
+        if (t > RING_TIMEOUT) begin
+          fail($sformatf("no response to ring request %0d", tag));
+          end_bench();
+        end
+        @(ring_done);
+      end
+      result = ring_results[tag];
+    endtask
+
+    task automatic csr_write(logic [7:0] addr, logic [31:0] data);
+      ring_result_t result;
+      ring_wait(ring_send(1, addr, data), result);
+    endtask
+
+    task automatic csr_read(logic [7:0] addr, output logic [31:0] data);
+      ring_result_t result;
+      ring_wait(ring_send(0, addr, addr), result);
+      data = result.data;
+    endtask
+
+    // ==========================================================================
+    // Commands from the tests
+    // ==========================================================================
+
+    function void issue(int pipe, int src_a, int src_b, int src_c, bit [2:0] read_en,
+                                  int dst, bit write_en, int count, int not_before = 0);
+      command_t command;
+      command.pipe       = pipe;
+      command.src_a      = src_a;
+      command.src_b      = src_b;
+      command.src_c      = src_c;
+      command.read_en    = read_en;
+      command.dst        = dst;
+      command.write_en   = write_en;
+      command.count      = count;
+      command.not_before = not_before;
+      seq_queue.push_back(command);
+    endfunction
+
+    // Fields that a pipe ignores are filled at random.
+    function void issue_load(int dst, int count);
+      issue(PIPE_LOAD, random_range(0, 31), random_range(0, 31), random_range(0, 31),
+            3'(random32()), dst, 1, count);
+    endfunction
+
+    function void issue_store(int src, int count);
+      issue(PIPE_STORE, src, random_range(0, 31), random_range(0, 31),
+            {2'(random32()), 1'b1}, random_range(0, 31), 1'(random32()), count);
+    endfunction
+
+    function void issue_mask(int src, int count);
+      issue(PIPE_MASK, src, random_range(0, 31), random_range(0, 31),
+            {2'(random32()), 1'b1}, random_range(0, 31), 1'(random32()), count);
+    endfunction
+
+    function void issue_fma(int pipe, int a, int b, int c, bit [2:0] read_en,
+                                      int dst, bit write_en, int count);
+      issue(pipe, a, b, c, read_en | 3'b001, dst, write_en, count);
+    endfunction
+
+    function void issue_alu(int a, int b, bit [1:0] read_en, int dst, bit write_en, int count);
+      issue(PIPE_ALU, a, b, random_range(0, 31), {1'(random32()), read_en | 2'b01}, dst, write_en, count);
+    endfunction
+
+    function int pick_count();
+      case (random_range(0, 9))
+        0:       return 1;
+        1:       return 8;
+        2:       return 64;
+        3:       return random_range(1, 4);
+        4:       return random_range(5, 17);
+        5:       return random_range(60, 64);
+        default: return random_range(1, 64);
+      endcase
+    endfunction
+
+    function void issue_random(int registers = 32);
+      int       pipe;
+      int       src [3];
+      bit [2:0] read_en;
+      int       dst;
+      int       roll;
+      int       count;
+      roll = random_range(0, 99);
+      pipe = roll < 18 ? PIPE_FMA0 : roll < 36 ? PIPE_FMA1 : roll < 54 ? PIPE_ALU :
+             roll < 64 ? PIPE_MASK : roll < 77 ? PIPE_STORE : roll < 97 ? PIPE_LOAD : random_range(6, 7);
+      for (int s = 0; s < 3; s++)
+        src[s] = random_range(0, registers - 1);
+      if (chance(25))
+        src[1] = chance(50) ? src[0] : (src[0] + 16) % 32;
+      if (chance(15))
+        src[2] = chance(50) ? src[0] : src[1];
+      dst     = random_range(0, registers - 1);
+      read_en = {1'(random32()), 1'(random32()), 1'b1};
+      count   = pick_count();
+      case (pipe)
+        PIPE_FMA0, PIPE_FMA1: issue_fma(pipe, src[0], src[1], src[2], read_en, dst, chance(85), count);
+        PIPE_ALU:             issue_alu(src[0], src[1], read_en[1:0], dst, chance(85), count);
+        PIPE_MASK:            issue_mask(src[0], count);
+        PIPE_STORE:           issue_store(src[0], count);
+        PIPE_LOAD:            issue_load(dst, count);
+        default:              issue(pipe, src[0], src[1], src[2], read_en, dst, 1, count);
+      endcase
+    endfunction
+
+    function void pause(int pipe, int id, int element, int cycles);
+      pause_t entry;
+      entry.id      = id;
+      entry.element = element;
+      entry.cycles  = cycles;
+      pauses[pipe].push_back(entry);
+    endfunction
+
+    // --------------------------------------------------------------------------
+    // Traffic settings
+    // --------------------------------------------------------------------------
+
+    function void set_traffic(int ready, int load, int late, int gap);
+      for (int p = 0; p < PIPE_LOAD; p++)
+        pipe_ready[p] = ready;
+      load_percent = load;
+      late_percent = late;
+      seq_percent  = 100 - gap;
+    endfunction
+
+    function void random_traffic();
+      for (int p = 0; p < PIPE_LOAD; p++)
+        pipe_ready[p] = chance(30) ? 100 : random_range(25, 95);
+      load_percent = chance(30) ? 100 : random_range(30, 95);
+      late_percent = chance(50) ? 0 : random_range(5, 30);
+      seq_percent  = random_range(40, 100);
+    endfunction
+
+    // ==========================================================================
+    // Common steps
+    // ==========================================================================
+
+    task automatic wait_cycles(int cycles);
+      repeat (cycles) @(core_done);
+    endtask
+
+    task automatic wait_quiet(int limit = 30000);
+      int start;
+      start = cycle;
+      while (!(bench_idle() && model.quiet(cycle))) begin
+        if (cycle - start > limit) begin
+          fail("the lane did not become idle");
+          end_bench();
+        end
+        @(core_done);
+      end
+    endtask
+
+    task automatic wait_issued();
+      while (seq_queue.size() > 0 || seq_holding)
+        @(core_done);
+    endtask
+
+    task automatic load_registers(int first, int last);
+      set_traffic(100, 100, 0, 0);
+      for (int r = first; r <= last; r++)
+        issue_load(r, ELEMENTS);
+      wait_quiet();
+    endtask
+
+    task automatic check_registers(int first, int last);
+      set_traffic(100, 100, 0, 0);
+      for (int r = first; r <= last; r++)
+        issue_store(r, ELEMENTS);
+      wait_quiet();
+    endtask
+
+    task automatic start_counting();
+      wait_quiet();
+      csr_write(CSR_CONTROL, 32'h1);
+      csr_write(CSR_BANK_ACCESSES, 32'h0);
+      csr_write(CSR_CONFLICT_STALLS, 32'h0);
+      csr_write(CSR_CHAIN_STALLS, 32'h0);
+    endtask
+
+    task automatic read_registers(output logic [31:0] values [5]);
+      wait_quiet();
+      for (int a = 0; a < 5; a++)
+        csr_read(8'(a), values[a]);
+    endtask
+
+    // Core reset asserted between clock edges, released after a falling edge
+    task automatic core_reset_pulse(int hold_cycles);
+      @(posedge vif.core_clk);
+      #(period_ns / 4.0);
+      vif.core_rst_n      = 0;
+      core_epoch++;
+      core_reset_time = $realtime;
+      flush_core();
+      wait_cycles(hold_cycles);
+      vif.core_rst_n = 1;
+    endtask
+
+    task automatic ring_reset_pulse(int hold_cycles, real offset_ns);
+      @(posedge vif.ring_clk);
+      #(offset_ns);
+      vif.ring_rst_n = 0;
+      repeat (hold_cycles) @(ring_done);
+      vif.ring_rst_n = 1;
+    endtask
+
+    // ==========================================================================
+    // Tests
+    // ==========================================================================
+
+    // --------------------------------------------------------------------------
+    // Sustained workload
+    // --------------------------------------------------------------------------
+
+    // Every pipe gets back-to-back commands of 64 elements. Read registers and
+    // write register pairs are chosen so that the 13 streams with a fixed slot
+    // sit in distinct slots when the pipes start one cycle apart, and each pipe
+    // alternates between registers congruent modulo 16 to keep its slots. The
+    // load stream takes one of the three slots left free.
+    task automatic test_workload();
+      localparam int ROUNDS = 6;
+      int   start;
+      int   finish;
+      real  window_rate;
+      real  run_rate;
+
+      load_registers(4, 6);
+      load_registers(8, 8);
+      load_registers(11, 11);
+      load_registers(13, 13);
+      load_registers(15, 15);
+      load_registers(20, 22);
+      start_counting();
+
+      set_traffic(100, 100, 0, 0);
+      all_ports_first = -1;
+      all_ports_last  = -1;
+      start = cycle;
+      for (int round = 0; round < ROUNDS; round++) begin
+        int pair;
+        pair = (round % 2) * 16;
+        issue_fma(PIPE_FMA0, 4, 5, 6, 3'b111, pair + 0, 1, ELEMENTS);
+        issue_fma(PIPE_FMA1, 8, 11, 13, 3'b111, pair + 2, 1, ELEMENTS);
+        issue_alu(15, 20, 2'b11, pair + 3, 1, ELEMENTS);
+        issue_mask(22, ELEMENTS);
+        issue_store(21, ELEMENTS);
+        issue_load(pair + 1, ELEMENTS);
+      end
+      wait_quiet();
+      finish = cycle;
+      while (finish > start && cumulative[finish - 1] == cumulative[finish - 2])
+        finish--;
+
+      if (all_ports_first < 0) begin
+        window_rate = 0.0;
+        fail("no cycle with all 14 ports transferring");
+      end else
+        window_rate = real'(cumulative[all_ports_last - 1] - cumulative[all_ports_first - 2]) /
+                      real'(all_ports_last - all_ports_first + 1);
+      run_rate = real'(cumulative[finish - 1] - cumulative[start - 1]) / real'(finish - start);
+      $display("workload: window cycles %0d to %0d, run cycles %0d to %0d",
+               all_ports_first, all_ports_last, start + 1, finish);
+      $display("FIGURE accesses_per_cycle %0.3f", window_rate);
+      $display("FIGURE accesses_per_cycle_run %0.3f", run_rate);
+      finish_counters();
+    endtask
+
+    // Counters at the end of a test, with no event possible from stalls
+    task automatic finish_counters(bit conflicts_free = 0, bit chains_free = 0);
+      logic [31:0] values [5];
+      wait_quiet();
+      if (conflicts_free)
+        model.expect_no_events(1);
+      if (chains_free)
+        model.expect_no_events(2);
+      read_registers(values);
+      $display("counters: bank accesses %0d, conflict stalls %0d, chain stalls %0d",
+               values[CSR_BANK_ACCESSES], values[CSR_CONFLICT_STALLS], values[CSR_CHAIN_STALLS]);
+    endtask
+
+    // --------------------------------------------------------------------------
+    // Random traffic with back-pressure on every port
+    // --------------------------------------------------------------------------
+
+    task automatic test_random();
+      load_registers(0, 31);
+      start_counting();
+      ring_traffic = 30;
+      for (int phase = 0; phase < 4; phase++) begin
+        logic [31:0] value;
+        random_traffic();
+        for (int n = 0; n < 45; n++) begin
+          issue_random();
+          if (n % 15 == 7) begin
+            wait_issued();
+            csr_read(8'(random_range(0, 4)), value);
+          end
+        end
+        wait_issued();
+      end
+      wait_quiet();
+      finish_counters();
+      check_registers(0, 31);
+    endtask
+
+    // --------------------------------------------------------------------------
+    // Bank conflicts and congruent operands
+    // --------------------------------------------------------------------------
+
+    task automatic run_alone(int pipe, int a, int b, int c, bit [2:0] read_en, int dst);
+      int id;
+      int d;
+      int span;
+      int bound;
+      int src [3];
+      wait_quiet();
+      id = model.next_id();
+      if (pipe == PIPE_ALU)
+        issue_alu(a, b, read_en[1:0], dst, 1, ELEMENTS);
+      else
+        issue_fma(pipe, a, b, c, read_en, dst, 1, ELEMENTS);
+      wait_quiet();
+      src  = '{a, b, c};
+      d    = max_offset(pipe, src, model.get(id).read_en);
+      span = take_last[id] - take_first[id];
+      bound = ((ELEMENTS - 1) * (4 + d) + SKEW_DEPTH_MIN) / (SKEW_DEPTH_MIN + 1) + 3;
+      $display("congruent: pipe %0d v%0d v%0d v%0d offset %0d, 64 elements taken in %0d cycles",
+               pipe, a, b, c, d, span + 1);
+      if (span > bound)
+        fail($sformatf("command %0d took %0d cycles for 64 elements, bound %0d", id, span + 1, bound + 1));
+    endtask
+
+    task automatic test_conflict();
+      int mask_id;
+      int reads [$];
+      int next_write;
+      logic [31:0] value;
+
+      load_registers(0, 15);
+
+      // the same register or congruent registers on two or three ports
+      run_alone(PIPE_FMA0, 7, 7, 7, 3'b111, 20);
+      run_alone(PIPE_FMA1, 3, 19, 3, 3'b111, 21);
+      run_alone(PIPE_ALU, 9, 9, 0, 3'b011, 22);
+      run_alone(PIPE_FMA0, 1, 17, 2, 3'b111, 23);
+      run_alone(PIPE_FMA1, 5, 6, 21, 3'b111, 24);
+      run_alone(PIPE_FMA0, 10, 0, 26, 3'b101, 25);
+      run_alone(PIPE_FMA1, 12, 12, 0, 3'b011, 26);
+      check_registers(20, 26);
+
+      // two streams in neighbouring slots: a stalled older stream collides
+      start_counting();
+      set_traffic(100, 100, 0, 0);
+      mask_id = model.next_id();
+      issue_mask(0, ELEMENTS);
+      issue_store(0, ELEMENTS);
+      pause(PIPE_MASK, mask_id, 10, 2);
+      pause(PIPE_MASK, mask_id, 30, 2);
+      pause(PIPE_MASK, mask_id, 50, 2);
+      wait_quiet();
+      csr_read(CSR_CONFLICT_STALLS, value);
+      if (value == 0)
+        fail("no conflict stall counted for two streams sharing a slot");
+
+      // a nearly full slot map with no loads and no dependencies must not conflict
+      start_counting();
+      next_write = 16;
+      for (int round = 0; round < 5; round++) begin
+        for (int pipe = 0; pipe < PIPE_LOAD; pipe++) begin
+          int src [3];
+          int count;
+          reads.delete();
+          for (int s = 0; s < 3; s++) begin
+            do
+              src[s] = random_range(0, 15);
+            while (src[s] inside {reads});
+            reads.push_back(src[s]);
+          end
+          count = round == 0 ? ELEMENTS : random_range(24, 64);
+          case (pipe)
+            PIPE_FMA0, PIPE_FMA1: issue_fma(pipe, src[0], src[1], src[2], 3'b111, next_write, 1, count);
+            PIPE_ALU:             issue_alu(src[0], src[1], 2'b11, next_write, 1, count);
+            PIPE_MASK:            issue_mask(src[0], count);
+            default:              issue_store(src[0], count);
+          endcase
+          if (pipe <= PIPE_ALU)
+            next_write = next_write == 31 ? 16 : next_write + 1;
+        end
+      end
+      wait_quiet();
+      for (int id = mask_id + 2; id < model.next_id(); id++)
+        if (model.get(id).pipe < PIPE_LOAD && model.get(id).pipe != PIPE_LOAD &&
+            take_last[id] - take_first[id] != model.get(id).count - 1)
+          fail($sformatf("command %0d on a full slot map took %0d cycles for %0d elements",
+                         id, take_last[id] - take_first[id] + 1, model.get(id).count));
+      finish_counters(1, 0);
+    endtask
+
+    // --------------------------------------------------------------------------
+    // Back-to-back commands on every pipe
+    // --------------------------------------------------------------------------
+
+    task automatic back_to_back(int pipe, int a, int b, int c, int dst);
+      int first;
+      int span;
+      int pair;
+      logic [31:0] status;
+      wait_quiet();
+      first = model.next_id();
+      for (int n = 0; n < 4; n++) begin
+        pair = (n % 2) * 16;
+        case (pipe)
+          PIPE_FMA0, PIPE_FMA1: issue_fma(pipe, a + pair, b + pair, c + pair, 3'b111, dst + pair, 1, ELEMENTS);
+          PIPE_ALU:             issue_alu(a + pair, b + pair, 2'b11, dst + pair, 1, ELEMENTS);
+          PIPE_MASK:            issue_mask(a + pair, ELEMENTS);
+          PIPE_STORE:           issue_store(a + pair, ELEMENTS);
+          default:              issue_load(dst + pair, ELEMENTS);
+        endcase
+      end
+
+      // the third command waits at the head while the first runs
+      while (!(take_first.exists(first) || write_first.exists(first)))
+        @(core_done);
+      wait_cycles(20);
+      if (vif.seq_busy[pipe] !== 1'b1)
+        fail($sformatf("vif.seq_busy[%0d] low while a command for that pipe waits", pipe));
+      wait_quiet();
+
+      if (pipe == PIPE_LOAD)
+        span = write_last[first + 3] - write_first[first];
+      else
+        span = take_last[first + 3] - take_first[first];
+      $display("back-to-back: pipe %0d, 256 elements in %0d cycles", pipe, span + 1);
+      if (span != 4 * ELEMENTS - 1)
+        fail($sformatf("pipe %0d took %0d cycles for four back-to-back commands of 64", pipe, span + 1));
+      if (pipe <= PIPE_ALU && write_last[first + 3] - write_first[first] != 4 * ELEMENTS - 1)
+        fail($sformatf("pipe %0d write-backs of four commands spread over %0d cycles",
+                       pipe, write_last[first + 3] - write_first[first] + 1));
+    endtask
+
+    task automatic test_back_to_back();
+      int          first;
+      logic [31:0] status;
+      ring_result_t result;
+
+      load_registers(0, 15);
+      back_to_back(PIPE_FMA0, 1, 2, 3, 4);
+      back_to_back(PIPE_FMA1, 5, 6, 7, 8);
+      back_to_back(PIPE_ALU, 9, 10, 0, 11);
+      back_to_back(PIPE_MASK, 12, 0, 0, 0);
+      back_to_back(PIPE_STORE, 13, 0, 0, 0);
+      back_to_back(PIPE_LOAD, 0, 0, 0, 14);
+
+      // a waiting command shows in STATUS
+      wait_quiet();
+      first = model.next_id();
+      issue_store(1, ELEMENTS);
+      issue_store(2, 8);
+      pause(PIPE_STORE, first, 2, 400);
+      while (!take_first.exists(first))
+        @(core_done);
+      wait_cycles(10);
+      csr_read(CSR_STATUS, status);
+      if (status[PIPE_STORE] !== 1'b1 || status[6] !== 1'b0)
+        fail($sformatf("STATUS reads %h while a store command waits", status));
+      wait_quiet();
+
+      // short commands on every pipe at once
+      for (int n = 0; n < 60; n++) begin
+        int count;
+        count = chance(50) ? 1 : 8;
+        case (n % 6)
+          0: issue_fma(PIPE_FMA0, random_range(0, 15), random_range(0, 15), random_range(0, 15), 3'b111, random_range(16, 31), 1, count);
+          1: issue_fma(PIPE_FMA1, random_range(0, 15), random_range(0, 15), random_range(0, 15), 3'b111, random_range(16, 31), 1, count);
+          2: issue_alu(random_range(0, 15), random_range(0, 15), 2'b11, random_range(16, 31), 1, count);
+          3: issue_mask(random_range(0, 31), count);
+          4: issue_store(random_range(0, 31), count);
+          default: issue_load(random_range(0, 15), count);
+        endcase
+      end
+      wait_quiet();
+      check_registers(0, 31);
+    endtask
+
+    // --------------------------------------------------------------------------
+    // Element counts 1, 8 and 64 and context reuse
+    // --------------------------------------------------------------------------
+
+    task automatic test_counts();
+      int first;
+      load_registers(0, 31);
+      start_counting();
+
+      // load of one element, then a store of the whole register
+      set_traffic(100, 100, 0, 0);
+      issue_load(5, 1);
+      issue_store(5, ELEMENTS);
+      issue_mask(5, 1);
+      wait_quiet();
+
+      // writer of 8 with a follower of 64, writer of 64 with a follower of 1
+      issue_alu(20, 21, 2'b11, 6, 1, 8);
+      issue_fma(PIPE_FMA0, 6, 7, 8, 3'b111, 22, 1, ELEMENTS);
+      load_percent = 40;
+      issue_load(9, ELEMENTS);
+      issue_store(9, 1);
+      issue_fma(PIPE_FMA1, 13, 0, 0, 3'b001, 14, 1, 1);
+      issue_alu(14, 23, 2'b11, 15, 1, 8);
+      issue_mask(15, ELEMENTS);
+      wait_quiet();
+
+      // a load context is reused while followers of its first use wait
+      load_percent = 100;
+      first = model.next_id();
+      issue_load(10, 1);
+      issue_store(10, ELEMENTS);
+      issue_load(11, 1);
+      issue_load(12, ELEMENTS);
+      issue_mask(12, 8);
+      issue_load(10, 8);
+      issue_store(10, 8);
+      pause(PIPE_LOAD, first, 0, 40);
+      pause(PIPE_STORE, first + 1, 1, 30);
+      wait_quiet();
+
+      // mixed counts across writers and followers
+      random_traffic();
+      for (int n = 0; n < 50; n++) begin
+        int counts [3];
+        int reg_a;
+        counts = '{1, 8, 64};
+        reg_a  = random_range(0, 31);
+        case (random_range(0, 3))
+          0: issue_load(reg_a, counts[random_range(0, 2)]);
+          1: issue_alu(random_range(0, 31), random_range(0, 31), 2'b11, reg_a, 1, counts[random_range(0, 2)]);
+          2: issue_fma(PIPE_FMA0, random_range(0, 31), random_range(0, 31), random_range(0, 31), 3'b111, reg_a, 1, counts[random_range(0, 2)]);
+          default: issue_fma(PIPE_FMA1, random_range(0, 31), random_range(0, 31), random_range(0, 31), 3'b011, reg_a, 1, counts[random_range(0, 2)]);
+        endcase
+        case (random_range(0, 2))
+          0: issue_store(reg_a, counts[random_range(0, 2)]);
+          1: issue_mask(reg_a, counts[random_range(0, 2)]);
+          default: issue_alu(reg_a, random_range(0, 31), 2'b11, random_range(0, 31), 1, counts[random_range(0, 2)]);
+        endcase
+      end
+      wait_quiet();
+      finish_counters();
+      check_registers(0, 31);
+    endtask
+
+    // --------------------------------------------------------------------------
+    // Chaining through the bypass
+    // --------------------------------------------------------------------------
+
+    // The destination is 12 or 13 registers above the source modulo 16, so the
+    // writer's own read group never meets its write stream on a bank, whatever
+    // the pauses do to the distance between them.
+    task automatic chain(int writer_pipe, int a, int b, int c, bit [2:0] read_en, int dst, int reader_pipe);
+      int          writer;
+      int          reader;
+      logic [31:0] value;
+      start_counting();
+      set_traffic(100, 100, 0, 0);
+      writer = model.next_id();
+      reader = writer + 1;
+      if (writer_pipe == PIPE_ALU)
+        issue_alu(a, b, read_en[1:0], dst, 1, ELEMENTS);
+      else
+        issue_fma(writer_pipe, a, b, c, read_en, dst, 1, ELEMENTS);
+      if (reader_pipe == PIPE_STORE)
+        issue_store(dst, ELEMENTS);
+      else
+        issue_mask(dst, ELEMENTS);
+      chain_writer = writer;
+      chain_reader = reader;
+      pause(writer_pipe, writer, 16, 8);
+      pause(writer_pipe, writer, 40, 3);
+      pause(writer_pipe, writer, 52, 1);
+      pause(reader_pipe, reader, 24, 12);
+      wait_quiet();
+      chain_reader = -1;
+      csr_read(CSR_CHAIN_STALLS, value);
+      if (value == 0)
+        fail("no chain stall counted for a reader that waited for its writer");
+    endtask
+
+    task automatic test_chain();
+      load_registers(0, 31);
+      chain(PIPE_ALU, 20, 0, 0, 3'b001, 0, PIPE_STORE);
+      chain(PIPE_FMA0, 21, 0, 0, 3'b001, 2, PIPE_MASK);
+      chain(PIPE_FMA1, 22, 23, 24, 3'b111, 3, PIPE_STORE);
+      chain(PIPE_ALU, 25, 26, 0, 3'b011, 13, PIPE_MASK);
+      $display("FIGURE write_to_reader_cycles %0d", chain_latency_max);
+      $display("chain: %0d elements checked against the write-to-reader limit", chain_checks);
+      if (chain_checks < 100)
+        fail($sformatf("only %0d chained elements met the waiting condition", chain_checks));
+
+      // two operands from two writers and one from the bank
+      random_traffic();
+      issue_fma(PIPE_FMA0, 1, 2, 0, 3'b011, 4, 1, ELEMENTS);
+      issue_alu(5, 6, 2'b11, 7, 1, ELEMENTS);
+      issue_fma(PIPE_FMA1, 4, 7, 8, 3'b111, 9, 1, ELEMENTS);
+      issue_store(9, ELEMENTS);
+      wait_quiet();
+      check_registers(0, 31);
+    endtask
+
+    // --------------------------------------------------------------------------
+    // Write after read and write after write
+    // --------------------------------------------------------------------------
+
+    task automatic test_hazards();
+      load_registers(0, 31);
+      start_counting();
+
+      // write after read: slow readers ahead of fast writers
+      set_traffic(100, 100, 0, 0);
+      pipe_ready[PIPE_STORE] = 30;
+      pipe_ready[PIPE_MASK]  = 40;
+      issue_store(3, ELEMENTS);
+      issue_load(3, ELEMENTS);
+      issue_mask(4, ELEMENTS);
+      issue_fma(PIPE_FMA0, 5, 6, 7, 3'b111, 4, 1, ELEMENTS);
+      issue_alu(8, 8, 2'b11, 8, 1, ELEMENTS);
+      issue_fma(PIPE_FMA1, 9, 10, 11, 3'b111, 12, 1, ELEMENTS);
+      issue_alu(12, 0, 2'b01, 9, 1, ELEMENTS);
+      issue_store(9, ELEMENTS);
+      wait_quiet();
+
+      // write after write: a slow older writer and a fast younger one
+      set_traffic(100, 30, 0, 0);
+      issue_load(16, ELEMENTS);
+      issue_alu(1, 2, 2'b11, 16, 1, 8);
+      issue_store(16, ELEMENTS);
+      issue_fma(PIPE_FMA0, 13, 14, 15, 3'b111, 17, 1, ELEMENTS);
+      issue_load(17, 16);
+      issue_mask(17, ELEMENTS);
+      issue_load(18, ELEMENTS);
+      issue_load(18, 32);
+      issue_fma(PIPE_FMA1, 19, 20, 21, 3'b111, 18, 1, 24);
+      issue_store(18, ELEMENTS);
+      wait_quiet();
+
+      // both kinds at random with back-pressure everywhere
+      for (int n = 0; n < 70; n++) begin
+        if (n % 10 == 0)
+          random_traffic();
+        issue_random(8);
+      end
+      wait_quiet();
+      finish_counters();
+      check_registers(0, 31);
+    endtask
+
+    // --------------------------------------------------------------------------
+    // Followers of the load port, by groups of four
+    // --------------------------------------------------------------------------
+
+    task automatic load_follow(int dst, int count, int follower_pipe, int follower_count, int percent);
+      int writer;
+      set_traffic(100, percent, 0, 0);
+      writer       = model.next_id();
+      group_writer = writer;
+      group_reader = writer + 1;
+      issue_load(dst, count);
+      if (follower_pipe == PIPE_STORE)
+        issue_store(dst, follower_count);
+      else
+        issue_mask(dst, follower_count);
+      pause(PIPE_LOAD, writer, 3, 6);
+      pause(PIPE_LOAD, writer, 13, 9);
+      wait_quiet();
+      group_reader = -1;
+    endtask
+
+    task automatic test_load_chain();
+      load_registers(0, 31);
+      start_counting();
+      load_follow(5, ELEMENTS, PIPE_STORE, ELEMENTS, 100);
+      load_follow(6, 6, PIPE_MASK, ELEMENTS, 100);
+      load_follow(7, 1, PIPE_STORE, 8, 100);
+      load_follow(8, ELEMENTS, PIPE_MASK, ELEMENTS, 55);
+      load_follow(10, 13, PIPE_STORE, 16, 70);
+      load_follow(11, 30, PIPE_MASK, ELEMENTS, 100);
+
+      // followers with more than one operand
+      random_traffic();
+      issue_load(12, 13);
+      issue_fma(PIPE_FMA0, 12, 9, 0, 3'b011, 14, 1, 16);
+      issue_load(15, ELEMENTS);
+      issue_alu(15, 12, 2'b11, 16, 1, ELEMENTS);
+      issue_load(17, ELEMENTS);
+      issue_fma(PIPE_FMA1, 17, 17, 15, 3'b111, 18, 1, ELEMENTS);
+      wait_quiet();
+      $display("FIGURE load_to_follower_cycles %0d", group_latency_min);
+      $display("load chain: %0d elements checked against the group release", group_checks);
+      if (group_checks < 100)
+        fail($sformatf("only %0d load followers met the waiting condition", group_checks));
+      finish_counters();
+      check_registers(0, 31);
+    endtask
+
+    // --------------------------------------------------------------------------
+    // Core reset in mid-traffic
+    // --------------------------------------------------------------------------
+
+    task automatic core_reset_in_traffic(int delay, int hold);
+      logic [31:0] values [5];
+      int          id;
+      int          live_cycle;
+      random_traffic();
+      for (int n = 0; n < 40; n++)
+        issue_random();
+      wait_cycles(delay);
+      if (model.incomplete() == 0)
+        fail("core reset test found no traffic in flight");
+      core_reset_pulse(hold);
+
+      // access in the first cycle after the release
+      id = model.next_id();
+      set_traffic(100, 100, 0, 0);
+      issue_load(0, ELEMENTS);
+      wait_cycles(3);
+      if (model.next_id() <= id || model.get(id).accept_cycle != core_release_cycle ||
+          model.get(id).delivered[0] != core_release_cycle)
+        fail("command or load element not accepted in the first cycle after core reset");
+
+      // counters and control register read zero
+      read_registers(values);
+      if (values[CSR_CONTROL] !== '0 || values[CSR_BANK_ACCESSES] !== '0 ||
+          values[CSR_CONFLICT_STALLS] !== '0 || values[CSR_CHAIN_STALLS] !== '0)
+        fail("control register or counters not cleared by core reset");
+
+      // registers that no unfinished command wrote keep their contents
+      check_registers(0, 31);
+      load_registers(0, 31);
+    endtask
+
+    task automatic test_reset_core();
+      load_registers(0, 31);
+      start_counting();
+      core_reset_in_traffic(300, 4);
+      start_counting();
+      core_reset_in_traffic(77, 1);
+      start_counting();
+      core_reset_in_traffic(520, 12);
+
+      // the lane works after the resets
+      random_traffic();
+      for (int n = 0; n < 30; n++)
+        issue_random();
+      wait_quiet();
+      check_registers(0, 31);
+      if (first_cycle_checks < 4)
+        fail("first cycle after core reset not checked");
+    endtask
+
+    // --------------------------------------------------------------------------
+    // Ring reset in mid-traffic
+    // --------------------------------------------------------------------------
+
+    task automatic test_reset_ring();
+      int          tag;
+      ring_result_t result;
+      ring_request_t foreign;
+      logic [31:0] value;
+
+      load_registers(0, 31);
+      start_counting();
+      ring_traffic = 50;
+      for (int round = 0; round < 2; round++) begin
+        random_traffic();
+        for (int n = 0; n < 40; n++)
+          issue_random();
+        wait_cycles(200);
+        void'(ring_send(0, CSR_BANK_ACCESSES, 0));
+        void'(ring_send(1, CSR_CHAIN_STALLS, 32'h0000_0000));
+        wait_cycles(30);
+        ring_reset_pulse(round + 2, 2.7 + 3.9 * round);
+
+        // an access in the first ring cycle after the release
+        if (round == 0) begin
+          tag = ring_send(0, CSR_CONTROL, 0, 2);
+          ring_wait(tag, result);
+          if (result.lost || result.error || result.data !== 32'h1)
+            fail("ring request in the first cycle after ring reset not answered with CONTROL");
+        end else begin
+          foreign            = '{default: 0};
+          foreign.foreign    = 1;
+          foreign.addr       = 8'h33;
+          foreign.data       = 32'hc0de_0001;
+          foreign.not_before = ring_cycle + 2;
+          ring_tx.push_back(foreign);
+          repeat (4) @(ring_done);
+        end
+        wait_issued();
+      end
+      wait_quiet();
+      finish_counters();
+      check_registers(0, 31);
+      ring_traffic = 0;
+    endtask
+
+    // --------------------------------------------------------------------------
+    // Resets at each phase of the ring crossing
+    // --------------------------------------------------------------------------
+
+    task automatic test_crossing();
+      ring_result_t result;
+      logic [31:0]  values [5];
+      logic [31:0]  value;
+      int           tag;
+      int           responses;
+      int           errors;
+      int           lost;
+
+      // core reset from the capture of the request to its end
+      responses = 0;
+      errors    = 0;
+      for (int k = 0; k < 26; k++) begin
+        value = 32'h5a00_0000 + k + 1;
+        wait_quiet();
+        csr_write(CSR_CONFLICT_STALLS, value);
+        if (k % 2 == 0)
+          tag = ring_send(0, CSR_CONFLICT_STALLS, 0);
+        else
+          tag = ring_send(1, CSR_CHAIN_STALLS, value);
+        while (!ring_results[tag].taken)
+          @(ring_done);
+        repeat (2 * k) @(posedge vif.core_clk);
+        core_reset_pulse(k % 3 == 2 ? 20 : 3);
+        ring_wait(tag, result);
+        if (result.lost)
+          fail("ring request lost in a core reset");
+        responses++;
+        errors += result.error;
+        read_registers(values);
+      end
+      $display("crossing: core reset, %0d responses, %0d with error", responses, errors);
+      if (errors == 0 || errors == responses)
+        fail("core reset sweep did not reach both outcomes");
+
+      // ring reset from the capture of the request to its end
+      responses = 0;
+      lost      = 0;
+      for (int k = 0; k < 21; k++) begin
+        value = 32'h00a0_0001 + 2 * k;
+        wait_quiet();
+        csr_write(CSR_CONTROL, 0);
+        csr_write(CSR_CHAIN_STALLS, 32'h7700_0000 + k);
+        csr_write(CSR_BANK_ACCESSES, 32'h6600_0000 + k);
+        if (k % 3 == 2)
+          tag = ring_send(0, CSR_BANK_ACCESSES, 0);
+        else
+          tag = ring_send(1, CSR_CHAIN_STALLS, value);
+        while (!ring_results[tag].taken)
+          @(ring_done);
+        repeat (k / 3) @(ring_done);
+        ring_reset_pulse(2, 0.7 + 2.9 * (k % 3));
+        ring_wait(tag, result);
+        responses += !result.lost;
+        lost      += result.lost;
+        repeat (6) @(ring_done);
+        read_registers(values);
+      end
+      $display("crossing: ring reset, %0d responses, %0d lost", responses, lost);
+      if (lost == 0 || responses == 0)
+        fail("ring reset sweep did not reach both outcomes");
+    endtask
+
+    // --------------------------------------------------------------------------
+    // Ring registers
+    // --------------------------------------------------------------------------
+
+    task automatic test_ring();
+      logic [31:0]  values [5];
+      logic [31:0]  value;
+      ring_result_t result;
+      int           first;
+      int           tags [2];
+      logic [7:0]   unmapped [5];
+
+      // reset values and the register map
+      unmapped = '{8'h05, 8'h06, 8'h10, 8'h80, 8'hff};
+      read_registers(values);
+      if (values[CSR_CONTROL] !== '0 || values[CSR_STATUS] !== STATUS_IDLE || values[CSR_BANK_ACCESSES] !== '0 ||
+          values[CSR_CONFLICT_STALLS] !== '0 || values[CSR_CHAIN_STALLS] !== '0)
+        fail("register reset values");
+      csr_write(CSR_CONTROL, 32'hffff_fffe);
+      csr_read(CSR_CONTROL, value);
+      csr_write(CSR_CONTROL, 32'hffff_ffff);
+      csr_read(CSR_CONTROL, value);
+      csr_write(CSR_CONTROL, 32'h0);
+      csr_write(CSR_BANK_ACCESSES, 32'hdead_beef);
+      csr_write(CSR_CONFLICT_STALLS, 32'h1234_5678);
+      csr_write(CSR_CHAIN_STALLS, 32'h8000_0001);
+      csr_write(CSR_STATUS, 32'hffff_ffff);
+      read_registers(values);
+
+      // unmapped addresses
+      foreach (unmapped[i]) begin
+        csr_read(unmapped[i], value);
+        ring_wait(ring_send(1, unmapped[i], 32'hffff_ffff), result);
+      end
+      read_registers(values);
+
+      // a request while the node holds one passes by and is sent again
+      ring_insist = 1;
+      tags[0] = ring_send(0, CSR_CHAIN_STALLS, 0);
+      tags[1] = ring_send(0, CSR_CONFLICT_STALLS, 0);
+      ring_wait(tags[0], result);
+      ring_wait(tags[1], result);
+      ring_insist = 0;
+      if (ring_bounces == 0)
+        fail("no request passed by a busy node");
+
+      // responses wait for a free slot on a busy ring
+      ring_traffic = 92;
+      for (int n = 0; n < 6; n++)
+        csr_read(8'(n % 5), value);
+      ring_traffic = 25;
+
+      // error responses while the core is in reset, forwarding continues
+      fork
+        core_reset_pulse(260);
+        begin
+          #(60.0);
+          ring_wait(ring_send(0, CSR_CONTROL, 0), result);
+          if (!result.error)
+            fail("no error response while the core is in reset");
+          ring_wait(ring_send(1, CSR_BANK_ACCESSES, 32'h1), result);
+          if (!result.error)
+            fail("no error response to a write while the core is in reset");
+        end
+      join
+      read_registers(values);
+      load_registers(0, 31);
+
+      // counters: exact counts, wrap and a write that wins over events
+      start_counting();
+      set_traffic(100, 100, 0, 0);
+      issue_load(1, ELEMENTS);
+      wait_quiet();
+      issue_load(2, 8);
+      wait_quiet();
+      issue_store(1, ELEMENTS);
+      wait_quiet();
+      issue_mask(2, 1);
+      finish_counters(1, 1);
+      csr_write(CSR_BANK_ACCESSES, 32'hffff_fff0);
+      issue_load(3, ELEMENTS);
+      wait_quiet();
+      csr_read(CSR_BANK_ACCESSES, value);
+      if (value !== 32'h0000_0030)
+        fail($sformatf("BANK_ACCESSES reads %h after wrapping, expected 00000030", value));
+      random_traffic();
+      for (int n = 0; n < 30; n++)
+        issue_random();
+      wait_cycles(150);
+      csr_write(CSR_BANK_ACCESSES, 32'h0000_0100);
+      csr_write(CSR_CHAIN_STALLS, 32'h0000_0200);
+      wait_quiet();
+      read_registers(values);
+      csr_write(CSR_CONTROL, 32'h0);
+      issue_load(4, ELEMENTS);
+      finish_counters();
+
+      // STATUS shows a waiting command
+      set_traffic(100, 100, 0, 0);
+      first = model.next_id();
+      issue_store(1, ELEMENTS);
+      issue_store(2, 8);
+      pause(PIPE_STORE, first, 2, 500);
+      while (!take_first.exists(first))
+        @(core_done);
+      wait_cycles(10);
+      csr_read(CSR_STATUS, value);
+      if (value[PIPE_STORE] !== 1'b1 || value[6] !== 1'b0)
+        fail($sformatf("STATUS reads %h while a store command waits", value));
+      wait_quiet();
+      ring_traffic = 0;
+      check_registers(0, 31);
+    endtask
+
+
+    // ==========================================================================
+    // Run
+    // ==========================================================================
+
+    task run();
+      int seed;
+      seed = 1;
+      void'($value$plusargs("seed=%d", seed));
+      if (!$value$plusargs("test=%s", test_name))
+        test_name = "workload";
+      random_state = 64'h9e37_79b9_7f4a_7c15 ^ (64'(seed) << 17) ^ 64'(seed);
+
+      model               = new();
+      error_count         = 0;
+      cycle               = 0;
+      core_live_cycles    = 0;
+      core_reset_cycles   = 0;
+      core_release_cycle  = -1;
+      core_epoch          = 0;
+      core_reset_time     = 0;
+      first_cycle_checks  = 0;
+      seq_holding         = 0;
+      load_element        = 0;
+      load_holding        = 0;
+      total_transfers     = 0;
+      all_ports_first     = -1;
+      all_ports_last      = -1;
+      last_progress       = 0;
+      request_armed       = 0;
+      request_latency_max = 0;
+      request_checks      = 0;
+      chain_writer        = -1;
+      chain_reader        = -1;
+      chain_latency_max   = 0;
+      chain_checks        = 0;
+      group_writer        = -1;
+      group_reader        = -1;
+      group_latency_min   = 1000;
+      group_checks        = 0;
+      ring_next_tag       = 0;
+      ring_last_live      = 0;
+      ring_last_ours      = 0;
+      ring_holding        = 0;
+      ring_traffic        = 0;
+      ring_insist         = 0;
+      ring_cycle          = 0;
+      ring_bounces        = 0;
+      ring_responses      = 0;
+      for (int p = 0; p < READ_PORTS; p++) begin
+        first_valid[p]  = 0;
+        was_waiting[p]  = 0;
+        last_present[p] = 0;
+        last_id[p]      = -1;
+      end
+      for (int p = 0; p <= PIPE_LOAD; p++)
+        pause_until[p] = 0;
+      for (int p = 0; p < PIPE_LOAD; p++)
+        pipe_element[p] = 0;
+      set_traffic(100, 100, 0, 0);
+
+      vif.core_rst_n       = 0;
+      vif.ring_rst_n       = 0;
+      vif.core_high_edges  = 0;
+      vif.ring_high_edges  = 0;
+      vif.seq_cmd_valid    = 0;
+      vif.rd_ready         = '0;
+      vif.wr_valid         = '0;
+      for (int w = 0; w < WRITE_PORTS; w++)
+        vif.wr_data[w] = '0;
+      vif.ring_in          = '0;
+
+      // both resets, then the ring first
+      #(3.2 * RING_PERIOD_NS);
+      @(ring_done);
+      vif.ring_rst_n = 1;
+      wait_cycles(5);
+      vif.core_rst_n = 1;
+      wait_cycles(4);
+      if (first_cycle_checks != 1)
+        fail("core reset release not seen");
+
+      case (test_name)
+        "workload":     test_workload();
+        "random":       test_random();
+        "conflict":     test_conflict();
+        "back_to_back": test_back_to_back();
+        "counts":       test_counts();
+        "chain":        test_chain();
+        "hazards":      test_hazards();
+        "load_chain":   test_load_chain();
+        "reset_core":   test_reset_core();
+        "reset_ring":   test_reset_ring();
+        "crossing":     test_crossing();
+        "ring":         test_ring();
+        default:        fail($sformatf("unknown test %s", test_name));
+      endcase
+
+      wait_quiet();
+      if (model.unchecked_reads > 0)
+        $display("%0d read elements had no defined value and were not compared", model.unchecked_reads);
+      if (request_checks > 0)
+        $display("FIGURE request_to_operand_cycles %0d", request_latency_max);
+      end_bench();
+    endtask
+
+  endclass
+
+endpackage
