@@ -28,13 +28,20 @@ set_dont_use $::env(DONT_USE_CELLS)
 # Design
 # ----------------------------------------------------------------------------
 
-read_rtl -top vrf_lane {*}$rtl_files
+# Top-level parameters from make, such as SKEW_DEPTH=4
+set parameters {}
+foreach parameter $::env(RTL_PARAMETERS) { lappend parameters -parameter $parameter }
+read_rtl -top vrf_lane {*}$parameters {*}$rtl_files
 
 # Registers keep their names and are never joined or inverted, so that the
 # netlist can be proved register by register against the RTL.
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
+
+# Modules are built as one but every cell keeps the path of its module, so
+# that the layout finds the scheduler's cells by name.
+set_keep_hierarchy -all -across
 
 read_sdc -read_dir /opt/signoff $::env(VRF_SDC)
 
@@ -48,4 +55,4 @@ report_results
 report_cell_usage > $report_dir/cells.rpt
 report_checks -path_count 20 > $report_dir/timing.rpt
 report_wns > $report_dir/wns.rpt
-write_netlist $netlist
+write_netlist -flat -paths $netlist
