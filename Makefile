@@ -5,7 +5,7 @@
 
 SHELL      := /bin/bash
 NUM_CORES  ?= 8
-BUILD      := build/flow
+BUILD      ?= build/flow
 RESULTS    := $(BUILD)/results/asap7/vrf_lane/base
 STAMPS     := $(BUILD)/stamps
 PLACE_DEF  := $(BUILD)/place/vrf_lane.placed.def
@@ -15,6 +15,7 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 include tools/tools.mk
 
 RTL_FILES  ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL_PARAMETERS ?=
 FUNC_SDC   := constraints/vrf_lane.func.sdc
 SDC_FILES  := $(wildcard constraints/*.sdc)
 
@@ -43,7 +44,7 @@ define stamp
 endef
 
 $(STAMPS)/synth.sha: FORCE
-	$(call stamp,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk,$(DONT_USE_CELLS))
+	$(call stamp,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk,$(DONT_USE_CELLS) $(RTL_PARAMETERS))
 
 $(STAMPS)/floorplan.sha: $(STAMPS)/synth.sha FORCE
 	$(call stamp,$< flow/config.mk flow/plan.tcl flow/floorplan.tcl flow/pins.tcl flow/scan_swap.tcl flow/macro_place.tcl flow/pdn.tcl,$(NUM_CORES))
@@ -60,6 +61,7 @@ synth: $(RESULTS)/1_synth.odb
 $(RESULTS)/1_synth.odb: $(STAMPS)/synth.sha
 	@mkdir -p $(BUILD)/synth $(RESULTS)
 	NUM_CORES=$(NUM_CORES) PLATFORM_DIR=$(PLATFORM_DIR) VRF_SDC=$(FUNC_SDC) DONT_USE_CELLS='$(DONT_USE_CELLS)' \
+	  RTL_PARAMETERS='$(RTL_PARAMETERS)' \
 	  $(SYNTH_CMD) $(BUILD)/synth/vrf_lane.v $(BUILD)/synth $(RTL_FILES) > $(BUILD)/synth/synth.log 2>&1 \
 	  || { tail -20 $(BUILD)/synth/synth.log; exit 1; }
 	@grep -E 'FLOW-040|^cells|^area|worst slack' $(BUILD)/synth/synth.log
