@@ -9,7 +9,9 @@ const
   -- 0 as modeled, 1 response word cleared by the core reset, 2 core half of
   -- the crossing reset by the core reset and the node withdrawing a raised
   -- request on the core flag, 3 core half of the crossing left out of the
-  -- ring reset
+  -- ring reset, 4 core half reset by the core reset and armed by a low
+  -- request line after it, node withdrawing a raised request on the core
+  -- flag, 5 as 4 with both synchronizer flops low to arm
   VARIANT : 0;
 
 type
@@ -38,6 +40,7 @@ var
   executed        : array [RequestId] of boolean;
   carried_live    : array [RequestId] of boolean;
   core_reset_seen : array [RequestId] of boolean;
+  withdrawn       : boolean;
   resets_over     : boolean;
 
   -- ring half
@@ -48,16 +51,20 @@ var
   ring_req      : boolean;
   request_word  : WordValue;
   ack           : Synchronizer;
-  flag          : Synchronizer;
 
   -- core half, on core_clk under the ring reset
   crossing_in_reset : boolean;
+  core_armed        : boolean;
   core_ack          : boolean;
   response_word     : Word;
   req               : Synchronizer;
 
-  -- core registers
+  -- core registers, the core reset pin and its synchronizer on ring_clk
   core_in_reset : boolean;
+  core_pin_low  : boolean;
+  core_edges    : 0..2;
+  core_flag     : boolean;
+  flag_edges    : 0..2;
 
 -- ============================================================================
 -- Helpers
@@ -85,8 +92,11 @@ begin
     ack.moved := true;
   endif;
   core_ack := false;
-  req.first := false;
-  req.second := false;
+  core_armed := false;
+  if VARIANT < 4 then
+    req.first := false;
+    req.second := false;
+  endif;
 end;
 
 function core_half_idle() : boolean;
@@ -107,6 +117,7 @@ begin
     carried_live[id] := false;
     core_reset_seen[id] := false;
   endfor;
+  withdrawn := false;
   resets_over := false;
 
   ring_in_reset := true;
@@ -116,11 +127,9 @@ begin
   ack.first := false;
   ack.second := false;
   ack.moved := false;
-  flag.first := false;
-  flag.second := false;
-  flag.moved := true;
 
-  crossing_in_reset := true;
+  crossing_in_reset := VARIANT < 3;
+  core_armed := false;
   core_ack := false;
   undefine response_word;
   req.first := false;
@@ -128,6 +137,10 @@ begin
   req.moved := false;
 
   core_in_reset := true;
+  core_pin_low := true;
+  core_edges := 0;
+  core_flag := true;
+  flag_edges := 0;
 end;
 
 -- ============================================================================
@@ -143,7 +156,7 @@ ruleset id : RequestId; write : boolean do
   begin
     request_state[id] := ON_RING;
     request_write[id] := write;
-    core_reset_seen[id] := core_in_reset | flag.first | flag.second;
+    core_reset_seen[id] := core_in_reset | core_flag;
   end;
 end;
 
@@ -162,12 +175,14 @@ end;
 
 -- The incoming slot holds a request for this node (arriving), is empty, or
 -- holds a packet for another node. A request that meets a busy node passes
--- and comes round again.
-ruleset arriving : WordValue; slot_empty : boolean; keep_ack : boolean; keep_flag : boolean do
+-- and comes round again. Variants 4 and 5 hold the ring edge until the core
+-- side synchronizers have settled, as the core clock is 8.5 times faster.
+ruleset arriving : WordValue; slot_empty : boolean; keep_ack : boolean do
   rule "ring edge"
-    !ring_in_reset &
-    (arriving = 0 | (request_state[(arriving = 0) ? 1 : arriving] = ON_RING & !slot_empty)) &
-    (!keep_ack | ack.moved) & (!keep_flag | flag.moved)
+    (VARIANT < 4 | (req.first = ring_req & req.second = ring_req & !req.moved &
+                    !(core_in_reset & !core_pin_low))) &
+    (arriving = 0 | (!ring_in_reset & request_state[(arriving = 0) ? 1 : arriving] = ON_RING & !slot_empty)) &
+    (!keep_ack | ack.moved) & (!ring_in_reset | (!slot_empty & !keep_ack))
   ==>
   var
     ack_seen  : boolean;
@@ -175,12 +190,20 @@ ruleset arriving : WordValue; slot_empty : boolean; keep_ack : boolean; keep_fla
     old_req   : boolean;
   begin
     ack_seen := ack.second;
-    flag_seen := flag.second;
+    flag_seen := core_flag;
     old_req := ring_req;
+
+    -- core flag, a reset synchronizer released at the second edge after the pin rises
+    if core_flag & !core_pin_low then
+      flag_edges := flag_edges + 1;
+      if flag_edges = 2 then
+        core_flag := false;
+      endif;
+    endif;
+  if !ring_in_reset then
 
     -- synchronizers
     sample(ack, core_ack, keep_ack);
-    sample(flag, core_in_reset, keep_flag);
 
     -- node
     switch node
@@ -200,6 +223,7 @@ ruleset arriving : WordValue; slot_empty : boolean; keep_ack : boolean; keep_fla
         assert !(req.first & !req.second) "request word loaded while a request edge is crossing";
         request_word := held;
         ring_req := true;
+        withdrawn := false;
         node := NODE_WAIT;
       endif;
 
@@ -209,10 +233,11 @@ ruleset arriving : WordValue; slot_empty : boolean; keep_ack : boolean; keep_fla
         response := response_word;
         ring_req := false;
         node := NODE_RESPOND;
-      elsif flag_seen & VARIANT = 2 then
+      elsif flag_seen & (VARIANT = 2 | VARIANT >= 4) then
         response.request := held;
         response.error_flag := true;
         ring_req := false;
+        withdrawn := VARIANT >= 4;
         node := NODE_RESPOND;
       endif;
 
@@ -233,12 +258,13 @@ ruleset arriving : WordValue; slot_empty : boolean; keep_ack : boolean; keep_fla
 
     -- unexpected acknowledge
     if ack.second & !ack_seen then
-      assert node = NODE_WAIT "acknowledge without a request";
+      assert node = NODE_WAIT | withdrawn "acknowledge without a request";
     endif;
 
     if ring_req != old_req then
       req.moved := true;
     endif;
+  endif;
   end;
 end;
 
@@ -251,22 +277,33 @@ end;
 -- nothing.
 ruleset keep_req : boolean do
   rule "core edge"
-    !crossing_in_reset & !(VARIANT = 2 & core_in_reset) & (!keep_req | req.moved)
+    !keep_req | req.moved
   ==>
   var
     req_seen : boolean;
     old_ack  : boolean;
+    frozen   : boolean;
     id       : RequestId;
   begin
     req_seen := req.second;
     old_ack := core_ack;
+    frozen := crossing_in_reset | ((VARIANT = 2 | VARIANT >= 4) & core_in_reset);
 
-    sample(req, ring_req, keep_req);
-    if req.second & !req_seen then
-      assert !core_ack "request rose while the acknowledge was high";
+    -- reset synchronizer, released at the second edge with the pin high
+    if core_in_reset & !core_pin_low & core_edges < 2 then
+      core_edges := core_edges + 1;
     endif;
 
-    if req_seen & !core_ack then
+    -- request synchronizer
+    if !crossing_in_reset & !(VARIANT = 2 & core_in_reset) then
+      sample(req, ring_req, keep_req);
+      if req.second & !req_seen then
+        assert !core_ack "request rose while the acknowledge was high";
+      endif;
+    endif;
+
+    -- register access, response word and acknowledge at one edge
+    if !frozen & req_seen & !core_ack & (VARIANT < 4 | core_armed) then
       assert !isundefined(request_word) "core took a word never loaded";
       id := request_word;
       assert request_state[id] != ANSWERED "core took a request after its response";
@@ -280,8 +317,11 @@ ruleset keep_req : boolean do
         carried_live[id] := true;
       endif;
       core_ack := true;
-    elsif !req_seen & core_ack then
+    elsif !frozen & !req_seen & core_ack then
       core_ack := false;
+    endif;
+    if !frozen & !req_seen & (VARIANT != 5 | !req.second) then
+      core_armed := true;
     endif;
 
     if core_ack != old_ack then
@@ -295,11 +335,14 @@ end;
 -- ============================================================================
 
 rule "core reset asserts"
-  !resets_over & !core_in_reset
+  !resets_over & !core_pin_low
 ==>
 begin
+  core_pin_low := true;
+  core_edges := 0;
+  core_flag := true;
+  flag_edges := 0;
   core_in_reset := true;
-  flag.moved := true;
   for id : RequestId do
     carried_live[id] := false;
     if request_state[id] = ON_RING | request_state[id] = TAKEN then
@@ -310,17 +353,23 @@ begin
     response_word.request := 0;
     response_word.error_flag := false;
   endif;
-  if VARIANT = 2 then
+  if VARIANT = 2 | VARIANT >= 4 then
     reset_core_half();
   endif;
 end;
 
+rule "core reset pin rises"
+  core_pin_low
+==>
+begin
+  core_pin_low := false;
+end;
+
 rule "core reset releases"
-  core_in_reset
+  core_in_reset & !core_pin_low & core_edges = 2
 ==>
 begin
   core_in_reset := false;
-  flag.moved := true;
 end;
 
 -- both halves of the crossing enter the ring reset at once
@@ -339,16 +388,17 @@ begin
   ring_req := false;
   ack.first := false;
   ack.second := false;
-  flag.first := false;
-  flag.second := false;
-  if VARIANT != 3 then
+  if VARIANT < 3 then
     crossing_in_reset := true;
     reset_core_half();
   endif;
 end;
 
+-- Variants 4 and 5 let the ring reset last until the core half has seen the
+-- request fall, as one ring cycle against two core cycles ensures.
 rule "ring reset releases in the ring domain"
-  ring_in_reset
+  ring_in_reset &
+  (VARIANT < 4 | (!req.first & !req.second & !core_ack))
 ==>
 begin
   ring_in_reset := false;
@@ -389,7 +439,7 @@ invariant "live request was carried out"
 liveness "crossing returns to idle with every request resolved"
   resets_over & !ring_in_reset & !crossing_in_reset & !core_in_reset &
   node = NODE_IDLE & !ring_req & core_half_idle() &
-  !ack.first & !ack.second & !flag.first & !flag.second &
+  !ack.first & !ack.second & !core_flag &
   forall id : RequestId do
     request_state[id] != ON_RING & request_state[id] != TAKEN
   endforall;
