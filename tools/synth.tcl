@@ -39,9 +39,11 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
-# Modules are built as one but every cell keeps the path of its module, so
-# that the layout finds the scheduler's cells by name.
-set_keep_hierarchy -all -across
+# Every module is built within its own borders and its cells keep its path,
+# so the layout finds all of the scheduler's cells by name. Optimising across
+# the borders left a third of the grant logic at the top, where placement
+# pulled it towards the banks and stretched the conflict loop.
+set_keep_hierarchy -all
 
 read_sdc -read_dir /opt/signoff $::env(VRF_SDC)
 
