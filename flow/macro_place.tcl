@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # macro_place.tcl
-# SRAM columns and scheduler region
+# SRAM columns, bank registers and scheduler region
 # ----------------------------------------------------------------------------
 
 source [file join [file dirname [info script]] plan.tcl]
@@ -42,6 +42,41 @@ foreach inst $srams {
   $inst setPlacementStatus FIRM
   incr index
 }
+
+# ----------------------------------------------------------------------------
+# Bank registers
+# ----------------------------------------------------------------------------
+
+# The flops that drive SRAM inputs keep their cells, so that no repair turns
+# them to SLVT, whose faster clock-to-output would eat the SRAM hold margin.
+# Each flop reaches its SRAM pin through the inverter that restores its QN.
+proc driving_register {net} {
+  for {set depth 0} {$depth < 4 && $net ne "NULL"} {incr depth} {
+    set source ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set source [$iterm getInst] }
+    }
+    if {$source eq ""} { return "" }
+    set master [[$source getMaster] getName]
+    if {[string match SDF* $master]} { return $source }
+    if {![regexp {^(BUF|INV)} $master]} { return "" }
+    set net [[$source findITerm A] getNet]
+  }
+  return ""
+}
+
+set bank_registers 0
+foreach sram $srams {
+  foreach iterm [$sram getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set register [driving_register [$iterm getNet]]
+    if {$register ne ""} {
+      $register setDoNotTouch 1
+      incr bank_registers
+    }
+  }
+}
+utl::info FLW 912 "Kept $bank_registers bank registers on their cells."
 
 # ----------------------------------------------------------------------------
 # Scheduler region
