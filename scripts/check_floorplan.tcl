@@ -44,6 +44,7 @@ set keepout_size     30.0
 set control_top      31.0
 set control_free     10.0
 set channel_band     {7.5 8.5}
+set slvt_share       32.0
 set signal_layers    {M1 M2 M3 M4 M5 M6 M7}
 
 # ----------------------------------------------------------------------------
@@ -237,6 +238,45 @@ foreach inst [$block getInsts] {
 }
 result [expr {[llength $plain] == 0 && $scan > 0}] \
   "flops swapped for scan ($scan scan flops, [llength $plain] plain, $synchronizers reset synchronizer flops listed)"
+
+# ----------------------------------------------------------------------------
+# Thresholds
+# ----------------------------------------------------------------------------
+
+# At most 32% of the cells are SLVT, and no SLVT flop drives an SRAM input.
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[[$inst getMaster] isBlock] || [string match TAPCELL* $master]} continue
+  incr cells
+  if {[string match *_ASAP7_75t_SL $master]} { incr slvt }
+}
+set share [expr {100.0 * $slvt / $cells}]
+result [expr {$share <= $slvt_share}] [format "SLVT share %.1f%% (%d of %d cells)" $share $slvt $cells]
+
+set fast_bank {}
+foreach inst $srams {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isInputSignal] || $net eq "NULL"} continue
+    # Walk back through buffers and inverters to the register.
+    for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+      set source ""
+      foreach driver [$net getITerms] {
+        if {[$driver isOutputSignal]} { set source [$driver getInst] }
+      }
+      if {$source eq ""} break
+      set master [[$source getMaster] getName]
+      if {![regexp {^(BUF|INV|HB)} $master]} {
+        if {[regexp {^(SDF|DFF).*_SL$} $master]} { lappend fast_bank [$source getName] }
+        break
+      }
+      set net [[$source findITerm A] getNet]
+    }
+  }
+}
+result [expr {[llength $fast_bank] == 0}] "bank registers off SLVT ([llength $fast_bank] SLVT flops drive SRAM inputs)"
 
 # ----------------------------------------------------------------------------
 # Routing layers
