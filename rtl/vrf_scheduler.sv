@@ -88,13 +88,14 @@ module vrf_scheduler
   logic [3:0]                        head_slot_c_late;
   logic                              head_c_taken_0;
   logic                              head_c_taken_1;
-  logic [2:0][3:0]                   head_op_position;
   logic [3:0]                        head_write_lead;
-  logic [3:0]                        head_write_position;
   logic [15:0]                       head_write_predicted;
 
   // slot map and dispatch
   logic [15:0]                       slot_taken;
+  logic [11:0][15:0]                 slot_behind;
+  logic [2:0]                        head_op_taken;
+  logic                              head_write_taken;
   logic                              head_slots_free;
   logic                              head_context_free;
   logic                              head_ports_idle;
@@ -257,17 +258,9 @@ module vrf_scheduler
     end
   end
 
-  // slots as the banks they reach in the dispatch cycle
-  always_comb begin
-    for (int p = 0; p < 3; p++) begin
-      head_op_position[p] = head_op_reg[p][3:0] - {2'b00, head_offset[p]} - 4'd1;
-    end
-  end
-
   // The write of element 0 is granted d_max + L + 4 cycles after the group's
   // first grant.
   assign head_write_lead      = {2'b00, head_offset_max} + (head_fma ? 4'(LATENCY_FMA) : 4'(LATENCY_ALU)) + 4'd4;
-  assign head_write_position  = head_dst[3:0] - head_write_lead - 4'd1;
   assign head_write_predicted = decode(head_dst[3:0] - head_write_lead);
 
   // --------------------------------------------------------------------------
@@ -290,10 +283,35 @@ module vrf_scheduler
                                                & ~head_port[W_LOAD]}});
   end
 
-  assign head_slots_free   = ~(head_op_en[0] & slot_taken[head_op_position[0]])
-                             & ~(head_op_en[1] & slot_taken[head_op_position[1]])
-                             & ~(head_op_en[2] & slot_taken[head_op_position[2]])
-                             & ~(head_has_write & (head_fma | head_alu) & slot_taken[head_write_position]);
+  // A stream on register r with offset d sits k = d + 1 slots behind bank r
+  // in the dispatch cycle, and its write k = d_max + L + 5 behind. The map is
+  // turned by each k first, so the offsets only pick among the results.
+  always_comb begin
+    for (int k = 0; k < 12; k++) begin
+      for (int x = 0; x < 16; x++) begin
+        slot_behind[k][x] = slot_taken[(x - k + 32) % 16];
+      end
+    end
+  end
+
+  assign head_op_taken[0] = slot_behind[1][head_src_a[3:0]];
+  assign head_op_taken[1] = head_offset[1][0] ? slot_behind[2][head_src_b[3:0]] : slot_behind[1][head_src_b[3:0]];
+  assign head_op_taken[2] = (head_offset[2] == 2'd0) ? slot_behind[1][head_src_c[3:0]]
+                          : (head_offset[2] == 2'd1) ? slot_behind[2][head_src_c[3:0]]
+                          : slot_behind[3][head_src_c[3:0]];
+
+  always_comb begin
+    case ({head_fma, head_offset_max})
+      3'b000:  head_write_taken = slot_behind[LATENCY_ALU+5][head_dst[3:0]];
+      3'b001:  head_write_taken = slot_behind[LATENCY_ALU+6][head_dst[3:0]];
+      3'b010:  head_write_taken = slot_behind[LATENCY_ALU+7][head_dst[3:0]];
+      3'b100:  head_write_taken = slot_behind[LATENCY_FMA+5][head_dst[3:0]];
+      3'b101:  head_write_taken = slot_behind[LATENCY_FMA+6][head_dst[3:0]];
+      default: head_write_taken = slot_behind[LATENCY_FMA+7][head_dst[3:0]];
+    endcase
+  end
+
+  assign head_slots_free   = ~|(head_op_en & head_op_taken) & ~(head_has_write & (head_fma | head_alu) & head_write_taken);
   assign head_context_free = ~head_has_write | ~|(head_port & context_valid_q[7:4]);
   assign head_ports_idle   = ~|(head_group & group_valid_q);
   assign head_ports_ending = |(head_group & group_end);

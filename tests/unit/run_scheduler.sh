@@ -21,7 +21,7 @@ mkdir -p "$out"
 verilator --lint-only -Wall --top-module vrf_scheduler tests/unit/vrf_scheduler.vlt $files
 
 # directed tests, then the random run with three seeds
-verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module vrf_scheduler_tb \
+verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style --top-module vrf_scheduler_tb \
   -Mdir "$out/verilator" $files tests/unit/vrf_scheduler_tb.sv > "$out/build.log"
 for seed in 1 2 3; do
   "$out/verilator/Vvrf_scheduler_tb" +random +verilator+seed+$seed | tee "$out/run_$seed.log" | grep -E "^test|BENCH"
