@@ -6,11 +6,11 @@
 module vrf_sched_age
   import vrf_sched_pkg::*;
 (
-  input  logic                 clk,
-  input  logic                 rst_n,
-  input  logic [AGES-1:0]      alloc_group,
-  input  logic [AGES-1:0]      alloc_write,
-  input  logic [3:0]           promote,
+  input  logic                      clk,
+  input  logic                      rst_n,
+  input  logic [AGES-1:0]           alloc_group,
+  input  logic [AGES-1:0]           alloc_write,
+  input  logic [3:0]                promote,
   output logic [AGES-1:0][AGES-1:0] older
 );
 
@@ -22,11 +22,11 @@ module vrf_sched_age
     return row * (2 * AGES - row - 1) / 2 + column - row - 1;
   endfunction
 
-  logic [PAIRS-1:0]            order_q;
-  logic [PAIRS-1:0]            order_next;
-  logic [AGES-1:0][AGES-1:0]   rows;
-  logic [AGES-1:0][AGES-1:0]   kept;
-  logic [AGES-1:0]             fresh;
+  logic [PAIRS-1:0]          order_q;
+  logic [PAIRS-1:0]          order_next;
+  logic [AGES-1:0][AGES-1:0] rows;
+  logic [AGES-1:0][AGES-1:0] kept;
+  logic [AGES-1:0]           fresh;
 
   // --------------------------------------------------------------------------
   // Full matrix

@@ -231,8 +231,8 @@ module vrf_sched_depend
   // Reader terms
   // --------------------------------------------------------------------------
 
-  // Every term is for the next cycle, so each mixes this cycle's proceed of
-  // both streams into the distance of this cycle.
+  // Each term is registered for the next cycle. It combines the distance of
+  // this cycle with whether each of the two streams proceeds now.
   always_comb begin
     for (int s = 0; s < 10; s++) begin
       zero_next[s] = ((op_element[s] == 8'h00) & ~group_go[group_of(s)])
@@ -295,8 +295,11 @@ module vrf_sched_depend
   // Reader release
   // --------------------------------------------------------------------------
 
-  // A bank read needs every recorded writer past the element. The bypass
-  // needs exactly one writer short of it, active and at the element.
+  // Writers of one register pass each element in command order, so the
+  // youngest recorded writer is the one furthest behind. A bank read needs
+  // every recorded writer past the element, and the bypass needs exactly one
+  // writer short of it, active and at the element, which is then the
+  // followed writer.
   always_comb begin
     for (int s = 0; s < 10; s++) begin
       fail[s]             = read_record_next[s] & ~{4'b0000, load_pass[s], passed[s][2:0]};
@@ -321,7 +324,10 @@ module vrf_sched_depend
   // Writer release
   // --------------------------------------------------------------------------
 
-  // A new or promoted context starts at element 0.
+  // A stream never gets ahead of an element that a stream it recorded has
+  // still to take. The count rule of the passed test is therefore covered by
+  // the done flag of a reader and by clearing the record of a writer that
+  // ends. A new or promoted context starts at element 0.
   always_comb begin
     for (int w = 0; w < 4; w++) begin
       for (int s = 0; s < 10; s++) begin

@@ -54,7 +54,9 @@ module vrf_sched_grant
   // Requests
   // --------------------------------------------------------------------------
 
-  // a group is ready when every operand in range holds a credit
+  // A group is ready when every operand in range holds a credit. An operand
+  // waiting on the bypass requests no bank, but its group still requests the
+  // others and stalls if the writer does not proceed.
   always_comb begin
     group_ready = group_dep_ok;
     for (int s = 0; s < 10; s++) begin
