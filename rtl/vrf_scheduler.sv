@@ -304,7 +304,6 @@ module vrf_scheduler
     case ({head_fma, head_offset_max})
       3'b000:  head_write_taken = slot_behind[LATENCY_ALU+5][head_dst[3:0]];
       3'b001:  head_write_taken = slot_behind[LATENCY_ALU+6][head_dst[3:0]];
-      3'b010:  head_write_taken = slot_behind[LATENCY_ALU+7][head_dst[3:0]];
       3'b100:  head_write_taken = slot_behind[LATENCY_FMA+5][head_dst[3:0]];
       3'b101:  head_write_taken = slot_behind[LATENCY_FMA+6][head_dst[3:0]];
       default: head_write_taken = slot_behind[LATENCY_FMA+7][head_dst[3:0]];
