@@ -2,9 +2,14 @@
   "top": "vrf_lane",
   "files": [
     "rtl/vrf_pkg.sv",
+    "rtl/vrf_sched_pkg.sv",
     "rtl/vrf_clock_gate.sv",
     "rtl/vrf_sync.sv",
     "rtl/vrf_reset_sync.sv",
+    "rtl/vrf_sched_queue.sv",
+    "rtl/vrf_sched_age.sv",
+    "rtl/vrf_sched_grant.sv",
+    "rtl/vrf_sched_depend.sv",
     "rtl/vrf_scheduler.sv",
     "rtl/vrf_bank.sv",
     "rtl/vrf_read_xbar.sv",
@@ -18,17 +23,48 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 1.176, "target_ns": 1.176},
-    {"port": "ring_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "core_clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": null,
   "spec": "doc/specification.rst",
   "model": "model/vrf_lane_model.sv",
-  "macros": ["fakeram7_128x64"],
+  "macros": [
+    "fakeram7_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/vrf_lane.func.sdc"]},
-  "goal": {"figure": "bench_accesses_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/vrf_lane.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_accesses_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
