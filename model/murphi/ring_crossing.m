@@ -193,78 +193,78 @@ ruleset arriving : WordValue; slot_empty : boolean; keep_ack : boolean do
     flag_seen := core_flag;
     old_req := ring_req;
 
-    -- core flag, a reset synchronizer released at the second edge after the pin rises
+    -- core flag, released at the second edge after the pin rises
     if core_flag & !core_pin_low then
       flag_edges := flag_edges + 1;
       if flag_edges = 2 then
         core_flag := false;
       endif;
     endif;
-  if !ring_in_reset then
+    if !ring_in_reset then
 
-    -- synchronizers
-    sample(ack, core_ack, keep_ack);
+      -- synchronizers
+      sample(ack, core_ack, keep_ack);
 
-    -- node
-    switch node
-    case NODE_IDLE:
-      if arriving != 0 then
-        node := NODE_HELD;
-        held := arriving;
-        request_state[arriving] := TAKEN;
-      endif;
-
-    case NODE_HELD:
-      if flag_seen then
-        response.request := held;
-        response.error_flag := true;
-        node := NODE_RESPOND;
-      elsif !ring_req & !ack_seen then
-        assert !(req.first & !req.second) "request word loaded while a request edge is crossing";
-        request_word := held;
-        ring_req := true;
-        withdrawn := false;
-        node := NODE_WAIT;
-      endif;
-
-    case NODE_WAIT:
-      if ack_seen then
-        assert !isundefined(response_word.request) "response word sampled before it was loaded";
-        response := response_word;
-        ring_req := false;
-        node := NODE_RESPOND;
-      elsif flag_seen & (VARIANT = 2 | VARIANT >= 4) then
-        response.request := held;
-        response.error_flag := true;
-        ring_req := false;
-        withdrawn := VARIANT >= 4;
-        node := NODE_RESPOND;
-      endif;
-
-    case NODE_RESPOND:
-      if arriving = 0 & slot_empty then
-        assert request_state[held] = TAKEN "response for a request the node does not hold";
-        assert response.request = held "response built from the word of another request";
-        if response.error_flag then
-          assert core_reset_seen[held] "error response without a core reset";
-          assert !(request_write[held] & carried_live[held]) "error response for a write that changed a register";
-        else
-          assert executed[held] "good response for a request never carried out";
+      -- node
+      switch node
+      case NODE_IDLE:
+        if arriving != 0 then
+          node := NODE_HELD;
+          held := arriving;
+          request_state[arriving] := TAKEN;
         endif;
-        request_state[held] := ANSWERED;
-        node_to_idle();
+
+      case NODE_HELD:
+        if flag_seen then
+          response.request := held;
+          response.error_flag := true;
+          node := NODE_RESPOND;
+        elsif !ring_req & !ack_seen then
+          assert !(req.first & !req.second) "request word loaded while a request edge is crossing";
+          request_word := held;
+          ring_req := true;
+          withdrawn := false;
+          node := NODE_WAIT;
+        endif;
+
+      case NODE_WAIT:
+        if ack_seen then
+          assert !isundefined(response_word.request) "response word sampled before it was loaded";
+          response := response_word;
+          ring_req := false;
+          node := NODE_RESPOND;
+        elsif flag_seen & (VARIANT = 2 | VARIANT >= 4) then
+          response.request := held;
+          response.error_flag := true;
+          ring_req := false;
+          withdrawn := VARIANT >= 4;
+          node := NODE_RESPOND;
+        endif;
+
+      case NODE_RESPOND:
+        if arriving = 0 & slot_empty then
+          assert request_state[held] = TAKEN "response for a request the node does not hold";
+          assert response.request = held "response built from the word of another request";
+          if response.error_flag then
+            assert core_reset_seen[held] "error response without a core reset";
+            assert !(request_write[held] & carried_live[held]) "error response for a write that changed a register";
+          else
+            assert executed[held] "good response for a request never carried out";
+          endif;
+          request_state[held] := ANSWERED;
+          node_to_idle();
+        endif;
+      endswitch;
+
+      -- unexpected acknowledge
+      if ack.second & !ack_seen then
+        assert node = NODE_WAIT | withdrawn "acknowledge without a request";
       endif;
-    endswitch;
 
-    -- unexpected acknowledge
-    if ack.second & !ack_seen then
-      assert node = NODE_WAIT | withdrawn "acknowledge without a request";
+      if ring_req != old_req then
+        req.moved := true;
+      endif;
     endif;
-
-    if ring_req != old_req then
-      req.moved := true;
-    endif;
-  endif;
   end;
 end;
 

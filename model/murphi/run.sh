@@ -83,13 +83,13 @@ check() {
   fi
 }
 
-# one model and variant from the command line
-if [ $# -eq 2 ]; then
+# one model and variant from the command line, variant 0 expected to pass
+if [ $# -ge 2 ]; then
+  expect=${3:-fail}
   if [ "$2" = 0 ]; then
-    check "$1" "$2" pass
-  else
-    check "$1" "$2" fail
+    expect=${3:-pass}
   fi
+  check "$1" "$2" "$expect"
   echo "$passed passed, $failed failed"
   [ "$failed" -eq 0 ]
   exit
