@@ -333,9 +333,13 @@ unfinished command was writing holds undefined values. The ring keeps
 forwarding packets during a core reset and answers requests to this node with
 an error response until the core is out of reset.
 
-A ring reset alone clears the ring node and its side of the crossing. The core
-side completes a request that it has seen, including its register write, and
-then returns to idle. The lane's streams and registers are not affected.
+A ring reset alone clears the ring node and the whole crossing. The core half
+of the crossing (the request synchronizer, the acknowledge and the response
+word) takes the ring reset through a second synchronizer clocked by
+``core_clk``. A register access is carried out in the cycle in which the core
+half sees the request, so a request that the core has seen is completed,
+including its register write. The lane's streams and registers are not
+affected.
 
 The synchronizer releases at the second rising edge of the domain's clock at
 which the reset input is high. The reset value of every ready register is 1
@@ -353,6 +357,17 @@ into the next empty ring cycle. The request and response word registers have
 no reset and load only when their side starts a handshake, so a reset on one
 side never changes a word that the other side is sampling. The register map
 is given in the interface description.
+
+The core reset does not reset the crossing, so it never drops an acknowledge
+that the ring side is waiting for. While the core is in reset, the core half
+answers a request with an error response and changes no register. The ring
+side answers a request at once with an error while its synchronized copy of
+the core reset is asserted and it has not raised the request. A request that
+it has raised always waits for the acknowledge, and it raises a request only
+while the acknowledge is low. The core half takes a new request only after it
+has seen the request line low on both synchronizer flops, because a core reset
+shorter than a cycle can otherwise let a stale request be carried out after
+the ring side has given up on it.
 
 8 Floorplan, clock and power
 ============================
