@@ -1,0 +1,31 @@
+..
+   ----------------------------------------------------------------------------
+   README.rst
+   Table of layout runs
+   ----------------------------------------------------------------------------
+
+====
+Runs
+====
+
+Each row is one run of the flow that decided something, and its record is
+the ``.rst`` file of the same number. Timing is at the slow corner after
+detailed placement, with ideal clocks and placement parasitics, and rests on
+the typical-only SRAM view, so the SRAM paths are estimates. No run has
+been routed yet, so global route overflow and DRC count are not measured.
+
+The runs are listed below.
+
+===  ========  ============  =====  =========  ========  =========  =========  ===  ==========
+Run  Flow      RTL           Depth  Stage      WNS (ps)  TNS (ps)   Hold (ps)  DRC  Area (um2)
+===  ========  ============  =====  =========  ========  =========  =========  ===  ==========
+001  87f277f   ca3abb3       4      placement  +57.8     0          +21.8      --   11,934
+001  87f277f   ca3abb3       6      placement  +63.9     0          +22.0      --   12,675
+002  a6d27dd   working tree  6      placement  -91.6     -2,202.2   +21.7      --   12,643
+002  436ce48   working tree  6      placement  +37.6     0          +21.7      --   12,674
+003  87f277f   ca3abb3       6      placement  +63.9     0          +22.0      --   12,675
+===  ========  ============  =====  =========  ========  =========  =========  ===  ==========
+
+Area is the standard cells with taps plus the SRAMs, from ``report_design_area``.
+Depth is SKEW_DEPTH, given to synthesis as ``RTL_PARAMETERS=SKEW_DEPTH=6``
+where it is 6.
