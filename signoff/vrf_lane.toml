@@ -63,10 +63,11 @@ reason = "resets stay released while the chains shift"
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_ring_node.request", "u_ring_node.acknowledge", "core_rst_n"]
-reason = "four-phase handshake between the ring node and the core, and the core reset seen from the ring"
+from   = ["u_ring_node.request_q", "u_ring_node.ack_q"]
+reason = "four-phase request and acknowledge between the ring node and the core side"
 
 [[crossing]]
 scheme = "qualified"
-from   = ["u_ring_node.request_word", "u_ring_node.response_word"]
-reason = "request and response words hold while the other side samples them"
+from   = ["u_ring_node.request_write", "u_ring_node.request_addr", "u_ring_node.request_data",
+          "u_ring_node.response_data", "u_ring_node.response_error"]
+reason = "request and response words load only at a handshake start and hold while the other side samples them"
