@@ -39,15 +39,15 @@ export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
 export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
 
 # Rows stop 0.54 um short of each macro, so the 8 um channels keep their rows.
-export MACRO_ROWS_HALO_X = 0.54
-export MACRO_ROWS_HALO_Y = 0.54
+export MACRO_ROWS_HALO_X   = 0.54
+export MACRO_ROWS_HALO_Y   = 0.54
 
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
 
-export PLACE_DENSITY     = 0.62
-export GPL_TIMING_DRIVEN = 1
+export PLACE_DENSITY          = 0.62
+export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
 # ----------------------------------------------------------------------------
