@@ -54,7 +54,6 @@ module vrf_ring_node (
   // core side
   logic        request_sync;
   logic        ack_q;
-  logic        armed;
   logic        start;
   logic [31:0] response_data;
   logic        response_error;
@@ -69,9 +68,11 @@ module vrf_ring_node (
     .sync_out (ack_sync)
   );
 
-  // A request that finds the handshake still returning to idle after a ring
-  // reset passes unchanged, as it does when the node holds a request. An
-  // error answered in place frees the node at once.
+  // The node holds a request until its handshake is back to idle, so a
+  // request that follows a response is always taken. One that finds the
+  // handshake still busy after a ring reset passes unchanged, as it does
+  // when the node holds a request. An error answered in place frees the node
+  // at once.
   assign match = ring_in_valid & ~ring_in_resp & (ring_in_node == ring_node_id);
   assign take  = ring_rst_n & match & (~held | in_place_done) & ~ack_sync;
   assign send  = held & answered & ~ack_sync & ~ring_in_valid;
@@ -81,9 +82,9 @@ module vrf_ring_node (
   // --------------------------------------------------------------------------
 
   // The core reset flag asserts asynchronously to ring_clk. At a take only
-  // the output valid acts on it, and the handshake starts one cycle later
-  // from that registered choice. Elsewhere a state bit that misses the flag
-  // at its first edge is set right at the next, where the flag is stable.
+  // the output valid acts on it, and the request is raised one cycle later
+  // from that registered choice. A raised request is never withdrawn, because
+  // the core side answers it with an error word while the core is in reset.
   assign in_place_done = taken_q & out_valid_q;
   assign live          = held & ~in_place_done & ~answered;
 
@@ -97,10 +98,10 @@ module vrf_ring_node (
     end else begin
       held      <= take | (held & ~send & ~in_place_done);
       taken_q   <= take;
-      request_q <= core_active & ((taken_q & ~out_valid_q) | (request_q & ~ack_sync & ~answered));
-      answered  <= ~send & (answered | (live & (ack_sync | ~core_active)));
+      request_q <= (live & ~request_q & core_active) | (request_q & ~ack_sync);
+      answered  <= ~send & (answered | (live & ack_sync) | (live & ~request_q & ~core_active));
       if (live) begin
-        answer_error <= ~ack_sync;
+        answer_error <= ~request_q;
       end
     end
   end
@@ -165,18 +166,15 @@ module vrf_ring_node (
     .sync_out (request_sync)
   );
 
-  // After a core reset the side waits for the request line to fall, so a
-  // request that the ring node aborted is never carried out late.
-  assign start = core_rst_n & request_sync & ~ack_q & armed;
+  // The acknowledge has no reset. It follows the request line, so it returns
+  // to idle by itself after either reset, and a core reset never cuts a
+  // handshake short. A request raised before a ring reset stays high for a
+  // full ring cycle, which is more than two core cycles, so this side sees it
+  // and completes it before the ring side can load another word.
+  assign start = request_sync & ~ack_q;
 
   always_ff @(posedge core_clk) begin
-    if (!core_rst_n) begin
-      ack_q <= 1'b0;
-      armed <= 1'b0;
-    end else begin
-      ack_q <= start | (ack_q & request_sync);
-      armed <= armed | ~request_sync;
-    end
+    ack_q <= start | (ack_q & request_sync);
   end
 
   assign csr_request    = start;
@@ -187,8 +185,8 @@ module vrf_ring_node (
   // response word, loaded only when the core side answers
   always_ff @(posedge core_clk) begin
     if (start) begin
-      response_data  <= request_write ? 32'd0 : csr_read_data;
-      response_error <= csr_error;
+      response_data  <= (request_write | ~core_rst_n) ? 32'd0 : csr_read_data;
+      response_error <= csr_error | ~core_rst_n;
     end
   end
 

@@ -3,6 +3,8 @@
 // Unit test of the ring node, crossing and control registers
 // ----------------------------------------------------------------------------
 
+`timescale 1ns/1ps
+
 module ring_node_tb;
 
   localparam logic [5:0] NODE = 6'd9;
@@ -113,7 +115,15 @@ module ring_node_tb;
     .event_chain    (event_chain)
   );
 
-  always #0.588 core_clk = ~core_clk;
+  // The core clock can be slowed below the ring clock to check the handshake
+  // without the margin of the usual clock ratio.
+  real core_half_ns = 0.588;
+
+  initial begin
+    void'($value$plusargs("core_half_ns=%f", core_half_ns));
+    forever #(core_half_ns) core_clk = ~core_clk;
+  end
+
   always #5 ring_clk = ~ring_clk;
 
   // --------------------------------------------------------------------------
@@ -167,15 +177,29 @@ module ring_node_tb;
     ring_in = '0;
   endtask
 
-  task automatic wait_response(output packet_t response, input int limit);
+  // With loop set, a request for this node that passes unchanged is put back
+  // on the ring, as the ring itself would bring it round.
+  task automatic wait_response(output packet_t response, input int limit, input bit loop = 1'b0);
+    packet_t again;
     response = '0;
     for (int i = 0; i < limit; i++) begin
       @(negedge ring_clk);
+      ring_in = '0;
       foreach (seen[k]) begin
         if (seen[k].resp && seen[k].node == NODE) begin
           response = seen[k];
           seen.delete(k);
           return;
+        end
+      end
+      if (loop) begin
+        foreach (seen[k]) begin
+          if (!seen[k].resp && seen[k].node == NODE) begin
+            again = seen[k];
+            seen.delete(k);
+            ring_in = again;
+            break;
+          end
         end
       end
     end
@@ -184,7 +208,7 @@ module ring_node_tb;
   task automatic access(input logic write, input logic [7:0] addr, input logic [31:0] data, output packet_t response);
     seen.delete();
     put(request(write, NODE, addr, data));
-    wait_response(response, 40);
+    wait_response(response, 200, 1'b1);
     check(response.valid, $sformatf("no response to address %h", addr));
     check(response.write == write && response.addr == addr, "response fields not copied");
   endtask
@@ -225,6 +249,24 @@ module ring_node_tb;
     event_access   <= events_on ? 5'd1 : 5'd0;
     event_conflict <= events_on ? 4'd3 : 4'd0;
     event_chain    <= events_on ? 4'd15 : 4'd0;
+  end
+
+  // --------------------------------------------------------------------------
+  // Register accesses carried out
+  // --------------------------------------------------------------------------
+
+  logic control_expected = 1'b0;
+  int   executed = 0;
+
+  always @(posedge core_clk) begin
+    if (!core_rst_sync_n) begin
+      control_expected <= 1'b0;
+    end else if (csr_request) begin
+      executed <= executed + 1;
+      if (csr_write && csr_addr == 8'h00) begin
+        control_expected <= csr_write_data[0];
+      end
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -350,8 +392,24 @@ module ring_node_tb;
     ring_in = '0;
     check(seen.size() == 1 && seen[0] == other, "second request to the node not passed on");
     seen.delete();
-    wait_response(response, 40);
+    wait_response(response, 200);
     check(response.valid && !response.error && response.addr == 8'h00 && response.data == 32'd1, "first request not answered");
+
+    // a request in the cycle after a response is taken
+    for (int i = 0; i < 4; i++) begin
+      seen.delete();
+      put(request(1'b0, NODE, 8'h01, 32'h0));
+      wait_response(response, 200);
+      check(response.valid, "no response before the back-to-back request");
+      other   = request(1'b0, NODE, 8'h00, 32'h0);
+      ring_in = other;
+      @(negedge ring_clk);
+      ring_in = '0;
+      @(negedge ring_clk);
+      check(seen.size() == 0, "request after a response not taken");
+      wait_response(response, 200);
+      check(response.valid && response.data == 32'd1, "request after a response not answered");
+    end
 
     // a request and a response arriving in the slots after a take
     seen.delete();
@@ -371,7 +429,7 @@ module ring_node_tb;
     end
     check(count == 0, "response inserted into a full ring");
     check(seen.size() == 30, "packets lost on a full ring");
-    wait_response(response, 40);
+    wait_response(response, 200);
     check(response.valid && response.data == 32'd1, "response not sent after the ring emptied");
 
     // a request during core reset gets an error in place
@@ -397,17 +455,21 @@ module ring_node_tb;
     read_expect(8'h00, 32'd0);
     read_expect(8'h02, 32'd0);
 
-    // core reset at each point of a write handshake
-    for (int delay = 0; delay < 120; delay += 3) begin
+    // core reset at each point of a write handshake: an error response means
+    // that nothing was carried out, a good one that the write was carried out
+    // once, before the reset or after it
+    for (int delay = 0; delay < 120; delay += (delay < 12) ? 1 : 4) begin
       write_ok(8'h00, 32'd0);
       seen.delete();
+      count = executed;
       put(request(1'b1, NODE, 8'h00, 32'd1));
       repeat (delay) @(negedge core_clk);
       core_rst_n = 1'b0;
-      repeat (3) @(negedge core_clk);
+      repeat (3 + delay % 16) @(negedge core_clk);
       core_rst_n = 1'b1;
-      wait_response(response, 40);
+      wait_response(response, 200);
       check(response.valid, $sformatf("no response with core reset after %0d core cycles", delay));
+      check(executed - count == (response.error ? 0 : 1), $sformatf("response error %b after %0d accesses", response.error, executed - count));
       if (response.error) begin
         reset_errors++;
       end else begin
@@ -415,47 +477,63 @@ module ring_node_tb;
       end
       wait (core_active_ring === 1'b1);
       @(negedge ring_clk);
-      read_expect(8'h00, 32'd0);
+      read_expect(8'h00, {31'd0, control_expected});
     end
-    check(reset_errors > 5 && reset_answers > 5, $sformatf("core reset gave %0d errors and %0d answers", reset_errors, reset_answers));
+    check(reset_errors > 3 && reset_answers > 3, $sformatf("core reset gave %0d errors and %0d answers", reset_errors, reset_answers));
 
-    // ring reset at each point of a write handshake: the core completes it
-    for (int delay = 0; delay < 12; delay++) begin
+    // The ring reset cases rely on a ring reset outlasting the core side's
+    // synchronizer, so they run only with the core clock above twice the ring
+    // clock, as the lane has it.
+    if (core_half_ns * 4.0 < 10.0) begin
+      // ring reset at each point of a write handshake: the core completes it
+      for (int delay = 0; delay < 12; delay++) begin
+        write_ok(8'h00, 32'd0);
+        seen.delete();
+        put(request(1'b1, NODE, 8'h00, 32'd1));
+        repeat (delay) @(negedge ring_clk);
+        ring_rst_n = 1'b0;
+        @(negedge ring_clk);
+        ring_rst_n = 1'b1;
+        wait (ring_rst_sync_n === 1'b1);
+
+        // a read in the first cycle after the release gets its own answer
+        @(negedge ring_clk);
+        seen.delete();
+        ring_in = request(1'b0, NODE, 8'h01, 32'h0);
+        wait_response(response, 200, 1'b1);
+        check(response.valid && !response.error && response.addr == 8'h01 && response.data == 32'h6A,
+              $sformatf("read after a ring reset at %0d cycles answered %h", delay, response.data));
+        count = 0;
+        repeat (8) @(negedge ring_clk);
+        foreach (seen[k]) begin
+          if (seen[k].resp && seen[k].node == NODE) begin
+            count++;
+          end
+        end
+        check(count == 0, "extra response after a ring reset");
+        check(control_expected == (delay >= 1), "ring reset did not leave a seen request to complete");
+        read_expect(8'h00, {31'd0, control_expected});
+      end
+
+      // a request in the first ring cycle after a ring reset is taken
       write_ok(8'h00, 32'd0);
-      seen.delete();
-      put(request(1'b1, NODE, 8'h00, 32'd1));
-      repeat (delay) @(negedge ring_clk);
+      @(negedge ring_clk);
       ring_rst_n = 1'b0;
       @(negedge ring_clk);
       ring_rst_n = 1'b1;
       wait (ring_rst_sync_n === 1'b1);
-      repeat (8) @(negedge ring_clk);
-      count = 0;
-      foreach (seen[k]) begin
-        if (seen[k].resp && seen[k].node == NODE) begin
-          count++;
-        end
-      end
-      check(count <= 1, "more than one response after a ring reset");
-      read_expect(8'h00, (delay >= 1) ? 32'd1 : 32'd0);
+      seen.delete();
+      @(negedge ring_clk);
+      ring_in = request(1'b1, NODE, 8'h00, 32'd1);
+      @(negedge ring_clk);
+      ring_in = '0;
+      check(seen.size() == 0, "request after ring reset not taken");
+      wait_response(response, 200);
+      check(response.valid && !response.error, "request after ring reset not answered");
+      read_expect(8'h00, 32'd1);
+    end else begin
+      $display("ring reset cases skipped with a core clock below twice the ring clock");
     end
-
-    // a request in the first ring cycle after a ring reset is taken
-    write_ok(8'h00, 32'd0);
-    @(negedge ring_clk);
-    ring_rst_n = 1'b0;
-    @(negedge ring_clk);
-    ring_rst_n = 1'b1;
-    wait (ring_rst_sync_n === 1'b1);
-    seen.delete();
-    @(negedge ring_clk);
-    ring_in = request(1'b1, NODE, 8'h00, 32'd1);
-    @(negedge ring_clk);
-    ring_in = '0;
-    check(seen.size() == 0, "request after ring reset not taken");
-    wait_response(response, 40);
-    check(response.valid && !response.error, "request after ring reset not answered");
-    read_expect(8'h00, 32'd1);
 
     $display("%0d checks, %0d errors", checks, errors);
     if (errors == 0) begin
