@@ -3,6 +3,8 @@
 // Unit test of banks and crossbars with grant timing
 // ----------------------------------------------------------------------------
 
+`timescale 1ns/1ps
+
 module bank_path_tb;
 
   logic              clk = 1'b0;

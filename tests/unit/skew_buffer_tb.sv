@@ -3,6 +3,8 @@
 // Unit test of the skew buffer at one depth
 // ----------------------------------------------------------------------------
 
+`timescale 1ns/1ps
+
 module skew_buffer_tb #(
   parameter int SKEW_DEPTH = 4
 );

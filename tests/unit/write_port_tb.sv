@@ -3,6 +3,8 @@
 // Unit test of the write port buffer, ready and bypass
 // ----------------------------------------------------------------------------
 
+`timescale 1ns/1ps
+
 module write_port_tb;
 
   logic        clk = 1'b0;
