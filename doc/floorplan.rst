@@ -1,0 +1,121 @@
+.. ----------------------------------------------------------------------------
+.. floorplan.rst
+.. Floorplan sizes of vrf_lane and their derivation
+.. ----------------------------------------------------------------------------
+
+=============================
+vrf_lane: Floorplan Sizes
+=============================
+
+1 Outline
+=========
+
+The core is 212.058 um wide and 137.160 um high (3,927 sites by 508 rows),
+a ratio of 1.546, and it sits 2.16 um inside a die of 216.378 by 141.480 um.
+At this size the placed design fills 45.0% of the core less the keep-out,
+with utilization taken as standard-cell area with taps plus SRAM area over
+the core area less the 30 by 30 um keep-out.
+
+2 Size
+======
+
+The core was sized once, from the synthesis of the RTL of commit 7dfac54 at
+SKEW_DEPTH 6 (37,051 cells, 8,539 of them registers). Synthesis maps every
+register to a plain flop, and the layout adds the scan flops, the port
+buffers, the repairs and the taps, so each of these is allowed for. The
+allowances below were measured in run 004, which placed that netlist at this
+size, and they were within 5 um2 of the same figures on the first floorplan.
+
+=======================================  ==========  ==========================================
+Item                                     Area (um2)  Basis
+=======================================  ==========  ==========================================
+Standard cells after synthesis           5,717       LEF areas of the 37,051 cells
+Scan flops in place of plain flops       622         8,539 flops, 0.073 um2 more each (SDFHx1
+                                                     is 1.35 um wide, DFFHQNx1 1.08 um)
+Port buffers and repair to placement     416         7.3% of the synthesized area
+Taps and end caps                        147         5,035 cells of 0.108 by 0.27 um
+SRAMs                                    5,778       16 of 16.72 by 21.60 um
+Total                                    12,680
+=======================================  ==========  ==========================================
+
+The taps take 0.5% of the core. An end cap stands at each end of every row
+segment and a tap every 25 um in alternate rows, and the SRAMs and the
+keep-out cut the 508 rows into 1,852 segments, which gives 3,704 end caps and
+1,331 taps.
+
+At 45% the core less the keep-out must be 12,680 / 0.45 = 28,178 um2, and the
+core 29,078 um2. At the ratio of the first floorplan (1.544) that is 211.89
+by 137.23 um. The height is rounded down to 508 rows of 0.27 um (137.16 um),
+and the width, 29,078 / 137.16 = 212.00 um, is rounded up to 3,927 sites of
+0.054 um (212.058 um), which gives 45.0%.
+
+3 Bands
+=======
+
+The core is divided into three bands from south to north. Their heights,
+counted from the core's lower edge, are listed below.
+
+=========  ==============  ===========  =================================================
+Band       y (um)          Height (um)  Derivation
+=========  ==============  ===========  =================================================
+Control    0 to 31         31.0         keep-out of 30 um and 1 um to the SRAM rows
+Banks      31 to 79        48.0         two SRAM rows of 21.6 um, 2.4 um between them and
+                                        1.2 um above and below
+Datapath   79 to 137.16    58.16        the rest of the core
+=========  ==============  ===========  =================================================
+
+The SRAMs are moved onto the grid on which their M4 pins fall on tracks
+(y = 1.08 + 2.16 k um in the die), so the rows stand at 31.32 and 57.24 um
+and the gap between them is 4.32 um.
+
+The scheduler region spans the two middle pair columns in the control band,
+94.45 by 31.0 um. It holds the 10,733 cells of the scheduler (1,510 um2), so
+it is 52% full and leaves room for the ECO cells of stepping B.
+
+4 Bank columns
+==============
+
+The 16 SRAMs form four pair columns. The two SRAMs of a pair face an 8 um
+channel that holds their bank registers. The column sizes are listed below.
+
+===========================  ==========  ===============================================
+Size                         Value (um)  Derivation
+===========================  ==========  ===============================================
+Pair width                   41.44       2 x 16.72 + 8
+Gap between pair columns     11.57       (212.058 - 4 x 41.44) / 4
+Column pitch                 53.01       pair width plus gap
+Margin at each core edge     5.78        half a gap
+===========================  ==========  ===============================================
+
+Each SRAM has 73 inputs (7 address bits, 64 data bits, chip enable and write
+enable), so a channel holds 146 bank registers of 0.36 um2 with their
+inverters. That is about 60 um2 in a channel of 8 by 47.5 um, which leaves
+space for about five hold buffers an input. The gaps between pair columns
+carry the write crossbar.
+
+5 Keep-out
+==========
+
+The keep-out is 30 by 30 um at the south-east corner of the core. It has no
+rows, a hard placement blockage, and routing blockages on M1 to M5 that run
+out to the die edge, so that no wire passes between the keep-out and the
+edge. Only the M6 straps of the power grid cross it.
+
+6 Pins
+======
+
+Each edge holds the ports that face its neighbour, spread evenly and
+alternating between two layers. The walls are listed below.
+
+=====  =====  ======  ===================================  ===========  ==========
+Edge   Ports  Layers  Extent                               Length (um)  Pitch (um)
+=====  =====  ======  ===================================  ===========  ==========
+North  792    M5, M7  core width less 1 um at each end     210.06       0.265
+East   132    M4, M6  2 um above the keep-out to 1 um      104.16       0.789
+                      below the core top
+West   44     M4, M6  beside the control band              30.00        0.682
+South  143    M5, M7  1 um inside the core to 2 um short   179.06       1.252
+                      of the keep-out
+=====  =====  ======  ===================================  ===========  ==========
+
+On the north wall each layer carries a pin every 0.53 um.
