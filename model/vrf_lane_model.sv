@@ -228,10 +228,11 @@ package vrf_lane_model_pkg;
     bit          known  [REGISTERS][ELEMENTS];
     int          writer [REGISTERS][ELEMENTS];
 
-    // commands in acceptance order, id = index
-    vrf_command  commands [$];
-    int          read_queue  [READ_PORTS][$];
-    int          write_queue [WRITE_PORTS][$];
+    // Queues per port are kept in associative arrays, because the simulator
+    // loses entries of a fixed array of queues inside a class.
+    vrf_command  commands    [$];
+    int          read_queue  [int][$];
+    int          write_queue [int][$];
     int          pending_commands;
     int          pipe_pending [8];
     int          last_activity;
@@ -261,6 +262,10 @@ package vrf_lane_model_pkg;
       unchecked_reads  = 0;
       for (int p = 0; p < 8; p++)
         pipe_pending[p] = 0;
+      for (int p = 0; p < READ_PORTS; p++)
+        read_queue[p] = {};
+      for (int p = 0; p < WRITE_PORTS; p++)
+        write_queue[p] = {};
       clear_registers();
     endfunction
 
@@ -511,9 +516,9 @@ package vrf_lane_model_pkg;
           command.dropped = 1;
       end
       for (int p = 0; p < READ_PORTS; p++)
-        read_queue[p].delete();
+        read_queue[p] = {};
       for (int p = 0; p < WRITE_PORTS; p++)
-        write_queue[p].delete();
+        write_queue[p] = {};
       pending_commands = 0;
       for (int p = 0; p < 8; p++)
         pipe_pending[p] = 0;

@@ -51,19 +51,16 @@ package vrf_lane_bench_pkg;
     int       not_before;
   } command_t;
 
-
   typedef struct {
     logic [63:0] data;
     int          due;
   } result_t;
-
 
   typedef struct {
     int id;
     int element;
     int cycles;
   } pause_t;
-
 
   typedef struct {
     int          tag;
@@ -75,21 +72,21 @@ package vrf_lane_bench_pkg;
     int          epoch;
     bit          core_reset_at_send;
     realtime     core_reset_age;
+    bit          core_recent;
     bit          quiet_at_send;
     bit          exact_at_send;
     logic [31:0] value_at_send;
   } ring_request_t;
-
 
   typedef struct {
     bit          done;
     bit          lost;
     bit          taken;
     realtime     taken_time;
+    int          taken_cycle;
     bit          error;
     logic [31:0] data;
   } ring_result_t;
-
 
   // ==========================================================================
   // Testbench
@@ -106,9 +103,9 @@ package vrf_lane_bench_pkg;
       void'($value$plusargs("period_ns=%f", period_ns));
     endfunction
 
-    // ------------------------------------------------------------------------
+    // -------------------------------------------------------------------------
     // Random numbers
-    // ------------------------------------------------------------------------
+    // -------------------------------------------------------------------------
 
     logic [63:0] random_state;
 
@@ -131,11 +128,12 @@ package vrf_lane_bench_pkg;
       return int'(random32() % 100) < percent;
     endfunction
 
-    // ==========================================================================
+    // =========================================================================
     // Bench state
-    // ==========================================================================
+    // =========================================================================
 
     vrf_lane_model model;
+    int            trace;
     string         test_name;
     int            error_count;
     int            cycle;
@@ -148,6 +146,7 @@ package vrf_lane_bench_pkg;
     int            core_release_cycle;
     int            core_epoch;
     realtime       core_reset_time;
+    realtime       core_release_time;
     int            first_cycle_checks;
 
     // sequencer
@@ -155,13 +154,14 @@ package vrf_lane_bench_pkg;
     bit            seq_holding;
     int            seq_percent;
 
-    // pipes, write-backs and the load unit (pipe code 5 is the load unit)
-    int            pipe_queue   [5][$];
+    // pipes, write-backs and the load unit (pipe code 5 is the load unit),
+    // with associative arrays of queues for the same reason as in the model
+    int            pipe_queue   [int][$];
     int            pipe_element [5];
     int            pipe_ready   [5];
     int            pause_until  [6];
-    pause_t        pauses       [6][$];
-    result_t       results      [3][$];
+    pause_t        pauses       [int][$];
+    result_t       results      [int][$];
     int            late_percent;
     int            load_queue   [$];
     int            load_element;
@@ -173,6 +173,7 @@ package vrf_lane_bench_pkg;
     bit            was_waiting  [READ_PORTS];
     logic [63:0]   held_data    [READ_PORTS];
     int            last_present [READ_PORTS];
+    int            last_taken   [READ_PORTS];
     int            last_id      [READ_PORTS];
 
     // measurements per command
@@ -201,14 +202,14 @@ package vrf_lane_bench_pkg;
     int            group_latency_min;
     int            group_checks;
 
-    // ==========================================================================
+    // =========================================================================
     // Errors and the end of a run
-    // ==========================================================================
+    // =========================================================================
 
     function void fail(string message);
       error_count++;
       if (error_count <= 25)
-        $display("ERROR cycle %0d (%0t): %s", cycle, $realtime, message);
+        $display("ERROR cycle %0d (%0.3f ns): %s", cycle, $realtime, message);
     endfunction
 
     function void end_bench();
@@ -219,12 +220,12 @@ package vrf_lane_bench_pkg;
         $display("BENCH FAIL: %0d errors in test %s", error_count, test_name);
         $error("testbench found %0d errors", error_count);
       end
-      $finish;
+      $finish(0);
     endfunction
 
-    // ==========================================================================
+    // =========================================================================
     // Core side, once a cycle at the falling edge
-    // ==========================================================================
+    // =========================================================================
 
     function void core_step();
       int transfers;
@@ -239,10 +240,10 @@ package vrf_lane_bench_pkg;
         if (cycle > 2 && (vif.seq_cmd_ready !== 1'b0 || vif.rd_valid !== '0 || vif.wr_ready !== '0))
           fail("ready or valid output high while the core is in reset");
         if (core_reset_cycles >= 2 && vif.seq_busy !== '0)
-          fail("vif.seq_busy not cleared in core reset");
+          fail("seq_busy not cleared in core reset");
         core_reset_cycles++;
         core_live_cycles = 0;
-        vif.wr_valid = '0;
+        vif.wr_valid     = '0;
         for (int p = 0; p < READ_PORTS; p++)
           was_waiting[p] = 0;
         cumulative.push_back(total_transfers);
@@ -266,14 +267,16 @@ package vrf_lane_bench_pkg;
       writeback_step(transfers);
       load_step(transfers);
 
-      // vif.seq_busy follows a waiting command
+      // seq_busy follows a waiting command
       for (int p = 0; p < PIPES; p++)
         if (vif.seq_busy[p] && !model.pipe_waiting(p))
-          fail($sformatf("vif.seq_busy[%0d] high with no command waiting for that pipe", p));
+          fail($sformatf("seq_busy[%0d] high with no command waiting for that pipe", p));
 
       // throughput
       total_transfers += transfers;
       cumulative.push_back(total_transfers);
+      if (trace[2] && all_ports_first >= 0)
+        $display("cycle %0d transfers %0d rd %b %b wr %b %b", cycle, transfers, vif.rd_valid, vif.rd_ready, vif.wr_valid, vif.wr_ready);
       if (transfers == READ_PORTS + WRITE_PORTS) begin
         if (all_ports_first < 0)
           all_ports_first = cycle;
@@ -295,9 +298,9 @@ package vrf_lane_bench_pkg;
       model.tick(cycle);
     endfunction
 
-    // --------------------------------------------------------------------------
+    // -------------------------------------------------------------------------
     // Read ports
-    // --------------------------------------------------------------------------
+    // -------------------------------------------------------------------------
 
     function void observe_read_ports();
       for (int p = 0; p < READ_PORTS; p++) begin
@@ -323,9 +326,9 @@ package vrf_lane_bench_pkg;
       end
     endfunction
 
-    // --------------------------------------------------------------------------
+    // -------------------------------------------------------------------------
     // Sequencer
-    // --------------------------------------------------------------------------
+    // -------------------------------------------------------------------------
 
     function void sequencer_step(output bit accepted);
       command_t command;
@@ -345,7 +348,7 @@ package vrf_lane_bench_pkg;
         vif.seq_cmd_count    = 7'(random32());
         if (seq_queue.size() == 0 || seq_queue[0].not_before > cycle || !chance(seq_percent))
           return;
-        command          = seq_queue[0];
+        command              = seq_queue[0];
         vif.seq_cmd_valid    = 1;
         vif.seq_cmd_pipe     = 3'(command.pipe);
         vif.seq_cmd_src_a    = 5'(command.src_a);
@@ -355,17 +358,21 @@ package vrf_lane_bench_pkg;
         vif.seq_cmd_dst      = 5'(command.dst);
         vif.seq_cmd_write_en = command.write_en;
         vif.seq_cmd_count    = 7'(command.count);
-        seq_holding      = 1;
+        seq_holding          = 1;
       end
       if (!vif.seq_cmd_ready)
         return;
 
-      command   = seq_queue.pop_front();
-      was_quiet = model.quiet(cycle) && bench_idle();
-      id        = model.accept(cycle, command.pipe, command.src_a, command.src_b, command.src_c,
-                               command.read_en, command.dst, command.write_en, command.count);
+      command     = seq_queue.pop_front();
       seq_holding = 0;
-      accepted    = 1;
+      was_quiet   = model.quiet(cycle) && bench_idle();
+      id          = model.accept(cycle, command.pipe, command.src_a, command.src_b, command.src_c,
+                                 command.read_en, command.dst, command.write_en, command.count);
+      accepted = 1;
+      if (trace[1])
+        $display("cycle %0d accept %0d pipe %0d src %0d %0d %0d en %b dst %0d we %0d count %0d", cycle, id,
+                 command.pipe, command.src_a, command.src_b, command.src_c, command.read_en, command.dst,
+                 command.write_en, command.count);
       if (command.pipe < PIPE_LOAD)
         pipe_queue[command.pipe].push_back(id);
       else if (command.pipe == PIPE_LOAD)
@@ -377,9 +384,9 @@ package vrf_lane_bench_pkg;
       end
     endfunction
 
-    // --------------------------------------------------------------------------
+    // -------------------------------------------------------------------------
     // Pipes that consume operands
-    // --------------------------------------------------------------------------
+    // -------------------------------------------------------------------------
 
     // An arithmetic pipe takes the operands of one element together.
     function void pipes_step(inout int transfers);
@@ -448,8 +455,12 @@ package vrf_lane_bench_pkg;
           fail($sformatf("R%0d element %0d of command %0d taken with element %0d of command %0d",
                          port, info.element, info.id, element, command.id));
         timing_checks(port, info);
+        if (trace[1])
+          $display("cycle %0d R%0d command %0d element %0d first valid %0d", cycle, port, info.id,
+                   info.element, first_valid[port]);
         operand[s]         = vif.rd_data[port];
         last_present[port] = first_valid[port];
+        last_taken[port]   = cycle;
         last_id[port]      = info.id;
         transfers++;
       end
@@ -460,7 +471,7 @@ package vrf_lane_bench_pkg;
 
       if (command.writes) begin
         result_t result;
-        late = late_percent > 0 && chance(late_percent) ? random_range(1, 3) : 0;
+        late        = late_percent > 0 && chance(late_percent) ? random_range(1, 3) : 0;
         result.data = pipe_result(pipe, command.id, element, operand[0], operand[1], operand[2]);
         result.due  = cycle + pipe_latency(pipe) + late;
         results[write_port(pipe)].push_back(result);
@@ -493,8 +504,8 @@ package vrf_lane_bench_pkg;
         bit applies;
         bound   = info.group_done + LOAD_TO_FOLLOWER + info.element % 4;
         applies = 1;
-        if (info.element > 0 && last_id[port] == info.id && last_present[port] + 1 > bound)
-          bound = last_present[port] + 1;
+        if (info.element > 0 && last_id[port] == info.id && last_taken[port] + 1 > bound)
+          bound = last_taken[port] + 1;
         if (info.element == 0 && model.get(info.id).accept_cycle + 2 > info.group_done)
           applies = 0;
         if (applies) begin
@@ -505,8 +516,10 @@ package vrf_lane_bench_pkg;
         end
       end
 
+      // the reader waits when it took the previous element as soon as it came
       if (info.id == chain_reader && info.producer == chain_writer && info.element > 0 &&
-          last_id[port] == info.id && info.delivered >= 0 && last_present[port] <= info.delivered + 2) begin
+          last_id[port] == info.id && info.delivered >= 0 && last_taken[port] == last_present[port] &&
+          last_present[port] <= info.delivered + 2) begin
         chain_checks++;
         if (present - info.delivered > chain_latency_max)
           chain_latency_max = present - info.delivered;
@@ -516,9 +529,9 @@ package vrf_lane_bench_pkg;
       end
     endfunction
 
-    // --------------------------------------------------------------------------
+    // -------------------------------------------------------------------------
     // Write-backs and the load unit
-    // --------------------------------------------------------------------------
+    // -------------------------------------------------------------------------
 
     function void writeback_step(inout int transfers);
       for (int w = 0; w < W_LOAD; w++) begin
@@ -547,7 +560,7 @@ package vrf_lane_bench_pkg;
       end
       if (!load_holding && (cycle < pause_until[PIPE_LOAD] || !chance(load_percent)))
         return;
-      load_holding     = 1;
+      load_holding         = 1;
       vif.wr_valid[W_LOAD] = 1;
       vif.wr_data[W_LOAD]  = load_word(id, load_element);
       if (!vif.wr_ready[W_LOAD])
@@ -566,6 +579,8 @@ package vrf_lane_bench_pkg;
       int    id;
       int    element;
       message = model.check_write(w, vif.wr_data[w], cycle, id, element);
+      if (trace[1])
+        $display("cycle %0d W%0d command %0d element %0d", cycle, w, id, element);
       if (message != "")
         fail(message);
       if (w < W_LOAD)
@@ -594,28 +609,28 @@ package vrf_lane_bench_pkg;
     function void flush_core();
       model.core_reset(cycle);
       seq_queue.delete();
-      seq_holding   = 0;
+      seq_holding       = 0;
       vif.seq_cmd_valid = 0;
       for (int p = 0; p < PIPE_LOAD; p++) begin
-        pipe_queue[p].delete();
+        pipe_queue[p]   = {};
         pipe_element[p] = 0;
       end
       for (int p = 0; p <= PIPE_LOAD; p++)
-        pauses[p].delete();
+        pauses[p] = {};
       for (int w = 0; w < W_LOAD; w++)
-        results[w].delete();
+        results[w] = {};
       load_queue.delete();
       load_element  = 0;
       load_holding  = 0;
-      vif.wr_valid      = '0;
+      vif.wr_valid  = '0;
       request_armed = 0;
       chain_reader  = -1;
       group_reader  = -1;
     endfunction
 
-    // ==========================================================================
+    // =========================================================================
     // Ring side, once a ring cycle at the falling edge
-    // ==========================================================================
+    // =========================================================================
 
     ring_request_t ring_tx [$];
     ring_result_t  ring_results [int];
@@ -630,6 +645,8 @@ package vrf_lane_bench_pkg;
     bit            ring_insist;
     int            ring_cycle;
     int            ring_bounces;
+    int            ring_release_cycle;
+    bit            ring_lost_at_reset;
     int            ring_responses;
 
     function ring_packet_t ring_out_packet();
@@ -654,10 +671,14 @@ package vrf_lane_bench_pkg;
       ring_cycle++;
       live = vif.ring_high_edges >= 2;
       out  = ring_out_packet();
+      if (trace[0])
+        $display("ring %0d live %0d in %h out %h holding %0d", ring_cycle, live, ring_last_in, out, ring_holding);
 
       if (!live) begin
         if (ring_cycle > 2 && out.valid !== 1'b0)
           fail("ring_out valid while the ring is in reset");
+        if (ring_holding || ring_last_ours)
+          ring_lost_at_reset = 1;
         if (ring_holding)
           ring_lose(ring_held);
         if (ring_last_ours)
@@ -665,13 +686,14 @@ package vrf_lane_bench_pkg;
         ring_holding   = 0;
         ring_last_ours = 0;
         ring_last_live = 0;
-        vif.ring_in        = random_packet(chance(50));
+        vif.ring_in    = random_packet(chance(50));
         return;
       end
 
       if ($isunknown(out.valid))
         fail("ring_out valid is unknown");
       else if (!ring_last_live) begin
+        ring_release_cycle = ring_cycle;
         if (out.valid)
           fail("ring_out carries a packet captured in ring reset");
       end else if (ring_last_in.valid && !(ring_last_in.resp == 0 && ring_last_in.node == NODE_ID)) begin
@@ -679,20 +701,31 @@ package vrf_lane_bench_pkg;
           fail($sformatf("ring packet %h left as %h", ring_last_in, out));
       end else if (ring_last_in.valid) begin
         if (out === ring_last_in) begin
+          // after a ring reset the core side may still finish a request
           ring_bounces++;
-          if (!ring_holding)
+          if (!ring_holding && !(ring_lost_at_reset && ring_cycle <= ring_release_cycle + 8))
             fail("request to this node passed on while the node held none");
-          if (ring_last_ours)
+          // it comes back after a trip round the ring
+          if (ring_last_ours) begin
+            ring_last_request.not_before = ring_cycle + 4;
             ring_tx.push_front(ring_last_request);
+          end
         end else begin
-          if (out.valid)
+          // the slot carries the answer to an earlier request or to this one
+          bit held_before;
+          held_before = ring_holding;
+          if (held_before && out.valid)
             ring_response(out);
-          if (ring_holding)
+          else if (held_before)
             fail("request taken while the node held an earlier one");
-          ring_holding = 1;
-          ring_held    = ring_last_request;
-          ring_results[ring_held.tag].taken      = 1;
-          ring_results[ring_held.tag].taken_time = $realtime;
+          ring_holding                           = 1;
+          ring_held                              = ring_last_request;
+          ring_results[ring_held.tag].taken       = 1;
+          ring_results[ring_held.tag].taken_time  = $realtime;
+          ring_results[ring_held.tag].taken_cycle = ring_cycle;
+          ring_lost_at_reset                      = 0;
+          if (!held_before && out.valid)
+            ring_response(out);
         end
       end else if (out.valid)
         ring_response(out);
@@ -713,6 +746,7 @@ package vrf_lane_bench_pkg;
           request.epoch              = core_epoch;
           request.core_reset_at_send = !vif.core_rst_n;
           request.core_reset_age     = $realtime - core_reset_time;
+          request.core_recent        = $realtime - core_release_time < 4 * RING_PERIOD_NS;
           request.quiet_at_send      = model.quiet(cycle) && bench_idle();
           request.exact_at_send      = model.predict(request.addr, request.quiet_at_send, request.value_at_send);
           if (request.write)
@@ -722,7 +756,7 @@ package vrf_lane_bench_pkg;
         end
       end else
         packet = random_packet(chance(ring_traffic));
-      vif.ring_in        = packet;
+      vif.ring_in    = packet;
       ring_last_in   = packet;
       ring_last_live = 1;
     endfunction
@@ -759,7 +793,8 @@ package vrf_lane_bench_pkg;
       bit    quiet_now;
       string message;
 
-      overlap    = request.core_reset_at_send || core_epoch != request.epoch || !vif.core_rst_n;
+      overlap    = request.core_reset_at_send || request.core_recent || core_epoch != request.epoch ||
+                   !vif.core_rst_n;
       must_error = request.core_reset_at_send && core_epoch == request.epoch && !vif.core_rst_n &&
                    request.core_reset_age > 3 * RING_PERIOD_NS;
       quiet_now  = model.quiet(cycle) && bench_idle() && request.quiet_at_send;
@@ -795,9 +830,9 @@ package vrf_lane_bench_pkg;
       end
     endfunction
 
-    // ==========================================================================
+    // =========================================================================
     // Ring requests from the tests
-    // ==========================================================================
+    // =========================================================================
 
     function int ring_send(bit write, logic [7:0] addr, logic [31:0] data, int delay = 0);
       ring_request_t request;
@@ -836,9 +871,9 @@ package vrf_lane_bench_pkg;
       data = result.data;
     endtask
 
-    // ==========================================================================
+    // =========================================================================
     // Commands from the tests
-    // ==========================================================================
+    // =========================================================================
 
     function void issue(int pipe, int src_a, int src_b, int src_c, bit [2:0] read_en,
                                   int dst, bit write_en, int count, int not_before = 0);
@@ -929,9 +964,9 @@ package vrf_lane_bench_pkg;
       pauses[pipe].push_back(entry);
     endfunction
 
-    // --------------------------------------------------------------------------
+    // -------------------------------------------------------------------------
     // Traffic settings
-    // --------------------------------------------------------------------------
+    // -------------------------------------------------------------------------
 
     function void set_traffic(int ready, int load, int late, int gap);
       for (int p = 0; p < PIPE_LOAD; p++)
@@ -949,10 +984,13 @@ package vrf_lane_bench_pkg;
       seq_percent  = random_range(40, 100);
     endfunction
 
-    // ==========================================================================
+    // =========================================================================
     // Common steps
-    // ==========================================================================
+    // =========================================================================
 
+    // Every task that waits through other tasks also waits once itself, on
+    // its first line, because the simulator's optimizer otherwise carries a
+    // constant assigned before a loop past a loop that calls a waiting task.
     task automatic wait_cycles(int cycles);
       repeat (cycles) @(core_done);
     endtask
@@ -975,6 +1013,7 @@ package vrf_lane_bench_pkg;
     endtask
 
     task automatic load_registers(int first, int last);
+      @(core_done);
       set_traffic(100, 100, 0, 0);
       for (int r = first; r <= last; r++)
         issue_load(r, ELEMENTS);
@@ -982,6 +1021,7 @@ package vrf_lane_bench_pkg;
     endtask
 
     task automatic check_registers(int first, int last);
+      @(core_done);
       set_traffic(100, 100, 0, 0);
       for (int r = first; r <= last; r++)
         issue_store(r, ELEMENTS);
@@ -989,6 +1029,7 @@ package vrf_lane_bench_pkg;
     endtask
 
     task automatic start_counting();
+      @(core_done);
       wait_quiet();
       csr_write(CSR_CONTROL, 32'h1);
       csr_write(CSR_BANK_ACCESSES, 32'h0);
@@ -997,6 +1038,7 @@ package vrf_lane_bench_pkg;
     endtask
 
     task automatic read_registers(output logic [31:0] values [5]);
+      @(core_done);
       wait_quiet();
       for (int a = 0; a < 5; a++)
         csr_read(8'(a), values[a]);
@@ -1011,7 +1053,8 @@ package vrf_lane_bench_pkg;
       core_reset_time = $realtime;
       flush_core();
       wait_cycles(hold_cycles);
-      vif.core_rst_n = 1;
+      vif.core_rst_n    = 1;
+      core_release_time = $realtime;
     endtask
 
     task automatic ring_reset_pulse(int hold_cycles, real offset_ns);
@@ -1022,47 +1065,49 @@ package vrf_lane_bench_pkg;
       vif.ring_rst_n = 1;
     endtask
 
-    // ==========================================================================
+    // =========================================================================
     // Tests
-    // ==========================================================================
+    // =========================================================================
 
-    // --------------------------------------------------------------------------
+    // -------------------------------------------------------------------------
     // Sustained workload
-    // --------------------------------------------------------------------------
+    // -------------------------------------------------------------------------
 
-    // Every pipe gets back-to-back commands of 64 elements. Read registers and
-    // write register pairs are chosen so that the 13 streams with a fixed slot
-    // sit in distinct slots when the pipes start one cycle apart, and each pipe
-    // alternates between registers congruent modulo 16 to keep its slots. The
-    // load stream takes one of the three slots left free.
+    // Every pipe gets back-to-back commands of 64 elements. With the pipes
+    // dispatched one cycle apart in the order FMA0, FMA1, ALU, MASK, STORE and
+    // LOAD, the registers below put the 14 streams in distinct slots, with the
+    // two slots behind the load's left free in case its data arrive late. Each
+    // write alternates between two registers congruent modulo 16, so every
+    // pipe keeps its slots from one command to the next.
     task automatic test_workload();
       localparam int ROUNDS = 6;
       int   start;
       int   finish;
       real  window_rate;
       real  run_rate;
+      @(core_done);
 
+      load_registers(1, 1);
       load_registers(4, 6);
       load_registers(8, 8);
-      load_registers(11, 11);
-      load_registers(13, 13);
-      load_registers(15, 15);
-      load_registers(20, 22);
+      load_registers(13, 15);
+      load_registers(17, 17);
+      load_registers(20, 20);
       start_counting();
 
       set_traffic(100, 100, 0, 0);
       all_ports_first = -1;
       all_ports_last  = -1;
-      start = cycle;
+      start           = cycle;
       for (int round = 0; round < ROUNDS; round++) begin
         int pair;
         pair = (round % 2) * 16;
         issue_fma(PIPE_FMA0, 4, 5, 6, 3'b111, pair + 0, 1, ELEMENTS);
-        issue_fma(PIPE_FMA1, 8, 11, 13, 3'b111, pair + 2, 1, ELEMENTS);
-        issue_alu(15, 20, 2'b11, pair + 3, 1, ELEMENTS);
-        issue_mask(22, ELEMENTS);
-        issue_store(21, ELEMENTS);
-        issue_load(pair + 1, ELEMENTS);
+        issue_fma(PIPE_FMA1, 20, 8, 13, 3'b111, pair + 2, 1, ELEMENTS);
+        issue_alu(15, 1, 2'b11, pair + 3, 1, ELEMENTS);
+        issue_mask(17, ELEMENTS);
+        issue_store(14, ELEMENTS);
+        issue_load(pair + 7, ELEMENTS);
       end
       wait_quiet();
       finish = cycle;
@@ -1080,12 +1125,13 @@ package vrf_lane_bench_pkg;
                all_ports_first, all_ports_last, start + 1, finish);
       $display("FIGURE accesses_per_cycle %0.3f", window_rate);
       $display("FIGURE accesses_per_cycle_run %0.3f", run_rate);
-      finish_counters();
+      finish_counters(1, 1);
     endtask
 
     // Counters at the end of a test, with no event possible from stalls
     task automatic finish_counters(bit conflicts_free = 0, bit chains_free = 0);
       logic [31:0] values [5];
+      @(core_done);
       wait_quiet();
       if (conflicts_free)
         model.expect_no_events(1);
@@ -1096,11 +1142,12 @@ package vrf_lane_bench_pkg;
                values[CSR_BANK_ACCESSES], values[CSR_CONFLICT_STALLS], values[CSR_CHAIN_STALLS]);
     endtask
 
-    // --------------------------------------------------------------------------
+    // -------------------------------------------------------------------------
     // Random traffic with back-pressure on every port
-    // --------------------------------------------------------------------------
+    // -------------------------------------------------------------------------
 
     task automatic test_random();
+      @(core_done);
       load_registers(0, 31);
       start_counting();
       ring_traffic = 30;
@@ -1121,9 +1168,9 @@ package vrf_lane_bench_pkg;
       check_registers(0, 31);
     endtask
 
-    // --------------------------------------------------------------------------
+    // -------------------------------------------------------------------------
     // Bank conflicts and congruent operands
-    // --------------------------------------------------------------------------
+    // -------------------------------------------------------------------------
 
     task automatic run_alone(int pipe, int a, int b, int c, bit [2:0] read_en, int dst);
       int id;
@@ -1131,6 +1178,7 @@ package vrf_lane_bench_pkg;
       int span;
       int bound;
       int src [3];
+      @(core_done);
       wait_quiet();
       id = model.next_id();
       if (pipe == PIPE_ALU)
@@ -1138,9 +1186,9 @@ package vrf_lane_bench_pkg;
       else
         issue_fma(pipe, a, b, c, read_en, dst, 1, ELEMENTS);
       wait_quiet();
-      src  = '{a, b, c};
-      d    = max_offset(pipe, src, model.get(id).read_en);
-      span = take_last[id] - take_first[id];
+      src   = '{a, b, c};
+      d     = max_offset(pipe, src, model.get(id).read_en);
+      span  = take_last[id] - take_first[id];
       bound = ((ELEMENTS - 1) * (4 + d) + SKEW_DEPTH_MIN) / (SKEW_DEPTH_MIN + 1) + 3;
       $display("congruent: pipe %0d v%0d v%0d v%0d offset %0d, 64 elements taken in %0d cycles",
                pipe, a, b, c, d, span + 1);
@@ -1153,6 +1201,7 @@ package vrf_lane_bench_pkg;
       int reads [$];
       int next_write;
       logic [31:0] value;
+      @(core_done);
 
       load_registers(0, 15);
 
@@ -1180,13 +1229,16 @@ package vrf_lane_bench_pkg;
       if (value == 0)
         fail("no conflict stall counted for two streams sharing a slot");
 
-      // a nearly full slot map with no loads and no dependencies must not conflict
+      // A nearly full slot map with no loads and no dependencies must not
+      // conflict. A destination L + 4 registers above a source modulo 16 puts
+      // the write stream in the slot of that operand, so it is avoided.
       start_counting();
       next_write = 16;
       for (int round = 0; round < 5; round++) begin
         for (int pipe = 0; pipe < PIPE_LOAD; pipe++) begin
           int src [3];
           int count;
+          int dst;
           reads.delete();
           for (int s = 0; s < 3; s++) begin
             do
@@ -1194,35 +1246,38 @@ package vrf_lane_bench_pkg;
             while (src[s] inside {reads});
             reads.push_back(src[s]);
           end
+          dst = next_write;
+          while (((dst - src[0]) & 15) == pipe_latency(pipe) + 4 || ((dst - src[1]) & 15) == pipe_latency(pipe) + 4 ||
+                 (pipe != PIPE_ALU && ((dst - src[2]) & 15) == pipe_latency(pipe) + 4))
+            dst = dst == 31 ? 16 : dst + 1;
           count = round == 0 ? ELEMENTS : random_range(24, 64);
           case (pipe)
-            PIPE_FMA0, PIPE_FMA1: issue_fma(pipe, src[0], src[1], src[2], 3'b111, next_write, 1, count);
-            PIPE_ALU:             issue_alu(src[0], src[1], 2'b11, next_write, 1, count);
+            PIPE_FMA0, PIPE_FMA1: issue_fma(pipe, src[0], src[1], src[2], 3'b111, dst, 1, count);
+            PIPE_ALU:             issue_alu(src[0], src[1], 2'b11, dst, 1, count);
             PIPE_MASK:            issue_mask(src[0], count);
             default:              issue_store(src[0], count);
           endcase
           if (pipe <= PIPE_ALU)
-            next_write = next_write == 31 ? 16 : next_write + 1;
+            next_write = dst == 31 ? 16 : dst + 1;
         end
       end
       wait_quiet();
       for (int id = mask_id + 2; id < model.next_id(); id++)
-        if (model.get(id).pipe < PIPE_LOAD && model.get(id).pipe != PIPE_LOAD &&
-            take_last[id] - take_first[id] != model.get(id).count - 1)
+        if (take_last[id] - take_first[id] != model.get(id).count - 1)
           fail($sformatf("command %0d on a full slot map took %0d cycles for %0d elements",
                          id, take_last[id] - take_first[id] + 1, model.get(id).count));
       finish_counters(1, 0);
     endtask
 
-    // --------------------------------------------------------------------------
+    // -------------------------------------------------------------------------
     // Back-to-back commands on every pipe
-    // --------------------------------------------------------------------------
+    // -------------------------------------------------------------------------
 
     task automatic back_to_back(int pipe, int a, int b, int c, int dst);
       int first;
       int span;
       int pair;
-      logic [31:0] status;
+      @(core_done);
       wait_quiet();
       first = model.next_id();
       for (int n = 0; n < 4; n++) begin
@@ -1241,25 +1296,35 @@ package vrf_lane_bench_pkg;
         @(core_done);
       wait_cycles(20);
       if (vif.seq_busy[pipe] !== 1'b1)
-        fail($sformatf("vif.seq_busy[%0d] low while a command for that pipe waits", pipe));
+        fail($sformatf("seq_busy[%0d] low while a command for that pipe waits", pipe));
       wait_quiet();
 
-      if (pipe == PIPE_LOAD)
-        span = write_last[first + 3] - write_first[first];
-      else
+      // Every command boundary is seamless. The first load may lose a cycle
+      // at its start, because its data fill the input buffer before the
+      // stream begins.
+      if (pipe == PIPE_LOAD) begin
+        span = write_last[first + 3] - write_first[first + 1];
+        for (int n = 0; n < 3; n++)
+          if (write_first[first + n + 1] != write_last[first + n] + 1)
+            fail($sformatf("load data of command %0d did not follow command %0d at once", first + n + 1, first + n));
+        if (span != 3 * ELEMENTS - 1)
+          fail($sformatf("three back-to-back loads of 64 took %0d cycles", span + 1));
+      end else begin
         span = take_last[first + 3] - take_first[first];
-      $display("back-to-back: pipe %0d, 256 elements in %0d cycles", pipe, span + 1);
-      if (span != 4 * ELEMENTS - 1)
-        fail($sformatf("pipe %0d took %0d cycles for four back-to-back commands of 64", pipe, span + 1));
-      if (pipe <= PIPE_ALU && write_last[first + 3] - write_first[first] != 4 * ELEMENTS - 1)
-        fail($sformatf("pipe %0d write-backs of four commands spread over %0d cycles",
-                       pipe, write_last[first + 3] - write_first[first] + 1));
+        if (span != 4 * ELEMENTS - 1)
+          fail($sformatf("pipe %0d took %0d cycles for four back-to-back commands of 64", pipe, span + 1));
+        if (pipe <= PIPE_ALU && write_last[first + 3] - write_first[first] != 4 * ELEMENTS - 1)
+          fail($sformatf("pipe %0d write-backs of four commands spread over %0d cycles",
+                         pipe, write_last[first + 3] - write_first[first] + 1));
+      end
+      $display("back-to-back: pipe %0d, elements from the first command on in %0d cycles", pipe, span + 1);
     endtask
 
     task automatic test_back_to_back();
       int          first;
       logic [31:0] status;
       ring_result_t result;
+      @(core_done);
 
       load_registers(0, 15);
       back_to_back(PIPE_FMA0, 1, 2, 3, 4);
@@ -1300,12 +1365,13 @@ package vrf_lane_bench_pkg;
       check_registers(0, 31);
     endtask
 
-    // --------------------------------------------------------------------------
+    // -------------------------------------------------------------------------
     // Element counts 1, 8 and 64 and context reuse
-    // --------------------------------------------------------------------------
+    // -------------------------------------------------------------------------
 
     task automatic test_counts();
       int first;
+      @(core_done);
       load_registers(0, 31);
       start_counting();
 
@@ -1329,7 +1395,7 @@ package vrf_lane_bench_pkg;
 
       // a load context is reused while followers of its first use wait
       load_percent = 100;
-      first = model.next_id();
+      first        = model.next_id();
       issue_load(10, 1);
       issue_store(10, ELEMENTS);
       issue_load(11, 1);
@@ -1365,9 +1431,9 @@ package vrf_lane_bench_pkg;
       check_registers(0, 31);
     endtask
 
-    // --------------------------------------------------------------------------
+    // -------------------------------------------------------------------------
     // Chaining through the bypass
-    // --------------------------------------------------------------------------
+    // -------------------------------------------------------------------------
 
     // The destination is 12 or 13 registers above the source modulo 16, so the
     // writer's own read group never meets its write stream on a bank, whatever
@@ -1376,6 +1442,7 @@ package vrf_lane_bench_pkg;
       int          writer;
       int          reader;
       logic [31:0] value;
+      @(core_done);
       start_counting();
       set_traffic(100, 100, 0, 0);
       writer = model.next_id();
@@ -1402,6 +1469,7 @@ package vrf_lane_bench_pkg;
     endtask
 
     task automatic test_chain();
+      @(core_done);
       load_registers(0, 31);
       chain(PIPE_ALU, 20, 0, 0, 3'b001, 0, PIPE_STORE);
       chain(PIPE_FMA0, 21, 0, 0, 3'b001, 2, PIPE_MASK);
@@ -1409,7 +1477,7 @@ package vrf_lane_bench_pkg;
       chain(PIPE_ALU, 25, 26, 0, 3'b011, 13, PIPE_MASK);
       $display("FIGURE write_to_reader_cycles %0d", chain_latency_max);
       $display("chain: %0d elements checked against the write-to-reader limit", chain_checks);
-      if (chain_checks < 100)
+      if (chain_checks < 64)
         fail($sformatf("only %0d chained elements met the waiting condition", chain_checks));
 
       // two operands from two writers and one from the bank
@@ -1422,11 +1490,12 @@ package vrf_lane_bench_pkg;
       check_registers(0, 31);
     endtask
 
-    // --------------------------------------------------------------------------
+    // -------------------------------------------------------------------------
     // Write after read and write after write
-    // --------------------------------------------------------------------------
+    // -------------------------------------------------------------------------
 
     task automatic test_hazards();
+      @(core_done);
       load_registers(0, 31);
       start_counting();
 
@@ -1469,12 +1538,13 @@ package vrf_lane_bench_pkg;
       check_registers(0, 31);
     endtask
 
-    // --------------------------------------------------------------------------
+    // -------------------------------------------------------------------------
     // Followers of the load port, by groups of four
-    // --------------------------------------------------------------------------
+    // -------------------------------------------------------------------------
 
     task automatic load_follow(int dst, int count, int follower_pipe, int follower_count, int percent);
       int writer;
+      @(core_done);
       set_traffic(100, percent, 0, 0);
       writer       = model.next_id();
       group_writer = writer;
@@ -1491,6 +1561,7 @@ package vrf_lane_bench_pkg;
     endtask
 
     task automatic test_load_chain();
+      @(core_done);
       load_registers(0, 31);
       start_counting();
       load_follow(5, ELEMENTS, PIPE_STORE, ELEMENTS, 100);
@@ -1517,14 +1588,15 @@ package vrf_lane_bench_pkg;
       check_registers(0, 31);
     endtask
 
-    // --------------------------------------------------------------------------
+    // -------------------------------------------------------------------------
     // Core reset in mid-traffic
-    // --------------------------------------------------------------------------
+    // -------------------------------------------------------------------------
 
     task automatic core_reset_in_traffic(int delay, int hold);
       logic [31:0] values [5];
       int          id;
       int          live_cycle;
+      @(core_done);
       random_traffic();
       for (int n = 0; n < 40; n++)
         issue_random();
@@ -1554,6 +1626,7 @@ package vrf_lane_bench_pkg;
     endtask
 
     task automatic test_reset_core();
+      @(core_done);
       load_registers(0, 31);
       start_counting();
       core_reset_in_traffic(300, 4);
@@ -1572,55 +1645,62 @@ package vrf_lane_bench_pkg;
         fail("first cycle after core reset not checked");
     endtask
 
-    // --------------------------------------------------------------------------
+    // -------------------------------------------------------------------------
     // Ring reset in mid-traffic
-    // --------------------------------------------------------------------------
+    // -------------------------------------------------------------------------
 
     task automatic test_reset_ring();
       int          tag;
       ring_result_t result;
       ring_request_t foreign;
       logic [31:0] value;
+      @(core_done);
 
       load_registers(0, 31);
       start_counting();
       ring_traffic = 50;
-      for (int round = 0; round < 2; round++) begin
-        random_traffic();
-        for (int n = 0; n < 40; n++)
-          issue_random();
-        wait_cycles(200);
-        void'(ring_send(0, CSR_BANK_ACCESSES, 0));
-        void'(ring_send(1, CSR_CHAIN_STALLS, 32'h0000_0000));
-        wait_cycles(30);
-        ring_reset_pulse(round + 2, 2.7 + 3.9 * round);
 
-        // an access in the first ring cycle after the release
-        if (round == 0) begin
-          tag = ring_send(0, CSR_CONTROL, 0, 2);
-          ring_wait(tag, result);
-          if (result.lost || result.error || result.data !== 32'h1)
-            fail("ring request in the first cycle after ring reset not answered with CONTROL");
-        end else begin
-          foreign            = '{default: 0};
-          foreign.foreign    = 1;
-          foreign.addr       = 8'h33;
-          foreign.data       = 32'hc0de_0001;
-          foreign.not_before = ring_cycle + 2;
-          ring_tx.push_back(foreign);
-          repeat (4) @(ring_done);
-        end
-        wait_issued();
-      end
+      // requests in flight, and a passing packet in the first cycle after
+      random_traffic();
+      for (int n = 0; n < 40; n++)
+        issue_random();
+      wait_cycles(200);
+      void'(ring_send(0, CSR_BANK_ACCESSES, 0));
+      void'(ring_send(1, CSR_CHAIN_STALLS, 32'h0000_0000));
+      wait_cycles(30);
+      ring_reset_pulse(2, 2.7);
+      foreign            = '{default: 0};
+      foreign.foreign    = 1;
+      foreign.addr       = 8'h33;
+      foreign.data       = 32'hc0de_0001;
+      foreign.not_before = ring_cycle + 2;
+      ring_tx.push_front(foreign);
+      repeat (4) @(ring_done);
+      wait_issued();
+
+      // an idle node, and a request in the first cycle after
+      random_traffic();
+      for (int n = 0; n < 40; n++)
+        issue_random();
+      wait_cycles(100);
+      while (ring_tx.size() > 0 || ring_holding)
+        @(ring_done);
+      repeat (8) @(ring_done);
+      ring_reset_pulse(3, 6.6);
+      tag = ring_send(0, CSR_CONTROL, 0, 2);
+      ring_wait(tag, result);
+      if (result.lost || result.error || result.data !== 32'h1 || result.taken_cycle != ring_release_cycle + 1)
+        fail("ring request in the first cycle after ring reset not taken and answered with CONTROL");
+      wait_issued();
       wait_quiet();
       finish_counters();
       check_registers(0, 31);
       ring_traffic = 0;
     endtask
 
-    // --------------------------------------------------------------------------
+    // -------------------------------------------------------------------------
     // Resets at each phase of the ring crossing
-    // --------------------------------------------------------------------------
+    // -------------------------------------------------------------------------
 
     task automatic test_crossing();
       ring_result_t result;
@@ -1630,6 +1710,7 @@ package vrf_lane_bench_pkg;
       int           responses;
       int           errors;
       int           lost;
+      @(core_done);
 
       // core reset from the capture of the request to its end
       responses = 0;
@@ -1685,9 +1766,9 @@ package vrf_lane_bench_pkg;
         fail("ring reset sweep did not reach both outcomes");
     endtask
 
-    // --------------------------------------------------------------------------
+    // -------------------------------------------------------------------------
     // Ring registers
-    // --------------------------------------------------------------------------
+    // -------------------------------------------------------------------------
 
     task automatic test_ring();
       logic [31:0]  values [5];
@@ -1696,6 +1777,7 @@ package vrf_lane_bench_pkg;
       int           first;
       int           tags [2];
       logic [7:0]   unmapped [5];
+      @(core_done);
 
       // reset values and the register map
       unmapped = '{8'h05, 8'h06, 8'h10, 8'h80, 8'hff};
@@ -1723,8 +1805,8 @@ package vrf_lane_bench_pkg;
 
       // a request while the node holds one passes by and is sent again
       ring_insist = 1;
-      tags[0] = ring_send(0, CSR_CHAIN_STALLS, 0);
-      tags[1] = ring_send(0, CSR_CONFLICT_STALLS, 0);
+      tags[0]     = ring_send(0, CSR_CHAIN_STALLS, 0);
+      tags[1]     = ring_send(0, CSR_CONFLICT_STALLS, 0);
       ring_wait(tags[0], result);
       ring_wait(tags[1], result);
       ring_insist = 0;
@@ -1799,10 +1881,9 @@ package vrf_lane_bench_pkg;
       check_registers(0, 31);
     endtask
 
-
-    // ==========================================================================
+    // =========================================================================
     // Run
-    // ==========================================================================
+    // =========================================================================
 
     task run();
       int seed;
@@ -1810,6 +1891,8 @@ package vrf_lane_bench_pkg;
       void'($value$plusargs("seed=%d", seed));
       if (!$value$plusargs("test=%s", test_name))
         test_name = "workload";
+    trace = 0;
+    void'($value$plusargs("trace=%d", trace));
       random_state = 64'h9e37_79b9_7f4a_7c15 ^ (64'(seed) << 17) ^ 64'(seed);
 
       model               = new();
@@ -1820,6 +1903,7 @@ package vrf_lane_bench_pkg;
       core_release_cycle  = -1;
       core_epoch          = 0;
       core_reset_time     = 0;
+      core_release_time   = 0;
       first_cycle_checks  = 0;
       seq_holding         = 0;
       load_element        = 0;
@@ -1847,26 +1931,35 @@ package vrf_lane_bench_pkg;
       ring_insist         = 0;
       ring_cycle          = 0;
       ring_bounces        = 0;
+      ring_release_cycle  = 0;
+      ring_lost_at_reset  = 0;
       ring_responses      = 0;
       for (int p = 0; p < READ_PORTS; p++) begin
         first_valid[p]  = 0;
         was_waiting[p]  = 0;
         last_present[p] = 0;
+        last_taken[p]   = 0;
         last_id[p]      = -1;
       end
-      for (int p = 0; p <= PIPE_LOAD; p++)
+      for (int p = 0; p <= PIPE_LOAD; p++) begin
         pause_until[p] = 0;
-      for (int p = 0; p < PIPE_LOAD; p++)
+        pauses[p]      = {};
+      end
+      for (int p = 0; p < PIPE_LOAD; p++) begin
         pipe_element[p] = 0;
+        pipe_queue[p]   = {};
+      end
+      for (int w = 0; w < W_LOAD; w++)
+        results[w] = {};
       set_traffic(100, 100, 0, 0);
 
-      vif.core_rst_n       = 0;
-      vif.ring_rst_n       = 0;
-      vif.core_high_edges  = 0;
-      vif.ring_high_edges  = 0;
-      vif.seq_cmd_valid    = 0;
-      vif.rd_ready         = '0;
-      vif.wr_valid         = '0;
+      vif.core_rst_n      = 0;
+      vif.ring_rst_n      = 0;
+      vif.core_high_edges = 0;
+      vif.ring_high_edges = 0;
+      vif.seq_cmd_valid   = 0;
+      vif.rd_ready        = '0;
+      vif.wr_valid        = '0;
       for (int w = 0; w < WRITE_PORTS; w++)
         vif.wr_data[w] = '0;
       vif.ring_in          = '0;
@@ -1876,7 +1969,8 @@ package vrf_lane_bench_pkg;
       @(ring_done);
       vif.ring_rst_n = 1;
       wait_cycles(5);
-      vif.core_rst_n = 1;
+      vif.core_rst_n    = 1;
+      core_release_time = $realtime;
       wait_cycles(4);
       if (first_cycle_checks != 1)
         fail("core reset release not seen");

@@ -46,72 +46,96 @@ module vrf_lane_tb;
 
   wire [15:0] scan_out;
 
+  // Inputs of the design are driven from here, copied from the testbench at
+  // each falling edge, so that every change is an event of this module.
+  logic        core_rst_n;
+  logic        ring_rst_n;
+  logic        seq_cmd_valid;
+  logic [2:0]  seq_cmd_pipe;
+  logic [4:0]  seq_cmd_src_a;
+  logic [4:0]  seq_cmd_src_b;
+  logic [4:0]  seq_cmd_src_c;
+  logic [2:0]  seq_cmd_read_en;
+  logic [4:0]  seq_cmd_dst;
+  logic        seq_cmd_write_en;
+  logic [6:0]  seq_cmd_count;
+  logic [9:0]  rd_ready;
+  logic [3:0]  wr_valid;
+  logic [63:0] wr_data [4];
+  logic [49:0] ring_in;
+
+  always @(bus.core_rst_n)
+    core_rst_n = bus.core_rst_n;
+
+  always @(bus.ring_rst_n)
+    ring_rst_n = bus.ring_rst_n;
+
   vrf_lane dut (
     .core_clk         (core_clk),
-    .core_rst_n       (bus.core_rst_n),
-    .seq_cmd_valid    (bus.seq_cmd_valid),
+    .core_rst_n       (core_rst_n),
+    .seq_cmd_valid    (seq_cmd_valid),
     .seq_cmd_ready    (bus.seq_cmd_ready),
-    .seq_cmd_pipe     (bus.seq_cmd_pipe),
-    .seq_cmd_src_a    (bus.seq_cmd_src_a),
-    .seq_cmd_src_b    (bus.seq_cmd_src_b),
-    .seq_cmd_src_c    (bus.seq_cmd_src_c),
-    .seq_cmd_read_en  (bus.seq_cmd_read_en),
-    .seq_cmd_dst      (bus.seq_cmd_dst),
-    .seq_cmd_write_en (bus.seq_cmd_write_en),
-    .seq_cmd_count    (bus.seq_cmd_count),
+    .seq_cmd_pipe     (seq_cmd_pipe),
+    .seq_cmd_src_a    (seq_cmd_src_a),
+    .seq_cmd_src_b    (seq_cmd_src_b),
+    .seq_cmd_src_c    (seq_cmd_src_c),
+    .seq_cmd_read_en  (seq_cmd_read_en),
+    .seq_cmd_dst      (seq_cmd_dst),
+    .seq_cmd_write_en (seq_cmd_write_en),
+    .seq_cmd_count    (seq_cmd_count),
     .seq_busy         (bus.seq_busy),
     .op_fma0_a_valid  (bus.rd_valid[R_FMA0_A]),
-    .op_fma0_a_ready  (bus.rd_ready[R_FMA0_A]),
+    .op_fma0_a_ready  (rd_ready[R_FMA0_A]),
     .op_fma0_a_data   (bus.rd_data[R_FMA0_A]),
     .op_fma0_b_valid  (bus.rd_valid[R_FMA0_B]),
-    .op_fma0_b_ready  (bus.rd_ready[R_FMA0_B]),
+    .op_fma0_b_ready  (rd_ready[R_FMA0_B]),
     .op_fma0_b_data   (bus.rd_data[R_FMA0_B]),
     .op_fma0_c_valid  (bus.rd_valid[R_FMA0_C]),
-    .op_fma0_c_ready  (bus.rd_ready[R_FMA0_C]),
+    .op_fma0_c_ready  (rd_ready[R_FMA0_C]),
     .op_fma0_c_data   (bus.rd_data[R_FMA0_C]),
     .op_fma1_a_valid  (bus.rd_valid[R_FMA1_A]),
-    .op_fma1_a_ready  (bus.rd_ready[R_FMA1_A]),
+    .op_fma1_a_ready  (rd_ready[R_FMA1_A]),
     .op_fma1_a_data   (bus.rd_data[R_FMA1_A]),
     .op_fma1_b_valid  (bus.rd_valid[R_FMA1_B]),
-    .op_fma1_b_ready  (bus.rd_ready[R_FMA1_B]),
+    .op_fma1_b_ready  (rd_ready[R_FMA1_B]),
     .op_fma1_b_data   (bus.rd_data[R_FMA1_B]),
     .op_fma1_c_valid  (bus.rd_valid[R_FMA1_C]),
-    .op_fma1_c_ready  (bus.rd_ready[R_FMA1_C]),
+    .op_fma1_c_ready  (rd_ready[R_FMA1_C]),
     .op_fma1_c_data   (bus.rd_data[R_FMA1_C]),
     .op_alu_a_valid   (bus.rd_valid[R_ALU_A]),
-    .op_alu_a_ready   (bus.rd_ready[R_ALU_A]),
+    .op_alu_a_ready   (rd_ready[R_ALU_A]),
     .op_alu_a_data    (bus.rd_data[R_ALU_A]),
     .op_alu_b_valid   (bus.rd_valid[R_ALU_B]),
-    .op_alu_b_ready   (bus.rd_ready[R_ALU_B]),
+    .op_alu_b_ready   (rd_ready[R_ALU_B]),
     .op_alu_b_data    (bus.rd_data[R_ALU_B]),
     .op_mask_valid    (bus.rd_valid[R_MASK]),
-    .op_mask_ready    (bus.rd_ready[R_MASK]),
+    .op_mask_ready    (rd_ready[R_MASK]),
     .op_mask_data     (bus.rd_data[R_MASK]),
-    .wb_fma0_valid    (bus.wr_valid[W_FMA0]),
+    .wb_fma0_valid    (wr_valid[W_FMA0]),
     .wb_fma0_ready    (bus.wr_ready[W_FMA0]),
-    .wb_fma0_data     (bus.wr_data[W_FMA0]),
-    .wb_fma1_valid    (bus.wr_valid[W_FMA1]),
+    .wb_fma0_data     (wr_data[W_FMA0]),
+    .wb_fma1_valid    (wr_valid[W_FMA1]),
     .wb_fma1_ready    (bus.wr_ready[W_FMA1]),
-    .wb_fma1_data     (bus.wr_data[W_FMA1]),
-    .wb_alu_valid     (bus.wr_valid[W_ALU]),
+    .wb_fma1_data     (wr_data[W_FMA1]),
+    .wb_alu_valid     (wr_valid[W_ALU]),
     .wb_alu_ready     (bus.wr_ready[W_ALU]),
-    .wb_alu_data      (bus.wr_data[W_ALU]),
-    .ld_valid         (bus.wr_valid[W_LOAD]),
+    .wb_alu_data      (wr_data[W_ALU]),
+    .ld_valid         (wr_valid[W_LOAD]),
     .ld_ready         (bus.wr_ready[W_LOAD]),
-    .ld_data          (bus.wr_data[W_LOAD]),
+    .ld_data          (wr_data[W_LOAD]),
     .st_valid         (bus.rd_valid[R_STORE]),
-    .st_ready         (bus.rd_ready[R_STORE]),
+    .st_ready         (rd_ready[R_STORE]),
     .st_data          (bus.rd_data[R_STORE]),
     .ring_clk         (ring_clk),
-    .ring_rst_n       (bus.ring_rst_n),
+    .ring_rst_n       (ring_rst_n),
     .ring_node_id     (NODE_ID),
-    .ring_in_valid    (bus.ring_in[49]),
-    .ring_in_resp     (bus.ring_in[48]),
-    .ring_in_write    (bus.ring_in[47]),
-    .ring_in_error    (bus.ring_in[46]),
-    .ring_in_node     (bus.ring_in[45:40]),
-    .ring_in_addr     (bus.ring_in[39:32]),
-    .ring_in_data     (bus.ring_in[31:0]),
+    .ring_in_valid    (ring_in[49]),
+    .ring_in_resp     (ring_in[48]),
+    .ring_in_write    (ring_in[47]),
+    .ring_in_error    (ring_in[46]),
+    .ring_in_node     (ring_in[45:40]),
+    .ring_in_addr     (ring_in[39:32]),
+    .ring_in_data     (ring_in[31:0]),
     .ring_out_valid   (bus.ring_out_valid),
     .ring_out_resp    (bus.ring_out_resp),
     .ring_out_write   (bus.ring_out_write),
@@ -133,12 +157,25 @@ module vrf_lane_tb;
   always @(negedge core_clk)
     if (bench != null) begin
       bench.core_step();
+      seq_cmd_valid    = bus.seq_cmd_valid;
+      seq_cmd_pipe     = bus.seq_cmd_pipe;
+      seq_cmd_src_a    = bus.seq_cmd_src_a;
+      seq_cmd_src_b    = bus.seq_cmd_src_b;
+      seq_cmd_src_c    = bus.seq_cmd_src_c;
+      seq_cmd_read_en  = bus.seq_cmd_read_en;
+      seq_cmd_dst      = bus.seq_cmd_dst;
+      seq_cmd_write_en = bus.seq_cmd_write_en;
+      seq_cmd_count    = bus.seq_cmd_count;
+      rd_ready         = bus.rd_ready;
+      wr_valid         = bus.wr_valid;
+      wr_data          = bus.wr_data;
       -> bench.core_done;
     end
 
   always @(negedge ring_clk)
     if (bench != null) begin
       bench.ring_step();
+      ring_in = bus.ring_in;
       -> bench.ring_done;
     end
 
