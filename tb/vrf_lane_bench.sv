@@ -128,6 +128,29 @@ package vrf_lane_bench_pkg;
       return int'(random32() % 100) < percent;
     endfunction
 
+    // Per-cycle choices draw from a generator of their own, so that the
+    // commands of a test do not depend on the timing of the design.
+    logic [63:0] noise_state;
+
+    function logic [31:0] noise32();
+      noise_state ^= noise_state << 13;
+      noise_state ^= noise_state >> 7;
+      noise_state ^= noise_state << 17;
+      return noise_state[31:0];
+    endfunction
+
+    function logic [63:0] noise64();
+      return {noise32(), noise32()};
+    endfunction
+
+    function int noise_range(int low, int high);
+      return low + int'(noise32() % 32'(high - low + 1));
+    endfunction
+
+    function bit noise_chance(int percent);
+      return int'(noise32() % 100) < percent;
+    endfunction
+
     // =========================================================================
     // Bench state
     // =========================================================================
@@ -338,15 +361,15 @@ package vrf_lane_bench_pkg;
       accepted = 0;
       if (!seq_holding) begin
         vif.seq_cmd_valid    = 0;
-        vif.seq_cmd_pipe     = 3'(random32());
-        vif.seq_cmd_src_a    = 5'(random32());
-        vif.seq_cmd_src_b    = 5'(random32());
-        vif.seq_cmd_src_c    = 5'(random32());
-        vif.seq_cmd_read_en  = 3'(random32());
-        vif.seq_cmd_dst      = 5'(random32());
-        vif.seq_cmd_write_en = 1'(random32());
-        vif.seq_cmd_count    = 7'(random32());
-        if (seq_queue.size() == 0 || seq_queue[0].not_before > cycle || !chance(seq_percent))
+        vif.seq_cmd_pipe     = 3'(noise32());
+        vif.seq_cmd_src_a    = 5'(noise32());
+        vif.seq_cmd_src_b    = 5'(noise32());
+        vif.seq_cmd_src_c    = 5'(noise32());
+        vif.seq_cmd_read_en  = 3'(noise32());
+        vif.seq_cmd_dst      = 5'(noise32());
+        vif.seq_cmd_write_en = 1'(noise32());
+        vif.seq_cmd_count    = 7'(noise32());
+        if (seq_queue.size() == 0 || seq_queue[0].not_before > cycle || !noise_chance(seq_percent))
           return;
         command              = seq_queue[0];
         vif.seq_cmd_valid    = 1;
@@ -398,7 +421,7 @@ package vrf_lane_bench_pkg;
         for (int s = 0; s < 3; s++)
           if (read_port(pipe, s) >= 0)
             vif.rd_ready[read_port(pipe, s)] = 0;
-        allow = cycle >= pause_until[pipe] && chance(pipe_ready[pipe]);
+        allow = cycle >= pause_until[pipe] && noise_chance(pipe_ready[pipe]);
 
         if (pipe_queue[pipe].size() == 0) begin
           for (int s = 0; s < 3; s++)
@@ -471,7 +494,7 @@ package vrf_lane_bench_pkg;
 
       if (command.writes) begin
         result_t result;
-        late        = late_percent > 0 && chance(late_percent) ? random_range(1, 3) : 0;
+        late        = late_percent > 0 && noise_chance(late_percent) ? noise_range(1, 3) : 0;
         result.data = pipe_result(pipe, command.id, element, operand[0], operand[1], operand[2]);
         result.due  = cycle + pipe_latency(pipe) + late;
         results[write_port(pipe)].push_back(result);
@@ -536,7 +559,7 @@ package vrf_lane_bench_pkg;
     function void writeback_step(inout int transfers);
       for (int w = 0; w < W_LOAD; w++) begin
         vif.wr_valid[w] = 0;
-        vif.wr_data[w]  = random64();
+        vif.wr_data[w]  = noise64();
         if (results[w].size() == 0 || results[w][0].due > cycle)
           continue;
         vif.wr_valid[w] = 1;
@@ -549,7 +572,7 @@ package vrf_lane_bench_pkg;
     function void load_step(inout int transfers);
       int id;
       vif.wr_valid[W_LOAD] = 0;
-      vif.wr_data[W_LOAD]  = random64();
+      vif.wr_data[W_LOAD]  = noise64();
       if (load_queue.size() == 0)
         return;
       id = load_queue[0];
@@ -558,7 +581,7 @@ package vrf_lane_bench_pkg;
         pause_until[PIPE_LOAD] = cycle + pauses[PIPE_LOAD][0].cycles;
         void'(pauses[PIPE_LOAD].pop_front());
       end
-      if (!load_holding && (cycle < pause_until[PIPE_LOAD] || !chance(load_percent)))
+      if (!load_holding && (cycle < pause_until[PIPE_LOAD] || !noise_chance(load_percent)))
         return;
       load_holding         = 1;
       vif.wr_valid[W_LOAD] = 1;
@@ -656,7 +679,7 @@ package vrf_lane_bench_pkg;
 
     function ring_packet_t random_packet(bit valid);
       ring_packet_t packet;
-      packet       = {random32(), random32()};
+      packet       = {noise32(), noise32()};
       packet.valid = valid;
       if (valid && !packet.resp && packet.node == NODE_ID)
         packet.node = NODE_ID + 6'd1;
@@ -686,7 +709,7 @@ package vrf_lane_bench_pkg;
         ring_holding   = 0;
         ring_last_ours = 0;
         ring_last_live = 0;
-        vif.ring_in    = random_packet(chance(50));
+        vif.ring_in    = random_packet(noise_chance(50));
         return;
       end
 
@@ -755,7 +778,7 @@ package vrf_lane_bench_pkg;
           ring_last_request = request;
         end
       end else
-        packet = random_packet(chance(ring_traffic));
+        packet = random_packet(noise_chance(ring_traffic));
       vif.ring_in    = packet;
       ring_last_in   = packet;
       ring_last_live = 1;
@@ -1266,6 +1289,27 @@ package vrf_lane_bench_pkg;
         if (take_last[id] - take_first[id] != model.get(id).count - 1)
           fail($sformatf("command %0d on a full slot map took %0d cycles for %0d elements",
                          id, take_last[id] - take_first[id] + 1, model.get(id).count));
+      finish_counters(1, 0);
+
+      // FMA commands whose write slot was once given while another pipe's
+      // read group still held it
+      start_counting();
+      mask_id = model.next_id();
+      issue_fma(PIPE_FMA0, 12, 14, 3, 3'b111, 16, 1, 64);
+      issue_fma(PIPE_FMA1, 14, 15, 5, 3'b111, 17, 1, 64);
+      issue_fma(PIPE_FMA0, 13, 3, 5, 3'b111, 18, 1, 31);
+      issue_fma(PIPE_FMA1, 3, 0, 1, 3'b111, 19, 1, 46);
+      issue_fma(PIPE_FMA0, 6, 10, 0, 3'b111, 20, 1, 31);
+      issue_fma(PIPE_FMA1, 5, 10, 0, 3'b111, 21, 1, 35);
+      issue_fma(PIPE_FMA0, 11, 7, 13, 3'b111, 22, 1, 26);
+      issue_fma(PIPE_FMA1, 13, 4, 8, 3'b111, 23, 1, 62);
+      wait_quiet();
+      for (int id = mask_id; id < model.next_id(); id++)
+        if (take_last[id] - take_first[id] != model.get(id).count - 1 ||
+            write_last[id] - write_first[id] != model.get(id).count - 1)
+          fail($sformatf("command %0d with distinct slots took %0d cycles to read and %0d to write %0d elements",
+                         id, take_last[id] - take_first[id] + 1, write_last[id] - write_first[id] + 1,
+                         model.get(id).count));
       finish_counters(1, 0);
     endtask
 
@@ -1894,6 +1938,7 @@ package vrf_lane_bench_pkg;
     trace = 0;
     void'($value$plusargs("trace=%d", trace));
       random_state = 64'h9e37_79b9_7f4a_7c15 ^ (64'(seed) << 17) ^ 64'(seed);
+      noise_state  = 64'hd1b5_4a32_d192_ed03 ^ (64'(seed) << 23) ^ 64'(seed);
 
       model               = new();
       error_count         = 0;
