@@ -245,10 +245,18 @@ module ring_node_tb;
     end
   end
 
+  logic events_random = 1'b0;
+
   always @(negedge core_clk) begin
-    event_access   <= events_on ? 5'd1 : 5'd0;
-    event_conflict <= events_on ? 4'd3 : 4'd0;
-    event_chain    <= events_on ? 4'd15 : 4'd0;
+    if (events_random) begin
+      event_access   <= 5'($urandom_range(16));
+      event_conflict <= 4'($urandom_range(15));
+      event_chain    <= 4'($urandom);
+    end else begin
+      event_access   <= events_on ? 5'd1 : 5'd0;
+      event_conflict <= events_on ? 4'd3 : 4'd0;
+      event_chain    <= events_on ? 4'd15 : 4'd0;
+    end
   end
 
   // --------------------------------------------------------------------------
@@ -265,6 +273,51 @@ module ring_node_tb;
       executed <= executed + 1;
       if (csr_write && csr_addr == 8'h00) begin
         control_expected <= csr_write_data[0];
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Counter reference
+  // --------------------------------------------------------------------------
+
+  // The counters are compared in every core cycle, so that a read in the
+  // cycle of a carry into the upper half is covered too.
+  logic [2:0][31:0] counter_expected = '0;
+  logic [2:0][4:0]  step_expected = '0;
+  logic             enable_expected = 1'b0;
+  int               counter_checks = 0;
+
+  always @(posedge core_clk) begin
+    if (!core_rst_sync_n) begin
+      counter_expected <= '0;
+      step_expected    <= '0;
+      enable_expected  <= 1'b0;
+    end else begin
+      step_expected[0] <= enable_expected ? event_access : 5'd0;
+      step_expected[1] <= enable_expected ? {1'b0, event_conflict} : 5'd0;
+      step_expected[2] <= enable_expected ? {1'b0, event_chain} : 5'd0;
+      if (csr_request && csr_write && csr_addr == 8'h00) begin
+        enable_expected <= csr_write_data[0];
+      end
+      for (int c = 0; c < 3; c++) begin
+        if (csr_request && csr_write && csr_addr == 8'(c + 2)) begin
+          counter_expected[c] <= csr_write_data;
+        end else begin
+          counter_expected[c] <= counter_expected[c] + 32'(step_expected[c]);
+        end
+      end
+    end
+  end
+
+  always @(negedge core_clk) begin
+    if (core_rst_sync_n) begin
+      for (int c = 0; c < 3; c++) begin
+        counter_checks++;
+        if (u_csr.counter_value[c] !== counter_expected[c]) begin
+          $display("ERROR: counter %0d holds %h, expected %h", c, u_csr.counter_value[c], counter_expected[c]);
+          errors++;
+        end
       end
     end
   end
@@ -358,6 +411,19 @@ module ring_node_tb;
     events_on = 1'b0;
     repeat (10) @(negedge core_clk);
     read_expect(8'h03, 32'd4);
+
+    // random events across several carries into the upper halves, with a
+    // write while they run
+    write_ok(8'h00, 32'd1);
+    write_ok(8'h02, 32'h0001_F000);
+    events_random = 1'b1;
+    repeat (6000) @(negedge core_clk);
+    write_ok(8'h04, 32'hFFFF_F800);
+    repeat (6000) @(negedge core_clk);
+    events_random = 1'b0;
+    repeat (10) @(negedge core_clk);
+    read_expect(8'h04, counter_expected[2]);
+    check(counter_expected[0] > 32'h0002_0000 && counter_expected[2] < 32'h0001_0000, "counters did not carry");
 
     // packets for other nodes and responses pass unchanged after one cycle
     seen.delete();
@@ -535,7 +601,7 @@ module ring_node_tb;
       $display("ring reset cases skipped with a core clock below twice the ring clock");
     end
 
-    $display("%0d checks, %0d errors", checks, errors);
+    $display("%0d checks and %0d counter comparisons, %0d errors", checks, counter_checks, errors);
     if (errors == 0) begin
       $display("TEST PASS");
     end else begin
