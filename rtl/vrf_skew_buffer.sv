@@ -26,12 +26,10 @@ module vrf_skew_buffer #(
   logic [63:0]                      out_data_next;
   logic                             fifo_empty;
   logic                             first_to_out;
-  logic                             first_is_xbar;
+  logic                             both;
+  logic                             skip;
   logic                             pop;
-  logic [1:0]                       arrivals;
-  logic [1:0]                       writes;
-  logic                             write_one;
-  logic                             write_two;
+  logic [1:0]                       steps;
   logic [SKEW_DEPTH-1:0]            entry_valid;
   logic [SKEW_DEPTH-1:0]            entry_load;
   logic [SKEW_DEPTH-1:0]            entry_from_xbar;
@@ -56,15 +54,16 @@ module vrf_skew_buffer #(
   // --------------------------------------------------------------------------
 
   // A crossbar word and a bypass word at one edge are consecutive elements,
-  // and the crossbar word is the older one.
-  assign fifo_empty    = ~|entry_valid;
-  assign arrivals      = {1'b0, xbar_valid} + {1'b0, bypass_valid};
-  assign first_to_out  = out_free & fifo_empty & (xbar_valid | bypass_valid);
-  assign first_is_xbar = xbar_valid & ~first_to_out;
-  assign writes        = arrivals - {1'b0, first_to_out};
-  assign write_one     = (writes != 2'd0);
-  assign write_two     = (writes == 2'd2);
-  assign pop           = out_free & ~fifo_empty;
+  // and the crossbar word is the older one. A pair always takes two entry
+  // positions, also when the crossbar word goes straight to the output
+  // register: its entry is then skipped and not loaded. The entry data select
+  // therefore does not depend on the port's ready, which arrives late.
+  assign fifo_empty   = ~|entry_valid;
+  assign both         = xbar_valid & bypass_valid;
+  assign first_to_out = out_free & fifo_empty & (xbar_valid | bypass_valid);
+  assign skip         = first_to_out & both;
+  assign pop          = out_free & ~fifo_empty;
+  assign steps        = both ? 2'd2 : {1'b0, (xbar_valid | bypass_valid) & ~first_to_out};
 
   // --------------------------------------------------------------------------
   // Output register
@@ -106,9 +105,10 @@ module vrf_skew_buffer #(
   // --------------------------------------------------------------------------
 
   always_comb begin
-    case (writes)
+    case (steps)
       2'd1:    write_pointer_next = {write_pointer[SKEW_DEPTH-2:0], write_pointer[SKEW_DEPTH-1]};
-      2'd2:    write_pointer_next = {write_pointer[SKEW_DEPTH-3:0], write_pointer[SKEW_DEPTH-1:SKEW_DEPTH-2]};
+      2'd2:    write_pointer_next = {write_pointer[SKEW_DEPTH-3:0],
+                                     write_pointer[SKEW_DEPTH-1:SKEW_DEPTH-2]};
       default: write_pointer_next = write_pointer;
     endcase
   end
@@ -121,7 +121,7 @@ module vrf_skew_buffer #(
       write_pointer <= SKEW_DEPTH'(1);
       entry_valid   <= '0;
     end else begin
-      if (pop) begin
+      if (pop || skip) begin
         read_pointer <= {read_pointer[SKEW_DEPTH-2:0], read_pointer[SKEW_DEPTH-1]};
       end
       write_pointer <= write_pointer_next;
@@ -136,8 +136,9 @@ module vrf_skew_buffer #(
   for (genvar k = 0; k < SKEW_DEPTH; k++) begin : gen_entry
     localparam int PREVIOUS = (k + SKEW_DEPTH - 1) % SKEW_DEPTH;
 
-    assign entry_load[k]      = (write_pointer[k] & write_one) | (write_pointer[PREVIOUS] & write_two);
-    assign entry_from_xbar[k] = write_pointer[k] & first_is_xbar;
+    assign entry_load[k]      = (write_pointer[k] & (xbar_valid | bypass_valid) & ~first_to_out)
+                                | (write_pointer[PREVIOUS] & both);
+    assign entry_from_xbar[k] = write_pointer[k] & xbar_valid;
 
     vrf_clock_gate u_clock_gate (
       .clk         (clk),
@@ -168,6 +169,7 @@ module vrf_skew_buffer #(
   // --------------------------------------------------------------------------
 
   // The scheduler's credits keep every arriving word within the entries.
-  no_overflow : assert property (@(posedge clk) disable iff (!rst_n) ~|(entry_load & entry_valid & ~read_mask));
+  no_overflow : assert property (@(posedge clk) disable iff (!rst_n)
+                                 ~|(entry_load & entry_valid & ~read_mask));
 
 endmodule
