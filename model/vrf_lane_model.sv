@@ -434,8 +434,9 @@ package vrf_lane_model_pkg;
               info.group_done = -1;
         end
         if (!producer.dropped && (info.delivered < 0 || info.delivered >= present_cycle))
-          message = $sformatf("ordering: R%0d command %0d element %0d presented in cycle %0d before command %0d delivered it",
-                              port, command.id, e, present_cycle, info.producer);
+          message = $sformatf("ordering: R%0d command %0d element %0d presented in cycle %0d %s",
+                              port, command.id, e, present_cycle,
+                              $sformatf("before command %0d delivered it", info.producer));
       end
 
       // value after every earlier write

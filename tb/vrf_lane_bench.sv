@@ -388,7 +388,7 @@ package vrf_lane_bench_pkg;
 
       command     = seq_queue.pop_front();
       seq_holding = 0;
-      was_quiet   = model.quiet(cycle) && bench_idle();
+      was_quiet   = model.quiet(cycle) && lane_idle();
       id          = model.accept(cycle, command.pipe, command.src_a, command.src_b, command.src_c,
                                  command.read_en, command.dst, command.write_en, command.count);
       accepted = 1;
@@ -616,9 +616,10 @@ package vrf_lane_bench_pkg;
       transfers++;
     endfunction
 
-    function bit bench_idle();
+    // Nothing accepted is outstanding at the pipes or the load unit.
+    function bit lane_idle();
       bit idle;
-      idle = seq_queue.size() == 0 && !seq_holding && load_queue.size() == 0;
+      idle = load_queue.size() == 0;
       for (int p = 0; p < PIPE_LOAD; p++)
         if (pipe_queue[p].size() > 0)
           idle = 0;
@@ -626,6 +627,10 @@ package vrf_lane_bench_pkg;
         if (results[w].size() > 0)
           idle = 0;
       return idle;
+    endfunction
+
+    function bit bench_idle();
+      return lane_idle() && seq_queue.size() == 0 && !seq_holding;
     endfunction
 
     // Everything in flight is lost with the core reset.
@@ -1036,7 +1041,6 @@ package vrf_lane_bench_pkg;
     endtask
 
     task automatic load_registers(int first, int last);
-      @(core_done);
       set_traffic(100, 100, 0, 0);
       for (int r = first; r <= last; r++)
         issue_load(r, ELEMENTS);
@@ -1044,7 +1048,6 @@ package vrf_lane_bench_pkg;
     endtask
 
     task automatic check_registers(int first, int last);
-      @(core_done);
       set_traffic(100, 100, 0, 0);
       for (int r = first; r <= last; r++)
         issue_store(r, ELEMENTS);
@@ -1108,6 +1111,7 @@ package vrf_lane_bench_pkg;
       int   finish;
       real  window_rate;
       real  run_rate;
+
       @(core_done);
 
       load_registers(1, 1);
@@ -1151,10 +1155,12 @@ package vrf_lane_bench_pkg;
       finish_counters(1, 1);
     endtask
 
-    // Counters at the end of a test, with no event possible from stalls
+    // Registers at the end of a test, with the stall counts that must be zero
     task automatic finish_counters(bit conflicts_free = 0, bit chains_free = 0);
       logic [31:0] values [5];
+
       @(core_done);
+
       wait_quiet();
       if (conflicts_free)
         model.expect_no_events(1);
@@ -1177,9 +1183,9 @@ package vrf_lane_bench_pkg;
       for (int phase = 0; phase < 4; phase++) begin
         logic [31:0] value;
         random_traffic();
-        for (int n = 0; n < 45; n++) begin
+        for (int n = 0; n < 70; n++) begin
           issue_random();
-          if (n % 15 == 7) begin
+          if (n % 20 == 7) begin
             wait_issued();
             csr_read(8'(random_range(0, 4)), value);
           end
@@ -1201,7 +1207,9 @@ package vrf_lane_bench_pkg;
       int span;
       int bound;
       int src [3];
+
       @(core_done);
+
       wait_quiet();
       id = model.next_id();
       if (pipe == PIPE_ALU)
@@ -1224,6 +1232,7 @@ package vrf_lane_bench_pkg;
       int reads [$];
       int next_write;
       logic [31:0] value;
+
       @(core_done);
 
       load_registers(0, 15);
@@ -1270,7 +1279,8 @@ package vrf_lane_bench_pkg;
             reads.push_back(src[s]);
           end
           dst = next_write;
-          while (((dst - src[0]) & 15) == pipe_latency(pipe) + 4 || ((dst - src[1]) & 15) == pipe_latency(pipe) + 4 ||
+          while (((dst - src[0]) & 15) == pipe_latency(pipe) + 4 ||
+                 ((dst - src[1]) & 15) == pipe_latency(pipe) + 4 ||
                  (pipe != PIPE_ALU && ((dst - src[2]) & 15) == pipe_latency(pipe) + 4))
             dst = dst == 31 ? 16 : dst + 1;
           count = round == 0 ? ELEMENTS : random_range(24, 64);
@@ -1321,7 +1331,9 @@ package vrf_lane_bench_pkg;
       int first;
       int span;
       int pair;
+
       @(core_done);
+
       wait_quiet();
       first = model.next_id();
       for (int n = 0; n < 4; n++) begin
@@ -1368,6 +1380,7 @@ package vrf_lane_bench_pkg;
       int          first;
       logic [31:0] status;
       ring_result_t result;
+
       @(core_done);
 
       load_registers(0, 15);
@@ -1395,14 +1408,19 @@ package vrf_lane_bench_pkg;
       // short commands on every pipe at once
       for (int n = 0; n < 60; n++) begin
         int count;
+        int src [3];
+        int dst;
         count = chance(50) ? 1 : 8;
+        for (int s = 0; s < 3; s++)
+          src[s] = random_range(0, 15);
+        dst = random_range(16, 31);
         case (n % 6)
-          0: issue_fma(PIPE_FMA0, random_range(0, 15), random_range(0, 15), random_range(0, 15), 3'b111, random_range(16, 31), 1, count);
-          1: issue_fma(PIPE_FMA1, random_range(0, 15), random_range(0, 15), random_range(0, 15), 3'b111, random_range(16, 31), 1, count);
-          2: issue_alu(random_range(0, 15), random_range(0, 15), 2'b11, random_range(16, 31), 1, count);
-          3: issue_mask(random_range(0, 31), count);
-          4: issue_store(random_range(0, 31), count);
-          default: issue_load(random_range(0, 15), count);
+          0:       issue_fma(PIPE_FMA0, src[0], src[1], src[2], 3'b111, dst, 1, count);
+          1:       issue_fma(PIPE_FMA1, src[0], src[1], src[2], 3'b111, dst, 1, count);
+          2:       issue_alu(src[0], src[1], 2'b11, dst, 1, count);
+          3:       issue_mask(dst, count);
+          4:       issue_store(dst, count);
+          default: issue_load(src[0], count);
         endcase
       end
       wait_quiet();
@@ -1415,7 +1433,9 @@ package vrf_lane_bench_pkg;
 
     task automatic test_counts();
       int first;
+
       @(core_done);
+
       load_registers(0, 31);
       start_counting();
 
@@ -1455,19 +1475,22 @@ package vrf_lane_bench_pkg;
       random_traffic();
       for (int n = 0; n < 50; n++) begin
         int counts [3];
-        int reg_a;
+        int dst;
+        int src [3];
         counts = '{1, 8, 64};
-        reg_a  = random_range(0, 31);
+        dst    = random_range(0, 31);
+        for (int s = 0; s < 3; s++)
+          src[s] = random_range(0, 31);
         case (random_range(0, 3))
-          0: issue_load(reg_a, counts[random_range(0, 2)]);
-          1: issue_alu(random_range(0, 31), random_range(0, 31), 2'b11, reg_a, 1, counts[random_range(0, 2)]);
-          2: issue_fma(PIPE_FMA0, random_range(0, 31), random_range(0, 31), random_range(0, 31), 3'b111, reg_a, 1, counts[random_range(0, 2)]);
-          default: issue_fma(PIPE_FMA1, random_range(0, 31), random_range(0, 31), random_range(0, 31), 3'b011, reg_a, 1, counts[random_range(0, 2)]);
+          0:       issue_load(dst, counts[random_range(0, 2)]);
+          1:       issue_alu(src[0], src[1], 2'b11, dst, 1, counts[random_range(0, 2)]);
+          2:       issue_fma(PIPE_FMA0, src[0], src[1], src[2], 3'b111, dst, 1, counts[random_range(0, 2)]);
+          default: issue_fma(PIPE_FMA1, src[0], src[1], src[2], 3'b011, dst, 1, counts[random_range(0, 2)]);
         endcase
         case (random_range(0, 2))
-          0: issue_store(reg_a, counts[random_range(0, 2)]);
-          1: issue_mask(reg_a, counts[random_range(0, 2)]);
-          default: issue_alu(reg_a, random_range(0, 31), 2'b11, random_range(0, 31), 1, counts[random_range(0, 2)]);
+          0:       issue_store(dst, counts[random_range(0, 2)]);
+          1:       issue_mask(dst, counts[random_range(0, 2)]);
+          default: issue_alu(dst, src[2], 2'b11, random_range(0, 31), 1, counts[random_range(0, 2)]);
         endcase
       end
       wait_quiet();
@@ -1486,7 +1509,9 @@ package vrf_lane_bench_pkg;
       int          writer;
       int          reader;
       logic [31:0] value;
+
       @(core_done);
+
       start_counting();
       set_traffic(100, 100, 0, 0);
       writer = model.next_id();
@@ -1588,7 +1613,9 @@ package vrf_lane_bench_pkg;
 
     task automatic load_follow(int dst, int count, int follower_pipe, int follower_count, int percent);
       int writer;
+
       @(core_done);
+
       set_traffic(100, percent, 0, 0);
       writer       = model.next_id();
       group_writer = writer;
@@ -1640,7 +1667,9 @@ package vrf_lane_bench_pkg;
       logic [31:0] values [5];
       int          id;
       int          live_cycle;
+
       @(core_done);
+
       random_traffic();
       for (int n = 0; n < 40; n++)
         issue_random();
@@ -1698,6 +1727,7 @@ package vrf_lane_bench_pkg;
       ring_result_t result;
       ring_request_t foreign;
       logic [31:0] value;
+
       @(core_done);
 
       load_registers(0, 31);
@@ -1754,6 +1784,7 @@ package vrf_lane_bench_pkg;
       int           responses;
       int           errors;
       int           lost;
+
       @(core_done);
 
       // core reset from the capture of the request to its end
@@ -1821,6 +1852,7 @@ package vrf_lane_bench_pkg;
       int           first;
       int           tags [2];
       logic [7:0]   unmapped [5];
+
       @(core_done);
 
       // reset values and the register map
