@@ -1502,9 +1502,10 @@ package vrf_lane_bench_pkg;
     // Chaining through the bypass
     // -------------------------------------------------------------------------
 
-    // The destination is 12 or 13 registers above the source modulo 16, so the
-    // writer's own read group never meets its write stream on a bank, whatever
-    // the pauses do to the distance between them.
+    // Each destination sits 11 to 13 registers above every source modulo 16.
+    // The writer's own read group then never meets its write stream on a
+    // bank, whatever the pauses do to the distance between them, so a waiting
+    // reader can always take the bypass.
     task automatic chain(int writer_pipe, int a, int b, int c, bit [2:0] read_en, int dst, int reader_pipe);
       int          writer;
       int          reader;
@@ -1543,7 +1544,7 @@ package vrf_lane_bench_pkg;
       chain(PIPE_ALU, 20, 0, 0, 3'b001, 0, PIPE_STORE);
       chain(PIPE_FMA0, 21, 0, 0, 3'b001, 2, PIPE_MASK);
       chain(PIPE_FMA1, 22, 23, 24, 3'b111, 3, PIPE_STORE);
-      chain(PIPE_ALU, 25, 26, 0, 3'b011, 13, PIPE_MASK);
+      chain(PIPE_ALU, 25, 26, 0, 3'b011, 5, PIPE_MASK);
       $display("FIGURE write_to_reader_cycles %0d", chain_latency_max);
       $display("chain: %0d elements checked against the write-to-reader limit", chain_checks);
       if (chain_checks < 64)
