@@ -68,14 +68,11 @@ module vrf_ring_node (
     .sync_out (ack_sync)
   );
 
-  // The node holds a request until its handshake is back to idle, so a
-  // request that follows a response is always taken. One that finds the
-  // handshake still busy after a ring reset passes unchanged, as it does
-  // when the node holds a request. An error answered in place frees the node
-  // at once.
+  // The node holds a request from its take until its response leaves. An
+  // error answered in place frees the node at once.
   assign match = ring_in_valid & ~ring_in_resp & (ring_in_node == ring_node_id);
-  assign take  = ring_rst_n & match & (~held | in_place_done) & ~ack_sync;
-  assign send  = held & answered & ~ack_sync & ~ring_in_valid;
+  assign take  = ring_rst_n & match & (~held | in_place_done);
+  assign send  = held & answered & ~ring_in_valid;
 
   // --------------------------------------------------------------------------
   // Ring side: handshake state
@@ -85,6 +82,8 @@ module vrf_ring_node (
   // the output valid acts on it, and the request is raised one cycle later
   // from that registered choice. A raised request is never withdrawn, because
   // the core side answers it with an error word while the core is in reset.
+  // A request is raised only once the acknowledge of the previous one has
+  // fallen, which a take right after a response or a ring reset can precede.
   assign in_place_done = taken_q & out_valid_q;
   assign live          = held & ~in_place_done & ~answered;
 
@@ -98,15 +97,16 @@ module vrf_ring_node (
     end else begin
       held      <= take | (held & ~send & ~in_place_done);
       taken_q   <= take;
-      request_q <= (live & ~request_q & core_active) | (request_q & ~ack_sync);
-      answered  <= ~send & (answered | (live & ack_sync) | (live & ~request_q & ~core_active));
+      request_q <= (live & ~request_q & ~ack_sync & core_active) | (request_q & ~ack_sync);
+      answered  <= ~send & (answered | (live & request_q & ack_sync) | (live & ~request_q & ~core_active));
       if (live) begin
         answer_error <= ~request_q;
       end
     end
   end
 
-  // request word, loaded at a take while the handshake is idle
+  // Request word, loaded at a take. The core side has used the previous word
+  // by then, since it answered before the node could give up that request.
   always_ff @(posedge ring_clk) begin
     if (take) begin
       request_write <= ring_in_write;
