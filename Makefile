@@ -3,14 +3,15 @@
 # Build of the vector register file lane slice
 # ----------------------------------------------------------------------------
 
-SHELL      := /bin/bash
-NUM_CORES  ?= 8
-BUILD      ?= build/flow
-RESULTS    := $(BUILD)/results/asap7/vrf_lane/base
-STAMPS     := $(BUILD)/stamps
-PLACE_DEF  := $(BUILD)/place/vrf_lane.placed.def
-FLOW_HOME  ?= /opt/orfs/flow
-PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+SHELL         := /bin/bash
+NUM_CORES     ?= 8
+BUILD         ?= build/flow
+RESULTS       := $(BUILD)/results/asap7/vrf_lane/base
+STAMPS        := $(BUILD)/stamps
+PLACE_DEF     := $(BUILD)/place/vrf_lane.placed.def
+PLACE_NETLIST := $(BUILD)/place/vrf_lane.placed.v
+FLOW_HOME     ?= /opt/orfs/flow
+PLATFORM_DIR  := $(FLOW_HOME)/platforms/asap7
 
 include tools/tools.mk
 
@@ -27,7 +28,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(BUILD) \
   OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
-.PHONY: all synth floorplan place early check picture clean FORCE
+.PHONY: all synth floorplan place ci-flow early check picture clean FORCE
 all: place
 
 # ----------------------------------------------------------------------------
@@ -88,7 +89,23 @@ $(PLACE_DEF): $(STAMPS)/place.sha | $(RESULTS)/2_floorplan.odb
 	@mkdir -p $(@D)
 	$(ORFS) do-place
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=3_6_report \
-	  PLACE_DEF=$(CURDIR)/$@ PLACE_REPORTS=$(CURDIR)/$(@D)
+	  PLACE_DEF=$(CURDIR)/$@ PLACE_NETLIST=$(CURDIR)/$(PLACE_NETLIST) PLACE_REPORTS=$(CURDIR)/$(@D)
+
+# ----------------------------------------------------------------------------
+# CI flow, through placement
+# ----------------------------------------------------------------------------
+
+# Detailed placement takes ten seconds more than global placement alone, and
+# only after it is the keep-out free of cells, so CI checks the placed design.
+CI_SIGNOFF  ?= build/signoff_ci_early
+
+ci-flow: $(PLACE_DEF)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_layout.tcl RUN_LOG_NAME_STEM=3_7_check_func \
+	  CHECK_ODB=3_place.odb CHECK_SDC=$(CURDIR)/constraints/vrf_lane.func.sdc
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_layout.tcl RUN_LOG_NAME_STEM=3_7_check_shift \
+	  CHECK_ODB=3_place.odb CHECK_SDC=$(CURDIR)/constraints/vrf_lane.shift.sdc
+	signoff run signoff/vrf_lane.toml --early $(PLACE_DEF) --out $(CI_SIGNOFF)
+	CHECK_DEF=$(PLACE_DEF) openroad -no_splash -exit scripts/check_floorplan.tcl
 
 # ----------------------------------------------------------------------------
 # Checks on the placed design
@@ -105,4 +122,4 @@ picture: $(PLACE_DEF)
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl
 
 clean:
-	rm -rf $(BUILD)/* build/signoff_early
+	rm -rf $(BUILD)/* build/signoff_early $(CI_SIGNOFF)

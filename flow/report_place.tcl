@@ -20,3 +20,6 @@ report_worst_slack -min -digits 1 >> $reports/summary.rpt
 report_design_area >> $reports/summary.rpt
 
 write_def $::env(PLACE_DEF)
+
+# Taps have no function, so the netlist for the equivalence check leaves them out.
+write_verilog -remove_cells {TAPCELL_ASAP7_75t_R} $::env(PLACE_NETLIST)
