@@ -25,6 +25,7 @@ Run  Flow      RTL           Depth  Stage      WNS (ps)  TNS (ps)   Hold (ps)  D
 002  436ce48   working tree  6      placement  +37.6     0          +21.7      --   12,674
 003  87f277f   ca3abb3       6      placement  +63.9     0          +22.0      --   12,675
 004  46dac54   7dfac54       6      placement  +36.3     0          +21.7      --   12,681
+005  491fb13   7dfac54       6      placement  +36.3     0          +21.7      --   12,681
 ===  ========  ============  =====  =========  ========  =========  =========  ===  ==========
 
 Area is the standard cells with taps plus the SRAMs, from ``report_design_area``.
