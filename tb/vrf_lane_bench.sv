@@ -1180,11 +1180,12 @@ package vrf_lane_bench_pkg;
       load_registers(0, 31);
       start_counting();
       ring_traffic = 30;
+      // the last phase keeps to six registers, so most commands meet
       for (int phase = 0; phase < 4; phase++) begin
         logic [31:0] value;
         random_traffic();
         for (int n = 0; n < 70; n++) begin
-          issue_random();
+          issue_random(phase == 3 ? 6 : 32);
           if (n % 20 == 7) begin
             wait_issued();
             csr_read(8'(random_range(0, 4)), value);
@@ -1596,6 +1597,34 @@ package vrf_lane_bench_pkg;
       issue_fma(PIPE_FMA1, 19, 20, 21, 3'b111, 18, 1, 24);
       issue_store(18, ELEMENTS);
       wait_quiet();
+
+      // Readers close behind slow writers, then slow readers ahead of fast
+      // writers, on four registers. Every element differs, so an access
+      // that leaves its place in command order reads or leaves a wrong value.
+      for (int phase = 0; phase < 2; phase++) begin
+        set_traffic(100, phase == 0 ? 35 : 100, 0, 0);
+        for (int p = 0; p < PIPE_LOAD; p++)
+          pipe_ready[p] = phase == 0 ? 100 : 35;
+        for (int n = 0; n < 40; n++) begin
+          int target;
+          int count;
+          target = random_range(1, 4);
+          count  = pick_count();
+          case (random_range(0, 3))
+            0:       issue_load(target, count);
+            1:       issue_alu(random_range(1, 4), target, 2'b11, target, 1, count);
+            2:       issue_fma(PIPE_FMA0, target, target + 16, random_range(1, 4), 3'b111, target, 1, count);
+            default: issue_fma(PIPE_FMA1, random_range(1, 4), target, target, 3'b111, random_range(1, 4), 1, count);
+          endcase
+          case (random_range(0, 3))
+            0:       issue_store(target, pick_count());
+            1:       issue_mask(target, pick_count());
+            2:       issue_alu(target, target, 2'b11, random_range(1, 4), 1, pick_count());
+            default: issue_fma(PIPE_FMA1, target, random_range(1, 4), target, 3'b111, 5, 1, pick_count());
+          endcase
+        end
+        wait_quiet();
+      end
 
       // both kinds at random with back-pressure everywhere
       for (int n = 0; n < 70; n++) begin
