@@ -55,9 +55,9 @@ module vrf_skew_buffer #(
 
   // A crossbar word and a bypass word at one edge are consecutive elements,
   // and the crossbar word is the older one. A pair always takes two entry
-  // positions, also when the crossbar word goes straight to the output
-  // register: its entry is then skipped and not loaded. The entry data select
-  // therefore does not depend on the port's ready, which arrives late.
+  // positions. When its crossbar word goes straight to the output register,
+  // that word's entry is skipped and not loaded, so the entry data select
+  // does not depend on the port's ready, which arrives late.
   assign fifo_empty   = ~|entry_valid;
   assign both         = xbar_valid & bypass_valid;
   assign first_to_out = out_free & fifo_empty & (xbar_valid | bypass_valid);
