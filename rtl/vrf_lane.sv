@@ -4,7 +4,7 @@
 // ----------------------------------------------------------------------------
 
 module vrf_lane #(
-  parameter int SKEW_DEPTH  = 4,
+  parameter int SKEW_DEPTH  = 6,
   parameter int SCAN_CHAINS = 16
 ) (
   // core clock and reset
