@@ -165,8 +165,8 @@ Command for a busy pipe                        waits at the head of the queue, a
 Write-back or load data before its stream      held in the write port's buffer, ready falls when full
 Ring request while the core is in reset        error response, nothing changed
 Ring request while the node holds a request    passes unchanged
-Core reset during a ring request               an error response if the core had not carried out the
-                                               request before the reset, else its normal response
+Core reset during a ring request               an error response if the core half sees the request
+                                               while the core is in reset, else its normal response
 Ring reset during a ring request               the core completes the request it has seen, and the
                                                response is lost
 Ring write to a counter with events            the written value is loaded, the events of that cycle are

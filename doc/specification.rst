@@ -45,7 +45,10 @@ Wrappers           ``vrf_clock_gate``,         ICG cell, two-flop synchronizer, 
 =================  ==========================  ===============================================================
 
 The sizing parameter is SKEW_DEPTH (4 planned, 3 to 6 accepted). Each step of
-SKEW_DEPTH adds 640 flops and their multiplexers.
+SKEW_DEPTH adds 640 flops and their multiplexers, about 1,400 cells as placed.
+It is set to 6, the accepted depth that comes nearest 50,000 cells as placed,
+because depth 6 places about 42,000 cells and depth 4 about 39,000 (runs 001
+and 004 of the run table).
 
 2 Ports, pipes and commands
 ===========================
@@ -333,13 +336,15 @@ unfinished command was writing holds undefined values. The ring keeps
 forwarding packets during a core reset and answers requests to this node with
 an error response until the core is out of reset.
 
-A ring reset alone clears the ring node and the whole crossing. The core half
-of the crossing (the request synchronizer, the acknowledge and the response
-word) takes the ring reset through a second synchronizer clocked by
-``core_clk``. A register access is carried out in the cycle in which the core
-half sees the request, so a request that the core has seen is completed,
-including its register write. The lane's streams and registers are not
-affected.
+A ring reset alone clears the ring node and the ring side of the crossing. The
+core half of the crossing has no reset, and its acknowledge follows the
+synchronized request line. A ring reset holds the ring side for at least two
+ring cycles, far longer than the two core cycles in which the core half sees
+the request line low, so the acknowledge has fallen before the ring side can
+raise a new request. A register access is carried out in the cycle in which
+the core half sees the request rise, so a request that the core has seen is
+completed, including its register write. The lane's streams and registers are
+not affected.
 
 The synchronizer releases at the second rising edge of the domain's clock at
 which the reset input is high. The reset value of every ready register is 1
@@ -364,10 +369,7 @@ answers a request with an error response and changes no register. The ring
 side answers a request at once with an error while its synchronized copy of
 the core reset is asserted and it has not raised the request. A request that
 it has raised always waits for the acknowledge, and it raises a request only
-while the acknowledge is low. The core half takes a new request only after it
-has seen the request line low on both synchronizer flops, because a core reset
-shorter than a cycle can otherwise let a stale request be carried out after
-the ring side has given up on it.
+while the acknowledge is low.
 
 8 Floorplan, clock and power
 ============================
