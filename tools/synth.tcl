@@ -51,7 +51,7 @@ read_sdc -read_dir /opt/signoff $::env(VRF_SDC)
 # Build
 # ----------------------------------------------------------------------------
 
-synthesize
+synthesize -stages $report_dir/stages
 
 report_results
 report_cell_usage > $report_dir/cells.rpt
