@@ -121,5 +121,7 @@ picture: $(PLACE_DEF)
 	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(PLACE_DEF) PICTURE_PNG=$(CURDIR)/$(BUILD)/place/vrf_lane.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl
 
+include tools/eqcheck.mk
+
 clean:
 	rm -rf $(BUILD)/* build/signoff_early $(CI_SIGNOFF)
