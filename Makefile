@@ -28,7 +28,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(BUILD) \
   OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
-.PHONY: all synth floorplan place ci-flow early check picture clean FORCE
+.PHONY: all synth floorplan place ci-flow early check paths picture clean FORCE
 all: place
 
 # ----------------------------------------------------------------------------
@@ -116,6 +116,10 @@ early: $(PLACE_DEF)
 
 check: $(PLACE_DEF)
 	CHECK_DEF=$(PLACE_DEF) openroad -no_splash -exit scripts/check_floorplan.tcl
+
+paths: $(PLACE_DEF)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_paths.tcl RUN_LOG_NAME_STEM=3_8_paths \
+	  PATHS_ODB=3_place.odb PATHS_SDC=3_place.sdc PATHS_REPORT=$(CURDIR)/$(BUILD)/place/paths.rpt
 
 picture: $(PLACE_DEF)
 	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(PLACE_DEF) PICTURE_PNG=$(CURDIR)/$(BUILD)/place/vrf_lane.png \
