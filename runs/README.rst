@@ -26,8 +26,23 @@ Run  Flow      RTL           Depth  Stage      WNS (ps)  TNS (ps)   Hold (ps)  D
 003  87f277f   ca3abb3       6      placement  +63.9     0          +22.0      --   12,675
 004  46dac54   7dfac54       6      placement  +36.3     0          +21.7      --   12,681
 005  491fb13   7dfac54       6      placement  +36.3     0          +21.7      --   12,681
+006  3549197   d6895fc       6      placement  -84.3     -658.1     +21.8      --   12,688
 ===  ========  ============  =====  =========  ========  =========  =========  ===  ==========
 
 Area is the standard cells with taps plus the SRAMs, from ``report_design_area``.
 Depth is SKEW_DEPTH, given to synthesis as ``RTL_PARAMETERS=SKEW_DEPTH=6``
 where it is 6.
+
+The worst paths of the timing budgets in run 006 are listed below, at the
+slow corner with ideal clocks. Arrivals count from the launching edge, and
+the pin paths include the 470 ps north input delay.
+
+====================================  ==========  ============  ============
+Budget                                Slack (ps)  Arrival (ps)  Limit (ps)
+====================================  ==========  ============  ============
+Conflict loop                         -84.3       1,201.0       800
+Grant to bank registers (R9)          +168.9      921.8         1,000
+Pins to scheduler (R5)                +288.6      811.0         470 + 671
+Farthest SRAM to mask port (R11)      +469.3      639.3         --
+====================================  ==========  ============  ============
+
