@@ -46,10 +46,9 @@ module vrf_lane_tb;
 
   wire [15:0] scan_out;
 
-  // Inputs of the design are driven from here, copied from the testbench at
-  // each falling edge, so that every change is an event of this module.
-  logic        core_rst_n;
-  logic        ring_rst_n;
+  // Inputs of the design other than the resets are driven from here, copied
+  // from the testbench at each falling edge, because the simulator does not
+  // pass writes through the virtual interface on to the design's logic.
   logic        seq_cmd_valid;
   logic [2:0]  seq_cmd_pipe;
   logic [4:0]  seq_cmd_src_a;
@@ -64,15 +63,16 @@ module vrf_lane_tb;
   logic [63:0] wr_data [4];
   logic [49:0] ring_in;
 
-  always @(bus.core_rst_n)
-    core_rst_n = bus.core_rst_n;
-
-  always @(bus.ring_rst_n)
-    ring_rst_n = bus.ring_rst_n;
+  initial begin
+    seq_cmd_valid = 0;
+    rd_ready      = '0;
+    wr_valid      = '0;
+    ring_in       = '0;
+  end
 
   vrf_lane dut (
     .core_clk         (core_clk),
-    .core_rst_n       (core_rst_n),
+    .core_rst_n       (bus.core_rst_n),
     .seq_cmd_valid    (seq_cmd_valid),
     .seq_cmd_ready    (bus.seq_cmd_ready),
     .seq_cmd_pipe     (seq_cmd_pipe),
@@ -127,7 +127,7 @@ module vrf_lane_tb;
     .st_ready         (rd_ready[R_STORE]),
     .st_data          (bus.rd_data[R_STORE]),
     .ring_clk         (ring_clk),
-    .ring_rst_n       (ring_rst_n),
+    .ring_rst_n       (bus.ring_rst_n),
     .ring_node_id     (NODE_ID),
     .ring_in_valid    (ring_in[49]),
     .ring_in_resp     (ring_in[48]),
@@ -187,7 +187,6 @@ module vrf_lane_tb;
   // Watchdog on simulated time
   initial begin
     #(2_000_000.0);
-    $display("ERROR: simulation time limit reached");
     bench.fail("simulation time limit reached");
     bench.end_bench();
   end
