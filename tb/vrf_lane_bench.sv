@@ -1565,6 +1565,22 @@ package vrf_lane_bench_pkg;
     // Write after read and write after write
     // -------------------------------------------------------------------------
 
+    function void race_writer(int target, int kind);
+      case (kind)
+        0:       issue_fma(PIPE_FMA0, target, target + 16, random_range(1, 4), 3'b111, target, 1, pick_count());
+        1:       issue_alu(random_range(1, 4), target, 2'b11, target, 1, pick_count());
+        default: issue_load(target, pick_count());
+      endcase
+    endfunction
+
+    function void race_reader(int target);
+      case (random_range(0, 2))
+        0:       issue_fma(PIPE_FMA1, random_range(1, 4), target, target, 3'b111, 5, 1, pick_count());
+        1:       issue_mask(target, pick_count());
+        default: issue_store(target, pick_count());
+      endcase
+    endfunction
+
     task automatic test_hazards();
       @(core_done);
       load_registers(0, 31);
@@ -1598,30 +1614,32 @@ package vrf_lane_bench_pkg;
       issue_store(18, ELEMENTS);
       wait_quiet();
 
-      // Readers close behind slow writers, then slow readers ahead of fast
-      // writers, on four registers. Every element differs, so an access
-      // that leaves its place in command order reads or leaves a wrong value.
-      for (int phase = 0; phase < 2; phase++) begin
-        set_traffic(100, phase == 0 ? 35 : 100, 0, 0);
-        for (int p = 0; p < PIPE_LOAD; p++)
-          pipe_ready[p] = phase == 0 ? 100 : 35;
-        for (int n = 0; n < 40; n++) begin
+      // Races on four registers. FMA0, ALU and the load unit write, FMA1,
+      // MASK and STORE read, and every element differs, so an access that
+      // leaves its place in command order reads or leaves a wrong value.
+      // The slow side alternates: writers ahead of close readers, readers
+      // ahead of close writers, and a slow writer ahead of a fast one.
+      for (int phase = 0; phase < 3; phase++) begin
+        set_traffic(100, 100, 0, 0);
+        if (phase == 0) begin
+          pipe_ready[PIPE_FMA0] = 35;
+          pipe_ready[PIPE_ALU]  = 35;
+          load_percent          = 35;
+        end else if (phase == 1) begin
+          pipe_ready[PIPE_FMA1]  = 30;
+          pipe_ready[PIPE_MASK]  = 30;
+          pipe_ready[PIPE_STORE] = 30;
+        end else
+          pipe_ready[PIPE_FMA0] = 30;
+        for (int n = 0; n < 30; n++) begin
           int target;
-          int count;
           target = random_range(1, 4);
-          count  = pick_count();
-          case (random_range(0, 3))
-            0:       issue_load(target, count);
-            1:       issue_alu(random_range(1, 4), target, 2'b11, target, 1, count);
-            2:       issue_fma(PIPE_FMA0, target, target + 16, random_range(1, 4), 3'b111, target, 1, count);
-            default: issue_fma(PIPE_FMA1, random_range(1, 4), target, target, 3'b111, random_range(1, 4), 1, count);
-          endcase
-          case (random_range(0, 3))
-            0:       issue_store(target, pick_count());
-            1:       issue_mask(target, pick_count());
-            2:       issue_alu(target, target, 2'b11, random_range(1, 4), 1, pick_count());
-            default: issue_fma(PIPE_FMA1, target, random_range(1, 4), target, 3'b111, 5, 1, pick_count());
-          endcase
+          if (phase == 1)
+            race_reader(target);
+          race_writer(target, phase == 2 ? 0 : random_range(0, 2));
+          if (phase == 2)
+            race_writer(target, random_range(1, 2));
+          race_reader(target);
         end
         wait_quiet();
       end
@@ -1952,6 +1970,24 @@ package vrf_lane_bench_pkg;
       wait_quiet();
       issue_mask(2, 1);
       finish_counters(1, 1);
+
+      // a stall of each kind that must be counted
+      start_counting();
+      first = model.next_id();
+      issue_mask(0, ELEMENTS);
+      issue_store(0, ELEMENTS);
+      pause(PIPE_MASK, first, 10, 2);
+      pause(PIPE_MASK, first, 30, 2);
+      wait_quiet();
+      issue_load(5, ELEMENTS);
+      issue_store(5, ELEMENTS);
+      wait_quiet();
+      read_registers(values);
+      if (values[CSR_CONFLICT_STALLS] == 0)
+        fail("no conflict stall counted for two streams sharing a slot");
+      if (values[CSR_CHAIN_STALLS] == 0)
+        fail("no chain stall counted for a follower of a load");
+
       csr_write(CSR_BANK_ACCESSES, 32'hffff_fff0);
       issue_load(3, ELEMENTS);
       wait_quiet();
