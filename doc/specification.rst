@@ -346,6 +346,12 @@ the core half sees the request rise, so a request that the core has seen is
 completed, including its register write. The lane's streams and registers are
 not affected.
 
+At power-on both reset inputs must be asserted together, and the core reset
+must stay asserted until at least three core clock edges after the first ring
+clock edge with the ring reset asserted. The core half of the crossing has no
+reset and starts from a random state, and this order keeps a random start
+from changing a register.
+
 The synchronizer releases at the second rising edge of the domain's clock at
 which the reset input is high. The reset value of every ready register is 1
 and the reset forces the output low, so a transfer presented in the first
