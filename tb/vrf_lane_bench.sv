@@ -18,7 +18,7 @@ package vrf_lane_bench_pkg;
   localparam real        RING_PERIOD_NS  = 10.0;
   localparam int         STALL_LIMIT     = 1500;
   localparam int         RING_TIMEOUT    = 400;
-  localparam int         SKEW_DEPTH_MIN  = 3;
+  localparam int         SKEW_DEPTH      = 6;
 
   // sequencer timing model and load chaining of the base revision
   localparam int REQUEST_TO_OPERAND = 6;
@@ -539,10 +539,12 @@ package vrf_lane_bench_pkg;
         end
       end
 
-      // the reader waits when it took the previous element as soon as it came
-      if (info.id == chain_reader && info.producer == chain_writer && info.element > 0 &&
-          last_id[port] == info.id && info.delivered >= 0 && last_taken[port] == last_present[port] &&
-          last_present[port] <= info.delivered + 2) begin
+      // The reader waits when it took the previous element as soon as it came,
+      // or for its first element, when it was accepted long before the write.
+      if (info.id == chain_reader && info.producer == chain_writer && info.delivered >= 0 &&
+          (info.element > 0 ? last_id[port] == info.id && last_taken[port] == last_present[port] &&
+                              last_present[port] <= info.delivered + 2 :
+                              model.get(info.id).accept_cycle + 20 <= info.delivered)) begin
         chain_checks++;
         if (present - info.delivered > chain_latency_max)
           chain_latency_max = present - info.delivered;
@@ -814,7 +816,8 @@ package vrf_lane_bench_pkg;
       check_register_response(request, out.error, out.data);
     endfunction
 
-    // A core reset during a request allows an error response.
+    // A core reset during a request allows an error response, or a normal
+    // one read before or after the reset.
     function void check_register_response(ring_request_t request, logic error, logic [31:0] data);
       bit    overlap;
       bit    must_error;
@@ -840,8 +843,9 @@ package vrf_lane_bench_pkg;
       if (overlap) begin
         if (error === 1'b1 || request.write)
           return;
-        if (request.exact_at_send && data !== request.value_at_send)
-          fail($sformatf("good response across a core reset reads %h from %h, expected %h",
+        if (request.exact_at_send && request.addr != CSR_STATUS && data !== request.value_at_send &&
+            data !== '0)
+          fail($sformatf("good response across a core reset reads %h from %h, expected %h or 0",
                          data, request.addr, request.value_at_send));
         return;
       end
@@ -1221,7 +1225,10 @@ package vrf_lane_bench_pkg;
       src   = '{a, b, c};
       d     = max_offset(pipe, src, model.get(id).read_en);
       span  = take_last[id] - take_first[id];
-      bound = ((ELEMENTS - 1) * (4 + d) + SKEW_DEPTH_MIN) / (SKEW_DEPTH_MIN + 1) + 3;
+      // each of the SKEW_DEPTH + 1 entries of operand a is held 4 + d cycles
+      bound = ((ELEMENTS - 1) * (4 + d) + SKEW_DEPTH) / (SKEW_DEPTH + 1);
+      if (bound < ELEMENTS - 1)
+        bound = ELEMENTS - 1;
       $display("congruent: pipe %0d v%0d v%0d v%0d offset %0d, 64 elements taken in %0d cycles",
                pipe, a, b, c, d, span + 1);
       if (span > bound)
@@ -1503,10 +1510,11 @@ package vrf_lane_bench_pkg;
     // Chaining through the bypass
     // -------------------------------------------------------------------------
 
-    // Each destination sits 11 to 13 registers above every source modulo 16.
-    // The writer's own read group then never meets its write stream on a
-    // bank, whatever the pauses do to the distance between them, so a waiting
-    // reader can always take the bypass.
+    // A writer's read group runs at most SKEW_DEPTH + 1 + L + 1 elements ahead
+    // of its write stream, so each destination sits at least one register
+    // more than that above every source modulo 16. The read group then never
+    // meets the write stream on a bank, whatever the pauses do to the distance
+    // between them, and a waiting reader can always take the bypass.
     task automatic chain(int writer_pipe, int a, int b, int c, bit [2:0] read_en, int dst, int reader_pipe);
       int          writer;
       int          reader;
@@ -1528,6 +1536,7 @@ package vrf_lane_bench_pkg;
         issue_mask(dst, ELEMENTS);
       chain_writer = writer;
       chain_reader = reader;
+      pause(writer_pipe, writer, 0, 24);
       pause(writer_pipe, writer, 16, 8);
       pause(writer_pipe, writer, 40, 3);
       pause(writer_pipe, writer, 52, 1);
@@ -1544,7 +1553,7 @@ package vrf_lane_bench_pkg;
       load_registers(0, 31);
       chain(PIPE_ALU, 20, 0, 0, 3'b001, 0, PIPE_STORE);
       chain(PIPE_FMA0, 21, 0, 0, 3'b001, 2, PIPE_MASK);
-      chain(PIPE_FMA1, 22, 23, 24, 3'b111, 3, PIPE_STORE);
+      chain(PIPE_FMA1, 20, 21, 22, 3'b111, 3, PIPE_STORE);
       chain(PIPE_ALU, 25, 26, 0, 3'b011, 5, PIPE_MASK);
       $display("FIGURE write_to_reader_cycles %0d", chain_latency_max);
       $display("chain: %0d elements checked against the write-to-reader limit", chain_checks);
@@ -1565,19 +1574,21 @@ package vrf_lane_bench_pkg;
     // Write after read and write after write
     // -------------------------------------------------------------------------
 
-    function void race_writer(int target, int kind);
+    function void race_writer(int target, int kind, int count);
       case (kind)
-        0:       issue_fma(PIPE_FMA0, target, target + 16, random_range(1, 4), 3'b111, target, 1, pick_count());
-        1:       issue_alu(random_range(1, 4), target, 2'b11, target, 1, pick_count());
-        default: issue_load(target, pick_count());
+        0:       issue_fma(PIPE_FMA0, target, target + 16, random_range(1, 4), 3'b111, target, 1, count);
+        1:       issue_alu(random_range(1, 4), target, 2'b11, target, 1, count);
+        default: issue_load(target, count);
       endcase
     endfunction
 
-    function void race_reader(int target);
-      case (random_range(0, 2))
-        0:       issue_fma(PIPE_FMA1, random_range(1, 4), target, target, 3'b111, 5, 1, pick_count());
-        1:       issue_mask(target, pick_count());
-        default: issue_store(target, pick_count());
+    // Readers take the target on one, two or three ports, with offsets.
+    function void race_reader(int target, int count);
+      case (random_range(0, 3))
+        0:       issue_fma(PIPE_FMA1, random_range(1, 4), target, target, 3'b111, 5, 1, count);
+        1:       issue_fma(PIPE_FMA1, target, target, target, 3'b111, 6, 1, count);
+        2:       issue_mask(target, count);
+        default: issue_store(target, count);
       endcase
     endfunction
 
@@ -1631,15 +1642,17 @@ package vrf_lane_bench_pkg;
           pipe_ready[PIPE_STORE] = 30;
         end else
           pipe_ready[PIPE_FMA0] = 30;
+        // A slow stream keeps several elements ahead through its credits,
+        // so the streams that race it are long.
         for (int n = 0; n < 30; n++) begin
           int target;
           target = random_range(1, 4);
           if (phase == 1)
-            race_reader(target);
-          race_writer(target, phase == 2 ? 0 : random_range(0, 2));
+            race_reader(target, random_range(24, 64));
+          race_writer(target, phase == 2 ? 0 : random_range(0, 2), phase == 0 ? pick_count() : random_range(24, 64));
           if (phase == 2)
-            race_writer(target, random_range(1, 2));
-          race_reader(target);
+            race_writer(target, random_range(1, 2), random_range(24, 64));
+          race_reader(target, pick_count());
         end
         wait_quiet();
       end
