@@ -10,6 +10,7 @@ RESULTS       := $(BUILD)/results/asap7/vrf_lane/base
 STAMPS        := $(BUILD)/stamps
 PLACE_DEF     := $(BUILD)/place/vrf_lane.placed.def
 PLACE_NETLIST := $(BUILD)/place/vrf_lane.placed.v
+CTS_REPORT    := $(BUILD)/cts/clock_slow.rpt
 FLOW_HOME     ?= /opt/orfs/flow
 PLATFORM_DIR  := $(FLOW_HOME)/platforms/asap7
 
@@ -28,7 +29,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(BUILD) \
   OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
-.PHONY: all synth floorplan place ci-flow early check paths picture clean FORCE
+.PHONY: all synth floorplan place cts ci-flow early check paths picture clean FORCE
 all: place
 
 # ----------------------------------------------------------------------------
@@ -52,6 +53,9 @@ $(STAMPS)/floorplan.sha: $(STAMPS)/synth.sha FORCE
 
 $(STAMPS)/place.sha: $(STAMPS)/floorplan.sha FORCE
 	$(call stamp,$< flow/report_place.tcl,$(NUM_CORES))
+
+$(STAMPS)/cts.sha: $(STAMPS)/place.sha FORCE
+	$(call stamp,$< flow/cts_pre.tcl flow/cts_post.tcl flow/report_cts.tcl,$(NUM_CORES))
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -90,6 +94,22 @@ $(PLACE_DEF): $(STAMPS)/place.sha | $(RESULTS)/2_floorplan.odb
 	$(ORFS) do-place
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_place.tcl RUN_LOG_NAME_STEM=3_6_report \
 	  PLACE_DEF=$(CURDIR)/$@ PLACE_NETLIST=$(CURDIR)/$(PLACE_NETLIST) PLACE_REPORTS=$(CURDIR)/$(@D)
+
+# ----------------------------------------------------------------------------
+# Clock tree and repair at both corners
+# ----------------------------------------------------------------------------
+
+cts: $(CTS_REPORT)
+
+$(CTS_REPORT): $(STAMPS)/cts.sha | $(PLACE_DEF)
+	@mkdir -p $(@D)
+	$(ORFS) do-cts CORNERS='slow fast'
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_cts.tcl RUN_LOG_NAME_STEM=4_2_report_fast \
+	  LIB_FILES='$$(BC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' CTS_REPORT=$(CURDIR)/$(@D)/clock_fast.rpt
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_cts.tcl RUN_LOG_NAME_STEM=4_2_report_slow \
+	  CTS_REPORT=$(CURDIR)/$@ CTS_DEF=$(CURDIR)/$(@D)/vrf_lane.cts.def CTS_NETLIST=$(CURDIR)/$(@D)/vrf_lane.cts.v
+	CHECK_DEF=$(@D)/vrf_lane.cts.def openroad -no_splash -exit scripts/check_floorplan.tcl > $(@D)/check.log \
+	  || { grep FAIL $(@D)/check.log; exit 1; }
 
 # ----------------------------------------------------------------------------
 # CI flow, through placement

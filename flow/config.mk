@@ -52,6 +52,25 @@ export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
 # ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# Repair after the tree times both corners. The SRAM has a typical view only,
+# which serves at both.
+export SLOW_LIB_FILES         = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES         = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# The stage's own repair is skipped, so that the hook can read the
+# constraints again with the tree built before it repairs.
+export PRE_CTS_TCL            = $(FLOW_DIR)/cts_pre.tcl
+export POST_CTS_TCL           = $(FLOW_DIR)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export FUNC_SDC_FILE          = $(FLOW_DIR)/../constraints/vrf_lane.func.sdc
+
+# Hold is repaired to 10 ps, so that routing leaves it met.
+export HOLD_SLACK_MARGIN      = 10
+
+# ----------------------------------------------------------------------------
 # Routing layers
 # ----------------------------------------------------------------------------
 

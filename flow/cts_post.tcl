@@ -1,0 +1,79 @@
+# ----------------------------------------------------------------------------
+# cts_post.tcl
+# SRAM branch, bank register delay and repair at both corners
+# ----------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------------
+# Early SRAM branch
+# ----------------------------------------------------------------------------
+
+# A tap at the clock port drives a shallow tree of its own to the 16 SRAM
+# clock pins, so the SRAMs clock ahead of their bank registers and meet their
+# 50 ps input hold without hold buffers in the channels.
+set root   [[$block findBTerm core_clk] getNet]
+set branch [odb::dbNet_create $block sram_clock]
+$branch setSigType CLOCK
+set tap [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_R] sram_clock_tap]
+[$tap findITerm A] connect $root
+[$tap findITerm Y] connect $branch
+
+set port_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
+set core [$block getCoreArea]
+$tap setLocation [expr {([$port_box xMin] + [$port_box xMax]) / 2 - round(3 * $dbu)}] [expr {[$core yMin] + round(0.27 * $dbu)}]
+$tap setPlacementStatus PLACED
+
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeram7_128x64"} { [$inst findITerm clk] connect $branch }
+}
+
+clock_tree_synthesis -clk_nets sram_clock -sink_clustering_size 2 -distance_between_buffers 300
+
+# ----------------------------------------------------------------------------
+# Bank register delay
+# ----------------------------------------------------------------------------
+
+# The branch alone leaves the SRAMs about 50 ps ahead of the bank registers
+# at the fast corner, with no margin. One buffer in front of every bank
+# register moves it about 15 ps later there, which also gives the grant paths
+# into the bank registers that much more time. The address and data registers
+# share a buffer behind their clock gate, and the enable registers, which
+# are not gated, get one each. Bank registers are dont_touch, which the
+# buffer insertion refuses, so each is released around its own buffer.
+set delayed 0
+foreach gate [get_cells -quiet gen_bank*.u_bank.u_clock_gate.u_icg] {
+  set prefix [string range [get_full_name $gate] 0 [string first .u_clock_gate [get_full_name $gate]]]
+  set gated [get_fanout -from [get_pins [get_full_name $gate]/GCLK] -endpoints_only]
+  foreach cell [get_cells $prefix*] {
+    if {![regexp {^SDF} [get_property $cell ref_name]]} continue
+    set clock_pin [get_pins [get_full_name $cell]/CLK]
+    if {$clock_pin in $gated} continue
+    set register [sta::sta_to_db_inst $cell]
+    $register setDoNotTouch 0
+    insert_buffer -load_pins $clock_pin -buffer_cell BUFx2_ASAP7_75t_R -buffer_name bank_clock_delay
+    $register setDoNotTouch 1
+    incr delayed
+  }
+  insert_buffer -net [get_nets -of_objects [get_pins [get_full_name $gate]/GCLK]] \
+    -buffer_cell BUFx2_ASAP7_75t_R -buffer_name bank_clock_delay
+  incr delayed
+}
+utl::info FLW 932 "Added $delayed buffers in front of the bank registers."
+
+global_connect
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Repair with the built tree
+# ----------------------------------------------------------------------------
+
+# Port delays now count from the mean arrival at the registers.
+set ::clock_tree_built 1
+source $::env(FUNC_SDC_FILE)
+
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose
