@@ -4,6 +4,7 @@
 # ----------------------------------------------------------------------------
 
 EQ_TOOL    := eqcheck
+EQ_NETLIST ?= $(PLACE_NETLIST)
 EQ_LIBERTY := $(foreach vt,RVT LVT SLVT,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)) \
               $(PLATFORM_DIR)/lib/NLDM/fakeram7_128x64.lib
 EQ_QUOTED  := $(patsubst %,'%',$(EQ_LIBERTY))
@@ -28,7 +29,7 @@ eqcheck: $(PLACE_DEF)
 # Netlist copy: the scan outputs become inner wires, and each scan input that
 # no chain drives yet is tied low. With scan_en held at 0 no scan input is read.
 	sed -e '/^module vrf_lane /,/);/{/^ *scan_out,$$/d}' \
-	    -e 's/^ output \(\[[0-9]*:0\]\) scan_out;/ wire \1 scan_out;/' $(PLACE_NETLIST) \
+	    -e 's/^ output \(\[[0-9]*:0\]\) scan_out;/ wire \1 scan_out;/' $(EQ_NETLIST) \
 	  | perl -0777 -pe 's{(^ SDFH[^;]*)\);}{ my $$s = $$1; $$s =~ /\.SI\(/ ? "$$s);" : "$$s,\n    .SI(1\x27b0));" }gme' \
 	  > $(EQ_DIR)/in/net.v
 
