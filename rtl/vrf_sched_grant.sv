@@ -31,6 +31,8 @@ module vrf_sched_grant
   output logic [GROUPS-1:0]                    group_go,
   output logic [3:0]                           write_go,
   output logic [REQUESTERS-1:0]                requested,
+  output logic [REQUESTERS-1:0]                lost,
+  output logic [GROUPS-1:0]                    bypass_lost,
 
   // banks
   output logic [15:0]                          bank_en,
@@ -44,8 +46,6 @@ module vrf_sched_grant
   logic [REQUESTERS-1:0]                 ready;
   logic [REQUESTERS-1:0][15:0]           want;
   logic [REQUESTERS-1:0][REQUESTERS-1:0] blocking;
-  logic [REQUESTERS-1:0]                 lost;
-  logic [GROUPS-1:0]                     bypass_lost;
   logic [9:0]                            op_go;
   logic [15:0]                           access;
   logic [15:0]                           write_access;

@@ -173,6 +173,8 @@ module vrf_scheduler
   logic [GROUPS-1:0][3:0]            group_bypass_port;
   logic [3:0]                        write_dep_ok;
   logic [REQUESTERS-1:0]             requested;
+  logic [REQUESTERS-1:0]             lost;
+  logic [GROUPS-1:0]                 bypass_lost;
 
   // events
   logic [REQUESTERS-1:0]             conflict;
@@ -644,6 +646,8 @@ module vrf_scheduler
     .group_go          (group_go),
     .write_go          (write_go),
     .requested         (requested),
+    .lost              (lost),
+    .bypass_lost       (bypass_lost),
     .bank_en           (bank_en),
     .bank_we           (bank_we),
     .bank_addr         (bank_addr),
@@ -675,11 +679,13 @@ module vrf_scheduler
   // Events and idle
   // --------------------------------------------------------------------------
 
-  assign conflict = requested & ~{write_go, group_go};
+  // A read group whose bypass writer does not proceed waits for that writer,
+  // so it counts as a chaining stall even where it also lost a bank.
+  assign conflict = requested & lost & ~{4'b0000, bypass_lost};
 
   always_comb begin
     for (int g = 0; g < GROUPS; g++) begin
-      chain[g] = group_valid_q[g] & ~group_dep_ok[g];
+      chain[g] = group_valid_q[g] & (~group_dep_ok[g] | bypass_lost[g]);
     end
     for (int w = 0; w < 4; w++) begin
       chain[GROUPS+w] = context_valid_q[w] & (held_q[w] | accept_q[w]) & ~write_dep_ok[w];

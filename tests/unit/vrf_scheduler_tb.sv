@@ -62,6 +62,7 @@ module vrf_scheduler_tb;
   logic [9:0]       byp_log   [CYCLES];
   logic [9:0][3:0]  bsrc_log  [CYCLES];
   logic [3:0]       conf_log  [CYCLES];
+  logic [3:0]       chain_log [CYCLES];
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -150,7 +151,8 @@ module vrf_scheduler_tb;
       byp_log[cycle-1]   = byp_take;
       bsrc_log[cycle-1]  = byp_src;
     end
-    conf_log[cycle] = event_conflict;
+    conf_log[cycle]  = event_conflict;
+    chain_log[cycle] = event_chain;
     for (int p = 0; p < 10; p++) begin
       if (rd_grant[p]) begin
         arrivals[p][cycle+2] += 1;
@@ -585,6 +587,12 @@ module vrf_scheduler_tb;
     end
     for (int c = c1; c < c0 + 30; c++) begin
       check(!grant_log[c][R_MASK], "chained mask read a bank");
+    end
+
+    // events arrive two cycles late
+    for (int c = c0 + 1; c < c0 + 20; c++) begin
+      check(chain_log[c+2] == 4'(c >= c0 + 3 && c < c0 + 11), $sformatf("chain event in cycle %0d", c - c0));
+      check(conf_log[c+2] == 4'd0, $sformatf("conflict event in cycle %0d", c - c0));
     end
     $display("test bypass done, errors %0d", errors);
 
