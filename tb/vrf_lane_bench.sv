@@ -1536,11 +1536,14 @@ package vrf_lane_bench_pkg;
         issue_mask(dst, ELEMENTS);
       chain_writer = writer;
       chain_reader = reader;
+      // The reader falls behind, and single-cycle writer pauses then take
+      // one element off its lag each, so that it catches up with a bank
+      // word and a bypass word arriving at one edge.
       pause(writer_pipe, writer, 0, 24);
-      pause(writer_pipe, writer, 16, 8);
-      pause(writer_pipe, writer, 40, 3);
-      pause(writer_pipe, writer, 52, 1);
-      pause(reader_pipe, reader, 24, 12);
+      pause(writer_pipe, writer, 10, 8);
+      pause(reader_pipe, reader, 16, 14);
+      for (int element = 24; element < ELEMENTS; element += 3)
+        pause(writer_pipe, writer, element, 1);
       wait_quiet();
       chain_reader = -1;
       csr_read(CSR_CHAIN_STALLS, value);
