@@ -11,7 +11,9 @@ Runs
 Each row is one run of the flow that decided something, and its record is
 the ``.rst`` file of the same number. Timing is at the slow corner after
 detailed placement, with ideal clocks and placement parasitics, and rests on
-the typical-only SRAM view, so the SRAM paths are estimates. No run has
+the typical-only SRAM view, so the SRAM paths are estimates. After the clock
+tree (stage ``tree``) the clocks are propagated, and hold is the worse of the
+slow and fast corners. No run has
 been routed yet, so global route overflow and DRC count are not measured.
 
 The runs are listed below.
@@ -27,6 +29,7 @@ Run  Flow      RTL           Depth  Stage      WNS (ps)  TNS (ps)   Hold (ps)  D
 004  46dac54   7dfac54       6      placement  +36.3     0          +21.7      --   12,681
 005  491fb13   7dfac54       6      placement  +36.3     0          +21.7      --   12,681
 006  3549197   d6895fc       6      placement  -84.3     -658.1     +21.8      --   12,688
+007  1601051   d6895fc       6      tree       +39.9     0          +9.9       --   12,894
 ===  ========  ============  =====  =========  ========  =========  =========  ===  ==========
 
 Area is the standard cells with taps plus the SRAMs, from ``report_design_area``.
