@@ -17,6 +17,7 @@ EQ_DIR      = $(realpath $(BUILD))/eqcheck
 .PHONY: eqcheck
 
 eqcheck: $(PLACE_DEF)
+	test -n "$(realpath $(BUILD))"
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/in
 
