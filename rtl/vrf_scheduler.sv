@@ -93,6 +93,7 @@ module vrf_scheduler
 
   // slot map and dispatch
   logic [15:0]                       slot_taken;
+  logic [15:0]                       slot_own_write;
   logic [11:0][15:0]                 slot_behind;
   logic [2:0]                        head_op_taken;
   logic                              head_write_taken;
@@ -269,8 +270,10 @@ module vrf_scheduler
   // Slot map and dispatch
   // --------------------------------------------------------------------------
 
-  // The head's own group and the other context of its own write port end
-  // before its streams start, so they are left out.
+  // The head's own read group ends before its streams start, and the other
+  // context of its own write port before its write stream starts, so each is
+  // left out of that test alone. The read streams start at once and must
+  // still miss the write streams of their own port.
   always_comb begin
     slot_taken = '0;
     for (int s = 0; s < 10; s++) begin
@@ -285,13 +288,25 @@ module vrf_scheduler
                                                & ~head_port[W_LOAD]}});
   end
 
+  always_comb begin
+    slot_own_write = '0;
+    for (int w = 0; w < 3; w++) begin
+      slot_own_write = slot_own_write | (predicted_active_q[w] & {16{context_valid_q[w] & head_port[w]}});
+      slot_own_write = slot_own_write | (predicted_pending_q[w] & {16{context_valid_q[4+w] & head_port[w]}});
+    end
+  end
+
   // A stream on register r with offset d sits k = d + 1 slots behind bank r
   // in the dispatch cycle, and its write k = d_max + L + 5 behind. The map is
   // turned by each k first, so the offsets only pick among the results.
   always_comb begin
     for (int k = 0; k < 12; k++) begin
       for (int x = 0; x < 16; x++) begin
-        slot_behind[k][x] = slot_taken[(x - k + 32) % 16];
+        if (k < 4) begin
+          slot_behind[k][x] = slot_taken[(x - k + 32) % 16] | slot_own_write[(x - k + 32) % 16];
+        end else begin
+          slot_behind[k][x] = slot_taken[(x - k + 32) % 16];
+        end
       end
     end
   end

@@ -596,6 +596,24 @@ module vrf_scheduler_tb;
     end
     $display("test bypass done, errors %0d", errors);
 
+    // a read stream waits for a slot clear of its own pipe's older write
+    reset();
+    send(PIPE_FMA0, 5'd1, 5'd0, 5'd0, 3'b001, 5'd4, 1'b1, 7'd8, c0);
+    send(PIPE_FMA0, 5'd20, 5'd0, 5'd0, 3'b001, 5'd0, 1'b0, 7'd8, c1);
+    for (int i = 0; i < 8; i++) begin
+      fifo_push(F_DUE + W_FMA0, c0 + 9 + i);
+    end
+    wait_idle(80);
+    for (int i = 0; i < 8; i++) begin
+      check(we_log[c0+10+i] == 16'(1 << ((4 + i) % 16)), $sformatf("write of element %0d", i));
+      check(grant_log[c0+11+i][R_FMA0_A] && bank_of(gbank_log[c0+11+i][R_FMA0_A]) == (4 + i) % 16,
+            $sformatf("second command element %0d", i));
+    end
+    for (int c = c0; c < c0 + 30; c++) begin
+      check(conf_log[c] == 4'd0, $sformatf("conflict event in cycle %0d", c - c0));
+    end
+    $display("test own_write_slot done, errors %0d", errors);
+
     // a follower of the load waits for whole groups of four
     reset();
     send(PIPE_LOAD, 5'd0, 5'd0, 5'd0, 3'b000, 5'd6, 1'b1, 7'd8, c0);
