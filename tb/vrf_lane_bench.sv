@@ -1037,6 +1037,21 @@ package vrf_lane_bench_pkg;
         end
         @(core_done);
       end
+      align();
+    endtask
+
+    // Traffic after an idle lane starts in the same slot phase and with the
+    // same per-cycle choices, however long the ring took before, so that a
+    // random start of the crossing does not change the scenario.
+    task automatic align();
+      while (cycle % 16 != 0)
+        @(core_done);
+      noise_state = {random32(), random32() | 32'h1};
+    endtask
+
+    task automatic wait_ring();
+      while (ring_tx.size() > 0 || ring_holding)
+        @(ring_done);
     endtask
 
     task automatic wait_issued();
@@ -1065,6 +1080,7 @@ package vrf_lane_bench_pkg;
       csr_write(CSR_BANK_ACCESSES, 32'h0);
       csr_write(CSR_CONFLICT_STALLS, 32'h0);
       csr_write(CSR_CHAIN_STALLS, 32'h0);
+      align();
     endtask
 
     task automatic read_registers(output logic [31:0] values [5]);
@@ -1186,18 +1202,16 @@ package vrf_lane_bench_pkg;
       ring_traffic = 30;
       // the last phase keeps to six registers, so most commands meet
       for (int phase = 0; phase < 4; phase++) begin
-        logic [31:0] value;
         random_traffic();
         for (int n = 0; n < 70; n++) begin
           issue_random(phase == 3 ? 6 : 32);
-          if (n % 20 == 7) begin
-            wait_issued();
-            csr_read(8'(random_range(0, 4)), value);
-          end
+          if (n % 20 == 7)
+            void'(ring_send(0, 8'(random_range(0, 4)), 0));
         end
         wait_issued();
       end
       wait_quiet();
+      wait_ring();
       finish_counters();
       check_registers(0, 31);
     endtask
