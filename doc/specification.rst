@@ -129,9 +129,11 @@ following hold.
   ports has an active and a pending context, and the pending write stream
   becomes active in the cycle after the active one takes its last element.
 * The slots of its read streams and the predicted slot of its write stream are
-  free in the slot map. The pipe's own read group and the other context of its
-  own write port are left out of this test, because they end before the new
-  streams start.
+  free in the slot map. The pipe's own read group is left out of the test of
+  the read slots, because it ends before the new read streams start. The
+  other context of its own write port is left out of the test of the write
+  slot alone, because it ends before the new write stream starts, while the
+  new read streams overlap it in time.
 
 The slot map holds, for each of the 16 slots, whether it is taken by a read
 stream of a valid read group, by an FMA or ALU write context (active or
