@@ -36,12 +36,13 @@ clock_tree_synthesis -clk_nets sram_clock -sink_clustering_size 2 -distance_betw
 # ----------------------------------------------------------------------------
 
 # The branch alone leaves the SRAMs about 50 ps ahead of the bank registers
-# at the fast corner, with no margin. One buffer in front of every bank
-# register moves it about 15 ps later there, which also gives the grant paths
-# into the bank registers that much more time. The address and data registers
-# share a buffer behind their clock gate, and the enable registers, which
-# are not gated, get one each. Bank registers are dont_touch, which the
-# buffer insertion refuses, so each is released around its own buffer.
+# at the fast corner, with no margin, and the lead moves by 10 ps with the
+# placement. Two buffers in front of every bank register move it about 30 ps
+# later there, which also gives the grant paths into the bank registers that
+# much more time. The address and data registers share the buffers behind
+# their clock gate, and the enable registers, which are not gated, get their
+# own. Bank registers are dont_touch, which the buffer insertion refuses, so
+# each is released around its buffers.
 set delayed 0
 foreach gate [get_cells -quiet gen_bank*.u_bank.u_clock_gate.u_icg] {
   set prefix [string range [get_full_name $gate] 0 [string first .u_clock_gate [get_full_name $gate]]]
@@ -52,13 +53,17 @@ foreach gate [get_cells -quiet gen_bank*.u_bank.u_clock_gate.u_icg] {
     if {$clock_pin in $gated} continue
     set register [sta::sta_to_db_inst $cell]
     $register setDoNotTouch 0
-    insert_buffer -load_pins $clock_pin -buffer_cell BUFx2_ASAP7_75t_R -buffer_name bank_clock_delay
+    for {set stage 0} {$stage < 2} {incr stage} {
+      insert_buffer -load_pins $clock_pin -buffer_cell BUFx2_ASAP7_75t_R -buffer_name bank_clock_delay
+      incr delayed
+    }
     $register setDoNotTouch 1
+  }
+  for {set stage 0} {$stage < 2} {incr stage} {
+    insert_buffer -net [get_nets -of_objects [get_pins [get_full_name $gate]/GCLK]] \
+      -buffer_cell BUFx2_ASAP7_75t_R -buffer_name bank_clock_delay
     incr delayed
   }
-  insert_buffer -net [get_nets -of_objects [get_pins [get_full_name $gate]/GCLK]] \
-    -buffer_cell BUFx2_ASAP7_75t_R -buffer_name bank_clock_delay
-  incr delayed
 }
 utl::info FLW 932 "Added $delayed buffers in front of the bank registers."
 
