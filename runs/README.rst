@@ -30,22 +30,25 @@ Run  Flow      RTL           Depth  Stage      WNS (ps)  TNS (ps)   Hold (ps)  D
 005  491fb13   7dfac54       6      placement  +36.3     0          +21.7      --   12,681
 006  3549197   d6895fc       6      placement  -84.3     -658.1     +21.8      --   12,688
 007  1601051   d6895fc       6      tree       +39.9     0          +9.9       --   12,894
+008  18ab620   37b16e9       6      placement  +66.9     0          +21.9      --   12,675
+008  18ab620   37b16e9       6      tree       +51.9     0          +10.4      --   12,841
 ===  ========  ============  =====  =========  ========  =========  =========  ===  ==========
 
 Area is the standard cells with taps plus the SRAMs, from ``report_design_area``.
 Depth is SKEW_DEPTH, given to synthesis as ``RTL_PARAMETERS=SKEW_DEPTH=6``
 where it is 6.
 
-The worst paths of the timing budgets in run 006 are listed below, at the
-slow corner with ideal clocks. Arrivals count from the launching edge, and
-the pin paths include the 470 ps north input delay.
+The worst paths of the timing budgets after placement are listed below, at
+the slow corner with ideal clocks, as slack and arrival in ps. Arrivals
+count from the launching edge, and the pin paths include the 470 ps north
+input delay.
 
-====================================  ==========  ============  ============
-Budget                                Slack (ps)  Arrival (ps)  Limit (ps)
-====================================  ==========  ============  ============
-Conflict loop                         -84.3       1,201.0       800
-Grant to bank registers (R9)          +168.9      921.8         1,000
-Pins to scheduler (R5)                +288.6      811.0         470 + 671
-Farthest SRAM to mask port (R11)      +469.3      639.3         --
-====================================  ==========  ============  ============
+================================  ===============  ===============  =========
+Budget                            Run 006          Run 008          Limit
+================================  ===============  ===============  =========
+Conflict loop                     -84.3, 1,201.0   +66.9, 1,042.1   800
+Grant to bank registers (R9)      +168.9, 921.8    +196.5, 882.2    1,000
+Pins to scheduler (R5)            +288.6, 811.0    +230.6, 868.5    470 + 671
+Farthest SRAM to mask port (R11)  +469.3, 639.3    +453.6, 654.5    --
+================================  ===============  ===============  =========
 
