@@ -35,14 +35,11 @@ clock_tree_synthesis -clk_nets sram_clock -sink_clustering_size 2 -distance_betw
 # Bank register delay
 # ----------------------------------------------------------------------------
 
-# The branch alone leaves the SRAMs about 50 ps ahead of the bank registers
-# at the fast corner, with no margin, and the lead moves by 10 ps with the
-# placement. Two buffers in front of every bank register move it about 30 ps
-# later there, which also gives the grant paths into the bank registers that
-# much more time. The address and data registers share the buffers behind
-# their clock gate, and the enable registers, which are not gated, get their
-# own. Bank registers are dont_touch, which the buffer insertion refuses, so
-# each is released around its buffers.
+# The branch alone leaves the SRAMs only about 50 ps ahead at the fast
+# corner. Two buffers in front of every bank register move the registers
+# about 30 ps later, which also gives the grant paths into them more time.
+# Bank registers are dont_touch, which buffer insertion refuses, so each is
+# released around its own buffers.
 set delayed 0
 foreach gate [get_cells -quiet gen_bank*.u_bank.u_clock_gate.u_icg] {
   set prefix [string range [get_full_name $gate] 0 [string first .u_clock_gate [get_full_name $gate]]]

@@ -100,7 +100,7 @@ foreach cell [lsort -unique $port_registers] {
   if {$late > $late_farthest} { set late_farthest $late; set late_name [get_full_name $cell] }
   if {$early > $early_farthest} { set early_farthest $early; set early_name [get_full_name $cell] }
 }
-puts $report [format "\nMean core_clk arrival over %d flops: %.1f ps late, %.1f ps early (signoff helper: %.1f ps)" \
+puts $report [format "\nMean core_clk arrival over %d flops: %.1f ps late, %.1f ps early (mean_clock_arrival: %.1f ps)" \
   $flops $late_mean $early_mean [mean_clock_arrival core_clk]]
 puts $report [format "%d port registers, farthest from the mean %.1f ps late (%s), %.1f ps early (%s)" \
   $count $late_farthest $late_name $early_farthest $early_name]
