@@ -73,9 +73,9 @@ The grant reaches every bank register within the 1,000 ps budget, with the
 west banks slower than the far east ones because the worst start there is
 ``u_depend.op_use_bank[2]``. The valid and ready inputs reach the scheduler
 with 330 ps of the north budget to spare. The SRAM reads have more than
-450 ps of slack with ideal clocks. The plan puts the SRAM clock about 100 ps
-early at this corner and allows a 330 ps access in place of the typical
-218 ps, which together take about 210 ps of that slack.
+450 ps of slack with ideal clocks. An SRAM clock about 100 ps early at this
+corner and a slow-corner access of 330 ps in place of the typical 218 ps
+would together take about 210 ps of that slack.
 
 4 Not checked
 =============

@@ -54,10 +54,10 @@ enable and write register, 48 buffers in all.
 
 Each bank's earliest register arrival is compared with its SRAM's latest
 arrival, both with their derates, as the hold check at the SRAM inputs sees
-them. The least lead over the 16 banks is listed below.
+them. The bank with the least margin is listed below for each corner.
 
 ======  ===============  =================  ==============
-Corner  SRAM late (ps)   Registers early    Least lead
+Corner  SRAM late (ps)   Registers early    SRAM ahead
                          (ps)               (ps)
 ======  ===============  =================  ==============
 Fast    114.1            171.6              57.5 (bank 8)
@@ -110,7 +110,7 @@ equal to the RTL.
 =============
 
 Nothing is routed, so clock wires are estimated from the placement, and the
-slack, the lead of the SRAM clock and the port register spread will move
+slack, the SRAM clock's margin and the port register spread will move
 with routing. The SRAM view is typical only, so every SRAM figure is an
 estimate. The hold margin of 10 ps at the fast corner is what the repair
 aimed for. The scan chains are still open, so shift mode was not timed.

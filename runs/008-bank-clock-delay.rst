@@ -15,7 +15,8 @@ The RTL of commit 37b16e9 changed the scheduler's grant and chaining
 terms, and the flow of run 007 was run on it again (``make ci-flow eqcheck
 cts paths``). Placement moved, the register tree came out with 46.9 ps of
 skew in place of 30.4 ps, and bank 6's registers arrived early enough that
-its SRAM led them by only 49.4 ps at the fast corner, short of 50 ps.
+its SRAM clocked only 49.4 ps ahead of them at the fast corner, short of
+50 ps.
 
 .. code-block:: text
 
@@ -26,16 +27,16 @@ its SRAM led them by only 49.4 ps at the fast corner, short of 50 ps.
 2 Fix
 =====
 
-The lead of one buffer (about 15 ps at the fast corner) moves by 10 ps with
-the placement, so every bank register now gets two buffers in front of it,
+The margin that one buffer gives (about 15 ps at the fast corner) moves by
+10 ps with the placement, so every bank register now gets two buffers in front of it,
 96 in all. The figures with one and with two buffers, on the same RTL and
 placement, are listed below.
 
 =====================================  ============  ============
 Figure                                 One buffer    Two buffers
 =====================================  ============  ============
-SRAM lead at the fast corner (ps)      49.4          60.3
-SRAM lead at the slow corner (ps)      121.1         142.8
+SRAM ahead at the fast corner (ps)     49.4          60.3
+SRAM ahead at the slow corner (ps)     121.1         142.8
 Setup WNS, slow corner (ps)            +25.5         +51.9
 Hold WNS, fast corner (ps)             +10.4         +10.4
 Hold WNS, slow corner (ps)             +26.9         +30.1
@@ -71,6 +72,7 @@ passed on the tree's DEF at 45.6% utilization with 0.7% SLVT cells.
 4 Not checked
 =============
 
-The lead is measured with placement parasitics only. Routing will move it,
+The SRAM clock's margin is measured with placement parasitics only.
+Routing will move it,
 and the margin of 10 ps over 50 ps is what is left for that. The conflict
 loop still misses its 800 ps target by 242 ps.
