@@ -1556,6 +1556,8 @@ package vrf_lane_bench_pkg;
       pause(writer_pipe, writer, 0, 24);
       pause(writer_pipe, writer, 10, 8);
       pause(reader_pipe, reader, 16, 14);
+      pause(reader_pipe, reader, 40, 5);
+      pause(reader_pipe, reader, 52, 4);
       for (int element = 24; element < ELEMENTS; element += 3)
         pause(writer_pipe, writer, element, 1);
       wait_quiet();
