@@ -46,7 +46,32 @@
       "sync": false
     }
   ],
-  "bench": null,
+  "bench": {
+    "top": "vrf_lane_tb",
+    "files": [
+      "model/vrf_lane_model.sv",
+      "tb/vrf_lane_if.sv",
+      "tb/vrf_lane_bench.sv",
+      "tb/vrf_lane_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 10,
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=conflict",
+      "+test=back_to_back",
+      "+test=counts +seed=2",
+      "+test=chain",
+      "+test=hazards +seed=3",
+      "+test=load_chain",
+      "+test=reset_core +seed=4",
+      "+test=reset_ring +seed=5",
+      "+test=crossing",
+      "+test=ring"
+    ]
+  },
   "spec": "doc/specification.rst",
   "model": "model/vrf_lane_model.sv",
   "macros": [
