@@ -225,7 +225,7 @@ recorded. Dependencies allow a reader element i in one of three ways.
 * A follower of the load port (W3) is released for element i only when the
   load has written all elements of the group of four that holds i (elements
   4k to 4k + 3, or up to the load's count), and it then reads from the bank.
-  This is the load chaining rule of the base revision (section 9).
+  This is the load chaining rule of the base revision (section 10).
 
 A write stream may take element i when every stream that it recorded has
 passed element i in an earlier cycle.
@@ -412,8 +412,23 @@ M2, straps on M5 and M6, and a macro grid on M5 over each SRAM. Static IR drop
 stays within 3% of the supply on each rail, with each SRAM drawing 3 mW
 (estimate).
 
-9 Revisions
-===========
+9 Test structures
+=================
+
+Every functional flop is a scan flop (SDFH cells, whose inverting output makes
+the chains invert), except the six flops of the three reset synchronizers. At
+SKEW_DEPTH 6 the lane holds about 8,540 flops, of which about 100 are in the
+ring domain. Each chain holds the flops of one clock domain and at most 450
+flops, which leaves room for ECO flops under the limit of 500, so the core
+domain takes 19 chains and the ring domain one. The scan ports are therefore
+20 bits wide (``scan_in``, ``scan_out``), with the ring chain on the highest
+bit. The RTL declares them, with the outputs tied low until the chains are
+stitched after placement. Every clock gate takes ``scan_en`` as its test
+enable. Cells come from the LVT, RVT and SLVT libraries, with SLVT at most 32%
+of the cells.
+
+10 Revisions
+============
 
 The base revision and stepping B are built from one RTL. Stepping B is the
 routed base database with two ECOs, each a script of at most 250 added or

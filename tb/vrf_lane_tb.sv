@@ -44,7 +44,7 @@ module vrf_lane_tb;
     .ring_clk (ring_clk)
   );
 
-  wire [15:0] scan_out;
+  wire [19:0] scan_out;
 
   // Inputs of the design other than the resets are driven from here, copied
   // from the testbench at each falling edge, because the simulator does not
@@ -144,7 +144,7 @@ module vrf_lane_tb;
     .ring_out_addr    (bus.ring_out_addr),
     .ring_out_data    (bus.ring_out_data),
     .scan_en          (1'b0),
-    .scan_in          (16'h0000),
+    .scan_in          ('0),
     .scan_out         (scan_out)
   );
 
