@@ -72,7 +72,7 @@ module vrf_lane_tb;
 
   vrf_lane dut (
     .core_clk         (core_clk),
-    .core_rst_n       (bus.core_rst_n),
+    .core_rst_n       (core_rst_drive),
     .seq_cmd_valid    (seq_cmd_valid),
     .seq_cmd_ready    (bus.seq_cmd_ready),
     .seq_cmd_pipe     (seq_cmd_pipe),
@@ -127,7 +127,7 @@ module vrf_lane_tb;
     .st_ready         (rd_ready[R_STORE]),
     .st_data          (bus.rd_data[R_STORE]),
     .ring_clk         (ring_clk),
-    .ring_rst_n       (bus.ring_rst_n),
+    .ring_rst_n       (ring_rst_drive),
     .ring_node_id     (NODE_ID),
     .ring_in_valid    (ring_in[49]),
     .ring_in_resp     (ring_in[48]),
@@ -151,6 +151,18 @@ module vrf_lane_tb;
   // ==========================================================================
   // Testbench
   // ==========================================================================
+
+  // Both resets reach the design through non-blocking copies, so that a reset
+  // that falls inside a cycle is seen as an edge everywhere in the design,
+  // also where the reset passes through logic on its way to a flop.
+  logic core_rst_drive;
+  logic ring_rst_drive;
+
+  always @(bus.core_rst_n)
+    core_rst_drive <= bus.core_rst_n;
+
+  always @(bus.ring_rst_n)
+    ring_rst_drive <= bus.ring_rst_n;
 
   vrf_lane_bench bench;
 
