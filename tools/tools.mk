@@ -10,3 +10,6 @@ SYNTH_CMD    := $(SYNTH_TOOL) tools/synth.tcl
 # Place and route: laypnr stands in for OpenROAD under the stock flow.
 LAYOUT_TOOL  := laypnr
 LAYOUT_EXE   := $(shell command -v $(LAYOUT_TOOL))
+
+# Simulation: the unit tests also run in poppy when SIM names it.
+UNIT_SIM     := poppy sim
