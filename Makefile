@@ -29,7 +29,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(BUILD) \
   OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
-.PHONY: all synth floorplan place cts ci-flow early check paths picture clean FORCE
+.PHONY: all synth floorplan place cts ci-flow early check paths picture clean FORCE \
+        bench unit model ci
 all: place
 
 # ----------------------------------------------------------------------------
@@ -146,6 +147,28 @@ picture: $(PLACE_DEF)
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl
 
 include tools/eqcheck.mk
+
+# ----------------------------------------------------------------------------
+# Testbench, unit tests and protocol models
+# ----------------------------------------------------------------------------
+
+# The sign-off command runs the testbench and the mutants on the RTL.
+bench:
+	signoff run signoff/vrf_lane.toml --only lock,design,bench,mutants --out build/signoff_bench
+
+unit:
+	SIM="$(UNIT_SIM)" tests/unit/run_scheduler.sh
+	SIM="$(UNIT_SIM)" tests/unit/run_datapath.sh
+
+# The Murphi models take about five minutes, so they stay out of CI.
+model:
+	model/murphi/run.sh
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+ci: bench unit ci-flow eqcheck
 
 clean:
 	rm -rf $(BUILD)/* build/signoff_early $(CI_SIGNOFF)
