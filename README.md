@@ -1,0 +1,108 @@
+# vrf_lane: vector register file lane slice
+
+`vrf_lane` is one lane slice of the vector register file of a long-vector
+RISC-V processor. It holds 64 elements of each of the 32 vector registers in
+16 element-interleaved SRAM banks (`fakeram7_128x64`), and serves ten read
+streams (six FMA operands, two ALU operands, a mask read and a store read)
+and four write streams (two FMA pipes, the ALU and the load unit) through a
+16-to-10 read crossbar, a 4-to-16 write crossbar, per-port skew buffers, a
+chaining bypass and a slot scheduler. With 14 streams in distinct slots it
+moves 14 elements per cycle. It is built in ASAP7 at 850 MHz at the slow
+corner, as one flat level with about 42,000 cells and 16 macros as placed.
+
+![Placed layout](runs/007-clock-tree.png)
+
+The picture shows the layout of run 007 after the clock tree: control
+band with the scheduler at the south, two rows of eight SRAMs in four pair
+columns, and the datapath band under the north pin wall. The keep-out is the
+brown square at the south-east corner.
+
+## Status
+
+The base revision is **not signed off**. The RTL, testbench, constraints and
+the flow through the clock tree are in, and the layout has not yet been
+routed. The figures below come from the runs named in the table, on the
+commits that `runs/README.rst` gives for each.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Clock at SS (0.63 V, 100 C) | 850 MHz, setup WNS >= 0 | placed, ideal clocks: see runs/README.rst | 008 |
+| Placed timing bar before RTL freeze | WNS no worse than -59 ps | see runs/README.rst | 008 |
+| Clock tree, setup and hold at SS and FF | >= 0 | SS +51.9 ps setup, FF +10.4 ps hold | 008 |
+| SRAM clock ahead of bank registers at FF | >= 50 ps | 60.3 ps | 008 |
+| Port registers from the mean clock arrival | <= 30 ps | 22.5 ps | 008 |
+| Utilization (cells with taps and SRAMs, core less keep-out) | 45% | 45.0% | 004 |
+| Aspect ratio | 1.3 to 1.6 | 1.546 | 004 |
+| SLVT share of cells | <= 32% | 1.9% | 003 |
+| Cells as placed | about 50,000 | about 42,000 (SKEW_DEPTH 6, the largest accepted) | 004 |
+| Sustained workload | 14 accesses per cycle | 14.000 | bench `test=workload` |
+| Request to operand | <= 6 cycles | 5 | bench, every run |
+| Write to chained reader | <= 3 cycles | 3 | bench `test=chain` |
+| Scan chains | <= 500 flops | not stitched yet (planned 19 core chains of <= 450 and one ring chain) | -- |
+| Static IR drop per rail | <= 3% | not measured (no routed layout) | -- |
+| DRC, LVS, antennas | clean | not run (no routed layout) | -- |
+
+## Closed and open
+
+Closed:
+
+- the specification, the interface description and the review table (doc/);
+- the reference model, the RTL of every unit, and the testbench with twelve
+  runs, which all pass under `signoff run --only lock,design,bench`;
+- constraints for the modes `func` and `shift`, the floorplan, macro and pin
+  placement, power grid, scan flop swap, taps, placement, and the clock tree
+  with the early SRAM branch;
+- the CI flow checks and the equivalence of the placed netlist with the RTL.
+
+Open (each stands in `signoff/pending` with its figure):
+
+- mutants: 25 of 30 caught, against 26 needed;
+- scan chains are swapped but not stitched, so shift mode is not timed;
+- routing, extraction, GDS, DRC, LVS, power and IR drop have not run, so the
+  whole sign-off has not run in either mode;
+- stepping B (ECO A and ECO B) has not been started.
+
+Known weaknesses:
+
+- the conflict loop's placed slack moves by about 150 ps between placements of
+  the same RTL (runs 006 and 008);
+- the ring crossing relies on the ring reset lasting longer than two core
+  cycles, and on the power-on order of the two resets (specification,
+  section 6); the crossing models in `model/murphi/` show both conditions.
+
+## Test
+
+The test command, which CI runs from a clean checkout, is:
+
+    make ci
+
+It runs the testbench and the mutants through the sign-off command, the unit
+tests, the flow through detailed placement with its checks (unconstrained
+endpoints, constraints that match nothing, macro legality, supply
+connections, the early sign-off run and the floorplan and scan check), and
+the equivalence check of the placed netlist against the RTL. `make model`
+runs the Murphi models (about five minutes, outside CI).
+
+## Tools
+
+The project needs the sign-off command `signoff` (version 1.6d), which judges
+every result, and the synthesis, layout, simulation and equivalence tools
+named in [tools/README.rst](tools/README.rst), with OpenROAD, Verilator,
+Yosys and OpenROAD-flow-scripts on the ASAP7 platform.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | the RTL, one module per file |
+| `sim/` | behavioural models of the SRAM and the clock gate cell, for simulation |
+| `model/` | the reference model, and the Murphi models of the crossing and the chaining rules |
+| `tb/` | the top-level testbench |
+| `tests/` | the testbench runner and the unit tests |
+| `constraints/` | timing constraints by mode |
+| `flow/` | floorplan, pins, macros, power grid, scan and clock tree hooks, and the flow settings |
+| `tools/` | the tool-specific make include, synthesis script and equivalence job |
+| `scripts/` | the layout and floorplan checks |
+| `signoff/` | the sign-off configuration, the locked limits and the open items |
+| `doc/` | specification, interface description, floorplan sizes and review table |
+| `runs/` | the table of runs and a record of each run that decided something |
