@@ -27,9 +27,8 @@ module vrf_sched_grant
   // groups 0 to 4, then write ports 0 to 3
   input  logic [REQUESTERS-1:0][REQUESTERS-1:0] older,
 
-  // proceed
-  output logic [GROUPS-1:0]                    group_go,
-  output logic [3:0]                           write_go,
+  // proceed terms, from which each user forms its own proceed
+  output logic [REQUESTERS-1:0]                ready,
   output logic [REQUESTERS-1:0]                requested,
   output logic [REQUESTERS-1:0]                lost,
   output logic [GROUPS-1:0]                    bypass_lost,
@@ -43,7 +42,8 @@ module vrf_sched_grant
 );
 
   logic [GROUPS-1:0]                     group_ready;
-  logic [REQUESTERS-1:0]                 ready;
+  logic [GROUPS-1:0]                     group_go;
+  logic [3:0]                            write_go;
   logic [REQUESTERS-1:0][15:0]           want;
   logic [REQUESTERS-1:0][REQUESTERS-1:0] blocking;
   logic [9:0]                            op_go;

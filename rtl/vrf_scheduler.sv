@@ -101,6 +101,9 @@ module vrf_scheduler
   logic                              head_context_free;
   logic                              head_ports_idle;
   logic                              head_ports_ending;
+  logic                              head_ready;
+  logic [GROUPS-1:0]                 ports_free;
+  logic [3:0]                        port_dispatch;
 
   // read groups
   logic [GROUPS-1:0]                 group_valid_q;
@@ -108,7 +111,7 @@ module vrf_scheduler
   logic [GROUPS-1:0][6:0]            group_final_q;
   logic [GROUPS-1:0][5:0]            group_last_q;
   logic [GROUPS-1:0]                 group_alloc;
-  logic [GROUPS-1:0]                 group_at_final;
+  logic [GROUPS-1:0]                 group_at_final_q;
   logic [GROUPS-1:0]                 group_go;
   logic [GROUPS-1:0]                 group_end;
   logic [GROUPS-1:0]                 group_valid_next;
@@ -128,7 +131,11 @@ module vrf_scheduler
   logic [9:0]                        op_new_en;
   logic [9:0][4:0]                   op_new_reg;
   logic [9:0][1:0]                   op_new_offset;
-  logic [9:0]                        op_last_element;
+  logic [9:0]                        op_last_q;
+  logic [9:0]                        op_at_zero_q;
+  logic [9:0]                        op_at_minus_one_q;
+  logic [9:0]                        op_first;
+  logic [9:0]                        op_new_in_range;
   logic [9:0]                        op_in_range_next;
   logic [9:0]                        op_done_next;
   logic [9:0]                        op_started_next;
@@ -139,6 +146,9 @@ module vrf_scheduler
   logic [CONTEXTS-1:0][4:0]          context_dst_q;
   logic [CONTEXTS-1:0][5:0]          context_last_q;
   logic [3:0][5:0]                   write_element_q;
+  logic [3:0][6:0]                   write_element_after_q;
+  logic [3:0][7:0]                   write_element_before_q;
+  logic [5:0]                        load_group_before_q;
   logic [3:0][15:0]                  write_bank_q;
   logic [2:0][15:0]                  predicted_active_q;
   logic [2:0][15:0]                  predicted_pending_q;
@@ -147,7 +157,8 @@ module vrf_scheduler
   logic [CONTEXTS-1:0]               context_new;
   logic [CONTEXTS-1:0]               context_valid_next;
   logic [3:0]                        write_go;
-  logic [3:0]                        write_at_last;
+  logic [3:0]                        write_at_last_q;
+  logic [3:0]                        write_started_q;
   logic [3:0]                        write_end;
   logic [3:0]                        promote;
   logic [2:0][15:0]                  predicted_active_kept;
@@ -174,6 +185,7 @@ module vrf_scheduler
   logic [GROUPS-1:0][3:0]            group_bypass_port;
   logic [3:0]                        write_dep_ok;
   logic [REQUESTERS-1:0]             requested;
+  logic [REQUESTERS-1:0]             ready;
   logic [REQUESTERS-1:0]             lost;
   logic [GROUPS-1:0]                 bypass_lost;
 
@@ -284,7 +296,7 @@ module vrf_scheduler
       slot_taken = slot_taken | (predicted_pending_q[w] & {16{context_valid_q[4+w] & ~head_port[w]}});
     end
     slot_taken = slot_taken
-                 | (write_bank_q[W_LOAD] & {16{context_valid_q[W_LOAD] & (write_element_q[W_LOAD] != 6'd0)
+                 | (write_bank_q[W_LOAD] & {16{context_valid_q[W_LOAD] & write_started_q[W_LOAD]
                                                & ~head_port[W_LOAD]}});
   end
 
@@ -331,16 +343,28 @@ module vrf_scheduler
   assign head_context_free = ~head_has_write | ~|(head_port & context_valid_q[7:4]);
   assign head_ports_idle   = ~|(head_group & group_valid_q);
   assign head_ports_ending = |(head_group & group_end);
+  assign head_ready        = head_valid & head_slots_free & head_context_free;
 
-  assign dispatch = head_valid & head_slots_free & head_context_free & (head_ports_idle | head_ports_ending);
+  assign dispatch = head_ready & (head_ports_idle | head_ports_ending);
+
+  // Only the head's own group can hold its ports, so each group and each
+  // write port takes the dispatch from that group's proceed alone.
+  always_comb begin
+    for (int g = 0; g < GROUPS; g++) begin
+      ports_free[g]  = ~group_valid_q[g] | (group_go[g] & group_at_final_q[g]);
+      group_alloc[g] = head_group[g] & head_ready & ports_free[g];
+    end
+  end
 
   // contexts of the dispatched command
-  assign group_alloc = head_group & {GROUPS{dispatch}};
-
   always_comb begin
     for (int w = 0; w < 4; w++) begin
-      context_new[w]   = dispatch & head_has_write & head_port[w] & (~context_valid_q[w] | write_end[w]);
-      context_new[4+w] = dispatch & head_has_write & head_port[w] & context_valid_q[w] & ~write_end[w];
+      port_dispatch[w] = head_has_write & head_port[w] & head_ready;
+      if (w < W_LOAD) begin
+        port_dispatch[w] = port_dispatch[w] & (~head_group[w] | ports_free[w]);
+      end
+      context_new[w]   = port_dispatch[w] & (~context_valid_q[w] | write_end[w]);
+      context_new[4+w] = port_dispatch[w] & context_valid_q[w] & ~write_end[w];
     end
   end
 
@@ -348,30 +372,29 @@ module vrf_scheduler
   // Read groups
   // --------------------------------------------------------------------------
 
-  always_comb begin
-    for (int g = 0; g < GROUPS; g++) begin
-      group_at_final[g] = group_step_q[g] == group_final_q[g];
-    end
-  end
-
-  assign group_end        = group_go & group_at_final;
+  assign group_end        = group_go & group_at_final_q;
   assign group_valid_next = group_alloc | (group_valid_q & ~group_end);
 
+  // The flag of the final step is a register of its own, so that the
+  // proceed meets no comparison on its way to the next state.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      group_valid_q <= '0;
-      group_step_q  <= '0;
-      group_final_q <= '0;
-      group_last_q  <= '0;
+      group_valid_q    <= '0;
+      group_step_q     <= '0;
+      group_final_q    <= '0;
+      group_last_q     <= '0;
+      group_at_final_q <= '1;
     end else begin
       group_valid_q <= group_valid_next;
       for (int g = 0; g < GROUPS; g++) begin
         if (group_alloc[g]) begin
-          group_step_q[g]  <= '0;
-          group_final_q[g] <= {1'b0, head_last} + {5'b00000, head_offset_max};
-          group_last_q[g]  <= head_last;
+          group_step_q[g]     <= '0;
+          group_final_q[g]    <= {1'b0, head_last} + {5'b00000, head_offset_max};
+          group_last_q[g]     <= head_last;
+          group_at_final_q[g] <= (head_last == 6'd0) & (head_offset_max == 2'd0);
         end else if (group_go[g]) begin
-          group_step_q[g] <= group_step_q[g] + 7'd1;
+          group_step_q[g]     <= group_step_q[g] + 7'd1;
+          group_at_final_q[g] <= group_step_q[g] + 7'd1 == group_final_q[g];
         end
       end
     end
@@ -392,15 +415,16 @@ module vrf_scheduler
       op_new_reg[s]       = head_op_reg[position_of(s)];
       op_new_offset[s]    = head_offset[position_of(s)];
       op_new[s]           = op_alloc[s] & op_new_en[s];
-      op_last_element[s]  = op_element_q[s] == {2'b00, group_last_q[group_of(s)]};
+      op_first[s]         = op_enable_q[s] & op_at_minus_one_q[s];
+      op_new_in_range[s]  = op_new_en[s] & (op_new_offset[s] == 2'd0);
       op_addr[s]          = {op_reg_q[s], op_element_q[s][5:4]};
       if (op_alloc[s]) begin
-        op_in_range_next[s] = op_new_en[s] & (op_new_offset[s] == 2'd0);
+        op_in_range_next[s] = op_new_in_range[s];
         op_done_next[s]     = 1'b0;
         op_started_next[s]  = 1'b0;
       end else if (op_go[s]) begin
-        op_in_range_next[s] = (op_enable_q[s] & (op_element_q[s] == 8'hff)) | (op_in_range_q[s] & ~op_last_element[s]);
-        op_done_next[s]     = op_done_q[s] | (op_in_range_q[s] & op_last_element[s]);
+        op_in_range_next[s] = op_first[s] | (op_in_range_q[s] & ~op_last_q[s]);
+        op_done_next[s]     = op_done_q[s] | (op_in_range_q[s] & op_last_q[s]);
         op_started_next[s]  = op_in_range_q[s] | op_done_q[s];
       end else begin
         op_in_range_next[s] = op_in_range_q[s];
@@ -437,6 +461,28 @@ module vrf_scheduler
     end
   end
 
+  // Comparisons of the element number are kept as registers for the same
+  // reason as the final step of a group.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      op_last_q         <= '1;
+      op_at_zero_q      <= '1;
+      op_at_minus_one_q <= '0;
+    end else begin
+      for (int s = 0; s < 10; s++) begin
+        if (op_alloc[s]) begin
+          op_last_q[s]         <= (op_new_offset[s] == 2'd0) & (head_last == 6'd0);
+          op_at_zero_q[s]      <= op_new_offset[s] == 2'd0;
+          op_at_minus_one_q[s] <= op_new_offset[s] == 2'd1;
+        end else if (op_go[s]) begin
+          op_last_q[s]         <= op_element_q[s] + 8'd1 == {2'b00, group_last_q[group_of(s)]};
+          op_at_zero_q[s]      <= op_at_minus_one_q[s];
+          op_at_minus_one_q[s] <= op_element_q[s] == 8'hfe;
+        end
+      end
+    end
+  end
+
   // --------------------------------------------------------------------------
   // Write contexts
   // --------------------------------------------------------------------------
@@ -445,8 +491,7 @@ module vrf_scheduler
   // takes its last element.
   always_comb begin
     for (int w = 0; w < 4; w++) begin
-      write_at_last[w]        = write_element_q[w] == context_last_q[w];
-      write_end[w]            = write_go[w] & write_at_last[w];
+      write_end[w]            = write_go[w] & write_at_last_q[w];
       promote[w]              = write_end[w] & context_valid_q[4+w];
       context_valid_next[w]   = context_new[w] | promote[w] | (context_valid_q[w] & ~write_end[w]);
       context_valid_next[4+w] = context_new[4+w] | (context_valid_q[4+w] & ~promote[w]);
@@ -486,11 +531,48 @@ module vrf_scheduler
     end
   end
 
+  // The element numbers beside each writer's, and its comparisons, are kept
+  // in registers, so that the distances to readers and other writers are
+  // comparisons of registers and the proceed meets none of them.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_element_after_q  <= {4{7'd1}};
+      write_element_before_q <= {4{8'hff}};
+      load_group_before_q    <= 6'h3f;
+      write_at_last_q        <= '1;
+      write_started_q        <= '0;
+    end else begin
+      for (int w = 0; w < 4; w++) begin
+        if (context_new[w]) begin
+          write_at_last_q[w] <= head_last == 6'd0;
+        end else if (promote[w]) begin
+          write_at_last_q[w] <= context_last_q[4+w] == 6'd0;
+        end else if (write_go[w]) begin
+          write_at_last_q[w] <= write_element_after_q[w][5:0] == context_last_q[w];
+        end
+        if (context_new[w] | promote[w]) begin
+          write_element_after_q[w]  <= 7'd1;
+          write_element_before_q[w] <= 8'hff;
+          write_started_q[w]        <= 1'b0;
+        end else if (write_go[w]) begin
+          write_element_after_q[w]  <= write_element_after_q[w] + 7'd1;
+          write_element_before_q[w] <= {2'b00, write_element_q[w]};
+          write_started_q[w]        <= write_element_after_q[w][5:0] != 6'd0;
+        end
+      end
+      if (context_new[W_LOAD] | promote[W_LOAD]) begin
+        load_group_before_q <= 6'h3f;
+      end else if (write_go[W_LOAD] & (write_element_q[W_LOAD][1:0] == 2'b11)) begin
+        load_group_before_q <= {2'b00, write_element_q[W_LOAD][5:2]};
+      end
+    end
+  end
+
   // The predicted slot moves back while the command's read group stalls,
   // and once the stream has written, in each cycle that it does not write.
   always_comb begin
     for (int w = 0; w < 3; w++) begin
-      if ((own_active_q[w] & ~group_go[w]) | ((write_element_q[w] != 6'd0) & ~write_go[w])) begin
+      if ((own_active_q[w] & ~group_go[w]) | (write_started_q[w] & ~write_go[w])) begin
         predicted_active_kept[w] = predicted_active_q[w];
       end else begin
         predicted_active_kept[w] = rotate(predicted_active_q[w]);
@@ -610,33 +692,43 @@ module vrf_scheduler
   // --------------------------------------------------------------------------
 
   vrf_sched_depend u_depend (
-    .clk               (clk),
-    .rst_n             (rst_n),
-    .op_live           (op_live),
-    .op_reg            (op_reg_q),
-    .op_element        (op_element_q),
-    .op_new            (op_new),
-    .op_new_reg        (op_new_reg),
-    .op_in_range_next  (op_in_range_next),
-    .op_started_next   (op_started_next),
-    .op_done_next      (op_done_next),
-    .group_go          (group_go),
-    .group_end         (group_end),
-    .group_valid_next  (group_valid_next),
-    .context_valid     (context_valid_q),
-    .context_dst       (context_dst_q),
-    .context_new       (context_new),
-    .new_dst           (head_dst),
-    .write_element     (write_element_q),
-    .write_go          (write_go),
-    .write_end         (write_end),
-    .promote           (promote),
-    .active_next       (context_valid_next[3:0]),
-    .op_use_bank       (op_use_bank),
-    .op_bypass_port    (op_bypass_port),
-    .group_dep_ok      (group_dep_ok),
-    .group_bypass_port (group_bypass_port),
-    .write_dep_ok      (write_dep_ok)
+    .clk                  (clk),
+    .rst_n                (rst_n),
+    .op_live              (op_live),
+    .op_reg               (op_reg_q),
+    .op_element           (op_element_q),
+    .op_in_range          (op_in_range_q),
+    .op_done              (op_done_q),
+    .op_started           (op_started_q),
+    .op_first             (op_first),
+    .op_last              (op_last_q),
+    .op_at_zero           (op_at_zero_q),
+    .op_at_minus_one      (op_at_minus_one_q),
+    .op_alloc             (op_alloc),
+    .op_new               (op_new),
+    .op_new_reg           (op_new_reg),
+    .op_new_in_range      (op_new_in_range),
+    .group_valid          (group_valid_q),
+    .group_at_final       (group_at_final_q),
+    .group_alloc          (group_alloc),
+    .context_valid        (context_valid_q),
+    .context_dst          (context_dst_q),
+    .context_new          (context_new),
+    .new_dst              (head_dst),
+    .write_element        (write_element_q),
+    .write_element_after  (write_element_after_q),
+    .write_element_before (write_element_before_q),
+    .load_group_before    (load_group_before_q),
+    .write_at_last        (write_at_last_q),
+    .write_started        (write_started_q),
+    .ready                (ready),
+    .lost                 (lost),
+    .bypass_lost          (bypass_lost),
+    .op_use_bank          (op_use_bank),
+    .op_bypass_port       (op_bypass_port),
+    .group_dep_ok         (group_dep_ok),
+    .group_bypass_port    (group_bypass_port),
+    .write_dep_ok         (write_dep_ok)
   );
 
   // --------------------------------------------------------------------------
@@ -658,8 +750,7 @@ module vrf_scheduler
     .write_bank        (write_bank_q),
     .write_addr        (write_addr),
     .older             (older_requesters),
-    .group_go          (group_go),
-    .write_go          (write_go),
+    .ready             (ready),
     .requested         (requested),
     .lost              (lost),
     .bypass_lost       (bypass_lost),
@@ -669,6 +760,11 @@ module vrf_scheduler
     .bank_wsel         (bank_wsel),
     .wport_pop         (wport_pop)
   );
+
+  // The proceed signals drive several hundred loads, so the top, the
+  // dependency terms and the bank selects each form their own copy.
+  assign group_go = ready[GROUPS-1:0] & ~lost[GROUPS-1:0] & ~bypass_lost;
+  assign write_go = ready[REQUESTERS-1:GROUPS] & ~lost[REQUESTERS-1:GROUPS];
 
   // --------------------------------------------------------------------------
   // Read port registers

@@ -11,7 +11,7 @@ set -e
 
 root=$(cd "$(dirname "$0")/../.." && pwd)
 out=${OUT:-$root/build/sched/unit}
-files="rtl/vrf_pkg.sv rtl/vrf_sched_pkg.sv rtl/vrf_sched_queue.sv rtl/vrf_sched_age.sv
+files="rtl/vrf_pkg.sv rtl/vrf_sched_pkg.sv rtl/vrf_sched_pick.sv rtl/vrf_sched_queue.sv rtl/vrf_sched_age.sv
        rtl/vrf_sched_grant.sv rtl/vrf_sched_depend.sv rtl/vrf_scheduler.sv"
 
 cd "$root"
