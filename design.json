@@ -6,6 +6,7 @@
     "rtl/vrf_clock_gate.sv",
     "rtl/vrf_sync.sv",
     "rtl/vrf_reset_sync.sv",
+    "rtl/vrf_sched_pick.sv",
     "rtl/vrf_sched_queue.sv",
     "rtl/vrf_sched_age.sv",
     "rtl/vrf_sched_grant.sv",
