@@ -32,6 +32,7 @@ Run  Flow      RTL           Depth  Stage      WNS (ps)  TNS (ps)   Hold (ps)  D
 007  1601051   d6895fc       6      tree       +39.9     0          +9.9       --   12,894
 008  18ab620   37b16e9       6      placement  +66.9     0          +21.9      --   12,675
 008  18ab620   37b16e9       6      tree       +51.9     0          +10.4      --   12,841
+009  69e5332   69e5332       6      placement  +100.0    0          +21.9      --   13,016
 ===  ========  ============  =====  =========  ========  =========  =========  ===  ==========
 
 Area is the standard cells with taps plus the SRAMs, from ``report_design_area``.
