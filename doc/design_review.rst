@@ -36,7 +36,9 @@ has not run yet says so.
      - Slots are assigned at dispatch. The read streams of a command form one
        read group in lockstep, congruent operands are offset by one or two
        cycles, and the command waits until its slots are free.
-     - not yet run
+     - Bench ``test=conflict`` (congruent operands, one register on two
+       ports, a nearly full slot map, full rate and order checked) and
+       ``test=workload`` (``accesses_per_cycle`` 14.000).
    * - R2
      - high
      - A pipe that takes its next command only after its write-backs end idles
@@ -44,7 +46,9 @@ has not run yet says so.
      - In-order dispatch once the pipe's read ports are free, an active and a
        pending context on each write port, and a throughput figure that spans
        command boundaries.
-     - not yet run
+     - Bench ``test=workload`` (``accesses_per_cycle`` 14.000 over the
+       window, 13.645 over the run) and ``test=back_to_back`` (no gap at
+       command boundaries).
    * - R3
      - high
      - Dependencies released only by grants block followers of a short stream
@@ -53,7 +57,9 @@ has not run yet says so.
        each other.
      - A recorded stream has passed every element at or above its count, and
        its record is cleared when it ends, before its context is reused.
-     - not yet run
+     - Bench ``test=counts +seed=2`` (counts 1, 8 and 64, a load of count 1
+       then a store, a reused context, watchdog), and the chaining model in
+       ``model/murphi/`` (its variant without the cleared record deadlocks).
    * - R4
      - medium
      - With no bypass in the cycle after a reader's own bank grant, a reader
@@ -61,7 +67,8 @@ has not run yet says so.
        reaches it in 5 cycles.
      - A port takes a crossbar word and a bypass word at one edge, into
        consecutive entries.
-     - not yet run
+     - Bench ``test=chain`` (a writer that pauses and resumes, at most 3
+       cycles from write-back to chained reader, measured 3).
    * - R5
      - medium
      - Valid and ready registered at the block edge reach the scheduler a cycle
@@ -69,7 +76,9 @@ has not run yet says so.
        5 cycles.
      - The valid and ready inputs of the operand and write-back ports go from
        the pin straight into scheduler registers.
-     - not yet run
+     - Request to operand asserted in every bench run (measured 5 cycles).
+       Pin to scheduler paths at placement use 337.5 ps of their 671 ps (run
+       009).
    * - R6
      - medium
      - Followers of the load port read through the banks, so even with ECO A a
@@ -78,7 +87,9 @@ has not run yet says so.
      - The load port is a bypass source in the base revision, and its
        chaining-ready term releases whole groups of four. ECO A changes only
        that term.
-     - not yet run
+     - Bench ``test=load_chain`` checks the group-of-four rule of the base
+       revision. The stepping-B bench does not exist yet, so the 3-cycle load
+       chaining of ECO A is not covered.
    * - R7
      - medium
      - Synchronously reset crossing words change while the other domain
@@ -87,7 +98,9 @@ has not run yet says so.
      - The request and response words have no reset and load only when their
        side starts a handshake. A request that the core has seen is
        completed.
-     - not yet run
+     - Bench ``test=crossing`` (core and ring reset at each phase of a ring
+       request), and the ring node model in ``model/murphi/`` at the real
+       clock ratio.
    * - R8
      - medium
      - With synchronous reset, ready and valid are still high at the first edge
@@ -95,7 +108,9 @@ has not run yet says so.
        stale counts.
      - The synchronized reset forces every ready and valid low at once and
        opens every clock gate.
-     - not yet run
+     - Bench ``test=reset_core +seed=4`` and ``test=reset_ring +seed=5`` (no
+       transfer after assertion, counters at zero, an access in the first
+       cycle after release).
    * - R9
      - medium
      - The grant drives bank registers in the farthest channel, about 120 um
@@ -103,18 +118,24 @@ has not run yet says so.
      - The scheduler sits under the two middle pair columns, and the bank
        selects are the one unregistered path out of the loop, budgeted at
        1,000 ps.
-     - not yet run
+     - Placed timing of the grant to bank register paths: worst +200.0 ps,
+       896.7 ps arrival against 1,000 ps (run 009).
    * - R10
      - medium
      - An SRAM clock 60 ps early at SS is only about 30 ps early at FF, short
        of the SRAM's hold and uncertainty, and SLVT bank registers fail hold.
      - The SRAM branch is at least 50 ps early at FF after derates, and bank
        registers are not SLVT.
-     - not yet run
+     - Clock tree of run 008: the SRAM clock leads its bank registers by 60.3
+       ps at FF after derates, with no hold buffer on any SRAM input. Hold at
+       FF in the whole sign-off has not run yet.
    * - R11
      - low
      - The SRAM read path assumed 200 um of wire and the typical access, while
        the farthest SRAM to the mask port is about 270 um and a slow-corner
        access is nearer 1.5 times the typical one.
      - The read path is planned with 270 um and a 330 ps access.
-     - not yet run
+     - Placed timing of the SRAM to port register paths: the farthest read
+       reaches its port register with more than 440 ps of slack on the
+       typical view (run 009), which covers the 112 ps of a 330 ps access
+       (estimate).
