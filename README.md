@@ -8,7 +8,7 @@ and four write streams (two FMA pipes, the ALU and the load unit) through a
 16-to-10 read crossbar, a 4-to-16 write crossbar, per-port skew buffers, a
 chaining bypass and a slot scheduler. With 14 streams in distinct slots it
 moves 14 elements per cycle. It is built in ASAP7 at 850 MHz at the slow
-corner, as one flat level with about 42,000 cells and 16 macros as placed.
+corner, as one flat level with about 45,000 cells and 16 macros as placed.
 
 ![Placed layout](runs/007-clock-tree.png)
 
@@ -26,15 +26,17 @@ commits that `runs/README.rst` gives for each.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock at SS (0.63 V, 100 C) | 850 MHz, setup WNS >= 0 | placed, ideal clocks: see runs/README.rst | 008 |
-| Placed timing bar before RTL freeze | WNS no worse than -59 ps | see runs/README.rst | 008 |
-| Clock tree, setup and hold at SS and FF | >= 0 | SS +51.9 ps setup, FF +10.4 ps hold | 008 |
+| Placed timing at SS (0.63 V, 100 C), ideal clocks | WNS no worse than -59 ps (5% of 1,176 ps) | +100.0 ps | 009 |
+| Conflict loop | one cycle, 800 ps planned | 998.5 ps arrival, +101.8 ps slack | 009 |
+| Grant to bank registers (R9) | 1,000 ps | 896.7 ps | 009 |
+| Pin to scheduler (R5) | 671 ps inside the block | 337.5 ps | 009 |
+| Clock tree, setup and hold at SS and FF (placement parasitics) | >= 0 | SS +51.9 ps setup, FF +10.4 ps hold | 008 |
 | SRAM clock ahead of bank registers at FF | >= 50 ps | 60.3 ps | 008 |
 | Port registers from the mean clock arrival | <= 30 ps | 22.5 ps | 008 |
 | Utilization (cells with taps and SRAMs, core less keep-out) | 45% | 45.0% | 004 |
 | Aspect ratio | 1.3 to 1.6 | 1.546 | 004 |
-| SLVT share of cells | <= 32% | 1.9% | 003 |
-| Cells as placed | about 50,000 | about 42,000 (SKEW_DEPTH 6, the largest accepted) | 004 |
+| SLVT share of cells | <= 32% | 1.6% | 009 |
+| Cells as placed, taps aside | about 50,000 | 45,050 (SKEW_DEPTH 6, the largest accepted) | 009 |
 | Sustained workload | 14 accesses per cycle | 14.000 | bench `test=workload` |
 | Request to operand | <= 6 cycles | 5 | bench, every run |
 | Write to chained reader | <= 3 cycles | 3 | bench `test=chain` |
@@ -64,8 +66,9 @@ Open (each stands in `signoff/pending` with its figure):
 
 Known weaknesses:
 
-- the conflict loop's placed slack moves by about 150 ps between placements of
-  the same RTL (runs 006 and 008);
+- the conflict loop's placed slack moves by 50 to 150 ps between placements of
+  nearly equal netlists (runs 006, 008 and 009), and the loop misses the
+  plan's 800 ps by about 200 ps;
 - the ring crossing relies on the ring reset lasting longer than two core
   cycles, and on the power-on order of the two resets (specification,
   section 6); the crossing models in `model/murphi/` show both conditions.
