@@ -47,8 +47,8 @@ Wrappers           ``vrf_clock_gate``,         ICG cell, two-flop synchronizer, 
 The sizing parameter is SKEW_DEPTH (4 planned, 3 to 6 accepted). Each step of
 SKEW_DEPTH adds 640 flops and their multiplexers, about 1,400 cells as placed.
 It is set to 6, the accepted depth that comes nearest 50,000 cells as placed,
-because depth 6 places about 42,000 cells and depth 4 about 39,000 (runs 001
-and 004 of the run table).
+because depth 6 places about 45,000 cells (run 009 of the run table) and
+depth 4 about 39,000 (run 001).
 
 2 Ports, pipes and commands
 ===========================
