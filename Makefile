@@ -152,9 +152,9 @@ include tools/eqcheck.mk
 # Testbench, unit tests and protocol models
 # ----------------------------------------------------------------------------
 
-# The sign-off command runs the testbench and the mutants on the RTL.
+# The sign-off command runs the testbench, coverage and the mutants on the RTL.
 bench:
-	signoff run signoff/vrf_lane.toml --only lock,design,bench,mutants --out build/signoff_bench
+	signoff run signoff/vrf_lane.toml --only lock,design,bench,coverage,mutants --out build/signoff_bench
 
 unit:
 	SIM="$(UNIT_SIM)" tests/unit/run_scheduler.sh
