@@ -29,7 +29,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(BUILD) \
   OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
-.PHONY: all synth floorplan place cts ci-flow early check paths picture clean FORCE \
+.PHONY: all synth floorplan place cts ci-flow early check paths picture scan clean FORCE \
         bench unit model ci
 all: place
 
@@ -53,7 +53,7 @@ $(STAMPS)/floorplan.sha: $(STAMPS)/synth.sha FORCE
 	$(call stamp,$< flow/config.mk flow/plan.tcl flow/floorplan.tcl flow/pins.tcl flow/scan_swap.tcl flow/macro_place.tcl flow/pdn.tcl,$(NUM_CORES))
 
 $(STAMPS)/place.sha: $(STAMPS)/floorplan.sha FORCE
-	$(call stamp,$< flow/report_place.tcl,$(NUM_CORES))
+	$(call stamp,$< flow/scan_stitch.tcl flow/report_place.tcl,$(NUM_CORES))
 
 $(STAMPS)/cts.sha: $(STAMPS)/place.sha FORCE
 	$(call stamp,$< flow/cts_pre.tcl flow/cts_post.tcl flow/report_cts.tcl,$(NUM_CORES))
@@ -145,6 +145,11 @@ paths: $(PLACE_DEF)
 picture: $(PLACE_DEF)
 	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(PLACE_DEF) PICTURE_PNG=$(CURDIR)/$(BUILD)/place/vrf_lane.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl
+
+# The chain list comes from the stitching, one flop a line in chain order.
+scan: $(PLACE_DEF)
+	NETLIST=$(PLACE_NETLIST) CHAINS=$(RESULTS)/scan_chains.txt PLATFORM_DIR=$(PLATFORM_DIR) \
+	  OUT=$(BUILD)/scan_shift scripts/scan_shift.sh
 
 include tools/eqcheck.mk
 

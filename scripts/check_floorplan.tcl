@@ -240,6 +240,105 @@ result [expr {[llength $plain] == 0 && $scan > 0}] \
   "flops swapped for scan ($scan scan flops, [llength $plain] plain, $synchronizers reset synchronizer flops listed)"
 
 # ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+# Scan inputs and scan_out ports reached from a net through buffers and
+# inverters, which repair may have put into a link.
+proc scan_loads {net} {
+  set found {}
+  set nets [list $net]
+  for {set depth 0} {$depth < 16 && [llength $nets] > 0} {incr depth} {
+    set next {}
+    foreach net $nets {
+      foreach bterm [$net getBTerms] {
+        if {[string match scan_out* [$bterm getName]]} { lappend found [list port $bterm] }
+      }
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set master [[$iterm getInst] getMaster]
+        if {[string match SDF* [$master getName]] && [[$iterm getMTerm] getName] eq "SI"} {
+          lappend found [list flop [$iterm getInst]]
+        } elseif {[regexp {^(BUF|INV|HB)} [$master getName]]} {
+          set output [[$iterm getInst] findITerm Y]
+          if {[$output getNet] ne "NULL"} { lappend next [$output getNet] }
+        }
+      }
+    }
+    set nets $next
+  }
+  return $found
+}
+
+# Clock port that reaches a clock pin through the tree and the clock gates
+proc clock_port {net} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] { return [$bterm getName] }
+    set source ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set source [$iterm getInst] }
+    }
+    if {$source eq ""} { return "" }
+    set master [[$source getMaster] getName]
+    if {[string match ICG* $master]} {
+      set net [[$source findITerm CLK] getNet]
+    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+      set net [[$source findITerm A] getNet]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+set chain_limit 450
+set chains 0
+while {[$block findBTerm "scan_in\[$chains\]"] ne "NULL"} { incr chains }
+set chain_faults {}
+set domain_faults {}
+set ends_on_first_stage {}
+set on_chain [dict create]
+set longest 0
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set domain [expr {$chain == $chains - 1 ? "ring_clk" : "core_clk"}]
+  set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+  set length 0
+  set last ""
+  while 1 {
+    set loads [expr {$net eq "NULL" ? {} : [scan_loads $net]}]
+    if {[llength $loads] != 1} {
+      lappend chain_faults "chain $chain breaks after $length flops ([llength $loads] loads)"
+      break
+    }
+    lassign [lindex $loads 0] kind load
+    if {$kind eq "port"} {
+      if {[$load getName] ne "scan_out\[$chain\]"} { lappend chain_faults "chain $chain ends at [$load getName]" }
+      break
+    }
+    set inst $load
+    if {[dict exists $on_chain [$inst getName]]} {
+      lappend chain_faults "chain $chain meets [$inst getName] again"
+      break
+    }
+    dict set on_chain [$inst getName] $chain
+    if {[clock_port [[$inst findITerm CLK] getNet]] ne $domain} { lappend domain_faults [$inst getName] }
+    set last [$inst getName]
+    incr length
+    set net [[$inst findITerm QN] getNet]
+  }
+  if {$length > $chain_limit} { lappend chain_faults "chain $chain holds $length flops" }
+  if {$length > $longest} { set longest $length }
+  if {[regexp {_sync\.stage} $last]} { lappend ends_on_first_stage $chain }
+}
+result [expr {$chains > 1 && [llength $chain_faults] == 0}] \
+  "$chains scan chains from scan_in to scan_out, at most $chain_limit flops (longest $longest: [lrange $chain_faults 0 2])"
+result [expr {[dict size $on_chain] == $scan}] "[dict size $on_chain] of $scan scan flops on a chain"
+result [expr {[llength $domain_faults] == 0}] \
+  "each chain in one clock domain, ring_clk on the last ([llength $domain_faults] apart: [lrange $domain_faults 0 2])"
+result [expr {[llength $ends_on_first_stage] == 0}] \
+  "no chain ends on a synchronizer's first stage ([llength $ends_on_first_stage]: $ends_on_first_stage)"
+
+# ----------------------------------------------------------------------------
 # Thresholds
 # ----------------------------------------------------------------------------
 
