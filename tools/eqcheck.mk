@@ -27,11 +27,10 @@ eqcheck: $(PLACE_DEF)
 	  -o $(EQ_DIR)/in/ref.v --findings $(EQ_DIR)/in/findings.txt $(RTL_FILES)
 	cp -r $(BUILD)/synth/stages $(EQ_DIR)/in/stages
 
-# Netlist copy: the scan outputs become inner wires, and each scan input that
-# no chain drives yet is tied low. With scan_en held at 0 no scan input is read.
+# Netlist copy: the scan outputs become inner wires. The chains are stitched,
+# so every scan input is driven, and with scan_en held at 0 none is read.
 	sed -e '/^module vrf_lane /,/);/{/^ *scan_out,$$/d}' \
 	    -e 's/^ output \(\[[0-9]*:0\]\) scan_out;/ wire \1 scan_out;/' $(EQ_NETLIST) \
-	  | perl -0777 -pe 's{(^ SDFH[^;]*)\);}{ my $$s = $$1; $$s =~ /\.SI\(/ ? "$$s);" : "$$s,\n    .SI(1\x27b0));" }gme' \
 	  > $(EQ_DIR)/in/net.v
 
 	sed -e "s|@LIBERTY_FILES@|$(subst ' ','$(comma) ',$(EQ_QUOTED))|" -e 's|@THREADS@|$(NUM_CORES)|' \
