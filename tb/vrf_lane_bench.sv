@@ -52,6 +52,8 @@ package vrf_lane_bench_pkg;
   } command_t;
 
   typedef struct {
+    int          id;
+    int          element;
     logic [63:0] data;
     int          due;
   } result_t;
@@ -184,8 +186,10 @@ package vrf_lane_bench_pkg;
     int            pipe_ready   [5];
     int            pause_until  [6];
     pause_t        pauses       [int][$];
+    pause_t        gaps         [int][$];
     result_t       results      [int][$];
     int            late_percent;
+    int            hold_until   [4];
     int            load_queue   [$];
     int            load_element;
     int            load_percent;
@@ -202,6 +206,7 @@ package vrf_lane_bench_pkg;
     // measurements per command
     int            take_first   [int];
     int            take_last    [int];
+    int            shown_first  [int];
     int            write_first  [int];
     int            write_last   [int];
     int            cumulative   [$];
@@ -431,6 +436,11 @@ package vrf_lane_bench_pkg;
         end
 
         command = model.get(pipe_queue[pipe][0]);
+
+        // A pause at an element beyond its command's count would block the
+        // pauses of later commands, so it is dropped once they arrive.
+        while (pauses[pipe].size() > 0 && pauses[pipe][0].id < command.id)
+          void'(pauses[pipe].pop_front());
         if (pauses[pipe].size() > 0 && pauses[pipe][0].id == command.id &&
             pauses[pipe][0].element == pipe_element[pipe]) begin
           pause_until[pipe] = cycle + pauses[pipe][0].cycles;
@@ -488,15 +498,19 @@ package vrf_lane_bench_pkg;
         transfers++;
       end
 
-      if (!take_first.exists(command.id))
-        take_first[command.id] = cycle;
+      if (!take_first.exists(command.id)) begin
+        take_first[command.id]  = cycle;
+        shown_first[command.id] = last_present[read_port(pipe, 0)];
+      end
       take_last[command.id] = cycle;
 
       if (command.writes) begin
         result_t result;
-        late        = late_percent > 0 && noise_chance(late_percent) ? noise_range(1, 3) : 0;
-        result.data = pipe_result(pipe, command.id, element, operand[0], operand[1], operand[2]);
-        result.due  = cycle + pipe_latency(pipe) + late;
+        late           = late_percent > 0 && noise_chance(late_percent) ? noise_range(1, 3) : 0;
+        result.id      = command.id;
+        result.element = element;
+        result.data    = pipe_result(pipe, command.id, element, operand[0], operand[1], operand[2]);
+        result.due     = cycle + pipe_latency(pipe) + late;
         results[write_port(pipe)].push_back(result);
       end
 
@@ -564,6 +578,14 @@ package vrf_lane_bench_pkg;
         vif.wr_data[w]  = noise64();
         if (results[w].size() == 0 || results[w][0].due > cycle)
           continue;
+        while (gaps[w].size() > 0 && gaps[w][0].id < results[w][0].id)
+          void'(gaps[w].pop_front());
+        if (gaps[w].size() > 0 && gaps[w][0].id == results[w][0].id && gaps[w][0].element == results[w][0].element) begin
+          hold_until[w] = cycle + gaps[w][0].cycles;
+          void'(gaps[w].pop_front());
+        end
+        if (cycle < hold_until[w])
+          continue;
         vif.wr_valid[w] = 1;
         vif.wr_data[w]  = results[w][0].data;
         if (vif.wr_ready[w])
@@ -578,6 +600,8 @@ package vrf_lane_bench_pkg;
       if (load_queue.size() == 0)
         return;
       id = load_queue[0];
+      while (pauses[PIPE_LOAD].size() > 0 && pauses[PIPE_LOAD][0].id < id)
+        void'(pauses[PIPE_LOAD].pop_front());
       if (!load_holding && pauses[PIPE_LOAD].size() > 0 && pauses[PIPE_LOAD][0].id == id &&
           pauses[PIPE_LOAD][0].element == load_element) begin
         pause_until[PIPE_LOAD] = cycle + pauses[PIPE_LOAD][0].cycles;
@@ -647,8 +671,11 @@ package vrf_lane_bench_pkg;
       end
       for (int p = 0; p <= PIPE_LOAD; p++)
         pauses[p] = {};
-      for (int w = 0; w < W_LOAD; w++)
-        results[w] = {};
+      for (int w = 0; w < W_LOAD; w++) begin
+        results[w]    = {};
+        gaps[w]       = {};
+        hold_until[w] = 0;
+      end
       load_queue.delete();
       load_element  = 0;
       load_holding  = 0;
@@ -947,6 +974,51 @@ package vrf_lane_bench_pkg;
       issue(PIPE_ALU, a, b, random_range(0, 31), {1'(random32()), read_en | 2'b01}, dst, write_en, count);
     endfunction
 
+    // A command that reads target on the given read port alone. Operand a
+    // reads other where the port is a later operand, and nothing is written.
+    function void issue_reader(int port, int target, int count, int other);
+      int       pipe;
+      int       src [3];
+      bit [2:0] read_en;
+      pipe    = read_pipe(port);
+      src     = '{other, other, other};
+      read_en = 3'b001;
+      for (int s = 0; s < 3; s++)
+        if (read_port(pipe, s) == port) begin
+          src[s]     = target;
+          read_en[s] = 1'b1;
+        end
+      case (pipe)
+        PIPE_FMA0, PIPE_FMA1: issue_fma(pipe, src[0], src[1], src[2], read_en, 0, 0, count);
+        PIPE_ALU:             issue_alu(src[0], src[1], read_en[1:0], 0, 0, count);
+        PIPE_MASK:            issue_mask(target, count);
+        default:              issue_store(target, count);
+      endcase
+    endfunction
+
+    // A command that writes target through the given write port, reading
+    // source on operand a.
+    function void issue_writer(int port, int target, int count, int source);
+      case (port)
+        W_FMA0:  issue_fma(PIPE_FMA0, source, 0, 0, 3'b001, target, 1, count);
+        W_FMA1:  issue_fma(PIPE_FMA1, source, 0, 0, 3'b001, target, 1, count);
+        W_ALU:   issue_alu(source, 0, 2'b01, target, 1, count);
+        default: issue_load(target, count);
+      endcase
+    endfunction
+
+    function int write_pipe(int port);
+      return port == W_LOAD ? PIPE_LOAD : port;
+    endfunction
+
+    function int read_pipe(int port);
+      if (port < 6)
+        return port < 3 ? PIPE_FMA0 : PIPE_FMA1;
+      if (port < 8)
+        return PIPE_ALU;
+      return port == R_MASK ? PIPE_MASK : PIPE_STORE;
+    endfunction
+
     function int pick_count();
       case (random_range(0, 9))
         0:       return 1;
@@ -994,6 +1066,15 @@ package vrf_lane_bench_pkg;
       entry.element = element;
       entry.cycles  = cycles;
       pauses[pipe].push_back(entry);
+    endfunction
+
+    // A write-back that is late at the port, while the pipe runs on
+    function void gap(int port, int id, int element, int cycles);
+      pause_t entry;
+      entry.id      = id;
+      entry.element = element;
+      entry.cycles  = cycles;
+      gaps[port].push_back(entry);
     endfunction
 
     // -------------------------------------------------------------------------
@@ -1343,6 +1424,29 @@ package vrf_lane_bench_pkg;
                          id, take_last[id] - take_first[id] + 1, write_last[id] - write_first[id] + 1,
                          model.get(id).count));
       finish_counters(1, 0);
+
+      // A reader ahead of a writer of its register, on every read port and
+      // arithmetic write port, keeps full rate on both sides.
+      start_counting();
+      for (int port = 0; port < READ_PORTS; port++)
+        for (int w = 0; w < W_LOAD; w++) begin
+          int first;
+          if (read_pipe(port) == write_pipe(w))
+            continue;
+          wait_quiet();
+          first = model.next_id();
+          issue_reader(port, 4, ELEMENTS, 9);
+          issue_writer(w, 4, ELEMENTS, 6);
+          wait_quiet();
+          if (take_last[first] - take_first[first] != ELEMENTS - 1 ||
+              take_last[first + 1] - take_first[first + 1] != ELEMENTS - 1 ||
+              write_last[first + 1] - write_first[first + 1] != ELEMENTS - 1)
+            fail($sformatf("R%0d ahead of W%0d took %0d cycles, W%0d took %0d to read and %0d to write",
+                           port, w, take_last[first] - take_first[first] + 1, w,
+                           take_last[first + 1] - take_first[first + 1] + 1,
+                           write_last[first + 1] - write_first[first + 1] + 1));
+        end
+      finish_counters(1, 0);
     endtask
 
     // -------------------------------------------------------------------------
@@ -1550,21 +1654,56 @@ package vrf_lane_bench_pkg;
         issue_mask(dst, ELEMENTS);
       chain_writer = writer;
       chain_reader = reader;
-      // The reader falls behind, and single-cycle writer pauses then take
-      // one element off its lag each, so that it catches up with a bank
-      // word and a bypass word arriving at one edge.
+      // The reader falls behind, and single-cycle gaps in the write-backs
+      // then take one element off its lag each, so that it catches up with
+      // a bank word and a bypass word arriving at one edge. The gaps are
+      // made at the write port and not in the pipe, because a pipe pause
+      // would stall the writer's own read group into the reader's slot.
       pause(writer_pipe, writer, 0, 24);
       pause(writer_pipe, writer, 10, 8);
-      pause(reader_pipe, reader, 16, 14);
-      pause(reader_pipe, reader, 40, 5);
-      pause(reader_pipe, reader, 52, 4);
-      for (int element = 24; element < ELEMENTS; element += 3)
-        pause(writer_pipe, writer, element, 1);
+      pause(reader_pipe, reader, 16, 12);
+      pause(reader_pipe, reader, 44, 10);
+      for (int element = 20; element < ELEMENTS; element += 3)
+        gap(write_port(writer_pipe), writer, element, 1);
       wait_quiet();
       chain_reader = -1;
       csr_read(CSR_CHAIN_STALLS, value);
       if (value == 0)
         fail("no chain stall counted for a reader that waited for its writer");
+    endtask
+
+    // The reader waits on operand a for a writer whose data are held back,
+    // while the previous command of its own pipe writes the register of
+    // operand b at full rate, well ahead of the reader. The writes of both
+    // streams land in distinct banks, so the reader must take the bypass for
+    // operand a as soon as the first word arrives.
+    task automatic chain_behind_own(int pipe, int writer_pipe);
+      int resume;
+      int writer;
+
+      @(core_done);
+
+      wait_quiet();
+      set_traffic(100, 100, 0, 0);
+      writer  = model.next_id();
+      resume  = cycle + 110;
+      hold_until[write_port(pipe)]        = resume;
+      hold_until[write_port(writer_pipe)] = resume + 10;
+      if (writer_pipe == PIPE_ALU)
+        issue_alu(22, 23, 2'b11, 12, 1, ELEMENTS);
+      else
+        issue_fma(writer_pipe, 22, 23, 24, 3'b111, 12, 1, ELEMENTS);
+      if (pipe == PIPE_ALU) begin
+        issue_alu(25, 26, 2'b11, 8, 1, ELEMENTS);
+        issue_alu(12, 8, 2'b11, 0, 0, ELEMENTS);
+      end else begin
+        issue_fma(pipe, 25, 26, 27, 3'b111, 8, 1, ELEMENTS);
+        issue_fma(pipe, 12, 8, 0, 3'b011, 0, 0, ELEMENTS);
+      end
+      chain_writer = writer;
+      chain_reader = writer + 2;
+      wait_quiet();
+      chain_reader = -1;
     endtask
 
     task automatic test_chain();
@@ -1574,6 +1713,9 @@ package vrf_lane_bench_pkg;
       chain(PIPE_FMA0, 21, 0, 0, 3'b001, 2, PIPE_MASK);
       chain(PIPE_FMA1, 20, 21, 22, 3'b111, 3, PIPE_STORE);
       chain(PIPE_ALU, 25, 26, 0, 3'b011, 5, PIPE_MASK);
+      chain_behind_own(PIPE_FMA0, PIPE_ALU);
+      chain_behind_own(PIPE_FMA1, PIPE_ALU);
+      chain_behind_own(PIPE_ALU, PIPE_FMA0);
       $display("FIGURE write_to_reader_cycles %0d", chain_latency_max);
       $display("chain: %0d elements checked against the write-to-reader limit", chain_checks);
       if (chain_checks < 64)
@@ -1685,13 +1827,70 @@ package vrf_lane_bench_pkg;
       wait_quiet();
       finish_counters();
       check_registers(0, 31);
+
+      // write after read on every read port, the reader stalled by its
+      // consumer at elements 8, 24 and 40 while the writer catches up
+      set_traffic(100, 100, 0, 0);
+      for (int port = 0; port < READ_PORTS; port++)
+        for (int w = 0; w < WRITE_PORTS; w++) begin
+          int reader;
+          if (read_pipe(port) == write_pipe(w))
+            continue;
+          reader = model.next_id();
+          issue_reader(port, 3, ELEMENTS, 30);
+          issue_writer(w, 3, ELEMENTS, 29);
+          for (int element = 1; element < ELEMENTS; element += 16)
+            pause(read_pipe(port), reader, element, 12);
+          wait_quiet();
+        end
+      check_registers(3, 3);
+
+      // write after write on every pair of write ports, the older writer
+      // pausing so that the younger one catches up
+      for (int older = 0; older < WRITE_PORTS; older++)
+        for (int younger = 0; younger < WRITE_PORTS; younger++) begin
+          int first;
+          if (older == younger)
+            continue;
+          first = model.next_id();
+          issue_writer(older, 3, ELEMENTS, 29);
+          issue_writer(younger, 3, ELEMENTS, 28);
+          issue_store(3, ELEMENTS);
+          for (int element = 4; element < ELEMENTS; element += 17)
+            pause(write_pipe(older), first, element, 20);
+          wait_quiet();
+        end
+
+      // Two ports promote their pending contexts in one cycle, where the
+      // younger pending write follows the older one on the same register
+      // and the older one's data come long after.
+      for (int older = 0; older < W_LOAD; older++)
+        for (int younger = 0; younger < W_LOAD; younger++)
+          for (int skew = -1; skew <= 1; skew++) begin
+            int first;
+            int resume;
+            if (older == younger)
+              continue;
+            wait_quiet();
+            first  = model.next_id();
+            resume = cycle + 30;
+            hold_until[older]   = resume;
+            hold_until[younger] = resume + skew;
+            issue_writer(older, 10, 4, 20);
+            issue_writer(younger, 11, 4, 21);
+            issue_writer(older, 3, 8, 22);
+            issue_writer(younger, 3, 8, 23);
+            issue_store(3, 8);
+            pause(write_pipe(older), first + 2, 0, 60);
+            wait_quiet();
+          end
     endtask
 
     // -------------------------------------------------------------------------
     // Followers of the load port, by groups of four
     // -------------------------------------------------------------------------
 
-    task automatic load_follow(int dst, int count, int follower_pipe, int follower_count, int percent);
+    task automatic load_follow(int dst, int count, int follower_port, int follower_count, int percent);
       int writer;
 
       @(core_done);
@@ -1701,26 +1900,53 @@ package vrf_lane_bench_pkg;
       group_writer = writer;
       group_reader = writer + 1;
       issue_load(dst, count);
-      if (follower_pipe == PIPE_STORE)
-        issue_store(dst, follower_count);
-      else
-        issue_mask(dst, follower_count);
+      issue_reader(follower_port, dst, follower_count, 30);
       pause(PIPE_LOAD, writer, 3, 6);
       pause(PIPE_LOAD, writer, 13, 9);
       wait_quiet();
       group_reader = -1;
     endtask
 
+    // An FMA1 write of element 0 follows the load, and the next FMA1 command
+    // reads the register. Its acceptance in the cycle in which the write-back
+    // is accepted puts its dispatch in the cycle of that write or later, so
+    // the write stream has ended and is not recorded. The reader follows the
+    // load and waits for its first group of four, which the load holds back.
+    task automatic load_follow_after_end(int phase, int delay);
+      int load;
+      int reader;
+      int resume;
+
+      @(core_done);
+
+      wait_quiet();
+      set_traffic(100, 100, 0, 0);
+      load   = model.next_id();
+      reader = load + 2;
+      resume = cycle + 40 + phase;
+      hold_until[W_FMA1] = resume;
+      issue_load(19, 8);
+      pause(PIPE_LOAD, load, 1, 80);
+      issue_fma(PIPE_FMA1, 20, 21, 22, 3'b111, 19, 1, 1);
+      issue(PIPE_FMA1, 19, 20, 21, 3'b001, 0, 0, 8, resume + delay);
+      wait_quiet();
+      if (model.get(reader).accept_cycle != resume + delay || write_first[load + 1] != resume)
+        fail($sformatf("command %0d or its write-back was not accepted in cycle %0d", reader, resume));
+      else if (shown_first[reader] < model.get(load).delivered[3] + LOAD_TO_FOLLOWER)
+        fail($sformatf("R%0d element 0 of command %0d presented in cycle %0d, before the load's first group",
+                       R_FMA1_A, reader, shown_first[reader]));
+    endtask
+
     task automatic test_load_chain();
       @(core_done);
       load_registers(0, 31);
       start_counting();
-      load_follow(5, ELEMENTS, PIPE_STORE, ELEMENTS, 100);
-      load_follow(6, 6, PIPE_MASK, ELEMENTS, 100);
-      load_follow(7, 1, PIPE_STORE, 8, 100);
-      load_follow(8, ELEMENTS, PIPE_MASK, ELEMENTS, 55);
-      load_follow(10, 13, PIPE_STORE, 16, 70);
-      load_follow(11, 30, PIPE_MASK, ELEMENTS, 100);
+      load_follow(5, ELEMENTS, R_STORE, ELEMENTS, 100);
+      load_follow(6, 6, R_MASK, ELEMENTS, 100);
+      load_follow(7, 1, R_STORE, 8, 100);
+      load_follow(8, ELEMENTS, R_MASK, ELEMENTS, 55);
+      load_follow(10, 13, R_STORE, 16, 70);
+      load_follow(11, 30, R_MASK, ELEMENTS, 100);
 
       // followers with more than one operand
       random_traffic();
@@ -1731,6 +1957,15 @@ package vrf_lane_bench_pkg;
       issue_load(17, ELEMENTS);
       issue_fma(PIPE_FMA1, 17, 17, 15, 3'b111, 18, 1, ELEMENTS);
       wait_quiet();
+
+      // a follower on every read port
+      for (int port = 0; port < READ_PORTS; port++)
+        load_follow(20 + port % 8, ELEMENTS, port, ELEMENTS, 100);
+
+      // readers dispatched as the writer after the load ends
+      for (int phase = 0; phase < 3; phase++)
+        load_follow_after_end(phase, 0);
+      load_follow_after_end(0, 1);
       $display("FIGURE load_to_follower_cycles %0d", group_latency_min);
       $display("load chain: %0d elements checked against the group release", group_checks);
       if (group_checks < 100)
@@ -2124,8 +2359,11 @@ package vrf_lane_bench_pkg;
         pipe_element[p] = 0;
         pipe_queue[p]   = {};
       end
-      for (int w = 0; w < W_LOAD; w++)
-        results[w] = {};
+      for (int w = 0; w < W_LOAD; w++) begin
+        results[w]    = {};
+        gaps[w]       = {};
+        hold_until[w] = 0;
+      end
       set_traffic(100, 100, 0, 0);
 
       vif.core_rst_n      = 0;
