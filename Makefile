@@ -30,7 +30,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
 .PHONY: all synth floorplan place cts ci-flow early check paths picture scan clean FORCE \
-        bench unit model ci
+        bench unit xcheck model ci
 all: place
 
 # ----------------------------------------------------------------------------
@@ -165,6 +165,10 @@ unit:
 	SIM="$(UNIT_SIM)" tests/unit/run_scheduler.sh
 	SIM="$(UNIT_SIM)" tests/unit/run_datapath.sh
 
+# Control outputs must be known after reset in a four-state simulation.
+xcheck:
+	SIM="$(UNIT_SIM)" tests/xcheck/run_xcheck.sh
+
 # The Murphi models take about five minutes, so they stay out of CI.
 model:
 	model/murphi/run.sh
@@ -173,7 +177,7 @@ model:
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: bench unit ci-flow eqcheck
+ci: bench unit xcheck ci-flow eqcheck
 
 clean:
 	rm -rf $(BUILD)/* build/signoff_early $(CI_SIGNOFF)
