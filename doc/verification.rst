@@ -1,0 +1,113 @@
+.. ----------------------------------------------------------------------------
+.. verification.rst
+.. Verification of the lane and its results
+.. ----------------------------------------------------------------------------
+
+=====================================
+vrf_lane: Verification
+=====================================
+
+1 Approach
+==========
+
+The lane is verified at three levels. A self-checking top-level testbench,
+written from the specification and the interface description, drives every
+port and checks every transfer against a transaction-level reference model
+of the register file. Unit tests check the scheduler and the datapath units
+alone. Two Murphi models check the ordering rules of the scheduler and the
+ring crossing at the smallest sizes at which requests collide. The sign-off
+command judges the testbench, its coverage and its mutants, and the project's
+own scripts cover what the command does not measure.
+
+2 Top-level testbench
+=====================
+
+The testbench (``tb/``) holds a sequencer driver, models of the FMA, ALU,
+mask, store and load pipes with back-pressure, a ring driver that acts as the
+rest of the ring, latency assertions and a watchdog. The reference model
+(``model/vrf_lane_model.sv``) predicts the value of every element read in
+command order and flags any element presented before its writer delivered
+it. The twelve runs are listed below, each with what it checks.
+
+=============================  ====================================================================
+Run                            Checks
+=============================  ====================================================================
+``test=workload``              back-to-back commands on every pipe in 14 distinct slots, no stall
+``test=random +seed=1``        random commands with back-pressure on every port, ring reads
+``test=conflict``              congruent operands, one register on two ports, a nearly full slot
+                               map, a forced conflict and its count
+``test=back_to_back``          no gap at command boundaries on each pipe, busy bits and status
+``test=counts +seed=2``        counts 1, 8 and 64 mixed, a load of one then a store, context reuse
+``test=chain``                 a writer that pauses and resumes, at most 3 cycles to the reader,
+                               crossbar and bypass words at one edge
+``test=hazards +seed=3``       write after read and write after write on every pair of ports
+``test=load_chain``            load followers on every read port, released by groups of four
+``test=reset_core +seed=4``    core reset in mid-traffic, counters at zero, first-cycle access
+``test=reset_ring +seed=5``    ring reset in mid-traffic, lane unaffected, first-cycle access
+``test=crossing``              core and ring resets at each phase of a ring request
+``test=ring``                  register map, unmapped addresses, busy node, errors in core reset
+=============================  ====================================================================
+
+The figures that the runs print are listed below, from the sign-off run of
+the testbench at commit 0cb8fb9.
+
+=======================================  ==========  ==============
+Figure                                   Measured    Specification
+=======================================  ==========  ==============
+Accesses per cycle, all 14 streams       14.000      14
+Accesses per cycle, whole workload run   13.645      --
+Request to operand (cycles)              5           at most 6
+Write to chained reader (cycles)         3           at most 3
+Load group to follower, base (cycles)    5           5
+=======================================  ==========  ==============
+
+The sign-off command measured 100% of the RTL's lines (873) and branches
+(237) covered, and the runs catch 30 of 30 mutants drawn over all modules and
+20 of 20 drawn in control logic.
+
+The testbench was seen to fail on three bad inputs: a store element with one
+bit flipped at the pins, a model that expects a wrong result for one
+element, and a store consumer that never takes, which the watchdog caught.
+
+3 Unit tests
+============
+
+``make unit`` runs the unit tests in Verilator and in the four-state
+simulator. The scheduler's test holds seven directed cases and a random run
+of 300 commands against a memory model. The datapath tests cover the skew
+buffer at every depth from 3 to 6, the write port, the bank path with
+36,000 random reads, and the ring node with the control registers at three
+ratios of the two clocks, with both resets at each point of a handshake.
+
+4 Protocol models
+=================
+
+``make model`` runs the Murphi models in ``model/murphi/``, and its
+README gives the sizes, state counts and counterexamples. The model of the
+crossing as first specified showed that a node which withdraws a raised
+request on a core reset can see an acknowledge that it no longer expects,
+and the specification and the RTL were changed so that the core reset never
+resets the crossing. The model of the crossing as built passes at the real
+ratio of the clocks and fails without it.
+
+5 Own checks
+============
+
+The project's own checks and the bad input on which each was seen to fail are
+listed below.
+
+=================================  ============================================  ===================================
+Check                              What it holds                                 Bad input that failed it
+=================================  ============================================  ===================================
+``make xcheck``                    every ready, valid and busy output known      the write port's count reset
+                                   (not X) in a four-state simulation from       removed: ``wb_*_ready`` and
+                                   power-on, in reset and for 50 cycles after    ``ld_ready`` unknown after release
+``scripts/check_floorplan.tcl``    utilization, keep-out, pin sides, macro       one SRAM turned, one in the
+                                   orientation, chains, routing layers           keep-out (run 005)
+``scripts/check_layout.tcl``       constraints read cleanly, no unconstrained    a missing port in the SDC, output
+                                   endpoint, legal macros, supplies connected    delays removed, a stray strap
+                                                                                 (run 005)
+=================================  ============================================  ===================================
+
+The four-state check runs on the RTL. It has not been run on the netlist,
+because the kit's simulation models cover the RVT cells only.

@@ -108,5 +108,5 @@ Yosys and OpenROAD-flow-scripts on the ASAP7 platform.
 | `tools/` | the tool-specific make include, synthesis script and equivalence job |
 | `scripts/` | the layout and floorplan checks |
 | `signoff/` | the sign-off configuration, the locked limits and the open items |
-| `doc/` | specification, interface description, floorplan sizes and review table |
+| `doc/` | specification, interface description, floorplan sizes, verification and review table |
 | `runs/` | the table of runs and a record of each run that decided something |
