@@ -46,6 +46,15 @@ stage  = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after placement"
 
 # ----------------------------------------------------------------------------
+# Structure
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["seq_cmd_count[6]"]
+reason = "counts run from 1 to 64 and 64 is held as 0 in six bits, so the top bit carries nothing that the low six bits do not"
+
+# ----------------------------------------------------------------------------
 # Crossings
 # ----------------------------------------------------------------------------
 
