@@ -430,7 +430,10 @@ of the cells.
 10 Revisions
 ============
 
-The base revision and stepping B are built from one RTL. Stepping B is the
+The RTL of the base revision is frozen at commit 69e5332. A later change to
+the RTL needs a reason from a sign-off report, a review finding or a failing
+test, given in its commit message. The base revision and stepping B are
+built from one RTL. Stepping B is the
 routed base database with two ECOs, each a script of at most 250 added or
 moved cells, with the clock tree frozen.
 

@@ -44,6 +44,13 @@ commits that `runs/README.rst` gives for each.
 | Static IR drop per rail | <= 3% | not measured (no routed layout) | -- |
 | DRC, LVS, antennas | clean | not run (no routed layout) | -- |
 
+## RTL freeze
+
+The RTL is frozen at commit 69e5332, the RTL that the routed trial and the
+sign-off runs used. A later change to `rtl/` needs a reason from a sign-off
+report, a review finding or a failing test, given in its commit message.
+Stepping B changes it only through the ECO patches of `eco/`.
+
 ## Closed and open
 
 Closed:
