@@ -49,7 +49,7 @@ commits that `runs/README.rst` gives for each.
 The RTL is frozen at commit 69e5332, the RTL that the routed trial and the
 sign-off runs used. A later change to `rtl/` needs a reason from a sign-off
 report, a review finding or a failing test, given in its commit message.
-Stepping B changes it only through the ECO patches of `eco/`.
+Stepping B is to change it only through ECO patches that make applies to a copy.
 
 ## Closed and open
 
