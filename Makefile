@@ -11,6 +11,9 @@ STAMPS        := $(BUILD)/stamps
 PLACE_DEF     := $(BUILD)/place/vrf_lane.placed.def
 PLACE_NETLIST := $(BUILD)/place/vrf_lane.placed.v
 CTS_REPORT    := $(BUILD)/cts/clock_slow.rpt
+GRT_REPORT    := $(BUILD)/route/global_slow.rpt
+ROUTE_REPORT  := $(BUILD)/route/route_slow.rpt
+FINAL_GDS     := $(RESULTS)/6_final.gds
 FLOW_HOME     ?= /opt/orfs/flow
 PLATFORM_DIR  := $(FLOW_HOME)/platforms/asap7
 
@@ -29,7 +32,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(BUILD) \
   OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
-.PHONY: all synth floorplan place cts ci-flow early check paths picture scan clean FORCE \
+.PHONY: all synth floorplan place cts grt route final ci-flow early check paths picture scan clean FORCE \
         bench unit xcheck model ci
 all: place
 
@@ -53,10 +56,19 @@ $(STAMPS)/floorplan.sha: $(STAMPS)/synth.sha FORCE
 	$(call stamp,$< flow/config.mk flow/plan.tcl flow/floorplan.tcl flow/pins.tcl flow/scan_swap.tcl flow/macro_place.tcl flow/pdn.tcl,$(NUM_CORES))
 
 $(STAMPS)/place.sha: $(STAMPS)/floorplan.sha FORCE
-	$(call stamp,$< flow/scan_stitch.tcl flow/report_place.tcl,$(NUM_CORES))
+	$(call stamp,$< flow/global_place_pre.tcl flow/global_place_post.tcl flow/scan_stitch.tcl flow/report_place.tcl,$(NUM_CORES))
 
 $(STAMPS)/cts.sha: $(STAMPS)/place.sha FORCE
 	$(call stamp,$< flow/cts_pre.tcl flow/cts_post.tcl flow/report_cts.tcl,$(NUM_CORES))
+
+$(STAMPS)/grt.sha: $(STAMPS)/cts.sha FORCE
+	$(call stamp,$< flow/route.mk flow/grt_pre.tcl flow/report_route.tcl,$(NUM_CORES))
+
+$(STAMPS)/route.sha: $(STAMPS)/grt.sha FORCE
+	$(call stamp,$<,$(NUM_CORES))
+
+$(STAMPS)/final.sha: $(STAMPS)/route.sha FORCE
+	$(call stamp,$< flow/final_pre.tcl flow/picture.tcl,$(NUM_CORES))
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -113,6 +125,48 @@ $(CTS_REPORT): $(STAMPS)/cts.sha | $(PLACE_DEF)
 	  || { grep FAIL $(@D)/check.log; exit 1; }
 
 # ----------------------------------------------------------------------------
+# Global route, with repair at both corners
+# ----------------------------------------------------------------------------
+
+grt: $(GRT_REPORT)
+
+$(GRT_REPORT): $(STAMPS)/grt.sha | $(CTS_REPORT)
+	@mkdir -p $(@D)
+	$(ORFS) do-5_1_grt CORNERS='slow fast'
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_route.tcl RUN_LOG_NAME_STEM=5_1_report_fast \
+	  LIB_FILES='$$(BC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' ROUTE_ODB=5_1_grt.odb ROUTE_PARASITICS=global \
+	  ROUTE_REPORT=$(CURDIR)/$(@D)/global_fast.rpt
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_route.tcl RUN_LOG_NAME_STEM=5_1_report_slow \
+	  ROUTE_ODB=5_1_grt.odb ROUTE_PARASITICS=global ROUTE_REPORT=$(CURDIR)/$@
+	@sed -n '/Final congestion report/,/^Total/p' $(BUILD)/logs/asap7/vrf_lane/base/5_1_grt.log
+
+# ----------------------------------------------------------------------------
+# Detailed route and filler cells
+# ----------------------------------------------------------------------------
+
+route: $(ROUTE_REPORT)
+
+$(ROUTE_REPORT): $(STAMPS)/route.sha | $(GRT_REPORT)
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_route.tcl RUN_LOG_NAME_STEM=5_4_report_fast \
+	  LIB_FILES='$$(BC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' ROUTE_ODB=5_route.odb ROUTE_PARASITICS=extracted \
+	  ROUTE_REPORT=$(CURDIR)/$(@D)/route_fast.rpt
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_route.tcl RUN_LOG_NAME_STEM=5_4_report_slow \
+	  ROUTE_ODB=5_route.odb ROUTE_PARASITICS=extracted ROUTE_REPORT=$(CURDIR)/$@
+
+# ----------------------------------------------------------------------------
+# Final database, DEF, netlist and GDS
+# ----------------------------------------------------------------------------
+
+final: $(FINAL_GDS)
+
+$(FINAL_GDS): $(STAMPS)/final.sha | $(ROUTE_REPORT)
+	$(ORFS) do-finish
+	$(ORFS) do-gds
+	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(RESULTS)/6_final.def PICTURE_PNG=$(CURDIR)/$(BUILD)/route/vrf_lane.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl
+
+# ----------------------------------------------------------------------------
 # CI flow, through placement
 # ----------------------------------------------------------------------------
 
@@ -147,8 +201,8 @@ picture: $(PLACE_DEF)
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl
 
 # The chain list comes from the stitching, one flop a line in chain order.
-scan: $(PLACE_DEF)
-	NETLIST=$(PLACE_NETLIST) CHAINS=$(RESULTS)/scan_chains.txt PLATFORM_DIR=$(PLATFORM_DIR) \
+scan: $(FINAL_GDS)
+	NETLIST=$(RESULTS)/6_final.v CHAINS=$(RESULTS)/scan_chains.txt PLATFORM_DIR=$(PLATFORM_DIR) \
 	  OUT=$(BUILD)/scan_shift scripts/scan_shift.sh
 
 include tools/eqcheck.mk

@@ -51,8 +51,11 @@ export PLACE_DENSITY          = 0.62
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 
-# Chains are stitched by location once the cells have their first places.
-export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_GLOBAL_PLACE_TCL   = $(FLOW_DIR)/global_place_pre.tcl
+
+# The row gap blockage is dropped and the chains are stitched by location
+# once the cells have their first places.
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_DIR)/global_place_post.tcl
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -74,8 +77,11 @@ export FUNC_SDC_FILE          = $(FLOW_DIR)/../constraints/vrf_lane.func.sdc
 export HOLD_SLACK_MARGIN      = 10
 
 # ----------------------------------------------------------------------------
-# Routing layers
+# Routing
 # ----------------------------------------------------------------------------
 
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+
+# Settings of the routing and final stages, which rerun only those stages
+include $(FLOW_DIR)/route.mk

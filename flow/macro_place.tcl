@@ -94,3 +94,17 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 902 "Scheduler region holds $members cells."
+
+# ----------------------------------------------------------------------------
+# Gap between the SRAM rows
+# ----------------------------------------------------------------------------
+
+# The 4.32 um gap between the two SRAM rows is the only passage below M5
+# across the bank band, and the cells packed into it took the M2 tracks at
+# its ends for their pins. Global placement keeps the gap half empty. The
+# blockage goes after it, since the legalizer refuses the taps and end caps
+# under a partial blockage.
+set row_gap_y0 [expr {[[[lindex $srams 0] getBBox] yMax] / double($dbu)}]
+set row_gap_y1 [expr {[[[lindex $srams 8] getBBox] yMin] / double($dbu)}]
+create_blockage -region [list $core_x0 $row_gap_y0 $core_x1 $row_gap_y1] -max_density 50
+utl::info FLW 904 [format "Row gap from %.2f to %.2f um kept at half density." $row_gap_y0 $row_gap_y1]

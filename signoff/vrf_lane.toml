@@ -9,11 +9,12 @@ name    = "vrf_lane-$variant"
 
 [vars]
 variant = "base"                 # base, or b for stepping B
+build   = "build/flow"           # the flow's build folder
 
 [files]
-synth = "build/flow/results/asap7/vrf_lane/$variant/1_2_yosys.v"
-def   = "build/flow/results/asap7/vrf_lane/$variant/6_final.def"
-gds   = "build/flow/results/asap7/vrf_lane/$variant/6_final.gds"
+synth = "$build/results/asap7/vrf_lane/$variant/1_2_yosys.v"
+def   = "$build/results/asap7/vrf_lane/$variant/6_final.def"
+gds   = "$build/results/asap7/vrf_lane/$variant/6_final.gds"
 
 # ----------------------------------------------------------------------------
 # Modes

@@ -1,0 +1,11 @@
+# ----------------------------------------------------------------------------
+# global_place_post.tcl
+# Row gap blockage removed, then scan stitching
+# ----------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+foreach blockage [$block getBlockages] {
+  if {[$blockage getMaxDensity] > 0 && [$blockage getMaxDensity] < 100} { odb::dbBlockage_destroy $blockage }
+}
+
+source [file join [file dirname [info script]] scan_stitch.tcl]
