@@ -164,7 +164,7 @@ $(FINAL_GDS): $(STAMPS)/final.sha | $(ROUTE_REPORT)
 	$(ORFS) do-finish
 	$(ORFS) do-gds
 	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(RESULTS)/6_final.def PICTURE_PNG=$(CURDIR)/$(BUILD)/route/vrf_lane.png \
-	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl
+	  PICTURE_RESOLUTION=0.25 QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl
 
 # ----------------------------------------------------------------------------
 # CI flow, through placement

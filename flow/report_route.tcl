@@ -13,7 +13,10 @@ source $::env(FUNC_SDC_FILE)
 
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {$::env(ROUTE_PARASITICS) eq "extracted"} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
+  set spef [file rootname $::env(ROUTE_REPORT)].spef
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  read_spef $spef
 } else {
   estimate_parasitics -global_routing
 }
