@@ -10,44 +10,55 @@ chaining bypass and a slot scheduler. With 14 streams in distinct slots it
 moves 14 elements per cycle. It is built in ASAP7 at 850 MHz at the slow
 corner, as one flat level with about 45,000 cells and 16 macros as placed.
 
-![Placed layout](runs/007-clock-tree.png)
+![Routed layout](runs/010-routed.png)
 
-The picture shows the layout of run 007 after the clock tree: control
-band with the scheduler at the south, two rows of eight SRAMs in four pair
-columns, and the datapath band under the north pin wall. The keep-out is the
-brown square at the south-east corner.
+The picture shows the routed layout of run 010: the control band with the
+scheduler at the south, two rows of eight SRAMs in four pair columns, and the
+datapath band under the north pin wall, with the keep-out at the south-east
+corner.
 
 ## Status
 
-The base revision is **not signed off**. The RTL, testbench, constraints and
-the flow through the clock tree are in, and the layout has not yet been
-routed. The figures below come from the runs named in the table, on the
-commits that `runs/README.rst` gives for each.
+The base revision is **not signed off**. A first whole sign-off run on a
+routed trial (run 010) passed every check that it judged on the layout, and
+failed only on open items that it no longer needed, on one unread input that
+is now allowed, and on the mutants of an earlier testbench, which now passes
+them. That trial was built from the RTL of commit 7fa2ddb, before the
+scheduler's conflict loop was restructured, so the frozen RTL has been placed
+(run 009) and not yet routed and signed off. Figures of runs 001 to 010 are
+from the commits that `runs/README.rst` names for each run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Placed timing at SS (0.63 V, 100 C), ideal clocks | WNS no worse than -59 ps (5% of 1,176 ps) | +100.0 ps | 009 |
+| Setup at SS, FF and TT, routed and extracted | >= 0 | +41.9 ps at SS | 010 |
+| Hold at SS, FF and TT, with 8 ps uncertainty | >= 0 | +3.5 ps at FF | 010 |
+| Placed timing at SS, ideal clocks, frozen RTL | WNS no worse than -59 ps (5% of 1,176 ps) | +100.0 ps | 009 |
 | Conflict loop | one cycle, 800 ps planned | 998.5 ps arrival, +101.8 ps slack | 009 |
 | Grant to bank registers (R9) | 1,000 ps | 896.7 ps | 009 |
 | Pin to scheduler (R5) | 671 ps inside the block | 337.5 ps | 009 |
-| Clock tree, setup and hold at SS and FF (placement parasitics) | >= 0 | SS +51.9 ps setup, FF +10.4 ps hold | 008 |
-| SRAM clock ahead of bank registers at FF | >= 50 ps | 60.3 ps | 008 |
-| Port registers from the mean clock arrival | <= 30 ps | 22.5 ps | 008 |
-| Utilization (cells with taps and SRAMs, core less keep-out) | 45% | 45.0% | 004 |
+| SRAM clock ahead of bank registers at FF | >= 50 ps | 60.3 ps (placement parasitics) | 008 |
+| Port registers from the mean clock arrival | <= 30 ps | 41.5 ps (sign-off `port_skew_ns`) | 010 |
+| Utilization (cells with taps and SRAMs, core less keep-out) | 45% | 45.0% | 010 |
 | Aspect ratio | 1.3 to 1.6 | 1.546 | 004 |
 | SLVT share of cells | <= 32% | 1.6% | 009 |
 | Cells as placed, taps aside | about 50,000 | 45,050 (SKEW_DEPTH 6, the largest accepted) | 009 |
+| Static IR drop per rail, 3 mW per SRAM (estimate) | <= 3% | 0.96% | 010 |
+| DRC, LVS, antennas, router checks | clean | clean | 010 |
+| Scan chains | <= 500 flops | 19 core chains of at most 445 and one ring chain of 98 | 010 |
 | Sustained workload | 14 accesses per cycle | 14.000 | bench `test=workload` |
 | Request to operand | <= 6 cycles | 5 | bench, every run |
 | Write to chained reader | <= 3 cycles | 3 | bench `test=chain` |
-| Scan chains | <= 500 flops | not stitched yet (planned 19 core chains of <= 450 and one ring chain) | -- |
-| Static IR drop per rail | <= 3% | not measured (no routed layout) | -- |
-| DRC, LVS, antennas | clean | not run (no routed layout) | -- |
+| Coverage of lines and branches | >= 90% | 100%, 100% | bench |
+| Mutants caught, all and control | >= 85%, >= 70% | 30 of 30, 20 of 20 | bench |
+
+Power in the sustained workload was 94.6 mW, of which the sign-off counts
+86.9 mW in the SRAMs (run 010). SRAM figures rest on the typical-only view
+and are estimates.
 
 ## RTL freeze
 
-The RTL is frozen at commit 69e5332, the RTL that the routed trial and the
-sign-off runs used. A later change to `rtl/` needs a reason from a sign-off
+The RTL is frozen at commit 69e5332, after the last change that the
+testbench and the placed timing called for. A later change to `rtl/` needs a reason from a sign-off
 report, a review finding or a failing test, given in its commit message.
 Stepping B is to change it only through ECO patches that make applies to a copy.
 
@@ -63,13 +74,18 @@ Closed:
 - constraints for the modes `func` and `shift`, the floorplan, macro and pin
   placement, power grid, scan flop swap, taps, placement, and the clock tree
   with the early SRAM branch;
-- the CI flow checks and the equivalence of the placed netlist with the RTL.
+- the CI flow checks and the equivalence of the placed netlist with the RTL;
+- scan stitching by location, routing to GDS and a first whole sign-off run
+  in both modes on a routed trial of the earlier RTL (run 010), with the scan
+  shift simulation through every chain and the four-state check of the
+  control outputs after reset.
 
 Open (each stands in `signoff/pending` with its figure):
 
-- scan chains are swapped but not stitched, so shift mode is not timed;
-- routing, extraction, GDS, DRC, LVS, power and IR drop have not run, so the
-  whole sign-off has not run in either mode;
+- the frozen RTL has not been routed, so no whole sign-off run judges it,
+  and the base revision is not signed off;
+- port registers arrive up to 41.5 ps from the mean clock arrival in run 010,
+  against the plan's 30 ps;
 - stepping B (ECO A and ECO B) has not been started.
 
 Known weaknesses:
