@@ -119,3 +119,24 @@ South  143    M5, M7  1 um inside the core to 2 um short   179.06       1.252
 =====  =====  ======  ===================================  ===========  ==========
 
 On the north wall each layer carries a pin every 0.53 um.
+
+7 Routing
+=========
+
+Signals are routed on M2 to M7, and the power grid takes M1, M2, M5 and M6.
+Global routing keeps a reserve of each layer's tracks for detailed routing.
+The reserves are listed below with their reasons.
+
+======  =======  ===================================================
+Layer   Reserve  Reason
+======  =======  ===================================================
+M2, M3  25%      the cell pins are reached through them
+M4-M7   10%      only the SRAM pins and the ports are on them
+======  =======  ===================================================
+
+Two settings of global placement keep the pins of the read crossbar apart.
+The gap between the two SRAM rows is 4.32 um high and is the only passage
+below M5 across the bank band, so it is held at half density. Every read
+crossbar cell gets one site of padding on each side, because the crossbar
+gathers above the two middle pair columns. Both settings act in global
+placement alone, and legalization then moves cells only to free sites nearby.

@@ -13,27 +13,34 @@ the ``.rst`` file of the same number. Timing is at the slow corner after
 detailed placement, with ideal clocks and placement parasitics, and rests on
 the typical-only SRAM view, so the SRAM paths are estimates. After the clock
 tree (stage ``tree``) the clocks are propagated, and hold is the worse of the
-slow and fast corners. No run has
-been routed yet, so global route overflow and DRC count are not measured.
+slow and fast corners. At global route (``grt``) the timing uses the
+router's estimates and the overflow is in tracks after repair. After
+detailed route (``route``) the wires are extracted and DRC is the router's
+count of violations. At ``sign-off`` the figures are the sign-off command's,
+with DRC from its deck.
 
 The runs are listed below.
 
-===  ========  ============  =====  =========  ========  =========  =========  ===  ==========
-Run  Flow      RTL           Depth  Stage      WNS (ps)  TNS (ps)   Hold (ps)  DRC  Area (um2)
-===  ========  ============  =====  =========  ========  =========  =========  ===  ==========
-001  87f277f   ca3abb3       4      placement  +57.8     0          +21.8      --   11,934
-001  87f277f   ca3abb3       6      placement  +63.9     0          +22.0      --   12,675
-002  a6d27dd   working tree  6      placement  -91.6     -2,202.2   +21.7      --   12,643
-002  436ce48   working tree  6      placement  +37.6     0          +21.7      --   12,674
-003  87f277f   ca3abb3       6      placement  +63.9     0          +22.0      --   12,675
-004  46dac54   7dfac54       6      placement  +36.3     0          +21.7      --   12,681
-005  491fb13   7dfac54       6      placement  +36.3     0          +21.7      --   12,681
-006  3549197   d6895fc       6      placement  -84.3     -658.1     +21.8      --   12,688
-007  1601051   d6895fc       6      tree       +39.9     0          +9.9       --   12,894
-008  18ab620   37b16e9       6      placement  +66.9     0          +21.9      --   12,675
-008  18ab620   37b16e9       6      tree       +51.9     0          +10.4      --   12,841
-009  69e5332   69e5332       6      placement  +100.0    0          +21.9      --   13,016
-===  ========  ============  =====  =========  ========  =========  =========  ===  ==========
+===  ========  ============  =====  =========  ========  =========  =========  ========  ===  ==========
+Run  Flow      RTL           Depth  Stage      WNS (ps)  TNS (ps)   Hold (ps)  Overflow  DRC  Area (um2)
+===  ========  ============  =====  =========  ========  =========  =========  ========  ===  ==========
+001  87f277f   ca3abb3       4      placement  +57.8     0          +21.8      --        --   11,934
+001  87f277f   ca3abb3       6      placement  +63.9     0          +22.0      --        --   12,675
+002  a6d27dd   working tree  6      placement  -91.6     -2,202.2   +21.7      --        --   12,643
+002  436ce48   working tree  6      placement  +37.6     0          +21.7      --        --   12,674
+003  87f277f   ca3abb3       6      placement  +63.9     0          +22.0      --        --   12,675
+004  46dac54   7dfac54       6      placement  +36.3     0          +21.7      --        --   12,681
+005  491fb13   7dfac54       6      placement  +36.3     0          +21.7      --        --   12,681
+006  3549197   d6895fc       6      placement  -84.3     -658.1     +21.8      --        --   12,688
+007  1601051   d6895fc       6      tree       +39.9     0          +9.9       --        --   12,894
+008  18ab620   37b16e9       6      placement  +66.9     0          +21.9      --        --   12,675
+008  18ab620   37b16e9       6      tree       +51.9     0          +10.4      --        --   12,841
+009  69e5332   69e5332       6      placement  +100.0    0          +21.9      --        --   13,016
+010  728a54b   7fa2ddb       6      tree       +31.3     0          +7.4       --        --   12,959
+010  728a54b   7fa2ddb       6      grt        +54.3     0          +7.8       0         --   13,074
+010  728a54b   7fa2ddb       6      route      +81.9     0          +7.9       0         0    13,074
+010  728a54b   7fa2ddb       6      sign-off   +41.9     0          +3.5       0         0    13,074
+===  ========  ============  =====  =========  ========  =========  =========  ========  ===  ==========
 
 Area is the standard cells with taps plus the SRAMs, from ``report_design_area``.
 Depth is SKEW_DEPTH, given to synthesis as ``RTL_PARAMETERS=SKEW_DEPTH=6``
