@@ -4,9 +4,9 @@
    Frozen RTL routed with scan chains grouped by clock gate
    ----------------------------------------------------------------------------
 
-==================================================
+===================================================
 011 Frozen RTL routed, chains grouped by clock gate
-==================================================
+===================================================
 
 1 Failure
 =========
