@@ -24,14 +24,15 @@ routed trial (run 010) passed every check that it judged on the layout, and
 failed only on open items that it no longer needed, on one unread input that
 is now allowed, and on the mutants of an earlier testbench, which now passes
 them. That trial was built from the RTL of commit 7fa2ddb, before the
-scheduler's conflict loop was restructured, so the frozen RTL has been placed
-(run 009) and not yet routed and signed off. Figures of runs 001 to 010 are
+scheduler's conflict loop was restructured. The frozen RTL has been routed
+(run 011), and the sign-off command's slack and electrical checks pass on it,
+but it has not had a whole sign-off run. Figures of runs 001 to 010 are
 from the commits that `runs/README.rst` names for each run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS, FF and TT, routed and extracted | >= 0 | +41.9 ps at SS | 010 |
-| Hold at SS, FF and TT, with 8 ps uncertainty | >= 0 | +3.5 ps at FF | 010 |
+| Setup at SS, FF and TT, routed and extracted, frozen RTL | >= 0 | +87.6 ps at SS | 011 |
+| Hold at SS, FF and TT, with 8 ps uncertainty, frozen RTL | >= 0 | +10.5 ps at FF | 011 |
 | Placed timing at SS, ideal clocks, frozen RTL | WNS no worse than -59 ps (5% of 1,176 ps) | +100.0 ps | 009 |
 | Conflict loop | one cycle, 800 ps planned | 998.5 ps arrival, +101.8 ps slack | 009 |
 | Grant to bank registers (R9) | 1,000 ps | 896.7 ps | 009 |
@@ -82,8 +83,8 @@ Closed:
 
 Open (each stands in `signoff/pending` with its figure):
 
-- the frozen RTL has not been routed, so no whole sign-off run judges it,
-  and the base revision is not signed off;
+- the frozen RTL's routed database (run 011) has not had a whole sign-off
+  run, so the base revision is not signed off;
 - port registers arrive up to 41.5 ps from the mean clock arrival in run 010,
   against the plan's 30 ps;
 - stepping B (ECO A and ECO B) has not been started.
