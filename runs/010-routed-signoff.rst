@@ -13,12 +13,15 @@
 
 The RTL of commit 7fa2ddb (SKEW_DEPTH 6) was taken from synthesis to GDS
 with the flow of commit 728a54b (``make final``, then ``make scan``, 8
-threads, build folder ``build/flow_route``) and signed off whole with
-``signoff run signoff/vrf_lane.toml -D build=build/flow_route --record``.
-The RTL frozen later at 69e5332 was not used here. The flow took 3 minutes
-54 seconds from synthesis to GDS, of which detailed routing took 14 seconds.
-The sign-off took 65 minutes, most of it in the audit of the
-constraints and exceptions, which reads every path one at a time.
+threads, build folder ``build/flow_route3``) and signed off whole with
+``signoff run signoff/vrf_lane.toml -D build=build/flow_route3 --record``
+(output ``build/signoff_final``). A first whole run had signed off a trial
+build of the same RTL (``build/flow_route``), made before the stitching
+script reached its committed form. The RTL frozen later at 69e5332 was not
+used here. The flow took 3 minutes 54 seconds from synthesis to GDS, of
+which detailed routing took 14 seconds. Each sign-off took about 65
+minutes, most of it in the audit of the constraints and exceptions, which
+reads every path one at a time.
 
 .. image:: 010-routed.png
    :width: 100%
@@ -111,7 +114,7 @@ Stage            Setup SS   Hold SS    Setup FF   Hold FF    Hold buffers
 Clock tree       +31.3      +23.7      +252.3     +7.4       1,943
 Global route     +54.3      +28.2      +285.4     +7.8       3,236
 Detailed route   +81.9      +20.3      +281.5     +7.9       3,236
-Sign-off         +41.9      +25.4      +268.4     +3.5       --
+Sign-off         +72.2      +19.8      +282.2     +8.2       --
 ===============  =========  =========  =========  =========  ============
 
 The router ended with no violation, global routing with no overflow, and
@@ -121,9 +124,30 @@ the tree.
 5 Sign-off
 ==========
 
-The whole sign-off run (``build/signoff_full``) ended SIGNOFF FAIL. Every
-check that judges the layout, the netlist or the timing passed, and the run
-failed only on the items below.
+The whole run on the build of commit 728a54b ended as below. Every check
+passed but the mutant score, which belongs to the testbench of 7fa2ddb, and
+the antenna check, which has nothing to judge because the kit has no
+antenna rules. Its open items were those of the first run, brought up to
+date as described below.
+
+.. code-block:: text
+
+   PASS  structure    7 of 7 items passed, 84 s
+   PASS  equiv        6 of 6 items passed, 199 s
+   PASS  lvs          7 of 7 items passed, 469 s
+   PASS  slack        42 of 42 items passed, 667 s
+   PASS  gatesim      24 of 24 items passed, 893 s
+   PASS  routing      5 of 5 items passed, 1047 s
+   PASS  drc          3 of 3 items passed, 1152 s
+   OPEN  mutants      1 of 2 items passed, 1207 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught
+   PASS  ir           2 of 2 items passed, 1348 s
+   PASS  clocks       16 of 16 items passed, 3989 s
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN vrf_lane-base (not signed off): 27 passed; open: mutants;
+   not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The first run on the trial build ended SIGNOFF FAIL, on the items below.
 
 .. code-block:: text
 
@@ -139,32 +163,40 @@ failed only on the items below.
 Eighteen checks (antenna, placement, grid, macros, equiv, crossings, lvs,
 parasitics, electrical, slack, corners, gatesim, rtl, routing, power, drc,
 ir and clocks) failed only on the pending row of their own name, because the
-rows still said that nothing was routed. The main figures are listed below.
+rows still said that nothing was routed. The figures of both runs are
+listed below.
 
-=============================  ===============
-Figure                         Sign-off
-=============================  ===============
-Setup slack, SS (ps)           +41.9
-Hold slack, FF (ps)            +3.5
-Utilization                    45.0%
-Placed cells                   45,858
-Power, workload (mW)           94.6
-Static IR drop                 0.96% (6.8 mV)
-Clock skew (ps)                68.9
-Port register skew (ps)        41.5
-DRC and router violations      0
-=============================  ===============
+=====================================  ===============  ===============
+Figure                                 Trial build      Commit 728a54b
+=====================================  ===============  ===============
+Setup slack, SS (ps)                   +41.9            +72.2
+Hold slack, FF (ps)                    +3.5             +8.2
+Utilization                            45.0%            44.9%
+Placed cells                           45,858           45,958
+Power, workload (mW)                   94.6             94.5
+Static IR drop                         0.96% (6.8 mV)   0.89% (6.2 mV)
+Clock skew (ps)                        68.9             72.1
+Port register skew, SS (ps)            41.5             48.2
+DRC and router violations              0                0
+=====================================  ===============  ===============
 
 The count's top bit is now allowed with a reason, the testbench now catches
-30 of 30 mutants, and the stale rows have left the open items. The port
-register skew passes the sign-off command's bar for ASAP7 but exceeds the
-plan's 30 ps, so it stays an open item of the project.
+30 of 30 mutants, and the stale rows have left the open items. The
+registers farthest from the mean arrival are bank registers
+(``gen_bank[7]`` write data in the second run), which sit behind the two
+delay buffers of run 008. The port register skew passes the sign-off
+command's bar for ASAP7 (58.8 ps) but exceeds the plan's 30 ps, so it stays
+an open item of the project. The ``--record`` run wrote its figures to a
+copy of ``runs/signoff.csv`` at 7fa2ddb, which was not committed, since
+the file holds the testbench figures of the frozen RTL.
 
 6 Not checked
 =============
 
 The sign-off ran on the RTL of 7fa2ddb and its testbench, not on the RTL
-frozen at 69e5332, so a rerun must follow on that RTL. The SRAM views are
-typical only, so every SRAM path, the power and the drop are estimates. No
-ECO ran on the routed database, because the sign-off found nothing to
-repair in the layout.
+frozen at 69e5332, which run 011 takes. The SRAM views are typical only,
+so every SRAM path, the power and the drop are estimates. No ECO ran on
+the routed database, because the sign-off found nothing to repair in the
+layout. A hold repair on the routed database with extracted wires was
+tried once on a copy and dropped, since it added about 1,000 buffers for
+2.6 ps of hold at the fast corner.

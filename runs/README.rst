@@ -39,7 +39,8 @@ Run  Flow      RTL           Depth  Stage      WNS (ps)  TNS (ps)   Hold (ps)  O
 010  728a54b   7fa2ddb       6      tree       +31.3     0          +7.4       --        --   12,959
 010  728a54b   7fa2ddb       6      grt        +54.3     0          +7.8       0         --   13,074
 010  728a54b   7fa2ddb       6      route      +81.9     0          +7.9       0         0    13,074
-010  728a54b   7fa2ddb       6      sign-off   +41.9     0          +3.5       0         0    13,074
+010  trial     7fa2ddb       6      sign-off   +41.9     0          +3.5       0         0    13,074
+010  728a54b   7fa2ddb       6      sign-off   +72.2     0          +8.2       0         0    13,074
 011  8d15885   69e5332       6      tree       +8.3      0          +5.6       --        --   --
 011  8d15885   69e5332       6      grt        +25.2     0          +9.9       0         --   --
 011  8d15885   69e5332       6      route      +43.9     0          +9.1       --        0    --
