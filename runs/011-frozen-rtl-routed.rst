@@ -64,17 +64,41 @@ Stage            Setup SS   Hold SS    Setup FF   Hold FF    Hold buffers
 Clock tree       +8.3       +23.1      +245.6     +5.6       870
 Global route     +25.2      +33.5      +251.7     +9.9       1,569
 Detailed route   +43.9      +30.5      +268.1     +9.1       1,569
-Sign-off         +87.6      +35.5      +292.1     +10.5      --
+Sign-off         +37.1      +31.6      +267.6     +9.3       --
 ===============  =========  =========  =========  =========  ============
 
 The router ended with no violation, and all 20 chains of the routed netlist
 shifted a random pattern through at their full length.
 
 A whole sign-off run of this database has not been made. The sign-off
-command's checks of slack and electrical rules were run alone on it
-(``--only slack,electrical,clocks,routing,drc``, output ``build/so_frozen``),
-and both passed every item but the stale pending row of their own name, which
-the open items have since dropped. The slack of the sign-off row above comes
-from that run, with extracted parasitics at each corner. Its checks of the
-clocks, routing and DRC had not ended when this record was written, so they
-are not reported here.
+command's checks of slack, electrical rules, clocks, routing and DRC were run
+alone on it (``--only``, outputs ``build/so_frozen`` and
+``build/signoff_011``), and every item passed but the stale pending row of
+each check's own name, which the open items have since dropped. The figures
+are listed below.
+
+.. code-block:: text
+
+   slack setup/func/SS pass 0.037097 ns (at least 0), seq_cmd_pipe[1] to
+         u_scheduler.u_queue.entry_q[59]$_SDFFE_PP0P_/D
+   slack hold/func/FF pass 0.009307 ns (at least 0), ring_in_node[5] to
+         u_ring_node.ring_out_node[5]$_DFF_P_/D
+   clocks port_skew/func/SS/core_clk pass 0.045777 ns (at most 0.0588),
+         gen_bank[7].u_bank.write_data_q[28]$_DFF_P_/CLK at 0.3734, mean 0.3276
+
+=====================================  ===================
+Figure                                 Value
+=====================================  ===================
+Setup slack, SS (ps)                   +37.1
+Hold slack, FF (ps)                    +9.3
+DRC markers beyond a stock block's     0 (31,767 stock)
+Router violations                      0
+Port register skew, SS, TT, FF (ps)    45.8, 29.8, 20.6
+Clock skew, clock slew (ps)            70.0, 34.3
+Wire length, vias                      568,838 um, 640,612
+=====================================  ===================
+
+The worst setup path starts at the west command port, whose input delay
+counts from the mean clock arrival, and the worst register to register
+path has +87.6 ps. The port register skew misses the plan's 30 ps at the
+slow corner on the bank write-data registers, as in run 010.

@@ -44,7 +44,7 @@ Run  Flow      RTL           Depth  Stage      WNS (ps)  TNS (ps)   Hold (ps)  O
 011  8d15885   69e5332       6      tree       +8.3      0          +5.6       --        --   --
 011  8d15885   69e5332       6      grt        +25.2     0          +9.9       0         --   --
 011  8d15885   69e5332       6      route      +43.9     0          +9.1       --        0    --
-011  8d15885   69e5332       6      sign-off   +87.6     0          +10.5      --        --   --
+011  8d15885   69e5332       6      sign-off   +37.1     0          +9.3       --        0    --
 ===  ========  ============  =====  =========  ========  =========  =========  ========  ===  ==========
 
 Area is the standard cells with taps plus the SRAMs, from ``report_design_area``.

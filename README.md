@@ -31,28 +31,28 @@ from the commits that `runs/README.rst` names for each run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Setup at SS, FF and TT, routed and extracted, frozen RTL | >= 0 | +87.6 ps at SS | 011 |
-| Hold at SS, FF and TT, with 8 ps uncertainty, frozen RTL | >= 0 | +10.5 ps at FF | 011 |
+| Setup at SS, FF and TT, routed and extracted, frozen RTL | >= 0 | +37.1 ps at SS | 011 |
+| Hold at SS, FF and TT, with 8 ps uncertainty, frozen RTL | >= 0 | +9.3 ps at FF | 011 |
 | Placed timing at SS, ideal clocks, frozen RTL | WNS no worse than -59 ps (5% of 1,176 ps) | +100.0 ps | 009 |
 | Conflict loop | one cycle, 800 ps planned | 998.5 ps arrival, +101.8 ps slack | 009 |
 | Grant to bank registers (R9) | 1,000 ps | 896.7 ps | 009 |
 | Pin to scheduler (R5) | 671 ps inside the block | 337.5 ps | 009 |
 | SRAM clock ahead of bank registers at FF | >= 50 ps | 60.3 ps (placement parasitics) | 008 |
-| Port registers from the mean clock arrival | <= 30 ps | 41.5 ps (sign-off `port_skew_ns`) | 010 |
+| Port registers from the mean clock arrival | <= 30 ps | 45.8 ps at SS (sign-off `port_skew_ns`) | 011 |
 | Utilization (cells with taps and SRAMs, core less keep-out) | 45% | 45.0% | 010 |
 | Aspect ratio | 1.3 to 1.6 | 1.546 | 004 |
 | SLVT share of cells | <= 32% | 1.6% | 009 |
 | Cells as placed, taps aside | about 50,000 | 45,050 (SKEW_DEPTH 6, the largest accepted) | 009 |
-| Static IR drop per rail, 3 mW per SRAM (estimate) | <= 3% | 0.96% | 010 |
+| Static IR drop per rail, 3 mW per SRAM (estimate) | <= 3% | 0.89% | 010 |
 | DRC, LVS, antennas, router checks | clean | clean | 010 |
-| Scan chains | <= 500 flops | 19 core chains of at most 445 and one ring chain of 98 | 010 |
+| Scan chains | <= 500 flops | 19 core chains of at most 450 and one ring chain of 98, all shifted through | 011 |
 | Sustained workload | 14 accesses per cycle | 14.000 | bench `test=workload` |
 | Request to operand | <= 6 cycles | 5 | bench, every run |
 | Write to chained reader | <= 3 cycles | 3 | bench `test=chain` |
 | Coverage of lines and branches | >= 90% | 100%, 100% | bench |
 | Mutants caught, all and control | >= 85%, >= 70% | 30 of 30, 20 of 20 | bench |
 
-Power in the sustained workload was 94.6 mW, of which the sign-off counts
+Power in the sustained workload was 94.5 mW, of which the sign-off counts
 86.9 mW in the SRAMs (run 010). SRAM figures rest on the typical-only view
 and are estimates.
 
@@ -85,8 +85,9 @@ Open (each stands in `signoff/pending` with its figure):
 
 - the frozen RTL's routed database (run 011) has not had a whole sign-off
   run, so the base revision is not signed off;
-- port registers arrive up to 41.5 ps from the mean clock arrival in run 010,
-  against the plan's 30 ps;
+- port registers arrive up to 45.8 ps from the mean clock arrival at the slow
+  corner in run 011, against the plan's 30 ps, on bank write-data registers
+  behind the two delay buffers that keep the SRAM clock ahead;
 - stepping B (ECO A and ECO B) has not been started.
 
 Known weaknesses:
