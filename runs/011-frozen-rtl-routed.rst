@@ -70,12 +70,27 @@ Sign-off         +37.1      +31.6      +267.6     +9.3       --
 The router ended with no violation, and all 20 chains of the routed netlist
 shifted a random pattern through at their full length.
 
-A whole sign-off run of this database has not been made. The sign-off
-command's checks of slack, electrical rules, clocks, routing and DRC were run
-alone on it (``--only``, outputs ``build/so_frozen`` and
-``build/signoff_011``), and every item passed but the stale pending row of
-each check's own name, which the open items have since dropped. The figures
-are listed below.
+The database was then signed off whole from commit 4e8844d with
+``signoff run signoff/vrf_lane.toml -D build=build/flow_ci --record``
+(output ``build/signoff_frozen_full``, 45 minutes). It ended as below.
+
+.. code-block:: text
+
+   PASS  structure    7 of 7 items passed, 57 s
+   PASS  equiv        6 of 6 items passed, 176 s
+   PASS  slack        42 of 42 items passed, 372 s
+   PASS  lvs          7 of 7 items passed, 386 s
+   PASS  gatesim      24 of 24 items passed, 711 s
+   PASS  routing      5 of 5 items passed, 734 s
+   PASS  ir           2 of 2 items passed, 826 s
+   PASS  mutants      2 of 2 items passed, 854 s
+   PASS  drc          3 of 3 items passed, 870 s
+   PASS  clocks       16 of 16 items passed, 2702 s
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS vrf_lane-base: 28 passed; not applicable: frozen, antenna,
+   rebuilt, levels, faults, record
+
+The worst paths and the farthest port register are listed below.
 
 .. code-block:: text
 
@@ -86,19 +101,36 @@ are listed below.
    clocks port_skew/func/SS/core_clk pass 0.045777 ns (at most 0.0588),
          gen_bank[7].u_bank.write_data_q[28]$_DFF_P_/CLK at 0.3734, mean 0.3276
 
+The figures of the run are listed below.
+
 =====================================  ===================
 Figure                                 Value
 =====================================  ===================
 Setup slack, SS (ps)                   +37.1
-Hold slack, FF (ps)                    +9.3
+Hold slack, FF (ps)                    +9.3 (both modes)
 DRC markers beyond a stock block's     0 (31,767 stock)
 Router violations                      0
+Static IR drop                         1.45% (10.2 mV)
+Power, of which the SRAMs (mW)         95.0, 86.9 (estimates)
 Port register skew, SS, TT, FF (ps)    45.8, 29.8, 20.6
 Clock skew, clock slew (ps)            70.0, 34.3
+Utilization (cells, taps and SRAMs)    45.8%
+Placed cells                           47,370
 Wire length, vias                      568,838 um, 640,612
+Mutants caught, lines and branches     100%, 100%, 100%
 =====================================  ===================
 
 The worst setup path starts at the west command port, whose input delay
 counts from the mean clock arrival, and the worst register to register
-path has +87.6 ps. The port register skew misses the plan's 30 ps at the
-slow corner on the bank write-data registers, as in run 010.
+path has +87.6 ps. The sign-off command passes the port register skew
+against its own bar for ASAP7 (58.8 ps), but the plan's 30 ps is missed at
+the slow corner on the bank write-data registers, which sit behind the two
+delay buffers of run 008. That target stays an open item of the project.
+The run's figures were written to ``runs/signoff.csv`` by ``--record``.
+
+4 Not checked
+=============
+
+The SRAM views are typical only, so every SRAM path, the power and the drop
+are estimates. No ECO ran on the routed database. The hold margin of 9.3 ps
+at the fast corner is all that the later ECOs have.

@@ -19,15 +19,13 @@ corner.
 
 ## Status
 
-The base revision is **not signed off**. A first whole sign-off run on a
-routed trial (run 010) passed every check that it judged on the layout, and
-failed only on open items that it no longer needed, on one unread input that
-is now allowed, and on the mutants of an earlier testbench, which now passes
-them. That trial was built from the RTL of commit 7fa2ddb, before the
-scheduler's conflict loop was restructured. The frozen RTL has been routed
-(run 011), and the sign-off command's slack and electrical checks pass on it,
-but it has not had a whole sign-off run. Figures of runs 001 to 010 are
-from the commits that `runs/README.rst` names for each run.
+The base revision is **not signed off**. The routed database of the frozen
+RTL (run 011, flow of commit 8d15885) gave SIGNOFF PASS in a whole sign-off
+run, but it misses the plan's own 30 ps target for port registers at the
+slow corner, and no `make signoff` from a clean checkout has run yet. The
+earlier RTL of commit 7fa2ddb was routed and signed off first (run 010).
+Figures of runs 001 to 011 are from the commits that `runs/README.rst`
+names for each run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -39,12 +37,12 @@ from the commits that `runs/README.rst` names for each run.
 | Pin to scheduler (R5) | 671 ps inside the block | 337.5 ps | 009 |
 | SRAM clock ahead of bank registers at FF | >= 50 ps | 60.3 ps (placement parasitics) | 008 |
 | Port registers from the mean clock arrival | <= 30 ps | 45.8 ps at SS (sign-off `port_skew_ns`) | 011 |
-| Utilization (cells with taps and SRAMs, core less keep-out) | 45% | 45.0% | 010 |
+| Utilization (cells with taps and SRAMs, core less keep-out) | 45% | 47.0% after the tree, the top of the floorplan check's band | 011 |
 | Aspect ratio | 1.3 to 1.6 | 1.546 | 004 |
 | SLVT share of cells | <= 32% | 1.6% | 009 |
 | Cells as placed, taps aside | about 50,000 | 45,050 (SKEW_DEPTH 6, the largest accepted) | 009 |
-| Static IR drop per rail, 3 mW per SRAM (estimate) | <= 3% | 0.89% | 010 |
-| DRC, LVS, antennas, router checks | clean | clean | 010 |
+| Static IR drop per rail, 3 mW per SRAM (estimate) | <= 3% | 1.45% | 011 |
+| DRC, LVS, antennas, router checks | clean | clean | 011 |
 | Scan chains | <= 500 flops | 19 core chains of at most 450 and one ring chain of 98, all shifted through | 011 |
 | Sustained workload | 14 accesses per cycle | 14.000 | bench `test=workload` |
 | Request to operand | <= 6 cycles | 5 | bench, every run |
@@ -52,8 +50,8 @@ from the commits that `runs/README.rst` names for each run.
 | Coverage of lines and branches | >= 90% | 100%, 100% | bench |
 | Mutants caught, all and control | >= 85%, >= 70% | 30 of 30, 20 of 20 | bench |
 
-Power in the sustained workload was 94.5 mW, of which the sign-off counts
-86.9 mW in the SRAMs (run 010). SRAM figures rest on the typical-only view
+Power in the sustained workload was 95.0 mW, of which the sign-off counts
+86.9 mW in the SRAMs (run 011). SRAM figures rest on the typical-only view
 and are estimates.
 
 ## RTL freeze
@@ -76,15 +74,13 @@ Closed:
   placement, power grid, scan flop swap, taps, placement, and the clock tree
   with the early SRAM branch;
 - the CI flow checks and the equivalence of the placed netlist with the RTL;
-- scan stitching by location, routing to GDS and a first whole sign-off run
-  in both modes on a routed trial of the earlier RTL (run 010), with the scan
-  shift simulation through every chain and the four-state check of the
+- scan stitching by location, routing to GDS and a whole sign-off run of the
+  frozen RTL's routed database that ended SIGNOFF PASS (run 011), with the
+  scan shift simulation through every chain and the four-state check of the
   control outputs after reset.
 
 Open (each stands in `signoff/pending` with its figure):
 
-- the frozen RTL's routed database (run 011) has not had a whole sign-off
-  run, so the base revision is not signed off;
 - port registers arrive up to 45.8 ps from the mean clock arrival at the slow
   corner in run 011, against the plan's 30 ps, on bank write-data registers
   behind the two delay buffers that keep the SRAM clock ahead;
