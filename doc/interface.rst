@@ -83,6 +83,11 @@ must be set for the FMA, ALU, MASK and STORE pipes, and the write enable must
 be set for the LOAD pipe. A command with pipe code 6 or 7 is accepted and has
 no effect.
 
+Commands are dispatched in order, and a command waits for the read ports of
+its pipe. A pipe that takes its operands only together with another pipe's
+stream (a masked operation, which takes its operands with the mask) must
+therefore be given the command of that stream before its own next command.
+
 The values that a read stream presents are those of the register's elements
 after every write of an earlier command and before every write of a later one.
 The element count of a write stream limits what it changes: elements at or

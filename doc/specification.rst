@@ -143,8 +143,19 @@ arrives. The map is computed from registers, so a stall in the current cycle
 is not yet seen by the dispatch test.
 
 A command that waits tries the next rotation of its slots in every cycle, so it
-is dispatched within 16 cycles when its slots fit the free pattern at all, and
-otherwise once a stream ends. The busy bit of a pipe (``seq_busy``) is high in
+is dispatched within 16 cycles when its slots fit the free pattern. A stream
+that stalls moves back one slot a cycle, as the rotations do, so a stalled
+stream can hold the slot of a waiting command for as long as it stalls, and
+the stall can itself wait for that command (a pipe that takes its operands
+only together with the mask, for example). The slot test is therefore a
+preference. The scheduler counts the cycles in which the head command is held
+by the slot test alone, which are the cycles in which it is valid, its write
+port has a free context, its pipe has no read group and its slots are not
+free. After 15 such cycles the command is dispatched without the slot test,
+and oldest-first grant resolves the streams that then share a slot. The count
+is cleared at each dispatch.
+
+The busy bit of a pipe (``seq_busy``) is high in
 each cycle after a cycle in which the head command was for that pipe and was
 not dispatched.
 
