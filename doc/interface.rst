@@ -47,8 +47,8 @@ Port                       Dir    Width  Edge   Description
 ``ring_in_*``              in     50     south  ring packet from the previous node
 ``ring_out_*``             out    50     south  ring packet to the next node
 ``scan_en``                in     1      south  scan shift enable, test enable of clock gates
-``scan_in``                in     20     south  scan chain inputs
-``scan_out``               out    20     south  scan chain outputs
+``scan_in``                in     21     south  scan chain inputs
+``scan_out``               out    21     south  scan chain outputs
 =========================  =====  =====  =====  ===============================================
 
 The port budgets outside the block are 470 ps on the north edge, 590 ps on the

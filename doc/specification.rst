@@ -149,11 +149,15 @@ stream can hold the slot of a waiting command for as long as it stalls, and
 the stall can itself wait for that command (a pipe that takes its operands
 only together with the mask, for example). The slot test is therefore a
 preference. The scheduler counts the cycles in which the head command is held
-by the slot test alone, which are the cycles in which it is valid, its write
-port has a free context, its pipe has no read group and its slots are not
-free. After 15 such cycles the command is dispatched without the slot test,
-and oldest-first grant resolves the streams that then share a slot. The count
-is cleared at each dispatch.
+only by streams that did not advance in the previous cycle. These are the
+cycles in which the command is valid, its write port has a free context, its
+pipe has no read group, and its slots are taken but would be free without the
+read groups that did not proceed, the write contexts whose predicted slot
+moved back and a load stream that did not write. After 15 such cycles the
+command is dispatched without the slot test, and oldest-first grant resolves
+the streams that then share a slot. The count is cleared at each dispatch. A
+command that waits for streams that advance is not counted, so it still waits
+for a rotation that fits or for a stream to end.
 
 The busy bit of a pipe (``seq_busy``) is high in
 each cycle after a cycle in which the head command was for that pipe and was
@@ -428,12 +432,13 @@ stays within 3% of the supply on each rail, with each SRAM drawing 3 mW
 
 Every functional flop is a scan flop (SDFH cells, whose inverting output makes
 the chains invert), except the six flops of the three reset synchronizers. At
-SKEW_DEPTH 6 the lane holds about 8,540 flops, of which about 100 are in the
+SKEW_DEPTH 6 the lane holds about 8,560 flops, of which about 100 are in the
 ring domain. Each chain holds the flops of one clock domain and at most 450
-flops, which leaves room for ECO flops under the limit of 500, so the core
-domain takes 19 chains and the ring domain one. The scan ports are therefore
-20 bits wide (``scan_in``, ``scan_out``), with the ring chain on the highest
-bit. The RTL declares them, with the outputs tied low until the chains are
+flops, which leaves room for ECO flops under the limit of 500. Nineteen core
+chains would hold 8,550 flops at most, which the core domain outgrew with the
+counter of the slot test (section 3.2), so the core domain takes 20 chains of
+about 430 and the ring domain one. The scan ports are therefore 21 bits wide
+(``scan_in``, ``scan_out``), with the ring chain on the highest bit. The RTL declares them, with the outputs tied low until the chains are
 stitched after placement. Every clock gate takes ``scan_en`` as its test
 enable. Cells come from the LVT, RVT and SLVT libraries, with SLVT at most 32%
 of the cells.

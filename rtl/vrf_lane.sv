@@ -5,7 +5,7 @@
 
 module vrf_lane #(
   parameter int SKEW_DEPTH  = 6,
-  parameter int SCAN_CHAINS = 20
+  parameter int SCAN_CHAINS = 21
 ) (
   // core clock and reset
   input  logic                   core_clk,

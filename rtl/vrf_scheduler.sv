@@ -92,16 +92,24 @@ module vrf_scheduler
   logic [15:0]                       head_write_predicted;
 
   // slot map and dispatch
-  logic [15:0]                       slot_taken;
-  logic [15:0]                       slot_own_write;
-  logic [11:0][15:0]                 slot_behind;
-  logic [2:0]                        head_op_taken;
-  logic                              head_write_taken;
+  logic [1:0][15:0]                  slot_taken;
+  logic [1:0][15:0]                  slot_own_write;
+  logic [1:0][11:0][15:0]            slot_behind;
+  logic [1:0][2:0]                   head_op_taken;
+  logic [1:0]                        head_write_taken;
+  logic [1:0]                        head_fits;
   logic                              head_slots_free;
+  logic [GROUPS-1:0]                 group_held_q;
+  logic [2:0]                        active_held_q;
+  logic [2:0]                        pending_held_q;
+  logic                              load_held_q;
   logic                              head_context_free;
   logic                              head_ports_idle;
   logic                              head_ports_ending;
   logic                              head_ready;
+  logic                              slot_held;
+  logic [3:0]                        slot_wait_q;
+  logic                              slot_wait_over;
   logic [GROUPS-1:0]                 ports_free;
   logic [3:0]                        port_dispatch;
 
@@ -285,26 +293,32 @@ module vrf_scheduler
   // The head's own read group ends before its streams start, and the other
   // context of its own write port before its write stream starts, so each is
   // left out of that test alone. The read streams start at once and must
-  // still miss the write streams of their own port.
+  // still miss the write streams of their own port. Map 0 holds every
+  // stream, and map 1 only the streams that advanced in the last cycle.
   always_comb begin
-    slot_taken = '0;
-    for (int s = 0; s < 10; s++) begin
-      slot_taken = slot_taken | (op_bank_q[s] & {16{op_live[s] & ~head_pipe_group[group_of(s)]}});
-    end
-    for (int w = 0; w < 3; w++) begin
-      slot_taken = slot_taken | (predicted_active_q[w] & {16{context_valid_q[w] & ~head_port[w]}});
-      slot_taken = slot_taken | (predicted_pending_q[w] & {16{context_valid_q[4+w] & ~head_port[w]}});
-    end
-    slot_taken = slot_taken
-                 | (write_bank_q[W_LOAD] & {16{context_valid_q[W_LOAD] & write_started_q[W_LOAD]
-                                               & ~head_port[W_LOAD]}});
-  end
-
-  always_comb begin
-    slot_own_write = '0;
-    for (int w = 0; w < 3; w++) begin
-      slot_own_write = slot_own_write | (predicted_active_q[w] & {16{context_valid_q[w] & head_port[w]}});
-      slot_own_write = slot_own_write | (predicted_pending_q[w] & {16{context_valid_q[4+w] & head_port[w]}});
+    for (int m = 0; m < 2; m++) begin
+      slot_taken[m]     = '0;
+      slot_own_write[m] = '0;
+      for (int s = 0; s < 10; s++) begin
+        slot_taken[m] = slot_taken[m]
+                        | (op_bank_q[s] & {16{op_live[s] & ~head_pipe_group[group_of(s)]
+                                              & ~((m != 0) & group_held_q[group_of(s)])}});
+      end
+      for (int w = 0; w < 3; w++) begin
+        slot_taken[m]     = slot_taken[m]
+                            | (predicted_active_q[w] & {16{context_valid_q[w] & ~head_port[w]
+                                                            & ~((m != 0) & active_held_q[w])}})
+                            | (predicted_pending_q[w] & {16{context_valid_q[4+w] & ~head_port[w]
+                                                             & ~((m != 0) & pending_held_q[w])}});
+        slot_own_write[m] = slot_own_write[m]
+                            | (predicted_active_q[w] & {16{context_valid_q[w] & head_port[w]
+                                                            & ~((m != 0) & active_held_q[w])}})
+                            | (predicted_pending_q[w] & {16{context_valid_q[4+w] & head_port[w]
+                                                             & ~((m != 0) & pending_held_q[w])}});
+      end
+      slot_taken[m] = slot_taken[m]
+                      | (write_bank_q[W_LOAD] & {16{context_valid_q[W_LOAD] & write_started_q[W_LOAD]
+                                                    & ~head_port[W_LOAD] & ~((m != 0) & load_held_q)}});
     end
   end
 
@@ -312,40 +326,80 @@ module vrf_scheduler
   // in the dispatch cycle, and its write k = d_max + L + 5 behind. The map is
   // turned by each k first, so the offsets only pick among the results.
   always_comb begin
-    for (int k = 0; k < 12; k++) begin
-      for (int x = 0; x < 16; x++) begin
-        if (k < 4) begin
-          slot_behind[k][x] = slot_taken[(x - k + 32) % 16] | slot_own_write[(x - k + 32) % 16];
-        end else begin
-          slot_behind[k][x] = slot_taken[(x - k + 32) % 16];
+    for (int m = 0; m < 2; m++) begin
+      for (int k = 0; k < 12; k++) begin
+        for (int x = 0; x < 16; x++) begin
+          if (k < 4) begin
+            slot_behind[m][k][x] = slot_taken[m][(x - k + 32) % 16] | slot_own_write[m][(x - k + 32) % 16];
+          end else begin
+            slot_behind[m][k][x] = slot_taken[m][(x - k + 32) % 16];
+          end
         end
       end
     end
   end
 
-  assign head_op_taken[0] = slot_behind[1][head_src_a[3:0]];
-  assign head_op_taken[1] = head_offset[1][0] ? slot_behind[2][head_src_b[3:0]] : slot_behind[1][head_src_b[3:0]];
-  assign head_op_taken[2] = (head_offset[2] == 2'd0) ? slot_behind[1][head_src_c[3:0]]
-                          : (head_offset[2] == 2'd1) ? slot_behind[2][head_src_c[3:0]]
-                          : slot_behind[3][head_src_c[3:0]];
-
   always_comb begin
-    case ({head_fma, head_offset_max})
-      3'b000:  head_write_taken = slot_behind[LATENCY_ALU+5][head_dst[3:0]];
-      3'b001:  head_write_taken = slot_behind[LATENCY_ALU+6][head_dst[3:0]];
-      3'b100:  head_write_taken = slot_behind[LATENCY_FMA+5][head_dst[3:0]];
-      3'b101:  head_write_taken = slot_behind[LATENCY_FMA+6][head_dst[3:0]];
-      default: head_write_taken = slot_behind[LATENCY_FMA+7][head_dst[3:0]];
-    endcase
+    for (int m = 0; m < 2; m++) begin
+      head_op_taken[m][0] = slot_behind[m][1][head_src_a[3:0]];
+      head_op_taken[m][1] = head_offset[1][0] ? slot_behind[m][2][head_src_b[3:0]] : slot_behind[m][1][head_src_b[3:0]];
+      head_op_taken[m][2] = (head_offset[2] == 2'd0) ? slot_behind[m][1][head_src_c[3:0]]
+                          : (head_offset[2] == 2'd1) ? slot_behind[m][2][head_src_c[3:0]]
+                          : slot_behind[m][3][head_src_c[3:0]];
+      case ({head_fma, head_offset_max})
+        3'b000:  head_write_taken[m] = slot_behind[m][LATENCY_ALU+5][head_dst[3:0]];
+        3'b001:  head_write_taken[m] = slot_behind[m][LATENCY_ALU+6][head_dst[3:0]];
+        3'b100:  head_write_taken[m] = slot_behind[m][LATENCY_FMA+5][head_dst[3:0]];
+        3'b101:  head_write_taken[m] = slot_behind[m][LATENCY_FMA+6][head_dst[3:0]];
+        default: head_write_taken[m] = slot_behind[m][LATENCY_FMA+7][head_dst[3:0]];
+      endcase
+      head_fits[m] = ~|(head_op_en & head_op_taken[m]) & ~(head_has_write & (head_fma | head_alu) & head_write_taken[m]);
+    end
   end
 
-  assign head_slots_free   = ~|(head_op_en & head_op_taken) & ~(head_has_write & (head_fma | head_alu) & head_write_taken);
+  assign head_slots_free   = head_fits[0];
   assign head_context_free = ~head_has_write | ~|(head_port & context_valid_q[7:4]);
   assign head_ports_idle   = ~|(head_group & group_valid_q);
   assign head_ports_ending = |(head_group & group_end);
-  assign head_ready        = head_valid & head_slots_free & head_context_free;
+  assign head_ready        = head_valid & (head_slots_free | slot_wait_over) & head_context_free;
 
   assign dispatch = head_ready & (head_ports_idle | head_ports_ending);
+
+  // A stalled stream moves back one slot a cycle, as the rotations of a
+  // waiting command do, so it can hold that command's slot for as long as it
+  // stalls. After 15 cycles held only by streams that did not advance, the
+  // command goes without the slot test and the grant sorts out the shared
+  // slot.
+  assign slot_held      = head_valid & head_context_free & head_ports_idle & ~head_fits[0] & head_fits[1];
+  assign slot_wait_over = &slot_wait_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_wait_q <= '0;
+    end else if (dispatch) begin
+      slot_wait_q <= '0;
+    end else if (slot_held & ~slot_wait_over) begin
+      slot_wait_q <= slot_wait_q + 4'd1;
+    end
+  end
+
+  // streams that did not advance
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      group_held_q   <= '0;
+      active_held_q  <= '0;
+      pending_held_q <= '0;
+      load_held_q    <= 1'b0;
+    end else begin
+      group_held_q <= group_valid_q & ~group_go;
+      for (int w = 0; w < 3; w++) begin
+        active_held_q[w]  <= context_valid_q[w] & ~context_new[w] & ~promote[w]
+                             & ((own_active_q[w] & ~group_go[w]) | (write_started_q[w] & ~write_go[w]));
+        pending_held_q[w] <= context_valid_q[4+w] & ~context_new[4+w] & ~promote[w] & own_pending_q[w] & ~group_go[w];
+      end
+      load_held_q <= context_valid_q[W_LOAD] & ~context_new[W_LOAD] & ~promote[W_LOAD] & write_started_q[W_LOAD] & ~write_go[W_LOAD];
+    end
+  end
 
   // Only the head's own group can hold its ports, so each group and each
   // write port takes the dispatch from that group's proceed alone.

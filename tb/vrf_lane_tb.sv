@@ -44,7 +44,7 @@ module vrf_lane_tb;
     .ring_clk (ring_clk)
   );
 
-  wire [19:0] scan_out;
+  wire [20:0] scan_out;
 
   // Inputs of the design other than the resets are driven from here, copied
   // from the testbench at each falling edge, because the simulator does not

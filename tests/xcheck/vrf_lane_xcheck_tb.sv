@@ -20,7 +20,7 @@ module vrf_lane_xcheck_tb;
   logic [9:0]  read_valid;
   logic [3:0]  write_ready;
   logic        ring_out_valid;
-  logic [19:0] scan_out;
+  logic [20:0] scan_out;
 
   // unused data outputs
   logic [9:0][63:0] read_data;
