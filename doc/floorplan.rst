@@ -10,8 +10,8 @@ vrf_lane: Floorplan Sizes
 1 Outline
 =========
 
-The core is 212.058 um wide and 137.160 um high (3,927 sites by 508 rows),
-a ratio of 1.546, and it sits 2.16 um inside a die of 216.378 by 141.480 um.
+The core is 216.918 um wide and 138.240 um high (4,017 sites by 512 rows),
+a ratio of 1.569, and it sits 2.16 um inside a die of 221.238 by 142.560 um.
 At this size the placed design fills 45.0% of the core less the keep-out,
 with utilization taken as standard-cell area with taps plus SRAM area over
 the core area less the 30 by 30 um keep-out.
@@ -19,7 +19,7 @@ the core area less the 30 by 30 um keep-out.
 2 Size
 ======
 
-The core was sized once, from the synthesis of the RTL of commit 7dfac54 at
+The core was first sized from the synthesis of the RTL of commit 7dfac54 at
 SKEW_DEPTH 6 (37,051 cells, 8,539 of them registers). Synthesis maps every
 register to a plain flop, and the layout adds the scan flops, the port
 buffers, the repairs and the taps, so each of these is allowed for. The
@@ -49,6 +49,18 @@ by 137.23 um. The height is rounded down to 508 rows of 0.27 um (137.16 um),
 and the width, 29,078 / 137.16 = 212.00 um, is rounded up to 3,927 sites of
 0.054 um (212.058 um), which gives 45.0%.
 
+The slot-test counter and the 21st scan chain of commit 75e5c47 took the
+placed design to 13,086 um2 (7,308 um2 of cells with taps and 5,778 um2 of
+SRAMs), which filled 46.4% of that core, and 47.3% after the clock tree
+against the check's band of 43% to 47%. The core was therefore sized again
+from that placement. At 45% the core less the keep-out must be
+13,086 / 0.45 = 29,080 um2, and the core 29,980 um2. The height grows by four
+rows to 512 (138.24 um), so that the control and bank bands keep their
+heights and rows and only the datapath band grows, and the width,
+29,980 / 138.24 = 216.87 um, is rounded up to 4,017 sites (216.918 um). Run
+012 placed the design in this core at 45.0%, and at 45.8% after the clock
+tree.
+
 3 Bands
 =======
 
@@ -61,7 +73,7 @@ Band       y (um)          Height (um)  Derivation
 Control    0 to 31         31.0         keep-out of 30 um and 1 um to the SRAM rows
 Banks      31 to 79        48.0         two SRAM rows of 21.6 um, 2.4 um between them and
                                         1.2 um above and below
-Datapath   79 to 137.16    58.16        the rest of the core
+Datapath   79 to 138.24    59.24        the rest of the core
 =========  ==============  ===========  =================================================
 
 The SRAMs are moved onto the grid on which their M4 pins fall on tracks
@@ -69,8 +81,8 @@ The SRAMs are moved onto the grid on which their M4 pins fall on tracks
 and the gap between them is 4.32 um.
 
 The scheduler region spans the two middle pair columns in the control band,
-94.45 by 31.0 um. It holds the 10,733 cells of the scheduler (1,510 um2), so
-it is 52% full and leaves room for the ECO cells of stepping B.
+95.67 by 31.0 um. In run 012 the control band outside the keep-out was 62.5%
+free after placement, which leaves room for the ECO cells of stepping B.
 
 4 Bank columns
 ==============
@@ -82,9 +94,9 @@ channel that holds their bank registers. The column sizes are listed below.
 Size                         Value (um)  Derivation
 ===========================  ==========  ===============================================
 Pair width                   41.44       2 x 16.72 + 8
-Gap between pair columns     11.57       (212.058 - 4 x 41.44) / 4
-Column pitch                 53.01       pair width plus gap
-Margin at each core edge     5.78        half a gap
+Gap between pair columns     12.79       (216.918 - 4 x 41.44) / 4
+Column pitch                 54.23       pair width plus gap
+Margin at each core edge     6.39        half a gap
 ===========================  ==========  ===============================================
 
 Each SRAM has 73 inputs (7 address bits, 64 data bits, chip enable and write
@@ -110,15 +122,15 @@ alternating between two layers. The walls are listed below.
 =====  =====  ======  ===================================  ===========  ==========
 Edge   Ports  Layers  Extent                               Length (um)  Pitch (um)
 =====  =====  ======  ===================================  ===========  ==========
-North  792    M5, M7  core width less 1 um at each end     210.06       0.265
-East   132    M4, M6  2 um above the keep-out to 1 um      104.16       0.789
+North  792    M5, M7  core width less 1 um at each end     214.92       0.271
+East   132    M4, M6  2 um above the keep-out to 1 um      105.24       0.797
                       below the core top
-West   44     M4, M6  beside the control band              30.00        0.682
-South  143    M5, M7  1 um inside the core to 2 um short   179.06       1.252
+West   42     M4, M6  beside the control band              30.00        0.714
+South  153    M5, M7  1 um inside the core to 2 um short   183.92       1.202
                       of the keep-out
 =====  =====  ======  ===================================  ===========  ==========
 
-On the north wall each layer carries a pin every 0.53 um.
+On the north wall each layer carries a pin every 0.54 um.
 
 7 Routing
 =========

@@ -28,10 +28,10 @@ export SDC_FILE          = $(FLOW_DIR)/../constraints/vrf_lane.func.sdc
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Core of 3927 sites by 508 rows (212.058 x 137.160 um) for 45% utilization,
+# Core of 4017 sites by 512 rows (216.918 x 138.240 um) for 45% utilization,
 # 2.16 um inside the die
-export DIE_AREA          = 0 0 216.378 141.480
-export CORE_AREA         = 2.160 2.160 214.218 139.320
+export DIE_AREA          = 0 0 221.238 142.560
+export CORE_AREA         = 2.160 2.160 219.078 140.400
 
 export POST_FLOORPLAN_TCL  = $(FLOW_DIR)/floorplan.tcl
 export FOOTPRINT_TCL       = $(FLOW_DIR)/pins.tcl
