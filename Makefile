@@ -68,7 +68,7 @@ $(STAMPS)/route.sha: $(STAMPS)/grt.sha FORCE
 	$(call stamp,$<,$(NUM_CORES))
 
 $(STAMPS)/final.sha: $(STAMPS)/route.sha FORCE
-	$(call stamp,$< flow/final_pre.tcl flow/picture.tcl,$(NUM_CORES))
+	$(call stamp,$< flow/final_pre.tcl flow/picture.tcl scripts/check_load_bypass.tcl,$(NUM_CORES))
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -162,6 +162,8 @@ final: $(FINAL_GDS)
 
 $(FINAL_GDS): $(STAMPS)/final.sha | $(ROUTE_REPORT)
 	$(ORFS) do-finish
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_load_bypass.tcl RUN_LOG_NAME_STEM=6_2_load_bypass \
+	  CHECK_ODB=6_final.odb
 	$(ORFS) do-gds
 	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(RESULTS)/6_final.def PICTURE_PNG=$(CURDIR)/$(BUILD)/route/vrf_lane.png \
 	  PICTURE_RESOLUTION=0.25 QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl
@@ -179,6 +181,8 @@ ci-flow: $(PLACE_DEF)
 	  CHECK_ODB=3_place.odb CHECK_SDC=$(CURDIR)/constraints/vrf_lane.func.sdc
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_layout.tcl RUN_LOG_NAME_STEM=3_7_check_shift \
 	  CHECK_ODB=3_place.odb CHECK_SDC=$(CURDIR)/constraints/vrf_lane.shift.sdc
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_load_bypass.tcl RUN_LOG_NAME_STEM=3_9_load_bypass \
+	  CHECK_ODB=3_place.odb
 	signoff run signoff/vrf_lane.toml --early $(PLACE_DEF) --out $(CI_SIGNOFF)
 	CHECK_DEF=$(PLACE_DEF) openroad -no_splash -exit scripts/check_floorplan.tcl
 
