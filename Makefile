@@ -33,7 +33,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
 .PHONY: all synth floorplan place cts grt route final ci-flow early check paths picture scan clean FORCE \
-        bench unit xcheck model ci
+        bench unit xcheck model ci clock-check signoff
 all: place
 
 # ----------------------------------------------------------------------------
@@ -209,7 +209,27 @@ scan: $(FINAL_GDS)
 	NETLIST=$(RESULTS)/6_final.v CHAINS=$(RESULTS)/scan_chains.txt PLATFORM_DIR=$(PLATFORM_DIR) \
 	  OUT=$(BUILD)/scan_shift scripts/scan_shift.sh
 
+# SRAM clock lead and port register skew of the routed design, by corner
+clock-check: $(FINAL_GDS)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_clock.tcl RUN_LOG_NAME_STEM=6_9_clock_slow \
+	  CHECK_ODB=$(CURDIR)/$(RESULTS)/6_final.odb CHECK_SPEF=$(CURDIR)/$(RESULTS)/6_final.spef CHECK_CORNER=SS
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_clock.tcl RUN_LOG_NAME_STEM=6_9_clock_fast \
+	  LIB_FILES='$$(BC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
+	  CHECK_ODB=$(CURDIR)/$(RESULTS)/6_final.odb CHECK_SPEF=$(CURDIR)/$(RESULTS)/6_final.spef CHECK_CORNER=FF
+
 include tools/eqcheck.mk
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# The layout checks of utilization, keep-out, pins, macros, chains and SLVT
+# share run on the clock tree stage, which stops the build when one fails.
+# The sign-off command then judges the routed design whole.
+SIGNOFF_OUT ?= build/signoff
+
+signoff: xcheck scan clock-check
+	signoff run signoff/vrf_lane.toml --out $(SIGNOFF_OUT)
 
 # ----------------------------------------------------------------------------
 # Testbench, unit tests and protocol models
