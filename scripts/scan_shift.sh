@@ -36,11 +36,21 @@ if [ "$listed" -ne "$scan_flops" ]; then
 fi
 lengths=$(awk '{ count[$1]++ } END { for (chain in count) printf "+length%d=%d ", chain, count[chain] }' "$chains")
 
+# The bench takes as many chains as the netlist has scan inputs, and each of
+# them must be on the list.
+ports=$(sed -nE 's/^ *input \[([0-9]+):0\] scan_in;/\1/p' "$netlist")
+ports=$((ports + 1))
+listed_chains=$(awk '{ print $1 }' "$chains" | sort -un | wc -l)
+if [ "$listed_chains" -ne "$ports" ]; then
+  echo "FAIL $listed_chains chains on the chain list, $ports scan inputs in the netlist"
+  exit 1
+fi
+
 verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -j 8 \
-  --top-module scan_shift_tb -Mdir "$out/obj" -o scan_shift_tb \
+  --top-module scan_shift_tb -GCHAINS="$ports" -Mdir "$out/obj" -o scan_shift_tb \
   "$out/cells.v" sim/fakeram7_128x64.sv sim/ICGx1_ASAP7_75t_R.sv "$netlist" scripts/scan_shift_tb.sv \
   > "$out/build.log" 2>&1 || { tail -20 "$out/build.log"; exit 1; }
 
 # shellcheck disable=SC2086
 "$out/obj/scan_shift_tb" $lengths | tee "$out/run.log"
-grep -qE '^[0-9]+ passed, 0 failed$' "$out/run.log"
+grep -qE "^$ports passed, 0 failed\$" "$out/run.log"

@@ -3,9 +3,10 @@
 // Shift of a random pattern through every scan chain
 // ----------------------------------------------------------------------------
 
-module scan_shift_tb;
+module scan_shift_tb #(
+  parameter int CHAINS = 21
+);
 
-  localparam int CHAINS = 20;
   localparam int CYCLES = 1024;
 
   logic              core_clk   = 1'b0;
