@@ -16,7 +16,10 @@ errors and mode changes, and in budgets. Each finding below gives its failing
 case, its severity, the fix that the specification carries, and the bench run
 or flow run that covers it. Bench runs are named as the sign-off names them
 (``test=NAME``), and flow runs by their record in ``runs/``. A row whose cover
-has not run yet says so.
+has not run yet says so. Findings R12 to R16 came from a second review of the
+plan, which worked cases by reading alone, after the RTL was frozen. Each of
+them holds for the plan as written, and the last column says whether the
+design already handled it or was changed.
 
 .. list-table::
    :header-rows: 1
@@ -139,3 +142,77 @@ has not run yet says so.
        reaches its port register with more than 440 ps of slack on the
        typical view (run 009), which covers the 112 ps of a 330 ps access
        (estimate).
+   * - R12
+     - high
+     - An FMA command that squares a register (a = v1, b = v1, c = v0) gives
+       b an offset of one for being congruent to a, which puts b and c in one
+       slot. They request one bank in every cycle, so the group stalls for
+       ever, and a start test that compared the command's own slots would
+       never dispatch it.
+     - Already handled. Each operand takes the smallest offset (0, 1 or 2)
+       at which its slot differs from those of the earlier operands, so c
+       takes an offset of one and v0 reads one cycle late. The streams of
+       the dispatched command are never compared with each other, and a
+       write slot that equals one of its read slots is resolved by the
+       grant.
+     - Bench ``test=square`` (v1 * v1 + v0 and its shifted and three-way
+       congruent forms at full rate, and a command whose write slot equals
+       one of its read slots).
+   * - R13
+     - high
+     - A stalled stream moves back one slot a cycle, as the rotations of a
+       waiting command do. A masked FMA command on v11 without credits holds
+       the slot of the MASK command behind it, which never dispatches, so
+       the FMA pipe never gets its mask and the lane hangs. A STORE held by
+       ``st_ready`` blocks unrelated commands for as long as it stalls.
+     - Fixed in 75e5c47. A command held by the slot test only because of
+       streams that did not advance is dispatched without the test after 15
+       such cycles, and the grant resolves the shared slot. Waits for
+       advancing streams are not counted, so full rate on a nearly full slot
+       map is kept. The interface description states that a pipe that waits
+       for the mask must be given the MASK command first.
+     - Bench ``test=slot_wait`` (a masked FMA command with its MASK command
+       behind it, and an ALU command in the slot of a stalled store) and
+       ``test=conflict`` (no stall on a nearly full slot map).
+   * - R14
+     - medium
+     - If a command is dispatched only in the cycle after its pipe's last
+       read grant, every command boundary loses a read cycle, a 64-element
+       command holds its ports for 65 cycles and the lane averages at most
+       13.8 accesses per cycle, below the goal of 14. A new write stream
+       refused the slot that its predecessor on the same port still holds
+       loses the same.
+     - Already handled. The pipe's read ports count as free in the cycle in
+       which its read group takes its last element, so the next group
+       requests in the following cycle, and the other context of the
+       command's own write port is left out of its write slot test.
+     - Bench ``test=workload`` (``accesses_per_cycle`` 14.000 over a window
+       that spans command boundaries) and ``test=back_to_back`` (no gap
+       cycle between commands on every read port and write port).
+   * - R15
+     - medium
+     - In the base revision a load follower's element is released only after
+       its group of four is written, so the load's bypass select can never be
+       set. Synthesis that sees this removes the load input of the bypass at
+       ten ports (about 640 gates), and ECO A must then add it back, far over
+       its 250-cell limit.
+     - Already handled. The select is a register of the scheduler, and
+       synthesis keeps every register, so the AND-OR gates behind it stay. A
+       check of the placed and final databases now requires the select flop
+       of every read port and every bit of the load word to reach all 64
+       bits of each port register.
+     - Load bypass check in CI on the placed database and in the flow on the
+       final database (run 012), which fails on a netlist whose bypass leaves
+       out the load port.
+   * - R16
+     - medium
+     - A second request to a node that still holds an earlier one arrives one
+       ring cycle later. Whether it is dropped, stalls the ring or goes round
+       again is not said, and a ring master that waits for a dropped
+       request's response waits for ever.
+     - Already handled. The interface description (ring packets) states that
+       such a request leaves the node unchanged one ring cycle after it
+       arrived, so it comes back to the master, which sends it again.
+     - Bench ``test=ring`` (two requests to one node in consecutive ring
+       cycles, the second leaving unchanged, both answered after the master
+       sends it again).

@@ -133,7 +133,9 @@ following hold.
   the read slots, because it ends before the new read streams start. The
   other context of its own write port is left out of the test of the write
   slot alone, because it ends before the new write stream starts, while the
-  new read streams overlap it in time.
+  new read streams overlap it in time. The command's own streams are not
+  tested against each other, so a predicted write slot that equals one of
+  its own read slots does not hold it, and the grant resolves the two.
 
 The slot map holds, for each of the 16 slots, whether it is taken by a read
 stream of a valid read group, by an FMA or ALU write context (active or
