@@ -33,7 +33,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
 .PHONY: all synth floorplan place cts grt route final ci-flow early check paths picture scan clean FORCE \
-        bench unit xcheck model ci clock-check signoff
+        bench unit xcheck model ci clock-check signoff views
 all: place
 
 # ----------------------------------------------------------------------------
@@ -216,6 +216,28 @@ clock-check: $(FINAL_GDS)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_clock.tcl RUN_LOG_NAME_STEM=6_9_clock_fast \
 	  LIB_FILES='$$(BC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
 	  CHECK_ODB=$(CURDIR)/$(RESULTS)/6_final.odb CHECK_SPEF=$(CURDIR)/$(RESULTS)/6_final.spef CHECK_CORNER=FF
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# GDS, LEF, Liberty at SS and FF, netlist, SPEF and the constraints of both
+# modes. Each Liberty view is written in a session of its own, so that it
+# holds the delays of its corner alone.
+VIEWS := $(BUILD)/views
+
+views: $(VIEWS)/vrf_lane_FF.lib
+
+$(VIEWS)/vrf_lane_FF.lib: $(FINAL_GDS)
+	@mkdir -p $(VIEWS)/sdc
+	sed '/^set_driving_cell/d' constraints/vrf_lane.sdc > $(VIEWS)/sdc/vrf_lane.sdc
+	cp constraints/vrf_lane.func.sdc constraints/vrf_lane.shift.sdc $(VIEWS)/sdc/
+	cp constraints/vrf_lane.sdc constraints/vrf_lane.func.sdc constraints/vrf_lane.shift.sdc $(VIEWS)/
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_slow VIEW_CORNER=SS \
+	  VIEW_SDC=$(CURDIR)/$(VIEWS)/sdc/vrf_lane.func.sdc VIEW_DIR=$(CURDIR)/$(VIEWS)
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_fast VIEW_CORNER=FF \
+	  LIB_FILES='$$(BC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
+	  VIEW_SDC=$(CURDIR)/$(VIEWS)/sdc/vrf_lane.func.sdc VIEW_DIR=$(CURDIR)/$(VIEWS)
 
 include tools/eqcheck.mk
 
