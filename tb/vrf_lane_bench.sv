@@ -25,6 +25,10 @@ package vrf_lane_bench_pkg;
   localparam int WRITE_TO_READER    = 3;
   localparam int LOAD_TO_FOLLOWER   = 5;
 
+  // pipeline of the lane and the limit of the slot test
+  localparam int COMMAND_TO_OPERAND = 5;
+  localparam int SLOT_WAIT_LIMIT    = 15;
+
   // ==========================================================================
   // Transactions
   // ==========================================================================
@@ -88,6 +92,10 @@ package vrf_lane_bench_pkg;
     int          taken_cycle;
     bit          error;
     logic [31:0] data;
+    int          sends;
+    int          first_sent;
+    int          passes;
+    int          first_passed;
   } ring_result_t;
 
   // ==========================================================================
@@ -194,6 +202,8 @@ package vrf_lane_bench_pkg;
     int            load_element;
     int            load_percent;
     bit            load_holding;
+    bit            masked_fma0;
+    bit            mask_owed;
 
     // read ports
     int            first_valid  [READ_PORTS];
@@ -209,11 +219,15 @@ package vrf_lane_bench_pkg;
     int            shown_first  [int];
     int            write_first  [int];
     int            write_last   [int];
+    int            port_first   [int];
+    int            port_last    [int];
+    int            refused      [int][$];
     int            cumulative   [$];
     int            total_transfers;
     int            all_ports_first;
     int            all_ports_last;
     int            last_progress;
+    int            boundary_gap;
 
     // latency checks
     bit            request_armed;
@@ -405,6 +419,15 @@ package vrf_lane_bench_pkg;
         pipe_queue[command.pipe].push_back(id);
       else if (command.pipe == PIPE_LOAD)
         load_queue.push_back(id);
+
+      // a masked FMA0 command is followed by its mask command
+      if (masked_fma0 && command.pipe == PIPE_FMA0) begin
+        if (mask_owed)
+          fail($sformatf("masked FMA0 command %0d issued before the mask command of the previous one", id));
+        mask_owed = 1;
+      end else if (command.pipe == PIPE_MASK)
+        mask_owed = 0;
+
       if (was_quiet && command.pipe < PIPE_LOAD) begin
         request_armed  = 1;
         request_port   = read_port(command.pipe, 0);
@@ -416,8 +439,15 @@ package vrf_lane_bench_pkg;
     // Pipes that consume operands
     // -------------------------------------------------------------------------
 
-    // An arithmetic pipe takes the operands of one element together.
+    // An arithmetic pipe takes the operands of one element together. A
+    // masked FMA0 takes them only with an element of the mask, which the mask
+    // pipe then takes in the same cycle.
     function void pipes_step(inout int transfers);
+      bit masked;
+      bit fma0_took;
+
+      masked    = masked_fma0 && pipe_queue[PIPE_FMA0].size() > 0;
+      fma0_took = 0;
       for (int pipe = 0; pipe < PIPE_LOAD; pipe++) begin
         vrf_command command;
         bit         allow;
@@ -427,6 +457,10 @@ package vrf_lane_bench_pkg;
           if (read_port(pipe, s) >= 0)
             vif.rd_ready[read_port(pipe, s)] = 0;
         allow = cycle >= pause_until[pipe] && noise_chance(pipe_ready[pipe]);
+        if (masked && pipe == PIPE_FMA0)
+          allow = allow && vif.rd_valid[R_MASK];
+        if (masked && pipe == PIPE_MASK)
+          allow = allow && fma0_took;
 
         if (pipe_queue[pipe].size() == 0) begin
           for (int s = 0; s < 3; s++)
@@ -462,8 +496,10 @@ package vrf_lane_bench_pkg;
               others_valid = 0;
           vif.rd_ready[read_port(pipe, s)] = allow && others_valid;
         end
-        if (allow && all_valid)
+        if (allow && all_valid) begin
           take_element(pipe, command, transfers);
+          fma0_took = pipe == PIPE_FMA0;
+        end
       end
     endfunction
 
@@ -495,6 +531,9 @@ package vrf_lane_bench_pkg;
         last_present[port] = first_valid[port];
         last_taken[port]   = cycle;
         last_id[port]      = info.id;
+        if (element == 0)
+          port_first[command.id * READ_PORTS + port] = first_valid[port];
+        port_last[command.id * READ_PORTS + port] = cycle;
         transfers++;
       end
 
@@ -590,6 +629,8 @@ package vrf_lane_bench_pkg;
         vif.wr_data[w]  = results[w][0].data;
         if (vif.wr_ready[w])
           deliver(w, transfers);
+        else
+          refused[w].push_back(cycle);
       end
     endfunction
 
@@ -612,8 +653,10 @@ package vrf_lane_bench_pkg;
       load_holding         = 1;
       vif.wr_valid[W_LOAD] = 1;
       vif.wr_data[W_LOAD]  = load_word(id, load_element);
-      if (!vif.wr_ready[W_LOAD])
+      if (!vif.wr_ready[W_LOAD]) begin
+        refused[W_LOAD].push_back(cycle);
         return;
+      end
       load_holding = 0;
       deliver(W_LOAD, transfers);
       load_element++;
@@ -679,6 +722,7 @@ package vrf_lane_bench_pkg;
       load_queue.delete();
       load_element  = 0;
       load_holding  = 0;
+      mask_owed     = 0;
       vif.wr_valid  = '0;
       request_armed = 0;
       chain_reader  = -1;
@@ -764,6 +808,9 @@ package vrf_lane_bench_pkg;
             fail("request to this node passed on while the node held none");
           // it comes back after a trip round the ring
           if (ring_last_ours) begin
+            if (ring_results[ring_last_request.tag].passes == 0)
+              ring_results[ring_last_request.tag].first_passed = ring_cycle;
+            ring_results[ring_last_request.tag].passes++;
             ring_last_request.not_before = ring_cycle + 4;
             ring_tx.push_front(ring_last_request);
           end
@@ -808,6 +855,9 @@ package vrf_lane_bench_pkg;
           request.exact_at_send      = model.predict(request.addr, request.quiet_at_send, request.value_at_send);
           if (request.write)
             model.write_sent(request.addr, request.quiet_at_send);
+          if (ring_results[request.tag].sends == 0)
+            ring_results[request.tag].first_sent = ring_cycle;
+          ring_results[request.tag].sends++;
           ring_last_ours    = 1;
           ring_last_request = request;
         end
@@ -972,6 +1022,15 @@ package vrf_lane_bench_pkg;
 
     function void issue_alu(int a, int b, bit [1:0] read_en, int dst, bit write_en, int count);
       issue(PIPE_ALU, a, b, random_range(0, 31), {1'(random32()), read_en | 2'b01}, dst, write_en, count);
+    endfunction
+
+    // A masked FMA0 command and the mask command whose elements it takes its
+    // operands with. The mask command must come before the next FMA0 command,
+    // because that one waits at the head of the queue for the FMA0 ports.
+    function void issue_masked_fma(int a, int dst, int count, int mask, int mask_not_before = 0);
+      issue(PIPE_FMA0, a, random_range(0, 31), random_range(0, 31), 3'b001, dst, 1, count);
+      issue(PIPE_MASK, mask, random_range(0, 31), random_range(0, 31), {2'(random32()), 1'b1},
+            random_range(0, 31), 1'(random32()), count, mask_not_before);
     endfunction
 
     // A command that reads target on the given read port alone. Operand a
@@ -1447,6 +1506,196 @@ package vrf_lane_bench_pkg;
                            write_last[first + 1] - write_first[first + 1] + 1));
         end
       finish_counters(1, 0);
+
+      // one register on several operands, and stalled streams in the slot
+      // of a waiting command
+      test_square();
+      test_slot_wait();
+    endtask
+
+    // -------------------------------------------------------------------------
+    // Operands on one register, alone on the lane
+    // -------------------------------------------------------------------------
+
+    // Each operand reads d cycles late, with d the smallest offset that gives
+    // it a slot of its own, so every operand of element i is shown by cycle
+    // accept + 5 + d_max + i and all are taken together. The write-back of
+    // element i follows its take after L cycles. A write stream whose slot
+    // meets an operand slot of its own command loses the bank to the older
+    // read group and moves back one slot, once for each such slot that it
+    // meets, and each lost cycle delays the write-backs by one through the
+    // two-entry buffer.
+    task automatic square(int pipe, int a, int b, int c, bit [2:0] read_en, int dst);
+      vrf_command command;
+      int         id;
+      int         accept;
+      int         d;
+      int         src [3];
+      int         offset [3];
+      int         slots [$];
+      int         write_slot;
+      int         stalls;
+      int         bound;
+
+      @(core_done);
+
+      wait_quiet();
+      set_traffic(100, 100, 0, 0);
+      id = model.next_id();
+      if (pipe == PIPE_ALU)
+        issue_alu(a, b, read_en[1:0], dst, 1, ELEMENTS);
+      else
+        issue_fma(pipe, a, b, c, read_en, dst, 1, ELEMENTS);
+      wait_quiet();
+
+      // slots relative to the bank of operand a in the first group cycle
+      command = model.get(id);
+      accept  = command.accept_cycle;
+      src     = '{a, b, c};
+      d       = max_offset(pipe, src, command.read_en);
+      for (int s = 0; s < 3; s++) begin
+        offset[s] = operand_offset(pipe, src, command.read_en, s);
+        if (command.reads[s])
+          slots.push_back((src[s] - offset[s]) & 15);
+      end
+      write_slot = (dst - d - pipe_latency(pipe) - 4) & 15;
+      stalls     = 0;
+      while (((write_slot - stalls) & 15) inside {slots})
+        stalls++;
+      bound = accept + COMMAND_TO_OPERAND + d + ELEMENTS - 1 + pipe_latency(pipe) + stalls;
+
+      $display("square: pipe %0d v%0d v%0d v%0d (read %b, offsets %0d %0d %0d) to v%0d, %0d own slots in the way",
+               pipe, a, b, c, command.read_en, offset[0], offset[1], offset[2], dst, stalls);
+      $display("square: operand a after %0d cycles, 64 elements taken in %0d cycles, last write-back %0d cycles after the command, bound %0d",
+               shown_first[id] - accept, take_last[id] - take_first[id] + 1, write_last[id] - accept, bound - accept);
+      if (shown_first[id] > accept + COMMAND_TO_OPERAND)
+        fail($sformatf("command %0d showed operand a %0d cycles after it was accepted", id, shown_first[id] - accept));
+      if (take_first[id] > accept + COMMAND_TO_OPERAND + d || take_last[id] - take_first[id] != ELEMENTS - 1)
+        fail($sformatf("command %0d took its operands in cycles %0d to %0d after it was accepted, due %0d to %0d",
+                       id, take_first[id] - accept, take_last[id] - accept, COMMAND_TO_OPERAND + d,
+                       COMMAND_TO_OPERAND + d + ELEMENTS - 1));
+      if (write_last[id] > bound)
+        fail($sformatf("command %0d wrote its last element %0d cycles after it was accepted, bound %0d",
+                       id, write_last[id] - accept, bound - accept));
+    endtask
+
+    task automatic test_square();
+      @(core_done);
+
+      load_registers(0, 15);
+
+      // write slots clear of the operands
+      square(PIPE_FMA0, 1, 1, 0, 3'b111, 20);
+      square(PIPE_FMA0, 5, 5, 4, 3'b111, 21);
+      square(PIPE_FMA0, 3, 3, 3, 3'b111, 22);
+      square(PIPE_FMA1, 1, 1, 0, 3'b111, 23);
+      square(PIPE_FMA1, 3, 3, 3, 3'b111, 24);
+      square(PIPE_ALU, 9, 9, 0, 3'b011, 25);
+
+      // write slot on an operand slot of the same command
+      square(PIPE_FMA0, 1, 1, 0, 3'b111, 26);
+      square(PIPE_FMA0, 3, 3, 3, 3'b111, 27);
+      square(PIPE_FMA1, 5, 5, 4, 3'b111, 28);
+      square(PIPE_ALU, 6, 7, 0, 3'b011, 29);
+      square(PIPE_FMA1, 5, 5, 4, 3'b111, 30);
+      check_registers(20, 30);
+    endtask
+
+    // -------------------------------------------------------------------------
+    // A stalled stream in the slot of a waiting command
+    // -------------------------------------------------------------------------
+
+    // A read group without credits keeps its next element n and moves back a
+    // slot each cycle, as the rotations of a waiting command do, so a command
+    // that wants register r + n + 1 finds its slot taken in every cycle. It is
+    // held only by that stalled stream from the cycle after its acceptance,
+    // dispatched in the cycle after SLOT_WAIT_LIMIT such cycles, and shows its
+    // first operand 4 cycles after that.
+    function int check_slot_wait(int id, string what);
+      int accept;
+      int shown;
+      accept = model.get(id).accept_cycle;
+      shown  = shown_first.exists(id) ? shown_first[id] : -1;
+      $display("slot wait: %s accepted in cycle %0d, first operand %0d cycles later, due %0d", what, accept,
+               shown - accept, COMMAND_TO_OPERAND + SLOT_WAIT_LIMIT);
+      if (shown < 0 || shown > accept + COMMAND_TO_OPERAND + SLOT_WAIT_LIMIT)
+        fail($sformatf("%s showed its first operand %0d cycles after it was accepted, due %0d", what,
+                       shown - accept, COMMAND_TO_OPERAND + SLOT_WAIT_LIMIT));
+      else if (shown == accept + COMMAND_TO_OPERAND)
+        fail($sformatf("%s was not held by the slot test", what));
+      else if (shown < accept + COMMAND_TO_OPERAND + SLOT_WAIT_LIMIT)
+        fail($sformatf("%s was dispatched after %0d cycles held by the slot test", what,
+                       shown - accept - COMMAND_TO_OPERAND));
+      return shown - accept;
+    endfunction
+
+    // A store whose consumer stops after 3 elements is granted SKEW_DEPTH + 1
+    // more and stalls, and an ALU command then wants its slot.
+    task automatic slot_wait_store(output int cycles);
+      int store;
+      int alu;
+      int resume;
+      int held_at;
+
+      @(core_done);
+
+      wait_quiet();
+      set_traffic(100, 100, 0, 0);
+      store = model.next_id();
+      issue_store(2, ELEMENTS);
+      pause(PIPE_STORE, store, 3, 400);
+      while (!take_first.exists(store))
+        @(core_done);
+      wait_cycles(12);
+      resume  = pause_until[PIPE_STORE];
+      held_at = 3 + SKEW_DEPTH + 1;
+      alu     = model.next_id();
+      issue_alu((2 + held_at + 1) % 16, 0, 2'b01, 20, 1, ELEMENTS);
+      wait_quiet();
+      cycles = check_slot_wait(alu, $sformatf("ALU command on v%0d behind a store on v2 held at element %0d",
+                                              (2 + held_at + 1) % 16, held_at));
+      if (!shown_first.exists(alu) || shown_first[alu] >= resume)
+        fail("the ALU command did not start while the store consumer held st_ready low");
+    endtask
+
+    // A masked FMA0 command runs out of credits before its mask command is
+    // given, so the mask command wants the slot of the stalled FMA0 operand.
+    // The second pair follows the issue order that the interface asks for.
+    task automatic slot_wait_mask(output int cycles);
+      int fma;
+      int fma_register;
+      int mask_register;
+
+      @(core_done);
+
+      wait_quiet();
+      set_traffic(100, 100, 0, 0);
+      masked_fma0   = 1;
+      fma_register  = 11;
+      mask_register = (fma_register + SKEW_DEPTH + 2) % 16;
+      fma           = model.next_id();
+      issue_masked_fma(fma_register, 21, ELEMENTS, mask_register, cycle + 16);
+      issue_masked_fma(fma_register, 22, ELEMENTS, mask_register);
+      wait_quiet();
+      masked_fma0 = 0;
+      cycles = check_slot_wait(fma + 1, $sformatf("mask command on v%0d behind a masked FMA0 on v%0d held at element %0d",
+                                                  mask_register, fma_register, SKEW_DEPTH + 1));
+      for (int id = fma; id < fma + 4; id++)
+        if (model.get(id).complete_cycle < 0)
+          fail($sformatf("command %0d did not complete", id));
+    endtask
+
+    task automatic test_slot_wait();
+      int store_cycles;
+      int mask_cycles;
+
+      @(core_done);
+
+      load_registers(0, 15);
+      slot_wait_store(store_cycles);
+      slot_wait_mask(mask_cycles);
+      $display("FIGURE slot_wait_to_operand_cycles %0d", store_cycles > mask_cycles ? store_cycles : mask_cycles);
+      check_registers(20, 22);
     endtask
 
     // -------------------------------------------------------------------------
@@ -1457,10 +1706,18 @@ package vrf_lane_bench_pkg;
       int first;
       int span;
       int pair;
+      int port;
+      int gap;
+      int read_gap;
+      int write_gap;
+      int skip;
+      int start;
+      int late;
 
       @(core_done);
 
       wait_quiet();
+      set_traffic(100, 100, 0, 0);
       first = model.next_id();
       for (int n = 0; n < 4; n++) begin
         pair = (n % 2) * 16;
@@ -1481,9 +1738,48 @@ package vrf_lane_bench_pkg;
         fail($sformatf("seq_busy[%0d] low while a command for that pipe waits", pipe));
       wait_quiet();
 
-      // Every command boundary is seamless. The first load may lose a cycle
-      // at its start, because its data fill the input buffer before the
-      // stream begins.
+      // Every command boundary is seamless on each read port, where element 0
+      // of the next command is shown in the cycle after the last element of
+      // the one before is taken.
+      read_gap = 0;
+      for (int n = 0; n < 3; n++)
+        for (int s = 0; s < 3; s++) begin
+          port = read_port(pipe, s);
+          if (port < 0 || !model.get(first + n).reads[s])
+            continue;
+          gap = port_first[(first + n + 1) * READ_PORTS + port] - port_last[(first + n) * READ_PORTS + port] - 1;
+          if (gap > read_gap)
+            read_gap = gap;
+          if (gap != 0)
+            fail($sformatf("R%0d showed element 0 of command %0d %0d cycles after the last element of command %0d",
+                           port, first + n + 1, gap + 1, first + n));
+        end
+
+      // A write port keeps its ready high through the four commands, because
+      // a bank write that slips at a boundary leaves two elements in the
+      // two-entry buffer and ready falls. The first load may lose a cycle at
+      // its start, because its data fill the input buffer before the stream
+      // begins. That is cycle 2 after the command, in which the stream makes
+      // its first bank write.
+      write_gap = 0;
+      late      = 0;
+      if (write_port(pipe) >= 0) begin
+        skip      = pipe == PIPE_LOAD ? 1 : 0;
+        write_gap = write_last[first + 3] - write_first[first + skip] + 1 - (4 - skip) * ELEMENTS;
+        start     = pipe == PIPE_LOAD ? model.get(first).accept_cycle + 2 : write_first[first] - 1;
+        foreach (refused[write_port(pipe)][k])
+          if (refused[write_port(pipe)][k] > start && refused[write_port(pipe)][k] <= write_last[first + 3])
+            late++;
+        if (late > 0)
+          fail($sformatf("W%0d refused %0d elements between the four commands", write_port(pipe), late));
+      end
+      $display("back-to-back: pipe %0d, largest gap at a command boundary %0d cycles on the read ports, %0d cycles lost on the write port, %0d elements refused",
+               pipe, read_gap, write_gap, late);
+      if (read_gap > boundary_gap)
+        boundary_gap = read_gap;
+      if (write_gap > boundary_gap)
+        boundary_gap = write_gap;
+
       if (pipe == PIPE_LOAD) begin
         span = write_last[first + 3] - write_first[first + 1];
         for (int n = 0; n < 3; n++)
@@ -1516,6 +1812,7 @@ package vrf_lane_bench_pkg;
       back_to_back(PIPE_MASK, 12, 0, 0, 0);
       back_to_back(PIPE_STORE, 13, 0, 0, 0);
       back_to_back(PIPE_LOAD, 0, 0, 0, 14);
+      $display("FIGURE boundary_gap_cycles %0d", boundary_gap);
 
       // a waiting command shows in STATUS
       wait_quiet();
@@ -2204,6 +2501,34 @@ package vrf_lane_bench_pkg;
       if (ring_bounces == 0)
         fail("no request passed by a busy node");
 
+      // A CONTROL write and a counter read in consecutive ring cycles. The
+      // node holds the write, so the read leaves unchanged one ring cycle
+      // after it arrived, and it is answered when it is sent again.
+      csr_write(CSR_CONFLICT_STALLS, 32'h0000_0abc);
+      wait_quiet();
+      wait_ring();
+      ring_insist = 1;
+      tags[0]     = ring_send(1, CSR_CONTROL, 32'h1);
+      tags[1]     = ring_send(0, CSR_CONFLICT_STALLS, 0);
+      ring_wait(tags[0], result);
+      if (result.error || result.taken_cycle != result.first_sent + 1 || result.passes != 0)
+        fail($sformatf("CONTROL write sent in ring cycle %0d taken in %0d after %0d passes, error %0d",
+                       result.first_sent, result.taken_cycle, result.passes, result.error));
+      ring_wait(tags[1], result);
+      ring_insist = 0;
+      $display("ring: second request sent in ring cycle %0d after the first in %0d, passed in %0d, sent %0d times, taken in %0d",
+               result.first_sent, ring_results[tags[0]].first_sent, result.first_passed, result.sends, result.taken_cycle);
+      if (result.first_sent != ring_results[tags[0]].first_sent + 1)
+        fail("the two requests were not sent in consecutive ring cycles");
+      if (result.passes == 0 || result.first_passed != result.first_sent + 1)
+        fail("the second request did not leave unchanged one ring cycle after it arrived");
+      if (result.error || result.data !== 32'h0000_0abc)
+        fail($sformatf("counter read behind the CONTROL write answered %h, error %0d", result.data, result.error));
+      csr_read(CSR_CONTROL, value);
+      if (value !== 32'h1)
+        fail($sformatf("CONTROL reads %h after the write that held the node", value));
+      csr_write(CSR_CONTROL, 32'h0);
+
       // responses wait for a free slot on a busy ring
       ring_traffic = 92;
       for (int n = 0; n < 6; n++)
@@ -2318,10 +2643,13 @@ package vrf_lane_bench_pkg;
       seq_holding         = 0;
       load_element        = 0;
       load_holding        = 0;
+      masked_fma0         = 0;
+      mask_owed           = 0;
       total_transfers     = 0;
       all_ports_first     = -1;
       all_ports_last      = -1;
       last_progress       = 0;
+      boundary_gap        = 0;
       request_armed       = 0;
       request_latency_max = 0;
       request_checks      = 0;
@@ -2364,6 +2692,8 @@ package vrf_lane_bench_pkg;
         gaps[w]       = {};
         hold_until[w] = 0;
       end
+      for (int w = 0; w < WRITE_PORTS; w++)
+        refused[w] = {};
       set_traffic(100, 100, 0, 0);
 
       vif.core_rst_n      = 0;
@@ -2401,6 +2731,8 @@ package vrf_lane_bench_pkg;
         "reset_ring":   test_reset_ring();
         "crossing":     test_crossing();
         "ring":         test_ring();
+        "square":       test_square();
+        "slot_wait":    test_slot_wait();
         default:        fail($sformatf("unknown test %s", test_name));
       endcase
 
