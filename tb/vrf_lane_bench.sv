@@ -1565,7 +1565,8 @@ package vrf_lane_bench_pkg;
       bound = accept + COMMAND_TO_OPERAND + d + ELEMENTS - 1 + pipe_latency(pipe) + stalls;
 
       $display("square: pipe %0d v%0d v%0d v%0d (read %b, offsets %0d %0d %0d) to v%0d, %0d own slots in the way",
-               pipe, a, b, c, command.read_en, offset[0], offset[1], offset[2], dst, stalls);
+               pipe, a, b, c, {command.reads[2], command.reads[1], command.reads[0]}, offset[0], offset[1], offset[2],
+               dst, stalls);
       $display("square: operand a after %0d cycles, 64 elements taken in %0d cycles, last write-back %0d cycles after the command, bound %0d",
                shown_first[id] - accept, take_last[id] - take_first[id] + 1, write_last[id] - accept, bound - accept);
       if (shown_first[id] > accept + COMMAND_TO_OPERAND)
