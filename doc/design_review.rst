@@ -155,9 +155,10 @@ design already handled it or was changed.
        the dispatched command are never compared with each other, and a
        write slot that equals one of its read slots is resolved by the
        grant.
-     - Bench ``test=square`` (v1 * v1 + v0 and its shifted and three-way
-       congruent forms at full rate, and a command whose write slot equals
-       one of its read slots).
+     - Bench ``test=conflict``, whose squaring part also runs alone as
+       ``+test=square`` (v1 * v1 + v0 and its shifted and three-way
+       congruent forms at full rate, and five commands whose write slot
+       equals one of their read slots, each within its derived bound).
    * - R13
      - high
      - A stalled stream moves back one slot a cycle, as the rotations of a
@@ -171,9 +172,12 @@ design already handled it or was changed.
        advancing streams are not counted, so full rate on a nearly full slot
        map is kept. The interface description states that a pipe that waits
        for the mask must be given the MASK command first.
-     - Bench ``test=slot_wait`` (a masked FMA command with its MASK command
-       behind it, and an ALU command in the slot of a stalled store) and
-       ``test=conflict`` (no stall on a nearly full slot map).
+     - Bench ``test=conflict``, whose slot-wait part also runs alone as
+       ``+test=slot_wait`` (a masked FMA command with its MASK command behind
+       it, and an ALU command in the slot of a stalled store, each showing
+       its first operand exactly 20 cycles after it is accepted), and the
+       nearly full slot map of ``test=conflict`` with no stall. On the RTL
+       before the fix both parts hang or miss the bound.
    * - R14
      - medium
      - If a command is dispatched only in the cycle after its pipe's last
@@ -187,8 +191,9 @@ design already handled it or was changed.
        requests in the following cycle, and the other context of the
        command's own write port is left out of its write slot test.
      - Bench ``test=workload`` (``accesses_per_cycle`` 14.000 over a window
-       that spans command boundaries) and ``test=back_to_back`` (no gap
-       cycle between commands on every read port and write port).
+       that spans command boundaries) and ``test=back_to_back``
+       (``boundary_gap_cycles`` 0 on every read port, and no refused element
+       on any write port).
    * - R15
      - medium
      - In the base revision a load follower's element is released only after

@@ -27,7 +27,9 @@ mask, store and load pipes with back-pressure, a ring driver that acts as the
 rest of the ring, latency assertions and a watchdog. The reference model
 (``model/vrf_lane_model.sv``) predicts the value of every element read in
 command order and flags any element presented before its writer delivered
-it. The twelve runs are listed below, each with what it checks.
+it. The sign-off command runs at most twelve runs of a testbench, so later
+cases join an existing run, and each of them also runs alone under its own
+name. The twelve runs are listed below, each with what it checks.
 
 =============================  ====================================================================
 Run                            Checks
@@ -35,8 +37,12 @@ Run                            Checks
 ``test=workload``              back-to-back commands on every pipe in 14 distinct slots, no stall
 ``test=random +seed=1``        random commands with back-pressure on every port, ring reads
 ``test=conflict``              congruent operands, one register on two ports, a nearly full slot
-                               map, a forced conflict and its count
-``test=back_to_back``          no gap at command boundaries on each pipe, busy bits and status
+                               map, a forced conflict and its count, squaring commands and
+                               commands whose write slot equals a read slot (``+test=square``),
+                               a masked FMA command before its MASK command and an ALU command
+                               in the slot of a stalled store (``+test=slot_wait``)
+``test=back_to_back``          no gap cycle at command boundaries on each read port, no refused
+                               element on each write port, busy bits and status
 ``test=counts +seed=2``        counts 1, 8 and 64 mixed, a load of one then a store, context reuse
 ``test=chain``                 a writer that pauses and resumes, at most 3 cycles to the reader,
                                crossbar and bypass words at one edge
@@ -45,7 +51,8 @@ Run                            Checks
 ``test=reset_core +seed=4``    core reset in mid-traffic, counters at zero, first-cycle access
 ``test=reset_ring +seed=5``    ring reset in mid-traffic, lane unaffected, first-cycle access
 ``test=crossing``              core and ring resets at each phase of a ring request
-``test=ring``                  register map, unmapped addresses, busy node, errors in core reset
+``test=ring``                  register map, unmapped addresses, two requests to one node in
+                               consecutive ring cycles, errors in core reset
 =============================  ====================================================================
 
 The figures that the runs print are listed below, from the sign-off run of
