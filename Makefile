@@ -33,7 +33,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
 .PHONY: all synth floorplan place cts grt route final ci-flow early check paths picture scan clean FORCE \
-        bench unit xcheck model ci clock-check signoff views
+        bench unit xcheck model ci clock-check signoff views eco-rtl
 all: place
 
 # ----------------------------------------------------------------------------
@@ -240,6 +240,32 @@ $(VIEWS)/vrf_lane_FF.lib: $(FINAL_GDS)
 	  VIEW_SDC=$(CURDIR)/$(VIEWS)/sdc/vrf_lane.func.sdc VIEW_DIR=$(CURDIR)/$(VIEWS)
 
 include tools/eqcheck.mk
+
+# ----------------------------------------------------------------------------
+# Stepping B: the RTL of each ECO
+# ----------------------------------------------------------------------------
+
+# ECO A and then ECO B are applied to copies of rtl/, which stays the base
+# revision's.
+ECO := $(BUILD)/eco
+
+$(STAMPS)/eco_a_rtl.sha: FORCE
+	$(call stamp,$(RTL_FILES) eco/eco_a.patch,)
+
+$(STAMPS)/eco_b_rtl.sha: $(STAMPS)/eco_a_rtl.sha FORCE
+	$(call stamp,$< eco/eco_b.patch,)
+
+eco-rtl: $(ECO)/b/rtl.done
+
+$(ECO)/a/rtl.done: $(STAMPS)/eco_a_rtl.sha
+	rm -rf $(ECO)/a/rtl && mkdir -p $(ECO)/a && cp -r rtl $(ECO)/a/
+	patch -d $(ECO)/a -p1 -s < eco/eco_a.patch
+	touch $@
+
+$(ECO)/b/rtl.done: $(STAMPS)/eco_b_rtl.sha $(ECO)/a/rtl.done
+	rm -rf $(ECO)/b/rtl && mkdir -p $(ECO)/b && cp -r $(ECO)/a/rtl $(ECO)/b/
+	patch -d $(ECO)/b -p1 -s < eco/eco_b.patch
+	touch $@
 
 # ----------------------------------------------------------------------------
 # Sign-off

@@ -131,7 +131,9 @@ They are listed below.
 =======  ===================  ======  =======  ===========================================
 Address  Name                 Access  Reset    Contents
 =======  ===================  ======  =======  ===========================================
-0x00     ``CONTROL``          rw      0        bit 0 ``COUNT_EN``, other bits read 0
+0x00     ``CONTROL``          rw      0        bit 0 ``COUNT_EN``, bit 1 ``LOAD_GROUPS`` (stepping B
+                                                 only, reads 0 in the base revision), other bits
+                                                 read 0
 0x01     ``STATUS``           ro      0        bits 5:0 pipe busy, bit 6 ``IDLE``
 0x02     ``BANK_ACCESSES``    rw      0        SRAM accesses
 0x03     ``CONFLICT_STALLS``  rw      0        requesters stalled by a bank conflict
@@ -164,6 +166,8 @@ Two streams request one bank                   the older proceeds, the other sta
 Reader of an element being written             takes the bypass in the write's grant cycle, with the same
                                                value as a bank read
 Follower of the load port (base)               waits for the whole group of four, then reads the bank
+Follower of the load port (stepping B)         takes the bypass in the load's write slot, as base while
+                                               ``LOAD_GROUPS`` is 1
 Two pipes read one register                    no order between them
 Command for a busy pipe                        waits at the head of the queue, and later commands wait
                                                behind it

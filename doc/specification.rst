@@ -448,12 +448,22 @@ of the cells.
 10 Revisions
 ============
 
-The RTL of the base revision is frozen at commit 69e5332. A later change to
-the RTL needs a reason from a sign-off report, a review finding or a failing
-test, given in its commit message. The base revision and stepping B are
-built from one RTL. Stepping B is the
+The RTL of the base revision was frozen at commit 69e5332 and changed once
+after the freeze, at commit 75e5c47, for the slot test of section 3.2. A
+later change to the RTL needs a reason from a sign-off report, a review
+finding or a failing test, given in its commit message. Stepping B is the
 routed base database with two ECOs, each a script of at most 250 added or
-moved cells, with the clock tree frozen.
+moved cells, with the clock tree frozen. Its RTL is the base RTL with the
+two patches of ``eco/`` applied in order to a copy.
+
+ECO A releases a follower of the load port for element i as for the other
+write ports (section 3.5): from the bypass when the load is the followed
+writer, its next element is i and it proceeds in the same cycle, and from
+the bank once the load has passed i. ECO B adds bit 1 of ``CONTROL``
+(``LOAD_GROUPS``, reset 0). While it is 1, a follower that follows the load
+is released by whole groups of four from the bank, as in the base revision,
+and never takes the load bypass. The bit acts on the next cycle's release
+and never on an element already granted.
 
 ==========  ============================================  ==========================================
 Revision    Load chaining                                 Write to chained reader, load port
