@@ -25,6 +25,14 @@ package vrf_lane_bench_pkg;
   localparam int WRITE_TO_READER    = 3;
   localparam int LOAD_TO_FOLLOWER   = 5;
 
+  // revision under test
+`ifdef VRF_STEPPING_B
+  localparam bit STEPPING_B = 1'b1;
+`else
+  localparam bit STEPPING_B = 1'b0;
+`endif
+  localparam logic [31:0] LOAD_GROUPS = 32'h0000_0002;
+
   // pipeline of the lane and the limit of the slot test
   localparam int COMMAND_TO_OPERAND = 5;
   localparam int SLOT_WAIT_LIMIT    = 15;
@@ -67,6 +75,11 @@ package vrf_lane_bench_pkg;
     int element;
     int cycles;
   } pause_t;
+
+  typedef struct {
+    int start;
+    int value;
+  } load_setting_t;
 
   typedef struct {
     int          tag;
@@ -243,6 +256,13 @@ package vrf_lane_bench_pkg;
     int            group_reader;
     int            group_latency_min;
     int            group_checks;
+    int            load_latency_max;
+    int            load_checks;
+    int            follower_elements [2];
+
+    // LOAD_GROUPS from each listed core cycle on, -1 where it is not known
+    load_setting_t load_settings [$];
+    int            control_writes;
 
     // =========================================================================
     // Errors and the end of a run
@@ -507,6 +527,7 @@ package vrf_lane_bench_pkg;
       logic [63:0] operand [3];
       int          element;
       int          late;
+      longint      counted;
 
       element = pipe_element[pipe];
       for (int s = 0; s < 3; s++) begin
@@ -517,12 +538,21 @@ package vrf_lane_bench_pkg;
         if (!command.reads[s])
           continue;
         port    = read_port(pipe, s);
+        counted = model.event_low[0];
         message = model.check_read(port, vif.rd_data[port], first_valid[port], cycle, info);
         if (message != "")
           fail(message);
         else if (info.id != command.id || info.element != element)
           fail($sformatf("R%0d element %0d of command %0d taken with element %0d of command %0d",
                          port, info.element, info.id, element, command.id));
+
+        // The model counts a bank read for every load follower, as in the
+        // base revision. In stepping B a follower released element by element
+        // may take the bypass instead, so that read is not certain.
+        if (STEPPING_B && model.event_low[0] > counted && info.producer_pipe == PIPE_LOAD &&
+            load_rule(info.delivered, first_valid[port]) != 1 &&
+            info.delivered + SETTLE_CYCLES >= command.accept_cycle)
+          model.event_low[0]--;
         timing_checks(port, info);
         if (trace[1])
           $display("cycle %0d R%0d command %0d element %0d first valid %0d", cycle, port, info.id,
@@ -563,9 +593,18 @@ package vrf_lane_bench_pkg;
     // Latency rules of chained reads, checked on each taken element
     function void timing_checks(int port, read_info_t info);
       int present;
+      int rule;
       present = first_valid[port];
+      rule    = load_rule(info.delivered, present);
 
-      if (info.producer >= 0 && info.producer_pipe == PIPE_LOAD) begin
+      // Stepping B with LOAD_GROUPS clear releases each element in its write
+      // slot, so nothing comes before the bypass delivers it.
+      if (info.producer >= 0 && info.producer_pipe == PIPE_LOAD && rule == 0 && info.delivered >= 0 &&
+          present < info.delivered + WRITE_TO_READER)
+        fail($sformatf("R%0d element %0d presented %0d cycles after its load element, ahead of the bypass",
+                       port, info.element, present - info.delivered));
+
+      if (info.producer >= 0 && info.producer_pipe == PIPE_LOAD && rule == 1) begin
         if (info.group_done < 0)
           fail($sformatf("R%0d element %0d presented before its load group was complete", port, info.element));
         else if (present < info.group_done + LOAD_TO_FOLLOWER)
@@ -575,7 +614,10 @@ package vrf_lane_bench_pkg;
           group_latency_min = present - info.group_done;
       end
 
-      if (info.id == group_reader && info.producer == group_writer && info.group_done >= 0) begin
+      if (info.id == group_reader && info.producer == group_writer && rule >= 0)
+        follower_elements[rule]++;
+
+      if (info.id == group_reader && info.producer == group_writer && info.group_done >= 0 && rule == 1) begin
         int bound;
         bit applies;
         bound   = info.group_done + LOAD_TO_FOLLOWER + info.element % 4;
@@ -592,12 +634,18 @@ package vrf_lane_bench_pkg;
         end
       end
 
-      // The reader waits when it took the previous element as soon as it came,
-      // or for its first element, when it was accepted long before the write.
+      if (info.id == group_reader && info.producer == group_writer && info.delivered >= 0 && rule == 0 &&
+          reader_waits(port, info)) begin
+        load_checks++;
+        if (present - info.delivered > load_latency_max)
+          load_latency_max = present - info.delivered;
+        if (present > info.delivered + WRITE_TO_READER)
+          fail($sformatf("R%0d load follower element %0d presented %0d cycles after its load element",
+                         port, info.element, present - info.delivered));
+      end
+
       if (info.id == chain_reader && info.producer == chain_writer && info.delivered >= 0 &&
-          (info.element > 0 ? last_id[port] == info.id && last_taken[port] == last_present[port] &&
-                              last_present[port] <= info.delivered + 2 :
-                              model.get(info.id).accept_cycle + 20 <= info.delivered)) begin
+          reader_waits(port, info)) begin
         chain_checks++;
         if (present - info.delivered > chain_latency_max)
           chain_latency_max = present - info.delivered;
@@ -605,6 +653,54 @@ package vrf_lane_bench_pkg;
           fail($sformatf("R%0d chained element %0d presented %0d cycles after its write-back",
                          port, info.element, present - info.delivered));
       end
+    endfunction
+
+    // The reader waits when it took the previous element as soon as it came,
+    // or for its first element, when it was accepted long before the write.
+    function bit reader_waits(int port, read_info_t info);
+      if (info.element > 0)
+        return last_id[port] == info.id && last_taken[port] == last_present[port] &&
+               last_present[port] <= info.delivered + 2;
+      return model.get(info.id).accept_cycle + 20 <= info.delivered;
+    endfunction
+
+    // -------------------------------------------------------------------------
+    // LOAD_GROUPS
+    // -------------------------------------------------------------------------
+
+    // The ring and core clocks are asynchronous, so the core cycle in which a
+    // CONTROL write lands is only known to lie between the request and its
+    // response. The setting is unknown over that span.
+    function void set_load_groups(int value);
+      load_setting_t setting;
+      setting.start = cycle;
+      setting.value = control_writes > 0 ? -1 : value;
+      if (load_settings[$].start == setting.start)
+        load_settings[$] = setting;
+      else if (load_settings[$].value != setting.value)
+        load_settings.push_back(setting);
+    endfunction
+
+    function int load_groups_now();
+      return load_settings[$].value;
+    endfunction
+
+    // Rule of a load follower's element that was delivered and shown in the
+    // given cycles, whose release lies between: 1 groups of four, 0 element
+    // by element, -1 either. The base revision always uses groups of four.
+    function int load_rule(int first, int last);
+      int value;
+      if (!STEPPING_B)
+        return 1;
+      if (first < 0)
+        return -1;
+      value = 0;
+      foreach (load_settings[k])
+        if (load_settings[k].start <= first)
+          value = load_settings[k].value;
+        else if (load_settings[k].start <= last && load_settings[k].value != value)
+          return -1;
+      return value;
     endfunction
 
     // -------------------------------------------------------------------------
@@ -727,6 +823,7 @@ package vrf_lane_bench_pkg;
       request_armed = 0;
       chain_reader  = -1;
       group_reader  = -1;
+      set_load_groups(0);
     endfunction
 
     // =========================================================================
@@ -855,6 +952,10 @@ package vrf_lane_bench_pkg;
           request.exact_at_send      = model.predict(request.addr, request.quiet_at_send, request.value_at_send);
           if (request.write)
             model.write_sent(request.addr, request.quiet_at_send);
+          if (request.write && request.addr == CSR_CONTROL) begin
+            control_writes++;
+            set_load_groups(-1);
+          end
           if (ring_results[request.tag].sends == 0)
             ring_results[request.tag].first_sent = ring_cycle;
           ring_results[request.tag].sends++;
@@ -873,6 +974,10 @@ package vrf_lane_bench_pkg;
       ring_results[request.tag].lost = 1;
       if (request.write)
         model.write_lost(request.addr, request.data);
+      if (request.write && request.addr == CSR_CONTROL) begin
+        control_writes--;
+        set_load_groups(-1);
+      end
     endfunction
 
     function void ring_response(ring_packet_t out);
@@ -899,6 +1004,7 @@ package vrf_lane_bench_pkg;
       bit    overlap;
       bit    must_error;
       bit    quiet_now;
+      logic  load_groups;
       string message;
 
       overlap    = request.core_reset_at_send || request.core_recent || core_epoch != request.epoch ||
@@ -906,6 +1012,21 @@ package vrf_lane_bench_pkg;
       must_error = request.core_reset_at_send && core_epoch == request.epoch && !vif.core_rst_n &&
                    request.core_reset_age > 3 * RING_PERIOD_NS;
       quiet_now  = model.quiet(cycle) && bench_idle() && request.quiet_at_send;
+
+      if (request.write && request.addr == CSR_CONTROL) begin
+        control_writes--;
+        if (overlap)
+          set_load_groups(request.data[1] ? -1 : 0);
+        else
+          set_load_groups(error === 1'b0 ? int'(request.data[1]) : -1);
+      end
+
+      // LOAD_GROUPS is checked here, because the model knows CONTROL bit 0 alone
+      load_groups = 1'b0;
+      if (STEPPING_B && request.addr == CSR_CONTROL && !request.write) begin
+        load_groups = data[1];
+        data[1]     = 1'b0;
+      end
 
       if (!model.mapped(request.addr)) begin
         if (error !== 1'b1)
@@ -933,6 +1054,12 @@ package vrf_lane_bench_pkg;
       if (request.write)
         model.write_done(request.addr, request.data);
       else begin
+        if (STEPPING_B && request.addr == CSR_CONTROL && control_writes == 0) begin
+          if (load_groups_now() < 0)
+            set_load_groups(int'(load_groups));
+          else if (load_groups !== 1'(load_groups_now()))
+            fail($sformatf("CONTROL bit 1 reads %0d, expected %0d", load_groups, load_groups_now()));
+        end
         message = model.check_register(request.addr, data, quiet_now);
         if (message != "")
           fail(message);
@@ -2185,7 +2312,7 @@ package vrf_lane_bench_pkg;
     endtask
 
     // -------------------------------------------------------------------------
-    // Followers of the load port, by groups of four
+    // Followers of the load port
     // -------------------------------------------------------------------------
 
     task automatic load_follow(int dst, int count, int follower_port, int follower_count, int percent);
@@ -2209,11 +2336,14 @@ package vrf_lane_bench_pkg;
     // reads the register. Its acceptance in the cycle in which the write-back
     // is accepted puts its dispatch in the cycle of that write or later, so
     // the write stream has ended and is not recorded. The reader follows the
-    // load and waits for its first group of four, which the load holds back.
+    // load, which holds back element 1. With groups of four the reader waits
+    // for the first group, and element by element it waits at element 1.
     task automatic load_follow_after_end(int phase, int delay);
       int load;
       int reader;
       int resume;
+      int checks;
+      bit groups;
 
       @(core_done);
 
@@ -2222,17 +2352,97 @@ package vrf_lane_bench_pkg;
       load   = model.next_id();
       reader = load + 2;
       resume = cycle + 40 + phase;
+      groups = load_rule(cycle, cycle) == 1;
+      checks = load_checks;
+      if (!groups) begin
+        group_writer = load;
+        group_reader = reader;
+      end
       hold_until[W_FMA1] = resume;
       issue_load(19, 8);
       pause(PIPE_LOAD, load, 1, 80);
       issue_fma(PIPE_FMA1, 20, 21, 22, 3'b111, 19, 1, 1);
       issue(PIPE_FMA1, 19, 20, 21, 3'b001, 0, 0, 8, resume + delay);
       wait_quiet();
+      group_reader = -1;
       if (model.get(reader).accept_cycle != resume + delay || write_first[load + 1] != resume)
         fail($sformatf("command %0d or its write-back was not accepted in cycle %0d", reader, resume));
-      else if (shown_first[reader] < model.get(load).delivered[3] + LOAD_TO_FOLLOWER)
+      else if (groups && shown_first[reader] < model.get(load).delivered[3] + LOAD_TO_FOLLOWER)
         fail($sformatf("R%0d element 0 of command %0d presented in cycle %0d, before the load's first group",
                        R_FMA1_A, reader, shown_first[reader]));
+      else if (!groups && load_checks == checks)
+        fail($sformatf("R%0d command %0d did not wait for element 1 of the load", R_FMA1_A, reader));
+    endtask
+
+    // In stepping B the bit acts on the releases after the CONTROL write lands
+    // and never on an element already granted, so it may change while a
+    // follower runs. The testbench cannot tell the core cycle of the write,
+    // so elements released between the request and its response are checked
+    // for value and order alone, and the others by the setting in force.
+    task automatic load_switch(int port, bit groups_first);
+      int writer;
+      int earlier [2];
+
+      @(core_done);
+
+      wait_quiet();
+      csr_write(CSR_CONTROL, groups_first ? 32'h1 | LOAD_GROUPS : 32'h1);
+      set_traffic(100, 30, 0, 0);
+      writer       = model.next_id();
+      group_writer = writer;
+      group_reader = writer + 1;
+      earlier      = follower_elements;
+      issue_load(9, ELEMENTS);
+      issue_reader(port, 9, ELEMENTS, 30);
+      while (!take_first.exists(writer + 1))
+        @(core_done);
+      wait_cycles(8);
+      csr_write(CSR_CONTROL, groups_first ? 32'h1 : 32'h1 | LOAD_GROUPS);
+      wait_cycles(40);
+      csr_write(CSR_CONTROL, groups_first ? 32'h1 | LOAD_GROUPS : 32'h1);
+      wait_quiet();
+      group_reader = -1;
+      for (int rule = 0; rule < 2; rule++)
+        earlier[rule] = follower_elements[rule] - earlier[rule];
+      $display("load chain: R%0d switched %s, %0d elements by groups, %0d by element, %0d either",
+               port, groups_first ? "off and on" : "on and off", earlier[1], earlier[0],
+               ELEMENTS - earlier[1] - earlier[0]);
+      if (earlier[0] == 0 || earlier[1] == 0)
+        fail($sformatf("R%0d follower did not run under both settings of LOAD_GROUPS", port));
+    endtask
+
+    // Stepping B: groups of four while LOAD_GROUPS is set, element by element
+    // again once it is cleared
+    task automatic load_chain_setting();
+      int checks;
+
+      @(core_done);
+
+      wait_quiet();
+      csr_write(CSR_CONTROL, 32'h1 | LOAD_GROUPS);
+      checks = group_checks;
+      for (int port = 0; port < READ_PORTS; port++)
+        load_follow(20 + port % 8, ELEMENTS, port, ELEMENTS, 100);
+      load_follow(8, ELEMENTS, R_MASK, ELEMENTS, 55);
+      load_follow(10, 13, R_STORE, 16, 70);
+      load_follow_after_end(0, 0);
+      if (group_checks - checks < 100)
+        fail($sformatf("only %0d load followers met the waiting condition with LOAD_GROUPS set",
+                       group_checks - checks));
+
+      wait_quiet();
+      csr_write(CSR_CONTROL, 32'h1);
+      checks = load_checks;
+      for (int port = 0; port < READ_PORTS; port += 3)
+        load_follow(12 + port, ELEMENTS, port, ELEMENTS, 70);
+      load_follow_after_end(1, 0);
+      if (load_checks - checks < 40)
+        fail($sformatf("only %0d load followers met the waiting condition after LOAD_GROUPS was cleared",
+                       load_checks - checks));
+
+      load_switch(R_STORE, 1);
+      load_switch(R_FMA0_B, 0);
+      load_switch(R_ALU_A, 1);
     endtask
 
     task automatic test_load_chain();
@@ -2264,7 +2474,18 @@ package vrf_lane_bench_pkg;
       for (int phase = 0; phase < 3; phase++)
         load_follow_after_end(phase, 0);
       load_follow_after_end(0, 1);
-      $display("FIGURE load_to_follower_cycles %0d", group_latency_min);
+
+      // Stepping B runs the cases above element by element, with LOAD_GROUPS
+      // at its reset value, and the setting cases after them.
+      if (STEPPING_B) begin
+        load_chain_setting();
+        $display("FIGURE load_to_follower_cycles %0d", load_latency_max);
+        $display("FIGURE load_group_to_follower_cycles %0d", group_latency_min);
+        $display("load chain: %0d elements checked against the element release", load_checks);
+        if (load_checks < 100)
+          fail($sformatf("only %0d load followers met the waiting condition element by element", load_checks));
+      end else
+        $display("FIGURE load_to_follower_cycles %0d", group_latency_min);
       $display("load chain: %0d elements checked against the group release", group_checks);
       if (group_checks < 100)
         fail($sformatf("only %0d load followers met the waiting condition", group_checks));
@@ -2280,9 +2501,13 @@ package vrf_lane_bench_pkg;
       logic [31:0] values [5];
       int          id;
       int          live_cycle;
+      int          checks;
 
       @(core_done);
 
+      // stepping B runs the traffic with groups of four, which the reset clears
+      if (STEPPING_B)
+        csr_write(CSR_CONTROL, 32'h1 | LOAD_GROUPS);
       random_traffic();
       for (int n = 0; n < 40; n++)
         issue_random();
@@ -2305,6 +2530,14 @@ package vrf_lane_bench_pkg;
       if (values[CSR_CONTROL] !== '0 || values[CSR_BANK_ACCESSES] !== '0 ||
           values[CSR_CONFLICT_STALLS] !== '0 || values[CSR_CHAIN_STALLS] !== '0)
         fail("control register or counters not cleared by core reset");
+
+      // LOAD_GROUPS back at 0 releases a follower element by element
+      if (STEPPING_B) begin
+        checks = load_checks;
+        load_follow(5, ELEMENTS, R_STORE, ELEMENTS, 100);
+        if (load_checks == checks)
+          fail("no load follower released element by element after core reset");
+      end
 
       // registers that no unfinished command wrote keep their contents
       check_registers(0, 31);
@@ -2474,10 +2707,15 @@ package vrf_lane_bench_pkg;
       if (values[CSR_CONTROL] !== '0 || values[CSR_STATUS] !== STATUS_IDLE || values[CSR_BANK_ACCESSES] !== '0 ||
           values[CSR_CONFLICT_STALLS] !== '0 || values[CSR_CHAIN_STALLS] !== '0)
         fail("register reset values");
+      // CONTROL bit 1 is LOAD_GROUPS in stepping B and reads 0 in the base
       csr_write(CSR_CONTROL, 32'hffff_fffe);
       csr_read(CSR_CONTROL, value);
+      if (value !== (STEPPING_B ? LOAD_GROUPS : 32'h0))
+        fail($sformatf("CONTROL reads %h after a write of fffffffe", value));
       csr_write(CSR_CONTROL, 32'hffff_ffff);
       csr_read(CSR_CONTROL, value);
+      if (value !== (STEPPING_B ? 32'h1 | LOAD_GROUPS : 32'h1))
+        fail($sformatf("CONTROL reads %h after a write of ffffffff", value));
       csr_write(CSR_CONTROL, 32'h0);
       csr_write(CSR_BANK_ACCESSES, 32'hdead_beef);
       csr_write(CSR_CONFLICT_STALLS, 32'h1234_5678);
@@ -2537,6 +2775,8 @@ package vrf_lane_bench_pkg;
       ring_traffic = 25;
 
       // error responses while the core is in reset, forwarding continues
+      if (STEPPING_B)
+        csr_write(CSR_CONTROL, LOAD_GROUPS);
       fork
         core_reset_pulse(260);
         begin
@@ -2550,6 +2790,11 @@ package vrf_lane_bench_pkg;
         end
       join
       read_registers(values);
+      if (STEPPING_B) begin
+        ring_wait(ring_send(0, CSR_CONTROL, 0), result);
+        if (result.error || result.data !== '0)
+          fail($sformatf("CONTROL reads %h, error %0d, after core reset", result.data, result.error));
+      end
       load_registers(0, 31);
 
       // counters: exact counts, wrap and a write that wins over events
@@ -2572,8 +2817,12 @@ package vrf_lane_bench_pkg;
       pause(PIPE_MASK, first, 10, 2);
       pause(PIPE_MASK, first, 30, 2);
       wait_quiet();
+      first = model.next_id();
       issue_load(5, ELEMENTS);
       issue_store(5, ELEMENTS);
+      // element by element, a store one element behind the load never waits
+      if (STEPPING_B)
+        pause(PIPE_LOAD, first, 3, 10);
       wait_quiet();
       read_registers(values);
       if (values[CSR_CONFLICT_STALLS] == 0)
@@ -2662,6 +2911,11 @@ package vrf_lane_bench_pkg;
       group_reader        = -1;
       group_latency_min   = 1000;
       group_checks        = 0;
+      load_latency_max    = 0;
+      load_checks         = 0;
+      follower_elements   = '{0, 0};
+      load_settings       = '{'{start: 0, value: 0}};
+      control_writes      = 0;
       ring_next_tag       = 0;
       ring_last_live      = 0;
       ring_last_ours      = 0;

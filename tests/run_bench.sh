@@ -8,6 +8,8 @@ set -u
 cd "$(dirname "$0")/.."
 
 build=${BUILD:-build/bench/verilator}
+design_file=${DESIGN:-design.json}
+jobs=${JOBS:-8}
 period_ns=1.176
 runs=(
   "+test=workload"
@@ -24,14 +26,16 @@ runs=(
   "+test=ring"
 )
 
-# Sources in the order of design.json, with the simulation models of the macros
-mapfile -t design < <(python3 -c 'import json; print("\n".join(json.load(open("design.json"))["files"]))')
+# Sources and bench defines of the design file, with the simulation models of
+# the macros
+mapfile -t design < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design_file")
+mapfile -t defines < <(python3 -c 'import json, sys; bench = json.load(open(sys.argv[1]))["bench"]; print("".join("+define+%s\n" % d for d in bench.get("defines", [])), end="")' "$design_file")
 bench=(model/vrf_lane_model.sv tb/vrf_lane_if.sv tb/vrf_lane_bench.sv tb/vrf_lane_tb.sv)
 models=(sim/fakeram7_128x64.sv sim/ICGx1_ASAP7_75t_R.sv)
 
 mkdir -p "$build"
-verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 8 \
-  --top-module vrf_lane_tb -Mdir "$build" -o vrf_lane_tb \
+verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j "$jobs" \
+  --top-module vrf_lane_tb -Mdir "$build" -o vrf_lane_tb "${defines[@]}" \
   "${design[@]}" "${models[@]}" "${bench[@]}" > "$build/build.log" 2>&1 || {
   tail -20 "$build/build.log"
   exit 1
