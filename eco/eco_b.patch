@@ -77,28 +77,31 @@ diff -ruN a/rtl/vrf_sched_depend.sv b/rtl/vrf_sched_depend.sv
    input  logic [3:0]                        write_at_last,
    input  logic [3:0]                        write_started,
  
-@@ -489,7 +490,10 @@
+@@ -382,8 +383,7 @@
+   end
+ 
+   // The base revision releases a follower of the load port by whole groups
+-  // of four. Stepping B releases it element by element, from the bypass in
+-  // the load's write slot, and keeps these terms for ECO B.
++  // of four, and stepping B does so again while load_groups is set.
+   always_comb begin
+     for (int s = 0; s < 10; s++) begin
+       for (int wg = 0; wg < 2; wg++) begin
+@@ -496,8 +496,12 @@
      for (int wl = 0; wl < 2; wl++) begin
        for (int o = 0; o < 3; o++) begin
          for (int s = 0; s < 10; s++) begin
--          load_block_by_load[wl][o][s] = load_block[wl][o][s] | load_wait[wl][o][s];
+-          load_block_by_load[wl][o][s]  = load_block[wl][o][s] | load_wait[wl][o][s];
+-          load_bypass_by_load[wl][o][s] = load_at_element[wl][o][s] & ~|load_recorded[(o == START) ? 1 : 0][wl][s];
 +          logic followed;
 +          followed = ~|load_recorded[(o == START) ? 1 : 0][wl][s];
-+          load_block_by_load[wl][o][s] = load_block[wl][o][s]
-+                                         | (followed & load_groups ? load_group_wait[wl][o][s] : load_wait[wl][o][s]);
++          load_block_by_load[wl][o][s]  = load_block[wl][o][s]
++                                          | (followed & load_groups ? load_group_wait[wl][o][s]
++                                                                    : load_wait[wl][o][s]);
++          load_bypass_by_load[wl][o][s] = followed & ~load_groups & load_at_element[wl][o][s];
          end
        end
      end
-@@ -510,7 +514,8 @@
-       in_range[ADVANCE][s] = op_first[s] | (op_in_range[s] & ~op_last[s]);
-       in_range[START][s]   = op_new_in_range[s];
-       for (int o = 0; o < 3; o++) begin
--        load_bypasses[o][s] = write_go[3] & load_at_element[o][s] & ~|load_recorded[(o == START) ? 1 : 0][1][s];
-+        load_bypasses[o][s] = write_go[3] & ~load_groups & load_at_element[o][s]
-+                              & ~|load_recorded[(o == START) ? 1 : 0][1][s];
-         clear[o][s]         = ~|block[o][s] & ~load_blocks[o][s];
-         waiting[o][s]       = in_range[o][s] & ~(clear[o][s] & (~|bypass[o][s] | single(bypass[o][s])));
-         use_bank[o][s]      = in_range[o][s] & clear[o][s] & ~|bypass[o][s] & ~load_bypasses[o][s];
 diff -ruN a/rtl/vrf_scheduler.sv b/rtl/vrf_scheduler.sv
 --- a/rtl/vrf_scheduler.sv
 +++ b/rtl/vrf_scheduler.sv
