@@ -76,6 +76,11 @@ export FUNC_SDC_FILE          = $(FLOW_DIR)/../constraints/vrf_lane.func.sdc
 # Hold is repaired to 10 ps, so that routing leaves it met.
 export HOLD_SLACK_MARGIN      = 10
 
+# Routed wires load the scan enable leaves more than the estimates of global
+# routing did, and run 012 ended with 38 scan enable pins at 339 ps against
+# the 320 ps limit, so repair keeps every slew 20% below its limit.
+export SLEW_MARGIN            = 20
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
