@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # eqcheck.mk
-# Equivalence of the placed netlist with the RTL
+# Equivalence of netlists with the RTL
 # ----------------------------------------------------------------------------
 
 EQ_TOOL    := eqcheck
@@ -10,29 +10,40 @@ EQ_LIBERTY := $(foreach vt,RVT LVT SLVT,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap
 EQ_QUOTED  := $(patsubst %,'%',$(EQ_LIBERTY))
 comma      := ,
 
-# eqcheck refuses a path through a link and inputs in its own folder, so it
-# runs in the real build folder with its inputs in in/ below it.
-EQ_DIR      = $(realpath $(BUILD))/eqcheck
+.PHONY: eqcheck eqcheck-a eqcheck-b
 
-.PHONY: eqcheck
-
-eqcheck: $(PLACE_DEF)
+# One job: folder name, RTL files, synthesis stages, netlist. eqcheck refuses
+# a path through a link and inputs in its own folder, so it runs in the real
+# build folder with its inputs in in/ below it.
+define eq_job
 	test -n "$(realpath $(BUILD))"
-	rm -rf $(EQ_DIR)
-	mkdir -p $(EQ_DIR)/in
+	rm -rf $(realpath $(BUILD))/$(1)
+	mkdir -p $(realpath $(BUILD))/$(1)/in
 
 # Reference from the RTL, without the scan outputs, which only shift mode uses
 	$(SYNTH_TOOL) ref --top vrf_lane $(addprefix -G ,$(RTL_PARAMETERS)) \
 	  $(addprefix --lib ,$(EQ_LIBERTY)) --remove-port scan_out \
-	  -o $(EQ_DIR)/in/ref.v --findings $(EQ_DIR)/in/findings.txt $(RTL_FILES)
-	cp -r $(BUILD)/synth/stages $(EQ_DIR)/in/stages
+	  -o $(realpath $(BUILD))/$(1)/in/ref.v --findings $(realpath $(BUILD))/$(1)/in/findings.txt $(2)
+	cp -r $(3) $(realpath $(BUILD))/$(1)/in/stages
 
 # Netlist copy: the scan outputs become inner wires. The chains are stitched,
 # so every scan input is driven, and with scan_en held at 0 none is read.
 	sed -e '/^module vrf_lane /,/);/{/^ *scan_out,$$/d}' \
-	    -e 's/^ output \(\[[0-9]*:0\]\) scan_out;/ wire \1 scan_out;/' $(EQ_NETLIST) \
-	  > $(EQ_DIR)/in/net.v
+	    -e 's/^ output \(\[[0-9]*:0\]\) scan_out;/ wire \1 scan_out;/' $(4) \
+	  > $(realpath $(BUILD))/$(1)/in/net.v
 
 	sed -e "s|@LIBERTY_FILES@|$(subst ' ','$(comma) ',$(EQ_QUOTED))|" -e 's|@THREADS@|$(NUM_CORES)|' \
-	  tools/eqcheck.yaml > $(EQ_DIR)/job.yaml
-	cd $(EQ_DIR) && $(EQ_TOOL) --config job.yaml
+	  tools/eqcheck.yaml > $(realpath $(BUILD))/$(1)/job.yaml
+	cd $(realpath $(BUILD))/$(1) && $(EQ_TOOL) --config job.yaml
+endef
+
+# The placed netlist of the base revision, in CI
+eqcheck: $(PLACE_DEF)
+	$(call eq_job,eqcheck,$(RTL_FILES),$(BUILD)/synth/stages,$(EQ_NETLIST))
+
+# Each ECO's routed netlist against the RTL of its revision
+eqcheck-a: $(BUILD)/results/asap7/vrf_lane/a/6_final.gds
+	$(call eq_job,eqcheck_a,$(addprefix $(ECO)/a/,$(RTL_FILES)),$(ECO)/a/synth,$(BUILD)/results/asap7/vrf_lane/a/6_final.v)
+
+eqcheck-b: $(BUILD)/results/asap7/vrf_lane/b/6_final.gds
+	$(call eq_job,eqcheck_b,$(addprefix $(ECO)/b/,$(RTL_FILES)),$(ECO)/b/synth,$(BUILD)/results/asap7/vrf_lane/b/6_final.v)
