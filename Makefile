@@ -33,7 +33,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
 .PHONY: all synth floorplan place cts grt route final ci-flow early check paths picture scan clean FORCE \
-        bench unit xcheck model ci clock-check signoff views eco-rtl
+        bench unit xcheck model ci clock-check signoff views eco-rtl eco eco-check scan-b clock-check-b
 all: place
 
 # ----------------------------------------------------------------------------
@@ -268,16 +268,85 @@ $(ECO)/b/rtl.done: $(STAMPS)/eco_b_rtl.sha $(ECO)/a/rtl.done
 	touch $@
 
 # ----------------------------------------------------------------------------
+# Stepping B: each ECO on the routed database before it
+# ----------------------------------------------------------------------------
+
+# An ECO synthesizes its RTL, gives the netlist the scan flops and chains of
+# the database that it starts from, and has that routed database take on
+# the netlist. Only the new cells are placed and the changed nets routed,
+# and the clock tree keeps its cells. The result stands as a variant of the
+# flow (a, then b), which the flow finishes to GDS.
+ECO_FROM_a := base
+ECO_FROM_b := a
+
+define eco_rules
+$(BUILD)/results/asap7/vrf_lane/$(1)/6_final.gds: $(ECO)/$(1)/rtl.done $(BUILD)/results/asap7/vrf_lane/$(ECO_FROM_$(1))/6_final.gds \
+    eco/scan_follow.tcl eco/eco_layout.tcl tools/eco_netlist.tcl
+	@mkdir -p $(BUILD)/results/asap7/vrf_lane/$(1)
+	NUM_CORES=$(NUM_CORES) PLATFORM_DIR=$(PLATFORM_DIR) VRF_SDC=$(FUNC_SDC) DONT_USE_CELLS='$(DONT_USE_CELLS)' \
+	  RTL_PARAMETERS='$(RTL_PARAMETERS)' \
+	  $(SYNTH_CMD) $(ECO)/$(1)/synth.v $(ECO)/$(1)/synth $(addprefix $(ECO)/$(1)/,$(RTL_FILES)) \
+	  > $(ECO)/$(1)/synth.log 2>&1 || { tail -20 $(ECO)/$(1)/synth.log; exit 1; }
+	cp $(ECO)/$(1)/synth.v $(BUILD)/results/asap7/vrf_lane/$(1)/1_2_yosys.v
+	$(ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(CURDIR)/eco/scan_follow.tcl RUN_LOG_NAME_STEM=eco_1_scan \
+	  ECO_SYNTH_NETLIST=$(CURDIR)/$(ECO)/$(1)/synth.v \
+	  ECO_CHAIN_LIST=$(CURDIR)/$(BUILD)/results/asap7/vrf_lane/$(ECO_FROM_$(1))/scan_chains.txt \
+	  ECO_CHAIN_LIST_OUT=$(CURDIR)/$(BUILD)/results/asap7/vrf_lane/$(1)/scan_chains.txt \
+	  ECO_SCAN_NETLIST=$(CURDIR)/$(ECO)/$(1)/scan.v
+	$(ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(CURDIR)/eco/eco_layout.tcl RUN_LOG_NAME_STEM=eco_2_layout \
+	  FLOW_DIR=$(CURDIR)/flow ECO_NETLIST_HOOK=$(CURDIR)/tools/eco_netlist.tcl \
+	  ECO_START_ODB=$(CURDIR)/$(BUILD)/results/asap7/vrf_lane/$(ECO_FROM_$(1))/5_route.odb \
+	  ECO_SCAN_NETLIST=$(CURDIR)/$(ECO)/$(1)/scan.v
+	$(ORFS) FLOW_VARIANT=$(1) do-finish
+	$(ORFS) FLOW_VARIANT=$(1) do-gds
+endef
+
+$(eval $(call eco_rules,a))
+$(eval $(call eco_rules,b))
+
+eco: $(BUILD)/results/asap7/vrf_lane/b/6_final.gds
+
+# Cells that each ECO added or moved, against the limit of 250
+eco-check: $(BUILD)/results/asap7/vrf_lane/b/6_final.gds
+	status=0; \
+	for variant in a b; do \
+	  from=$$([ $$variant = a ] && echo base || echo a); \
+	  echo "ECO $$variant on $$from:"; \
+	  scripts/check_eco.py $(RESULTS)/../$$from/6_final.def $(RESULTS)/../$$variant/6_final.def 250 || status=1; \
+	done; \
+	exit $$status
+
+# Scan shift and clock check of stepping B
+scan-b: $(BUILD)/results/asap7/vrf_lane/b/6_final.gds
+	NETLIST=$(RESULTS)/../b/6_final.v CHAINS=$(RESULTS)/../b/scan_chains.txt PLATFORM_DIR=$(PLATFORM_DIR) \
+	  OUT=$(BUILD)/scan_shift_b scripts/scan_shift.sh
+
+clock-check-b: $(BUILD)/results/asap7/vrf_lane/b/6_final.gds
+	$(ORFS) FLOW_VARIANT=b run RUN_SCRIPT=$(CURDIR)/scripts/check_clock.tcl RUN_LOG_NAME_STEM=6_9_clock_slow \
+	  CHECK_ODB=$(CURDIR)/$(RESULTS)/../b/6_final.odb CHECK_SPEF=$(CURDIR)/$(RESULTS)/../b/6_final.spef CHECK_CORNER=SS
+	$(ORFS) FLOW_VARIANT=b run RUN_SCRIPT=$(CURDIR)/scripts/check_clock.tcl RUN_LOG_NAME_STEM=6_9_clock_fast \
+	  LIB_FILES='$$(BC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
+	  CHECK_ODB=$(CURDIR)/$(RESULTS)/../b/6_final.odb CHECK_SPEF=$(CURDIR)/$(RESULTS)/../b/6_final.spef CHECK_CORNER=FF
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 
 # The layout checks of utilization, keep-out, pins, macros, chains and SLVT
 # share run on the clock tree stage, which stops the build when one fails.
-# The sign-off command then judges the routed design whole.
+# Each revision then gets its own scripts and a whole run of the sign-off
+# command. A failing step does not stop the later ones, and make fails at
+# the end if any step failed.
 SIGNOFF_OUT ?= build/signoff
 
-signoff: xcheck scan clock-check
-	signoff run signoff/vrf_lane.toml --out $(SIGNOFF_OUT)
+signoff:
+	status=0; \
+	for step in xcheck scan clock-check eco eco-check eqcheck-b scan-b clock-check-b; do \
+	  $(MAKE) --no-print-directory $$step NUM_CORES=$(NUM_CORES) || { echo "FAIL  make $$step"; status=1; }; \
+	done; \
+	signoff run signoff/vrf_lane.toml --out $(SIGNOFF_OUT)/base || status=1; \
+	signoff run signoff/vrf_lane.toml -D variant=b -D design=eco/design_b.json --out $(SIGNOFF_OUT)/b || status=1; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Testbench, unit tests and protocol models
