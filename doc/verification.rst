@@ -72,6 +72,17 @@ The sign-off command measured 100% of the RTL's lines (873) and branches
 (237) covered, and the runs catch 30 of 30 mutants drawn over all modules and
 20 of 20 drawn in control logic.
 
+Stepping B runs the same twelve runs with the define ``VRF_STEPPING_B``
+(``DESIGN=eco/design_b.json tests/run_bench.sh``, and the sign-off run of
+variant ``b``). In it a follower of the load port is checked element by
+element, at most 3 cycles after the load element was accepted, while
+``LOAD_GROUPS`` is 0, and by the base revision's groups of four while it is
+1. ``test=load_chain`` covers every read port in both settings, a change of
+the bit between commands and while a follower runs, ``test=reset_core``
+checks that a core reset clears the bit, and ``test=ring`` its read and write
+access. The bench on the stepping-B RTL printed a load-to-follower latency
+of 3 cycles (5 for groups of four).
+
 The testbench was seen to fail on three bad inputs: a store element with one
 bit flipped at the pins, a model that expects a wrong result for one
 element, and a store consumer that never takes, which the watchdog caught.
@@ -114,6 +125,16 @@ Check                              What it holds                                
 ``scripts/check_layout.tcl``       constraints read cleanly, no unconstrained    a missing port in the SDC, output
                                    endpoint, legal macros, supplies connected    delays removed, a stray strap
                                                                                  (run 005)
+``scripts/check_load_bypass.tcl``  the load select flop of every read port and   a netlist from RTL whose bypass
+                                   every bit of the load word reach all 64 bits  leaves out the load port
+                                   of each port register (placed and final)      (74 faults, run 012)
+``scripts/check_clock.tcl``        SRAM clock at least 50 ps ahead of its bank   one port register moved onto an
+                                   registers at FF, and data port registers      SRAM clock and one SRAM onto its
+                                   within 30 ps of the mean arrival, routed      bank registers' clock (run 012)
+``scripts/scan_shift.sh``          a random pattern through every chain of the   the chain list without the ring
+                                   routed netlist, as many chains as scan ports  chain (run 012)
+``scripts/check_eco.py``           cells added or moved by each ECO, at most     a layout against itself passes,
+                                   250                                           and both ECOs fail (run 013)
 =================================  ============================================  ===================================
 
 The four-state check runs on the RTL. It has not been run on the netlist,
