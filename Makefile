@@ -337,15 +337,16 @@ clock-check-b: $(BUILD)/results/asap7/vrf_lane/b/6_final.gds
 # Each revision then gets its own scripts and a whole run of the sign-off
 # command. A failing step does not stop the later ones, and make fails at
 # the end if any step failed.
-SIGNOFF_OUT ?= build/signoff
+SIGNOFF_OUT  ?= build/signoff
+SIGNOFF_ARGS ?=
 
 signoff:
 	status=0; \
 	for step in xcheck scan clock-check eco eco-check eqcheck-b scan-b clock-check-b; do \
 	  $(MAKE) --no-print-directory $$step NUM_CORES=$(NUM_CORES) || { echo "FAIL  make $$step"; status=1; }; \
 	done; \
-	signoff run signoff/vrf_lane.toml --out $(SIGNOFF_OUT)/base || status=1; \
-	signoff run signoff/vrf_lane.toml -D variant=b -D design=eco/design_b.json --out $(SIGNOFF_OUT)/b || status=1; \
+	signoff run signoff/vrf_lane.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/base || status=1; \
+	signoff run signoff/vrf_lane.toml -D variant=b -D design=eco/design_b.json $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/b || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
