@@ -35,6 +35,7 @@ package vrf_lane_bench_pkg;
 
   // pipeline of the lane and the limit of the slot test
   localparam int COMMAND_TO_OPERAND = 5;
+  localparam int GRANT_TO_OPERAND   = 3;
   localparam int SLOT_WAIT_LIMIT    = 15;
 
   // ==========================================================================
@@ -1758,32 +1759,169 @@ package vrf_lane_bench_pkg;
     endfunction
 
     // A store whose consumer stops after 3 elements is granted SKEW_DEPTH + 1
-    // more and stalls, and an ALU command then wants its slot.
-    task automatic slot_wait_store(output int cycles);
+    // more and stalls, so an ALU command on v13 then finds the slot of its
+    // operand a taken in every cycle until the consumer resumes.
+    localparam int STALLED_STORE = 2;
+    localparam int STORE_HELD_AT = 3 + SKEW_DEPTH + 1;
+    localparam int BEHIND_STORE  = (STALLED_STORE + STORE_HELD_AT + 1) % 16;
+
+    task automatic stall_store(output int resume);
       int store;
-      int alu;
-      int resume;
-      int held_at;
 
       @(core_done);
 
       wait_quiet();
       set_traffic(100, 100, 0, 0);
       store = model.next_id();
-      issue_store(2, ELEMENTS);
+      issue_store(STALLED_STORE, ELEMENTS);
       pause(PIPE_STORE, store, 3, 400);
       while (!take_first.exists(store))
         @(core_done);
       wait_cycles(12);
-      resume  = pause_until[PIPE_STORE];
-      held_at = 3 + SKEW_DEPTH + 1;
-      alu     = model.next_id();
-      issue_alu((2 + held_at + 1) % 16, 0, 2'b01, 20, 1, ELEMENTS);
+      resume = pause_until[PIPE_STORE];
+    endtask
+
+    task automatic slot_wait_store(output int cycles);
+      int alu;
+      int resume;
+
+      @(core_done);
+
+      stall_store(resume);
+      alu = model.next_id();
+      issue_alu(BEHIND_STORE, 0, 2'b01, 20, 1, ELEMENTS);
       wait_quiet();
-      cycles = check_slot_wait(alu, $sformatf("ALU command on v%0d behind a store on v2 held at element %0d",
-                                              (2 + held_at + 1) % 16, held_at));
+      cycles = check_slot_wait(alu, $sformatf("ALU command on v%0d behind a store on v%0d held at element %0d",
+                                              BEHIND_STORE, STALLED_STORE, STORE_HELD_AT));
       if (!shown_first.exists(alu) || shown_first[alu] >= resume)
         fail("the ALU command did not start while the store consumer held st_ready low");
+    endtask
+
+    // First operand of an ALU command that reads operand a alone behind the
+    // stalled store, counted from cycle start. Cycle t is not counted when an
+    // advancing stream at slot passing[t] also takes the read slot or, unless
+    // it is a context of the ALU write port, the write slot. The command is
+    // dispatched in the cycle after the last counted one, which then stands
+    // for cycle 1 of the pipeline.
+    function int slot_wait_due(int start, int dst, int passing [int], bit own_port, output int met);
+      int counted;
+      int t;
+      int read_slot;
+      int write_slot;
+      counted = 0;
+      met     = 0;
+      t       = start - 1;
+      while (counted < SLOT_WAIT_LIMIT) begin
+        t++;
+        read_slot  = (BEHIND_STORE - t - 1) & 15;
+        write_slot = (read_slot + dst - BEHIND_STORE - LATENCY_ALU - 4) & 15;
+        if (passing.exists(t) && (passing[t] == read_slot || (!own_port && passing[t] == write_slot)))
+          met++;
+        else
+          counted++;
+      end
+      return t + COMMAND_TO_OPERAND;
+    endfunction
+
+    function void check_slot_due(int id, int from, string since, int due, int met, string stream, int resume);
+      int    shown;
+      string what;
+      shown = shown_first.exists(id) ? shown_first[id] : -1;
+      what  = $sformatf("ALU command on v%0d behind a stalled store", BEHIND_STORE);
+      $display("slot wait: %s showed its first operand %0d cycles after %s, due %0d, with %0d cycles met by %s",
+               what, shown - from, since, due - from, met, stream);
+      if (shown != due)
+        fail($sformatf("%s showed its first operand %0d cycles after %s, due exactly %0d (%0d counted cycles, %0d met by %s)",
+                       what, shown - from, since, due - from, SLOT_WAIT_LIMIT, met, stream));
+      if (shown < 0 || shown >= resume)
+        fail($sformatf("the %s did not start while the store consumer held st_ready low", what));
+    endfunction
+
+    // An 8-element load runs while the ALU command waits. A cycle in which
+    // the load wrote in the previous cycle and now takes a slot of the
+    // command is a wait for a stream that advances, so it is not counted.
+    // Each load element is granted its bank in the cycle after its delivery.
+    task automatic slot_wait_load();
+      vrf_command load;
+      int         load_id;
+      int         alu;
+      int         resume;
+      int         passing [int];
+      int         met;
+      int         due;
+
+      @(core_done);
+
+      stall_store(resume);
+      load_id = model.next_id();
+      issue_load(25, 8);
+      pause(PIPE_LOAD, load_id, 0, 2);
+      alu = load_id + 1;
+      issue_alu(BEHIND_STORE, 0, 2'b01, 20, 1, ELEMENTS);
+      wait_quiet();
+
+      load = model.get(load_id);
+      for (int t = load.delivered[0] + 2; t <= load.delivered[load.count - 1] + 1; t++) begin
+        int written;
+        bit wrote;
+        written = 0;
+        wrote   = 0;
+        for (int i = 0; i < load.count; i++) begin
+          if (load.delivered[i] + 1 < t)
+            written++;
+          if (load.delivered[i] + 1 == t - 1)
+            wrote = 1;
+        end
+        if (wrote)
+          passing[t] = (load.dst + written - t) & 15;
+      end
+      due = slot_wait_due(model.get(alu).accept_cycle + 1, model.get(alu).dst, passing, 0, met);
+      if (met == 0)
+        fail("the load never took a slot of the waiting ALU command");
+      check_slot_due(alu, model.get(alu).accept_cycle, "it was accepted", due, met,
+                     $sformatf("a load on v%0d", load.dst), resume);
+    endtask
+
+    // Both ALU write contexts are taken while the ALU command waits. The
+    // active one stops for 40 cycles after 4 elements and the pending one
+    // writes a single element. Cycles without a free context are not
+    // counted, so the count starts when the pending context moves up, in the
+    // cycle after the active one writes its last element. The context that
+    // moved up then holds its predicted slot, which was set by the grant of
+    // its only read.
+    task automatic slot_wait_context();
+      int active;
+      int pending;
+      int alu;
+      int resume;
+      int freed;
+      int predicted;
+      int passing [int];
+      int met;
+      int due;
+
+      @(core_done);
+
+      stall_store(resume);
+      active = model.next_id();
+      issue_alu(5, 0, 2'b01, 23, 1, 8);
+      gap(W_ALU, active, 4, 40);
+      pending = active + 1;
+      issue_alu(7, 0, 2'b01, 20, 1, 1);
+      alu = active + 2;
+      issue_alu(BEHIND_STORE, 0, 2'b01, 24, 1, 8);
+      wait_quiet();
+
+      freed     = write_last[active] + 2;
+      predicted = (model.get(pending).dst - (shown_first[pending] - GRANT_TO_OPERAND) - LATENCY_ALU - 4) & 15;
+      for (int t = freed; t <= write_last[pending] + 1; t++)
+        passing[t] = predicted;
+      due = slot_wait_due(freed, model.get(alu).dst, passing, 1, met);
+      if (freed - model.get(alu).accept_cycle - 1 <= SLOT_WAIT_LIMIT)
+        fail($sformatf("the ALU command waited only %0d cycles for a write context",
+                       freed - model.get(alu).accept_cycle - 1));
+      check_slot_due(alu, freed - 1, "the last write of the active ALU context", due, met,
+                     "the context that moved up", resume);
     endtask
 
     // A masked FMA0 command runs out of credits before its mask command is
@@ -1820,10 +1958,13 @@ package vrf_lane_bench_pkg;
       @(core_done);
 
       load_registers(0, 15);
+      load_registers(23, 25);
       slot_wait_store(store_cycles);
       slot_wait_mask(mask_cycles);
       $display("FIGURE slot_wait_to_operand_cycles %0d", store_cycles > mask_cycles ? store_cycles : mask_cycles);
-      check_registers(20, 22);
+      slot_wait_load();
+      slot_wait_context();
+      check_registers(20, 25);
     endtask
 
     // -------------------------------------------------------------------------
