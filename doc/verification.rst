@@ -39,8 +39,9 @@ Run                            Checks
 ``test=conflict``              congruent operands, one register on two ports, a nearly full slot
                                map, a forced conflict and its count, squaring commands and
                                commands whose write slot equals a read slot (``+test=square``),
-                               a masked FMA command before its MASK command and an ALU command
-                               in the slot of a stalled store (``+test=slot_wait``)
+                               a masked FMA command before its MASK command, an ALU command
+                               in the slot of a stalled store, with a load meeting its slot and
+                               with its write contexts taken while it waits (``+test=slot_wait``)
 ``test=back_to_back``          no gap cycle at command boundaries on each read port, no refused
                                element on each write port, busy bits and status
 ``test=counts +seed=2``        counts 1, 8 and 64 mixed, a load of one then a store, context reuse
