@@ -78,4 +78,18 @@ source $::env(FUNC_SDC_FILE)
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
+
+# ----------------------------------------------------------------------------
+# Scan enable tree
+# ----------------------------------------------------------------------------
+
+# Mode func holds scan_en at 0, so repair takes its tree for a constant and
+# leaves the slew of its leaves alone, while sign-off judges that slew in
+# both modes (run 012 ended with 27 scan enable pins at up to 361 ps against
+# 320 ps). Repair runs once more with the case analysis lifted.
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+repair_design_helper
+set_case_analysis 0 [get_ports scan_en]
+detailed_placement
 check_placement -verbose
