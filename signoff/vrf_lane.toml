@@ -21,8 +21,10 @@ gds   = "$build/results/asap7/vrf_lane/$variant/6_final.gds"
 # Stepping B is the base layout with two ECOs, which keep the ports and the
 # clock tree. With variant base the start is the layout itself.
 [frozen]
-start = "$build/results/asap7/vrf_lane/$start/6_final.def"
-keep  = ["ports", "clock_tree"]
+start  = "$build/results/asap7/vrf_lane/$start/6_final.def"
+keep   = ["ports", "clock_tree"]
+except = ["u_csr.load_groups*", "u_scheduler.load_group_before_q*"]
+reason = "ECO B adds the LOAD_GROUPS flop and brings back the six registers of the group-of-four term that ECO A removed, each on the clock leaf of its nearest flop"
 
 # ----------------------------------------------------------------------------
 # Modes
