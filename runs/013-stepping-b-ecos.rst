@@ -56,9 +56,11 @@ load-to-follower latency of 3 cycles.
 3 Result
 ========
 
-The committed ECOs were built by ``make eco`` in the clean checkout of run
-014 (commit 7b6338c), with the layout update's repair aiming at 60 ps of
-setup. The figures are listed below.
+The committed ECOs were built by ``make signoff`` in a clean checkout of
+commit 7b6338c, with the layout update's repair aiming at 60 ps of setup.
+That run was stopped at its sign-off step, which failed slew on the base
+(run 014 has the final figures). The figures of its ECO steps and of the
+flow's own reports are listed below.
 
 ==========================================  ===========  ===========
 Figure                                      ECO A        ECO B
@@ -95,4 +97,5 @@ is a change of the frozen base RTL and has not been made.
 =============
 
 The ECO A database (variant ``a``) has had no sign-off run of its own, and
-no equivalence check. Stepping B is signed off in run 014.
+no equivalence check. Run 014 repeats the ECOs on the final base and signs
+off stepping B.

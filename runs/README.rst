@@ -45,6 +45,13 @@ Run  Flow      RTL           Depth  Stage      WNS (ps)  TNS (ps)   Hold (ps)  O
 011  8d15885   69e5332       6      grt        +25.2     0          +9.9       0         --   --
 011  8d15885   69e5332       6      route      +43.9     0          +9.1       --        0    --
 011  8d15885   69e5332       6      sign-off   +37.1     0          +9.3       --        0    --
+012  549a0a9   75e5c47       6      placement  +50.2     0          +18.0      --        --   13,101
+012  549a0a9   75e5c47       6      tree       +42.2     0          +10.2      --        --   --
+012  549a0a9   75e5c47       6      grt        +16.6     0          +8.9       0         --   --
+012  549a0a9   75e5c47       6      route      +46.4     0          +10.0      --        0    --
+012  c54d106   75e5c47       6      sign-off   +57.3     0          +9.4       --        0    13,217
+013  7b6338c   ECO A         6      route      +51.7     0          +4.8       --        0    --
+013  7b6338c   ECO A and B   6      route      +39.5     0          +4.8       --        0    --
 ===  ========  ============  =====  =========  ========  =========  =========  ========  ===  ==========
 
 Area is the standard cells with taps plus the SRAMs, from ``report_design_area``.
