@@ -91,8 +91,12 @@ design already handled it or was changed.
        chaining-ready term releases whole groups of four. ECO A changes only
        that term.
      - Bench ``test=load_chain`` checks the group-of-four rule of the base
-       revision. The stepping-B bench does not exist yet, so the 3-cycle load
-       chaining of ECO A is not covered.
+       revision, and with ``VRF_STEPPING_B`` the element-by-element release of
+       ECO A at most 3 cycles after the load element (measured 3) and the
+       groups of four again while ``LOAD_GROUPS`` is 1. The bypass avoids a
+       datapath change, but ECO A still adds more than 250 cells (run 013),
+       because its term is computed at every read port for each outcome of
+       the proceed signals.
    * - R7
      - medium
      - Synchronously reset crossing words change while the other domain
