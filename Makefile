@@ -346,7 +346,7 @@ signoff:
 	  $(MAKE) --no-print-directory $$step NUM_CORES=$(NUM_CORES) || { echo "FAIL  make $$step"; status=1; }; \
 	done; \
 	signoff run signoff/vrf_lane.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/base || status=1; \
-	signoff run signoff/vrf_lane.toml -D variant=b -D design=eco/design_b.json $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/b || status=1; \
+	signoff run signoff/vrf_lane_b.toml -D variant=b -D design=eco/design_b.json $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/b || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------

@@ -10,21 +10,12 @@ name    = "vrf_lane-$variant"
 [vars]
 variant = "base"                 # base, or b for stepping B
 design  = "design.json"          # eco/design_b.json for stepping B
-start   = "base"                 # the routed database that stepping B starts from
 build   = "build/flow"           # the flow's build folder
 
 [files]
 synth = "$build/results/asap7/vrf_lane/$variant/1_2_yosys.v"
 def   = "$build/results/asap7/vrf_lane/$variant/6_final.def"
 gds   = "$build/results/asap7/vrf_lane/$variant/6_final.gds"
-
-# Stepping B is the base layout with two ECOs, which keep the ports and the
-# clock tree. With variant base the start is the layout itself.
-[frozen]
-start  = "$build/results/asap7/vrf_lane/$start/6_final.def"
-keep   = ["ports", "clock_tree"]
-except = ["u_csr.load_groups*", "u_scheduler.load_group_before_q*"]
-reason = "ECO B adds the LOAD_GROUPS flop and brings back the six registers of the group-of-four term that ECO A removed, each on the clock leaf of its nearest flop"
 
 # ----------------------------------------------------------------------------
 # Modes
