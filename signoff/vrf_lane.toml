@@ -3,9 +3,13 @@
 # Sign-off configuration of the lane slice
 # ----------------------------------------------------------------------------
 
-include = "signoff/vrf_lane.limits.toml"
-design  = "$design"
-name    = "vrf_lane-$variant"
+include  = "signoff/vrf_lane.limits.toml"
+design   = "$design"
+name     = "vrf_lane-$variant"
+
+# The constraint audit of this design takes 50 to 60 minutes alone, at the
+# command's time-out, and stepping B's timed out in run 014.
+patience = 2
 
 [vars]
 variant = "base"                 # base, or b for stepping B
