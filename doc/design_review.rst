@@ -134,8 +134,9 @@ design already handled it or was changed.
      - The SRAM branch is at least 50 ps early at FF after derates, and bank
        registers are not SLVT.
      - Clock tree of run 008: the SRAM clock leads its bank registers by 60.3
-       ps at FF after derates, with no hold buffer on any SRAM input. Hold at
-       FF in the whole sign-off has not run yet.
+       ps at FF after derates, with no hold buffer on any SRAM input. In run
+       014 the clock check of the routed base gives a lead of 63.7 ps at FF,
+       and the whole sign-off passes hold at FF with +11.4 ps.
    * - R11
      - low
      - The SRAM read path assumed 200 um of wire and the typical access, while

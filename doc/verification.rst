@@ -56,22 +56,26 @@ Run                            Checks
                                consecutive ring cycles, errors in core reset
 =============================  ====================================================================
 
-The figures that the runs print are listed below, from the sign-off run of
-the testbench at commit 0cb8fb9.
+The figures that the runs print are listed below, from the sign-off runs
+of both revisions in run 014.
 
-=======================================  ==========  ==============
-Figure                                   Measured    Specification
-=======================================  ==========  ==============
-Accesses per cycle, all 14 streams       14.000      14
-Accesses per cycle, whole workload run   13.645      --
-Request to operand (cycles)              5           at most 6
-Write to chained reader (cycles)         3           at most 3
-Load group to follower, base (cycles)    5           5
-=======================================  ==========  ==============
+=======================================  ==========  ==========  ==============
+Figure                                   Base        Stepping B  Specification
+=======================================  ==========  ==========  ==============
+Accesses per cycle, all 14 streams       14.000      14.000      14
+Accesses per cycle, whole workload run   13.645      13.645      --
+Request to operand (cycles)              5           5           at most 6
+Write to chained reader (cycles)         3           3           at most 3
+Load to follower (cycles)                5, groups   3           5 base, 3 B
+Slot wait to first operand (cycles)      20          20          15 + 5
+Gap at command boundaries (cycles)       0           0           0
+=======================================  ==========  ==========  ==============
 
-The sign-off command measured 100% of the RTL's lines (873) and branches
-(237) covered, and the runs catch 30 of 30 mutants drawn over all modules and
-20 of 20 drawn in control logic.
+The sign-off command measured 100% of the lines and branches of each
+revision's RTL covered. Of the mutants that it drew, the base runs caught
+all, and the stepping-B runs all but one of those drawn in control logic:
+the reset value of one bit of a read operand's element counter, which is
+loaded at every dispatch before any term reads it (reasoned, not proved).
 
 Stepping B runs the same twelve runs with the define ``VRF_STEPPING_B``
 (``DESIGN=eco/design_b.json tests/run_bench.sh``, and the sign-off run of

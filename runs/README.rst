@@ -52,6 +52,8 @@ Run  Flow      RTL           Depth  Stage      WNS (ps)  TNS (ps)   Hold (ps)  O
 012  c54d106   75e5c47       6      sign-off   +57.3     0          +9.4       --        0    13,217
 013  7b6338c   ECO A         6      route      +51.7     0          +4.8       --        0    --
 013  7b6338c   ECO A and B   6      route      +39.5     0          +4.8       --        0    --
+014  28fa607   75e5c47       6      sign-off   +63.9     0          +11.4      --        0    13,232
+014  28fa607   ECO A and B   6      sign-off   +52.9     0          +6.4       --        0    13,247
 ===  ========  ============  =====  =========  ========  =========  =========  ========  ===  ==========
 
 Area is the standard cells with taps plus the SRAMs, from ``report_design_area``.
