@@ -8,92 +8,119 @@ and four write streams (two FMA pipes, the ALU and the load unit) through a
 16-to-10 read crossbar, a 4-to-16 write crossbar, per-port skew buffers, a
 chaining bypass and a slot scheduler. With 14 streams in distinct slots it
 moves 14 elements per cycle. It is built in ASAP7 at 850 MHz at the slow
-corner, as one flat level with about 45,000 cells and 16 macros as placed.
+corner, as one flat level with about 48,000 cells and 16 macros as placed.
+Stepping B adds two functional ECOs on the routed base: load chaining by
+element (ECO A) and a control bit that turns it off (ECO B).
 
-![Routed layout](runs/010-routed.png)
+![Routed layout](runs/014-routed.png)
 
-The picture shows the routed layout of run 010: the control band with the
-scheduler at the south, two rows of eight SRAMs in four pair columns, and the
-datapath band under the north pin wall, with the keep-out at the south-east
-corner.
+The picture shows the routed base layout of run 014: the control band with
+the scheduler at the south, two rows of eight SRAMs in four pair columns, and
+the datapath band under the north pin wall, with the keep-out at the
+south-east corner.
 
 ## Status
 
-The base revision is **not signed off**. The routed database of the frozen
-RTL (run 011, flow of commit 8d15885) gave SIGNOFF PASS in a whole sign-off
-run, but it misses the plan's own 30 ps target for port registers at the
-slow corner, and no `make signoff` from a clean checkout has run yet. The
-earlier RTL of commit 7fa2ddb was routed and signed off first (run 010).
-Figures of runs 001 to 011 are from the commits that `runs/README.rst`
-names for each run.
+The base revision gave **SIGNOFF PASS** in a whole sign-off run of the
+routed database built by `make signoff` from a clean checkout (run 014), and
+every own script of the base passed. Stepping B passed 25 checks in its own
+whole run on the same build, and its constraint audit, which ran past the
+command's time-out there, was run again on that build with doubled
+time-outs (run 014 gives its outcome). Stepping B is **not signed off**: both ECOs miss the
+limit of 250 added or moved cells (ECO A 593 and 98, ECO B 691 and 177), which
+the project's own ECO check reports. That miss is listed in `signoff/pending`
+with its cause, and its figures come from run 014 at commit 28fa607.
 
-| Target | Specification | Measured | Run |
-|---|---|---|---|
-| Setup at SS, FF and TT, routed and extracted, frozen RTL | >= 0 | +37.1 ps at SS | 011 |
-| Hold at SS, FF and TT, with 8 ps uncertainty, frozen RTL | >= 0 | +9.3 ps at FF | 011 |
-| Placed timing at SS, ideal clocks, frozen RTL | WNS no worse than -59 ps (5% of 1,176 ps) | +100.0 ps | 009 |
-| Conflict loop | one cycle, 800 ps planned | 998.5 ps arrival, +101.8 ps slack | 009 |
-| Grant to bank registers (R9) | 1,000 ps | 896.7 ps | 009 |
-| Pin to scheduler (R5) | 671 ps inside the block | 337.5 ps | 009 |
-| SRAM clock ahead of bank registers at FF | >= 50 ps | 60.3 ps (placement parasitics) | 008 |
-| Port registers from the mean clock arrival | <= 30 ps | 45.8 ps at SS (sign-off `port_skew_ns`) | 011 |
-| Utilization (cells with taps and SRAMs, core less keep-out) | 45% | 47.0% after the tree, the top of the floorplan check's band | 011 |
-| Aspect ratio | 1.3 to 1.6 | 1.546 | 004 |
-| SLVT share of cells | <= 32% | 1.6% | 009 |
-| Cells as placed, taps aside | about 50,000 | 45,050 (SKEW_DEPTH 6, the largest accepted) | 009 |
-| Static IR drop per rail, 3 mW per SRAM (estimate) | <= 3% | 1.45% | 011 |
-| DRC, LVS, antennas, router checks | clean | clean | 011 |
-| Scan chains | <= 500 flops | 19 core chains of at most 450 and one ring chain of 98, all shifted through | 011 |
-| Sustained workload | 14 accesses per cycle | 14.000 | bench `test=workload` |
-| Request to operand | <= 6 cycles | 5 | bench, every run |
-| Write to chained reader | <= 3 cycles | 3 | bench `test=chain` |
-| Coverage of lines and branches | >= 90% | 100%, 100% | bench |
-| Mutants caught, all and control | >= 85%, >= 70% | 30 of 30, 20 of 20 | bench |
+## Targets and results
 
-Power in the sustained workload was 95.0 mW, of which the sign-off counts
-86.9 mW in the SRAMs (run 011). SRAM figures rest on the typical-only view
-and are estimates.
+The figures below come from run 014, a `make signoff` from a clean checkout
+(flow of commit 28fa607, sign-off configuration of commit d2a0cc5); the
+bench figures come from the sign-off runs of the testbench in that run.
+
+| Target | Specification | Base | Stepping B | Run |
+|---|---|---|---|---|
+| Setup at SS, TT and FF, routed and extracted, 35 ps uncertainty | >= 0 | +63.9 ps at SS | +52.9 ps at SS | 014 |
+| Hold at SS, TT and FF, 8 ps uncertainty | >= 0 | +11.4 ps at FF | +6.4 ps at FF | 014 |
+| Port budgets (north 470 ps, east 590 ps, west 640 ps, ring 40%) | met in the constraints | sign-off port checks pass | pass | 014 |
+| Utilization (cells with taps and SRAMs, core less keep-out) | 45% | 45.0% placed, 45.7% after the tree | -- | 012, 014 |
+| Aspect ratio | 1.3 to 1.6 | 1.569 | 1.569 | 014 |
+| SLVT share of cells | <= 32% | 1.8% | -- | 014 |
+| Cells as placed | about 50,000 | 48,164 (SKEW_DEPTH 6, the largest accepted) | 48,427 | 014 |
+| Static IR drop per rail, 3 mW per SRAM (estimate) | <= 3% | 0.67% | 0.68% | 014 |
+| DRC, LVS, antennas, router checks | clean | clean | clean | 014 |
+| Scan chains | <= 500 flops | 20 core chains of at most 429 and a ring chain of 98, all shifted | 21 chains of at most 426, all shifted | 014 |
+| Data port registers from the mean clock arrival | <= 30 ps | 23.6 ps at SS, 12.7 ps at FF | 23.8 ps, 12.5 ps | 014 |
+| SRAM clock ahead of bank registers at FF | >= 50 ps | 63.7 ps | 63.5 ps | 014 |
+| Sustained workload | 14 accesses per cycle | 14.000 (13.645 over the whole run) | 14.000 | 014 |
+| Request to operand | <= 6 cycles | 5 | 5 | 014 |
+| Write to chained reader | <= 3 cycles | 3 (load port: groups of four, 5) | 3, load port included | 014 |
+| Coverage of lines and branches | >= 90% | 100%, 100% | 100%, 100% | 014 |
+| Mutants caught, all and control | >= 85%, >= 70% | 100%, 100% | 100%, 95% | 014 |
+| ECO cells added or moved | <= 250 each | -- | ECO A 691, ECO B 868 (missed) | 014 |
+| ECO equivalence with the changed RTL | proved | -- | equivalent (own job and sign-off) | 014 |
+
+The sign-off command's own port register skew also counts the bank
+registers at the SRAM pins, which the plan clocks late on purpose (review
+R10), and gives 39.6 ps for the base against its bar of 58.8 ps.
+
+Power in the sustained workload is 94.9 mW for the base, of which 86.9 mW is
+in the SRAMs. SRAM timing and power rest on the typical-only view and are
+estimates.
 
 ## RTL freeze
 
-The RTL is frozen at commit 69e5332, after the last change that the
-testbench and the placed timing called for. A later change to `rtl/` needs a reason from a sign-off
-report, a review finding or a failing test, given in its commit message.
-Stepping B is to change it only through ECO patches that make applies to a copy.
+The base RTL was frozen at commit 69e5332 and changed once after the freeze,
+at commit 75e5c47, for a review finding (a stalled stream could hold a
+waiting command's slot for ever). A later change to `rtl/` needs a reason
+from a sign-off report, a review finding or a failing test, given in its
+commit message. Stepping B changes the RTL only through the patches in
+`eco/`, which make applies to copies.
 
 ## Closed and open
 
 Closed:
 
-- the specification, the interface description and the review table (doc/);
-- the reference model, the RTL of every unit, and the testbench with twelve
-  runs, which all pass under `signoff run --only lock,design,bench`, with
-  100% of lines and branches covered and 30 of 30 mutants caught (20 of 20 in
-  control logic);
-- constraints for the modes `func` and `shift`, the floorplan, macro and pin
-  placement, power grid, scan flop swap, taps, placement, and the clock tree
-  with the early SRAM branch;
-- the CI flow checks and the equivalence of the placed netlist with the RTL;
-- scan stitching by location, routing to GDS and a whole sign-off run of the
-  frozen RTL's routed database that ended SIGNOFF PASS (run 011), with the
-  scan shift simulation through every chain and the four-state check of the
-  control outputs after reset.
+- the specification, the interface description, the floorplan sizes and the
+  review table with its second review (R12 to R16) (doc/);
+- the reference model, the RTL, and the testbench of both revisions, whose
+  twelve runs pass on each, with full line and branch coverage;
+- constraints for the modes `func` and `shift`, the floorplan, power grid,
+  scan, clock tree with the early SRAM branch, routing to GDS and the
+  hand-off views;
+- the base revision, signed off from a clean checkout (run 014), with the
+  scan shift through all 21 chains, the four-state reset check, the clock
+  check and the load bypass check;
+- stepping B built by two scripted ECOs on the routed base, proved
+  equivalent to its RTL and run through the whole sign-off (run 014).
 
 Open (each stands in `signoff/pending` with its figure):
 
-- port registers arrive up to 45.8 ps from the mean clock arrival at the slow
-  corner in run 011, against the plan's 30 ps, on bank write-data registers
-  behind the two delay buffers that keep the SRAM clock ahead;
-- stepping B (ECO A and ECO B) has not been started.
+- ECO A adds or moves 691 cells and ECO B 868, against 250 each. The
+  scheduler computes each chaining term for every outcome of the proceed
+  signals at ten read ports, so ECO A's term lands in sixty places, and
+  ECO B brings back the group-of-four logic that ECO A let synthesis remove.
+  Three formulations of ECO A were measured (run 013). A stepping B within
+  the limit would need the element-wise load term in the base, held off by a
+  register, which changes the frozen base RTL and has not been made.
 
 Known weaknesses:
 
-- the conflict loop's placed slack moves by 50 to 150 ps between placements of
-  nearly equal netlists (runs 006, 008 and 009), and the loop misses the
-  plan's 800 ps by about 200 ps;
+- hold at FF is thin in both revisions (+11.4 ps in the base, +6.4 ps in
+  stepping B, each with the 8 ps uncertainty);
+- the conflict loop misses the plan's 800 ps by about 200 ps while meeting
+  the clock (run 009);
+- in stepping B one mutant of the sign-off's draw survived: the reset value
+  of one bit of a read operand's element counter, which is loaded at every
+  dispatch before it is read, so no test at the pins can show it (reasoned,
+  not proved);
+- which element of a running follower first sees a new `LOAD_GROUPS` value
+  is not fixed at the pins, because the write crosses from the ring clock,
+  and the testbench checks those elements for value and order only;
 - the ring crossing relies on the ring reset lasting longer than two core
   cycles, and on the power-on order of the two resets (specification,
-  section 6); the crossing models in `model/murphi/` show both conditions.
+  section 6); the crossing models in `model/murphi/` show both conditions;
+- the ECO A database has no sign-off run of its own; stepping B, with both
+  ECOs, is signed off whole.
 
 ## Test
 
@@ -101,12 +128,16 @@ The test command, which CI runs from a clean checkout, is:
 
     make ci
 
-It runs the testbench, coverage and the mutants through the sign-off command, the unit
-tests, the flow through detailed placement with its checks (unconstrained
-endpoints, constraints that match nothing, macro legality, supply
-connections, the early sign-off run and the floorplan and scan check), and
-the equivalence check of the placed netlist against the RTL. `make model`
-runs the Murphi models (about five minutes, outside CI).
+It runs the testbench, coverage and the mutants through the sign-off command,
+the unit tests, the four-state reset check, the flow through detailed
+placement with its checks (unconstrained endpoints, constraints that match
+nothing, macro legality, supply connections, the load bypass, the early
+sign-off run and the floorplan and scan check), and the equivalence check of
+the placed netlist against the RTL. It took 15 minutes on 8 threads from a
+clean checkout of commit f6224a8 with an empty HOME. `make signoff` rebuilds both revisions to GDS and runs every own
+script and a whole sign-off of each (about two and a half hours).
+`make views` writes the hand-off views (GDS, LEF, Liberty at SS and FF,
+netlist, SPEF and constraints), and `make model` runs the Murphi models.
 
 ## Tools
 
@@ -119,15 +150,16 @@ Yosys and OpenROAD-flow-scripts on the ASAP7 platform.
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | the RTL, one module per file |
+| `rtl/` | the RTL of the base revision, one module per file |
+| `eco/` | the RTL patches of ECO A and ECO B, the stepping-B design file and the ECO layout scripts |
 | `sim/` | behavioural models of the SRAM and the clock gate cell, for simulation |
 | `model/` | the reference model, and the Murphi models of the crossing and the chaining rules |
-| `tb/` | the top-level testbench |
-| `tests/` | the testbench runner and the unit tests |
+| `tb/` | the top-level testbench of both revisions |
+| `tests/` | the testbench runner, unit tests, the four-state check and test inputs |
 | `constraints/` | timing constraints by mode |
-| `flow/` | floorplan, pins, macros, power grid, scan and clock tree hooks, and the flow settings |
-| `tools/` | the tool-specific make include, synthesis script and equivalence job |
-| `scripts/` | the layout and floorplan checks |
-| `signoff/` | the sign-off configuration, the locked limits and the open items |
+| `flow/` | floorplan, pins, macros, power grid, scan, clock tree and view hooks, and the flow settings |
+| `tools/` | the tool-specific make include, synthesis script, ECO hook and equivalence job |
+| `scripts/` | the layout, floorplan, load bypass, clock, scan and ECO checks |
+| `signoff/` | the sign-off configurations of both revisions, the locked limits and the open items |
 | `doc/` | specification, interface description, floorplan sizes, verification and review table |
 | `runs/` | the table of runs and a record of each run that decided something |
