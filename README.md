@@ -26,29 +26,30 @@ routed database built by `make signoff` from a clean checkout (run 014), and
 every own script of the base passed. Stepping B passed 25 checks in its own
 whole run on the same build, and its constraint audit, which ran past the
 command's time-out there, was run again on that build with doubled
-time-outs (run 014 gives its outcome). Stepping B is **not signed off**: both ECOs miss the
-limit of 250 added or moved cells (ECO A 593 and 98, ECO B 691 and 177), which
-the project's own ECO check reports. That miss is listed in `signoff/pending`
+time-outs (run 014 gives its outcome). Stepping B is **not signed off**:
+both ECOs miss the limit of 250 added or moved cells (ECO A 593 and 98,
+ECO B 691 and 177), which the project's own ECO check reports. That miss is listed in `signoff/pending`
 with its cause, and its figures come from run 014 at commit 28fa607.
 
 ## Targets and results
 
 The figures below come from run 014, a `make signoff` from a clean checkout
-(flow of commit 28fa607, sign-off configuration of commit d2a0cc5); the
-bench figures come from the sign-off runs of the testbench in that run.
+(flow of commit 28fa607, sign-off configurations of commit d2a0cc5 for the
+base and 87cab11 for stepping B); the bench figures come from the sign-off
+runs of the testbench in that run.
 
 | Target | Specification | Base | Stepping B | Run |
 |---|---|---|---|---|
 | Setup at SS, TT and FF, routed and extracted, 35 ps uncertainty | >= 0 | +63.9 ps at SS | +52.9 ps at SS | 014 |
 | Hold at SS, TT and FF, 8 ps uncertainty | >= 0 | +11.4 ps at FF | +6.4 ps at FF | 014 |
-| Port budgets (north 470 ps, east 590 ps, west 640 ps, ring 40%) | met in the constraints | sign-off port checks pass | pass | 014 |
+| Port budgets (north 470 ps, east 590 ps, west 640 ps, ring 40%) | input and output delays of the constraints | met (sign-off slack) | met | 014 |
 | Utilization (cells with taps and SRAMs, core less keep-out) | 45% | 45.0% placed, 45.7% after the tree | -- | 012, 014 |
 | Aspect ratio | 1.3 to 1.6 | 1.569 | 1.569 | 014 |
 | SLVT share of cells | <= 32% | 1.8% | -- | 014 |
 | Cells as placed | about 50,000 | 48,164 (SKEW_DEPTH 6, the largest accepted) | 48,427 | 014 |
 | Static IR drop per rail, 3 mW per SRAM (estimate) | <= 3% | 0.67% | 0.68% | 014 |
 | DRC, LVS, antennas, router checks | clean | clean | clean | 014 |
-| Scan chains | <= 500 flops | 20 core chains of at most 429 and a ring chain of 98, all shifted | 21 chains of at most 426, all shifted | 014 |
+| Scan chains | <= 500 flops | 20 core chains of at most 429 and a ring chain of 98, all shifted | 21 chains of at most 429, all shifted | 014 |
 | Data port registers from the mean clock arrival | <= 30 ps | 23.6 ps at SS, 12.7 ps at FF | 23.8 ps, 12.5 ps | 014 |
 | SRAM clock ahead of bank registers at FF | >= 50 ps | 63.7 ps | 63.5 ps | 014 |
 | Sustained workload | 14 accesses per cycle | 14.000 (13.645 over the whole run) | 14.000 | 014 |
