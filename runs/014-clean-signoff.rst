@@ -52,6 +52,13 @@ The verdicts were as follows.
    SIGNOFF FAIL vrf_lane-b (not signed off): 25 passed; failed: clocks,
          sdc, constrained, exceptions
 
+   stepping B, the audit again (configuration 8f8faec, doubled time-outs)
+   PASS  clocks       16 of 16 items passed, 3796 s
+   PASS  exceptions   3 of 3 items passed, 3797 s
+   PASS  constrained  19 of 19 items passed, 3797 s
+   PASS  sdc          21 of 21 items passed, 3798 s
+   SIGNOFF PARTIAL vrf_lane-b (not signed off): 4 passed
+
 The project's own scripts ended as below.
 
 .. code-block:: text
