@@ -104,3 +104,8 @@ load_ff    = 10
 [[goal]]
 figure = "bench_accesses_per_cycle"
 min    = 14
+
+# Outline at 45% utilization, fixed at RTL freeze (core 216.918 x 138.240 um)
+[[goal]]
+figure = "die_area_um2"
+max    = 31540
