@@ -10,6 +10,7 @@
     "rtl/vrf_sched_queue.sv",
     "rtl/vrf_sched_age.sv",
     "rtl/vrf_sched_grant.sv",
+    "rtl/vrf_sched_load_release.sv",
     "rtl/vrf_sched_depend.sv",
     "rtl/vrf_scheduler.sv",
     "rtl/vrf_bank.sv",

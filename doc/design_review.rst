@@ -19,7 +19,10 @@ or flow run that covers it. Bench runs are named as the sign-off names them
 has not run yet says so. Findings R12 to R16 came from a second review of the
 plan, which worked cases by reading alone, after the RTL was frozen. Each of
 them holds for the plan as written, and the last column says whether the
-design already handled it or was changed.
+design already handled it or was changed. Findings R17 to R20 came from a
+review of the load release unit (specification, section 3.5) before its RTL
+was written, which worked the base rule over every load element and reader
+element by a short enumeration and the other cases by reading.
 
 .. list-table::
    :header-rows: 1
@@ -226,3 +229,50 @@ design already handled it or was changed.
      - Bench ``test=ring`` (two requests to one node in consecutive ring
        cycles, the second leaving unchanged, both answered after the master
        sends it again).
+   * - R17
+     - high
+     - The read ports treat the load like the other write ports, so the base
+       carries the per-port load bypass terms (sixty terms, their picks and
+       the load bit of the bypass select) and the ``take`` registers, held at
+       0. ECO A sets ``take`` and changes the release bound from groups to
+       elements. Both are register inputs of the unit, and the base cells
+       that they switch on do nothing in the base revision.
+     - No change. The terms read a narrow register term with one meaning in
+       both revisions, and the element rule (the bound by element and the
+       bypass allowed) is computed only in ECO A's unit. Adding the per-port
+       terms in ECO A instead took 270 to 462 new gates in run 013, over the
+       limit of 250. The weakness is listed in the README.
+     - ECO cell check of runs 015 to 017, bench ``test=load_chain`` of both
+       revisions (groups of four in the base, 3 cycles in stepping B).
+   * - R18
+     - low
+     - If the unit held its own registers while the load waits, a
+       ``LOAD_GROUPS`` write during a pause would leave the element bound in
+       force. A store waiting at element 6 of a paused load would then read
+       element 6 from the bank before elements 4 to 7 were written.
+     - Handled in the RTL. Every register of the unit is loaded in every cycle
+       from the load's element registers and the rule, never from its own
+       value.
+     - Bench ``test=load_chain`` of stepping B (``LOAD_GROUPS`` switched while
+       a load with gaps in its data runs, each element checked against the
+       setting in force).
+   * - R19
+     - low
+     - In stepping B a load that the reader does not follow, at the reader's
+       element, neither blocked the reader nor offered the bypass, so the
+       reader's group took the younger writer's bypass, requested banks and
+       stalled through the bypass test, and younger streams lost those banks.
+     - Fixed in the RTL. The bypass exception applies only to a followed load,
+       and an unfollowed load blocks until it has passed the element. The
+       base is unchanged.
+     - Order and data by every bench run of stepping B. No test counts the
+       spurious requests, so the fix rests on reading.
+   * - R20
+     - low
+     - The unit takes ``LOAD_GROUPS`` into its registers, so a new value acts
+       one cycle later than the specification said.
+     - The specification (section 10) and the interface description now state
+       the second core cycle after the register changes. The cycle is not
+       visible at the pins, because the write crosses from the ring clock.
+     - Bench ``test=load_chain`` of stepping B, which checks elements outside
+       the window between request and response by the setting in force.

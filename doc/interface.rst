@@ -168,10 +168,11 @@ Reader of an element being written             takes the bypass in the write's g
 Follower of the load port (base)               waits for the whole group of four, then reads the bank
 Follower of the load port (stepping B)         takes the bypass in the load's write slot, as base while
                                                ``LOAD_GROUPS`` is 1
-``LOAD_GROUPS`` written while a follower runs  elements released after the write reaches the core follow
-                                               the new setting, and none already granted changes; which
-                                               element is the first is not fixed at the pins, because
-                                               the write crosses from the ring clock
+``LOAD_GROUPS`` written while a follower runs  elements released from the second core cycle after the
+                                               register changes follow the new setting, and none already
+                                               granted changes; which element is the first is not
+                                               fixed at the pins, because the write crosses from the
+                                               ring clock
 Two pipes read one register                    no order between them
 Command for a busy pipe                        waits at the head of the queue, and later commands wait
                                                behind it

@@ -244,6 +244,32 @@ recorded. Dependencies allow a reader element i in one of three ways.
   4k to 4k + 3, or up to the load's count), and it then reads from the bank.
   This is the load chaining rule of the base revision (section 10).
 
+The load's rule is kept in one unit of the scheduler, the load release unit
+(``vrf_sched_load_release``), whose outputs are registers. For each outcome of
+the load's proceed in the cycle of use it holds the release bound, below which
+a follower of the load may read an element from the bank, the bound less one
+for a reader that advances, and a bit that allows a follower to take the
+load's next element from the bypass in its write slot. The registers are
+loaded in every cycle from the load's element registers, with the load's
+proceed as the last select. The read ports compare their elements with the
+bound and treat the load's bypass as that of the other write ports, so the
+rule of a revision is set by this unit alone.
+
+=========================  =====  ==============================  ==============================
+Register                   Bits   Base revision                   Stepping B, LOAD_GROUPS = 0
+=========================  =====  ==============================  ==============================
+``release_bound[wl]``      7      4 floor(n / 4)                  n
+``release_before[wl]``     8      4 floor(n / 4) - 1              n - 1
+``take[wl]``               1      0                               1
+=========================  =====  ==============================  ==============================
+
+Here n is the number of elements that the load's active context will have
+written at the start of the cycle of use, if the load proceeds (wl = 1) or
+not (wl = 0) in that cycle. The bound binds only a reader that follows the
+load. A reader that follows a younger writer waits for that writer, which
+itself waits for each element of the load, so the load blocks it until the
+load has passed the element.
+
 A write stream may take element i when every stream that it recorded has
 passed element i in an earlier cycle.
 
@@ -448,13 +474,17 @@ of the cells.
 10 Revisions
 ============
 
-The RTL of the base revision was frozen at commit 69e5332 and changed once
-after the freeze, at commit 75e5c47, for the slot test of section 3.2. A
-later change to the RTL needs a reason from a sign-off report, a review
-finding or a failing test, given in its commit message. Stepping B is the
-routed base database with two ECOs, each a script of at most 250 added or
-moved cells, with the clock tree frozen. Its RTL is the base RTL with the
-two patches of ``eco/`` applied in order to a copy.
+The RTL of the base revision was frozen at commit 69e5332 and changed twice
+after the freeze: at commit 75e5c47 for the slot test of section 3.2, and
+for the load release unit of section 3.5 (run 015), because the ECOs of run
+014 added or moved more than twice the 250 cells that each may. The second
+change keeps the base's behaviour at its pins. A later change to the RTL
+needs a reason from a sign-off report, a review finding or a failing test,
+given in its commit message. Stepping B is the routed base database with
+two ECOs, each a script of at most 250 added or moved cells, with the clock
+tree frozen. Its RTL is the base RTL with the two patches of ``eco/``
+applied in order to a copy, and both patches change the load release unit
+alone, apart from the control bit.
 
 ECO A releases a follower of the load port for element i as for the other
 write ports (section 3.5): from the bypass when the load is the followed
@@ -462,8 +492,11 @@ writer, its next element is i and it proceeds in the same cycle, and from
 the bank once the load has passed i. ECO B adds bit 1 of ``CONTROL``
 (``LOAD_GROUPS``, reset 0). While it is 1, a follower that follows the load
 is released by whole groups of four from the bank, as in the base revision,
-and never takes the load bypass. The bit acts on the next cycle's release
-and never on an element already granted.
+and never takes the load bypass. The load release unit loads its registers
+from the bit, so a new value of the bit acts on the releases from the second
+core cycle after the register changes, and never on an element already
+granted. The intermediate database with ECO A alone is kept as variant
+``a`` of the flow and signed off on its own.
 
 ==========  ============================================  ==========================================
 Revision    Load chaining                                 Write to chained reader, load port

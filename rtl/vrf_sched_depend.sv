@@ -38,7 +38,9 @@ module vrf_sched_depend
   input  logic [3:0][5:0]                   write_element,
   input  logic [3:0][6:0]                   write_element_after,
   input  logic [3:0][7:0]                   write_element_before,
-  input  logic [5:0]                        load_group_before,
+  input  logic [1:0][6:0]                   load_release,
+  input  logic [1:0][7:0]                   load_release_before,
+  input  logic [1:0]                        load_take,
   input  logic [3:0]                        write_at_last,
   input  logic [3:0]                        write_started,
 
@@ -98,13 +100,9 @@ module vrf_sched_depend
   logic [3:0][3:0]                          write_ahead_2;
   logic [3:0][3:0]                          write_even;
 
-  // load against reader s, in groups of four
-  logic [9:0]                               load_ahead;
-  logic [9:0]                               load_ahead_1;
-  logic [9:0]                               load_ahead_2;
-  logic [9:0]                               load_even;
-  logic [9:0]                               group_last_element;
-  logic                                     load_last_element;
+  // reader s against the load's release bound, by the load's proceed
+  logic [1:0][9:0]                          released;
+  logic [1:0][9:0]                          released_after;
 
   // reader terms, by outcome and by the proceed of the writer
   logic [9:0][3:0][1:0]                     match;
@@ -112,7 +110,8 @@ module vrf_sched_depend
   logic [1:0][2:0][9:0][2:0]                block_by_write;
   logic [1:0][2:0][9:0]                     load_block;
   logic [1:0][2:0][9:0]                     load_wait;
-  logic [1:0][2:0][9:0]                     load_group_wait;
+  logic [1:0][2:0][9:0]                     load_at_element;
+  logic [1:0][2:0][9:0]                     load_release_wait;
   logic [1:0][1:0][1:0][9:0][3:0]           load_recorded_by_write;
 
   // reader terms, by outcome
@@ -120,7 +119,9 @@ module vrf_sched_depend
   logic [2:0][9:0][2:0]                     block;
   logic [1:0][1:0][9:0][3:0]                load_recorded;
   logic [1:0][2:0][9:0]                     load_block_by_load;
+  logic [1:0][2:0][9:0]                     load_bypass_by_load;
   logic [2:0][9:0]                          load_blocks;
+  logic [2:0][9:0]                          load_bypasses;
   logic [2:0][9:0]                          in_range;
   logic [2:0][9:0]                          clear;
   logic [2:0][9:0]                          waiting;
@@ -220,18 +221,16 @@ module vrf_sched_depend
     end
   end
 
+  // Reader elements and release bounds are compared as signed numbers, so
+  // that the elements -2 and -1 of a delayed operand lie below every bound.
   always_comb begin
-    for (int s = 0; s < 10; s++) begin
-      load_ahead[s]         = op_element[s][7]
-                              | (~op_element[s][6] & above({2'b00, write_element[3][5:2]}, {2'b00, op_element[s][5:2]}));
-      load_even[s]          = op_element[s][7:2] == {2'b00, write_element[3][5:2]};
-      load_ahead_1[s]       = op_element[s][7:2] == load_group_before;
-      load_ahead_2[s]       = load_ahead[s] & ~load_ahead_1[s];
-      group_last_element[s] = op_element[s][1:0] == 2'b11;
+    for (int wl = 0; wl < 2; wl++) begin
+      for (int s = 0; s < 10; s++) begin
+        released[wl][s]       = $signed(op_element[s]) < $signed({1'b0, load_release[wl]});
+        released_after[wl][s] = $signed(op_element[s]) < $signed(load_release_before[wl]);
+      end
     end
   end
-
-  assign load_last_element = write_element[3][1:0] == 2'b11;
 
   // --------------------------------------------------------------------------
   // Records
@@ -368,8 +367,9 @@ module vrf_sched_depend
               bypass_by_write[wg][o][s][w] = active[o] & ~passed[o] & at_element[o];
               block_by_write[wg][o][s][w]  = (active[o] & ~passed[o] & ~at_element[o]) | pending[o];
             end else begin
-              load_block[wg][o][s] = pending[o];
-              load_wait[wg][o][s]  = active[o] & ~passed[o];
+              load_block[wg][o][s]      = pending[o];
+              load_wait[wg][o][s]       = active[o] & ~passed[o];
+              load_at_element[wg][o][s] = at_element[o];
             end
           end
         end
@@ -377,8 +377,8 @@ module vrf_sched_depend
     end
   end
 
-  // A follower of the load port is released by whole groups of four and
-  // reads them from the bank, so it never takes the load bypass.
+  // A follower of the load port is released below the load's release bound,
+  // which the load release unit keeps by the load's rule.
   always_comb begin
     for (int s = 0; s < 10; s++) begin
       for (int wg = 0; wg < 2; wg++) begin
@@ -386,16 +386,14 @@ module vrf_sched_depend
         logic [2:0] active;
         logic       moves;
         moves = (wg != 0) & last_pending[3];
-        passed[HOLD]    = ~moves & (load_ahead[s] | (load_even[s] & (wg != 0) & load_last_element));
-        passed[ADVANCE] = ~moves & (load_ahead_2[s]
-                                    | (load_ahead_1[s] & ~(group_last_element[s] & ~((wg != 0) & load_last_element)))
-                                    | (load_even[s] & (wg != 0) & load_last_element & ~group_last_element[s]));
-        passed[START]   = ~moves & ((|write_element[3][5:2]) | ((write_element[3] == 6'd3) & (wg != 0)));
+        passed[HOLD]    = ~moves & released[wg][s];
+        passed[ADVANCE] = ~moves & released_after[wg][s];
+        passed[START]   = ~moves & (|load_release[wg]);
         active[HOLD]    = ((wg != 0) & write_at_last[3]) ? context_valid[7] & read_record_q[s][7] : read_record_q[s][3];
         active[ADVANCE] = active[HOLD];
         active[START]   = ((wg != 0) & write_at_last[3]) ? match[s][3][1] : match[s][3][0];
         for (int o = 0; o < 3; o++) begin
-          load_group_wait[wg][o][s] = active[o] & ~passed[o];
+          load_release_wait[wg][o][s] = active[o] & ~passed[o];
         end
       end
     end
@@ -465,6 +463,13 @@ module vrf_sched_depend
       .when_clear (load_block_by_load[0][o]),
       .picked     (load_blocks[o])
     );
+
+    vrf_sched_pick #(.WIDTH(10)) u_load_bypass (
+      .select     ({10{write_go[3]}}),
+      .when_set   (load_bypass_by_load[1][o]),
+      .when_clear (load_bypass_by_load[0][o]),
+      .picked     (load_bypasses[o])
+    );
   end
 
   for (genvar r = 0; r < 2; r++) begin : g_load_pick
@@ -479,15 +484,20 @@ module vrf_sched_depend
   end
 
   // The load's term waits for the proceed of every port, so it is taken
-  // for both outcomes of the load and picked last.
+  // for both outcomes of the load and picked last. The release bound binds
+  // only a reader that follows the load. A reader that follows a younger
+  // writer waits for that writer, which itself waits for each load element.
   always_comb begin
     for (int wl = 0; wl < 2; wl++) begin
       for (int o = 0; o < 3; o++) begin
         for (int s = 0; s < 10; s++) begin
           logic followed;
+          logic taken;
           followed = ~|load_recorded[(o == START) ? 1 : 0][wl][s];
-          load_block_by_load[wl][o][s] = load_block[wl][o][s]
-                                         | (followed ? load_group_wait[wl][o][s] : load_wait[wl][o][s]);
+          taken    = load_at_element[wl][o][s] & load_take[wl];
+          load_block_by_load[wl][o][s]  = load_block[wl][o][s]
+                                          | (followed ? load_release_wait[wl][o][s] & ~taken : load_wait[wl][o][s]);
+          load_bypass_by_load[wl][o][s] = followed & load_wait[wl][o][s] & taken;
         end
       end
     end
@@ -510,8 +520,9 @@ module vrf_sched_depend
       for (int o = 0; o < 3; o++) begin
         clear[o][s]       = ~|block[o][s] & ~load_blocks[o][s];
         waiting[o][s]     = in_range[o][s] & ~(clear[o][s] & (~|bypass[o][s] | single(bypass[o][s])));
-        use_bank[o][s]    = in_range[o][s] & clear[o][s] & ~|bypass[o][s];
-        bypass_port[o][s] = {1'b0, bypass[o][s]} & {4{in_range[o][s] & clear[o][s] & single(bypass[o][s])}};
+        use_bank[o][s]    = in_range[o][s] & clear[o][s] & ~|bypass[o][s] & ~load_bypasses[o][s];
+        bypass_port[o][s] = {load_bypasses[o][s], bypass[o][s] & {3{single(bypass[o][s])}}}
+                            & {4{in_range[o][s] & clear[o][s]}};
       end
     end
   end

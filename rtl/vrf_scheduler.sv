@@ -156,7 +156,9 @@ module vrf_scheduler
   logic [3:0][5:0]                   write_element_q;
   logic [3:0][6:0]                   write_element_after_q;
   logic [3:0][7:0]                   write_element_before_q;
-  logic [5:0]                        load_group_before_q;
+  logic [1:0][6:0]                   load_release;
+  logic [1:0][7:0]                   load_release_before;
+  logic [1:0]                        load_take;
   logic [3:0][15:0]                  write_bank_q;
   logic [2:0][15:0]                  predicted_active_q;
   logic [2:0][15:0]                  predicted_pending_q;
@@ -592,7 +594,6 @@ module vrf_scheduler
     if (!rst_n) begin
       write_element_after_q  <= {4{7'd1}};
       write_element_before_q <= {4{8'hff}};
-      load_group_before_q    <= 6'h3f;
       write_at_last_q        <= '1;
       write_started_q        <= '0;
     end else begin
@@ -613,11 +614,6 @@ module vrf_scheduler
           write_element_before_q[w] <= {2'b00, write_element_q[w]};
           write_started_q[w]        <= write_element_after_q[w][5:0] != 6'd0;
         end
-      end
-      if (context_new[W_LOAD] | promote[W_LOAD]) begin
-        load_group_before_q <= 6'h3f;
-      end else if (write_go[W_LOAD] & (write_element_q[W_LOAD][1:0] == 2'b11)) begin
-        load_group_before_q <= {2'b00, write_element_q[W_LOAD][5:2]};
       end
     end
   end
@@ -745,6 +741,18 @@ module vrf_scheduler
   // Dependencies and chaining
   // --------------------------------------------------------------------------
 
+  vrf_sched_load_release u_load_release (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .restart        (context_new[W_LOAD] | promote[W_LOAD]),
+    .load_go        (write_go[W_LOAD]),
+    .element        (write_element_q[W_LOAD]),
+    .element_after  (write_element_after_q[W_LOAD]),
+    .release_bound  (load_release),
+    .release_before (load_release_before),
+    .take           (load_take)
+  );
+
   vrf_sched_depend u_depend (
     .clk                  (clk),
     .rst_n                (rst_n),
@@ -772,7 +780,9 @@ module vrf_scheduler
     .write_element        (write_element_q),
     .write_element_after  (write_element_after_q),
     .write_element_before (write_element_before_q),
-    .load_group_before    (load_group_before_q),
+    .load_release         (load_release),
+    .load_release_before  (load_release_before),
+    .load_take            (load_take),
     .write_at_last        (write_at_last_q),
     .write_started        (write_started_q),
     .ready                (ready),

@@ -12,7 +12,7 @@ set -e
 root=$(cd "$(dirname "$0")/../.." && pwd)
 out=${OUT:-$root/build/sched/unit}
 files="rtl/vrf_pkg.sv rtl/vrf_sched_pkg.sv rtl/vrf_sched_pick.sv rtl/vrf_sched_queue.sv rtl/vrf_sched_age.sv
-       rtl/vrf_sched_grant.sv rtl/vrf_sched_depend.sv rtl/vrf_scheduler.sv"
+       rtl/vrf_sched_grant.sv rtl/vrf_sched_load_release.sv rtl/vrf_sched_depend.sv rtl/vrf_scheduler.sv"
 
 cd "$root"
 mkdir -p "$out"
