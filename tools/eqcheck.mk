@@ -10,7 +10,7 @@ EQ_LIBERTY := $(foreach vt,RVT LVT SLVT,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap
 EQ_QUOTED  := $(patsubst %,'%',$(EQ_LIBERTY))
 comma      := ,
 
-.PHONY: eqcheck eqcheck-a eqcheck-b
+.PHONY: equivalence equivalence-a equivalence-b
 
 # One job: folder name, RTL files, synthesis stages, netlist. eqcheck refuses
 # a path through a link and inputs in its own folder, so it runs in the real
@@ -38,12 +38,12 @@ define eq_job
 endef
 
 # The placed netlist of the base revision, in CI
-eqcheck: $(PLACE_DEF)
+equivalence: $(PLACE_DEF)
 	$(call eq_job,eqcheck,$(RTL_FILES),$(BUILD)/synth/stages,$(EQ_NETLIST))
 
 # Each ECO's routed netlist against the RTL of its revision
-eqcheck-a: $(BUILD)/results/asap7/vrf_lane/a/6_final.gds
+equivalence-a: $(BUILD)/results/asap7/vrf_lane/a/6_final.gds
 	$(call eq_job,eqcheck_a,$(addprefix $(ECO)/a/,$(RTL_FILES)),$(ECO)/a/synth,$(BUILD)/results/asap7/vrf_lane/a/6_final.v)
 
-eqcheck-b: $(BUILD)/results/asap7/vrf_lane/b/6_final.gds
+equivalence-b: $(BUILD)/results/asap7/vrf_lane/b/6_final.gds
 	$(call eq_job,eqcheck_b,$(addprefix $(ECO)/b/,$(RTL_FILES)),$(ECO)/b/synth,$(BUILD)/results/asap7/vrf_lane/b/6_final.v)
