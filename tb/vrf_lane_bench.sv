@@ -25,11 +25,17 @@ package vrf_lane_bench_pkg;
   localparam int WRITE_TO_READER    = 3;
   localparam int LOAD_TO_FOLLOWER   = 5;
 
-  // revision under test
+  // Revision under test. ECO A alone releases a load follower element by
+  // element but has no LOAD_GROUPS bit, which comes with ECO B.
 `ifdef VRF_STEPPING_B
-  localparam bit STEPPING_B = 1'b1;
+  localparam bit LOAD_BY_ELEMENT = 1'b1;
+  localparam bit HAS_LOAD_GROUPS = 1'b1;
+`elsif VRF_ECO_A
+  localparam bit LOAD_BY_ELEMENT = 1'b1;
+  localparam bit HAS_LOAD_GROUPS = 1'b0;
 `else
-  localparam bit STEPPING_B = 1'b0;
+  localparam bit LOAD_BY_ELEMENT = 1'b0;
+  localparam bit HAS_LOAD_GROUPS = 1'b0;
 `endif
   localparam logic [31:0] LOAD_GROUPS = 32'h0000_0002;
 
@@ -548,9 +554,9 @@ package vrf_lane_bench_pkg;
                          port, info.element, info.id, element, command.id));
 
         // The model counts a bank read for every load follower, as in the
-        // base revision. In stepping B a follower released element by element
+        // base revision. With ECO A a follower released element by element
         // may take the bypass instead, so that read is not certain.
-        if (STEPPING_B && model.event_low[0] > counted && info.producer_pipe == PIPE_LOAD &&
+        if (LOAD_BY_ELEMENT && model.event_low[0] > counted && info.producer_pipe == PIPE_LOAD &&
             load_rule(info.delivered, first_valid[port]) != 1 &&
             info.delivered + SETTLE_CYCLES >= command.accept_cycle)
           model.event_low[0]--;
@@ -598,8 +604,8 @@ package vrf_lane_bench_pkg;
       present = first_valid[port];
       rule    = load_rule(info.delivered, present);
 
-      // Stepping B with LOAD_GROUPS clear releases each element in its write
-      // slot, so nothing comes before the bypass delivers it.
+      // With ECO A and LOAD_GROUPS clear each element is released in its
+      // write slot, so nothing comes before the bypass delivers it.
       if (info.producer >= 0 && info.producer_pipe == PIPE_LOAD && rule == 0 && info.delivered >= 0 &&
           present < info.delivered + WRITE_TO_READER)
         fail($sformatf("R%0d element %0d presented %0d cycles after its load element, ahead of the bypass",
@@ -688,11 +694,14 @@ package vrf_lane_bench_pkg;
 
     // Rule of a load follower's element that was delivered and shown in the
     // given cycles, whose release lies between: 1 groups of four, 0 element
-    // by element, -1 either. The base revision always uses groups of four.
+    // by element, -1 either. The base revision always uses groups of four,
+    // and ECO A without LOAD_GROUPS always releases element by element.
     function int load_rule(int first, int last);
       int value;
-      if (!STEPPING_B)
+      if (!LOAD_BY_ELEMENT)
         return 1;
+      if (!HAS_LOAD_GROUPS)
+        return 0;
       if (first < 0)
         return -1;
       value = 0;
@@ -1024,7 +1033,7 @@ package vrf_lane_bench_pkg;
 
       // LOAD_GROUPS is checked here, because the model knows CONTROL bit 0 alone
       load_groups = 1'b0;
-      if (STEPPING_B && request.addr == CSR_CONTROL && !request.write) begin
+      if (HAS_LOAD_GROUPS && request.addr == CSR_CONTROL && !request.write) begin
         load_groups = data[1];
         data[1]     = 1'b0;
       end
@@ -1055,7 +1064,7 @@ package vrf_lane_bench_pkg;
       if (request.write)
         model.write_done(request.addr, request.data);
       else begin
-        if (STEPPING_B && request.addr == CSR_CONTROL && control_writes == 0) begin
+        if (HAS_LOAD_GROUPS && request.addr == CSR_CONTROL && control_writes == 0) begin
           if (load_groups_now() < 0)
             set_load_groups(int'(load_groups));
           else if (load_groups !== 1'(load_groups_now()))
@@ -2553,23 +2562,26 @@ package vrf_lane_bench_pkg;
     endtask
 
     // Stepping B: groups of four while LOAD_GROUPS is set, element by element
-    // again once it is cleared
+    // again once it is cleared. ECO A alone has no bit, so only the followers
+    // with the bit clear and no switch run there.
     task automatic load_chain_setting();
       int checks;
 
       @(core_done);
 
-      wait_quiet();
-      csr_write(CSR_CONTROL, 32'h1 | LOAD_GROUPS);
-      checks = group_checks;
-      for (int port = 0; port < READ_PORTS; port++)
-        load_follow(20 + port % 8, ELEMENTS, port, ELEMENTS, 100);
-      load_follow(8, ELEMENTS, R_MASK, ELEMENTS, 55);
-      load_follow(10, 13, R_STORE, 16, 70);
-      load_follow_after_end(0, 0);
-      if (group_checks - checks < 100)
-        fail($sformatf("only %0d load followers met the waiting condition with LOAD_GROUPS set",
-                       group_checks - checks));
+      if (HAS_LOAD_GROUPS) begin
+        wait_quiet();
+        csr_write(CSR_CONTROL, 32'h1 | LOAD_GROUPS);
+        checks = group_checks;
+        for (int port = 0; port < READ_PORTS; port++)
+          load_follow(20 + port % 8, ELEMENTS, port, ELEMENTS, 100);
+        load_follow(8, ELEMENTS, R_MASK, ELEMENTS, 55);
+        load_follow(10, 13, R_STORE, 16, 70);
+        load_follow_after_end(0, 0);
+        if (group_checks - checks < 100)
+          fail($sformatf("only %0d load followers met the waiting condition with LOAD_GROUPS set",
+                         group_checks - checks));
+      end
 
       wait_quiet();
       csr_write(CSR_CONTROL, 32'h1);
@@ -2581,9 +2593,11 @@ package vrf_lane_bench_pkg;
         fail($sformatf("only %0d load followers met the waiting condition after LOAD_GROUPS was cleared",
                        load_checks - checks));
 
-      load_switch(R_STORE, 1);
-      load_switch(R_FMA0_B, 0);
-      load_switch(R_ALU_A, 1);
+      if (HAS_LOAD_GROUPS) begin
+        load_switch(R_STORE, 1);
+        load_switch(R_FMA0_B, 0);
+        load_switch(R_ALU_A, 1);
+      end
     endtask
 
     task automatic test_load_chain();
@@ -2616,20 +2630,25 @@ package vrf_lane_bench_pkg;
         load_follow_after_end(phase, 0);
       load_follow_after_end(0, 1);
 
-      // Stepping B runs the cases above element by element, with LOAD_GROUPS
-      // at its reset value, and the setting cases after them.
-      if (STEPPING_B) begin
+      // With ECO A the cases above run element by element, since LOAD_GROUPS
+      // is 0 or absent, and the setting cases follow them.
+      if (LOAD_BY_ELEMENT) begin
         load_chain_setting();
         $display("FIGURE load_to_follower_cycles %0d", load_latency_max);
-        $display("FIGURE load_group_to_follower_cycles %0d", group_latency_min);
+        if (HAS_LOAD_GROUPS)
+          $display("FIGURE load_group_to_follower_cycles %0d", group_latency_min);
         $display("load chain: %0d elements checked against the element release", load_checks);
         if (load_checks < 100)
           fail($sformatf("only %0d load followers met the waiting condition element by element", load_checks));
       end else
         $display("FIGURE load_to_follower_cycles %0d", group_latency_min);
-      $display("load chain: %0d elements checked against the group release", group_checks);
-      if (group_checks < 100)
-        fail($sformatf("only %0d load followers met the waiting condition", group_checks));
+
+      // ECO A alone never releases by groups
+      if (HAS_LOAD_GROUPS || !LOAD_BY_ELEMENT) begin
+        $display("load chain: %0d elements checked against the group release", group_checks);
+        if (group_checks < 100)
+          fail($sformatf("only %0d load followers met the waiting condition", group_checks));
+      end
       finish_counters();
       check_registers(0, 31);
     endtask
@@ -2647,7 +2666,7 @@ package vrf_lane_bench_pkg;
       @(core_done);
 
       // stepping B runs the traffic with groups of four, which the reset clears
-      if (STEPPING_B)
+      if (HAS_LOAD_GROUPS)
         csr_write(CSR_CONTROL, 32'h1 | LOAD_GROUPS);
       random_traffic();
       for (int n = 0; n < 40; n++)
@@ -2672,8 +2691,8 @@ package vrf_lane_bench_pkg;
           values[CSR_CONFLICT_STALLS] !== '0 || values[CSR_CHAIN_STALLS] !== '0)
         fail("control register or counters not cleared by core reset");
 
-      // LOAD_GROUPS back at 0 releases a follower element by element
-      if (STEPPING_B) begin
+      // a follower released element by element, with LOAD_GROUPS back at 0
+      if (LOAD_BY_ELEMENT) begin
         checks = load_checks;
         load_follow(5, ELEMENTS, R_STORE, ELEMENTS, 100);
         if (load_checks == checks)
@@ -2848,14 +2867,14 @@ package vrf_lane_bench_pkg;
       if (values[CSR_CONTROL] !== '0 || values[CSR_STATUS] !== STATUS_IDLE || values[CSR_BANK_ACCESSES] !== '0 ||
           values[CSR_CONFLICT_STALLS] !== '0 || values[CSR_CHAIN_STALLS] !== '0)
         fail("register reset values");
-      // CONTROL bit 1 is LOAD_GROUPS in stepping B and reads 0 in the base
+      // CONTROL bit 1 is LOAD_GROUPS in stepping B and reads 0 without ECO B
       csr_write(CSR_CONTROL, 32'hffff_fffe);
       csr_read(CSR_CONTROL, value);
-      if (value !== (STEPPING_B ? LOAD_GROUPS : 32'h0))
+      if (value !== (HAS_LOAD_GROUPS ? LOAD_GROUPS : 32'h0))
         fail($sformatf("CONTROL reads %h after a write of fffffffe", value));
       csr_write(CSR_CONTROL, 32'hffff_ffff);
       csr_read(CSR_CONTROL, value);
-      if (value !== (STEPPING_B ? 32'h1 | LOAD_GROUPS : 32'h1))
+      if (value !== (HAS_LOAD_GROUPS ? 32'h1 | LOAD_GROUPS : 32'h1))
         fail($sformatf("CONTROL reads %h after a write of ffffffff", value));
       csr_write(CSR_CONTROL, 32'h0);
       csr_write(CSR_BANK_ACCESSES, 32'hdead_beef);
@@ -2916,7 +2935,7 @@ package vrf_lane_bench_pkg;
       ring_traffic = 25;
 
       // error responses while the core is in reset, forwarding continues
-      if (STEPPING_B)
+      if (HAS_LOAD_GROUPS)
         csr_write(CSR_CONTROL, LOAD_GROUPS);
       fork
         core_reset_pulse(260);
@@ -2931,7 +2950,7 @@ package vrf_lane_bench_pkg;
         end
       join
       read_registers(values);
-      if (STEPPING_B) begin
+      if (HAS_LOAD_GROUPS) begin
         ring_wait(ring_send(0, CSR_CONTROL, 0), result);
         if (result.error || result.data !== '0)
           fail($sformatf("CONTROL reads %h, error %0d, after core reset", result.data, result.error));
@@ -2962,7 +2981,7 @@ package vrf_lane_bench_pkg;
       issue_load(5, ELEMENTS);
       issue_store(5, ELEMENTS);
       // element by element, a store one element behind the load never waits
-      if (STEPPING_B)
+      if (LOAD_BY_ELEMENT)
         pause(PIPE_LOAD, first, 3, 10);
       wait_quiet();
       read_registers(values);
