@@ -10,6 +10,7 @@
     "build/flow/eco/a/rtl/vrf_sched_queue.sv",
     "build/flow/eco/a/rtl/vrf_sched_age.sv",
     "build/flow/eco/a/rtl/vrf_sched_grant.sv",
+    "build/flow/eco/a/rtl/vrf_sched_load_release.sv",
     "build/flow/eco/a/rtl/vrf_sched_depend.sv",
     "build/flow/eco/a/rtl/vrf_scheduler.sv",
     "build/flow/eco/a/rtl/vrf_bank.sv",

@@ -1,12 +1,13 @@
 ECO B of stepping B: CONTROL bit 1 (LOAD_GROUPS) restores groups of four.
 
-The control register gains bit 1, reset to 0, which the scheduler reads to
-release load followers by whole groups of four from the bank, as in the
-base revision. Applied with patch -p1 after ECO A.
+The control register gains bit 1, reset to 0. While it is set, the load
+release unit releases load followers by whole groups of four from the bank
+and offers no load element on the bypass, as in the base revision. Applied
+with patch -p1 after ECO A.
 
 diff -ruN a/rtl/vrf_csr.sv b/rtl/vrf_csr.sv
---- a/rtl/vrf_csr.sv
-+++ b/rtl/vrf_csr.sv
+--- a/rtl/vrf_csr.sv	2026-12-20 13:40:30.485887918 +0000
++++ b/rtl/vrf_csr.sv	2026-12-20 13:40:30.490359725 +0000
 @@ -16,6 +16,7 @@
    input  logic [31:0] write_data,
    output logic [31:0] read_data,
@@ -40,8 +41,8 @@ diff -ruN a/rtl/vrf_csr.sv b/rtl/vrf_csr.sv
    end
  
 diff -ruN a/rtl/vrf_lane.sv b/rtl/vrf_lane.sv
---- a/rtl/vrf_lane.sv
-+++ b/rtl/vrf_lane.sv
+--- a/rtl/vrf_lane.sv	2026-12-20 13:40:30.485933053 +0000
++++ b/rtl/vrf_lane.sv	2026-12-20 13:40:30.489739874 +0000
 @@ -150,6 +150,7 @@
    logic [31:0]              csr_write_data;
    logic [31:0]              csr_read_data;
@@ -66,45 +67,64 @@ diff -ruN a/rtl/vrf_lane.sv b/rtl/vrf_lane.sv
      .busy           (seq_busy),
      .idle           (idle),
      .event_access   (event_access),
-diff -ruN a/rtl/vrf_sched_depend.sv b/rtl/vrf_sched_depend.sv
---- a/rtl/vrf_sched_depend.sv
-+++ b/rtl/vrf_sched_depend.sv
-@@ -39,6 +39,7 @@
-   input  logic [3:0][6:0]                   write_element_after,
-   input  logic [3:0][7:0]                   write_element_before,
-   input  logic [5:0]                        load_group_before,
-+  input  logic                              load_groups,
-   input  logic [3:0]                        write_at_last,
-   input  logic [3:0]                        write_started,
+diff -ruN a/rtl/vrf_sched_load_release.sv b/rtl/vrf_sched_load_release.sv
+--- a/rtl/vrf_sched_load_release.sv	2026-12-20 13:40:30.485710031 +0000
++++ b/rtl/vrf_sched_load_release.sv	2026-12-20 13:40:30.489572902 +0000
+@@ -9,6 +9,7 @@
+ module vrf_sched_load_release (
+   input  logic            clk,
+   input  logic            rst_n,
++  input  logic            load_groups,
  
-@@ -382,8 +383,7 @@
-   end
+   // load context
+   input  logic            restart,
+@@ -33,9 +34,10 @@
+   logic [1:0][7:0]      before_next;
+   logic [1:0]           take_next;
  
-   // The base revision releases a follower of the load port by whole groups
--  // of four. Stepping B releases it element by element, from the bypass in
--  // the load's write slot, and keeps these terms for ECO B.
-+  // of four, and stepping B does so again while load_groups is set.
-   always_comb begin
-     for (int s = 0; s < 10; s++) begin
-       for (int wg = 0; wg < 2; wg++) begin
-@@ -496,8 +496,12 @@
-     for (int wl = 0; wl < 2; wl++) begin
-       for (int o = 0; o < 3; o++) begin
-         for (int s = 0; s < 10; s++) begin
--          load_block_by_load[wl][o][s]  = load_block[wl][o][s] | load_wait[wl][o][s];
--          load_bypass_by_load[wl][o][s] = load_at_element[wl][o][s] & ~|load_recorded[(o == START) ? 1 : 0][wl][s];
-+          logic followed;
-+          followed = ~|load_recorded[(o == START) ? 1 : 0][wl][s];
-+          load_block_by_load[wl][o][s]  = load_block[wl][o][s]
-+                                          | (followed & load_groups ? load_group_wait[wl][o][s]
-+                                                                    : load_wait[wl][o][s]);
-+          load_bypass_by_load[wl][o][s] = followed & ~load_groups & load_at_element[wl][o][s];
-         end
+-  // A follower is released for each element that the load has written.
+-  function automatic logic [6:0] release_of(input logic [6:0] count);
+-    return count;
++  // A follower is released for each element that the load has written, or
++  // by whole groups of four while LOAD_GROUPS is set.
++  function automatic logic [6:0] release_of(input logic [6:0] count, input logic groups);
++    return groups ? {count[6:2], 2'b00} : count;
+   endfunction
+ 
+   // Elements written at the start of the next cycle, and one more, for each
+@@ -49,14 +51,15 @@
+     written[RESTART][1] = 7'd1;
+     for (int c = 0; c < 3; c++) begin
+       for (int wl = 0; wl < 2; wl++) begin
+-        bound[c][wl]        = release_of(written[c][wl]);
++        bound[c][wl]        = release_of(written[c][wl], load_groups);
+         bound_before[c][wl] = {1'b0, bound[c][wl]} - 8'd1;
        end
      end
+   end
+ 
+-  // A follower takes each load element from the bypass in its write slot.
+-  assign take_next = 2'b11;
++  // A follower takes each load element from the bypass in its write slot,
++  // unless LOAD_GROUPS is set.
++  assign take_next = {2{~load_groups}};
+ 
+   // The load's proceed picks last, as for its element counter. Every value
+   // is taken again from the element registers, so that a change of the
+@@ -78,8 +81,8 @@
+ 
+   always_ff @(posedge clk) begin
+     if (!rst_n) begin
+-      release_bound  <= {release_of(7'd1), release_of(7'd0)};
+-      release_before <= {{1'b0, release_of(7'd1)} - 8'd1, {1'b0, release_of(7'd0)} - 8'd1};
++      release_bound  <= {release_of(7'd1, 1'b0), release_of(7'd0, 1'b0)};
++      release_before <= {{1'b0, release_of(7'd1, 1'b0)} - 8'd1, {1'b0, release_of(7'd0, 1'b0)} - 8'd1};
+       take           <= 2'b11;
+     end else begin
+       release_bound  <= bound_next;
 diff -ruN a/rtl/vrf_scheduler.sv b/rtl/vrf_scheduler.sv
---- a/rtl/vrf_scheduler.sv
-+++ b/rtl/vrf_scheduler.sv
+--- a/rtl/vrf_scheduler.sv	2026-12-20 13:40:30.486370747 +0000
++++ b/rtl/vrf_scheduler.sv	2026-12-20 13:40:30.490142949 +0000
 @@ -11,6 +11,7 @@
  ) (
    input  logic             clk,
@@ -113,11 +133,11 @@ diff -ruN a/rtl/vrf_scheduler.sv b/rtl/vrf_scheduler.sv
  
    // commands
    input  logic             seq_cmd_valid,
-@@ -773,6 +774,7 @@
-     .write_element_after  (write_element_after_q),
-     .write_element_before (write_element_before_q),
-     .load_group_before    (load_group_before_q),
-+    .load_groups          (load_groups),
-     .write_at_last        (write_at_last_q),
-     .write_started        (write_started_q),
-     .ready                (ready),
+@@ -744,6 +745,7 @@
+   vrf_sched_load_release u_load_release (
+     .clk            (clk),
+     .rst_n          (rst_n),
++    .load_groups    (load_groups),
+     .restart        (context_new[W_LOAD] | promote[W_LOAD]),
+     .load_go        (write_go[W_LOAD]),
+     .element        (write_element_q[W_LOAD]),

@@ -12,8 +12,8 @@
 =========
 
 The RTL of commit 37b16e9 changed the scheduler's grant and chaining
-terms, and the flow of run 007 was run on it again (``make ci-flow eqcheck
-cts paths``). Placement moved, the register tree came out with 46.9 ps of
+terms, and the flow of run 007 was run on it again, through the clock tree
+with the equivalence check and the path report. Placement moved, the register tree came out with 46.9 ps of
 skew in place of 30.4 ps, and bank 6's registers arrived early enough that
 its SRAM clocked only 49.4 ps ahead of them at the fast corner, short of
 50 ps.
