@@ -1,0 +1,477 @@
+.. ----------------------------------------------------------------------------
+.. integration.rst
+.. Integration notes of vrf_lane for the chip level
+.. ----------------------------------------------------------------------------
+
+=====================================
+vrf_lane: Integration Notes
+=====================================
+
+1 Design
+========
+
+The block ``vrf_lane`` is one lane slice of the vector register file, built
+as one flat hard macro in ASAP7 for 850 MHz at the SS corner (0.63 V,
+100 C). Each core's vector unit has four lanes, so the 16-core die holds 64
+copies of the same layout. Two revisions share the outline, pins, power grid,
+clock tree and resets, and differ only in how a follower of the load port is
+released (section 10). What is seen at the ports is described in the
+Interface Description, and the function in the Specification.
+
+Sections 2 to 11 follow from the scripts and constraints, which a new
+layout run does not change. The figures that a layout run measures are kept
+in section 12 and in the open items of section 13, each with its run, so
+that they can be replaced as one set.
+
+2 Outline and keep-out
+======================
+
+Coordinates are in um from the south-west corner of the die. The core is
+4,017 sites by 512 rows and stands 2.16 um inside the outline on every side.
+The outline, core and keep-out are listed below.
+
+==========================  ===================  ================  ===================
+Item                        x (um)               y (um)            Size (um)
+==========================  ===================  ================  ===================
+Outline (die)               0 to 221.238         0 to 142.560      221.238 x 142.560
+Core                        2.160 to 219.078     2.160 to 140.400  216.918 x 138.240
+Keep-out                    189.078 to 219.078   2.160 to 32.160   30.000 x 30.000
+Routing blockage, M1 to M5  189.078 to 221.238   0 to 32.160       32.160 x 32.160
+==========================  ===================  ================  ===================
+
+The keep-out at the south-east corner of the core is left for the core's
+process and thermal monitor, which the top level places there. It holds no
+rows and is covered by a hard placement blockage. Its routing blockage on M1
+to M5 runs out to the south and east edges of the outline, so no wire of the
+block passes between the keep-out and the edge. Only six VDD and six VSS
+straps of the block's M6 grid cross it. The routed DEFs of both revisions
+of run 014 hold no signal wire in the blocked area on any layer, so M7 is
+free there too, although nothing reserves it. Note that the routed DEF does
+not carry the routing blockage, which the flow's final step removes before
+writing it, and that the hand-off views do not show the keep-out as free
+(section 13).
+
+3 Pins
+======
+
+Each edge holds the ports that face the neighbour on that side: the
+operand reads and write-backs towards the pipes on the north, the load and
+store data on the east, the sequencer commands on the west, and the ring,
+clocks, resets and scan on the south. Pins stand on the outline, spread
+evenly over the wall, and alternate between two layers, so that neighbours
+never share a track and each layer carries every second pin at twice the
+pitch given. The walls are listed below.
+
+=====  ====  ==================================  ==========  =========  ==========
+Edge   Pins  Layer and pin size (um)             First (um)  Last (um)  Pitch (um)
+=====  ====  ==================================  ==========  =========  ==========
+North  792   M5 0.024 x 0.084, M7 0.032 x 0.070  3.276       217.936    0.271
+East   132   M4 0.024 x 0.084, M6 0.032 x 0.070  34.572      139.024    0.797
+West   42    M4 0.024 x 0.084, M6 0.032 x 0.070  3.516       32.784     0.714
+South  153   M5 0.024 x 0.084, M7 0.032 x 0.070  3.756       186.492    1.202
+=====  ====  ==================================  ==========  =========  ==========
+
+Positions are pin centres along the edge, from west to east on the north and
+south edges and from south to north on the east and west edges. The east
+wall starts 2 um above the keep-out and the south wall ends 2 um short of
+it. The port groups of each edge are listed below in that order.
+
+=====  ================  ====  ======  =========  =======
+Edge   Ports             Pins  Layers  From (um)  To (um)
+=====  ================  ====  ======  =========  =======
+North  ``op_fma0_a_*``   66    M5, M7  3.276      20.944
+       ``op_fma0_b_*``   66    M5, M7  21.228     38.864
+       ``op_fma0_c_*``   66    M5, M7  39.132     56.784
+       ``wb_fma0_*``     66    M5, M7  57.036     74.640
+       ``op_fma1_a_*``   66    M5, M7  74.940     92.560
+       ``op_fma1_b_*``   66    M5, M7  92.844     110.480
+       ``op_fma1_c_*``   66    M5, M7  110.748    128.400
+       ``wb_fma1_*``     66    M5, M7  128.652    146.320
+       ``op_alu_a_*``    66    M5, M7  146.556    164.240
+       ``op_alu_b_*``    66    M5, M7  164.508    182.096
+       ``wb_alu_*``      66    M5, M7  182.412    200.016
+       ``op_mask_*``     66    M5, M7  200.316    217.936
+East   ``ld_*``          66    M4, M6  34.572     86.352
+       ``st_*``          66    M4, M6  87.180     139.024
+West   ``seq_cmd_*``     36    M4, M6  3.516      28.496
+       ``seq_busy``      6     M4, M6  29.244     32.784
+South  ``ring_clk``      1     M5      3.756      3.756
+       ``ring_rst_n``    1     M7      4.944      4.944
+       ``ring_node_id``  6     M5, M7  6.156      12.176
+       ``ring_in_*``     50    M5, M7  13.356     72.272
+       ``ring_out_*``    50    M5, M7  73.500     132.368
+       ``core_rst_n``    1     M5      133.596    133.596
+       ``core_clk``      1     M7      134.800    134.800
+       ``scan_en``       1     M5      135.996    135.996
+       ``scan_in``       21    M5, M7  137.168    161.232
+       ``scan_out``      21    M5, M7  162.444    186.492
+=====  ================  ====  ======  =========  =======
+
+Within a group the names are in dictionary order with every bus in bit
+order, so a handshake port runs ``data[0]`` to ``data[63]``, then ``ready``
+and ``valid``. The west wall starts with ``seq_cmd_valid`` and
+``seq_cmd_ready``. Both tables were written by ``scripts/pin_table.py`` from
+the routed base DEF of run 014, and the DEFs of ECO A and stepping B give
+the same tables. ``flow/pins.tcl`` finds the ports by name pattern, so the
+order holds for any layout of the same ports. Besides the 1,119 signal pins
+the outline has the two supply pins.
+
+4 Power grid
+============
+
+The block has one supply pair, VDD and VSS. The layers of its grid are
+listed below.
+
+======  ===================  ==========  ==========  ===========================================
+Layer   Shapes               Width (um)  Pitch (um)  Connection
+======  ===================  ==========  ==========  ===========================================
+M1, M2  rails along rows     0.018       0.27 (row)  cells, joined M1 to M2 and M2 to M5
+M5      vertical straps      0.120       5.4         over the core, joined to M6
+M5      straps over SRAMs    0.120       2.7         the SRAM's M4 rails, joined to M6
+M6      horizontal straps    0.288       5.4         the block's supply pins
+======  ===================  ==========  ==========  ===========================================
+
+The supply pins are the M6 straps themselves. Each net has 26 straps across
+the core width (x 2.160 to 219.078 um), VDD centred at y = 3.057 + 5.4k um
+and VSS 0.768 um below each VDD strap (k = 0 to 25), and one short piece
+above the keep-out (x 191.400 to 213.312 um). The top level must connect all
+27 shapes of each net, because the block's drop was computed with ideal
+supplies on every one of them.
+
+The specification allows a static drop of 3% on each rail for the chip, and
+the drops of the top's grid and of the block's grid add. This block takes
+1% of the supply on each rail (6.3 mV at 0.63 V), measured from its M6 pins
+to its cells, and leaves 2% (12.6 mV) to the top level from the bumps to
+those pins. The block's worst drop in run 014 is within its share
+(section 12). Note that the block's sign-off limit is still the
+specification's 3%, so the 1% share is held by the measured figure and not
+by a limit.
+
+5 Clocks
+========
+
+The block has two clocks, each with its own port on the south edge and its
+own tree, and no generated or divided clock. The clocks of each mode are
+listed below.
+
+============  ===============  =========  ==========  ===============================
+Clock         Port x (um)      ``func``   ``shift``   Relation
+============  ===============  =========  ==========  ===============================
+``core_clk``  134.800 (M7)     1.176 ns   10 ns       core domain, 850 MHz in ``func``
+``ring_clk``  3.756 (M5)       10 ns      10 ns       asynchronous to ``core_clk``
+============  ===============  =========  ==========  ===============================
+
+The constraints carry 35 ps of setup and 8 ps of hold uncertainty at every
+corner, and derates of 0.95 and 1.05 on cells and nets, with 0.90 and 1.10
+on the SRAM, whose view is typical only. The ring crossing is a four-phase
+handshake through two-flop synchronizers, bounded to one core period with
+no hold check, so the top level needs no relation between the two clocks.
+
+``core_clk`` feeds a balanced tree to every register. The 16 SRAM clock pins
+hang on an early branch of their own, taken from a tap at the clock port,
+and two delay buffers stand in the clock path of every bank register, so
+that each SRAM clock arrives at least 50 ps ahead of its bank registers at
+the FF corner after derates. The bank registers therefore arrive latest.
+``ring_clk`` feeds the ring node, the ring side of the crossing and the
+synchronizers of the ring domain.
+
+Every data port is registered. Each input is captured by a register before
+it is used, each output comes from a register, and no combinational path
+runs from an input to an output. The registers on the operand, write-back,
+load, store and command ports must arrive within 30 ps of the mean arrival
+of ``core_clk`` over all of its flops, at both corners.
+
+The port budgets of section 6 count from the mean arrival of the block's own
+tree, as the constraints set them with ``at_mean_arrival``. The top level
+must therefore deliver ``core_clk`` to the block's pin earlier than to its
+own registers by the block's mean insertion delay, at each corner. The
+insertion delays of run 014 are given in section 12.
+
+6 Port budgets
+==============
+
+A port budget is the time that the top level takes outside the block, as
+the maximum input or output delay of the constraints. The budgets by edge
+and mode are listed below in ps.
+
+===========  ==================================================  ========  =====  =====
+Edge         Ports                                               Clock     func   shift
+===========  ==================================================  ========  =====  =====
+North        ``op_*``, ``wb_*``                                  core_clk  470    4,000
+East         ``ld_*``, ``st_*``                                  core_clk  590    4,000
+West         ``seq_*``                                           core_clk  640    4,000
+South, core  ``scan_en``, ``scan_in[19:0]``, ``scan_out[19:0]``  core_clk  640    4,000
+South, ring  ``ring_in_*``, ``ring_out_*``, ``ring_node_id``,    ring_clk  4,000  4,000
+             ``scan_in[20]``, ``scan_out[20]``
+===========  ==================================================  ========  =====  =====
+
+The ring budget is 40% of the ring period, and every budget in mode
+``shift`` is 40% of the 10 ns shift period. The minimum input and output
+delay is 0 ps on every port, so an input may change at the reference edge
+and not before it. The block takes the rest of the period, less the 35 ps
+uncertainty. Each budget assumes a ``BUFx2_ASAP7_75t_R`` driving every input
+and a load of 10 fF on every output. The reset inputs are asynchronous.
+The constraints give each the input delay of its edge and bound its path to
+the synchronizer by one period of its domain, with no hold check.
+
+7 Resets
+========
+
+Each domain has an asynchronous, active-low reset input with its own
+synchronizer, which asserts at once and releases at the second rising edge
+of the domain's clock at which the input is high. Every other flop is reset
+synchronously, because ASAP7 scan flops have no reset pin, so both clocks
+must run while a reset is asserted. No port accepts or offers a transfer
+while the logic behind it is in reset, and every ready is high in the first
+cycle after the release. What each reset does alone is given below.
+
+================  ==========  ===================================================================
+Reset             Domain      Effect of this reset alone
+================  ==========  ===================================================================
+``core_rst_n``    core_clk    Every stream ends, the command queue and every buffer are emptied,
+                              and ``CONTROL`` and the counters are cleared. The SRAM contents are
+                              kept, except in the registers that an unfinished command was
+                              writing. The ring keeps forwarding packets and answers requests to
+                              this node with an error.
+``ring_rst_n``    ring_clk    The ring node and the ring side of the crossing are cleared. A
+                              request that the core has seen is completed and its response is
+                              lost. The lane's streams and registers are not affected.
+================  ==========  ===================================================================
+
+At power-on both reset inputs must be asserted together, and ``core_rst_n``
+must stay asserted until at least three ``core_clk`` edges after the first
+``ring_clk`` edge with ``ring_rst_n`` asserted. The core half of the
+crossing has no reset and starts in a random state, and this order keeps
+that state from changing a register. Both resets are held released while
+the scan chains shift.
+
+8 Register ring
+===============
+
+The block is one node of the register ring. Packets of 50 bits enter on
+``ring_in_*`` and leave on ``ring_out_*`` one ring cycle later, and their
+fields are given in the Interface Description, section 4. The node takes a
+request whose ``node`` field equals ``ring_node_id``, and its response
+carries the same number. The top level ties ``ring_node_id`` to a constant
+for each copy, and its 6 bits give 64 numbers, one for each lane of the die.
+The control registers reached through the node are listed below.
+
+=======  ===================  ======  =====  ===================================================
+Address  Name                 Access  Reset  Contents
+=======  ===================  ======  =====  ===================================================
+0x00     ``CONTROL``          rw      0      bit 0 ``COUNT_EN``, bit 1 ``LOAD_GROUPS`` (stepping B)
+0x01     ``STATUS``           ro      0      bits 5:0 pipe busy, bit 6 ``IDLE``
+0x02     ``BANK_ACCESSES``    rw      0      SRAM accesses
+0x03     ``CONFLICT_STALLS``  rw      0      requesters stalled by a bank conflict
+0x04     ``CHAIN_STALLS``     rw      0      requesters held by a dependency
+=======  ===================  ======  =====  ===================================================
+
+Unused bits read 0. A request to any other address, or any request while the
+core is in reset, gets an error response and changes nothing. The counters
+are defined in the Interface Description, section 5.
+
+9 Scan
+======
+
+Every functional flop is a scan flop, except the six flops of the three
+reset synchronizers. The block has 21 chains. Chains 0 to 19 hold the
+``core_clk`` flops and chain 20, on ``scan_in[20]`` and ``scan_out[20]``,
+holds the ``ring_clk`` flops. The stitching keeps each
+chain within one clock domain and at most 450 flops, against the
+specification's limit of 500, to leave room for ECO flops. The scan flops
+drive the next scan input from their inverting output, so a chain of odd
+length delivers its pattern inverted. The chain lengths of run 014 are
+given in section 12.
+
+Shift runs at 10 ns on both clocks, with ``scan_en`` at 1, which also opens
+every clock gate, and both resets released. The shift simulation of the
+routed netlist pulses both clocks together.
+
+The constraints hold ``scan_en`` at 1 in mode ``shift`` and at 0 in mode
+``func``, so no transition of ``scan_en`` is timed in either mode. Its tree
+to every scan enable and test enable pin was repaired for slew only, with
+the case analysis lifted. The tester must
+therefore change ``scan_en`` only while both clocks are stopped, and give it
+one shift period (10 ns) before the next clock edge. No run has reported the
+delay of that tree, so this wait is a margin and not a measured figure.
+
+10 Revisions
+============
+
+The base revision is built from the RTL. Stepping B is the base with ECO A
+and ECO B, each a script on the routed database before it, with the clock
+tree frozen and the new flops on existing clock leaves and scan chains. The
+databases are listed below by their flow variant under
+``build/flow/results/asap7/vrf_lane/``.
+
+==========  ========  =========================  ==============================  ===========================
+Revision    Variant   Built from                 ``CONTROL`` bit 1               Sign-off
+==========  ========  =========================  ==============================  ===========================
+Base        ``base``  RTL, whole flow            reads 0, writes have no effect  signed off (run 014)
+ECO A       ``a``     base database and ECO A    reads 0, writes have no effect  none, not for hand-off
+Stepping B  ``b``     ECO A database and ECO B   ``LOAD_GROUPS``, reset 0        not signed off (section 13)
+==========  ========  =========================  ==============================  ===========================
+
+ECO A releases a follower of the load port element by element, as for the
+other write ports, and ECO B adds ``LOAD_GROUPS``, which turns ECO A off
+while it is 1. The effect of the bit in stepping B is given below.
+
+===============  =================================================  =====================================
+``LOAD_GROUPS``  Follower of the load port                          Load write to chained reader
+===============  =================================================  =====================================
+0 (reset)        released element by element, with the load bypass  3 cycles
+1                released by whole groups of four from the banks,    5 cycles after the last write of the
+                 as in the base revision                             group
+===============  =================================================  =====================================
+
+The bit acts on the next cycle's release and never on an element already
+granted. Which element of a running follower first sees a new value is not
+fixed at the pins, because the write crosses from the ring clock. A core
+reset clears the bit, so firmware that wants the base behaviour on stepping B
+must write it after every core reset. A 1 written to bit 1 reads back as 1
+only in stepping B, which lets firmware tell the revisions apart.
+
+11 Hand-off views
+=================
+
+``make views`` writes the hand-off views into ``build/flow/views/`` from the
+routed base database and its extracted parasitics. Each Liberty view is
+written in a session of its own, with only the libraries of its corner
+loaded. The views are listed below.
+
+============  ======================  =================  =========  ===========================================
+View          File                    Corner             Mode       Content
+============  ======================  =================  =========  ===========================================
+Layout        ``vrf_lane.gds``        --                 --         routed layout, SRAM cells empty
+Abstract      ``vrf_lane.lef``        --                 --         pins, M1 to M7 obstructed over the outline
+Timing, slow  ``vrf_lane_SS.lib``     SS, 0.63 V, 100 C  ``func``   port arcs from the routed parasitics
+Timing, fast  ``vrf_lane_FF.lib``     FF, 0.77 V, 0 C    ``func``   port arcs from the same parasitics
+Netlist       ``vrf_lane.v``          --                 --         routed netlist with the scan chains
+Parasitics    ``vrf_lane.spef``       both               --         one extraction for both corners
+Constraints   ``vrf_lane.sdc``        --                 both       clocks, drivers, loads and exceptions
+Constraints   ``vrf_lane.func.sdc``   --                 ``func``   budgets of mode ``func``, ``scan_en`` at 0
+Constraints   ``vrf_lane.shift.sdc``  --                 ``shift``  budgets of mode ``shift``, ``scan_en`` at 1
+============  ======================  =================  =========  ===========================================
+
+The Liberty views read the constraints without their driving cells, from the
+copy under ``sdc/``, so that no input arc holds the delay of an assumed
+driver. The GDS holds the 16 SRAM cells empty, and the SRAM layout comes
+from the SRAM's own views at the top level. The constraints read the
+sign-off command's ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``, and they
+propagate the clocks only where ``::clock_tree_built`` is set to 1.
+
+The SRAM has a typical-only timing and power view, which serves at both
+corners. The figures that rest on it are estimates: the slack of every path
+that starts or ends at an SRAM, the SRAM clock's lead over the bank
+registers, the power and the static IR drop. The Liberty views hold port
+arcs only, which start or end at port registers and pass through no SRAM.
+
+12 Figures of run 014
+=====================
+
+Run 014 built both revisions with ``make signoff`` from a clean checkout of
+commit 28fa607 and ran the project's own checks and the sign-off command on
+each. Its figures are listed here as one set.
+
+The insertion delays are listed below. They come from the clock tree stage
+with parasitics estimated from the placement, the early derate on the
+earliest sink and the late derate on the latest. The mean takes each flop
+midway between its early and late arrival, as the port budgets do.
+
+===========================================  ==============  ==============
+Sinks                                        SS (ps)         FF (ps)
+===========================================  ==============  ==============
+``core_clk``, SRAM clock pins, earliest      168.1           100.9
+``core_clk``, mean over 8,565 flops          354.9           191.6
+``core_clk``, latest (bank registers)        437.5           233.4
+``ring_clk``, earliest to latest             156.0 to 183.5  95.9 to 113.1
+===========================================  ==============  ==============
+
+The clock checks and the slack of the routed layouts are listed below. The
+port register rows cover the 1,449 registers of the data ports. The sign-off
+command's own port register skew, which also counts the late-clocked bank
+registers, was 39.6 ps for the base against its bar of 58.8 ps.
+
+==========================================  ============  ============  ========
+Check                                       Base          Stepping B    Limit
+==========================================  ============  ============  ========
+SRAM clock ahead of bank registers, FF      63.7 ps       63.5 ps       >= 50 ps
+SRAM clock ahead of bank registers, SS      142.9 ps      142.5 ps      --
+Port registers from the mean, SS            23.6 ps       23.8 ps       <= 30 ps
+Port registers from the mean, FF            12.7 ps       12.5 ps       <= 30 ps
+Setup slack at SS                           +63.9 ps      +52.9 ps      >= 0
+Hold slack at FF                            +11.4 ps      +6.4 ps       >= 0
+==========================================  ============  ============  ========
+
+The static IR drop and power are listed below. The sign-off command computes
+the drop from the power of the sustained workload, with ideal supplies on
+the 27 M6 shapes of each net, as a share of 0.70 V. The last column gives
+the same drop as a share of the 0.63 V of the SS corner, the basis of the
+share in section 4. Every figure here is an estimate, because the SRAM power
+rests on the typical-only view.
+
+==========================  ==================  ==================  ===============
+Figure                      Base                Stepping B          Share of 0.63 V
+==========================  ==================  ==================  ===============
+VDD drop                    3.65 mV (0.52%)     3.65 mV (0.52%)     0.58%
+VSS drop                    4.70 mV (0.67%)     4.79 mV (0.68%)     0.75%, 0.76%
+Power, of which SRAMs       94.9 mW, 86.9 mW    94.9 mW, 86.9 mW    --
+==========================  ==================  ==================  ===============
+
+The scan chains of both revisions are listed below, with the number of
+flops on each. A chain of odd length inverts its pattern.
+
+=============  ==============  ==============  ======================
+Chain          Base            Stepping B      Clock
+=============  ==============  ==============  ======================
+0 to 11        429 each        429 each        core_clk
+12, 13         429, 429        424, 428        core_clk
+14 to 18       429 each        429 each        core_clk
+19             412             419             core_clk
+20             98              98              ring_clk
+Total          8,661           8,662           --
+=============  ==============  ==============  ======================
+
+13 Known weaknesses and open items
+==================================
+
+The items below are open for the block itself. The first stands in
+``signoff/pending``, one line for each ECO.
+
+* Stepping B is not signed off. In run 014 ECO A added 593 cells and moved
+  98, and ECO B added 691 and moved 177, against the limit of 250 for each
+  ECO, because the scheduler repeats each chaining term for every outcome of
+  the proceed signals at ten read ports.
+* Stepping B has no single whole sign-off run with a verdict. Its constraint
+  audit ran past the command's time-out in run 014 and passed when run again
+  on the same build with doubled time-outs. The ECO A database has no
+  sign-off of its own.
+* Hold at FF is thin in both revisions (section 12), each with the 8 ps
+  uncertainty.
+* In stepping B one mutant survived, in the reset value of a counter that is
+  loaded at every dispatch before it is read (reasoned, not proved).
+* The ring crossing relies on the ring reset lasting longer than two core
+  cycles and on the power-on order of section 7.
+
+The items below are open for integration. None of them has been tried at
+the top level.
+
+* The abstract LEF obstructs M1 to M7 over the whole outline, keep-out
+  included, so the top level cannot place the monitor against it as it
+  stands. The keep-out must be cut out of the obstructions on M1 to M5, or
+  the abstract written again with it left free.
+* The supply pins lie on M6 under the abstract's M7 obstruction, and the
+  block routes signals on M7. How the top's grid reaches the straps has not
+  been chosen.
+* The 1% IR-drop share of section 4 is not a sign-off limit of the block.
+* ``make signoff`` does not write the views, so none were written from the
+  databases of run 014. No target writes the views of stepping B, and no
+  Liberty view of mode ``shift`` is written.
+* The constraints need the sign-off command's ``/opt/signoff/sdc.tcl``.
+* The insertion delays of section 12 come from the clock tree stage and not
+  from the routed layout, and the delay of the ``scan_en`` tree has not been
+  reported.
+* In run 014 the DRC deck ran on 69 of the die's 345 windows and left
+  32,265 markers in 14 rules that stock blocks also break unjudged. LVS
+  traced metal to the cells' pins without device extraction, with the SRAMs
+  as black boxes.
