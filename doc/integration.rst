@@ -230,9 +230,9 @@ Reset             Domain      Effect of this reset alone
 ================  ==========  ===================================================================
 ``core_rst_n``    core_clk    Every stream ends, the command queue and every buffer are emptied,
                               and ``CONTROL`` and the counters are cleared. The SRAM contents are
-                              kept, except in the registers that an unfinished command was
-                              writing. The ring keeps forwarding packets and answers requests to
-                              this node with an error.
+                              kept, except that every vector register that an unfinished command
+                              was writing holds undefined values. The ring keeps forwarding
+                              packets and answers requests to this node with an error.
 ``ring_rst_n``    ring_clk    The ring node and the ring side of the crossing are cleared. A
                               request that the core has seen is completed and its response is
                               lost. The lane's streams and registers are not affected.
@@ -276,9 +276,9 @@ are defined in the Interface Description, section 5.
 Every functional flop is a scan flop, except the six flops of the three
 reset synchronizers. The block has 21 chains. Chains 0 to 19 hold the
 ``core_clk`` flops and chain 20, on ``scan_in[20]`` and ``scan_out[20]``,
-holds the ``ring_clk`` flops. The stitching keeps each
-chain within one clock domain and at most 450 flops, against the
-specification's limit of 500, to leave room for ECO flops. The scan flops
+holds the ``ring_clk`` flops. The stitching keeps each chain within one
+clock domain and at most 450 flops, against the specification's limit of
+500, to leave room for ECO flops. The scan flops
 drive the next scan input from their inverting output, so a chain of odd
 length delivers its pattern inverted. The chain lengths of run 014 are
 given in section 12.
@@ -290,10 +290,10 @@ routed netlist pulses both clocks together.
 The constraints hold ``scan_en`` at 1 in mode ``shift`` and at 0 in mode
 ``func``, so no transition of ``scan_en`` is timed in either mode. Its tree
 to every scan enable and test enable pin was repaired for slew only, with
-the case analysis lifted. The tester must
-therefore change ``scan_en`` only while both clocks are stopped, and give it
-one shift period (10 ns) before the next clock edge. No run has reported the
-delay of that tree, so this wait is a margin and not a measured figure.
+the case analysis lifted. The tester must therefore change ``scan_en`` only
+while both clocks are stopped, and give it one shift period (10 ns) before
+the next clock edge. No run has reported the delay of that tree, so this
+wait is a margin and not a measured figure.
 
 10 Revisions
 ============
