@@ -33,7 +33,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
 .PHONY: all synth floorplan place cts grt route final ci-flow early check paths picture scan clean FORCE \
-        bench unit xcheck model ci clock-check signoff views eco-rtl eco eco-check scan-b clock-check-b
+        bench unit xcheck model ci clock-check signoff views eco-rtl eco eco-check scan-a scan-b \
+        clock-check-a clock-check-b
 all: place
 
 # ----------------------------------------------------------------------------
@@ -222,22 +223,27 @@ clock-check: $(FINAL_GDS)
 # ----------------------------------------------------------------------------
 
 # GDS, LEF, Liberty at SS and FF, netlist, SPEF and the constraints of both
-# modes. Each Liberty view is written in a session of its own, so that it
-# holds the delays of its corner alone.
+# modes, for the base and for stepping B. Each Liberty view is written in a
+# session of its own, so that it holds the delays of its corner alone.
 VIEWS := $(BUILD)/views
 
-views: $(VIEWS)/vrf_lane_FF.lib
+views: $(VIEWS)/base/vrf_lane_FF.lib $(VIEWS)/b/vrf_lane_FF.lib
 
-$(VIEWS)/vrf_lane_FF.lib: $(FINAL_GDS)
-	@mkdir -p $(VIEWS)/sdc
-	sed '/^set_driving_cell/d' constraints/vrf_lane.sdc > $(VIEWS)/sdc/vrf_lane.sdc
-	cp constraints/vrf_lane.func.sdc constraints/vrf_lane.shift.sdc $(VIEWS)/sdc/
-	cp constraints/vrf_lane.sdc constraints/vrf_lane.func.sdc constraints/vrf_lane.shift.sdc $(VIEWS)/
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_slow VIEW_CORNER=SS \
-	  VIEW_SDC=$(CURDIR)/$(VIEWS)/sdc/vrf_lane.func.sdc VIEW_DIR=$(CURDIR)/$(VIEWS)
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_fast VIEW_CORNER=FF \
-	  LIB_FILES='$$(BC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
-	  VIEW_SDC=$(CURDIR)/$(VIEWS)/sdc/vrf_lane.func.sdc VIEW_DIR=$(CURDIR)/$(VIEWS)
+define view_rules
+$(VIEWS)/$(1)/vrf_lane_FF.lib: $(BUILD)/results/asap7/vrf_lane/$(1)/6_final.gds
+	@mkdir -p $(VIEWS)/$(1)/sdc
+	sed '/^set_driving_cell/d' constraints/vrf_lane.sdc > $(VIEWS)/$(1)/sdc/vrf_lane.sdc
+	cp constraints/vrf_lane.func.sdc constraints/vrf_lane.shift.sdc $(VIEWS)/$(1)/sdc/
+	cp constraints/vrf_lane.sdc constraints/vrf_lane.func.sdc constraints/vrf_lane.shift.sdc $(VIEWS)/$(1)/
+	$(ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_slow VIEW_CORNER=SS \
+	  VIEW_SDC=$(CURDIR)/$(VIEWS)/$(1)/sdc/vrf_lane.func.sdc VIEW_DIR=$(CURDIR)/$(VIEWS)/$(1)
+	$(ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_fast VIEW_CORNER=FF \
+	  LIB_FILES='$$$$(BC_NLDM_LIB_FILES) $$$$(ADDITIONAL_LIBS)' \
+	  VIEW_SDC=$(CURDIR)/$(VIEWS)/$(1)/sdc/vrf_lane.func.sdc VIEW_DIR=$(CURDIR)/$(VIEWS)/$(1)
+endef
+
+$(eval $(call view_rules,base))
+$(eval $(call view_rules,b))
 
 include tools/eqcheck.mk
 
@@ -316,17 +322,22 @@ eco-check: $(BUILD)/results/asap7/vrf_lane/b/6_final.gds
 	done; \
 	exit $$status
 
-# Scan shift and clock check of stepping B
-scan-b: $(BUILD)/results/asap7/vrf_lane/b/6_final.gds
-	NETLIST=$(RESULTS)/../b/6_final.v CHAINS=$(RESULTS)/../b/scan_chains.txt PLATFORM_DIR=$(PLATFORM_DIR) \
-	  OUT=$(BUILD)/scan_shift_b scripts/scan_shift.sh
+# Scan shift and clock check of each ECO database
+define eco_checks
+scan-$(1): $(BUILD)/results/asap7/vrf_lane/$(1)/6_final.gds
+	NETLIST=$(RESULTS)/../$(1)/6_final.v CHAINS=$(RESULTS)/../$(1)/scan_chains.txt PLATFORM_DIR=$(PLATFORM_DIR) \
+	  OUT=$(BUILD)/scan_shift_$(1) scripts/scan_shift.sh
 
-clock-check-b: $(BUILD)/results/asap7/vrf_lane/b/6_final.gds
-	$(ORFS) FLOW_VARIANT=b run RUN_SCRIPT=$(CURDIR)/scripts/check_clock.tcl RUN_LOG_NAME_STEM=6_9_clock_slow \
-	  CHECK_ODB=$(CURDIR)/$(RESULTS)/../b/6_final.odb CHECK_SPEF=$(CURDIR)/$(RESULTS)/../b/6_final.spef CHECK_CORNER=SS
-	$(ORFS) FLOW_VARIANT=b run RUN_SCRIPT=$(CURDIR)/scripts/check_clock.tcl RUN_LOG_NAME_STEM=6_9_clock_fast \
-	  LIB_FILES='$$(BC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
-	  CHECK_ODB=$(CURDIR)/$(RESULTS)/../b/6_final.odb CHECK_SPEF=$(CURDIR)/$(RESULTS)/../b/6_final.spef CHECK_CORNER=FF
+clock-check-$(1): $(BUILD)/results/asap7/vrf_lane/$(1)/6_final.gds
+	$(ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(CURDIR)/scripts/check_clock.tcl RUN_LOG_NAME_STEM=6_9_clock_slow \
+	  CHECK_ODB=$(CURDIR)/$(RESULTS)/../$(1)/6_final.odb CHECK_SPEF=$(CURDIR)/$(RESULTS)/../$(1)/6_final.spef CHECK_CORNER=SS
+	$(ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(CURDIR)/scripts/check_clock.tcl RUN_LOG_NAME_STEM=6_9_clock_fast \
+	  LIB_FILES='$$$$(BC_NLDM_LIB_FILES) $$$$(ADDITIONAL_LIBS)' \
+	  CHECK_ODB=$(CURDIR)/$(RESULTS)/../$(1)/6_final.odb CHECK_SPEF=$(CURDIR)/$(RESULTS)/../$(1)/6_final.spef CHECK_CORNER=FF
+endef
+
+$(eval $(call eco_checks,a))
+$(eval $(call eco_checks,b))
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -334,19 +345,31 @@ clock-check-b: $(BUILD)/results/asap7/vrf_lane/b/6_final.gds
 
 # The layout checks of utilization, keep-out, pins, macros, chains and SLVT
 # share run on the clock tree stage, which stops the build when one fails.
-# Each revision then gets its own scripts and a whole run of the sign-off
-# command. A failing step does not stop the later ones, and make fails at
-# the end if any step failed.
+# Each database then gets its own scripts and a whole run of the sign-off
+# command. The three runs go side by side, because the constraint audit of
+# each is single-threaded and takes most of an hour. A failing step does not
+# stop the later ones, and make fails at the end if any step failed.
 SIGNOFF_OUT  ?= build/signoff
 SIGNOFF_ARGS ?=
 
 signoff:
 	status=0; \
-	for step in xcheck scan clock-check eco eco-check eqcheck-b scan-b clock-check-b; do \
+	for step in xcheck scan clock-check eco eco-check equivalence-a equivalence-b scan-a scan-b views \
+	            clock-check-a clock-check-b; do \
 	  $(MAKE) --no-print-directory $$step NUM_CORES=$(NUM_CORES) || { echo "FAIL  make $$step"; status=1; }; \
 	done; \
-	signoff run signoff/vrf_lane.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/base || status=1; \
-	signoff run signoff/vrf_lane_b.toml -D variant=b -D design=eco/design_b.json $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/b || status=1; \
+	mkdir -p $(SIGNOFF_OUT); \
+	signoff run signoff/vrf_lane.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/base > $(SIGNOFF_OUT)/base.log 2>&1 & base=$$!; \
+	sleep 600; \
+	signoff run signoff/vrf_lane_a.toml -D variant=a -D design=eco/design_a.json $(SIGNOFF_ARGS) \
+	  --out $(SIGNOFF_OUT)/a > $(SIGNOFF_OUT)/a.log 2>&1 & a=$$!; \
+	sleep 600; \
+	signoff run signoff/vrf_lane_b.toml -D variant=b -D design=eco/design_b.json $(SIGNOFF_ARGS) \
+	  --out $(SIGNOFF_OUT)/b > $(SIGNOFF_OUT)/b.log 2>&1 & b=$$!; \
+	wait $$base || status=1; \
+	wait $$a || status=1; \
+	wait $$b || status=1; \
+	for variant in base a b; do tail -1 $(SIGNOFF_OUT)/$$variant.log; done; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
@@ -373,7 +396,7 @@ model:
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-ci: bench unit xcheck ci-flow eqcheck
+ci: bench unit xcheck ci-flow equivalence
 
 clean:
 	rm -rf $(BUILD)/* build/signoff_early $(CI_SIGNOFF)
