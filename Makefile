@@ -66,7 +66,7 @@ $(STAMPS)/grt.sha: $(STAMPS)/cts.sha FORCE
 	$(call stamp,$< flow/route.mk flow/grt_pre.tcl flow/report_route.tcl,$(NUM_CORES))
 
 $(STAMPS)/route.sha: $(STAMPS)/grt.sha FORCE
-	$(call stamp,$<,$(NUM_CORES))
+	$(call stamp,$< flow/route_post.tcl tools/route_repair.tcl,$(NUM_CORES))
 
 $(STAMPS)/final.sha: $(STAMPS)/route.sha FORCE
 	$(call stamp,$< flow/final_pre.tcl flow/picture.tcl scripts/check_load_bypass.tcl,$(NUM_CORES))
@@ -148,7 +148,8 @@ $(GRT_REPORT): $(STAMPS)/grt.sha | $(CTS_REPORT)
 route: $(ROUTE_REPORT)
 
 $(ROUTE_REPORT): $(STAMPS)/route.sha | $(GRT_REPORT)
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) do-5_2_route CORNERS='slow fast' ROUTE_REPAIR_HOOK=$(CURDIR)/tools/route_repair.tcl
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_route.tcl RUN_LOG_NAME_STEM=5_4_report_fast \
 	  LIB_FILES='$$(BC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' ROUTE_ODB=5_route.odb ROUTE_PARASITICS=extracted \
 	  ROUTE_REPORT=$(CURDIR)/$(@D)/route_fast.rpt
@@ -346,11 +347,13 @@ $(eval $(call eco_checks,b))
 # The layout checks of utilization, keep-out, pins, macros, chains and SLVT
 # share run on the clock tree stage, which stops the build when one fails.
 # Each database then gets its own scripts and a whole run of the sign-off
-# command. The three runs go side by side, because the constraint audit of
-# each is single-threaded and takes most of an hour. A failing step does not
+# command. The three runs go side by side on five cores each, because the
+# constraint audit of each is single-threaded and takes most of an hour, and
+# three runs on every core ran out of memory. A failing step does not
 # stop the later ones, and make fails at the end if any step failed.
 SIGNOFF_OUT  ?= build/signoff
 SIGNOFF_ARGS ?=
+SIGNOFF_JOBS ?= 5
 
 signoff:
 	status=0; \
@@ -359,12 +362,12 @@ signoff:
 	  $(MAKE) --no-print-directory $$step NUM_CORES=$(NUM_CORES) || { echo "FAIL  make $$step"; status=1; }; \
 	done; \
 	mkdir -p $(SIGNOFF_OUT); \
-	signoff run signoff/vrf_lane.toml $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/base > $(SIGNOFF_OUT)/base.log 2>&1 & base=$$!; \
+	signoff run signoff/vrf_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/base > $(SIGNOFF_OUT)/base.log 2>&1 & base=$$!; \
 	sleep 600; \
-	signoff run signoff/vrf_lane_a.toml -D variant=a -D design=eco/design_a.json $(SIGNOFF_ARGS) \
+	signoff run signoff/vrf_lane_a.toml -D variant=a -D design=eco/design_a.json -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
 	  --out $(SIGNOFF_OUT)/a > $(SIGNOFF_OUT)/a.log 2>&1 & a=$$!; \
 	sleep 600; \
-	signoff run signoff/vrf_lane_b.toml -D variant=b -D design=eco/design_b.json $(SIGNOFF_ARGS) \
+	signoff run signoff/vrf_lane_b.toml -D variant=b -D design=eco/design_b.json -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
 	  --out $(SIGNOFF_OUT)/b > $(SIGNOFF_OUT)/b.log 2>&1 & b=$$!; \
 	wait $$base || status=1; \
 	wait $$a || status=1; \
