@@ -34,7 +34,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 .PHONY: all synth floorplan place cts grt route final ci-flow early check paths picture scan clean FORCE \
         bench unit xcheck model ci clock-check signoff views eco-rtl eco eco-check scan-a scan-b \
-        clock-check-a clock-check-b
+        clock-check-a clock-check-b rtl-equivalence
 all: place
 
 # ----------------------------------------------------------------------------
@@ -391,6 +391,17 @@ xcheck:
 # The Murphi models take about five minutes, so they stay out of CI.
 model:
 	model/murphi/run.sh
+
+# The scheduler against the frozen base, then a load release unit that must
+# give a counterexample. The frozen commit must be in the clone. The first
+# proof does not settle yet (undecided after 600 s of the engine), so the
+# target fails.
+RTL_EQUIVALENCE_OUT ?= build/rtl_equivalence
+rtl-equivalence:
+	OUT=$(RTL_EQUIVALENCE_OUT)/frozen scripts/rtl_equivalence.sh git:75e5c47 . vrf_scheduler
+	OUT=$(RTL_EQUIVALENCE_OUT)/bad PATCH=tests/cases/rtl_equivalence_release_count.patch \
+	  scripts/rtl_equivalence.sh git:75e5c47 . vrf_scheduler | tee $(RTL_EQUIVALENCE_OUT)/bad.log || true
+	grep -q '^FAIL counterexample' $(RTL_EQUIVALENCE_OUT)/bad.log
 
 # ----------------------------------------------------------------------------
 # Continuous integration
