@@ -395,16 +395,17 @@ xcheck:
 model:
 	model/murphi/run.sh
 
-# The scheduler against the frozen base, then a load release unit that must
-# give a counterexample. The frozen commit must be in the clone. The first
-# proof does not settle yet (undecided after 600 s of the engine), so the
-# target fails.
+# A load release unit with the ECO A rule must give a counterexample against
+# the frozen base, and the scheduler must then be proved equal to it. The
+# frozen commit must be in the clone. The second proof has not settled (run
+# 015), so the target fails.
 RTL_EQUIVALENCE_OUT ?= build/rtl_equivalence
 rtl-equivalence:
-	OUT=$(RTL_EQUIVALENCE_OUT)/frozen scripts/rtl_equivalence.sh git:75e5c47 . vrf_scheduler
+	mkdir -p $(RTL_EQUIVALENCE_OUT)
 	OUT=$(RTL_EQUIVALENCE_OUT)/bad PATCH=tests/cases/rtl_equivalence_release_count.patch \
 	  scripts/rtl_equivalence.sh git:75e5c47 . vrf_scheduler | tee $(RTL_EQUIVALENCE_OUT)/bad.log || true
 	grep -q '^FAIL counterexample' $(RTL_EQUIVALENCE_OUT)/bad.log
+	OUT=$(RTL_EQUIVALENCE_OUT)/frozen scripts/rtl_equivalence.sh git:75e5c47 . vrf_scheduler
 
 # ----------------------------------------------------------------------------
 # Continuous integration

@@ -48,8 +48,8 @@ straps of the block's M6 grid cross it. The routed DEFs of both revisions
 of run 014 hold no signal wire in the blocked area on any layer, so M7 is
 free there too, although nothing reserves it. Note that the routed DEF does
 not carry the routing blockage, which the flow's final step removes before
-writing it, and that the hand-off views do not show the keep-out as free
-(section 13).
+writing it, and that the abstract LEF leaves the keep-out and its strip to
+the edge free of obstructions on M1 to M5 (section 11).
 
 3 Pins
 ======
@@ -304,13 +304,17 @@ tree frozen and the new flops on existing clock leaves and scan chains. The
 databases are listed below by their flow variant under
 ``build/flow/results/asap7/vrf_lane/``.
 
-==========  ========  =========================  ==============================  ===========================
-Revision    Variant   Built from                 ``CONTROL`` bit 1               Sign-off
-==========  ========  =========================  ==============================  ===========================
-Base        ``base``  RTL, whole flow            reads 0, writes have no effect  signed off (run 014)
-ECO A       ``a``     base database and ECO A    reads 0, writes have no effect  none, not for hand-off
-Stepping B  ``b``     ECO A database and ECO B   ``LOAD_GROUPS``, reset 0        not signed off (section 13)
-==========  ========  =========================  ==============================  ===========================
+==========  ========  =========================  ==============================
+Revision    Variant   Built from                 ``CONTROL`` bit 1
+==========  ========  =========================  ==============================
+Base        ``base``  RTL, whole flow            reads 0, writes have no effect
+ECO A       ``a``     base database and ECO A    reads 0, writes have no effect
+Stepping B  ``b``     ECO A database and ECO B   ``LOAD_GROUPS``, reset 0
+==========  ========  =========================  ==============================
+
+The base and stepping B are handed over. The ECO A database is kept to
+sign off each ECO on its own, and is not for hand-off. The sign-off status of
+each database is given in section 12.
 
 ECO A releases a follower of the load port element by element, as for the
 other write ports, and ECO B adds ``LOAD_GROUPS``, which turns ECO A off
@@ -324,8 +328,8 @@ while it is 1. The effect of the bit in stepping B is given below.
                  as in the base revision                             group
 ===============  =================================================  =====================================
 
-The bit acts on the next cycle's release and never on an element already
-granted. Which element of a running follower first sees a new value is not
+A new value of the bit acts on the releases from the second core cycle
+after the register changes, and never on an element already granted. Which element of a running follower first sees a new value is not
 fixed at the pins, because the write crosses from the ring clock. A core
 reset clears the bit, so firmware that wants the base behaviour on stepping B
 must write it after every core reset. A 1 written to bit 1 reads back as 1
@@ -334,8 +338,10 @@ only in stepping B, which lets firmware tell the revisions apart.
 11 Hand-off views
 =================
 
-``make views`` writes the hand-off views into ``build/flow/views/`` from the
-routed base database and its extracted parasitics. Each Liberty view is
+``make views`` writes the hand-off views of the base into
+``build/flow/views/base/`` and those of stepping B into
+``build/flow/views/b/``, from each routed database and its extracted
+parasitics. Each Liberty view is
 written in a session of its own, with only the libraries of its corner
 loaded. The views are listed below.
 
@@ -343,7 +349,7 @@ loaded. The views are listed below.
 View          File                    Corner             Mode       Content
 ============  ======================  =================  =========  ===========================================
 Layout        ``vrf_lane.gds``        --                 --         routed layout, SRAM cells empty
-Abstract      ``vrf_lane.lef``        --                 --         pins, M1 to M7 obstructed over the outline
+Abstract      ``vrf_lane.lef``        --                 --         pins, obstructions (keep-out free below M6)
 Timing, slow  ``vrf_lane_SS.lib``     SS, 0.63 V, 100 C  ``func``   port arcs from the routed parasitics
 Timing, fast  ``vrf_lane_FF.lib``     FF, 0.77 V, 0 C    ``func``   port arcs from the same parasitics
 Netlist       ``vrf_lane.v``          --                 --         routed netlist with the scan chains
@@ -353,8 +359,11 @@ Constraints   ``vrf_lane.func.sdc``   --                 ``func``   budgets of m
 Constraints   ``vrf_lane.shift.sdc``  --                 ``shift``  budgets of mode ``shift``, ``scan_en`` at 1
 ============  ======================  =================  =========  ===========================================
 
-The Liberty views read the constraints without their driving cells, from the
-copy under ``sdc/``, so that no input arc holds the delay of an assumed
+The abstract obstructs M1 to M7 and the threshold-voltage layers over the
+outline, except the keep-out and its strip to the south and east edges,
+which stay free on M1 to M5 and on the threshold-voltage layers for the
+top's monitor. The Liberty views read the constraints without their driving
+cells, from the copy under ``sdc/``, so that no input arc holds the delay of an assumed
 driver. The GDS holds the 16 SRAM cells empty, and the SRAM layout comes
 from the SRAM's own views at the top level. The constraints read the
 sign-off command's ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``, and they

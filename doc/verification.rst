@@ -79,7 +79,12 @@ loaded at every dispatch before any term reads it (reasoned, not proved).
 
 Stepping B runs the same twelve runs with the define ``VRF_STEPPING_B``
 (``DESIGN=eco/design_b.json tests/run_bench.sh``, and the sign-off run of
-variant ``b``). In it a follower of the load port is checked element by
+variant ``b``), and the ECO A database with the define ``VRF_ECO_A``
+(``eco/design_a.json``, variant ``a``), which releases load followers
+element by element and has no ``LOAD_GROUPS`` bit, so bit 1 of ``CONTROL``
+must read 0 as in the base. The ECO A runs were seen to fail on the base
+RTL (``test=load_chain`` and ``test=reset_core``, a follower 19 cycles after
+its load element) and on stepping B's RTL (``test=ring``, bit 1 reads 1). In it a follower of the load port is checked element by
 element, at most 3 cycles after the load element was accepted, while
 ``LOAD_GROUPS`` is 0, and by the base revision's groups of four while it is
 1. ``test=load_chain`` covers every read port in both settings, a change of
@@ -140,6 +145,9 @@ Check                              What it holds                                
                                    routed netlist, as many chains as scan ports  chain (run 012)
 ``scripts/check_eco.py``           cells added or moved by each ECO, at most     a layout against itself passes,
                                    250                                           and both ECOs fail (run 013)
+``scripts/rtl_equivalence.sh``     two RTL versions of a module equal at their   the ECO A rule in the base's load
+                                   outputs in every cycle after a reset          release unit: a counterexample in
+                                   (miter, bounded search, then PDR)             cycle 3 (run 015)
 =================================  ============================================  ===================================
 
 The four-state check runs on the RTL. It has not been run on the netlist,
