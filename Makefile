@@ -34,7 +34,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 .PHONY: all synth floorplan place cts grt route final ci-flow early check paths picture scan clean FORCE \
         bench unit xcheck model ci clock-check signoff views eco-rtl eco eco-check scan-a scan-b \
-        clock-check-a clock-check-b rtl-equivalence
+        clock-check-a clock-check-b rtl-equivalence lockstep
 all: place
 
 # ----------------------------------------------------------------------------
@@ -406,6 +406,12 @@ rtl-equivalence:
 	  scripts/rtl_equivalence.sh git:75e5c47 . vrf_scheduler | tee $(RTL_EQUIVALENCE_OUT)/bad.log || true
 	grep -q '^FAIL counterexample' $(RTL_EQUIVALENCE_OUT)/bad.log
 	OUT=$(RTL_EQUIVALENCE_OUT)/frozen scripts/rtl_equivalence.sh git:75e5c47 . vrf_scheduler
+
+# Lockstep simulation of the scheduler against the frozen base, which gives
+# evidence and no proof. The ECO A rule must show as a difference.
+lockstep:
+	tests/lockstep/run_lockstep.sh
+	BAD=1 tests/lockstep/run_lockstep.sh
 
 # ----------------------------------------------------------------------------
 # Continuous integration
