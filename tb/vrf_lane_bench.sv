@@ -266,6 +266,10 @@ package vrf_lane_bench_pkg;
     int            load_latency_max;
     int            load_checks;
     int            follower_elements [2];
+    int            held_reader;
+    int            held_checks;
+    int            held_shown [READ_PORTS][ELEMENTS];
+    int            held_taken [READ_PORTS][ELEMENTS];
 
     // LOAD_GROUPS from each listed core cycle on, -1 where it is not known
     load_setting_t load_settings [$];
@@ -564,6 +568,10 @@ package vrf_lane_bench_pkg;
         if (trace[1])
           $display("cycle %0d R%0d command %0d element %0d first valid %0d", cycle, port, info.id,
                    info.element, first_valid[port]);
+        if (info.id == held_reader) begin
+          held_shown[port][element] = first_valid[port];
+          held_taken[port][element] = cycle;
+        end
         operand[s]         = vif.rd_data[port];
         last_present[port] = first_valid[port];
         last_taken[port]   = cycle;
@@ -833,6 +841,7 @@ package vrf_lane_bench_pkg;
       request_armed = 0;
       chain_reader  = -1;
       group_reader  = -1;
+      held_reader   = -1;
       set_load_groups(0);
     endfunction
 
@@ -2488,12 +2497,14 @@ package vrf_lane_bench_pkg;
     // the write stream has ended and is not recorded. The reader follows the
     // load, which holds back element 1. With groups of four the reader waits
     // for the first group, and element by element it waits at element 1.
-    task automatic load_follow_after_end(int phase, int delay);
+    // The reader takes v19 on operand a or on operand c.
+    task automatic load_follow_after_end(int phase, int delay, int port = R_FMA1_A);
       int load;
       int reader;
       int resume;
       int checks;
       bit groups;
+      int shown;
 
       @(core_done);
 
@@ -2512,17 +2523,135 @@ package vrf_lane_bench_pkg;
       issue_load(19, 8);
       pause(PIPE_LOAD, load, 1, 80);
       issue_fma(PIPE_FMA1, 20, 21, 22, 3'b111, 19, 1, 1);
-      issue(PIPE_FMA1, 19, 20, 21, 3'b001, 0, 0, 8, resume + delay);
+      if (port == R_FMA1_C)
+        issue(PIPE_FMA1, 20, 21, 19, 3'b101, 0, 0, 8, resume + delay);
+      else
+        issue(PIPE_FMA1, 19, 20, 21, 3'b001, 0, 0, 8, resume + delay);
       wait_quiet();
       group_reader = -1;
+      shown        = port_first[reader * READ_PORTS + port];
       if (model.get(reader).accept_cycle != resume + delay || write_first[load + 1] != resume)
         fail($sformatf("command %0d or its write-back was not accepted in cycle %0d", reader, resume));
-      else if (groups && shown_first[reader] < model.get(load).delivered[3] + LOAD_TO_FOLLOWER)
+      else if (groups && shown < model.get(load).delivered[3] + LOAD_TO_FOLLOWER)
         fail($sformatf("R%0d element 0 of command %0d presented in cycle %0d, before the load's first group",
-                       R_FMA1_A, reader, shown_first[reader]));
+                       port, reader, shown));
       else if (!groups && load_checks == checks)
-        fail($sformatf("R%0d command %0d did not wait for element 1 of the load", R_FMA1_A, reader));
+        fail($sformatf("R%0d command %0d did not wait for element 1 of the load", port, reader));
     endtask
+
+    // An ALU command reads a load on operand a and an FMA0 write-back on
+    // operand b. The write-back stops at element hold_at and the load at
+    // element load_at, and both resume in chosen cycles, so the reader's
+    // group is held by operand b while the load writes around the element
+    // of operand a. Every element from hold_at on is checked against the
+    // latest cycle that the rules allow.
+    localparam int HELD_COUNT = 8;
+    localparam int HELD_LOAD  = 9;
+    localparam int HELD_WRITE = 17;
+
+    task automatic load_follow_held(int hold_at, int load_at, int skew);
+      int load;
+      int writer;
+      int resume;
+
+      @(core_done);
+
+      wait_quiet();
+      set_traffic(100, 100, 0, 0);
+      load        = model.next_id();
+      writer      = load + 1;
+      held_reader = load + 2;
+      for (int p = 0; p < READ_PORTS; p++)
+        for (int i = 0; i < ELEMENTS; i++) begin
+          held_shown[p][i] = -1;
+          held_taken[p][i] = -1;
+        end
+      issue_load(HELD_LOAD, HELD_COUNT);
+      issue_fma(PIPE_FMA0, 1, 2, 3, 3'b111, HELD_WRITE, 1, HELD_COUNT);
+      issue_alu(HELD_LOAD, HELD_WRITE, 2'b11, 0, 0, HELD_COUNT);
+      pause(PIPE_LOAD, load, load_at, 1000);
+      gap(W_FMA0, writer, hold_at, 1000);
+      while (!(pause_until[PIPE_LOAD] > cycle + 100 && hold_until[W_FMA0] > cycle + 100))
+        @(core_done);
+
+      // both streams resume from registers that settled long before
+      wait_cycles(30);
+      resume                 = cycle + 2;
+      pause_until[PIPE_LOAD] = resume;
+      hold_until[W_FMA0]     = resume + 1 + skew;
+      wait_quiet();
+      check_held_follower(held_reader, hold_at,
+                          $sformatf("held by operand b at element %0d, load stopped at element %0d, write-back %0d cycles after the load",
+                                    hold_at, load_at, skew + 1));
+      held_reader = -1;
+    endtask
+
+    // Element i is granted by the first cycle with a credit after the grant
+    // of element i - 1 and not before each writer's bank write of element i.
+    // An operand shows a bypass word 2 cycles after the grant and a bank word
+    // 3 cycles after, and a follower of a load released by groups reads the
+    // bank from the second cycle after the group's last write.
+    function void check_held_follower(int id, int from, string what);
+      vrf_command command;
+      int         grant;
+      int         ports [3];
+      int         pipe;
+
+      command = model.get(id);
+      pipe    = command.pipe;
+      grant   = command.accept_cycle + 1 + SLOT_WAIT_LIMIT + 1;
+      if (from > 0) begin
+        grant = held_shown[read_port(pipe, 0)][from - 1] - 2;
+        for (int s = 1; s < 3; s++)
+          if (command.reads[s] && held_shown[read_port(pipe, s)][from - 1] - 2 < grant)
+            grant = held_shown[read_port(pipe, s)][from - 1] - 2;
+      end
+
+      for (int i = from; i < command.count; i++) begin
+        int write [3];
+        bit bypass [3];
+        grant++;
+        for (int s = 0; s < 3; s++) begin
+          int         producer;
+          vrf_command writer;
+          write[s]  = -1;
+          bypass[s] = 0;
+          if (!command.reads[s])
+            continue;
+          if (i > SKEW_DEPTH && held_taken[read_port(pipe, s)][i - SKEW_DEPTH - 1] + 1 > grant)
+            grant = held_taken[read_port(pipe, s)][i - SKEW_DEPTH - 1] + 1;
+          producer = command.read_producer[s][i];
+          if (producer < 0)
+            continue;
+          writer = model.get(producer);
+          if (writer.pipe == PIPE_LOAD && load_rule(writer.delivered[i], held_shown[read_port(pipe, s)][i]) != 0) begin
+            int last;
+            last     = (i / 4) * 4 + 3 < writer.count ? (i / 4) * 4 + 3 : writer.count - 1;
+            write[s] = writer.delivered[last] + 2;
+          end else begin
+            write[s]  = writer.delivered[i] + 1;
+            bypass[s] = 1;
+          end
+          if (write[s] > grant)
+            grant = write[s];
+        end
+
+        for (int s = 0; s < 3; s++) begin
+          int port;
+          int due;
+          if (!command.reads[s])
+            continue;
+          port = read_port(pipe, s);
+          due  = grant + (bypass[s] && write[s] == grant ? GRANT_TO_OPERAND - 1 : GRANT_TO_OPERAND);
+          if (i > 0 && held_taken[port][i - 1] + 1 > due)
+            due = held_taken[port][i - 1] + 1;
+          held_checks++;
+          if (held_shown[port][i] < 0 || held_shown[port][i] > due)
+            fail($sformatf("R%0d element %0d of command %0d %s: shown in cycle %0d, due by %0d",
+                           port, i, id, what, held_shown[port][i], due));
+        end
+      end
+    endfunction
 
     // In stepping B the bit acts on the releases after the CONTROL write lands
     // and never on an element already granted, so it may change while a
@@ -2577,6 +2706,8 @@ package vrf_lane_bench_pkg;
           load_follow(20 + port % 8, ELEMENTS, port, ELEMENTS, 100);
         load_follow(8, ELEMENTS, R_MASK, ELEMENTS, 55);
         load_follow(10, 13, R_STORE, 16, 70);
+        for (int phase = 0; phase < 3; phase++)
+          load_follow_after_end(phase, 0, R_FMA1_C);
         load_follow_after_end(0, 0);
         if (group_checks - checks < 100)
           fail($sformatf("only %0d load followers met the waiting condition with LOAD_GROUPS set",
@@ -2601,7 +2732,10 @@ package vrf_lane_bench_pkg;
     endtask
 
     task automatic test_load_chain();
+      int held [6][2];
+
       @(core_done);
+
       load_registers(0, 31);
       start_counting();
       load_follow(5, ELEMENTS, R_STORE, ELEMENTS, 100);
@@ -2626,9 +2760,20 @@ package vrf_lane_bench_pkg;
         load_follow(20 + port % 8, ELEMENTS, port, ELEMENTS, 100);
 
       // readers dispatched as the writer after the load ends
-      for (int phase = 0; phase < 3; phase++)
+      for (int phase = 0; phase < 3; phase++) begin
         load_follow_after_end(phase, 0);
+        load_follow_after_end(phase, 0, R_FMA1_C);
+      end
       load_follow_after_end(0, 1);
+
+      // followers held by their other operand while the load writes
+      held = '{'{0, 1}, '{1, 1}, '{1, 2}, '{2, 2}, '{5, 6}, '{6, 6}};
+      foreach (held[k])
+        for (int skew = -1; skew <= 1; skew++)
+          load_follow_held(held[k][0], held[k][1], skew);
+      $display("load chain: %0d elements of held followers checked", held_checks);
+      if (held_checks < 150)
+        fail($sformatf("only %0d elements of held followers checked", held_checks));
 
       // With ECO A the cases above run element by element, since LOAD_GROUPS
       // is 0 or absent, and the setting cases follow them.
@@ -3074,6 +3219,8 @@ package vrf_lane_bench_pkg;
       load_latency_max    = 0;
       load_checks         = 0;
       follower_elements   = '{0, 0};
+      held_reader         = -1;
+      held_checks         = 0;
       load_settings       = '{'{start: 0, value: 0}};
       control_writes      = 0;
       ring_next_tag       = 0;
