@@ -2581,7 +2581,7 @@ package vrf_lane_bench_pkg;
       hold_until[W_FMA0]     = resume + 1 + skew;
       wait_quiet();
       check_held_follower(held_reader, hold_at,
-                          $sformatf("held by operand b at element %0d, load stopped at element %0d, write-back %0d cycles after the load",
+                          $sformatf("held by operand b at element %0d, load stopped at element %0d, write-back offset %0d",
                                     hold_at, load_at, skew + 1));
       held_reader = -1;
     endtask
