@@ -44,9 +44,10 @@ process and thermal monitor, which the top level places there. It holds no
 rows and is covered by a hard placement blockage. Its routing blockage on M1
 to M5 runs out to the south and east edges of the outline, so no wire of the
 block passes between the keep-out and the edge. Only six VDD and six VSS
-straps of the block's M6 grid cross it. The routed DEFs of both revisions
-of run 014 hold no signal wire in the blocked area on any layer, so M7 is
-free there too, although nothing reserves it. Note that the routed DEF does
+straps of the block's M6 grid cross it. In the routed DEFs of both
+revisions of run 018 one signal net enters the blocked area, on M6 and M7
+near its north-west corner (x 188.6 to 195.2 um, y 28.8 um), which the
+blockage allows, and no signal wire lies there below M6. Note that the routed DEF does
 not carry the routing blockage, which the flow's final step removes before
 writing it, and that the abstract LEF leaves the keep-out and its strip to
 the edge free of obstructions on M1 to M5 (section 11).
@@ -111,7 +112,7 @@ Within a group the names are in dictionary order with every bus in bit
 order, so a handshake port runs ``data[0]`` to ``data[63]``, then ``ready``
 and ``valid``. The west wall starts with ``seq_cmd_valid`` and
 ``seq_cmd_ready``. Both tables were written by ``scripts/pin_table.py`` from
-the routed base DEF of run 014, and the DEFs of ECO A and stepping B give
+the routed base DEF of run 018, and the DEFs of ECO A and stepping B give
 the same tables. ``flow/pins.tcl`` finds the ports by name pattern, so the
 order holds for any layout of the same ports. Besides the 1,119 signal pins
 the outline has the two supply pins.
@@ -142,7 +143,7 @@ The specification allows a static drop of 3% on each rail for the chip, and
 the drops of the top's grid and of the block's grid add. This block takes
 1% of the supply on each rail (6.3 mV at 0.63 V), measured from its M6 pins
 to its cells, and leaves 2% (12.6 mV) to the top level from the bumps to
-those pins. The block's worst drop in run 014 is within its share
+those pins. The block's worst drop in run 018 is within its share
 (section 12). Note that the block's sign-off limit is still the
 specification's 3%, so the 1% share is held by the measured figure and not
 by a limit.
@@ -185,7 +186,7 @@ The port budgets of section 6 count from the mean arrival of the block's own
 tree, as the constraints set them with ``at_mean_arrival``. The top level
 must therefore deliver ``core_clk`` to the block's pin earlier than to its
 own registers by the block's mean insertion delay, at each corner. The
-insertion delays of run 014 are given in section 12.
+insertion delays of run 018 are given in section 12.
 
 6 Port budgets
 ==============
@@ -280,7 +281,7 @@ holds the ``ring_clk`` flops. The stitching keeps each chain within one
 clock domain and at most 450 flops, against the specification's limit of
 500, to leave room for ECO flops. The scan flops
 drive the next scan input from their inverting output, so a chain of odd
-length delivers its pattern inverted. The chain lengths of run 014 are
+length delivers its pattern inverted. The chain lengths of run 018 are
 given in section 12.
 
 Shift runs at 10 ns on both clocks, with ``scan_en`` at 1, which also opens
@@ -375,41 +376,49 @@ that starts or ends at an SRAM, the SRAM clock's lead over the bank
 registers, the power and the static IR drop. The Liberty views hold port
 arcs only, which start or end at port registers and pass through no SRAM.
 
-12 Figures of run 014
+12 Figures of run 018
 =====================
 
-Run 014 built both revisions with ``make signoff`` from a clean checkout of
-commit 28fa607 and ran the project's own checks and the sign-off command on
-each. Its figures are listed here as one set.
+Run 018, the release run of 1.0, built the three databases with
+``make signoff`` from a clean checkout of commit 4ce1727 and ran the
+project's own checks and the sign-off command on each. Its figures are
+listed here as one set. The sign-off verdicts are listed below.
 
-The insertion delays are listed below. They come from the clock tree stage
-with parasitics estimated from the placement, the early derate on the
-earliest sink and the late derate on the latest. The mean takes each flop
-midway between its early and late arrival, as the port budgets do.
+==========  ================================  ===================================
+Database    Sign-off command                  Own scripts
+==========  ================================  ===================================
+Base        SIGNOFF PASS (27 checks)          all passed
+ECO A       SIGNOFF PASS (28 checks)          all passed
+Stepping B  SIGNOFF PASS (28 checks)          all passed
+==========  ================================  ===================================
+
+The insertion delays are listed below. They come from the clock tree
+stage's report, with parasitics estimated from the placement and the
+derates applied, and give the earliest SRAM clock pin, the mean over all
+flops that the port budgets count from, and the latest register.
 
 ===========================================  ==============  ==============
 Sinks                                        SS (ps)         FF (ps)
 ===========================================  ==============  ==============
-``core_clk``, SRAM clock pins, earliest      168.1           100.9
-``core_clk``, mean over 8,565 flops          354.9           191.6
-``core_clk``, latest (bank registers)        437.5           233.4
-``ring_clk``, earliest to latest             156.0 to 183.5  95.9 to 113.1
+``core_clk``, SRAM clock pins, earliest      172.2           103.1
+``core_clk``, mean over 8,591 flops          347.8           189.4
+``core_clk``, latest (bank registers)        436.9           239.8
+``ring_clk``, earliest to latest             115.2 to 147.7  63.7 to 85.8
 ===========================================  ==============  ==============
 
 The clock checks and the slack of the routed layouts are listed below. The
 port register rows cover the 1,449 registers of the data ports. The sign-off
 command's own port register skew, which also counts the late-clocked bank
-registers, was 39.6 ps for the base against its bar of 58.8 ps.
+registers, was 44.3 ps for the base against its bar of 58.8 ps.
 
 ==========================================  ============  ============  ========
 Check                                       Base          Stepping B    Limit
 ==========================================  ============  ============  ========
-SRAM clock ahead of bank registers, FF      63.7 ps       63.5 ps       >= 50 ps
-SRAM clock ahead of bank registers, SS      142.9 ps      142.5 ps      --
-Port registers from the mean, SS            23.6 ps       23.8 ps       <= 30 ps
-Port registers from the mean, FF            12.7 ps       12.5 ps       <= 30 ps
-Setup slack at SS                           +63.9 ps      +52.9 ps      >= 0
-Hold slack at FF                            +11.4 ps      +6.4 ps       >= 0
+SRAM clock ahead of bank registers, FF      59.4 ps       59.4 ps       >= 50 ps
+Port registers from the mean, SS            25.3 ps       25.4 ps       <= 30 ps
+Port registers from the mean, FF            15.0 ps       15.0 ps       <= 30 ps
+Setup slack at SS                           +87.2 ps      +82.3 ps      >= 0
+Hold slack at FF                            +13.7 ps      +12.2 ps      >= 0
 ==========================================  ============  ============  ========
 
 The static IR drop and power are listed below. The sign-off command computes
@@ -422,65 +431,52 @@ rests on the typical-only view.
 ==========================  ==================  ==================  ===============
 Figure                      Base                Stepping B          Share of 0.63 V
 ==========================  ==================  ==================  ===============
-VDD drop                    3.65 mV (0.52%)     3.65 mV (0.52%)     0.58%
-VSS drop                    4.70 mV (0.67%)     4.79 mV (0.68%)     0.75%, 0.76%
-Power, of which SRAMs       94.9 mW, 86.9 mW    94.9 mW, 86.9 mW    --
+Worst rail drop             5.98 mV (0.85%)     5.98 mV (0.85%)     0.95%
+Power, of which SRAMs       94.8 mW, 86.9 mW    94.8 mW, 86.9 mW    --
 ==========================  ==================  ==================  ===============
 
-The scan chains of both revisions are listed below, with the number of
+The scan chains of the three databases are listed below, with the number of
 flops on each. A chain of odd length inverts its pattern.
 
-=============  ==============  ==============  ======================
-Chain          Base            Stepping B      Clock
-=============  ==============  ==============  ======================
-0 to 11        429 each        429 each        core_clk
-12, 13         429, 429        424, 428        core_clk
-14 to 18       429 each        429 each        core_clk
-19             412             419             core_clk
-20             98              98              ring_clk
-Total          8,661           8,662           --
-=============  ==============  ==============  ======================
+=============  ==============  ==============  ==============  ==========
+Chain          Base            ECO A           Stepping B      Clock
+=============  ==============  ==============  ==============  ==========
+0 to 18        430 each        430 each        430 each        core_clk
+19             419             419             420             core_clk
+20             98              98              98              ring_clk
+Total          8,687           8,687           8,688           --
+=============  ==============  ==============  ==============  ==========
 
 13 Known weaknesses and open items
 ==================================
 
-The items below are open for the block itself. The first stands in
-``signoff/pending``, one line for each ECO.
+The items below are open for the block itself.
 
-* Stepping B is not signed off. In run 014 ECO A added 593 cells and moved
-  98, and ECO B added 691 and moved 177, against the limit of 250 for each
-  ECO, because the scheduler repeats each chaining term for every outcome of
-  the proceed signals at ten read ports.
-* Stepping B has no single whole sign-off run with a verdict. Its constraint
-  audit ran past the command's time-out in run 014 and passed when run again
-  on the same build with doubled time-outs. The ECO A database has no
-  sign-off of its own.
-* Hold at FF is thin in both revisions (section 12), each with the 8 ps
-  uncertainty.
-* In stepping B one mutant survived, in the reset value of a counter that is
-  loaded at every dispatch before it is read (reasoned, not proved).
+* The new base RTL, with the load release unit, is not proved equal to the
+  frozen RTL. Two checkers left the proof undecided, and a lockstep
+  simulation of the two schedulers matched every output over 16 million
+  random cycles (run 015). The item stands in ``signoff/pending``.
+* The base carries the read ports' load bypass terms, held off by the load
+  release unit, so that ECO A changes the unit alone (review R17).
+* In ECO A one mutant of the sign-off's draw survives, in one copy of the
+  term that tells whether a reader follows the load. It cannot change the
+  ports there, which a simulation showed and no proof has (run 018).
 * The ring crossing relies on the ring reset lasting longer than two core
   cycles and on the power-on order of section 7.
 
 The items below are open for integration. None of them has been tried at
 the top level.
 
-* The abstract LEF obstructs M1 to M7 over the whole outline, keep-out
-  included, so the top level cannot place the monitor against it as it
-  stands. The keep-out must be cut out of the obstructions on M1 to M5, or
-  the abstract written again with it left free.
 * The supply pins lie on M6 under the abstract's M7 obstruction, and the
   block routes signals on M7. How the top's grid reaches the straps has not
   been chosen.
-* The 1% IR-drop share of section 4 is not a sign-off limit of the block.
-* ``make signoff`` does not write the views, so none were written from the
-  databases of run 014. No target writes the views of stepping B, and no
-  Liberty view of mode ``shift`` is written.
+* The 1% IR-drop share of section 4 is not a sign-off limit of the block,
+  and the base's worst drop of run 018 (0.95% of 0.63 V) is close to it.
+* No Liberty view of mode ``shift`` is written.
 * The constraints need the sign-off command's ``/opt/signoff/sdc.tcl``.
 * The insertion delays of section 12 come from the clock tree stage and not
   from the routed layout, and the delay of the ``scan_en`` tree has not been
   reported.
-* In run 014 the DRC deck ran on 69 of the die's 345 windows and left
-  32,265 markers in 14 rules that stock blocks also break unjudged. LVS
-  traced metal to the cells' pins without device extraction, with the SRAMs
-  as black boxes.
+* The DRC deck ran on 69 of the die's 345 windows and left the markers in
+  14 rules that stock blocks also break unjudged. LVS traced metal to the
+  cells' pins without device extraction, with the SRAMs as black boxes.

@@ -48,7 +48,10 @@ Run                            Checks
 ``test=chain``                 a writer that pauses and resumes, at most 3 cycles to the reader,
                                crossbar and bypass words at one edge
 ``test=hazards +seed=3``       write after read and write after write on every pair of ports
-``test=load_chain``            load followers on every read port, released by groups of four
+``test=load_chain``            load followers on every read port, released by groups of four,
+                               followers held by another operand of their group while the load
+                               writes, with exact grant and presentation cycles, and a follower
+                               on operand c after an ended writer
 ``test=reset_core +seed=4``    core reset in mid-traffic, counters at zero, first-cycle access
 ``test=reset_ring +seed=5``    ring reset in mid-traffic, lane unaffected, first-cycle access
 ``test=crossing``              core and ring resets at each phase of a ring request
@@ -57,25 +60,44 @@ Run                            Checks
 =============================  ====================================================================
 
 The figures that the runs print are listed below, from the sign-off runs
-of both revisions in run 014.
+of the three databases in run 018.
 
-=======================================  ==========  ==========  ==============
-Figure                                   Base        Stepping B  Specification
-=======================================  ==========  ==========  ==============
-Accesses per cycle, all 14 streams       14.000      14.000      14
-Accesses per cycle, whole workload run   13.645      13.645      --
-Request to operand (cycles)              5           5           at most 6
-Write to chained reader (cycles)         3           3           at most 3
-Load to follower (cycles)                5, groups   3           5 base, 3 B
-Slot wait to first operand (cycles)      20          20          15 + 5
-Gap at command boundaries (cycles)       0           0           0
-=======================================  ==========  ==========  ==============
+=======================================  ==========  ==========  ==========  ==============
+Figure                                   Base        ECO A       Stepping B  Specification
+=======================================  ==========  ==========  ==========  ==============
+Accesses per cycle, all 14 streams       14.000      14.000      14.000      14
+Accesses per cycle, whole workload run   13.645      13.645      13.645      --
+Request to operand (cycles)              5           5           5           at most 6
+Write to chained reader (cycles)         3           3           3           at most 3
+Load to follower (cycles)                5, groups   3           3           5 base, 3 B
+Slot wait to first operand (cycles)      20          20          20          15 + 5
+Gap at command boundaries (cycles)       0           0           0           0
+=======================================  ==========  ==========  ==========  ==============
 
 The sign-off command measured 100% of the lines and branches of each
-revision's RTL covered. Of the mutants that it drew, the base runs caught
-all, and the stepping-B runs all but one of those drawn in control logic:
-the reset value of one bit of a read operand's element counter, which is
-loaded at every dispatch before any term reads it (reasoned, not proved).
+database's RTL covered. Of the mutants that it drew in run 018, the base
+runs caught all 30, and the ECO A runs 28, with every mutant in control
+logic caught. The stepping-B runs caught every mutant but one in
+control logic: the reset value of one bit of a read operand's element
+counter, which is loaded at every dispatch before any term reads it. Its
+equivalence with the RTL was run with ``scripts/rtl_equivalence.sh`` on the
+scheduler and stayed undecided after 900 s of PDR (run 018), so it stays
+reasoned and not proved.
+
+The two survivors of ECO A are both in the load's chaining terms. One
+lowers the release bound by two for a follower whose group is held while the
+load writes. The bench of run 018 did not hold a follower in that way, and
+the case added after it (commit fda906e) holds the group by its other
+operand and checks each element's grant and presentation cycle, which
+catches that mutant on ECO A and on stepping B when applied to a copy of the
+RTL. The other forces, in the copy of the followed-load term for a reader
+dispatched on operand c in a cycle in which the FMA1 write port writes and
+the load does not, the term that says that the reader recorded port FMA1.
+It can only matter when an FMA1 writer that recorded the load writes its
+last element before the load has written any, which the write-after-write
+order forbids, and the new cases run that copy without a difference (a
+simulation of the mutated copy, not a proof). Under ``LOAD_GROUPS`` the
+same term does change the release, and the new case catches it there.
 
 Stepping B runs the same twelve runs with the define ``VRF_STEPPING_B``
 (``DESIGN=eco/design_b.json tests/run_bench.sh``, and the sign-off run of

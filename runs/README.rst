@@ -54,6 +54,15 @@ Run  Flow      RTL           Depth  Stage      WNS (ps)  TNS (ps)   Hold (ps)  O
 013  7b6338c   ECO A and B   6      route      +39.5     0          +4.8       --        0    --
 014  28fa607   75e5c47       6      sign-off   +63.9     0          +11.4      --        0    13,232
 014  28fa607   ECO A and B   6      sign-off   +52.9     0          +6.4       --        0    13,247
+015  84c1fa5   f4bdebb       6      placement  +68.0     0          +17.6      --        --   13,136
+015  84c1fa5   f4bdebb       6      tree       +23.4     0          +7.7       --        --   13,229
+015  84c1fa5   f4bdebb       6      grt        +66.7     0          +5.3       0         --   13,376
+015  84c1fa5   f4bdebb       6      route      +78.1     0          +10.3      --        0    13,393
+016  84c1fa5   ECO A         6      route      +74.2     0          --         --        0    --
+017  84c1fa5   ECO A and B   6      route      +53.4     0          --         --        0    --
+018  4ce1727   4ce1727       6      sign-off   +87.2     0          +13.7      --        0    13,245
+018  4ce1727   ECO A         6      sign-off   +87.5     0          +13.4      --        0    13,246
+018  4ce1727   ECO A and B   6      sign-off   +82.3     0          +12.2      --        0    13,250
 ===  ========  ============  =====  =========  ========  =========  =========  ========  ===  ==========
 
 Area is the standard cells with taps plus the SRAMs, from ``report_design_area``.
