@@ -191,7 +191,7 @@ Yosys, ABC and OpenROAD-flow-scripts on the ASAP7 platform.
 | `sim/` | behavioural models of the SRAM and the clock gate cell, for simulation |
 | `model/` | the reference model, and the Murphi models of the crossing and the chaining rules |
 | `tb/` | the top-level testbench of the three databases |
-| `tests/` | the testbench runner, unit tests, the four-state check and test inputs |
+| `tests/` | the testbench runner, unit tests, the four-state check, the lockstep simulation of the scheduler and test inputs |
 | `constraints/` | timing constraints by mode |
 | `flow/` | floorplan, pins, macros, power grid, scan, clock tree, routed repair and view hooks, and the flow settings |
 | `tools/` | the tool-specific make include, synthesis script, repair and ECO hooks and equivalence job |
