@@ -246,7 +246,7 @@ endef
 $(eval $(call view_rules,base))
 $(eval $(call view_rules,b))
 
-include tools/eqcheck.mk
+include tools/equivalence.mk
 
 # ----------------------------------------------------------------------------
 # Stepping B: the RTL of each ECO
