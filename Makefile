@@ -54,7 +54,7 @@ $(STAMPS)/synth.sha: FORCE
 	$(call stamp,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk,$(DONT_USE_CELLS) $(RTL_PARAMETERS))
 
 $(STAMPS)/floorplan.sha: $(STAMPS)/synth.sha FORCE
-	$(call stamp,$< flow/config.mk flow/plan.tcl flow/floorplan.tcl flow/pins.tcl flow/scan_swap.tcl flow/macro_place.tcl flow/pdn.tcl,$(NUM_CORES))
+	$(call stamp,$< flow/config.mk flow/plan.tcl flow/floorplan.tcl flow/pins.tcl flow/scan_swap.tcl flow/macro_place.tcl flow/pdn.tcl flow/pdn_post.tcl,$(NUM_CORES))
 
 $(STAMPS)/place.sha: $(STAMPS)/floorplan.sha FORCE
 	$(call stamp,$< flow/global_place_pre.tcl flow/global_place_post.tcl flow/scan_stitch.tcl flow/report_place.tcl,$(NUM_CORES))

@@ -111,7 +111,7 @@ carry the write crossbar.
 The keep-out is 30 by 30 um at the south-east corner of the core. It has no
 rows, a hard placement blockage, and routing blockages on M1 to M5 that run
 out to the die edge, so that no wire passes between the keep-out and the
-edge. Only the M6 straps of the power grid cross it.
+edge. Only the M6 and M7 straps of the power grid cross it.
 
 6 Pins
 ======
@@ -135,7 +135,7 @@ On the north wall each layer carries a pin every 0.54 um.
 7 Routing
 =========
 
-Signals are routed on M2 to M7, and the power grid takes M1, M2, M5 and M6.
+Signals are routed on M2 to M7, and the power grid takes M1, M2 and M5 to M7.
 Global routing keeps a reserve of each layer's tracks for detailed routing.
 The reserves are listed below with their reasons.
 
@@ -152,3 +152,74 @@ below M5 across the bank band, so it is held at half density. Every read
 crossbar cell gets one site of padding on each side, because the crossbar
 gathers above the two middle pair columns. Both settings act in global
 placement alone, and legalization then moves cells only to free sites nearby.
+
+8 Power grid
+============
+
+The grid has rails on M1 and M2 along the rows, vertical M5 straps and
+horizontal M6 straps across the core, M5 straps over each SRAM's M4 rails,
+and vertical M7 straps that are the block's supply pins. The chip's grid
+reaches the pins from M8. The layers are listed below.
+
+======  ===================  ==========  ====================  =================================
+Layer   Shapes               Width (um)  Pitch per net (um)    Connection
+======  ===================  ==========  ====================  =================================
+M1, M2  rails along rows     0.018       0.27 (row)            cells, joined M1 to M2 to M5
+M5      vertical straps      0.120       5.4                   joined to M6
+M5      straps over SRAMs    0.120       2.7                   the SRAM's M4 rails, joined to M6
+M6      horizontal straps    0.288       5.4                   joined to M7
+M7      vertical straps      0.544       10.88                 supply pins, VSS 5.44 um from VDD
+======  ===================  ==========  ====================  =================================
+
+8.1 M7 strap pitch
+------------------
+
+The pitch is set by the drop along the M6 straps, which carry the current
+sideways from the M7 straps above them. The SRAMs draw almost all of it.
+Run 018 gave 94.8 mW at the 0.70 V of the drop analysis, of which 86.9 mW
+in the 16 SRAMs, or 7.8 mA in each SRAM of 16.72 by 21.6 um (estimate,
+from the typical-only view). Four M6 straps of each net cross a macro, so
+one strap takes about 1.95 mA along 16.72 um, or i = 0.117 mA/um. An M6
+strap of 0.288 um at 0.38 ohm per square has r = 1.32 ohm/um. A strap fed
+from both ends at a pitch P drops i r P^2 / 8 at its middle.
+
+=========  ===============  ==================  ======================
+P (um)     M6 drop (mV)     Share of 0.70 V     M7 tracks taken
+=========  ===============  ==================  ======================
+5.4        0.56             0.08%               26%
+10.8       2.25             0.32%               13%
+21.6       9.0              1.29%               6.5%
+=========  ===============  ==================  ======================
+
+A pitch of 21.6 um would take more than the whole block share of
+section 4 of the integration notes, and 5.4 um doubles the track cost for
+a 0.24% gain, so the pitch is 10.8 um. The straps are snapped to the M7
+tracks, which makes the pitch 10.88 um (170 tracks). A quick drop analysis of the run 018
+placement with M7 straps at 10.8 um and at 5.4 um (with 0.288 um straps)
+gave worst drops 0.4 mV apart, which is less than the sum above because the
+worst point of the block lies in an SRAM channel and not under a macro.
+
+8.2 M7 strap width and track cost
+---------------------------------
+
+M7 has a track every 0.064 um, and a wire wider than 0.033 um keeps
+0.072 um of spacing. A strap of width w therefore closes the tracks whose
+centres lie within w/2 + 0.088 um of its centre, which is 11 tracks for
+w = 0.544 um. With a VDD and a VSS strap in each 10.88 um, the grid takes
+22 of 170 tracks, or 13% of M7. The global router's M7 resource fell by
+12.8% in run 019 (764,181 to 666,603 track lengths). The width is the
+widest in the layer's width table, so that each pin has the least
+resistance for the top level between the top's M8 straps (0.74 ohm/um at
+0.401 ohm per square), and the M6 to M7 via arrays hold 6 by 3 cuts. The
+cuts are placed at a pitch of 0.08 um, because the default pitch stands
+closer than the GDS deck allows.
+
+8.3 North band
+--------------
+
+The M7 straps end 5.4 um below the core's north edge, at y = 134.93 um.
+The north wall has a pin on M7 every 0.54 um, so each strap shadows one or
+two of them, and those signals step sideways on M6 in the band between the
+strap ends and the die edge. The two M6 straps of each net in that band
+are fed from the M6 and M5 grid below. At the south edge the straps start
+at the core edge, 2.1 um above the south pins.

@@ -38,6 +38,7 @@ export FOOTPRINT_TCL       = $(FLOW_DIR)/pins.tcl
 export PRE_MACRO_PLACE_TCL = $(FLOW_DIR)/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(FLOW_DIR)/macro_place.tcl
 export PDN_TCL             = $(FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL        = $(FLOW_DIR)/pdn_post.tcl
 
 # Rows stop 0.54 um short of each macro, so the 8 um channels keep their rows.
 export MACRO_ROWS_HALO_X   = 0.54
