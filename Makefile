@@ -223,19 +223,43 @@ clock-check: $(FINAL_GDS)
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-# GDS, LEF, Liberty at SS and FF, netlist, SPEF and the constraints of both
-# modes, for the base and for stepping B. Each Liberty view is written in a
-# session of its own, so that it holds the delays of its corner alone.
-VIEWS := $(BUILD)/views
+# GDS, LEF, netlist, SPEF, stand-alone constraints of both modes and Liberty
+# at SS and FF, for the base and for stepping B. Each Liberty view is
+# written in a session of its own, so that it holds the delays of its corner
+# alone.
+VIEWS        := $(BUILD)/views
+VIEWS_REPORT := $(BUILD)/views_report
+VIEW_SCRIPTS := flow/views.tcl scripts/handoff_sdc.tcl $(SDC_FILES)
 
 views: $(VIEWS)/base/vrf_lane_FF.lib $(VIEWS)/b/vrf_lane_FF.lib
+	status=0; \
+	for variant in base b; do \
+	  for mode in func shift; do \
+	    HANDOFF_DIR=$(VIEWS)/$$variant HANDOFF_SDC=$(VIEWS)/$$variant/vrf_lane.$$mode.sdc \
+	      HANDOFF_REFERENCE=$(VIEWS_REPORT)/$$variant/project.$$mode.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+	      sta -no_splash -exit scripts/check_handoff_sdc.tcl > $(VIEWS_REPORT)/$$variant/check_$$mode.log 2>&1; \
+	    code=$$?; grep -E '^(pass|FAIL|info)' $(VIEWS_REPORT)/$$variant/check_$$mode.log; \
+	    [ $$code = 0 ] || { echo "FAIL  hand-off constraints of $$variant, mode $$mode"; status=1; }; \
+	  done; \
+	done; \
+	$(MAKE) --no-print-directory views-cases NUM_CORES=$(NUM_CORES) || status=1; \
+	exit $$status
 
 define view_rules
-$(VIEWS)/$(1)/vrf_lane_FF.lib: $(BUILD)/results/asap7/vrf_lane/$(1)/6_final.gds
-	@mkdir -p $(VIEWS)/$(1)/sdc
-	sed '/^set_driving_cell/d' constraints/vrf_lane.sdc > $(VIEWS)/$(1)/sdc/vrf_lane.sdc
-	cp constraints/vrf_lane.func.sdc constraints/vrf_lane.shift.sdc $(VIEWS)/$(1)/sdc/
-	cp constraints/vrf_lane.sdc constraints/vrf_lane.func.sdc constraints/vrf_lane.shift.sdc $(VIEWS)/$(1)/
+$(VIEWS)/$(1)/vrf_lane_FF.lib: $(BUILD)/results/asap7/vrf_lane/$(1)/6_final.gds $(VIEW_SCRIPTS)
+	@mkdir -p $(VIEWS)/$(1)/sdc $(VIEWS_REPORT)/$(1)
+	$(ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(CURDIR)/scripts/handoff_sdc.tcl RUN_LOG_NAME_STEM=7_handoff_func \
+	  CORNERS='slow fast' HANDOFF_MODE=func HANDOFF_MODE_SDC=$(CURDIR)/constraints/vrf_lane.func.sdc \
+	  HANDOFF_ODB=$(CURDIR)/$(BUILD)/results/asap7/vrf_lane/$(1)/6_final.odb \
+	  HANDOFF_SPEF=$(CURDIR)/$(BUILD)/results/asap7/vrf_lane/$(1)/6_final.spef \
+	  HANDOFF_SDC=$(CURDIR)/$(VIEWS)/$(1)/vrf_lane.func.sdc HANDOFF_REFERENCE=$(CURDIR)/$(VIEWS_REPORT)/$(1)/project.func.sdc
+	$(ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(CURDIR)/scripts/handoff_sdc.tcl RUN_LOG_NAME_STEM=7_handoff_shift \
+	  CORNERS='slow fast' HANDOFF_MODE=shift HANDOFF_MODE_SDC=$(CURDIR)/constraints/vrf_lane.shift.sdc \
+	  HANDOFF_ODB=$(CURDIR)/$(BUILD)/results/asap7/vrf_lane/$(1)/6_final.odb \
+	  HANDOFF_SPEF=$(CURDIR)/$(BUILD)/results/asap7/vrf_lane/$(1)/6_final.spef \
+	  HANDOFF_SDC=$(CURDIR)/$(VIEWS)/$(1)/vrf_lane.shift.sdc HANDOFF_REFERENCE=$(CURDIR)/$(VIEWS_REPORT)/$(1)/project.shift.sdc
+	sed '/^set_driving_cell/d' $(VIEWS)/$(1)/vrf_lane.func.sdc > $(VIEWS)/$(1)/sdc/vrf_lane.func.sdc
+	sed '/^set_driving_cell/d' $(VIEWS)/$(1)/vrf_lane.shift.sdc > $(VIEWS)/$(1)/sdc/vrf_lane.shift.sdc
 	$(ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_slow VIEW_CORNER=SS \
 	  VIEW_SDC=$(CURDIR)/$(VIEWS)/$(1)/sdc/vrf_lane.func.sdc VIEW_DIR=$(CURDIR)/$(VIEWS)/$(1)
 	$(ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_fast VIEW_CORNER=FF \
@@ -245,6 +269,26 @@ endef
 
 $(eval $(call view_rules,base))
 $(eval $(call view_rules,b))
+
+# The check of the hand-off constraints must fail on the project's own
+# constraints, which source files outside the views, and on a copy of the
+# hand-off constraints with a misspelt port.
+VIEW_CASES := $(BUILD)/view_cases
+
+.PHONY: views-cases
+views-cases: $(VIEWS)/base/vrf_lane_FF.lib
+	rm -rf $(VIEW_CASES) && mkdir -p $(VIEW_CASES)/misspelt
+	{ HANDOFF_DIR=$(VIEWS)/base HANDOFF_SDC=$(FUNC_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  sta -no_splash -exit scripts/check_handoff_sdc.tcl; echo "exit $$?"; } > $(VIEW_CASES)/project_sdc.log 2>&1
+	grep -E '^(FAIL|exit)' $(VIEW_CASES)/project_sdc.log
+	grep -q '^exit 1' $(VIEW_CASES)/project_sdc.log
+	ln -s $(CURDIR)/$(VIEWS)/base/vrf_lane.v $(CURDIR)/$(VIEWS)/base/vrf_lane.spef $(VIEW_CASES)/misspelt/
+	sed -f tests/cases/handoff_sdc_misspelt_port.sed $(VIEWS)/base/vrf_lane.func.sdc > $(VIEW_CASES)/misspelt/vrf_lane.func.sdc
+	! cmp -s $(VIEWS)/base/vrf_lane.func.sdc $(VIEW_CASES)/misspelt/vrf_lane.func.sdc
+	{ HANDOFF_DIR=$(VIEW_CASES)/misspelt HANDOFF_SDC=$(VIEW_CASES)/misspelt/vrf_lane.func.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+	  sta -no_splash -exit scripts/check_handoff_sdc.tcl; echo "exit $$?"; } > $(VIEW_CASES)/misspelt_port.log 2>&1
+	grep -E '^(Warning|FAIL|exit)' $(VIEW_CASES)/misspelt_port.log
+	grep -q '^exit 1' $(VIEW_CASES)/misspelt_port.log
 
 include tools/equivalence.mk
 

@@ -7,9 +7,8 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/6_final.odb
 
-# The constraints come without their driving cells, because a timing model
-# would otherwise carry the driver's delay in every input arc.
-set ::clock_tree_built 1
+# The hand-off constraints come without their driving cells, because a
+# timing model would otherwise carry the driver's delay in every input arc.
 source $::env(VIEW_SDC)
 read_spef $::env(RESULTS_DIR)/6_final.spef
 
