@@ -224,14 +224,14 @@ clock-check: $(FINAL_GDS)
 # ----------------------------------------------------------------------------
 
 # GDS, LEF, netlist, SPEF, stand-alone constraints of both modes and Liberty
-# at SS and FF, for the base and for stepping B. Each Liberty view is
-# written in a session of its own, so that it holds the delays of its corner
-# alone.
+# of both modes at SS and FF, for the base and for stepping B. Each Liberty
+# view is written in a session of its own, so that it holds the delays of
+# its corner alone.
 VIEWS        := $(BUILD)/views
 VIEWS_REPORT := $(BUILD)/views_report
 VIEW_SCRIPTS := flow/views.tcl scripts/handoff_sdc.tcl $(SDC_FILES)
 
-views: $(VIEWS)/base/vrf_lane_FF.lib $(VIEWS)/b/vrf_lane_FF.lib
+views: $(VIEWS)/base/vrf_lane_shift_FF.lib $(VIEWS)/b/vrf_lane_shift_FF.lib
 	status=0; \
 	for variant in base b; do \
 	  for mode in func shift; do \
@@ -246,7 +246,7 @@ views: $(VIEWS)/base/vrf_lane_FF.lib $(VIEWS)/b/vrf_lane_FF.lib
 	exit $$status
 
 define view_rules
-$(VIEWS)/$(1)/vrf_lane_FF.lib: $(BUILD)/results/asap7/vrf_lane/$(1)/6_final.gds $(VIEW_SCRIPTS)
+$(VIEWS)/$(1)/vrf_lane_shift_FF.lib: $(BUILD)/results/asap7/vrf_lane/$(1)/6_final.gds $(VIEW_SCRIPTS)
 	@mkdir -p $(VIEWS)/$(1)/sdc $(VIEWS_REPORT)/$(1)
 	$(ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(CURDIR)/scripts/handoff_sdc.tcl RUN_LOG_NAME_STEM=7_handoff_func \
 	  CORNERS='slow fast' HANDOFF_MODE=func HANDOFF_MODE_SDC=$(CURDIR)/constraints/vrf_lane.func.sdc \
@@ -260,11 +260,19 @@ $(VIEWS)/$(1)/vrf_lane_FF.lib: $(BUILD)/results/asap7/vrf_lane/$(1)/6_final.gds 
 	  HANDOFF_SDC=$(CURDIR)/$(VIEWS)/$(1)/vrf_lane.shift.sdc HANDOFF_REFERENCE=$(CURDIR)/$(VIEWS_REPORT)/$(1)/project.shift.sdc
 	sed '/^set_driving_cell/d' $(VIEWS)/$(1)/vrf_lane.func.sdc > $(VIEWS)/$(1)/sdc/vrf_lane.func.sdc
 	sed '/^set_driving_cell/d' $(VIEWS)/$(1)/vrf_lane.shift.sdc > $(VIEWS)/$(1)/sdc/vrf_lane.shift.sdc
-	$(ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_slow VIEW_CORNER=SS \
-	  VIEW_SDC=$(CURDIR)/$(VIEWS)/$(1)/sdc/vrf_lane.func.sdc VIEW_DIR=$(CURDIR)/$(VIEWS)/$(1)
-	$(ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_fast VIEW_CORNER=FF \
+	$(ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_func_slow \
+	  VIEW_MODE=func VIEW_CORNER=SS VIEW_SDC=$(CURDIR)/$(VIEWS)/$(1)/sdc/vrf_lane.func.sdc VIEW_DIR=$(CURDIR)/$(VIEWS)/$(1)
+	$(ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_func_fast \
 	  LIB_FILES='$$$$(BC_NLDM_LIB_FILES) $$$$(ADDITIONAL_LIBS)' \
-	  VIEW_SDC=$(CURDIR)/$(VIEWS)/$(1)/sdc/vrf_lane.func.sdc VIEW_DIR=$(CURDIR)/$(VIEWS)/$(1)
+	  VIEW_MODE=func VIEW_CORNER=FF VIEW_SDC=$(CURDIR)/$(VIEWS)/$(1)/sdc/vrf_lane.func.sdc VIEW_DIR=$(CURDIR)/$(VIEWS)/$(1)
+	$(ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_shift_slow \
+	  VIEW_MODE=shift VIEW_CORNER=SS VIEW_SDC=$(CURDIR)/$(VIEWS)/$(1)/sdc/vrf_lane.shift.sdc VIEW_DIR=$(CURDIR)/$(VIEWS)/$(1)
+	$(ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_shift_fast \
+	  LIB_FILES='$$$$(BC_NLDM_LIB_FILES) $$$$(ADDITIONAL_LIBS)' \
+	  VIEW_MODE=shift VIEW_CORNER=FF VIEW_SDC=$(CURDIR)/$(VIEWS)/$(1)/sdc/vrf_lane.shift.sdc VIEW_DIR=$(CURDIR)/$(VIEWS)/$(1)
+	ln -sf vrf_lane_func_SS.lib $(VIEWS)/$(1)/vrf_lane_SS.lib
+	ln -sf vrf_lane_func_FF.lib $(VIEWS)/$(1)/vrf_lane_FF.lib
+
 endef
 
 $(eval $(call view_rules,base))
@@ -276,7 +284,7 @@ $(eval $(call view_rules,b))
 VIEW_CASES := $(BUILD)/view_cases
 
 .PHONY: views-cases
-views-cases: $(VIEWS)/base/vrf_lane_FF.lib
+views-cases: $(VIEWS)/base/vrf_lane_shift_FF.lib
 	rm -rf $(VIEW_CASES) && mkdir -p $(VIEW_CASES)/misspelt
 	{ HANDOFF_DIR=$(VIEWS)/base HANDOFF_SDC=$(FUNC_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  sta -no_splash -exit scripts/check_handoff_sdc.tcl; echo "exit $$?"; } > $(VIEW_CASES)/project_sdc.log 2>&1

@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # views.tcl
-# Hand-off views of the routed block at one corner
+# Hand-off views of the routed block in one mode and corner
 # ----------------------------------------------------------------------------
 
 source $::env(SCRIPTS_DIR)/util.tcl
@@ -13,9 +13,10 @@ source $::env(VIEW_SDC)
 read_spef $::env(RESULTS_DIR)/6_final.spef
 
 set views $::env(VIEW_DIR)
-write_timing_model -library_name vrf_lane_$::env(VIEW_CORNER) $views/vrf_lane_$::env(VIEW_CORNER).lib
+set library vrf_lane_$::env(VIEW_MODE)_$::env(VIEW_CORNER)
+write_timing_model -library_name $library $views/$library.lib
 
-if {$::env(VIEW_CORNER) eq "SS"} {
+if {$::env(VIEW_MODE) eq "func" && $::env(VIEW_CORNER) eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $views/vrf_lane.lef.full
 
   # The keep-out and its strip to the die edge stay open below M6 for the
@@ -49,6 +50,7 @@ if {$::env(VIEW_CORNER) eq "SS"} {
   if {$cut != [llength $open]} {
     utl::error FLW 971 "The abstract's obstructions were cut on $cut layers, not on [llength $open]."
   }
+
   write_verilog $views/vrf_lane.v
   file copy -force $::env(RESULTS_DIR)/6_final.gds $views/vrf_lane.gds
   file copy -force $::env(RESULTS_DIR)/6_final.spef $views/vrf_lane.spef
