@@ -226,12 +226,15 @@ clock-check: $(FINAL_GDS)
 # GDS, LEF, netlist, SPEF, stand-alone constraints of both modes and Liberty
 # of both modes at SS and FF, for the base and for stepping B. Each Liberty
 # view is written in a session of its own, so that it holds the delays of
-# its corner alone.
+# its corner alone. The clock and scan enable delays of both layouts are
+# measured at each corner in a session of its own, and go into the
+# integration notes as a generated table.
 VIEWS        := $(BUILD)/views
 VIEWS_REPORT := $(BUILD)/views_report
+INSERTION    := doc/insertion_delay.rst
 VIEW_SCRIPTS := flow/views.tcl scripts/handoff_sdc.tcl $(SDC_FILES)
 
-views: $(VIEWS)/base/vrf_lane_shift_FF.lib $(VIEWS)/b/vrf_lane_shift_FF.lib
+views: $(VIEWS)/base/vrf_lane_shift_FF.lib $(VIEWS)/b/vrf_lane_shift_FF.lib $(INSERTION)
 	status=0; \
 	for variant in base b; do \
 	  for mode in func shift; do \
@@ -273,10 +276,26 @@ $(VIEWS)/$(1)/vrf_lane_shift_FF.lib: $(BUILD)/results/asap7/vrf_lane/$(1)/6_fina
 	ln -sf vrf_lane_func_SS.lib $(VIEWS)/$(1)/vrf_lane_SS.lib
 	ln -sf vrf_lane_func_FF.lib $(VIEWS)/$(1)/vrf_lane_FF.lib
 
+$(VIEWS_REPORT)/$(1)/insertion_FF.txt: $(BUILD)/results/asap7/vrf_lane/$(1)/6_final.gds scripts/clock_insertion.tcl $(SDC_FILES)
+	@mkdir -p $(VIEWS_REPORT)/$(1)
+	$(ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(CURDIR)/scripts/clock_insertion.tcl RUN_LOG_NAME_STEM=7_insertion_slow \
+	  INSERTION_ODB=$(CURDIR)/$(BUILD)/results/asap7/vrf_lane/$(1)/6_final.odb \
+	  INSERTION_SPEF=$(CURDIR)/$(BUILD)/results/asap7/vrf_lane/$(1)/6_final.spef \
+	  INSERTION_SDC=$(CURDIR)/$(FUNC_SDC) INSERTION_CORNER=SS INSERTION_REPORT=$(CURDIR)/$(VIEWS_REPORT)/$(1)/insertion_SS.txt
+	$(ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(CURDIR)/scripts/clock_insertion.tcl RUN_LOG_NAME_STEM=7_insertion_fast \
+	  LIB_FILES='$$$$(BC_NLDM_LIB_FILES) $$$$(ADDITIONAL_LIBS)' \
+	  INSERTION_ODB=$(CURDIR)/$(BUILD)/results/asap7/vrf_lane/$(1)/6_final.odb \
+	  INSERTION_SPEF=$(CURDIR)/$(BUILD)/results/asap7/vrf_lane/$(1)/6_final.spef \
+	  INSERTION_SDC=$(CURDIR)/$(FUNC_SDC) INSERTION_CORNER=FF INSERTION_REPORT=$(CURDIR)/$(VIEWS_REPORT)/$(1)/insertion_FF.txt
 endef
 
 $(eval $(call view_rules,base))
 $(eval $(call view_rules,b))
+
+$(INSERTION): $(VIEWS_REPORT)/base/insertion_FF.txt $(VIEWS_REPORT)/b/insertion_FF.txt scripts/insertion_table.py
+	scripts/insertion_table.py $@ \
+	  base:SS=$(VIEWS_REPORT)/base/insertion_SS.txt base:FF=$(VIEWS_REPORT)/base/insertion_FF.txt \
+	  b:SS=$(VIEWS_REPORT)/b/insertion_SS.txt b:FF=$(VIEWS_REPORT)/b/insertion_FF.txt
 
 # The check of the hand-off constraints must fail on the project's own
 # constraints, which source files outside the views, and on a copy of the

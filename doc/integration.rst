@@ -186,7 +186,7 @@ The port budgets of section 6 count from the mean arrival of the block's own
 tree, as the constraints set them with ``at_mean_arrival``. The top level
 must therefore deliver ``core_clk`` to the block's pin earlier than to its
 own registers by the block's mean insertion delay, at each corner. The
-insertion delays of run 018 are given in section 12.
+insertion delays of the routed layouts are given in section 12.
 
 6 Port budgets
 ==============
@@ -392,19 +392,17 @@ ECO A       SIGNOFF PASS (28 checks)          all passed
 Stepping B  SIGNOFF PASS (28 checks)          all passed
 ==========  ================================  ===================================
 
-The insertion delays are listed below. They come from the clock tree
-stage's report, with parasitics estimated from the placement and the
-derates applied, and give the earliest SRAM clock pin, the mean over all
-flops that the port budgets count from, and the latest register.
+The insertion delays and the delays of the ``scan_en`` tree below are
+measured by ``scripts/clock_insertion.tcl`` in ``make views``, on each
+routed database with its extracted parasitics, one corner a session, with
+the functional constraints and their derates. Early arrivals carry the
+early derate and late ones the late derate, and the mean is taken midway
+between the two, as the port budgets count it. The ``scan_en`` delays
+count from the input delay at the port, so they hold the delay of the
+``BUFx2_ASAP7_75t_R`` that the constraints assume as its driver. The tables
+were generated from databases built with the layout inputs of run 018.
 
-===========================================  ==============  ==============
-Sinks                                        SS (ps)         FF (ps)
-===========================================  ==============  ==============
-``core_clk``, SRAM clock pins, earliest      172.2           103.1
-``core_clk``, mean over 8,591 flops          347.8           189.4
-``core_clk``, latest (bank registers)        436.9           239.8
-``ring_clk``, earliest to latest             115.2 to 147.7  63.7 to 85.8
-===========================================  ==============  ==============
+.. include:: insertion_delay.rst
 
 The clock checks and the slack of the routed layouts are listed below. The
 port register rows cover the 1,449 registers of the data ports. The sign-off
@@ -474,9 +472,6 @@ the top level.
   and the base's worst drop of run 018 (0.95% of 0.63 V) is close to it.
 * No Liberty view of mode ``shift`` is written.
 * The constraints need the sign-off command's ``/opt/signoff/sdc.tcl``.
-* The insertion delays of section 12 come from the clock tree stage and not
-  from the routed layout, and the delay of the ``scan_en`` tree has not been
-  reported.
 * The DRC deck ran on 69 of the die's 345 windows and left the markers in
   14 rules that stock blocks also break unjudged. LVS traced metal to the
   cells' pins without device extraction, with the SRAMs as black boxes.
