@@ -231,12 +231,14 @@ clock-check: $(FINAL_GDS)
 # integration notes as a generated table.
 VIEWS        := $(BUILD)/views
 VIEWS_REPORT := $(BUILD)/views_report
+TECH_LEF     := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 INSERTION    := doc/insertion_delay.rst
-VIEW_SCRIPTS := flow/views.tcl scripts/handoff_sdc.tcl $(SDC_FILES)
+VIEW_SCRIPTS := flow/views.tcl flow/supply_access.tcl scripts/handoff_sdc.tcl $(SDC_FILES)
 
 views: $(VIEWS)/base/vrf_lane_shift_FF.lib $(VIEWS)/b/vrf_lane_shift_FF.lib $(INSERTION)
 	status=0; \
 	for variant in base b; do \
+	  scripts/check_abstract.py $(VIEWS)/$$variant/vrf_lane.lef $(TECH_LEF) || status=1; \
 	  for mode in func shift; do \
 	    HANDOFF_DIR=$(VIEWS)/$$variant HANDOFF_SDC=$(VIEWS)/$$variant/vrf_lane.$$mode.sdc \
 	      HANDOFF_REFERENCE=$(VIEWS_REPORT)/$$variant/project.$$mode.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
@@ -297,14 +299,24 @@ $(INSERTION): $(VIEWS_REPORT)/base/insertion_FF.txt $(VIEWS_REPORT)/b/insertion_
 	  base:SS=$(VIEWS_REPORT)/base/insertion_SS.txt base:FF=$(VIEWS_REPORT)/base/insertion_FF.txt \
 	  b:SS=$(VIEWS_REPORT)/b/insertion_SS.txt b:FF=$(VIEWS_REPORT)/b/insertion_FF.txt
 
-# The check of the hand-off constraints must fail on the project's own
-# constraints, which source files outside the views, and on a copy of the
-# hand-off constraints with a misspelt port.
+# Each check of the views must fail on its bad input: the abstract of
+# release 1.0, whose supply pins lie under the M7 obstruction, the project's
+# own constraints, which source files outside the views, and a copy of the
+# hand-off constraints with a misspelt port. A synthetic abstract with M7
+# supply straps under a whole M7 obstruction must pass once it is cut.
 VIEW_CASES := $(BUILD)/view_cases
 
 .PHONY: views-cases
 views-cases: $(VIEWS)/base/vrf_lane_shift_FF.lib
 	rm -rf $(VIEW_CASES) && mkdir -p $(VIEW_CASES)/misspelt
+	{ scripts/check_abstract.py tests/cases/abstract_release_1_0.lef $(TECH_LEF); echo "exit $$?"; } \
+	  | tee $(VIEW_CASES)/release_1_0.log
+	grep -q '^exit 1' $(VIEW_CASES)/release_1_0.log
+	grep -q '^FAIL  VDD: .* under an obstruction' $(VIEW_CASES)/release_1_0.log
+	grep -q '^FAIL  VSS has no shape on M7' $(VIEW_CASES)/release_1_0.log
+	! scripts/check_abstract.py tests/cases/abstract_m7_straps.lef $(TECH_LEF) > $(VIEW_CASES)/m7_straps.log
+	tclsh flow/supply_access.tcl tests/cases/abstract_m7_straps.lef $(VIEW_CASES)/abstract_m7_straps.lef $(TECH_LEF)
+	scripts/check_abstract.py $(VIEW_CASES)/abstract_m7_straps.lef $(TECH_LEF)
 	{ HANDOFF_DIR=$(VIEWS)/base HANDOFF_SDC=$(FUNC_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  sta -no_splash -exit scripts/check_handoff_sdc.tcl; echo "exit $$?"; } > $(VIEW_CASES)/project_sdc.log 2>&1
 	grep -E '^(FAIL|exit)' $(VIEW_CASES)/project_sdc.log

@@ -28,7 +28,7 @@ if {$::env(VIEW_MODE) eq "func" && $::env(VIEW_CORNER) eq "SS"} {
   set die_y1  [expr {[$die yMax] / double($dbu)}]
   set open    {LVTN LVTP RVTN RVTP SLVTN SLVTP M1 M2 M3 M4 M5}
   set lef_in  [open $views/vrf_lane.lef.full]
-  set lef_out [open $views/vrf_lane.lef w]
+  set lef_out [open $views/vrf_lane.lef.keepout w]
   set layer   ""
   set cut     0
   while {[gets $lef_in line] >= 0} {
@@ -51,6 +51,11 @@ if {$::env(VIEW_MODE) eq "func" && $::env(VIEW_CORNER) eq "SS"} {
     utl::error FLW 971 "The abstract's obstructions were cut on $cut layers, not on [llength $open]."
   }
 
+  # The obstruction of each supply pin's layer is cut open around the pin,
+  # so that the top level can reach the M7 pins from M8.
+  puts [exec tclsh [file join [file dirname [info script]] supply_access.tcl] \
+          $views/vrf_lane.lef.keepout $views/vrf_lane.lef $::env(TECH_LEF)]
+  file delete $views/vrf_lane.lef.keepout
   write_verilog $views/vrf_lane.v
   file copy -force $::env(RESULTS_DIR)/6_final.gds $views/vrf_lane.gds
   file copy -force $::env(RESULTS_DIR)/6_final.spef $views/vrf_lane.spef
