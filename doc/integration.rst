@@ -342,33 +342,60 @@ only in stepping B, which lets firmware tell the revisions apart.
 ``make views`` writes the hand-off views of the base into
 ``build/flow/views/base/`` and those of stepping B into
 ``build/flow/views/b/``, from each routed database and its extracted
-parasitics. Each Liberty view is
-written in a session of its own, with only the libraries of its corner
-loaded. The views are listed below.
+parasitics. Each Liberty view is written in a session of its own, with only
+the libraries of its corner loaded and the constraints of its mode. The
+views are listed below.
 
-============  ======================  =================  =========  ===========================================
-View          File                    Corner             Mode       Content
-============  ======================  =================  =========  ===========================================
-Layout        ``vrf_lane.gds``        --                 --         routed layout, SRAM cells empty
-Abstract      ``vrf_lane.lef``        --                 --         pins, obstructions (keep-out free below M6)
-Timing, slow  ``vrf_lane_SS.lib``     SS, 0.63 V, 100 C  ``func``   port arcs from the routed parasitics
-Timing, fast  ``vrf_lane_FF.lib``     FF, 0.77 V, 0 C    ``func``   port arcs from the same parasitics
-Netlist       ``vrf_lane.v``          --                 --         routed netlist with the scan chains
-Parasitics    ``vrf_lane.spef``       both               --         one extraction for both corners
-Constraints   ``vrf_lane.sdc``        --                 both       clocks, drivers, loads and exceptions
-Constraints   ``vrf_lane.func.sdc``   --                 ``func``   budgets of mode ``func``, ``scan_en`` at 0
-Constraints   ``vrf_lane.shift.sdc``  --                 ``shift``  budgets of mode ``shift``, ``scan_en`` at 1
-============  ======================  =================  =========  ===========================================
+============  =========================  =================  =========  ===========================================
+View          File                       Corner             Mode       Content
+============  =========================  =================  =========  ===========================================
+Layout        ``vrf_lane.gds``           --                 --         routed layout, SRAM cells empty
+Abstract      ``vrf_lane.lef``           --                 --         pins, obstructions (keep-out free below M6)
+Timing, slow  ``vrf_lane_func_SS.lib``   SS, 0.63 V, 100 C  ``func``   port arcs from the routed parasitics
+Timing, fast  ``vrf_lane_func_FF.lib``   FF, 0.77 V, 0 C    ``func``   port arcs from the same parasitics
+Timing, slow  ``vrf_lane_shift_SS.lib``  SS, 0.63 V, 100 C  ``shift``  port arcs at the 10 ns shift clocks
+Timing, fast  ``vrf_lane_shift_FF.lib``  FF, 0.77 V, 0 C    ``shift``  port arcs at the 10 ns shift clocks
+Netlist       ``vrf_lane.v``             --                 --         routed netlist with the scan chains
+Parasitics    ``vrf_lane.spef``          both               --         one extraction for both corners
+Constraints   ``vrf_lane.func.sdc``      both               ``func``   stand-alone, ``scan_en`` at 0
+Constraints   ``vrf_lane.shift.sdc``     both               ``shift``  stand-alone, ``scan_en`` at 1
+============  =========================  =================  =========  ===========================================
+
+The names ``vrf_lane_SS.lib`` and ``vrf_lane_FF.lib`` of release 1.0
+remain as links to the views of mode ``func``. The library inside each
+file is named after the file, such as ``vrf_lane_shift_FF``. Each mode
+holds ``scan_en`` constant, so no Liberty view has an arc on it, and the
+delays of its tree are given in section 12.
 
 The abstract obstructs M1 to M7 and the threshold-voltage layers over the
 outline, except the keep-out and its strip to the south and east edges,
 which stay free on M1 to M5 and on the threshold-voltage layers for the
-top's monitor. The Liberty views read the constraints without their driving
-cells, from the copy under ``sdc/``, so that no input arc holds the delay of an assumed
-driver. The GDS holds the 16 SRAM cells empty, and the SRAM layout comes
-from the SRAM's own views at the top level. The constraints read the
-sign-off command's ``/opt/signoff/sdc.tcl`` for ``at_mean_arrival``, and they
-propagate the clocks only where ``::clock_tree_built`` is set to 1.
+top's monitor. Around every shape of the supply pins, the obstruction of
+the pin's own layer is cut open by the layer's minimum spacing (0.032 um on
+M6 and M7), so that the top level can reach a pin on M7 from M8. The
+obstructions of the layers above a pin are kept, because the block routes
+signals over its M6 straps on M7. ``scripts/check_abstract.py`` fails an
+abstract in which a supply pin shape lies under an obstruction of its own
+layer or of any layer above it up to M7, or in which a supply pin has no
+shape on M7. ``make views`` runs it on both abstracts.
+
+The constraints of each mode are written by ``scripts/handoff_sdc.tcl``
+from the project's constraints, in a session that holds the routed
+database and its parasitics at both corners. The shared file is put in
+place, the clocks are propagated, and each ``at_mean_arrival`` becomes the
+clock pin of the register that it picked in that layout, so that the port
+budgets keep counting from the mean arrival of the block's tree at each
+corner. The files source nothing, and read in a timing tool with the
+kit's Liberty, the SRAM's Liberty and the netlist. The Liberty views read
+the same constraints without their driving cells, from the copies under
+``sdc/``, so that no input arc holds the delay of an assumed driver.
+``scripts/check_handoff_sdc.tcl`` reads each file in OpenSTA with the kit,
+the SRAM view, the netlist and the parasitics alone, and fails on an error,
+a warning (such as an unmatched object) or a ``source`` of a file outside
+the views folder. It then writes the constraints out and compares them
+line by line with those that the layout session wrote from the project's
+own constraints. The GDS holds the 16 SRAM cells empty, and the SRAM layout
+comes from the SRAM's own views at the top level.
 
 The SRAM has a typical-only timing and power view, which serves at both
 corners. The figures that rest on it are estimates: the slack of every path
@@ -466,12 +493,15 @@ The items below are open for integration. None of them has been tried at
 the top level.
 
 * The supply pins lie on M6 under the abstract's M7 obstruction, and the
-  block routes signals on M7. How the top's grid reaches the straps has not
-  been chosen.
+  block routes signals on M7, so the top level cannot reach them from M8.
+  ``scripts/check_abstract.py`` therefore fails both abstracts, and
+  ``make views`` fails with it, until the grid gets supply pins on M7. A
+  trial build of the base with vertical M7 straps as its supply pins, which
+  this revision does not contain, gave 40 pin shapes on M7, all clear of
+  the obstruction once cut, and none of its 8,229 M7 wire segments entered
+  a cut.
 * The 1% IR-drop share of section 4 is not a sign-off limit of the block,
   and the base's worst drop of run 018 (0.95% of 0.63 V) is close to it.
-* No Liberty view of mode ``shift`` is written.
-* The constraints need the sign-off command's ``/opt/signoff/sdc.tcl``.
 * The DRC deck ran on 69 of the die's 345 windows and left the markers in
   14 rules that stock blocks also break unjudged. LVS traced metal to the
   cells' pins without device extraction, with the SRAMs as black boxes.
