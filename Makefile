@@ -223,28 +223,111 @@ clock-check: $(FINAL_GDS)
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-# GDS, LEF, Liberty at SS and FF, netlist, SPEF and the constraints of both
-# modes, for the base and for stepping B. Each Liberty view is written in a
-# session of its own, so that it holds the delays of its corner alone.
-VIEWS := $(BUILD)/views
+# GDS, LEF, netlist, SPEF, stand-alone constraints of both modes and Liberty
+# of both modes at SS and FF, for the base and for stepping B. Each Liberty
+# view is written in a session of its own, so that it holds the delays of
+# its corner alone. The clock and scan enable delays of both layouts are
+# measured at each corner in a session of its own, and go into the
+# integration notes as a generated table.
+VIEWS        := $(BUILD)/views
+VIEWS_REPORT := $(BUILD)/views_report
+TECH_LEF     := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+INSERTION    := doc/insertion_delay.rst
+VIEW_SCRIPTS := flow/views.tcl flow/supply_access.tcl scripts/handoff_sdc.tcl $(SDC_FILES)
 
-views: $(VIEWS)/base/vrf_lane_FF.lib $(VIEWS)/b/vrf_lane_FF.lib
+views: $(VIEWS)/base/vrf_lane_shift_FF.lib $(VIEWS)/b/vrf_lane_shift_FF.lib $(INSERTION)
+	status=0; \
+	for variant in base b; do \
+	  scripts/check_abstract.py $(VIEWS)/$$variant/vrf_lane.lef $(TECH_LEF) || status=1; \
+	  for mode in func shift; do \
+	    HANDOFF_DIR=$(VIEWS)/$$variant HANDOFF_SDC=$(VIEWS)/$$variant/vrf_lane.$$mode.sdc \
+	      HANDOFF_REFERENCE=$(VIEWS_REPORT)/$$variant/project.$$mode.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+	      sta -no_splash -exit scripts/check_handoff_sdc.tcl > $(VIEWS_REPORT)/$$variant/check_$$mode.log 2>&1; \
+	    code=$$?; grep -E '^(pass|FAIL|info)' $(VIEWS_REPORT)/$$variant/check_$$mode.log; \
+	    [ $$code = 0 ] || { echo "FAIL  hand-off constraints of $$variant, mode $$mode"; status=1; }; \
+	  done; \
+	done; \
+	$(MAKE) --no-print-directory views-cases NUM_CORES=$(NUM_CORES) || status=1; \
+	exit $$status
 
 define view_rules
-$(VIEWS)/$(1)/vrf_lane_FF.lib: $(BUILD)/results/asap7/vrf_lane/$(1)/6_final.gds
-	@mkdir -p $(VIEWS)/$(1)/sdc
-	sed '/^set_driving_cell/d' constraints/vrf_lane.sdc > $(VIEWS)/$(1)/sdc/vrf_lane.sdc
-	cp constraints/vrf_lane.func.sdc constraints/vrf_lane.shift.sdc $(VIEWS)/$(1)/sdc/
-	cp constraints/vrf_lane.sdc constraints/vrf_lane.func.sdc constraints/vrf_lane.shift.sdc $(VIEWS)/$(1)/
-	$(ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_slow VIEW_CORNER=SS \
-	  VIEW_SDC=$(CURDIR)/$(VIEWS)/$(1)/sdc/vrf_lane.func.sdc VIEW_DIR=$(CURDIR)/$(VIEWS)/$(1)
-	$(ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_fast VIEW_CORNER=FF \
+$(VIEWS)/$(1)/vrf_lane_shift_FF.lib: $(BUILD)/results/asap7/vrf_lane/$(1)/6_final.gds $(VIEW_SCRIPTS)
+	@mkdir -p $(VIEWS)/$(1)/sdc $(VIEWS_REPORT)/$(1)
+	$(ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(CURDIR)/scripts/handoff_sdc.tcl RUN_LOG_NAME_STEM=7_handoff_func \
+	  CORNERS='slow fast' HANDOFF_MODE=func HANDOFF_MODE_SDC=$(CURDIR)/constraints/vrf_lane.func.sdc \
+	  HANDOFF_ODB=$(CURDIR)/$(BUILD)/results/asap7/vrf_lane/$(1)/6_final.odb \
+	  HANDOFF_SPEF=$(CURDIR)/$(BUILD)/results/asap7/vrf_lane/$(1)/6_final.spef \
+	  HANDOFF_SDC=$(CURDIR)/$(VIEWS)/$(1)/vrf_lane.func.sdc HANDOFF_REFERENCE=$(CURDIR)/$(VIEWS_REPORT)/$(1)/project.func.sdc
+	$(ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(CURDIR)/scripts/handoff_sdc.tcl RUN_LOG_NAME_STEM=7_handoff_shift \
+	  CORNERS='slow fast' HANDOFF_MODE=shift HANDOFF_MODE_SDC=$(CURDIR)/constraints/vrf_lane.shift.sdc \
+	  HANDOFF_ODB=$(CURDIR)/$(BUILD)/results/asap7/vrf_lane/$(1)/6_final.odb \
+	  HANDOFF_SPEF=$(CURDIR)/$(BUILD)/results/asap7/vrf_lane/$(1)/6_final.spef \
+	  HANDOFF_SDC=$(CURDIR)/$(VIEWS)/$(1)/vrf_lane.shift.sdc HANDOFF_REFERENCE=$(CURDIR)/$(VIEWS_REPORT)/$(1)/project.shift.sdc
+	sed '/^set_driving_cell/d' $(VIEWS)/$(1)/vrf_lane.func.sdc > $(VIEWS)/$(1)/sdc/vrf_lane.func.sdc
+	sed '/^set_driving_cell/d' $(VIEWS)/$(1)/vrf_lane.shift.sdc > $(VIEWS)/$(1)/sdc/vrf_lane.shift.sdc
+	$(ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_func_slow \
+	  VIEW_MODE=func VIEW_CORNER=SS VIEW_SDC=$(CURDIR)/$(VIEWS)/$(1)/sdc/vrf_lane.func.sdc VIEW_DIR=$(CURDIR)/$(VIEWS)/$(1)
+	$(ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_func_fast \
 	  LIB_FILES='$$$$(BC_NLDM_LIB_FILES) $$$$(ADDITIONAL_LIBS)' \
-	  VIEW_SDC=$(CURDIR)/$(VIEWS)/$(1)/sdc/vrf_lane.func.sdc VIEW_DIR=$(CURDIR)/$(VIEWS)/$(1)
+	  VIEW_MODE=func VIEW_CORNER=FF VIEW_SDC=$(CURDIR)/$(VIEWS)/$(1)/sdc/vrf_lane.func.sdc VIEW_DIR=$(CURDIR)/$(VIEWS)/$(1)
+	$(ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_shift_slow \
+	  VIEW_MODE=shift VIEW_CORNER=SS VIEW_SDC=$(CURDIR)/$(VIEWS)/$(1)/sdc/vrf_lane.shift.sdc VIEW_DIR=$(CURDIR)/$(VIEWS)/$(1)
+	$(ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=7_views_shift_fast \
+	  LIB_FILES='$$$$(BC_NLDM_LIB_FILES) $$$$(ADDITIONAL_LIBS)' \
+	  VIEW_MODE=shift VIEW_CORNER=FF VIEW_SDC=$(CURDIR)/$(VIEWS)/$(1)/sdc/vrf_lane.shift.sdc VIEW_DIR=$(CURDIR)/$(VIEWS)/$(1)
+	ln -sf vrf_lane_func_SS.lib $(VIEWS)/$(1)/vrf_lane_SS.lib
+	ln -sf vrf_lane_func_FF.lib $(VIEWS)/$(1)/vrf_lane_FF.lib
+
+$(VIEWS_REPORT)/$(1)/insertion_FF.txt: $(BUILD)/results/asap7/vrf_lane/$(1)/6_final.gds scripts/clock_insertion.tcl $(SDC_FILES)
+	@mkdir -p $(VIEWS_REPORT)/$(1)
+	$(ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(CURDIR)/scripts/clock_insertion.tcl RUN_LOG_NAME_STEM=7_insertion_slow \
+	  INSERTION_ODB=$(CURDIR)/$(BUILD)/results/asap7/vrf_lane/$(1)/6_final.odb \
+	  INSERTION_SPEF=$(CURDIR)/$(BUILD)/results/asap7/vrf_lane/$(1)/6_final.spef \
+	  INSERTION_SDC=$(CURDIR)/$(FUNC_SDC) INSERTION_CORNER=SS INSERTION_REPORT=$(CURDIR)/$(VIEWS_REPORT)/$(1)/insertion_SS.txt
+	$(ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(CURDIR)/scripts/clock_insertion.tcl RUN_LOG_NAME_STEM=7_insertion_fast \
+	  LIB_FILES='$$$$(BC_NLDM_LIB_FILES) $$$$(ADDITIONAL_LIBS)' \
+	  INSERTION_ODB=$(CURDIR)/$(BUILD)/results/asap7/vrf_lane/$(1)/6_final.odb \
+	  INSERTION_SPEF=$(CURDIR)/$(BUILD)/results/asap7/vrf_lane/$(1)/6_final.spef \
+	  INSERTION_SDC=$(CURDIR)/$(FUNC_SDC) INSERTION_CORNER=FF INSERTION_REPORT=$(CURDIR)/$(VIEWS_REPORT)/$(1)/insertion_FF.txt
 endef
 
 $(eval $(call view_rules,base))
 $(eval $(call view_rules,b))
+
+$(INSERTION): $(VIEWS_REPORT)/base/insertion_FF.txt $(VIEWS_REPORT)/b/insertion_FF.txt scripts/insertion_table.py
+	scripts/insertion_table.py $@ \
+	  base:SS=$(VIEWS_REPORT)/base/insertion_SS.txt base:FF=$(VIEWS_REPORT)/base/insertion_FF.txt \
+	  b:SS=$(VIEWS_REPORT)/b/insertion_SS.txt b:FF=$(VIEWS_REPORT)/b/insertion_FF.txt
+
+# Each check of the views must fail on its bad input: the abstract of
+# release 1.0, whose supply pins lie under the M7 obstruction, the project's
+# own constraints, which source files outside the views, and a copy of the
+# hand-off constraints with a misspelt port. A synthetic abstract with M7
+# supply straps under a whole M7 obstruction must pass once it is cut.
+VIEW_CASES := $(BUILD)/view_cases
+
+.PHONY: views-cases
+views-cases: $(VIEWS)/base/vrf_lane_shift_FF.lib
+	rm -rf $(VIEW_CASES) && mkdir -p $(VIEW_CASES)/misspelt
+	{ scripts/check_abstract.py tests/cases/abstract_release_1_0.lef $(TECH_LEF); echo "exit $$?"; } \
+	  | tee $(VIEW_CASES)/release_1_0.log
+	grep -q '^exit 1' $(VIEW_CASES)/release_1_0.log
+	grep -q '^FAIL  VDD: .* under an obstruction' $(VIEW_CASES)/release_1_0.log
+	grep -q '^FAIL  VSS has no shape on M7' $(VIEW_CASES)/release_1_0.log
+	! scripts/check_abstract.py tests/cases/abstract_m7_straps.lef $(TECH_LEF) > $(VIEW_CASES)/m7_straps.log
+	tclsh flow/supply_access.tcl tests/cases/abstract_m7_straps.lef $(VIEW_CASES)/abstract_m7_straps.lef $(TECH_LEF)
+	scripts/check_abstract.py $(VIEW_CASES)/abstract_m7_straps.lef $(TECH_LEF)
+	{ HANDOFF_DIR=$(VIEWS)/base HANDOFF_SDC=$(FUNC_SDC) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  sta -no_splash -exit scripts/check_handoff_sdc.tcl; echo "exit $$?"; } > $(VIEW_CASES)/project_sdc.log 2>&1
+	grep -E '^(FAIL|exit)' $(VIEW_CASES)/project_sdc.log
+	grep -q '^exit 1' $(VIEW_CASES)/project_sdc.log
+	ln -s $(CURDIR)/$(VIEWS)/base/vrf_lane.v $(CURDIR)/$(VIEWS)/base/vrf_lane.spef $(VIEW_CASES)/misspelt/
+	sed -f tests/cases/handoff_sdc_misspelt_port.sed $(VIEWS)/base/vrf_lane.func.sdc > $(VIEW_CASES)/misspelt/vrf_lane.func.sdc
+	! cmp -s $(VIEWS)/base/vrf_lane.func.sdc $(VIEW_CASES)/misspelt/vrf_lane.func.sdc
+	{ HANDOFF_DIR=$(VIEW_CASES)/misspelt HANDOFF_SDC=$(VIEW_CASES)/misspelt/vrf_lane.func.sdc PLATFORM_DIR=$(PLATFORM_DIR) \
+	  sta -no_splash -exit scripts/check_handoff_sdc.tcl; echo "exit $$?"; } > $(VIEW_CASES)/misspelt_port.log 2>&1
+	grep -E '^(Warning|FAIL|exit)' $(VIEW_CASES)/misspelt_port.log
+	grep -q '^exit 1' $(VIEW_CASES)/misspelt_port.log
 
 include tools/equivalence.mk
 

@@ -1,22 +1,22 @@
 # ----------------------------------------------------------------------------
 # views.tcl
-# Hand-off views of the routed block at one corner
+# Hand-off views of the routed block in one mode and corner
 # ----------------------------------------------------------------------------
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/6_final.odb
 
-# The constraints come without their driving cells, because a timing model
-# would otherwise carry the driver's delay in every input arc.
-set ::clock_tree_built 1
+# The hand-off constraints come without their driving cells, because a
+# timing model would otherwise carry the driver's delay in every input arc.
 source $::env(VIEW_SDC)
 read_spef $::env(RESULTS_DIR)/6_final.spef
 
 set views $::env(VIEW_DIR)
-write_timing_model -library_name vrf_lane_$::env(VIEW_CORNER) $views/vrf_lane_$::env(VIEW_CORNER).lib
+set library vrf_lane_$::env(VIEW_MODE)_$::env(VIEW_CORNER)
+write_timing_model -library_name $library $views/$library.lib
 
-if {$::env(VIEW_CORNER) eq "SS"} {
+if {$::env(VIEW_MODE) eq "func" && $::env(VIEW_CORNER) eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $views/vrf_lane.lef.full
 
   # The keep-out and its strip to the die edge stay open below M6 for the
@@ -28,7 +28,7 @@ if {$::env(VIEW_CORNER) eq "SS"} {
   set die_y1  [expr {[$die yMax] / double($dbu)}]
   set open    {LVTN LVTP RVTN RVTP SLVTN SLVTP M1 M2 M3 M4 M5}
   set lef_in  [open $views/vrf_lane.lef.full]
-  set lef_out [open $views/vrf_lane.lef w]
+  set lef_out [open $views/vrf_lane.lef.keepout w]
   set layer   ""
   set cut     0
   while {[gets $lef_in line] >= 0} {
@@ -50,6 +50,12 @@ if {$::env(VIEW_CORNER) eq "SS"} {
   if {$cut != [llength $open]} {
     utl::error FLW 971 "The abstract's obstructions were cut on $cut layers, not on [llength $open]."
   }
+
+  # The obstruction of each supply pin's layer is cut open around the pin,
+  # so that the top level can reach the M7 pins from M8.
+  puts [exec tclsh [file join [file dirname [info script]] supply_access.tcl] \
+          $views/vrf_lane.lef.keepout $views/vrf_lane.lef $::env(TECH_LEF)]
+  file delete $views/vrf_lane.lef.keepout
   write_verilog $views/vrf_lane.v
   file copy -force $::env(RESULTS_DIR)/6_final.gds $views/vrf_lane.gds
   file copy -force $::env(RESULTS_DIR)/6_final.spef $views/vrf_lane.spef
