@@ -12,7 +12,11 @@
 # Settings from the environment, with their defaults:
 #   CLOCK=clk RESET=rst_n RESET_ACTIVE=low OUT=build/rtl_equivalence
 #   TIME_LIMIT=1200 (seconds for the proof engine) BMC_DEPTH=30
+#   BMC_TIME=300 (seconds for the bounded search)
 #   PATCH=file  applied with -p2 to a flat copy of REVISED
+#   GOLDEN_ASSERTIONS=file REVISED_ASSERTIONS=file  invariants of each copy,
+#               proved first by scripts/rtl_invariants.sh and then assumed
+#   INVARIANT_TIME_LIMIT=600 (seconds for each proof of invariants)
 # Prints "PASS ..." and exits 0 only on a proof. Any counterexample, an
 # undecided proof, a time-out or a tool error exits non-zero.
 
@@ -35,75 +39,42 @@ fail() {
   exit 1
 }
 
-design_files() {
-  python3 -c 'import json, sys; print("\n".join(json.load(sys.stdin)["files"]))'
-}
-
 # ----------------------------------------------------------------------------
 # Sources of each version
 # ----------------------------------------------------------------------------
 
-# A version from the history needs that commit in the clone, so a shallow
-# checkout must fetch it first (git fetch --depth=1 origin REV).
-collect() {
-  local version=$1
-  local name=$2
-  local list=$out/$name.files
-  : > "$list"
-  case "$version" in
-    git:*)
-      local revision=${version#git:}
-      local folder=$out/$name
-      git rev-parse --verify -q "$revision^{commit}" > /dev/null \
-        || fail "commit $revision is not in this clone"
-      rm -rf "$folder"
-      for file in $(git show "$revision:design.json" | design_files); do
-        mkdir -p "$folder/$(dirname "$file")"
-        git show "$revision:$file" > "$folder/$file"
-        echo "$folder/$file" >> "$list"
-      done
-      ;;
-    *)
-      if [ -d "$version" ]; then
-        for file in $(design_files < design.json); do
-          if [ -f "$version/$file" ]; then
-            realpath "$version/$file" >> "$list"
-          elif [ -f "$version/$(basename "$file")" ]; then
-            realpath "$version/$(basename "$file")" >> "$list"
-          else
-            fail "$version has no $file"
-          fi
-        done
-      elif [ -f "$version" ]; then
-        grep -vE '^[[:space:]]*(#|$)' "$version" | while read -r file; do
-          [ -f "$file" ] || fail "$file of $version is missing"
-          realpath "$file" >> "$list"
-        done
-      else
-        fail "$version is neither a commit, a folder nor a file list"
-      fi
-      ;;
-  esac
-  [ -s "$list" ] || fail "no sources for $version"
-}
+source "$root/scripts/rtl_sources.sh"
 
 collect "$golden" golden
 collect "$revised" revised
 label=$revised
 
-# A patch acts on a copy of the revised sources, so a bad input never
-# touches the working tree.
 if [ -n "${PATCH:-}" ]; then
-  patched=$out/patched
-  rm -rf "$patched"
-  mkdir -p "$patched"
-  while read -r file; do
-    cp "$file" "$patched/"
-  done < "$out/revised.files"
-  patch -s -d "$patched" -p2 < "$(realpath "$PATCH")" || fail "$PATCH does not apply"
-  sed -i "s|.*/|$patched/|" "$out/revised.files"
+  patch_copy revised "$PATCH"
   label="$revised with $PATCH"
 fi
+
+# ----------------------------------------------------------------------------
+# Invariants of each copy
+# ----------------------------------------------------------------------------
+
+# An invariant of one copy may only be assumed in the miter because it was
+# proved on that same copy, from the same start state, just before. Each is
+# proved here on the sources that the miter reads, the patch included.
+golden_assertions=${GOLDEN_ASSERTIONS:-}
+revised_assertions=${REVISED_ASSERTIONS:-}
+for name in golden revised; do
+  if [ $name = golden ]; then
+    assertions=$golden_assertions
+  else
+    assertions=$revised_assertions
+  fi
+  [ -n "$assertions" ] || continue
+  [ -f "$assertions" ] || fail "$assertions is missing"
+  OUT=$out/$name.invariants CLOCK=$clock RESET=$reset RESET_ACTIVE=$reset_active PATCH= \
+    TIME_LIMIT=${INVARIANT_TIME_LIMIT:-600} "$root/scripts/rtl_invariants.sh" "$out/$name.files" "$assertions" "$top" \
+    | tee "$out/$name.invariants.log" || fail "invariants of $name not proved, so none is assumed"
+done
 
 # ----------------------------------------------------------------------------
 # Elaboration of each version
@@ -120,16 +91,27 @@ fi
 # and starts free, chosen apart in each copy, which is sound but can give a
 # false difference, so those registers are listed in the log.
 for name in golden revised; do
+  if [ $name = golden ]; then
+    assertions=$golden_assertions
+  else
+    assertions=$revised_assertions
+  fi
+  formal="chformal -remove"
+  if [ -n "$assertions" ]; then
+    formal="chformal -lower; chformal -assert2assume"
+    assertions=$(realpath "$assertions")
+  fi
   if [ "$reset_active" = low ]; then
     reset_option="-resetn $reset"
   else
     reset_option="-reset $reset"
   fi
   yosys -q -l "$out/$name.log" -p "
-    read_slang $(tr '\n' ' ' < "$out/$name.files") --top $top
+    read_slang $(tr '\n' ' ' < "$out/$name.files") $assertions --top $top
     hierarchy -top $top
     proc
     flatten
+    $formal
     opt -fast
     opt_dff
     opt_clean
@@ -175,14 +157,18 @@ echo "miter: $inputs input bits, $registers register bits, $free of them without
 # Proof
 # ----------------------------------------------------------------------------
 
-# A bounded search runs first, because it finds a short difference far
-# sooner than the proof does. Signal correspondence then merges the
-# registers and nodes that are equal in both copies by induction, which is
-# sound, and property directed reachability proves the rest or finds a
-# counterexample.
+# Assumed invariants reach the proof as constraints of the AIGER file, and
+# fold turns them into the property (a difference counts only while every
+# invariant has held), so each engine below sees them. A bounded search
+# runs first, because it finds a short difference far sooner than the
+# proof does. Signal correspondence then merges the registers and nodes
+# that are equal in both copies by induction, which is sound, and the
+# prover (signal correspondence again, rewriting and property directed
+# reachability) proves the rest or finds a counterexample.
 bmc_depth=${BMC_DEPTH:-30}
 start=$(date +%s)
-timeout 600 yosys-abc -c "read_aiger $out/miter.aig; bmc3 -F $bmc_depth -T 300" > "$out/search.log" 2>&1 || true
+bmc_time=${BMC_TIME:-300}
+timeout $((bmc_time + 300)) yosys-abc -c "read_aiger $out/miter.aig; fold; bmc3 -F $bmc_depth -T $bmc_time" > "$out/search.log" 2>&1 || true
 if grep -q 'was asserted' "$out/search.log"; then
   grep 'was asserted' "$out/search.log"
   echo "FAIL counterexample, $top of $label differs from $golden ($(( $(date +%s) - start )) s, $out/search.log)"
@@ -191,24 +177,29 @@ fi
 
 cat > "$out/proof.abc" << EOF
 read_aiger $out/miter.aig
+fold
 print_stats
 scorr
 print_stats
-pdr -T $time_limit
+dprove -T $time_limit
 EOF
 timeout $((time_limit + 300)) yosys-abc -f "$out/proof.abc" > "$out/proof.log" 2>&1 || true
 seconds=$(( $(date +%s) - start ))
-grep -E 'Property|asserted|timeout' "$out/proof.log" || true
+{ grep -E 'Property|asserted|timeout|Networks are|lat =' "$out/proof.log" || true; } | sed 's/\x1b\[[0-9;]*m//g'
 
 # ----------------------------------------------------------------------------
 # Verdict
 # ----------------------------------------------------------------------------
 
-if grep -qE 'Property proved|property is proved|Networks are equivalent' "$out/proof.log"; then
+# When signal correspondence leaves no register, the prover checks the
+# remaining combinational miter, and UNSATISFIABLE means that no input
+# makes the outputs differ.
+if grep -qE 'Property proved|property is proved|Networks are equivalent' "$out/proof.log" \
+   || grep -A1 'network has no latches' "$out/proof.log" | grep -q '^UNSATISFIABLE'; then
   echo "PASS $top of $label equals $golden at every output from the first cycle after reset (${seconds} s)"
   exit 0
 fi
-if grep -qE 'was asserted|Counter-example|is disproved' "$out/proof.log"; then
+if grep -qE 'was asserted|Counter-example|is disproved|NOT EQUIVALENT|^SATISFIABLE' "$out/proof.log"; then
   echo "FAIL counterexample, $top of $label differs from $golden (${seconds} s, $out/proof.log)"
   exit 1
 fi
