@@ -413,6 +413,15 @@ lockstep:
 	tests/lockstep/run_lockstep.sh
 	BAD=1 tests/lockstep/run_lockstep.sh
 
+# Invariant and equivalence proofs of the scheduler: the new base against
+# the frozen RTL, and the surviving mutants of ECO A and stepping B against
+# their RTL. Every bad input must give a counterexample first, and any
+# proof that does not settle within its time limit fails the target.
+.PHONY: proofs
+PROOFS_OUT ?= build/proofs
+proofs:
+	OUT=$(PROOFS_OUT) tests/formal/run_proofs.sh all
+
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
