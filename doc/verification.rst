@@ -79,10 +79,8 @@ database's RTL covered. Of the mutants that it drew in run 018, the base
 runs caught all 30, and the ECO A runs 28, with every mutant in control
 logic caught. The stepping-B runs caught every mutant but one in
 control logic: the reset value of one bit of a read operand's element
-counter, which is loaded at every dispatch before any term reads it. Its
-equivalence with the RTL was run with ``scripts/rtl_equivalence.sh`` on the
-scheduler and stayed undecided after 900 s of PDR (run 018), so it stays
-reasoned and not proved.
+counter, which is loaded at every dispatch before any term reads it. That
+mutant is proved equivalent to the stepping-B RTL (section 6).
 
 The two survivors of ECO A are both in the load's chaining terms. One
 lowers the release bound by two for a follower whose group is held while the
@@ -95,9 +93,10 @@ dispatched on operand c in a cycle in which the FMA1 write port writes and
 the load does not, the term that says that the reader recorded port FMA1.
 It can only matter when an FMA1 writer that recorded the load writes its
 last element before the load has written any, which the write-after-write
-order forbids, and the new cases run that copy without a difference (a
-simulation of the mutated copy, not a proof). Under ``LOAD_GROUPS`` the
-same term does change the release, and the new case catches it there.
+order forbids, and the new cases run that copy without a difference. The
+mutant is proved equivalent to the ECO A RTL (section 6). Under
+``LOAD_GROUPS`` the same term does change the release, and the new case
+catches it there.
 
 Stepping B runs the same twelve runs with the define ``VRF_STEPPING_B``
 (``DESIGN=eco/design_b.json tests/run_bench.sh``, and the sign-off run of
@@ -169,8 +168,120 @@ Check                              What it holds                                
                                    250                                           and both ECOs fail (run 013)
 ``scripts/rtl_equivalence.sh``     two RTL versions of a module equal at their   the ECO A rule in the base's load
                                    outputs in every cycle after a reset          release unit: a counterexample in
-                                   (miter, bounded search, then PDR)             cycle 3 (run 015)
+                                   (miter, bounded search, then the prover),     cycle 3 (run 015), and the three
+                                   with proved invariants of each copy assumed   bad inputs of section 6
+``scripts/rtl_invariants.sh``      assertions bound into a module hold in every  the five bad inputs of section 6
+                                   cycle after a reset (k-induction)
 =================================  ============================================  ===================================
 
 The four-state check runs on the RTL. It has not been run on the netlist,
 because the kit's simulation models cover the RVT cells only.
+
+6 Formal proofs
+===============
+
+The scheduler of the base RTL is proved equal to the scheduler of the
+frozen RTL (commit 75e5c47), and each surviving mutant of ECO A and stepping
+B is proved equal to the RTL of its revision. Each proof is a miter of two
+copies of ``vrf_scheduler`` that share every input, the reset included, and
+compare every output in every cycle from the state after one reset clock
+(``scripts/rtl_equivalence.sh``). Only the scheduler and the modules
+below it differ between the base and the frozen RTL, so the block follows
+from its proof by reasoning, not by a proof of its own. Without invariants
+the proof against the frozen RTL stayed undecided at frame 4 of PDR after
+1,200 s (run 015), and the proof of the stepping-B mutant after 900 s
+(run 018).
+
+6.1 Invariants
+--------------
+
+Each set of invariants is a file of SystemVerilog assertions under
+``tests/formal/``, bound into ``vrf_scheduler`` and read only by the proofs.
+``scripts/rtl_invariants.sh`` proves a set on one RTL version by
+k-induction from the same start state as the miter. The equivalence script
+proves the set of each copy again on the exact sources of the miter before
+it assumes it, because an invariant of one copy may only be assumed where
+it was proved on that copy. The four sets are listed below, each with
+the length of the induction that proved it.
+
+=====================================  ==============  =================================================  ==========  ======
+File                                   RTL             Holds in every cycle after a reset                 Assertions  Length
+=====================================  ==============  =================================================  ==========  ======
+``vrf_load_release_invariants.sv``     base            while a load runs, each release bound is four      18          1
+                                                       times the group of the load's written count for
+                                                       its outcome, and the element registers agree with
+                                                       each other and the last element. Each bound less
+                                                       one is one below its bound, and no load element
+                                                       is offered on the bypass.
+``vrf_load_group_invariants.sv``       frozen          while a load runs, the group-before register is    14          1
+                                                       the load's group less one (all ones in group 0),
+                                                       with the same element register facts
+``vrf_operand_load_invariants.sv``     stepping B      until R3's group is first dispatched after a       9           1
+                                       and its mutant  reset, its group, enable, range, done and started
+                                                       flags and every record of R3 are clear, and the
+                                                       counter does not step. After that the counter
+                                                       equals a reference counter with a fixed reset
+                                                       value.
+``vrf_load_order_invariants.sv``       ECO A and its   a record of the load by the FMA1 port names a      18          1
+                                       mutants         running load with the same destination, the
+                                                       load's started flag follows its element
+                                                       register, and the FMA1 writer is cleared to write
+                                                       only below the load's element
+=====================================  ==============  =================================================  ==========  ======
+
+Note that the element register of a load wraps to 0 when a load of 64
+elements ends, while the count beside it reads 65. The bound and group
+invariants therefore hold only while the load context is valid, and the
+record invariants show that no reader or FMA1 writer refers to the load
+after it ends.
+
+6.2 Results
+-----------
+
+The results are listed below, from ``make proofs`` at commit 1f17865. In
+every miter, signal correspondence with the invariants assumed merged all
+registers, and the prover found the remaining combinational miter
+unsatisfiable. The time is that of the bounded search and the prover,
+each on one thread, with two runs side by side.
+
+======================================================  ==========  =========  ===========
+Proof                                                   Registers   Result     Time (s)
+======================================================  ==========  =========  ===========
+Base scheduler against the frozen scheduler             3,165       proved     100
+Stepping B against its mutant (R3 counter reset 4)      3,263       proved     105
+ECO A against its followed-load mutant on R5            3,244       proved     101
+ECO A against its followed-load mutant on R2            3,244       proved     101
+======================================================  ==========  =========  ===========
+
+The mutant report gives the line and the term of the ECO A survivor but
+not the reader, and its description fits a reader on operand c, so the
+mutant is proved on both such readers (FMA0 operand c and FMA1 operand c).
+
+6.3 Bad inputs
+--------------
+
+``make proofs`` runs eight bad inputs from ``tests/cases/`` first, and each
+must give a counterexample. It then runs the proofs, and fails on a
+counterexample, an undecided proof or a time-out. Each induction has 300 s,
+each prover run 600 s, and the bounded search 30 s before a proof and 300 s
+on a bad input. The bad inputs are listed below.
+
+==================================  ==========================================  ================================
+Patch                               Change                                      Outcome
+==================================  ==========================================  ================================
+``proof_release_bound.patch``       a load starts with a release bound of four  induction: counterexample
+``proof_release_before.patch``      bound less two instead of less one          induction: counterexample
+``proof_group_before.patch``        frozen group-before register starts at 0    induction: counterexample
+``proof_load_started.patch``        started flag one element late (ECO A)       induction: counterexample
+``proof_operand_enable.patch``      R3 enabled out of reset (stepping B)        induction: counterexample
+``proof_release_start.patch``       reader released at dispatch below the       miter: counterexample in
+                                    bound less one, invariants intact           cycle 3
+``proof_operand_grant.patch``       R3 counter reset 4 and R3 grant asserted    miter: counterexample in
+                                    out of reset (stepping B)                   cycle 0
+``proof_followed_bypass.patch``     followed-load mutant and R5 bypass take     miter: counterexample in
+                                    asserted out of reset (ECO A)               cycle 0
+==================================  ==========================================  ================================
+
+The whole target took 13.5 minutes. The proofs cover the scheduler's
+RTL from reset with every input free. They say nothing about the netlists,
+which the equivalence jobs of the layout flow check against their own RTL.
