@@ -100,7 +100,7 @@ while {[llength $nets]} {
     } elseif {[regexp {^(BUF|HB)} $type]} {
       incr buffers
       lappend nets [list [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]] $inverted]
-    } elseif {[regexp {^INV} $type]} {
+    } elseif {[regexp {^(INV|CKINV)} $type]} {
       incr buffers
       lappend nets [list [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]] [expr {!$inverted}]]
     } else {
