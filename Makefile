@@ -34,7 +34,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 .PHONY: all synth floorplan place cts grt route final ci-flow early check paths picture scan clean FORCE \
         bench unit xcheck model ci clock-check signoff views eco-rtl eco eco-check scan-a scan-b \
-        clock-check-a clock-check-b rtl-equivalence lockstep
+        clock-check-a clock-check-b lockstep proofs
 all: place
 
 # ----------------------------------------------------------------------------
@@ -430,13 +430,22 @@ $(eval $(call eco_checks,b))
 # The layout checks of utilization, keep-out, pins, macros, chains and SLVT
 # share run on the clock tree stage, which stops the build when one fails.
 # Each database then gets its own scripts and a whole run of the sign-off
-# command. The three runs go side by side on five cores each, because the
-# constraint audit of each is single-threaded and takes most of an hour, and
-# three runs on every core ran out of memory. A failing step does not
-# stop the later ones, and make fails at the end if any step failed.
-SIGNOFF_OUT  ?= build/signoff
-SIGNOFF_ARGS ?=
-SIGNOFF_JOBS ?= 5
+# command. A failing step does not stop the later ones, and make fails at
+# the end if any step failed.
+#
+# The three sign-off runs go side by side, because the constraint audit of
+# each is single-threaded and takes most of an hour and a half. A run holds
+# about 5 GB in the command itself and up to 2 GB for each of its parallel
+# tools, so three runs at five tools each reached 39.8 GB and ran out of
+# memory on a shared machine. Three tools each keep the three runs under
+# 33 GB even when every tool is at its peak (run 019). The runs start ten
+# minutes apart, so that their first ten minutes, in which every tool
+# slot holds a timing session, do not meet. The proofs run beside them on
+# up to four threads and 1.5 GB.
+SIGNOFF_OUT     ?= build/signoff
+SIGNOFF_ARGS    ?=
+SIGNOFF_JOBS    ?= 3
+SIGNOFF_STAGGER ?= 600
 
 signoff:
 	status=0; \
@@ -445,17 +454,20 @@ signoff:
 	  $(MAKE) --no-print-directory $$step NUM_CORES=$(NUM_CORES) || { echo "FAIL  make $$step"; status=1; }; \
 	done; \
 	mkdir -p $(SIGNOFF_OUT); \
-	signoff run signoff/vrf_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/base > $(SIGNOFF_OUT)/base.log 2>&1 & base=$$!; \
-	sleep 600; \
-	signoff run signoff/vrf_lane_a.toml -D variant=a -D design=eco/design_a.json -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
-	  --out $(SIGNOFF_OUT)/a > $(SIGNOFF_OUT)/a.log 2>&1 & a=$$!; \
-	sleep 600; \
-	signoff run signoff/vrf_lane_b.toml -D variant=b -D design=eco/design_b.json -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
-	  --out $(SIGNOFF_OUT)/b > $(SIGNOFF_OUT)/b.log 2>&1 & b=$$!; \
+	signoff run signoff/vrf_lane.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) \
+	  --out $(SIGNOFF_OUT)/base > $(SIGNOFF_OUT)/base.log 2>&1 & base=$$!; \
+	( sleep $(SIGNOFF_STAGGER); exec signoff run signoff/vrf_lane_a.toml -D variant=a -D design=eco/design_a.json \
+	  -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/a > $(SIGNOFF_OUT)/a.log 2>&1 ) & a=$$!; \
+	( sleep $$((2 * $(SIGNOFF_STAGGER))); exec signoff run signoff/vrf_lane_b.toml -D variant=b -D design=eco/design_b.json \
+	  -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/b > $(SIGNOFF_OUT)/b.log 2>&1 ) & b=$$!; \
+	scripts/memory_watch.py $(SIGNOFF_OUT)/memory.tsv base=$$base a=$$a b=$$b > $(SIGNOFF_OUT)/memory.log 2>&1 & watch=$$!; \
+	$(MAKE) --no-print-directory proofs > $(SIGNOFF_OUT)/proofs.log 2>&1 || { echo "FAIL  make proofs"; status=1; }; \
 	wait $$base || status=1; \
 	wait $$a || status=1; \
 	wait $$b || status=1; \
+	wait $$watch; \
 	for variant in base a b; do tail -1 $(SIGNOFF_OUT)/$$variant.log; done; \
+	cat $(SIGNOFF_OUT)/memory.log; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
@@ -478,18 +490,6 @@ xcheck:
 model:
 	model/murphi/run.sh
 
-# A load release unit with the ECO A rule must give a counterexample against
-# the frozen base, and the scheduler must then be proved equal to it. The
-# frozen commit must be in the clone. The second proof has not settled (run
-# 015), so the target fails.
-RTL_EQUIVALENCE_OUT ?= build/rtl_equivalence
-rtl-equivalence:
-	mkdir -p $(RTL_EQUIVALENCE_OUT)
-	OUT=$(RTL_EQUIVALENCE_OUT)/bad PATCH=tests/cases/rtl_equivalence_release_count.patch \
-	  scripts/rtl_equivalence.sh git:75e5c47 . vrf_scheduler | tee $(RTL_EQUIVALENCE_OUT)/bad.log || true
-	grep -q '^FAIL counterexample' $(RTL_EQUIVALENCE_OUT)/bad.log
-	OUT=$(RTL_EQUIVALENCE_OUT)/frozen scripts/rtl_equivalence.sh git:75e5c47 . vrf_scheduler
-
 # Lockstep simulation of the scheduler against the frozen base, which gives
 # evidence and no proof. The ECO A rule must show as a difference.
 lockstep:
@@ -499,8 +499,8 @@ lockstep:
 # Invariant and equivalence proofs of the scheduler: the new base against
 # the frozen RTL, and the surviving mutants of ECO A and stepping B against
 # their RTL. Every bad input must give a counterexample first, and any
-# proof that does not settle within its time limit fails the target.
-.PHONY: proofs
+# proof that does not settle within its time limit fails the target. The
+# frozen commit must be in the clone.
 PROOFS_OUT ?= build/proofs
 proofs:
 	OUT=$(PROOFS_OUT) tests/formal/run_proofs.sh all
