@@ -435,17 +435,17 @@ $(eval $(call eco_checks,b))
 #
 # The three sign-off runs go side by side, because the constraint audit of
 # each is single-threaded and takes most of an hour and a half. A run holds
-# about 5 GB in the command itself and up to 2 GB for each of its parallel
-# tools, so three runs at five tools each reached 39.8 GB and ran out of
-# memory on a shared machine. Three tools each keep the three runs under
-# 33 GB even when every tool is at its peak (run 019). The runs start ten
-# minutes apart, so that their first ten minutes, in which every tool
-# slot holds a timing session, do not meet. The proofs run beside them on
+# about 5 GB in the command itself, up to 6.5 GB in each tile of its routing
+# check, which fills its first half hour, and up to 2 GB in each other tool.
+# At five tools a run reached 16.5 GB, and three of them ten minutes apart
+# reached 39.8 GB, and ran out of memory beside other jobs in run 018. Each
+# run therefore gets three tools, and the runs start 15 minutes apart, so
+# that no more than two routing checks meet. The proofs run beside them on
 # up to four threads and 1.5 GB.
 SIGNOFF_OUT     ?= build/signoff
 SIGNOFF_ARGS    ?=
 SIGNOFF_JOBS    ?= 3
-SIGNOFF_STAGGER ?= 600
+SIGNOFF_STAGGER ?= 900
 
 signoff:
 	status=0; \
