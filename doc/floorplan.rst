@@ -165,7 +165,7 @@ reaches the pins from M8. The layers are listed below.
 Layer   Shapes               Width (um)  Pitch per net (um)    Connection
 ======  ===================  ==========  ====================  =================================
 M1, M2  rails along rows     0.018       0.27 (row)            cells, joined M1 to M2 to M5
-M5      vertical straps      0.120       5.4                   joined to M6
+M5      vertical straps      0.120       2.7                   joined to M6
 M5      straps over SRAMs    0.120       2.7                   the SRAM's M4 rails, joined to M6
 M6      horizontal straps    0.288       5.4                   joined to M7
 M7      vertical straps      0.544       10.88                 supply pins, VSS 5.44 um from VDD
@@ -184,20 +184,22 @@ strap of 0.288 um at 0.38 ohm per square has r = 1.32 ohm/um. A strap fed
 from both ends at a pitch P drops i r P^2 / 8 at its middle.
 
 =========  ===============  ==================  ======================
-P (um)     M6 drop (mV)     Share of 0.70 V     M7 tracks taken
+P (um)     M6 drop (mV)     Share of 0.63 V     M7 tracks taken
 =========  ===============  ==================  ======================
-5.4        0.56             0.08%               26%
-10.8       2.25             0.32%               13%
-21.6       9.0              1.29%               6.5%
+5.4        0.56             0.09%               26%
+10.8       2.25             0.36%               13%
+21.6       9.0              1.43%               6.5%
 =========  ===============  ==================  ======================
 
-A pitch of 21.6 um would take more than the whole block share of
-section 4 of the integration notes, and 5.4 um doubles the track cost for
-a 0.24% gain, so the pitch is 10.8 um. The straps are snapped to the M7
-tracks, which makes the pitch 10.88 um (170 tracks). A quick drop analysis of the run 018
-placement with M7 straps at 10.8 um and at 5.4 um (with 0.288 um straps)
-gave worst drops 0.4 mV apart, which is less than the sum above because the
-worst point of the block lies in an SRAM channel and not under a macro.
+The shares are given of the 0.63 V of the SS corner, the basis of the
+block's 1% share in section 4 of the integration notes. A pitch of 21.6 um
+would take more than the whole share, and 5.4 um doubles the track cost
+for a gain of 0.27%, so the pitch is 10.8 um. The straps are snapped to
+the M7 tracks, which makes the pitch 10.88 um (170 tracks). A quick drop
+analysis of the run 018 placement with M7 straps at 10.8 um and at 5.4 um
+(with 0.288 um straps) gave worst drops 0.4 mV apart, which is less than
+the table says, because the worst point of the block lies on the rails of
+an SRAM channel and not under a macro.
 
 8.2 M7 strap width and track cost
 ---------------------------------
@@ -210,7 +212,7 @@ w = 0.544 um. With a VDD and a VSS strap in each 10.88 um, the grid takes
 12.8% in run 019 (764,181 to 666,603 track lengths). The width is the
 widest in the layer's width table, so that each pin has the least
 resistance for the top level between the top's M8 straps (0.74 ohm/um at
-0.401 ohm per square), and the M6 to M7 via arrays hold 6 by 3 cuts. The
+0.401 ohm per square), and the M6 to M7 via arrays hold 7 by 3 cuts. The
 cuts are placed at a pitch of 0.08 um, because the default pitch stands
 closer than the GDS deck allows.
 
@@ -219,7 +221,29 @@ closer than the GDS deck allows.
 
 The M7 straps end 5.4 um below the core's north edge, at y = 134.93 um.
 The north wall has a pin on M7 every 0.54 um, so each strap shadows one or
-two of them, and those signals step sideways on M6 in the band between the
-strap ends and the die edge. The two M6 straps of each net in that band
-are fed from the M6 and M5 grid below. At the south edge the straps start
-at the core edge, 2.1 um above the south pins.
+two of them (50 of the 396 in run 019), and those signals step sideways on
+M6 in the band between the strap ends and the die edge. The one M6 strap of
+each net in that band is fed from the M5 straps below it. The grid builder
+reports the band as a channel that it leaves without M7 (PDN-0178), which
+is the intent.
+
+At the south edge the straps start at the core edge, 2.08 um above the
+south pins. Ten of the 76 south pins on M7 lie under a strap, and their
+wires step sideways on M6 below the strap ends, as the routed layout of run
+019 shows for all ten.
+
+8.4 M5 strap pitch
+------------------
+
+The rails on M1 and M2 are 0.018 um wide and have about 46 ohm/um on M2,
+so a cell's drop grows fast with its distance along the rail from the next
+M5 strap. With M5 straps of each net every 5.4 um, an 8 um SRAM channel
+holds one pair of them, and its cells sit up to 4 um from a strap. The
+clock leaf buffers of the bank registers gather at the foot of each
+channel, and with the M7 pins the sign-off drop of run 019 reached 9.09 mV
+(1.44% of 0.63 V) on the rails of the bottom rows in the channel of the
+second pair column, against the block's share of 6.3 mV. At a pitch of
+2.7 um no cell is more than 1.35 um from a strap of its net, and the
+layout tool's quick analysis of the routed base gave a worst drop of
+2.66 mV against 8.50 mV. The router's M5 resource fell by 7.6%, and M5
+usage at global route stayed at 17% (run 019).

@@ -43,8 +43,9 @@ The keep-out at the south-east corner of the core is left for the core's
 process and thermal monitor, which the top level places there. It holds no
 rows and is covered by a hard placement blockage. Its routing blockage on M1
 to M5 runs out to the south and east edges of the outline, so no wire of the
-block passes between the keep-out and the edge. Only six VDD and six VSS
-straps of the block's M6 grid cross it. In the routed DEFs of both
+block passes between the keep-out and the edge. Only the grid's M6 and M7
+straps cross it, six of each net on M6 and three of each net on M7
+(VDD at x = 195.28, 206.16 and 217.04 um, VSS 5.44 um west of each). In the routed DEFs of both
 revisions of run 018 one signal net enters the blocked area, on M6 and M7
 near its north-west corner (x 188.6 to 195.2 um, y 28.8 um), which the
 blockage allows, and no signal wire lies there below M6. Note that the routed DEF does
@@ -121,29 +122,40 @@ the outline has the two supply pins.
 ============
 
 The block has one supply pair, VDD and VSS. The layers of its grid are
-listed below.
+listed below, and section 8 of the floorplan derives the M7 straps.
 
 ======  ===================  ==========  ==========  ===========================================
 Layer   Shapes               Width (um)  Pitch (um)  Connection
 ======  ===================  ==========  ==========  ===========================================
 M1, M2  rails along rows     0.018       0.27 (row)  cells, joined M1 to M2 and M2 to M5
-M5      vertical straps      0.120       5.4         over the core, joined to M6
+M5      vertical straps      0.120       2.7         over the core, joined to M6
 M5      straps over SRAMs    0.120       2.7         the SRAM's M4 rails, joined to M6
-M6      horizontal straps    0.288       5.4         the block's supply pins
+M6      horizontal straps    0.288       5.4         joined to M7
+M7      vertical straps      0.544       10.88       the block's supply pins
 ======  ===================  ==========  ==========  ===========================================
 
-The supply pins are the M6 straps themselves. Each net has 26 straps across
-the core width (x 2.160 to 219.078 um), VDD centred at y = 3.057 + 5.4k um
-and VSS 0.768 um below each VDD strap (k = 0 to 25), and one short piece
-above the keep-out (x 191.400 to 213.312 um). The top level must connect all
-27 shapes of each net, because the block's drop was computed with ideal
-supplies on every one of them.
+The supply pins are the M7 straps themselves. Each net has 20 straps, from
+the core's south edge (y = 2.151 um) to 5.4 um below its north edge
+(y = 134.928 um), VDD centred at x = 10.320 + 10.88k um and VSS 5.44 um
+west of each VDD strap (k = 0 to 19). The straps cross the keep-out, which
+blocks routing on M1 to M5 only. The abstract leaves M7 open over every
+pin with the layer's spacing around it, so the top level can drop a via
+from M8 onto any point of a pin.
+
+The block's drop below was computed with ideal supplies on the whole of
+every pin, so the drop along a pin between the top's M8 straps belongs to
+the top level. Over the SRAM rows a pin carries about 0.235 mA per um of
+its length (7.8 mA for each SRAM of 16.72 by 21.6 um, estimate, over a
+strap pitch of 10.88 um), and it has 0.74 ohm/um. Between M8 straps of the
+same net at a pitch Q, the drop along the pin is 0.235 mA/um x 0.74 ohm/um
+x Q^2 / 8, which is 2.5 mV (0.40% of 0.63 V) at Q = 10.8 um and 0.6 mV at
+Q = 5.4 um. The top level must budget this drop within its own share.
 
 The specification allows a static drop of 3% on each rail for the chip, and
 the drops of the top's grid and of the block's grid add. This block takes
-1% of the supply on each rail (6.3 mV at 0.63 V), measured from its M6 pins
+1% of the supply on each rail (6.3 mV at 0.63 V), measured from its M7 pins
 to its cells, and leaves 2% (12.6 mV) to the top level from the bumps to
-those pins. The block's worst drop in run 018 is within its share
+those pins, the drop along the pins included. The block's worst drop in run 018 is within its share
 (section 12). Note that the block's sign-off limit is still the
 specification's 3%, so the 1% share is held by the measured figure and not
 by a limit.
@@ -293,8 +305,8 @@ The constraints hold ``scan_en`` at 1 in mode ``shift`` and at 0 in mode
 to every scan enable and test enable pin was repaired for slew only, with
 the case analysis lifted. The tester must therefore change ``scan_en`` only
 while both clocks are stopped, and give it one shift period (10 ns) before
-the next clock edge. No run has reported the delay of that tree, so this
-wait is a margin and not a measured figure.
+the next clock edge. The delays of that tree are given in section 12, and
+its slowest branch takes well under that period.
 
 10 Revisions
 ============
