@@ -40,26 +40,65 @@ clock_tree_synthesis -clk_nets sram_clock -sink_clustering_size 2 -distance_betw
 # about 30 ps later, which also gives the grant paths into them more time.
 # Bank registers are dont_touch, which buffer insertion refuses, so each is
 # released around its own buffers.
-set delayed 0
-foreach gate [get_cells -quiet gen_bank*.u_bank.u_clock_gate.u_icg] {
+proc delay_bank_registers {gate} {
   set prefix [string range [get_full_name $gate] 0 [string first .u_clock_gate [get_full_name $gate]]]
   set gated [get_fanout -from [get_pins [get_full_name $gate]/GCLK] -endpoints_only]
+  set added 0
   foreach cell [get_cells $prefix*] {
     if {![regexp {^SDF} [get_property $cell ref_name]]} continue
     set clock_pin [get_pins [get_full_name $cell]/CLK]
     if {$clock_pin in $gated} continue
     set register [sta::sta_to_db_inst $cell]
     $register setDoNotTouch 0
-    for {set stage 0} {$stage < 2} {incr stage} {
-      insert_buffer -load_pins $clock_pin -buffer_cell BUFx2_ASAP7_75t_R -buffer_name bank_clock_delay
-      incr delayed
-    }
+    insert_buffer -load_pins $clock_pin -buffer_cell BUFx2_ASAP7_75t_R -buffer_name bank_clock_delay
     $register setDoNotTouch 1
+    incr added
   }
+  insert_buffer -net [get_nets -of_objects [get_pins [get_full_name $gate]/GCLK]] \
+    -buffer_cell BUFx2_ASAP7_75t_R -buffer_name bank_clock_delay
+  return [incr added]
+}
+
+set delayed 0
+foreach gate [get_cells -quiet gen_bank*.u_bank.u_clock_gate.u_icg] {
   for {set stage 0} {$stage < 2} {incr stage} {
-    insert_buffer -net [get_nets -of_objects [get_pins [get_full_name $gate]/GCLK]] \
-      -buffer_cell BUFx2_ASAP7_75t_R -buffer_name bank_clock_delay
-    incr delayed
+    incr delayed [delay_bank_registers $gate]
+  }
+}
+
+# The SRAM branch and the register tree end differently in each layout, and
+# one build of run 020 left bank 15 only 47 ps ahead at FF after routing,
+# where the estimate here had given 48 ps. A bank whose SRAM clock is less
+# than 60 ps ahead of its earliest register at FF therefore gets one more
+# buffer in front of its registers, at most two more.
+set ::clock_tree_built 1
+source $::env(FUNC_SDC_FILE)
+
+proc fast_arrival {pin edge} {
+  with_output_to_variable text {report_arrival -scene fast -digits 3 $pin}
+  if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    utl::error FLW 974 "No fast arrival of core_clk at [get_full_name $pin]."
+  }
+  return [expr {$edge eq "early" ? $early : $late}]
+}
+
+proc bank_lead {bank} {
+  estimate_parasitics -placement
+  set sram_late [fast_arrival [get_pins "gen_bank\[$bank\].u_bank.u_sram/clk"] late]
+  set registers_early ""
+  foreach cell [get_cells "gen_bank\[$bank\].u_bank.*"] {
+    if {![regexp {^SDF} [get_property $cell ref_name]]} continue
+    set arrival [fast_arrival [get_pins [get_full_name $cell]/CLK] early]
+    if {$registers_early eq "" || $arrival < $registers_early} { set registers_early $arrival }
+  }
+  return [expr {$registers_early - $sram_late}]
+}
+
+for {set bank 0} {$bank < 16} {incr bank} {
+  set gate [get_cells "gen_bank\[$bank\].u_bank.u_clock_gate.u_icg"]
+  for {set extra 0} {$extra < 2 && [set lead [bank_lead $bank]] < 60.0} {incr extra} {
+    utl::info FLW 933 [format "Bank %d: SRAM clock %.1f ps ahead at FF, one more buffer." $bank $lead]
+    incr delayed [delay_bank_registers $gate]
   }
 }
 utl::info FLW 932 "Added $delayed buffers in front of the bank registers."
