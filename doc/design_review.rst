@@ -22,7 +22,11 @@ them holds for the plan as written, and the last column says whether the
 design already handled it or was changed. Findings R17 to R20 came from a
 review of the load release unit (specification, section 3.5) before its RTL
 was written, which worked the base rule over every load element and reader
-element by a short enumeration and the other cases by reading.
+element by a short enumeration and the other cases by reading. Findings R21
+to R28 came from a review of the supply pins on M7 (floorplan, section 8,
+and integration notes, section 4), which recomputed the derivations and
+worked the pins, straps and vias of the routed DEF of run 019 and an
+abstract written from it.
 
 .. list-table::
    :header-rows: 1
@@ -276,3 +280,65 @@ element by a short enumeration and the other cases by reading.
        visible at the pins, because the write crosses from the ring clock.
      - Bench ``test=load_chain`` of stepping B, which checks elements outside
        the window between request and response by the setting in force.
+   * - R21
+     - high
+     - The abstract obstructed M7 over the whole outline, so all 40 new
+       supply pins on M7 lay under an obstruction and the top level could
+       not drop a via from M8 onto any of them.
+     - Fixed in the views. The abstract's obstruction is cut open around
+       every supply pin shape by the layer's spacing, and
+       ``scripts/check_abstract.py`` fails an abstract with a supply pin
+       under an obstruction or without a shape on M7.
+     - ``make views`` on both abstracts, and its bad input, the abstract of
+       release 1.0 (runs 019 and 020).
+   * - R22
+     - medium
+     - The block's 1% drop share (6.3 mV at 0.63 V) had only 0.32 mV left in
+       run 018, and the sideways current in the M6 straps comes on top once
+       the pins are on M7. The pitch was set against the whole share, and
+       the shares were quoted of 0.70 V.
+     - Measured and fixed. The sign-off drop with M7 pins was 9.09 mV, set
+       by the channel rails, and the M5 pitch was halved to 2.7 um. The
+       floorplan notes quote the shares of 0.63 V.
+     - Sign-off drop of runs 019 and 020.
+   * - R23
+     - medium
+     - The drop along a pin between the top's M8 straps was counted in
+       neither share: about 0.235 mA/um over the SRAM rows at 0.74 ohm/um
+       gives 2.5 mV between M8 straps 10.8 um apart.
+     - The integration notes (section 4) give the current per um of pin and
+       the drop against the M8 pitch, and leave it to the top's share.
+     - None in the block. It is for the top level's drop analysis.
+   * - R24
+     - low
+     - The notes gave the M6 to M7 via arrays as 6 by 3 cuts, and the DEF
+       holds 7 by 3.
+     - Corrected in the floorplan notes.
+     - Reading of the DEF of run 019.
+   * - R25
+     - low
+     - The integration notes gave the M7 pitch as 10.8 um, and the straps
+       stand 10.88 um apart, snapped to the tracks.
+     - Corrected in the integration notes.
+     - Reading of the DEF of run 019.
+   * - R26
+     - low
+     - The floorplan notes named two M6 straps of each net in the north band,
+       and the DEF has one of each, and the grid builder's warning about the
+       band (PDN-0178) was not explained.
+     - Corrected, and the warning is named as intended in the floorplan
+       notes.
+     - Reading of the DEF and the grid log of run 019.
+   * - R27
+     - low
+     - Ten of the 76 south pins on M7 lie under a strap, which the notes said
+       cleared the south pins.
+     - The floorplan notes state the case. The router steps those wires
+       sideways on M6 below the strap ends.
+     - Routed DEF of run 019 and the router check of run 020.
+   * - R28
+     - low
+     - The integration notes said that only M6 straps cross the keep-out, and
+       three M7 straps of each net cross it too.
+     - Corrected in the integration notes, section 2.
+     - Reading of the DEF of run 019.

@@ -141,3 +141,45 @@ Quick worst drop, VDD and VSS (mV)        7.92, 8.50       2.34, 2.66
 
 The quick analysis is no sign-off figure, and the release run (run 020)
 gives the sign-off drop of this grid.
+
+6 Third fix
+===========
+
+The clock check of the rebuilt base failed at FF.
+
+.. code-block:: text
+
+   FAIL  SRAM clock at least 50 ps ahead of its bank registers at FF
+         (least 47.0 ps, bank 15)
+
+The SRAM branch reached every SRAM at 110 to 114 ps, and the earliest bank
+register of bank 15 at 160.4 ps, against 167 to 182 ps in the other banks,
+so the register tree and not the branch had moved. The lead that the tree
+stage estimates came within 2 ps of the routed one in every bank (48.3 ps
+for bank 15). Commit a1720f0 therefore measures each bank's lead at FF
+after the tree, and gives a bank one more buffer in front of its registers
+while the lead is under 60 ps, at most two more. Nine banks took one more
+buffer and bank 15 two, and the routed base then passed.
+
+.. code-block:: text
+
+   pass  SRAM clock at least 50 ps ahead of its bank registers at FF
+         (least 64.3 ps, bank 14)
+   pass  1449 port registers within 30 ps of the mean core_clk arrival at SS
+         (farthest 21.4 ps)
+   pass  1449 port registers within 30 ps of the mean core_clk arrival at FF
+         (farthest 13.1 ps)
+
+The flow gave +91.3 ps of setup at SS and +15.1 ps of hold at FF after
+routing.
+
+7 Not checked
+=============
+
+The sign-off run of section 4 was stopped after 23 of its checks had passed
+(DRC, LVS, routing, grid, slack, power and drop among them) and before the
+constraint audit ended, because the grid changed again. It ran on the
+build of section 3, and its DRC read a GDS that had been written again in
+the meantime from the same inputs. The builds of sections 5 and 6 were not
+given a sign-off run of their own, and the release run (run 020) is the
+first for the final grid.
