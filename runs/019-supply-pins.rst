@@ -179,7 +179,8 @@ routing.
 The sign-off run of section 4 was stopped after 23 of its checks had passed
 (DRC, LVS, routing, grid, slack, power and drop among them) and before the
 constraint audit ended, because the grid changed again. It ran on the
-build of section 3, and its DRC read a GDS that had been written again in
-the meantime from the same inputs. The builds of sections 5 and 6 were not
+build of section 3, and that build folder was written again with the grid
+of section 5 while the run was in its DRC, so which of the two GDS files
+its DRC read is not known. The builds of sections 5 and 6 were not
 given a sign-off run of their own, and the release run (run 020) is the
 first for the final grid.
