@@ -451,9 +451,10 @@ The SRAM clock pins are driven from an early branch that arrives at least
 50 ps ahead of the bank registers at the FF corner after derates. Bank
 registers are not taken from the SLVT library. Registers on port paths
 arrive within 30 ps of the mean arrival. The power grid has rails on M1 and
-M2, straps on M5 and M6, and a macro grid on M5 over each SRAM. Static IR drop
-stays within 3% of the supply on each rail, with each SRAM drawing 3 mW
-(estimate).
+M2, straps on M5 and M6, a macro grid on M5 over each SRAM, and straps on M7
+that are the block's supply pins, which the chip's grid reaches from M8.
+Static IR drop stays within 3% of the supply on each rail, with each SRAM
+drawing 3 mW (estimate).
 
 9 Test structures
 =================
