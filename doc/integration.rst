@@ -489,29 +489,17 @@ Total          8,687           8,687           8,688           --
 
 The items below are open for the block itself.
 
-* The new base RTL, with the load release unit, is not proved equal to the
-  frozen RTL. Two checkers left the proof undecided, and a lockstep
-  simulation of the two schedulers matched every output over 16 million
-  random cycles (run 015). The item stands in ``signoff/pending``.
 * The base carries the read ports' load bypass terms, held off by the load
   release unit, so that ECO A changes the unit alone (review R17).
-* In ECO A one mutant of the sign-off's draw survives, in one copy of the
-  term that tells whether a reader follows the load. It cannot change the
-  ports there, which a simulation showed and no proof has (run 018).
 * The ring crossing relies on the ring reset lasting longer than two core
   cycles and on the power-on order of section 7.
 
 The items below are open for integration. None of them has been tried at
 the top level.
 
-* The supply pins lie on M6 under the abstract's M7 obstruction, and the
-  block routes signals on M7, so the top level cannot reach them from M8.
-  ``scripts/check_abstract.py`` therefore fails both abstracts, and
-  ``make views`` fails with it, until the grid gets supply pins on M7. A
-  trial build of the base with vertical M7 straps as its supply pins, which
-  this revision does not contain, gave 40 pin shapes on M7, all clear of
-  the obstruction once cut, and none of its 8,229 M7 wire segments entered
-  a cut.
+* The top level reaches the supply pins from M8, and the drop along a pin
+  between its M8 straps (section 4) falls in the top's share. No top-level
+  grid has been drawn over the abstract.
 * The 1% IR-drop share of section 4 is not a sign-off limit of the block,
   and the base's worst drop of run 018 (0.95% of 0.63 V) is close to it.
 * The DRC deck ran on 69 of the die's 345 windows and left the markers in

@@ -63,6 +63,16 @@ Run  Flow      RTL           Depth  Stage      WNS (ps)  TNS (ps)   Hold (ps)  O
 018  4ce1727   4ce1727       6      sign-off   +87.2     0          +13.7      --        0    13,245
 018  4ce1727   ECO A         6      sign-off   +87.5     0          +13.4      --        0    13,246
 018  4ce1727   ECO A and B   6      sign-off   +82.3     0          +12.2      --        0    13,250
+019  39c57cc   f4bdebb       6      placement  +63.9     0          +17.7      --        --   13,135
+019  39c57cc   f4bdebb       6      tree       +31.4     0          +8.3       --        --   13,246
+019  39c57cc   f4bdebb       6      grt        +33.0     0          +8.8       2         --   13,409
+019  39c57cc   f4bdebb       6      route      +57.0     0          +15.1      --        --   --
+019  3d5fa24   f4bdebb       6      route      +90.6     0          +15.1      --        0    13,433
+019  2e05562   f4bdebb       6      grt        +59.7     0          --         3         --   --
+019  2e05562   f4bdebb       6      route      +80.6     0          +15.3      --        0    13,448
+019  a1720f0   f4bdebb       6      tree       +57.2     0          +4.0       --        --   13,247
+019  a1720f0   f4bdebb       6      grt        +42.7     0          +4.1       0         --   13,381
+019  a1720f0   f4bdebb       6      route      +91.3     0          +15.1      --        0    13,401
 ===  ========  ============  =====  =========  ========  =========  =========  ========  ===  ==========
 
 Area is the standard cells with taps plus the SRAMs, from ``report_design_area``.
