@@ -141,6 +141,10 @@ if [ "$mode" = prove ] || [ "$mode" = all ]; then
   TIME_LIMIT=600 BMC_TIME=$proof_search PATCH=$cases/mutant_followed_load_r2.patch \
     GOLDEN_ASSERTIONS=$order REVISED_ASSERTIONS=$order \
     run followed_miter_r2 pass $equivalence "$eco_a" "$eco_a" &
+  throttle
+  TIME_LIMIT=600 BMC_TIME=$proof_search PATCH=$cases/mutant_recorded_by_write.patch \
+    GOLDEN_ASSERTIONS=$order REVISED_ASSERTIONS=$order \
+    run recorded_miter pass $equivalence "$eco_a" "$eco_a" &
   wait
 fi
 
