@@ -238,7 +238,7 @@ after it ends.
 6.2 Results
 -----------
 
-The results are listed below, from ``make proofs`` at commit 1f17865. In
+The results are listed below, from ``make proofs`` at commit d5b1017. In
 every miter, signal correspondence with the invariants assumed merged all
 registers, and the prover found the remaining combinational miter
 unsatisfiable. The time is that of the bounded search and the prover,
@@ -247,15 +247,20 @@ each on one thread, with two runs side by side.
 ======================================================  ==========  =========  ===========
 Proof                                                   Registers   Result     Time (s)
 ======================================================  ==========  =========  ===========
-Base scheduler against the frozen scheduler             3,165       proved     100
-Stepping B against its mutant (R3 counter reset 4)      3,263       proved     105
-ECO A against its followed-load mutant on R5            3,244       proved     101
-ECO A against its followed-load mutant on R2            3,244       proved     101
+Base scheduler against the frozen scheduler             3,165       proved     105
+Stepping B against its mutant (R3 counter reset 4)      3,263       proved     107
+ECO A against its followed-load mutant on R5            3,244       proved     102
+ECO A against its followed-load mutant on R2            3,244       proved     105
+ECO A against its followed-load mutant on R3            3,244       proved     90
 ======================================================  ==========  =========  ===========
 
 The mutant report gives the line and the term of the ECO A survivor but
-not the reader, and its description fits a reader on operand c, so the
-mutant is proved on both such readers (FMA0 operand c and FMA1 operand c).
+not the reader. The mutated netlist of the ECO A mutant run (run 018) shows
+the reader. Its stuck term compares the head command's source a with the
+destination of FMA1 and feeds the fourth of the ten dispatch terms, so the
+survivor is the copy for FMA1 operand a (R3). The proof on R3 settles it.
+The proofs on the two operand-c readers (FMA0 operand c and FMA1 operand c)
+were made before the reader was known and stay in ``make proofs``.
 
 6.3 Bad inputs
 --------------
@@ -282,6 +287,7 @@ Patch                               Change                                      
                                     asserted out of reset (ECO A)               cycle 0
 ==================================  ==========================================  ================================
 
-The whole target took 13.5 minutes. The proofs cover the scheduler's
-RTL from reset with every input free. They say nothing about the netlists,
-which the equivalence jobs of the layout flow check against their own RTL.
+The whole target took 17 minutes on three cores beside a sign-off run.
+The proofs cover the scheduler's RTL from reset with every input free. They
+say nothing about the netlists, which the equivalence jobs of the layout
+flow check against their own RTL.
