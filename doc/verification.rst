@@ -88,8 +88,8 @@ load writes. The bench of run 018 did not hold a follower in that way, and
 the case added after it (commit fda906e) holds the group by its other
 operand and checks each element's grant and presentation cycle, which
 catches that mutant on ECO A and on stepping B when applied to a copy of the
-RTL. The other forces, in the copy of the followed-load term for a reader
-dispatched on operand c in a cycle in which the FMA1 write port writes and
+RTL. The other forces, in the copy of the followed-load term for the FMA1
+operand a reader (R3) in a cycle in which the FMA1 write port writes and
 the load does not, the term that says that the reader recorded port FMA1.
 It can only matter when an FMA1 writer that recorded the load writes its
 last element before the load has written any, which the write-after-write
