@@ -67,10 +67,13 @@ foreach gate [get_cells -quiet gen_bank*.u_bank.u_clock_gate.u_icg] {
 }
 
 # The SRAM branch and the register tree end differently in each layout, and
-# one build of run 020 left bank 15 only 47 ps ahead at FF after routing,
+# one build of run 019 left bank 15 only 47 ps ahead at FF after routing,
 # where the estimate here had given 48 ps. A bank whose SRAM clock is less
-# than 60 ps ahead of its earliest register at FF therefore gets one more
-# buffer in front of its registers, at most two more.
+# than 55 ps ahead of its earliest register at FF therefore gets one more
+# buffer in front of its registers, at most two more. A higher bar of 60 ps
+# gave nine banks a buffer in run 020, and a register of bank 5 then came
+# 79 ps after the mean arrival of the port registers, over the sign-off
+# command's bar of 58.8 ps.
 set ::clock_tree_built 1
 source $::env(FUNC_SDC_FILE)
 
@@ -96,7 +99,7 @@ proc bank_lead {bank} {
 
 for {set bank 0} {$bank < 16} {incr bank} {
   set gate [get_cells "gen_bank\[$bank\].u_bank.u_clock_gate.u_icg"]
-  for {set extra 0} {$extra < 2 && [set lead [bank_lead $bank]] < 60.0} {incr extra} {
+  for {set extra 0} {$extra < 2 && [set lead [bank_lead $bank]] < 55.0} {incr extra} {
     utl::info FLW 933 [format "Bank %d: SRAM clock %.1f ps ahead at FF, one more buffer." $bank $lead]
     incr delayed [delay_bank_registers $gate]
   }
