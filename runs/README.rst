@@ -73,6 +73,12 @@ Run  Flow      RTL           Depth  Stage      WNS (ps)  TNS (ps)   Hold (ps)  O
 019  a1720f0   f4bdebb       6      tree       +57.2     0          +4.0       --        --   13,247
 019  a1720f0   f4bdebb       6      grt        +42.7     0          +4.1       0         --   13,381
 019  a1720f0   f4bdebb       6      route      +91.3     0          +15.1      --        0    13,401
+020  a1720f0   f4bdebb       6      placement  +30.5     0          +17.6      --        --   13,135
+020  a1720f0   f4bdebb       6      grt        +42.7     0          +4.1       0         --   13,381
+020  a1720f0   f4bdebb       6      route      +91.3     0          +15.1      --        0    13,401
+020  a1720f0   f4bdebb       6      sign-off   +86.4     0          +14.6      --        0    13,401
+020  a1720f0   ECO A         6      sign-off   +79.9     0          +14.6      --        0    --
+020  a1720f0   ECO A and B   6      sign-off   +76.0     0          +14.6      --        0    --
 ===  ========  ============  =====  =========  ========  =========  =========  ========  ===  ==========
 
 Area is the standard cells with taps plus the SRAMs, from ``report_design_area``.
