@@ -12,86 +12,114 @@ corner, as one flat level with about 48,000 cells and 16 macros as placed.
 Stepping B adds two functional ECOs on the routed base: load chaining by
 element (ECO A) and a control bit that turns it off (ECO B).
 
-![Routed layout](runs/018-routed.png)
+![Routed layout](runs/020-routed.png)
 
-The picture shows the routed base layout of run 018: the control band with
-the scheduler at the south, two rows of eight SRAMs in four pair columns, and
-the datapath band under the north pin wall, with the keep-out at the
-south-east corner.
+The picture shows the routed base layout of run 020: the control band with
+the scheduler at the south, two rows of eight SRAMs in four pair columns, the
+datapath band under the north pin wall, the keep-out at the south-east
+corner, and the vertical M7 straps that are the block's supply pins.
+
+## Release 1.1
+
+Release 1.1 is not signed off. Its candidate, commit a1720f0, was built by
+one `make signoff` from a clean clone beside the project's checkout, with
+an empty build folder (run 020): the base, the ECO A database and stepping
+B to GDS, every own script of each, the proofs, the hand-off views of the
+base and stepping B, and a whole run of the sign-off command on each
+database, three tools each and 15 minutes apart. Every own script and every
+proof passed, and the sign-off command failed each of the three databases
+on one item and passed every other check. The item is the skew of the registers at
+the ports, which the command also counts at the SRAM pins: a bank register
+of bank 5 came 79.2 ps after their mean at SS, against a bar of 58.8 ps,
+because a clock lead fix of the same commit had given nine banks an extra
+clock buffer. Commit 309ab83 gives that buffer to bank 15 alone. Its rebuilt base
+passed the own clock check (a lead of at least 57.0 ps) with +90.6 ps of
+setup and +15.1 ps of hold in the flow's reports, and it has had no whole
+sign-off run. The item stands in
+`signoff/pending`, and release 1.0 stays the signed-off release.
+
+The candidate changes the block for integration:
+
+- the supply pins are M7 straps that the chip's grid reaches from M8, and
+  the abstract is cut open around every pin (floorplan notes, section 8;
+  integration notes, section 4);
+- the core's M5 straps stand 2.7 um apart, which keeps the static drop
+  within the block's share with the new pins, and a bank gets one or two
+  more clock buffers where the SRAM clock would lead its registers by less
+  than 60 ps at FF (run 019; 55 ps from commit 309ab83);
+- the routed repair aims at 90 ps of setup as well as 15 ps of hold;
+- the hand-off views hold stand-alone constraints of both modes, Liberty of
+  mode `shift` beside mode `func`, and tables of the clock insertion delays
+  and the `scan_en` tree from the routed and extracted layouts;
+- the new base RTL is proved equal to the frozen RTL, and the surviving
+  mutants of ECO A and stepping B are proved equivalent to their RTL
+  (`make proofs`).
 
 ## Release 1.0
 
-Release 1.0 is commit 4ce1727. Run 018 built it with `make signoff` from a
-clean checkout with an empty build folder: the base, the ECO A database and
-stepping B to GDS, every own script of each, the hand-off views of the base
-and stepping B, and a whole run of the sign-off command on each database.
-The kernel stopped stepping B's first sign-off run for lack of memory, so
-that `make signoff` ended with an error, and stepping B's run was started
-again alone on the same build and passed.
-
-The base, the ECO A database and stepping B each gave **SIGNOFF PASS**, so
-both revisions that are handed over are signed off. Every own script passed
-on each database: both ECOs stay within the limit of 250 added or moved
-cells (ECO A 36 and 11, ECO B 65 and 15, against 593 and 98, and 691 and
-177, before the load release unit of run 015), both ECO databases are
-proved equivalent to their changed RTL, all 21 scan chains of each shift a
-pattern, and the clock check passes at SS and FF. Two items stay open in
-`signoff/pending`: the new base RTL is not proved equal to the frozen RTL
-(run 015), and the surviving mutant of stepping B is reasoned and not
-proved equivalent (run 018). Later commits add records, documents and
-tests, and change no RTL, constraint or flow script of the release.
+Release 1.0 is commit 4ce1727 (run 018), and it still builds from that
+commit. Its base, ECO A database and stepping B each gave SIGNOFF PASS. It
+had its supply pins on M6 under the abstract's M7 obstruction, and the
+kernel stopped stepping B's first sign-off run in its `make signoff` for
+lack of memory, so that run passed only when started again alone.
 
 ## Targets and results
 
-The figures below come from run 018 at commit 4ce1727, from the sign-off
+The figures below come from run 020 at commit a1720f0, from the sign-off
 command unless the row names an own script, and the bench figures from the
-sign-off runs of the testbench in that run.
+sign-off runs of the testbench in that run. The last column gives the base
+of release 1.0 (run 018, commit 4ce1727).
 
-| Target | Specification | Base | ECO A | Stepping B |
-|---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS, 27 checks | PASS, 28 checks | PASS, 28 checks |
-| Setup at SS, TT and FF, routed and extracted, 35 ps uncertainty | >= 0 | +87.2 ps at SS | +87.5 ps at SS | +82.3 ps at SS |
-| Hold at SS, TT and FF, 8 ps uncertainty | >= 0 | +13.7 ps at FF | +13.4 ps at FF | +12.2 ps at FF |
-| Port budgets (north 470 ps, east 590 ps, west 640 ps, ring 40%) | input and output delays of the constraints | met | met | met |
-| Utilization (cells with taps and SRAMs, core less keep-out), own check | 45% | 45.8% after the tree | -- | -- |
-| Outline | at most 31,540 um2, aspect 1.3 to 1.6 | 31,540 um2, 1.569 | same | same |
-| SLVT share of cells, own check | <= 32% | 0.4% | -- | -- |
-| Cells as placed | about 50,000 | 47,866 (SKEW_DEPTH 6, the largest accepted) | 47,877 | 47,912 |
-| Static IR drop per rail, 3 mW per SRAM (estimate) | <= 3% | 0.85% | 0.85% | 0.85% |
-| DRC, LVS, router checks | clean | clean | clean | clean |
-| Scan chains, own check | <= 500 flops | 21 chains of at most 430, all shifted | same | at most 430, all shifted |
-| Data port registers from the mean clock arrival, own check | <= 30 ps | 25.3 ps at SS, 15.0 ps at FF | 25.4 ps, 15.0 ps | 25.4 ps, 15.0 ps |
-| SRAM clock ahead of bank registers at FF, own check | >= 50 ps | 59.4 ps | 59.4 ps | 59.4 ps |
-| Sustained workload | 14 accesses per cycle | 14.000 (13.645 over the whole run) | 14.000 | 14.000 |
-| Request to operand | <= 6 cycles | 5 | 5 | 5 |
-| Write to chained reader | <= 3 cycles | 3 (load port: groups of four, 5) | 3, load port included | 3, load port included (groups of four under `LOAD_GROUPS`, 5) |
-| Coverage of lines and branches | >= 90% | 100%, 100% | 100%, 100% | 100%, 100% |
-| Mutants caught, all and control | >= 85%, >= 70% | 100%, 100% | 93.3%, 100% | 100%, 95% |
-| ECO cells added or moved, own check | <= 250 each | -- | 36 and 11 | 65 and 15 (against ECO A) |
-| ECO equivalence with the changed RTL | proved | -- | equivalent (own job and sign-off) | equivalent (own job and sign-off) |
+| Target | Specification | Base | ECO A | Stepping B | Base, run 018 |
+|---|---|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | FAIL, 27 checks passed, clocks failed | FAIL, 28 passed, clocks failed | FAIL, 28 passed, clocks failed | PASS, 27 checks |
+| Setup at SS, TT and FF, routed and extracted, 35 ps uncertainty | >= 0 | +86.4 ps at SS | +79.9 ps at SS | +76.0 ps at SS | +87.2 ps |
+| Hold at SS, TT and FF, 8 ps uncertainty | >= 0 | +14.6 ps at FF | +14.6 ps at FF | +14.6 ps at FF | +13.7 ps |
+| Port budgets (north 470 ps, east 590 ps, west 640 ps, ring 40%) | input and output delays of the constraints | met | met | met | met |
+| Registers at ports from their mean, sign-off | <= 58.8 ps | 79.2 ps (fails) | 79.2 ps (fails) | 79.2 ps (fails) | 44.3 ps |
+| Data port registers from the mean clock arrival, own check | <= 30 ps | 21.4 ps at SS, 13.1 ps at FF | 21.5 ps, 13.0 ps | 21.5 ps, 13.0 ps | 25.3 ps, 15.0 ps |
+| SRAM clock ahead of bank registers at FF, own check | >= 50 ps | 64.3 ps | 64.3 ps | 64.3 ps | 59.4 ps |
+| Utilization (cells with taps and SRAMs, core less keep-out), own check | 45% | 45.9% after the tree | -- | -- | 45.8% |
+| Outline | at most 31,540 um2, aspect 1.3 to 1.6 | 31,540 um2, 1.569 | same | same | same |
+| SLVT share of cells, own check | <= 32% | 0.5% | -- | -- | 0.4% |
+| Cells as placed | about 50,000 | 48,110 (SKEW_DEPTH 6, the largest accepted) | 48,121 | 48,157 | 47,866 |
+| Static IR drop per rail, 3 mW per SRAM (estimate), fed at the M7 pins | <= 3% | 0.68% (4.78 mV, 0.76% of 0.63 V) | 0.68% | 0.68% | 0.85% at the M6 pins |
+| DRC, LVS, router checks | clean | clean | clean | clean | clean |
+| Supply pins reachable from M8, own check of the abstract | every pin | 40 of 40 on M7, none obstructed | -- | 40 of 40 | 0 of 54 (fails) |
+| Scan chains, own check | <= 500 flops | 21 chains of at most 430, all shifted | same | at most 430, all shifted | same |
+| Sustained workload | 14 accesses per cycle | 14.000 (13.645 over the whole run) | 14.000 | 14.000 | 14.000 |
+| Request to operand | <= 6 cycles | 5 | 5 | 5 | 5 |
+| Write to chained reader | <= 3 cycles | 3 (load port: groups of four, 5) | 3, load port included | 3, load port included (groups of four under `LOAD_GROUPS`, 5) | 3 |
+| Coverage of lines and branches | >= 90% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% |
+| Mutants caught, all and control | >= 85%, >= 70% | 100%, 100% | 96.7%, 100% (survivor proved equivalent) | 100%, 95% (survivor proved equivalent) | 100%, 100% |
+| ECO cells added or moved, own check | <= 250 each | -- | 43 and 6 | 56 and 10 (against ECO A) | -- |
+| ECO equivalence with the changed RTL | proved | -- | equivalent (own job and sign-off) | equivalent (own job and sign-off) | -- |
 
 The sign-off command's own port register skew also counts the bank
 registers at the SRAM pins, which the plan clocks late on purpose (review
-R10), and gives 44.3 ps for the base against its bar of 58.8 ps.
+R10). In run 020 it failed the base and the ECO A database at 79.2 ps
+(section Release 1.1).
 
-Power in the sustained workload is 94.8 mW for the base, of which 86.9 mW is
-in the SRAMs. SRAM timing and power rest on the typical-only view and are
-estimates.
+Power in the sustained workload is 94.9 mW for the base, of which 86.9 mW
+is in the SRAMs. SRAM timing and power rest on the
+typical-only view and are estimates.
 
 ## Hand-off views
 
 `make views` writes the views of each revision under
-`build/flow/views/base/` and `build/flow/views/b/`. The views and the make
-targets that build them are listed below.
+`build/flow/views/base/` and `build/flow/views/b/`, and checks the abstract
+and the constraints of both. The views are listed below.
 
 | View | File | Make target |
 |---|---|---|
 | Layout | `vrf_lane.gds` | `make views` (from `make final` for the base, `make eco` for stepping B) |
-| Abstract | `vrf_lane.lef`, keep-out free below M6 | `make views` |
-| Timing at SS and FF, mode `func` | `vrf_lane_SS.lib`, `vrf_lane_FF.lib` | `make views` |
+| Abstract | `vrf_lane.lef`, supply pins on M7 open from above, keep-out free below M6 | `make views`, checked by `scripts/check_abstract.py` |
+| Timing at SS and FF, mode `func` | `vrf_lane_func_SS.lib`, `vrf_lane_func_FF.lib` (also as `vrf_lane_SS.lib`, `vrf_lane_FF.lib`) | `make views` |
+| Timing at SS and FF, mode `shift` | `vrf_lane_shift_SS.lib`, `vrf_lane_shift_FF.lib` | `make views` |
 | Netlist | `vrf_lane.v` | `make views` |
 | Parasitics | `vrf_lane.spef` | `make views` |
-| Constraints of both modes | `vrf_lane.sdc`, `vrf_lane.func.sdc`, `vrf_lane.shift.sdc` | `make views` |
+| Constraints of both modes, stand-alone | `vrf_lane.func.sdc`, `vrf_lane.shift.sdc` | `make views`, checked by `scripts/check_handoff_sdc.tcl` |
+| Clock insertion and `scan_en` delays at SS and FF | `doc/insertion_delay.rst`, generated by `scripts/insertion_table.py` | `make views` |
 | Pin order | `flow/pins.tcl`, the input of the pin script | committed |
 | SRAM views | the kit's `fakeram7_128x64` LEF and Liberty | not copied |
 
@@ -104,8 +132,10 @@ The base RTL was frozen at commit 69e5332 and changed twice after the
 freeze: at commit 75e5c47 for a review finding (a stalled stream could hold
 a waiting command's slot for ever), and at commit f4bdebb, which moved the
 load port's chaining rule into a load release unit so that each ECO fits
-its limit of 250 cells (runs 013 to 017). Stepping B changes the RTL only
-through the patches in `eco/`, which make applies to copies.
+its limit of 250 cells (runs 013 to 017). The second change is proved equal
+to the RTL of 75e5c47 at every output of the scheduler, the only module
+that it touched (`make proofs`). Stepping B changes the RTL only through
+the patches in `eco/`, which make applies to copies.
 
 ## Closed and open
 
@@ -113,39 +143,34 @@ Closed:
 
 - the specification, the interface description, the floorplan sizes, the
   integration notes and the review table with its reviews of the plan (R1
-  to R16) and of the load release unit (R17 to R20) (doc/);
+  to R16), of the load release unit (R17 to R20) and of the supply pins on
+  M7 (R21 to R28) (doc/);
 - the reference model, the RTL, and the testbench of the three databases,
   whose twelve runs pass on each, with full line and branch coverage;
-- constraints for the modes `func` and `shift`, the floorplan, power grid,
-  scan, clock tree with the early SRAM branch, routing with a hold repair
-  on the routed wires, GDS and the hand-off views of both revisions;
+- constraints for the modes `func` and `shift`, the floorplan, the power
+  grid with its supply pins on M7, scan, the clock tree with the early SRAM
+  branch, routing with a setup and hold repair on the routed wires, GDS and
+  the hand-off views of both revisions;
 - the base, the ECO A database and stepping B, built and signed off from a
-  clean checkout of the release commit (run 018), each ECO a script on the
-  routed database before it, within 250 cells and proved equivalent to its
-  RTL.
+  clean checkout of the release commit in one `make signoff` (run 020),
+  each ECO a script on the routed database before it, within 250 cells and
+  proved equivalent to its RTL;
+- the proof of the new base RTL against the frozen RTL, and of both
+  surviving mutants against their RTL (`make proofs`).
 
 Open (it stands in `signoff/pending` with its figure):
 
-- The new base RTL is not proved equal to the frozen RTL. The checker in
-  mode `reset` and the PDR miter of `scripts/rtl_equivalence.sh` left the
-  proof undecided, and a lockstep simulation of the two schedulers matched
-  every output over 16 million random cycles (run 015).
+- the skew of the registers at the ports, which the sign-off command also
+  counts at the SRAM pins, was 79.2 ps on all three databases of run 020
+  against a bar of 58.8 ps, so release 1.1 is not signed off; commit
+  309ab83 holds the fix, which has had no whole sign-off run.
 
 Known weaknesses:
 
 - the base carries the read ports' load bypass terms, held off by a register
   of the load release unit, so that ECO A changes that unit alone (R17);
-- in ECO A one mutant of the sign-off's draw survives, in one copy of the
-  term that tells whether a reader follows the load, which a simulation
-  shows cannot change the ports there (not proved); a second survivor of
-  run 018 is killed by a bench case added after the release (commit
-  fda906e), which was shown on a mutated copy of the RTL and not in a new
-  sign-off run;
-- in stepping B one mutant of the sign-off's draw survives, as in run 014:
-  the reset value of one bit of a read operand's element counter, which is
-  loaded at every dispatch before it is read; its equivalence with the RTL
-  was run with `scripts/rtl_equivalence.sh` and stayed undecided after
-  900 s, so it is reasoned and not proved;
+- the block follows the frozen RTL by proof of the scheduler alone, since
+  no other module changed, and not by a proof of the whole block;
 - the conflict loop misses the plan's 800 ps by about 200 ps while meeting
   the clock (run 009);
 - which element of a running follower first sees a new `LOAD_GROUPS` value
@@ -154,8 +179,9 @@ Known weaknesses:
 - the ring crossing relies on the ring reset lasting longer than two core
   cycles, and on the power-on order of the two resets (specification,
   section 6); the crossing models in `model/murphi/` show both conditions;
-- the integration items of the integration notes, section 13 (supply pins
-  under the abstract's M7 obstruction, no Liberty view of mode `shift`).
+- the drop along a supply pin between the top's M8 straps is left to the
+  top level's share, and no top-level grid has been drawn over the
+  abstract (integration notes, section 4).
 
 ## Test
 
@@ -168,19 +194,29 @@ the unit tests, the four-state reset check, the flow through detailed
 placement with its checks (unconstrained endpoints, constraints that match
 nothing, macro legality, supply connections, the load bypass, the early
 sign-off run and the floorplan and scan check), and the equivalence check of
-the placed netlist against the RTL. It took 16 minutes on 8 threads from a
-clean checkout of commit b2223a4 with an empty HOME. `make signoff` rebuilds the three
-databases to GDS and runs every own script and a whole sign-off of each
-(about two hours, with the three sign-off runs side by side). `make rtl-equivalence` runs the sequential proof of the
-scheduler against the frozen RTL, `make lockstep` the lockstep simulation of
-both schedulers, and `make model` the Murphi models.
+the placed netlist against the RTL. It took 15.6 minutes on 8 threads from a
+clean checkout of commit a1720f0 with an empty HOME.
+
+`make signoff` rebuilds the three databases to GDS and runs every own
+script, the proofs and a whole sign-off run of each database. It needs
+8 threads for the layout, then three sign-off runs of three tools each
+and the proofs on four threads, 15 cores in all, and up to 30 GB of memory:
+run 020 peaked at 29.8 GB for the machine, with 11.4, 13.6 and 14.0 GB for
+the base, ECO A and stepping B runs. It took 3 hours 9 minutes on a machine
+of 15 cores and 47 GB with no other job, of which 35 minutes for the
+layout and the own scripts.
+
+`make proofs` runs the proofs alone (about 15 minutes on four threads),
+`make lockstep` the lockstep simulation of both schedulers, and
+`make model` the Murphi models.
 
 ## Tools
 
 The project needs the sign-off command `signoff` (version 1.6d), which judges
 every result, and the synthesis, layout, simulation and equivalence tools
-named in [tools/README.rst](tools/README.rst), with OpenROAD, Verilator,
-Yosys, ABC and OpenROAD-flow-scripts on the ASAP7 platform.
+named in [tools/README.rst](tools/README.rst), with OpenROAD, OpenSTA,
+Verilator, Yosys, ABC, sby with Yices and OpenROAD-flow-scripts on the
+ASAP7 platform.
 
 ## Layout of the repository
 
@@ -191,11 +227,11 @@ Yosys, ABC and OpenROAD-flow-scripts on the ASAP7 platform.
 | `sim/` | behavioural models of the SRAM and the clock gate cell, for simulation |
 | `model/` | the reference model, and the Murphi models of the crossing and the chaining rules |
 | `tb/` | the top-level testbench of the three databases |
-| `tests/` | the testbench runner, unit tests, the four-state check, the lockstep simulation of the scheduler and test inputs |
+| `tests/` | the testbench runner, unit tests, the four-state check, the lockstep simulation of the scheduler, the invariants and proof runner in `tests/formal/`, and test inputs |
 | `constraints/` | timing constraints by mode |
-| `flow/` | floorplan, pins, macros, power grid, scan, clock tree, routed repair and view hooks, and the flow settings |
+| `flow/` | floorplan, pins, macros, power grid with its supply pins, scan, clock tree, routed repair and view hooks, the abstract's pin cut, and the flow settings |
 | `tools/` | the tool-specific make include, synthesis script, repair and ECO hooks and equivalence job |
-| `scripts/` | the layout, floorplan, load bypass, clock, scan, ECO, pin table and RTL equivalence checks |
+| `scripts/` | the layout, floorplan, load bypass, clock, scan, ECO, abstract and hand-off constraint checks, the pin, insertion and routing usage tables, the RTL invariant and equivalence proofs, and the memory sampler of `make signoff` |
 | `signoff/` | the sign-off configurations of the three databases, the locked limits and the open items |
 | `doc/` | specification, interface description, floorplan sizes, integration notes, verification and review table |
 | `runs/` | the table of runs and a record of each run that decided something |
