@@ -151,12 +151,14 @@ Closed:
   grid with its supply pins on M7, scan, the clock tree with the early SRAM
   branch, routing with a setup and hold repair on the routed wires, GDS and
   the hand-off views of both revisions;
-- the base, the ECO A database and stepping B, built and signed off from a
-  clean checkout of the release commit in one `make signoff` (run 020),
-  each ECO a script on the routed database before it, within 250 cells and
-  proved equivalent to its RTL;
-- the proof of the new base RTL against the frozen RTL, and of both
-  surviving mutants against their RTL (`make proofs`).
+- the base, the ECO A database and stepping B, built from a clean checkout
+  of the release candidate in one `make signoff` (run 020) with every own
+  script passing, each ECO a script on the routed database before it,
+  within 250 cells and proved equivalent to its RTL (their sign-off is
+  open, below);
+- the proof of the new base RTL against the frozen RTL, and of the
+  surviving mutants of ECO A and stepping B against their RTL
+  (`make proofs`).
 
 Open (it stands in `signoff/pending` with its figure):
 
