@@ -22,21 +22,21 @@ corner, and the vertical M7 straps that are the block's supply pins.
 ## Release 1.1
 
 Release 1.1 is not signed off. Its candidate, commit a1720f0, was built by
-one `make signoff` from a clean clone beside the project's checkout, with
-an empty build folder (run 020): the base, the ECO A database and stepping
-B to GDS, every own script of each, the proofs, the hand-off views of the
-base and stepping B, and a whole run of the sign-off command on each
-database, three tools each and 15 minutes apart. Every own script and every
-proof passed, and the sign-off command failed each of the three databases
-on one item and passed every other check. The item is the skew of the registers at
+one `make signoff` from a clean clone beside the project's checkout, with an
+empty build folder (run 020): the base, the ECO A database and stepping B to
+GDS, every own script of each, the proofs, the hand-off views of the base
+and stepping B, and a whole run of the sign-off command on each database,
+three tools each and 15 minutes apart. Every own script and every proof
+passed, and the sign-off command failed each of the three databases on one
+item and passed every other check. The item is the skew of the registers at
 the ports, which the command also counts at the SRAM pins: a bank register
 of bank 5 came 79.2 ps after their mean at SS, against a bar of 58.8 ps,
 because a clock lead fix of the same commit had given nine banks an extra
-clock buffer. Commit 309ab83 gives that buffer to bank 15 alone. Its rebuilt base
-passed the own clock check (a lead of at least 57.0 ps) with +90.6 ps of
-setup and +15.1 ps of hold in the flow's reports, and it has had no whole
-sign-off run. The item stands in
-`signoff/pending`, and release 1.0 stays the signed-off release.
+clock buffer. Commit 309ab83 gives that buffer to bank 15 alone. Its rebuilt
+base passed the own clock check (a lead of at least 57.0 ps) with +90.6 ps
+of setup and +15.1 ps of hold in the flow's reports, and it has had no whole
+sign-off run. The item stands in `signoff/pending`, and release 1.0 stays
+the signed-off release.
 
 The candidate changes the block for integration:
 
