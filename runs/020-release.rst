@@ -104,7 +104,13 @@ gets a buffer only where the estimate at the tree leaves less than 5 ps
 over the plan's 50 ps. The base rebuilt with it (``build/flow_m5``) gave
 bank 15 alone one more buffer, and passed the own clock check with a lead
 of at least 57.0 ps (bank 4), with +90.6 ps of setup at SS and +15.1 ps of
-hold at FF in the flow's reports.
+hold at FF in the flow's reports. The sign-off command's clock check alone
+then passed on it.
+
+.. code-block:: text
+
+   PASS  clocks       16 of 16 items passed, 7457 s
+   port_skew_ns 0.0518
 
 4 Against run 018
 =================
@@ -206,8 +212,8 @@ passed with 17 runs.
 
 No database of this run is signed off. The fix of commit 309ab83 was
 checked on a rebuilt base (``build/flow_m5``) with the flow's reports, the
-own clock check, and a run of the sign-off command's clock check alone
-(``--only clocks``) was started on it, whose constraint audit had not ended
-when this record was written. Neither ECO was built on that base, and no whole sign-off run has been made
+own clock check, and the sign-off command's clock check alone
+(``--only clocks``), which passed all 16 items with a port register skew
+of 51.8 ps against the bar of 58.8 ps. Neither ECO was built on that base, and no whole sign-off run has been made
 of it. The DRC deck judged no marker outside the rules that stock blocks
 also break (49,837 markers in 15 such rules on the base), as in run 018.

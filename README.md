@@ -34,8 +34,9 @@ of bank 5 came 79.2 ps after their mean at SS, against a bar of 58.8 ps,
 because a clock lead fix of the same commit had given nine banks an extra
 clock buffer. Commit 309ab83 gives that buffer to bank 15 alone. Its rebuilt
 base passed the own clock check (a lead of at least 57.0 ps) with +90.6 ps
-of setup and +15.1 ps of hold in the flow's reports, and it has had no whole
-sign-off run. The item stands in `signoff/pending`, and release 1.0 stays
+of setup and +15.1 ps of hold in the flow's reports, and the sign-off
+command's clock check alone passed on it with a port register skew of
+51.8 ps, but it has had no whole sign-off run. The item stands in `signoff/pending`, and release 1.0 stays
 the signed-off release.
 
 The candidate changes the block for integration:
@@ -165,7 +166,8 @@ Open (it stands in `signoff/pending` with its figure):
 - the skew of the registers at the ports, which the sign-off command also
   counts at the SRAM pins, was 79.2 ps on all three databases of run 020
   against a bar of 58.8 ps, so release 1.1 is not signed off; commit
-  309ab83 holds the fix, which has had no whole sign-off run.
+  309ab83 holds the fix, whose base passed the clock check alone at
+  51.8 ps and has had no whole sign-off run.
 
 Known weaknesses:
 
