@@ -212,8 +212,9 @@ passed with 17 runs.
 
 No database of this run is signed off. The fix of commit 309ab83 was
 checked on a rebuilt base (``build/flow_m5``) with the flow's reports, the
-own clock check, and the sign-off command's clock check alone
-(``--only clocks``), which passed all 16 items with a port register skew
-of 51.8 ps against the bar of 58.8 ps. Neither ECO was built on that base, and no whole sign-off run has been made
-of it. The DRC deck judged no marker outside the rules that stock blocks
-also break (49,837 markers in 15 such rules on the base), as in run 018.
+own clock check, and the sign-off command's clock check alone (``--only
+clocks``), which passed all 16 items with a port register skew of 51.8 ps
+against the bar of 58.8 ps. Neither ECO was built on that base, and no
+whole sign-off run has been made of it. The DRC deck judged no marker
+outside the rules that stock blocks also break (49,837 markers in 15 such
+rules on the base), as in run 018.

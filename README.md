@@ -35,9 +35,9 @@ because a clock lead fix of the same commit had given nine banks an extra
 clock buffer. Commit 309ab83 gives that buffer to bank 15 alone. Its rebuilt
 base passed the own clock check (a lead of at least 57.0 ps) with +90.6 ps
 of setup and +15.1 ps of hold in the flow's reports, and the sign-off
-command's clock check alone passed on it with a port register skew of
-51.8 ps, but it has had no whole sign-off run. The item stands in `signoff/pending`, and release 1.0 stays
-the signed-off release.
+command's clock check alone passed on it with a port register skew of 51.8
+ps, but it has had no whole sign-off run. The item stands in
+`signoff/pending`, and release 1.0 stays the signed-off release.
 
 The candidate changes the block for integration:
 
