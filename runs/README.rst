@@ -79,6 +79,13 @@ Run  Flow      RTL           Depth  Stage      WNS (ps)  TNS (ps)   Hold (ps)  O
 020  a1720f0   f4bdebb       6      sign-off   +86.4     0          +14.6      --        0    13,401
 020  a1720f0   ECO A         6      sign-off   +79.9     0          +14.6      --        0    --
 020  a1720f0   ECO A and B   6      sign-off   +76.0     0          +14.6      --        0    --
+021  f27fe3e   f4bdebb       6      sign-off   +89.0     0          +14.3      --        0    13,411
+022  68928d7   f4bdebb       6      placement  +30.5     0          +17.6      --        --   13,135
+022  68928d7   f4bdebb       6      grt        +37.8     0          +10.0      0         --   13,395
+022  68928d7   f4bdebb       6      route      +90.6     0          +15.1      --        0    13,411
+022  68928d7   f4bdebb       6      sign-off   +89.0     0          +14.3      --        0    13,411
+022  68928d7   ECO A         6      sign-off   +88.8     0          +14.3      --        0    --
+022  68928d7   ECO A and B   6      sign-off   +85.4     0          +14.1      --        0    --
 ===  ========  ============  =====  =========  ========  =========  =========  ========  ===  ==========
 
 Area is the standard cells with taps plus the SRAMs, from ``report_design_area``.
