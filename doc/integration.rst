@@ -114,7 +114,7 @@ order, so a handshake port runs ``data[0]`` to ``data[63]``, then ``ready``
 and ``valid``. The west wall starts with ``seq_cmd_valid`` and
 ``seq_cmd_ready``. Both tables were written by ``scripts/pin_table.py`` from
 the routed base DEF of run 018, and the DEFs of ECO A and stepping B give
-the same tables. The signal pins of run 020 are those of run 018. ``flow/pins.tcl`` finds the ports by name pattern, so the
+the same tables. The signal pins of run 022 are those of run 018. ``flow/pins.tcl`` finds the ports by name pattern, so the
 order holds for any layout of the same ports. Besides the 1,119 signal pins
 the outline has the two supply pins.
 
@@ -156,7 +156,7 @@ the drops of the top's grid and of the block's grid add. This block takes
 1% of the supply on each rail (6.3 mV at 0.63 V), measured from its M7 pins
 to its cells, and leaves 2% (12.6 mV) to the top level from the bumps to
 those pins, the drop along the pins included. The block's worst drop in
-run 020 is within its share (section 12). Note that the block's sign-off limit is still the
+run 022 is within its share (section 12). Note that the block's sign-off limit is still the
 specification's 3%, so the 1% share is held by the measured figure and not
 by a limit.
 
@@ -293,7 +293,7 @@ holds the ``ring_clk`` flops. The stitching keeps each chain within one
 clock domain and at most 450 flops, against the specification's limit of
 500, to leave room for ECO flops. The scan flops
 drive the next scan input from their inverting output, so a chain of odd
-length delivers its pattern inverted. The chain lengths of run 020 are
+length delivers its pattern inverted. The chain lengths of run 022 are
 given in section 12.
 
 Shift runs at 10 ns on both clocks, with ``scan_en`` at 1, which also opens
@@ -415,20 +415,20 @@ that starts or ends at an SRAM, the SRAM clock's lead over the bank
 registers, the power and the static IR drop. The Liberty views hold port
 arcs only, which start or end at port registers and pass through no SRAM.
 
-12 Figures of run 020
+12 Figures of run 022
 =====================
 
-Run 020, the release run of 1.1, built the three databases with
-``make signoff`` from a clean checkout of commit a1720f0 and ran the
+Run 022, the release run of 1.1, built the three databases with
+``make signoff`` from a clean checkout of commit 68928d7 and ran the
 project's own checks, the proofs and the sign-off command on each. Its
 figures are listed here as one set. The sign-off verdicts are listed below.
 
 ==========  ================================  ===================================
 Database    Sign-off command                  Own scripts
 ==========  ================================  ===================================
-Base        SIGNOFF FAIL (27 passed, clocks)  all passed
-ECO A       SIGNOFF FAIL (28 passed, clocks)  all passed
-Stepping B  SIGNOFF FAIL (28 passed, clocks)  all passed
+Base        SIGNOFF PASS (28 passed)          all passed
+ECO A       SIGNOFF PASS (29 passed)          all passed
+Stepping B  SIGNOFF PASS (29 passed)          all passed
 ==========  ================================  ===================================
 
 The insertion delays and the delays of the ``scan_en`` tree below are
@@ -439,25 +439,24 @@ early derate and late ones the late derate, and the mean is taken midway
 between the two, as the port budgets count it. The ``scan_en`` delays
 count from the input delay at the port, so they hold the delay of the
 ``BUFx2_ASAP7_75t_R`` that the constraints assume as its driver. The tables
-were generated in run 020.
+were generated in run 022.
 
 .. include:: insertion_delay.rst
 
 The clock checks and the slack of the routed layouts are listed below. The
 port register rows cover the 1,449 registers of the data ports. The sign-off
 command's own port register skew, which also counts the late-clocked bank
-registers, was 79.2 ps for each database against its bar of 58.8 ps, on a
-bank register of bank 5 behind an extra clock buffer, and failed (section
-13).
+registers, is given in its row.
 
 ==========================================  ============  ============  ========
 Check                                       Base          Stepping B    Limit
 ==========================================  ============  ============  ========
-SRAM clock ahead of bank registers, FF      64.3 ps       64.3 ps       >= 50 ps
-Port registers from the mean, SS            21.4 ps       21.5 ps       <= 30 ps
-Port registers from the mean, FF            13.1 ps       13.0 ps       <= 30 ps
-Setup slack at SS                           +86.4 ps      +76.0 ps      >= 0
-Hold slack at FF                            +14.6 ps      +14.6 ps      >= 0
+SRAM clock ahead of bank registers, FF      57.0 ps       57.0 ps       >= 50 ps
+Port registers from the mean, SS            20.7 ps       20.8 ps       <= 30 ps
+Port registers from the mean, FF            14.1 ps       13.5 ps       <= 30 ps
+Registers at ports from the mean, sign-off  51.8 ps       53.0 ps       <= 58.8 ps
+Setup slack at SS                           +89.0 ps      +85.4 ps      >= 0
+Hold slack at FF                            +14.3 ps      +14.1 ps      >= 0
 ==========================================  ============  ============  ========
 
 The static IR drop and power are listed below. The sign-off command computes
@@ -470,8 +469,8 @@ rests on the typical-only view.
 ==========================  ==================  ==================  ===============
 Figure                      Base                Stepping B          Share of 0.63 V
 ==========================  ==================  ==================  ===============
-Worst rail drop             4.78 mV (0.68%)     4.78 mV (0.68%)     0.76%
-Power, of which SRAMs       94.9 mW, 86.9 mW    94.9 mW, 86.9 mW    --
+Worst rail drop             4.77 mV (0.68%)     4.77 mV (0.68%)     0.76%
+Power, of which SRAMs       94.8 mW, 86.9 mW    94.9 mW, 86.9 mW    --
 ==========================  ==================  ==================  ===============
 
 The scan chains of the three databases are listed below, with the number of
@@ -491,13 +490,6 @@ Total          8,687           8,687           8,688           --
 
 The items below are open for the block itself.
 
-* The databases of run 020 are not signed off. The sign-off command's skew
-  of the registers at the ports, which counts the bank registers at the
-  SRAM pins, was 79.2 ps against its bar of 58.8 ps, on a bank register of
-  bank 5 behind an extra clock buffer. Commit 309ab83 gives that buffer to
-  bank 15 alone, and has had no whole sign-off run. The item stands in
-  ``signoff/pending``.
-
 * The base carries the read ports' load bypass terms, held off by the load
   release unit, so that ECO A changes the unit alone (review R17).
 * The ring crossing relies on the ring reset lasting longer than two core
@@ -510,7 +502,7 @@ the top level.
   between its M8 straps (section 4) falls in the top's share. No top-level
   grid has been drawn over the abstract.
 * The 1% IR-drop share of section 4 is not a sign-off limit of the block.
-  The base's worst drop of run 020 is 0.76% of 0.63 V.
+  The base's worst drop of run 022 is 0.76% of 0.63 V.
 * The DRC deck ran on 69 of the die's 345 windows and left the markers in
-  14 rules that stock blocks also break unjudged. LVS traced metal to the
+  15 rules that stock blocks also break unjudged. LVS traced metal to the
   cells' pins without device extraction, with the SRAMs as black boxes.

@@ -60,7 +60,8 @@ Run                            Checks
 =============================  ====================================================================
 
 The figures that the runs print are listed below, from the sign-off runs
-of the three databases in run 020, which gave the same figures as run 018.
+of the three databases in run 022, which gave the same figures as runs 018
+and 020.
 
 =======================================  ==========  ==========  ==========  ==============
 Figure                                   Base        ECO A       Stepping B  Specification
@@ -75,7 +76,7 @@ Gap at command boundaries (cycles)       0           0           0           0
 =======================================  ==========  ==========  ==========  ==============
 
 The sign-off command measured 100% of the lines and branches of each
-database's RTL covered. Of the mutants that it drew in run 020, the base
+database's RTL covered. Of the mutants that it drew in run 022, the base
 runs caught all 30, and the ECO A runs 29, with every mutant in control
 logic caught. The stepping-B runs caught every mutant but one in
 control logic: the reset value of one bit of a read operand's element
@@ -83,7 +84,7 @@ counter, which is loaded at every dispatch before any term reads it. That
 mutant is proved equivalent to the stepping-B RTL (section 6).
 
 Run 018 left two survivors in ECO A, both in the load's chaining terms,
-and run 020 the second of them alone. The first lowers the release bound by
+and runs 020 and 022 the second of them alone. The first lowers the release bound by
 two for a follower whose group is held while the load writes. The bench of run 018 did not hold a follower in that way, and
 the case added after it (commit fda906e) holds the group by its other
 operand and checks each element's grant and presentation cycle, which
