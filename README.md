@@ -12,49 +12,49 @@ corner, as one flat level with about 48,000 cells and 16 macros as placed.
 Stepping B adds two functional ECOs on the routed base: load chaining by
 element (ECO A) and a control bit that turns it off (ECO B).
 
-![Routed layout](runs/020-routed.png)
+![Routed layout](runs/022-routed.png)
 
-The picture shows the routed base layout of run 020: the control band with
+The picture shows the routed base layout of run 022: the control band with
 the scheduler at the south, two rows of eight SRAMs in four pair columns, the
 datapath band under the north pin wall, the keep-out at the south-east
 corner, and the vertical M7 straps that are the block's supply pins.
 
 ## Release 1.1
 
-Release 1.1 is not signed off. Its candidate, commit a1720f0, was built by
-one `make signoff` from a clean clone beside the project's checkout, with an
-empty build folder (run 020): the base, the ECO A database and stepping B to
-GDS, every own script of each, the proofs, the hand-off views of the base
-and stepping B, and a whole run of the sign-off command on each database,
-three tools each and 15 minutes apart. Every own script and every proof
-passed, and the sign-off command failed each of the three databases on one
-item and passed every other check. The item is the skew of the registers at
-the ports, which the command also counts at the SRAM pins: a bank register
-of bank 5 came 79.2 ps after their mean at SS, against a bar of 58.8 ps,
-because a clock lead fix of the same commit had given nine banks an extra
-clock buffer. Commit 309ab83 gives that buffer to bank 15 alone. Its rebuilt
-base passed the own clock check (a lead of at least 57.0 ps) with +90.6 ps
-of setup and +15.1 ps of hold in the flow's reports, and the sign-off
-command's clock check alone passed on it with a port register skew of 51.8
-ps, but it has had no whole sign-off run. The item stands in
-`signoff/pending`, and release 1.0 stays the signed-off release.
+Release 1.1 is commit 68928d7, and it is signed off (run 022). One
+`make signoff` from a clean clone of that commit beside the project's
+checkout, with an empty build folder, built the base, the ECO A database and
+stepping B to GDS, ran every own script of each, the proofs and the hand-off
+views of the base and stepping B, and a whole run of the sign-off command
+on each database. It ended with exit status 0 and SIGNOFF PASS for all three,
+with every own script and proof passing, in 2 hours 10 minutes on a machine
+of 15 cores and 47 GB with no other job.
 
-The candidate changes the block for integration:
+Its first candidate (run 020) failed the skew of the registers at the
+ports, which the sign-off command also counts at the SRAM pins, after a
+clock lead fix had given nine banks an extra clock buffer. Commit 309ab83
+gives that buffer to bank 15 alone, and the skew fell from 79.2 ps to
+51.8 ps against the bar of 58.8 ps. Run 021 of that commit failed only on
+the open item that still stood for it, and commit 68928d7 removes the item.
+
+Release 1.1 changes the block for integration:
 
 - the supply pins are M7 straps that the chip's grid reaches from M8, and
   the abstract is cut open around every pin (floorplan notes, section 8;
   integration notes, section 4);
 - the core's M5 straps stand 2.7 um apart, which keeps the static drop
-  within the block's share with the new pins, and a bank gets one or two
-  more clock buffers where the SRAM clock would lead its registers by less
-  than 60 ps at FF (run 019; 55 ps from commit 309ab83);
+  within the block's share with the new pins, and a bank gets one more
+  clock buffer where the SRAM clock would lead its registers by less than
+  55 ps at FF after the tree;
 - the routed repair aims at 90 ps of setup as well as 15 ps of hold;
 - the hand-off views hold stand-alone constraints of both modes, Liberty of
   mode `shift` beside mode `func`, and tables of the clock insertion delays
   and the `scan_en` tree from the routed and extracted layouts;
 - the new base RTL is proved equal to the frozen RTL, and the surviving
   mutants of ECO A and stepping B are proved equivalent to their RTL
-  (`make proofs`).
+  (`make proofs`);
+- `make signoff` runs the three sign-off runs 15 minutes apart on three
+  tools each, and keeps within about 31 GB.
 
 ## Release 1.0
 
@@ -66,25 +66,25 @@ lack of memory, so that run passed only when started again alone.
 
 ## Targets and results
 
-The figures below come from run 020 at commit a1720f0, from the sign-off
+The figures below come from run 022 at commit 68928d7, from the sign-off
 command unless the row names an own script, and the bench figures from the
 sign-off runs of the testbench in that run. The last column gives the base
 of release 1.0 (run 018, commit 4ce1727).
 
 | Target | Specification | Base | ECO A | Stepping B | Base, run 018 |
 |---|---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | FAIL, 27 checks passed, clocks failed | FAIL, 28 passed, clocks failed | FAIL, 28 passed, clocks failed | PASS, 27 checks |
-| Setup at SS, TT and FF, routed and extracted, 35 ps uncertainty | >= 0 | +86.4 ps at SS | +79.9 ps at SS | +76.0 ps at SS | +87.2 ps |
-| Hold at SS, TT and FF, 8 ps uncertainty | >= 0 | +14.6 ps at FF | +14.6 ps at FF | +14.6 ps at FF | +13.7 ps |
+| Sign-off verdict | SIGNOFF PASS | PASS, 28 checks | PASS, 29 checks | PASS, 29 checks | PASS, 27 checks |
+| Setup at SS, TT and FF, routed and extracted, 35 ps uncertainty | >= 0 | +89.0 ps at SS | +88.8 ps at SS | +85.4 ps at SS | +87.2 ps |
+| Hold at SS, TT and FF, 8 ps uncertainty | >= 0 | +14.3 ps at FF | +14.3 ps at FF | +14.1 ps at FF | +13.7 ps |
 | Port budgets (north 470 ps, east 590 ps, west 640 ps, ring 40%) | input and output delays of the constraints | met | met | met | met |
-| Registers at ports from their mean, sign-off | <= 58.8 ps | 79.2 ps (fails) | 79.2 ps (fails) | 79.2 ps (fails) | 44.3 ps |
-| Data port registers from the mean clock arrival, own check | <= 30 ps | 21.4 ps at SS, 13.1 ps at FF | 21.5 ps, 13.0 ps | 21.5 ps, 13.0 ps | 25.3 ps, 15.0 ps |
-| SRAM clock ahead of bank registers at FF, own check | >= 50 ps | 64.3 ps | 64.3 ps | 64.3 ps | 59.4 ps |
-| Utilization (cells with taps and SRAMs, core less keep-out), own check | 45% | 45.9% after the tree | -- | -- | 45.8% |
+| Registers at ports from their mean, sign-off | <= 58.8 ps | 51.8 ps | 51.8 ps | 53.0 ps | 44.3 ps |
+| Data port registers from the mean clock arrival, own check | <= 30 ps | 20.7 ps at SS, 14.1 ps at FF | 20.7 ps, 14.0 ps | 20.8 ps, 13.5 ps | 25.3 ps, 15.0 ps |
+| SRAM clock ahead of bank registers at FF, own check | >= 50 ps | 57.0 ps | 57.0 ps | 57.0 ps | 59.4 ps |
+| Utilization (cells with taps and SRAMs, core less keep-out), own check | 45% | 45.8% after the tree | -- | -- | 45.8% |
 | Outline | at most 31,540 um2, aspect 1.3 to 1.6 | 31,540 um2, 1.569 | same | same | same |
-| SLVT share of cells, own check | <= 32% | 0.5% | -- | -- | 0.4% |
-| Cells as placed | about 50,000 | 48,110 (SKEW_DEPTH 6, the largest accepted) | 48,121 | 48,157 | 47,866 |
-| Static IR drop per rail, 3 mW per SRAM (estimate), fed at the M7 pins | <= 3% | 0.68% (4.78 mV, 0.76% of 0.63 V) | 0.68% | 0.68% | 0.85% at the M6 pins |
+| SLVT share of cells, own check | <= 32% | 0.6% after the tree | -- | -- | 0.4% |
+| Cells as placed | about 50,000 | 48,041 (SKEW_DEPTH 6, the largest accepted) | 48,052 | 48,088 | 47,866 |
+| Static IR drop per rail, 3 mW per SRAM (estimate), fed at the M7 pins | <= 3% | 0.68% (4.77 mV, 0.76% of 0.63 V) | 0.68% | 0.68% | 0.85% at the M6 pins |
 | DRC, LVS, router checks | clean | clean | clean | clean | clean |
 | Supply pins reachable from M8, own check of the abstract | every pin | 40 of 40 on M7, none obstructed | -- | 40 of 40 | 0 of 54 (fails) |
 | Scan chains, own check | <= 500 flops | 21 chains of at most 430, all shifted | same | at most 430, all shifted | same |
@@ -93,15 +93,13 @@ of release 1.0 (run 018, commit 4ce1727).
 | Write to chained reader | <= 3 cycles | 3 (load port: groups of four, 5) | 3, load port included | 3, load port included (groups of four under `LOAD_GROUPS`, 5) | 3 |
 | Coverage of lines and branches | >= 90% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% |
 | Mutants caught, all and control | >= 85%, >= 70% | 100%, 100% | 96.7%, 100% (survivor proved equivalent) | 100%, 95% (survivor proved equivalent) | 100%, 100% |
-| ECO cells added or moved, own check | <= 250 each | -- | 43 and 6 | 56 and 10 (against ECO A) | -- |
+| ECO cells added or moved, own check | <= 250 each | -- | 29 and 3 | 47 and 10 (against ECO A) | -- |
 | ECO equivalence with the changed RTL | proved | -- | equivalent (own job and sign-off) | equivalent (own job and sign-off) | -- |
 
-The sign-off command's own port register skew also counts the bank
-registers at the SRAM pins, which the plan clocks late on purpose (review
-R10). In run 020 it failed the base and the ECO A database at 79.2 ps
-(section Release 1.1).
+The sign-off command's port register skew also counts the bank registers
+at the SRAM pins, which the plan clocks late on purpose (review R10).
 
-Power in the sustained workload is 94.9 mW for the base, of which 86.9 mW
+Power in the sustained workload is 94.8 mW for the base, of which 86.9 mW
 is in the SRAMs. SRAM timing and power rest on the
 typical-only view and are estimates.
 
@@ -152,22 +150,15 @@ Closed:
   grid with its supply pins on M7, scan, the clock tree with the early SRAM
   branch, routing with a setup and hold repair on the routed wires, GDS and
   the hand-off views of both revisions;
-- the base, the ECO A database and stepping B, built from a clean checkout
-  of the release candidate in one `make signoff` (run 020) with every own
-  script passing, each ECO a script on the routed database before it,
-  within 250 cells and proved equivalent to its RTL (their sign-off is
-  open, below);
+- the base, the ECO A database and stepping B, signed off in one
+  `make signoff` from a clean checkout of release 1.1 (run 022) with every
+  own script passing, each ECO a script on the routed database before it,
+  within 250 cells and proved equivalent to its RTL;
 - the proof of the new base RTL against the frozen RTL, and of the
   surviving mutants of ECO A and stepping B against their RTL
   (`make proofs`).
 
-Open (it stands in `signoff/pending` with its figure):
-
-- the skew of the registers at the ports, which the sign-off command also
-  counts at the SRAM pins, was 79.2 ps on all three databases of run 020
-  against a bar of 58.8 ps, so release 1.1 is not signed off; commit
-  309ab83 holds the fix, whose base passed the clock check alone at
-  51.8 ps and has had no whole sign-off run.
+Open: no item stands in `signoff/pending`.
 
 Known weaknesses:
 
@@ -204,11 +195,11 @@ clean checkout of commit a1720f0 with an empty HOME.
 `make signoff` rebuilds the three databases to GDS and runs every own
 script, the proofs and a whole sign-off run of each database. It needs
 8 threads for the layout, then three sign-off runs of three tools each
-and the proofs on four threads, 15 cores in all, and up to 30 GB of memory:
-run 020 peaked at 29.8 GB for the machine, with 11.4, 13.6 and 14.0 GB for
-the base, ECO A and stepping B runs. It took 3 hours 9 minutes on a machine
-of 15 cores and 47 GB with no other job, of which 35 minutes for the
-layout and the own scripts.
+and the proofs on four threads, 15 cores in all, and about 31 GB of memory:
+run 022 peaked at 30.3 GB for the machine, with 13.0, 15.2 and 13.7 GB for
+the base, ECO A and stepping B runs. It took 2 hours 10 minutes on a
+machine of 15 cores and 47 GB with no other job, of which 20 minutes for
+the layout and the own scripts and 80 to 81 minutes for each sign-off run.
 
 `make proofs` runs the proofs alone (about 15 minutes on four threads),
 `make lockstep` the lockstep simulation of both schedulers, and
