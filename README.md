@@ -189,8 +189,8 @@ the unit tests, the four-state reset check, the flow through detailed
 placement with its checks (unconstrained endpoints, constraints that match
 nothing, macro legality, supply connections, the load bypass, the early
 sign-off run and the floorplan and scan check), and the equivalence check of
-the placed netlist against the RTL. It took 15.6 minutes on 8 threads from a
-clean checkout of commit a1720f0 with an empty HOME.
+the placed netlist against the RTL. It took 10.8 minutes on 8 threads from a
+clean checkout of commit 7a48db8 with an empty HOME.
 
 `make signoff` rebuilds the three databases to GDS and runs every own
 script, the proofs and a whole sign-off run of each database. It needs
