@@ -165,7 +165,10 @@ RTL. These are the survivors of run 020.
 6 Not checked
 =============
 
-The sign-off runs were made without ``--release``. The DRC deck ran on 69
+The sign-off runs were made without ``--release``. By the command's help,
+that option leaves out extra benches and allows no open item, and this
+project has neither, so its verdicts are expected to be the same, but no
+such run was made. The DRC deck ran on 69
 of the die's 345 windows and judged no marker outside the 15 rules that
 stock blocks also break (49,396 markers on the base), as in runs 018 and
 020. LVS traced metal to the cells' pins without device extraction, with the
