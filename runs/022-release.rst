@@ -27,8 +27,8 @@ figures as in run 021.
 2 Results
 =========
 
-``make signoff`` ended with exit status 0 after 2 hours 10 minutes (7,811 s). The sign-off
-command passed the three databases.
+``make signoff`` ended with exit status 0 after 2 hours 10 minutes
+(7,811 s). The sign-off command passed the three databases.
 
 .. code-block:: text
 
