@@ -170,8 +170,9 @@ After it, a run with ``--release`` on six tools was made of the base alone,
 in the same clone and build. It gave SIGNOFF PASS with 29 checks passed in
 57 minutes, its ``record`` check comparing 23 figures with those that run
 022 had written to ``runs/signoff.csv``. ECO A and stepping B had no such
-run. The DRC deck ran on 69
-of the die's 345 windows and judged no marker outside the 15 rules that
-stock blocks also break (49,396 markers on the base), as in runs 018 and
-020. LVS traced metal to the cells' pins without device extraction, with the
+run.
+
+The DRC deck ran on 69 of the die's 345 windows and judged no marker
+outside the 15 rules that stock blocks also break (49,396 markers on the
+base), as in runs 018 and 020. LVS traced metal to the cells' pins without device extraction, with the
 SRAMs as black boxes.
