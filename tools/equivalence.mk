@@ -10,7 +10,7 @@ EQ_LIBERTY := $(foreach vt,RVT LVT SLVT,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap
 EQ_QUOTED  := $(patsubst %,'%',$(EQ_LIBERTY))
 comma      := ,
 
-.PHONY: equivalence equivalence-a equivalence-b
+.PHONY: equivalence equivalence-a equivalence-b equivalence-c
 
 # One job: folder name, RTL files, synthesis stages, netlist. eqcheck refuses
 # a path through a link and inputs in its own folder, so it runs in the real
@@ -47,3 +47,6 @@ equivalence-a: $(BUILD)/results/asap7/vrf_lane/a/6_final.gds
 
 equivalence-b: $(BUILD)/results/asap7/vrf_lane/b/6_final.gds
 	$(call eq_job,eqcheck_b,$(addprefix $(ECO)/b/,$(RTL_FILES)),$(ECO)/b/synth,$(BUILD)/results/asap7/vrf_lane/b/6_final.v)
+
+equivalence-c: $(BUILD)/results/asap7/vrf_lane/c/6_final.gds
+	$(call eq_job,eqcheck_c,$(addprefix $(ECO)/c/,$(RTL_FILES)),$(ECO)/c/synth,$(BUILD)/results/asap7/vrf_lane/c/6_final.v)
