@@ -247,3 +247,82 @@ second pair column, against the block's share of 6.3 mV. At a pitch of
 layout tool's quick analysis of the routed base gave a worst drop of
 2.66 mV against 8.50 mV. The router's M5 resource fell by 7.6%, and M5
 usage at global route stayed at 17% (run 019).
+
+9 Spare cells
+=============
+
+The base layout carries clusters of spare cells, so that a late change can
+be made in the metal layers alone. Each cluster holds the cells below. The
+kit has no 2-to-1 multiplexer, so a multiplexer is built from the AOI22 and
+an inverter, and a register that needs a reset value takes it through a
+gate in its D path, because the scan flops have no reset pin.
+
+=======================  =====  ==========================================
+Cell                     Count  Use
+=======================  =====  ==========================================
+``SDFHx1_ASAP7_75t_R``   2      register, the type of the design's flops
+``NAND2x1_ASAP7_75t_R``  2      gate
+``NOR2x1_ASAP7_75t_R``   2      gate, reset term
+``INVx1_ASAP7_75t_R``    2      inverter, multiplexer select
+``AOI22x1_ASAP7_75t_R``  1      multiplexer with an inverter
+``OAI22x1_ASAP7_75t_R``  1      gate
+``XOR2x1_ASAP7_75t_R``   1      compare
+``BUFx4_ASAP7_75t_R``    1      buffer of moderate drive
+``TIEHIx1_ASAP7_75t_R``  1      tie for NAND2 and AOI22 inputs
+``TIELOx1_ASAP7_75t_R``  1      tie for all other inputs and the flops' D
+=======================  =====  ==========================================
+
+9.1 Grid
+--------
+
+Every placed standard cell must lie within 25 um, Manhattan, of a
+cluster's center. The farthest point of a tile of width w and height h lies
+(w + h) / 2 from its center, and one micron of the reach is kept for
+legalization, which spreads a cluster's cells up to 3.5 um from its center
+(run 023) and moves the center itself a little. The tiles must therefore
+satisfy (w + h) / 2 <= 24 um. Over the core of 216.918 by 138.240 um the smallest
+tile count that does so is 9 by 6, with tiles of 24.10 by 23.04 um whose
+farthest point lies 23.57 um from the center, so the grid holds 54
+clusters.
+
+A tile whose center falls on an SRAM, in the row gap or in the keep-out
+moves its cluster to the nearest row. That can leave a far corner of the
+tile uncovered, so the script then tests points every micron along every
+fourth row and adds a cluster wherever a point lies more than 24 um from
+every center. This added two clusters, at the west and east ends of the
+bank band, for 56 in all. The scheduler's placement region keeps other
+cells out, so a cluster that falls inside it joins the region's group. The
+floorplan check measures the reach on the placed layout and after the
+clock tree, and run 023 gave a worst distance of 23.71 um over 46,934
+cells.
+
+9.2 Connections
+---------------
+
+The gate inputs of a cluster are tied through its own tie cells, so that a
+metal change can free one input without touching the others, and the gate
+outputs are left open. The gates and tie cells are kept from optimization
+and repair. The spare flops take their D from the tie-low cell and their
+scan enable from ``scan_en``, and they are on the unbuffered ``core_clk``
+net before the tree is built, so the tree balances them with the other
+registers. They are not kept from repair, because the tree builder stops
+at a register that is. They join the scan chains when these are stitched
+by location, which puts 112 more flops on the 20 core chains, 436 a chain
+against the limit of 450.
+
+9.3 Area
+--------
+
+The spares take 1.82 um2 a cluster and 102 um2 in all, 0.35% of the core
+less the keep-out. They are counted in utilization, which is given below
+with and without them for run 023. The outline stays at 31,540 um2.
+
+=====================  ====================  =======================
+Stage                  Utilization, spares   Utilization, no spares
+=====================  ====================  =======================
+Detailed placement     45.5%                 45.2%
+After the clock tree   46.3%                 45.9%
+=====================  ====================  =======================
+
+The 784 spare cells are 1.6% of the 47,718 cells after the clock tree. Their
+places are listed in the spare map of the integration notes.

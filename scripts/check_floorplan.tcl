@@ -3,7 +3,7 @@
 # Floorplan and scan targets on a placed DEF
 # ----------------------------------------------------------------------------
 
-# Usage: CHECK_DEF=placed.def openroad -no_splash -exit scripts/check_floorplan.tcl
+# Usage: CHECK_DEF=placed.def [CHECK_CHAINS=scan_chains.txt] openroad -no_splash -exit scripts/check_floorplan.tcl
 # Exits 1 on any violation.
 
 set project  [file dirname [file dirname [file normalize [info script]]]]
@@ -337,6 +337,265 @@ result [expr {[llength $domain_faults] == 0}] \
   "each chain in one clock domain, ring_clk on the last ([llength $domain_faults] apart: [lrange $domain_faults 0 2])"
 result [expr {[llength $ends_on_first_stage] == 0}] \
   "no chain ends on a synchronizer's first stage ([llength $ends_on_first_stage]: $ends_on_first_stage)"
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+set spare_clusters_min 40
+set spare_reach        25.0
+set spare_mix {
+  flop_0   SDFHx1_ASAP7_75t_R   low
+  flop_1   SDFHx1_ASAP7_75t_R   low
+  nand2_0  NAND2x1_ASAP7_75t_R  high
+  nand2_1  NAND2x1_ASAP7_75t_R  high
+  nor2_0   NOR2x1_ASAP7_75t_R   low
+  nor2_1   NOR2x1_ASAP7_75t_R   low
+  inv_0    INVx1_ASAP7_75t_R    low
+  inv_1    INVx1_ASAP7_75t_R    low
+  aoi22    AOI22x1_ASAP7_75t_R  high
+  oai22    OAI22x1_ASAP7_75t_R  low
+  xor2     XOR2x1_ASAP7_75t_R   low
+  buf      BUFx4_ASAP7_75t_R    low
+  tie_high TIEHIx1_ASAP7_75t_R  high
+  tie_low  TIELOx1_ASAP7_75t_R  low
+}
+
+# Source of a net, followed back through buffers and inverters: a port, the
+# first other cell with its output pin, or none. Clock gates stop the walk.
+proc net_source {net} {
+  set inversions 0
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} { return [list port [$bterm getName] $inversions] }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm }
+    }
+    if {$driver eq ""} { return [list none "" $inversions] }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF|INV|HB)} $master]} {
+      return [list cell "[$inst getName]/[[$driver getMTerm] getName] $master" $inversions]
+    }
+    if {[string match INV* $master]} { incr inversions }
+    set net [[$inst findITerm A] getNet]
+  }
+  return [list none "" $inversions]
+}
+
+proc pin_net {inst pin} {
+  set net [[$inst findITerm $pin] getNet]
+  return [expr {$net eq "NULL" ? "" : [$net getName]}]
+}
+
+# Clusters by number, each a dict of role to instance
+set clusters [dict create]
+set spare_names [dict create]
+foreach inst [$block getInsts] {
+  if {![regexp {^spare_(\d+)_(.+)$} [$inst getName] -> number role]} continue
+  dict set clusters $number $role $inst
+  dict set spare_names [$inst getName] 1
+}
+set cluster_count [dict size $clusters]
+result [expr {$cluster_count >= $spare_clusters_min}] \
+  "$cluster_count spare clusters, at least $spare_clusters_min ([dict size $spare_names] spare cells)"
+
+# Mix and centers
+set spare_roles {}
+foreach {role master tie} $spare_mix { lappend spare_roles $role }
+set mix_faults {}
+set centers {}
+foreach number [lsort [dict keys $clusters]] {
+  set members [dict get $clusters $number]
+  foreach {role master tie} $spare_mix {
+    if {![dict exists $members $role]} {
+      lappend mix_faults "spare_${number}_$role missing"
+    } elseif {[[[dict get $members $role] getMaster] getName] ne $master} {
+      lappend mix_faults "spare_${number}_$role is [[[dict get $members $role] getMaster] getName]"
+    }
+  }
+  set sum_x 0.0
+  set sum_y 0.0
+  dict for {role inst} $members {
+    if {$role ni $spare_roles} { lappend mix_faults "[$inst getName] has no role" }
+    if {![$inst isPlaced]} { lappend mix_faults "[$inst getName] unplaced" }
+    set box [$inst getBBox]
+    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  set size [dict size $members]
+  lappend centers [list $number [expr {$sum_x / $size}] [expr {$sum_y / $size}]]
+}
+result [expr {$cluster_count > 0 && [llength $mix_faults] == 0}] \
+  "every cluster holds its 14 cells of the set mix ([llength $mix_faults] faults: [lrange $mix_faults 0 4])"
+
+# Reach of the nearest cluster center, over every placed standard cell
+set reach_dbu [expr {$spare_reach * $dbu}]
+set reached 0
+set worst -1
+set worst_cell ""
+set worst_cluster ""
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || ![$inst isPlaced] || [dict exists $spare_names [$inst getName]] \
+      || [regexp -nocase {^(TAPCELL|WELLTAP|FILL|DECAP)} [$master getName]]} continue
+  set box [$inst getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  set nearest inf
+  set nearest_cluster ""
+  foreach center $centers {
+    lassign $center number center_x center_y
+    set distance [expr {abs($x - $center_x) + abs($y - $center_y)}]
+    if {$distance < $nearest} {
+      set nearest $distance
+      set nearest_cluster $number
+    }
+  }
+  incr reached
+  if {$nearest > $worst} {
+    set worst $nearest
+    set worst_cell [$inst getName]
+    set worst_cluster $nearest_cluster
+  }
+}
+result [expr {$cluster_count > 0 && $reached > 0 && $worst <= $reach_dbu}] \
+  [format "%d placed cells within %.0f um of a cluster center (worst %.2f um, %s to cluster %s)" \
+     $reached $spare_reach [um $worst] $worst_cell $worst_cluster]
+
+# Ties, open outputs and tie nets
+set tie_faults {}
+set open_faults {}
+set tie_net_faults {}
+dict for {number members} $clusters {
+  foreach {role master tie} $spare_mix {
+    if {![dict exists $members $role]} continue
+    set inst [dict get $members $role]
+    set tie_net "spare_${number}_$tie"
+    foreach iterm [$inst getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      set net [expr {[$iterm getNet] eq "NULL" ? "" : [[$iterm getNet] getName]}]
+      if {[$iterm isInputSignal]} {
+        if {$pin in {CLK SE SI}} continue
+        if {$net ne $tie_net} { lappend tie_faults "[$inst getName]/$pin on '$net'" }
+      } elseif {[$iterm isOutputSignal]} {
+        if {[string match tie_* $role]} {
+          if {$net ne $tie_net} { lappend tie_faults "[$inst getName]/$pin on '$net'" }
+        } elseif {![string match flop_* $role] && $net ne "" \
+                  && ([llength [[$iterm getNet] getITerms]] > 1 || [llength [[$iterm getNet] getBTerms]] > 0)} {
+          lappend open_faults "[$inst getName]/$pin on $net"
+        }
+      }
+    }
+  }
+  foreach tie {high low} {
+    set name "spare_${number}_$tie"
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      lappend tie_net_faults "$name missing"
+      continue
+    }
+    set drivers {}
+    foreach iterm [$net getITerms] {
+      set owner [[$iterm getInst] getName]
+      if {[$iterm isOutputSignal]} {
+        lappend drivers "$owner/[[$iterm getMTerm] getName]"
+      } elseif {![string match "spare_${number}_*" $owner]} {
+        lappend tie_net_faults "$name reaches $owner"
+      }
+    }
+    if {$drivers ne [list "spare_${number}_tie_$tie/[expr {$tie eq "high" ? "H" : "L"}]"]} {
+      lappend tie_net_faults "$name driven by '$drivers'"
+    }
+    if {[llength [$net getBTerms]] > 0} { lappend tie_net_faults "$name reaches a port" }
+  }
+}
+result [expr {$cluster_count > 0 && [llength $tie_faults] == 0}] \
+  "spare inputs on their own cluster's tie nets ([llength $tie_faults] apart: [lrange $tie_faults 0 4])"
+result [expr {$cluster_count > 0 && [llength $tie_net_faults] == 0}] \
+  "tie nets driven by their own tie cell alone ([llength $tie_net_faults] faults: [lrange $tie_net_faults 0 4])"
+result [expr {$cluster_count > 0 && [llength $open_faults] == 0}] \
+  "spare gate outputs open ([llength $open_faults] connected: [lrange $open_faults 0 4])"
+
+# Scan enable, chain place and clock of the spare flops
+set spare_flops {}
+dict for {number members} $clusters {
+  foreach role {flop_0 flop_1} {
+    if {[dict exists $members $role]} { lappend spare_flops [dict get $members $role] }
+  }
+}
+set enable_faults {}
+set link_faults {}
+set clock_faults {}
+foreach inst $spare_flops {
+  set name [$inst getName]
+  lassign [net_source [[$inst findITerm SE] getNet]] kind source inversions
+  if {$kind ne "port" || $source ne "scan_en" || $inversions % 2} {
+    lappend enable_faults "$name from $kind '$source'"
+  }
+  lassign [net_source [[$inst findITerm SI] getNet]] kind source inversions
+  set from_flop [expr {$kind eq "cell" && [regexp {^\S+/QN SDF} $source]}]
+  set from_port [expr {$kind eq "port" && [string match scan_in* $source]}]
+  if {!($from_flop || $from_port)} {
+    lappend link_faults "$name SI from $kind '$source'"
+  } elseif {![dict exists $on_chain $name] || [dict get $on_chain $name] == $chains - 1} {
+    lappend link_faults "$name off the core chains"
+  }
+  lassign [net_source [[$inst findITerm CLK] getNet]] kind source inversions
+  if {$kind ne "port" || $source ne "core_clk" || $inversions % 2} {
+    lappend clock_faults "$name from $kind '$source'"
+  }
+}
+set flop_count [llength $spare_flops]
+result [expr {$flop_count > 0 && [llength $enable_faults] == 0}] \
+  "$flop_count spare flops with SE on scan_en ([llength $enable_faults] apart: [lrange $enable_faults 0 2])"
+result [expr {$flop_count > 0 && [llength $link_faults] == 0}] \
+  "spare flops linked into the core chains ([llength $link_faults] apart: [lrange $link_faults 0 2])"
+result [expr {$flop_count > 0 && [llength $clock_faults] == 0}] \
+  "spare flops clocked from core_clk through no clock gate ([llength $clock_faults] apart: [lrange $clock_faults 0 2])"
+
+# Chain list of the stitching, when one is given
+if {![info exists ::env(CHECK_CHAINS)] || $::env(CHECK_CHAINS) eq ""} {
+  puts "info  no chain list given, so spare flops were checked on the DEF's chains alone"
+} elseif {[catch {open $::env(CHECK_CHAINS)} handle]} {
+  result 0 "chain list $::env(CHECK_CHAINS) readable"
+} else {
+  set listed [dict create]
+  set list_lengths [dict create]
+  set unparsed {}
+  while {[gets $handle line] >= 0} {
+    if {![regexp {^(\d+) (\S+) (\d+) (\S+)$} [string trim $line] -> chain domain index name]} {
+      lappend unparsed $line
+      continue
+    }
+    dict set listed $name [list $chain $domain]
+    dict incr list_lengths $chain
+  }
+  close $handle
+  set list_longest 0
+  dict for {chain length} $list_lengths {
+    if {$length > $list_longest} { set list_longest $length }
+  }
+  result [expr {[dict size $listed] > 0 && [llength $unparsed] == 0 && $list_longest <= $chain_limit}] \
+    "chain list of [dict size $listed] flops in [dict size $list_lengths] chains, longest $list_longest of $chain_limit\
+ ([llength $unparsed] unparsed lines: [lrange $unparsed 0 1])"
+  set list_faults {}
+  foreach inst $spare_flops {
+    set name [$inst getName]
+    if {![dict exists $listed $name]} {
+      lappend list_faults "$name not listed"
+      continue
+    }
+    lassign [dict get $listed $name] chain domain
+    if {$domain ne "core_clk" || ![dict exists $on_chain $name] || [dict get $on_chain $name] != $chain} {
+      lappend list_faults "$name listed on chain $chain ($domain)"
+    }
+  }
+  result [expr {$flop_count > 0 && [llength $list_faults] == 0}] \
+    "spare flops listed on their core chains ([llength $list_faults] apart: [lrange $list_faults 0 2])"
+}
 
 # ----------------------------------------------------------------------------
 # Thresholds
