@@ -28,8 +28,18 @@ foreach inst [$block getInsts] { dict set start_cells [$inst getId] 1 }
 # The hook has the routed database take on the ECO netlist: cells and wires
 # that still serve stay, and new cells are placed, repaired with a setup
 # margin against the extracted wires to come, and routed globally.
+# Cells of the start are locked through the update, so that only new cells
+# are placed and the spares and their neighbours keep their sites.
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
+}
+
 set eco_setup_margin 60
 source $::env(ECO_NETLIST_HOOK)
+
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} { $inst setPlacementStatus PLACED }
+}
 
 # The clock gate or port behind a clock net, through buffers and inverters
 proc clock_source {net} {

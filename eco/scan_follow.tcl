@@ -20,6 +20,44 @@ set block [ord::get_db_block]
 
 proc plain {name} { return [string map {\\ {}} $name] }
 
+# ----------------------------------------------------------------------------
+# Spare cells of the start layout
+# ----------------------------------------------------------------------------
+
+# The RTL has no spares, so the netlist takes every spare of the start with
+# the same cell and ties, and its flops take their place in the chains below.
+# Without them the layout update would remove them as cells that serve no
+# signal. A spare pin on any other net means that an earlier change used the
+# spare, which this script does not carry over.
+set clock_net [[$block findBTerm core_clk] getNet]
+set scan_net  [[$block findBTerm scan_en] getNet]
+set spares 0
+set file [open $::env(ECO_SPARE_LIST)]
+while {[gets $file line] >= 0} {
+  lassign $line name master_name pin net_name
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] $name]
+    incr spares
+  }
+  if {$pin eq ""} continue
+  if {[regexp {^spare_\d+_(high|low)$} $net_name]} {
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} { set net [odb::dbNet_create $block $net_name] }
+  } elseif {$pin eq "CLK"} {
+    set net $clock_net
+  } elseif {$pin eq "SE"} {
+    set net $scan_net
+  } elseif {$pin in {SI QN}} {
+    continue
+  } else {
+    utl::error FLW 954 "Spare pin $name/$pin is on net $net_name, which is no tie net."
+  }
+  [$inst findITerm $pin] connect $net
+}
+close $file
+utl::info FLW 953 "The netlist takes $spares spare cells of the start layout."
+
 # Synthesis names a flop after its register and its kind ($_DFF_P_ for a
 # plain flop, $_SDFF_PP0_ for one with a synchronous reset). A register whose
 # kind changes with the ECO takes its base name, so that it pairs with the
