@@ -131,9 +131,9 @@ They are listed below.
 =======  ===================  ======  =======  ===========================================
 Address  Name                 Access  Reset    Contents
 =======  ===================  ======  =======  ===========================================
-0x00     ``CONTROL``          rw      0        bit 0 ``COUNT_EN``, bit 1 ``LOAD_GROUPS`` (stepping B
-                                                 only, reads 0 in the base revision), other bits
-                                                 read 0
+0x00     ``CONTROL``          rw      0        bit 0 ``COUNT_EN``, bit 1 ``LOAD_GROUPS`` (steppings
+                                                 B and C, reads 0 in the base revision), other
+                                                 bits read 0
 0x01     ``STATUS``           ro      0        bits 5:0 pipe busy, bit 6 ``IDLE``
 0x02     ``BANK_ACCESSES``    rw      0        SRAM accesses
 0x03     ``CONFLICT_STALLS``  rw      0        requesters stalled by a bank conflict
@@ -168,11 +168,19 @@ Reader of an element being written             takes the bypass in the write's g
 Follower of the load port (base)               waits for the whole group of four, then reads the bank
 Follower of the load port (stepping B)         takes the bypass in the load's write slot, as base while
                                                ``LOAD_GROUPS`` is 1
+Follower of the load port (stepping C)         as stepping B, by the value of ``LOAD_GROUPS`` that the
+                                               load took at its dispatch
 ``LOAD_GROUPS`` written while a follower runs  elements released from the second core cycle after the
                                                register changes follow the new setting, and none already
                                                granted changes; which element is the first is not
                                                fixed at the pins, because the write crosses from the
                                                ring clock
+``LOAD_GROUPS`` written, stepping C            every load keeps the value that it took in its dispatch
+                                               cycle, for all of its elements and every follower, while
+                                               it runs or waits in the pending context. A load
+                                               dispatched within a core cycle of the register write
+                                               takes the old or the new value (specification,
+                                               section 10).
 Two pipes read one register                    no order between them
 Command for a busy pipe                        waits at the head of the queue, and later commands wait
                                                behind it

@@ -256,7 +256,7 @@ bound and treat the load's bypass as that of the other write ports, so the
 rule of a revision is set by this unit alone.
 
 =========================  =====  ==============================  ==============================
-Register                   Bits   Base revision                   Stepping B, LOAD_GROUPS = 0
+Register                   Bits   Base revision, or rule 1        Steppings B and C, rule 0
 =========================  =====  ==============================  ==============================
 ``release_bound[wl]``      7      4 floor(n / 4)                  n
 ``release_before[wl]``     8      4 floor(n / 4) - 1              n - 1
@@ -264,11 +264,14 @@ Register                   Bits   Base revision                   Stepping B, LO
 =========================  =====  ==============================  ==============================
 
 Here n is the number of elements that the load's active context will have
-written at the start of the cycle of use, if the load proceeds (wl = 1) or
-not (wl = 0) in that cycle. The bound binds only a reader that follows the
-load. A reader that follows a younger writer waits for that writer, which
-itself waits for each element of the load, so the load blocks it until the
-load has passed the element.
+written at the start of the cycle of use, if the load proceeds (wl = 1) or not
+(wl = 0) in that cycle. In stepping B the rule is ``LOAD_GROUPS`` as it stands
+in each cycle. In stepping C it is the load's own copy of the bit, taken at
+its dispatch (section 10), and in the cycle in which a load takes over the
+active context the registers are loaded by the rule of the load that starts.
+The bound binds only a reader that follows the load. A reader that follows a
+younger writer waits for that writer, which itself waits for each element of
+the load, so the load blocks it until the load has passed the element.
 
 A write stream may take element i when every stream that it recorded has
 passed element i in an earlier cycle.
@@ -306,8 +309,8 @@ Request to operand is therefore 5 cycles without conflict, against the 6 of
 the sequencer's timing model. A write-back accepted at the end of cycle 0 is
 granted its bank in cycle 1. A reader that takes the bypass in cycle 1 gets the
 word in its port entries at the end of cycle 2 and presents it in cycle 3, so
-write to chained reader is 3 cycles for the FMA and ALU ports in both
-revisions, and for the load port in stepping B.
+write to chained reader is 3 cycles for the FMA and ALU ports in every
+revision, and for the load port in steppings B and C under rule 0.
 
 The bypass delivers one cycle earlier than a bank read granted in the same
 cycle, so a port can receive a crossbar word and a bypass word at one edge,
@@ -499,10 +502,59 @@ core cycle after the register changes, and never on an element already
 granted. The intermediate database with ECO A alone is kept as variant
 ``a`` of the flow and signed off on its own.
 
+Stepping C is stepping B with one more change, made on the routed stepping-B
+database with spare cells alone. Its RTL is the stepping-B RTL with the third
+patch of ``eco/``. Each load context of the load port (active and pending)
+keeps its own copy of ``LOAD_GROUPS``, so a write of ``CONTROL`` never
+changes the rule of a load that has been dispatched. Every element of one
+load, element 0 included, follows one rule, and every follower of that load
+sees it.
+
+A load takes the value that ``LOAD_GROUPS`` holds in the core domain during
+its dispatch cycle. That is cycle 1 of section 4 for a command that finds its
+context free, and a later cycle for one that waits at the head of the queue.
+A load dispatched into the pending context keeps the value while it waits and
+carries it into the active context at the handover, the cycle in which the
+active load takes its last element. The load release unit loads its
+registers in that cycle from the pending copy, so the releases of element 0
+already follow the rule of the new load. A load dispatched straight into an
+idle active context starts in its dispatch cycle, by the value sampled there.
+The active copy is held in the unit's ``take`` bits (1 for rule 0), and the
+pending copy in ``groups_pending``.
+
+A write of ``CONTROL`` crosses from the ring clock (section 7), so the core
+cycle in which the new value appears is known only to within one cycle. The
+node raises its request toward the core half at the first ``ring_clk`` edge
+after the edge at which it takes the write. Core edges are counted from the
+first ``core_clk`` rising edge after that ring edge, which is edge 1. The
+first synchronizer stage captures the request at edge 1, or at edge 2 when
+the request rises close to edge 1, the second stage passes it one edge later,
+and the register is written at the end of the following cycle, at edge 3 or
+edge 4. A load takes the rule given below. The second column holds for a load
+that is dispatched in the cycle after its command is accepted.
+
+=======================  ======================  =======================================
+Dispatch cycle ends at   Command accepted at     Rule of the load
+=======================  ======================  =======================================
+edge 3 or earlier        edge 2 or earlier       old value
+edge 4                   edge 3                  old or new value, one for the whole load
+edge 5 or later          edge 4 or later         new value
+=======================  ======================  =======================================
+
+A load dispatched after the register write takes the new value. The write is
+complete at edge 4 at the latest, so the new value is certain for a dispatch
+cycle that ends one core cycle after it. The simulator has no metastability,
+so in simulation the register is written at edge 3 and the load of the middle
+row takes the new value. A ring reset during the write loses its response,
+and the core carries out the write only if it has seen the request (section
+6), so the rule of later loads is known again once ``CONTROL`` has been read
+back.
+
 ==========  ============================================  ==========================================
 Revision    Load chaining                                 Write to chained reader, load port
 ==========  ============================================  ==========================================
 base        released by whole groups of four, from bank   5 cycles after the last write of the group
 B (ECO A)   each element in or after its write slot       3 cycles
 B (ECO B)   control bit restores groups of four           as base when the bit is set
+C (ECO C)   control bit taken by each load at dispatch    as B, by the load's own copy of the bit
 ==========  ============================================  ==========================================
