@@ -32,7 +32,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(BUILD) \
   OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
-.PHONY: all synth floorplan place cts grt route final ci-flow early check paths picture scan clean FORCE \
+.PHONY: all synth floorplan place cts grt route final ci-flow early check paths picture scan clean FORCE eco-c \
         bench unit xcheck model ci clock-check signoff views eco-rtl eco eco-check scan-a scan-b \
         clock-check-a clock-check-b lockstep proofs
 all: place
@@ -57,7 +57,7 @@ $(STAMPS)/floorplan.sha: $(STAMPS)/synth.sha FORCE
 	$(call stamp,$< flow/config.mk flow/plan.tcl flow/floorplan.tcl flow/pins.tcl flow/scan_swap.tcl flow/macro_place.tcl flow/pdn.tcl flow/pdn_post.tcl,$(NUM_CORES))
 
 $(STAMPS)/place.sha: $(STAMPS)/floorplan.sha FORCE
-	$(call stamp,$< flow/global_place_pre.tcl flow/global_place_post.tcl flow/scan_stitch.tcl flow/report_place.tcl,$(NUM_CORES))
+	$(call stamp,$< flow/global_place_pre.tcl flow/global_place_post.tcl flow/spare_cells.tcl flow/scan_stitch.tcl flow/report_place.tcl,$(NUM_CORES))
 
 $(STAMPS)/cts.sha: $(STAMPS)/place.sha FORCE
 	$(call stamp,$< flow/cts_pre.tcl flow/cts_post.tcl flow/report_cts.tcl,$(NUM_CORES))
@@ -122,7 +122,8 @@ $(CTS_REPORT): $(STAMPS)/cts.sha | $(PLACE_DEF)
 	  LIB_FILES='$$(BC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' CTS_REPORT=$(CURDIR)/$(@D)/clock_fast.rpt
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_cts.tcl RUN_LOG_NAME_STEM=4_2_report_slow \
 	  CTS_REPORT=$(CURDIR)/$@ CTS_DEF=$(CURDIR)/$(@D)/vrf_lane.cts.def CTS_NETLIST=$(CURDIR)/$(@D)/vrf_lane.cts.v
-	CHECK_DEF=$(@D)/vrf_lane.cts.def openroad -no_splash -exit scripts/check_floorplan.tcl > $(@D)/check.log \
+	CHECK_DEF=$(@D)/vrf_lane.cts.def CHECK_CHAINS=$(RESULTS)/scan_chains.txt openroad -no_splash -exit \
+	  scripts/check_floorplan.tcl > $(@D)/check.log \
 	  || { grep FAIL $(@D)/check.log; exit 1; }
 
 # ----------------------------------------------------------------------------
@@ -186,7 +187,8 @@ ci-flow: $(PLACE_DEF)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_load_bypass.tcl RUN_LOG_NAME_STEM=3_9_load_bypass \
 	  CHECK_ODB=3_place.odb
 	signoff run signoff/vrf_lane.toml --early $(PLACE_DEF) --out $(CI_SIGNOFF)
-	CHECK_DEF=$(PLACE_DEF) openroad -no_splash -exit scripts/check_floorplan.tcl
+	CHECK_DEF=$(PLACE_DEF) CHECK_CHAINS=$(RESULTS)/scan_chains.txt openroad -no_splash -exit scripts/check_floorplan.tcl
+	$(MAKE) --no-print-directory spare-cases
 
 # ----------------------------------------------------------------------------
 # Checks on the placed design
@@ -196,7 +198,23 @@ early: $(PLACE_DEF)
 	signoff run signoff/vrf_lane.toml --early $(PLACE_DEF) --out build/signoff_early
 
 check: $(PLACE_DEF)
-	CHECK_DEF=$(PLACE_DEF) openroad -no_splash -exit scripts/check_floorplan.tcl
+	CHECK_DEF=$(PLACE_DEF) CHECK_CHAINS=$(RESULTS)/scan_chains.txt openroad -no_splash -exit scripts/check_floorplan.tcl
+
+# The spare checks must fail on a placed DEF with one spare input moved onto
+# a functional net, and on nothing else.
+SPARE_CASES := $(BUILD)/spare_cases
+
+.PHONY: spare-cases
+spare-cases: $(PLACE_DEF)
+	rm -rf $(SPARE_CASES) && mkdir -p $(SPARE_CASES)
+	sed -f tests/cases/spare_tie_moved.sed $(PLACE_DEF) > $(SPARE_CASES)/tie_moved.def
+	! cmp -s $(PLACE_DEF) $(SPARE_CASES)/tie_moved.def
+	{ CHECK_DEF=$(SPARE_CASES)/tie_moved.def openroad -no_splash -exit scripts/check_floorplan.tcl; echo "exit $$?"; } \
+	  > $(SPARE_CASES)/tie_moved.log 2>&1
+	grep -E '^(FAIL|exit)' $(SPARE_CASES)/tie_moved.log
+	grep -q '^exit 1' $(SPARE_CASES)/tie_moved.log
+	grep -q "^FAIL  spare inputs on their own cluster's tie nets .*spare_00_nand2_0/A on 'core_rst_n'" $(SPARE_CASES)/tie_moved.log
+	[ $$(grep -c '^FAIL' $(SPARE_CASES)/tie_moved.log) = 1 ]
 
 paths: $(PLACE_DEF)
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_paths.tcl RUN_LOG_NAME_STEM=3_8_paths \
@@ -205,6 +223,12 @@ paths: $(PLACE_DEF)
 picture: $(PLACE_DEF)
 	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(PLACE_DEF) PICTURE_PNG=$(CURDIR)/$(BUILD)/place/vrf_lane.png \
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/picture.tcl
+
+# Highlights need a GUI session, which the offscreen platform gives.
+.PHONY: picture-spares
+picture-spares: $(PLACE_DEF)
+	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(PLACE_DEF) PICTURE_PNG=$(CURDIR)/$(BUILD)/place/vrf_lane_spares.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_splash -gui flow/picture_spares.tcl
 
 # The chain list comes from the stitching, one flop a line in chain order.
 scan: $(FINAL_GDS)
@@ -235,9 +259,9 @@ TECH_LEF     := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 INSERTION    := doc/insertion_delay.rst
 VIEW_SCRIPTS := flow/views.tcl flow/supply_access.tcl scripts/handoff_sdc.tcl $(SDC_FILES)
 
-views: $(VIEWS)/base/vrf_lane_shift_FF.lib $(VIEWS)/b/vrf_lane_shift_FF.lib $(INSERTION)
+views: $(VIEWS)/base/vrf_lane_shift_FF.lib $(VIEWS)/b/vrf_lane_shift_FF.lib $(VIEWS)/c/vrf_lane_shift_FF.lib $(INSERTION)
 	status=0; \
-	for variant in base b; do \
+	for variant in base b c; do \
 	  scripts/check_abstract.py $(VIEWS)/$$variant/vrf_lane.lef $(TECH_LEF) || status=1; \
 	  for mode in func shift; do \
 	    HANDOFF_DIR=$(VIEWS)/$$variant HANDOFF_SDC=$(VIEWS)/$$variant/vrf_lane.$$mode.sdc \
@@ -247,6 +271,11 @@ views: $(VIEWS)/base/vrf_lane_shift_FF.lib $(VIEWS)/b/vrf_lane_shift_FF.lib $(IN
 	    [ $$code = 0 ] || { echo "FAIL  hand-off constraints of $$variant, mode $$mode"; status=1; }; \
 	  done; \
 	done; \
+	if cmp -s $(VIEWS)/b/vrf_lane.lef $(VIEWS)/c/vrf_lane.lef; then \
+	  echo "pass  abstract of stepping C equals stepping B's"; \
+	else \
+	  echo "FAIL  abstract of stepping C differs from stepping B's"; diff $(VIEWS)/b/vrf_lane.lef $(VIEWS)/c/vrf_lane.lef | head; status=1; \
+	fi; \
 	$(MAKE) --no-print-directory views-cases NUM_CORES=$(NUM_CORES) || status=1; \
 	exit $$status
 
@@ -293,11 +322,19 @@ endef
 
 $(eval $(call view_rules,base))
 $(eval $(call view_rules,b))
+$(eval $(call view_rules,c))
 
 $(INSERTION): $(VIEWS_REPORT)/base/insertion_FF.txt $(VIEWS_REPORT)/b/insertion_FF.txt scripts/insertion_table.py
 	scripts/insertion_table.py $@ \
 	  base:SS=$(VIEWS_REPORT)/base/insertion_SS.txt base:FF=$(VIEWS_REPORT)/base/insertion_FF.txt \
 	  b:SS=$(VIEWS_REPORT)/b/insertion_SS.txt b:FF=$(VIEWS_REPORT)/b/insertion_FF.txt
+
+# Spare cells of the final base layout, with their chain places, for the
+# integration notes
+.PHONY: spare-map
+spare-map: $(FINAL_GDS)
+	scripts/spare_map.py $(RESULTS)/6_final.def doc/spare_map.rst \
+	  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) --chains $(RESULTS)/scan_chains.txt
 
 # Each check of the views must fail on its bad input: the abstract of
 # release 1.0, whose supply pins lie under the M7 obstruction, the project's
@@ -336,7 +373,7 @@ include tools/equivalence.mk
 # ----------------------------------------------------------------------------
 
 # ECO A and then ECO B are applied to copies of rtl/, which stays the base
-# revision's.
+# revision's, and ECO C to a copy of stepping B's.
 ECO := $(BUILD)/eco
 
 $(STAMPS)/eco_a_rtl.sha: FORCE
@@ -345,7 +382,10 @@ $(STAMPS)/eco_a_rtl.sha: FORCE
 $(STAMPS)/eco_b_rtl.sha: $(STAMPS)/eco_a_rtl.sha FORCE
 	$(call stamp,$< eco/eco_b.patch,)
 
-eco-rtl: $(ECO)/b/rtl.done
+$(STAMPS)/eco_c_rtl.sha: $(STAMPS)/eco_b_rtl.sha FORCE
+	$(call stamp,$< eco/eco_c.patch,)
+
+eco-rtl: $(ECO)/b/rtl.done $(ECO)/c/rtl.done
 
 $(ECO)/a/rtl.done: $(STAMPS)/eco_a_rtl.sha
 	rm -rf $(ECO)/a/rtl && mkdir -p $(ECO)/a && cp -r rtl $(ECO)/a/
@@ -355,6 +395,11 @@ $(ECO)/a/rtl.done: $(STAMPS)/eco_a_rtl.sha
 $(ECO)/b/rtl.done: $(STAMPS)/eco_b_rtl.sha $(ECO)/a/rtl.done
 	rm -rf $(ECO)/b/rtl && mkdir -p $(ECO)/b && cp -r $(ECO)/a/rtl $(ECO)/b/
 	patch -d $(ECO)/b -p1 -s < eco/eco_b.patch
+	touch $@
+
+$(ECO)/c/rtl.done: $(STAMPS)/eco_c_rtl.sha $(ECO)/b/rtl.done
+	rm -rf $(ECO)/c/rtl && mkdir -p $(ECO)/c && cp -r $(ECO)/b/rtl $(ECO)/c/
+	patch -d $(ECO)/c -p1 -s < eco/eco_c.patch
 	touch $@
 
 # ----------------------------------------------------------------------------
@@ -371,8 +416,9 @@ ECO_FROM_b := a
 
 define eco_rules
 $(BUILD)/results/asap7/vrf_lane/$(1)/6_final.gds: $(ECO)/$(1)/rtl.done $(BUILD)/results/asap7/vrf_lane/$(ECO_FROM_$(1))/6_final.gds \
-    eco/scan_follow.tcl eco/eco_layout.tcl tools/eco_netlist.tcl
+    eco/scan_follow.tcl eco/spare_list.py eco/eco_layout.tcl tools/eco_netlist.tcl
 	@mkdir -p $(BUILD)/results/asap7/vrf_lane/$(1)
+	eco/spare_list.py $(BUILD)/results/asap7/vrf_lane/$(ECO_FROM_$(1))/6_final.def $(ECO)/$(1)/spares.txt
 	NUM_CORES=$(NUM_CORES) PLATFORM_DIR=$(PLATFORM_DIR) VRF_SDC=$(FUNC_SDC) DONT_USE_CELLS='$(DONT_USE_CELLS)' \
 	  RTL_PARAMETERS='$(RTL_PARAMETERS)' \
 	  $(SYNTH_CMD) $(ECO)/$(1)/synth.v $(ECO)/$(1)/synth $(addprefix $(ECO)/$(1)/,$(RTL_FILES)) \
@@ -382,7 +428,7 @@ $(BUILD)/results/asap7/vrf_lane/$(1)/6_final.gds: $(ECO)/$(1)/rtl.done $(BUILD)/
 	  ECO_SYNTH_NETLIST=$(CURDIR)/$(ECO)/$(1)/synth.v \
 	  ECO_CHAIN_LIST=$(CURDIR)/$(BUILD)/results/asap7/vrf_lane/$(ECO_FROM_$(1))/scan_chains.txt \
 	  ECO_CHAIN_LIST_OUT=$(CURDIR)/$(BUILD)/results/asap7/vrf_lane/$(1)/scan_chains.txt \
-	  ECO_SCAN_NETLIST=$(CURDIR)/$(ECO)/$(1)/scan.v
+	  ECO_SPARE_LIST=$(CURDIR)/$(ECO)/$(1)/spares.txt ECO_SCAN_NETLIST=$(CURDIR)/$(ECO)/$(1)/scan.v
 	$(ORFS) FLOW_VARIANT=$(1) run RUN_SCRIPT=$(CURDIR)/eco/eco_layout.tcl RUN_LOG_NAME_STEM=eco_2_layout \
 	  FLOW_DIR=$(CURDIR)/flow ECO_NETLIST_HOOK=$(CURDIR)/tools/eco_netlist.tcl \
 	  ECO_START_ODB=$(CURDIR)/$(BUILD)/results/asap7/vrf_lane/$(ECO_FROM_$(1))/5_route.odb \
@@ -406,6 +452,21 @@ eco-check: $(BUILD)/results/asap7/vrf_lane/b/6_final.gds
 	done; \
 	exit $$status
 
+# The spare check must fail on a copy of the ECO A layout with one spare
+# removed.
+ECO_CASES := $(BUILD)/eco_cases
+
+.PHONY: eco-check-cases
+eco-check-cases: $(BUILD)/results/asap7/vrf_lane/a/6_final.gds
+	rm -rf $(ECO_CASES) && mkdir -p $(ECO_CASES)
+	sed -f tests/cases/eco_spare_removed.sed $(RESULTS)/../a/6_final.def > $(ECO_CASES)/spare_removed.def
+	! cmp -s $(RESULTS)/../a/6_final.def $(ECO_CASES)/spare_removed.def
+	{ scripts/check_eco.py $(RESULTS)/6_final.def $(ECO_CASES)/spare_removed.def 250; echo "exit $$?"; } \
+	  > $(ECO_CASES)/spare_removed.log 2>&1
+	grep -E '^(pass|FAIL|exit)' $(ECO_CASES)/spare_removed.log
+	grep -q '^exit 1' $(ECO_CASES)/spare_removed.log
+	grep -q '^FAIL  spare spare_00_xor2 missing' $(ECO_CASES)/spare_removed.log
+
 # Scan shift and clock check of each ECO database
 define eco_checks
 scan-$(1): $(BUILD)/results/asap7/vrf_lane/$(1)/6_final.gds
@@ -422,6 +483,55 @@ endef
 
 $(eval $(call eco_checks,a))
 $(eval $(call eco_checks,b))
+$(eval $(call eco_checks,c))
+
+# ----------------------------------------------------------------------------
+# Stepping C: connections on the spare cells of stepping B
+# ----------------------------------------------------------------------------
+
+# Stepping C changes connections of the final stepping-B layout and nothing
+# else. Synthesis of its RTL gives the netlist that sign-off compares with.
+# The net of the unit's restart is found by comparing simulation traces of
+# the RTL and the stepping-B netlist, because synthesis left it no name. The
+# edit takes spare cells and writes a DEF, in which the nets that lost pins
+# but keep wires on M6 and M7 are cut back, and the changed nets are routed
+# in a layout of their own where every other net is a fixed special net.
+# Their wires are spliced into the edited DEF, which becomes variant c.
+ECO_C     := $(ECO)/c
+C_RESULTS := $(BUILD)/results/asap7/vrf_lane/c
+B_RESULTS := $(BUILD)/results/asap7/vrf_lane/b
+C_SCRIPTS := eco/eco_c_edit.tcl eco/held_nets.py eco/eco_c_route.tcl eco/eco_c_finish.tcl
+RESTART   := vrf_lane_tb.dut.u_scheduler.u_load_release.restart
+
+$(ECO_C)/restart.txt: $(ECO_C)/rtl.done $(B_RESULTS)/6_final.gds eco/find_net.sh eco/find_net.py eco/find_net_cone.tcl
+	eco/find_net.sh $(RESTART) u_scheduler.u_load_release. $(B_RESULTS)/6_final.v $(B_RESULTS)/6_final.def \
+	  $(BUILD)/find_net > $@.new || { cat $@.new; exit 1; }
+	mv $@.new $@
+
+$(C_RESULTS)/6_final.gds: $(ECO_C)/rtl.done $(ECO_C)/restart.txt $(C_SCRIPTS)
+	@mkdir -p $(C_RESULTS)
+	NUM_CORES=$(NUM_CORES) PLATFORM_DIR=$(PLATFORM_DIR) VRF_SDC=$(FUNC_SDC) DONT_USE_CELLS='$(DONT_USE_CELLS)' \
+	  RTL_PARAMETERS='$(RTL_PARAMETERS)' \
+	  $(SYNTH_CMD) $(ECO_C)/synth.v $(ECO_C)/synth $(addprefix $(ECO_C)/,$(RTL_FILES)) \
+	  > $(ECO_C)/synth.log 2>&1 || { tail -20 $(ECO_C)/synth.log; exit 1; }
+	cp $(ECO_C)/synth.v $(C_RESULTS)/1_2_yosys.v
+	cp $(B_RESULTS)/scan_chains.txt $(C_RESULTS)/scan_chains.txt
+	eco/held_nets.py held $(B_RESULTS)/6_final.def $(ECO_C)/held.txt
+	$(ORFS) FLOW_VARIANT=c run RUN_SCRIPT=$(CURDIR)/eco/eco_c_edit.tcl RUN_LOG_NAME_STEM=eco_c_1_edit \
+	  ECO_START_ODB=$(CURDIR)/$(B_RESULTS)/6_final.odb ECO_HELD_NETS=$(CURDIR)/$(ECO_C)/held.txt \
+	  ECO_RESTART_NETS="$$(awk '$$1 == "match" { printf "%s:%s ", $$2, $$3 }' $(ECO_C)/restart.txt)" \
+	  ECO_CHANGES=$(CURDIR)/$(ECO_C)/changes.txt ECO_PATCHED_DEF=$(CURDIR)/$(ECO_C)/edited.def
+	eco/held_nets.py prepare $(ECO_C)/edited.def $(ECO_C)/changes.txt $(TECH_LEF) $(ECO_C)/patched.def $(ECO_C)/route_nets.txt
+	eco/held_nets.py hold $(ECO_C)/patched.def $(ECO_C)/route_nets.txt $(TECH_LEF) $(ECO_C)/scratch.def
+	$(ORFS) FLOW_VARIANT=c run RUN_SCRIPT=$(CURDIR)/eco/eco_c_route.tcl RUN_LOG_NAME_STEM=eco_c_2_route \
+	  ECO_SCRATCH_DEF=$(CURDIR)/$(ECO_C)/scratch.def ECO_ROUTED_DEF=$(CURDIR)/$(ECO_C)/routed.def
+	eco/held_nets.py splice $(ECO_C)/patched.def $(ECO_C)/route_nets.txt $(ECO_C)/routed.def $(ECO_C)/final.def
+	$(ORFS) FLOW_VARIANT=c run RUN_SCRIPT=$(CURDIR)/eco/eco_c_finish.tcl RUN_LOG_NAME_STEM=eco_c_3_finish \
+	  ECO_FINAL_DEF=$(CURDIR)/$(ECO_C)/final.def
+	$(ORFS) FLOW_VARIANT=c do-finish
+	$(ORFS) FLOW_VARIANT=c do-gds
+
+eco-c: $(C_RESULTS)/6_final.gds
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -449,8 +559,8 @@ SIGNOFF_STAGGER ?= 900
 
 signoff:
 	status=0; \
-	for step in xcheck scan clock-check eco eco-check equivalence-a equivalence-b scan-a scan-b views \
-	            clock-check-a clock-check-b; do \
+	for step in xcheck scan clock-check eco eco-check eco-check-cases eco-c equivalence-a equivalence-b \
+	            equivalence-c scan-a scan-b scan-c views clock-check-a clock-check-b clock-check-c; do \
 	  $(MAKE) --no-print-directory $$step NUM_CORES=$(NUM_CORES) || { echo "FAIL  make $$step"; status=1; }; \
 	done; \
 	mkdir -p $(SIGNOFF_OUT); \
@@ -460,13 +570,16 @@ signoff:
 	  -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/a > $(SIGNOFF_OUT)/a.log 2>&1 ) & a=$$!; \
 	( sleep $$((2 * $(SIGNOFF_STAGGER))); exec signoff run signoff/vrf_lane_b.toml -D variant=b -D design=eco/design_b.json \
 	  -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/b > $(SIGNOFF_OUT)/b.log 2>&1 ) & b=$$!; \
-	scripts/memory_watch.py $(SIGNOFF_OUT)/memory.tsv base=$$base a=$$a b=$$b > $(SIGNOFF_OUT)/memory.log 2>&1 & watch=$$!; \
+	( sleep $$((3 * $(SIGNOFF_STAGGER))); exec signoff run signoff/vrf_lane_c.toml -D variant=c -D design=eco/design_c.json \
+	  -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT)/c > $(SIGNOFF_OUT)/c.log 2>&1 ) & c=$$!; \
+	scripts/memory_watch.py $(SIGNOFF_OUT)/memory.tsv base=$$base a=$$a b=$$b c=$$c > $(SIGNOFF_OUT)/memory.log 2>&1 & watch=$$!; \
 	$(MAKE) --no-print-directory proofs > $(SIGNOFF_OUT)/proofs.log 2>&1 || { echo "FAIL  make proofs"; status=1; }; \
 	wait $$base || status=1; \
 	wait $$a || status=1; \
 	wait $$b || status=1; \
+	wait $$c || status=1; \
 	wait $$watch; \
-	for variant in base a b; do tail -1 $(SIGNOFF_OUT)/$$variant.log; done; \
+	for variant in base a b c; do tail -1 $(SIGNOFF_OUT)/$$variant.log; done; \
 	cat $(SIGNOFF_OUT)/memory.log; \
 	exit $$status
 

@@ -1,0 +1,647 @@
+# ----------------------------------------------------------------------------
+# eco_c_edit.tcl
+# Stepping C connections on spare cells
+# ----------------------------------------------------------------------------
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(ECO_START_ODB)
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+
+proc find_flop {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp $pattern [$inst getName]] && [string match SDF* [[$inst getMaster] getName]]} { lappend found $inst }
+  }
+  if {[llength $found] != 1} { utl::error FLW 971 "[llength $found] flops match $pattern." }
+  return [lindex $found 0]
+}
+
+proc driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return ""
+}
+
+proc output_of {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return ""
+}
+
+proc is_flop {inst} { return [regexp {^(SDF|DFF)} [[$inst getMaster] getName]] }
+
+# ----------------------------------------------------------------------------
+# Registers and nets of stepping B
+# ----------------------------------------------------------------------------
+
+set unit_prefix u_scheduler.u_load_release.
+set groups_flop  [find_flop {^u_csr\.load_groups}]
+set take_flop    [find_flop {^u_scheduler\.u_load_release\.take\\?\[0\\?\]}]
+set pending_flop [find_flop {^u_scheduler\.context_valid_q\\?\[7\\?\]}]
+
+# The flops have only QN, so these nets carry the inverse of each register.
+set groups_n_net  [[$groups_flop findITerm QN] getNet]
+set take_n_net    [[$take_flop findITerm QN] getNet]
+set pending_n_net [[$pending_flop findITerm QN] getNet]
+
+# The unit's restart has no name of its own after synthesis. The nets that
+# carry it, in either polarity, were found by comparing simulation traces of
+# the RTL and the routed netlist, and come as NAME:true or NAME:inverse.
+set restart_nets {}
+foreach entry $::env(ECO_RESTART_NETS) {
+  lassign [split $entry :] name polarity
+  set net [$block findNet $name]
+  if {$net eq "NULL"} { utl::error FLW 972 "No net $name." }
+  lappend restart_nets [list $net [expr {$polarity eq "true"}]]
+}
+if {![llength $restart_nets]} { utl::error FLW 972 "No net carries restart." }
+lassign [lindex $restart_nets 0] restart_net restart_true
+
+# ----------------------------------------------------------------------------
+# Loads of LOAD_GROUPS
+# ----------------------------------------------------------------------------
+
+# Nets of a buffer and inverter tree, with their polarity
+proc tree_nets {net polarity} {
+  set found [list [list $net $polarity]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set master [[[$iterm getInst] getMaster] getName]
+    set out [output_of [$iterm getInst]]
+    if {$out eq "" || [$out getNet] eq "NULL"} continue
+    if {[regexp {^(BUF|HB)} $master]} {
+      lappend found {*}[tree_nets [$out getNet] $polarity]
+    } elseif {[string match INV* $master]} {
+      lappend found {*}[tree_nets [$out getNet] [expr {1 - $polarity}]]
+    }
+  }
+  return $found
+}
+
+# The take pair's D gate ORs the reset into ~LOAD_GROUPS, and synthesis
+# shares its output with other logic of the unit. Its reset input is the
+# one that does not come from the bit.
+set take_d_gate [[driver [[$take_flop findITerm D] getNet]] getInst]
+if {![string match OR2* [[$take_d_gate getMaster] getName]]} {
+  utl::error FLW 983 "The take pair's D gate is [[$take_d_gate getMaster] getName], not an OR2."
+}
+
+# Buffers and inverters pass the bit on, and so does the take pair's OR2,
+# whose loads see the bit with the reset folded in. Each other input pin on
+# the way is a load, kept with the polarity in which it sees the bit (1 for
+# true) and whether the reset is folded in.
+proc loads_of {net polarity folded} {
+  global take_d_gate
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(BUF|HB)} $master]} {
+      lappend loads {*}[loads_of [[output_of $inst] getNet] $polarity $folded]
+    } elseif {[string match INV* $master]} {
+      lappend loads {*}[loads_of [[output_of $inst] getNet] [expr {1 - $polarity}] $folded]
+    } elseif {$inst eq $take_d_gate} {
+      lappend loads {*}[loads_of [[output_of $inst] getNet] $polarity 1]
+    } elseif {[regexp {^u_scheduler\.u_load_release\.take} [$inst getName]] && [[$iterm getMTerm] getName] eq "D"} {
+      continue
+    } else {
+      lappend loads [list $iterm $polarity $net $folded]
+    }
+  }
+  return $loads
+}
+
+# Registers that a pin reaches through gates
+proc endpoints {iterm} {
+  set seen [dict create]
+  set flops [dict create]
+  set queue [list [$iterm getInst]]
+  while {[llength $queue]} {
+    set inst [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $seen [$inst getId]]} continue
+    dict set seen [$inst getId] 1
+    if {[is_flop $inst]} {
+      dict set flops [$inst getName] $inst
+      continue
+    }
+    set out [output_of $inst]
+    if {$out eq "" || [$out getNet] eq "NULL"} continue
+    if {[llength [[$out getNet] getBTerms]]} { dict set flops port 1 }
+    foreach sink [[$out getNet] getITerms] {
+      if {![$sink isOutputSignal]} { lappend queue [$sink getInst] }
+    }
+  }
+  return $flops
+}
+
+set unit_loads {}
+foreach load [loads_of $groups_n_net 0 0] {
+  lassign $load iterm polarity net
+  set reached [dict keys [endpoints $iterm]]
+  set inside 0
+  foreach name $reached { if {[string first $unit_prefix $name] == 0} { incr inside } }
+  if {$inside == 0} continue
+  if {$inside != [llength $reached]} {
+    utl::error FLW 973 "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] reaches the unit and other registers."
+  }
+  lappend unit_loads $load
+}
+utl::info FLW 974 "LOAD_GROUPS has [llength $unit_loads] loads in the load release unit."
+
+# ----------------------------------------------------------------------------
+# Rows of each load
+# ----------------------------------------------------------------------------
+
+# The unit's registers take the restart row while restart is 1 and the hold
+# and go rows otherwise. Each load is classed by the restart value under
+# which it can change a register's next state. The whole logic in front of
+# the unit's registers is evaluated back to registers and ports, on random
+# register values, so that restart and the loads' side inputs keep their
+# true relation.
+set targets [dict create]
+foreach load $unit_loads {
+  dict for {name inst} [endpoints [lindex $load 0]] { dict set targets $name $inst }
+}
+
+set gates [dict create]
+set queue {}
+dict for {name inst} $targets { lappend queue [[$inst findITerm D] getNet] }
+while {[llength $queue]} {
+  set net [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  set source [driver $net]
+  if {$source eq ""} continue
+  set inst [$source getInst]
+  if {[is_flop $inst] || [dict exists $gates [$inst getName]]} continue
+  dict set gates [$inst getName] $inst
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    lappend queue [$iterm getNet]
+  }
+}
+
+set net_id [dict create]
+proc id_of {net} {
+  global net_id
+  set name [$net getName]
+  if {![dict exists $net_id $name]} { dict set net_id $name [dict size $net_id] }
+  return [dict get $net_id $name]
+}
+
+# Each gate becomes an expression over its pins' values.
+set compiled [dict create]
+set driven [dict create]
+dict for {name inst} $gates {
+  set out [output_of $inst]
+  set master [[$inst getMaster] getName]
+  set function ""
+  foreach pin [get_lib_pins -of_objects [get_lib_cells */$master]] {
+    if {[get_property $pin name] eq [[$out getMTerm] getName]} { set function [get_property $pin function] }
+  }
+  if {$function eq ""} {
+    switch -glob -- $master {
+      TIEHI*  { set function 1 }
+      TIELO*  { set function 0 }
+      default { utl::error FLW 975 "No function for $name ($master)." }
+    }
+  }
+  set expression [string map {* & + | ! !} $function]
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+    set pin [[$iterm getMTerm] getName]
+    set expression [regsub -all "\\m${pin}\\M" $expression "\$pinvalue([$iterm getId])"]
+    lappend pins [list [$iterm getId] [id_of [$iterm getNet]]]
+  }
+  dict set driven [id_of [$out getNet]] $name
+  dict set compiled $name [list [id_of [$out getNet]] $pins $expression]
+}
+
+# Gates in order of evaluation
+set ordered {}
+set placed [dict create]
+set pending [dict keys $compiled]
+while {[llength $pending]} {
+  set waiting {}
+  foreach name $pending {
+    set ready 1
+    foreach pin [lindex [dict get $compiled $name] 1] {
+      set input [lindex $pin 1]
+      if {[dict exists $driven $input] && ![dict exists $placed [dict get $driven $input]]} { set ready 0 }
+    }
+    if {$ready} {
+      lappend ordered $name
+      dict set placed $name 1
+    } else {
+      lappend waiting $name
+    }
+  }
+  if {[llength $waiting] == [llength $pending]} { utl::error FLW 976 "The logic in front of the unit's registers forms a loop." }
+  set pending $waiting
+}
+utl::info FLW 987 "[llength $ordered] gates in front of [dict size $targets] registers of the unit."
+
+proc evaluate {names} {
+  global compiled value pinvalue override
+  foreach name $names {
+    lassign [dict get $compiled $name] out pins expression
+    foreach pin $pins {
+      lassign $pin iterm input
+      set pinvalue($iterm) [expr {[info exists override($iterm)] ? $override($iterm) : $value($input)}]
+    }
+    set value($out) [expr "($expression) & 1"]
+  }
+}
+
+# The take pair is left out, because it takes its next value from a spare
+# gate of its own.
+proc state {} {
+  global targets value
+  set bits {}
+  dict for {name inst} $targets {
+    if {[regexp {^u_scheduler\.u_load_release\.take} $name]} continue
+    lappend bits $value([id_of [[$inst findITerm D] getNet]])
+  }
+  return $bits
+}
+
+# Gates after each load, in evaluation order
+foreach load $unit_loads {
+  set iterm [lindex $load 0]
+  set after [dict create]
+  set queue [list [$iterm getInst]]
+  while {[llength $queue]} {
+    set inst [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[is_flop $inst] || [dict exists $after [$inst getName]]} continue
+    if {![dict exists $compiled [$inst getName]]} continue
+    dict set after [$inst getName] 1
+    foreach sink [[[output_of $inst] getNet] getITerms] {
+      if {![$sink isOutputSignal]} { lappend queue [$sink getInst] }
+    }
+  }
+  set cone([$iterm getId]) {}
+  foreach name $ordered {
+    if {[dict exists $after $name]} { lappend cone([$iterm getId]) $name }
+  }
+  set row([$iterm getId]) {}
+}
+
+expr {srand(7)}
+set restart_id [id_of $restart_net]
+set samples(0) 0
+set samples(1) 0
+for {set sample 0} {$sample < 4000} {incr sample} {
+  array unset override
+  dict for {name id} $net_id {
+    if {![dict exists $driven $id]} { set value($id) [expr {int(rand() * 2)}] }
+  }
+  evaluate $ordered
+  set restart [expr {$restart_true ? $value($restart_id) : 1 - $value($restart_id)}]
+  incr samples($restart)
+  set reference [state]
+  foreach load $unit_loads {
+    set id [[lindex $load 0] getId]
+    set override($id) [expr {1 - $pinvalue($id)}]
+    evaluate $cone($id)
+    if {[state] ne $reference && $restart ni $row($id)} { lappend row($id) $restart }
+    unset override($id)
+    evaluate $cone($id)
+  }
+}
+utl::info FLW 988 "Rows classed on $samples(0) samples with restart 0 and $samples(1) with restart 1."
+if {$samples(0) < 50 || $samples(1) < 50} { utl::error FLW 989 "Too few samples of each restart value to class the loads." }
+
+# take[0] in its true polarity, from an inverter on its QN net
+set take_net ""
+foreach iterm [$take_n_net getITerms] {
+  if {[$iterm isOutputSignal]} continue
+  if {[string match INV* [[[$iterm getInst] getMaster] getName]]} { set take_net [[output_of [$iterm getInst]] getNet] }
+}
+if {$take_net eq ""} { utl::error FLW 978 "No inverter gives take\[0\] in its true polarity." }
+
+# A load that reaches only the take pair is left alone.
+set plan {}
+set failed 0
+foreach load $unit_loads {
+  lassign $load iterm polarity net folded
+  set where "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  set rows $row([$iterm getId])
+  if {$rows eq "1"} {
+    set target [expr {$polarity ? "groups_restart" : "groups_restart_n"}]
+    if {$folded} { set target [expr {$polarity ? "pending_next" : "pending_next_n"}] }
+  } elseif {$rows eq "0"} {
+    set target [expr {$polarity ? "take_n" : "take"}]
+    if {$folded} { set target [expr {$polarity ? "hold_n" : "hold"}] }
+  } elseif {$rows eq ""} {
+    set target none
+  } elseif {$folded} {
+    # The take pair's next value is this term for both rows at once.
+    set target [expr {$polarity ? "take_next_n" : "take_next"}]
+  } else {
+    set target both
+    incr failed
+  }
+  lappend plan [list $iterm $target]
+  utl::info FLW 981 "$where ([expr {$polarity ? "true" : "inverse"}][expr {$folded ? ", with reset" : ""}]) acts with restart {$rows}: $target"
+}
+if {$failed} { utl::error FLW 980 "$failed loads act in the restart row and in the other rows." }
+
+# ----------------------------------------------------------------------------
+# Spare clusters
+# ----------------------------------------------------------------------------
+
+# Clusters are taken in order of distance from the loads' mean place.
+set sum_x 0
+set sum_y 0
+foreach load $unit_loads {
+  set box [[[lindex $load 0] getInst] getBBox]
+  set sum_x [expr {$sum_x + [$box xCenter]}]
+  set sum_y [expr {$sum_y + [$box yCenter]}]
+}
+set target_x [expr {$sum_x / [llength $unit_loads]}]
+set target_y [expr {$sum_y / [llength $unit_loads]}]
+
+set clusters [dict create]
+foreach inst [$block getInsts] {
+  if {![regexp {^spare_(\d+)_(\w+)$} [$inst getName] -> cluster role]} continue
+  dict set clusters $cluster $role $inst
+}
+set order {}
+dict for {cluster cells} $clusters {
+  set box [[dict get $cells aoi22] getBBox]
+  lappend order [list $cluster [expr {abs([$box xCenter] - $target_x) + abs([$box yCenter] - $target_y)}]]
+}
+set order [lsort -real -index 1 $order]
+set dbu [$block getDbUnitsPerMicron]
+foreach entry [lrange $order 0 1] {
+  utl::info FLW 982 [format "Cluster %s is %.1f um from the loads." [lindex $entry 0] [expr {[lindex $entry 1] / double($dbu)}]]
+}
+
+# ----------------------------------------------------------------------------
+# Netlist edit
+# ----------------------------------------------------------------------------
+
+set changes [open $::env(ECO_CHANGES) w]
+set touched [dict create]
+
+proc note_loss {net iterm} {
+  global changes touched
+  set box [$iterm getBBox]
+  puts $changes "lost [$net getName] M1 [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+  dict set touched [$net getName] $net
+}
+
+# Spares and their tie nets are dont_touch, which refuses a new connection,
+# so each is released around its own.
+proc move_pin {iterm net} {
+  global changes touched
+  set inst [$iterm getInst]
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    note_loss $old $iterm
+    set old_kept [$old isDoNotTouch]
+    $old setDoNotTouch 0
+    $iterm disconnect
+    $old setDoNotTouch $old_kept
+  }
+  $iterm connect $net
+  $inst setDoNotTouch $kept
+  puts $changes "gained [$net getName]"
+  dict set touched [$net getName] $net
+}
+
+proc new_net {name} {
+  global changes touched
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  puts $changes "new $name"
+  dict set touched $name $net
+  return $net
+}
+
+proc output_net {inst name} {
+  set net [new_net $name]
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  [output_of $inst] connect $net
+  $inst setDoNotTouch $kept
+  return $net
+}
+
+# A net that gains a pin is routed anew on M1 to M5, so it must have no wire
+# on the held layers.
+set held_nets [dict create]
+set file [open $::env(ECO_HELD_NETS)]
+while {[gets $file line] >= 0} { dict set held_nets $line 1 }
+close $file
+
+proc usable {net} {
+  global held_nets
+  return [expr {![dict exists $held_nets [string map {\\ {}} [$net getName]]]}]
+}
+
+proc require {net what} {
+  if {![usable $net]} { utl::error FLW 991 "$what ([$net getName]) has wires on the held layers." }
+  return $net
+}
+
+# Spares are taken from the nearest cluster that still has one of the kind,
+# in the order in which the gates are made, most critical first.
+set used {}
+proc spare {kind} {
+  global clusters order used
+  foreach entry $order {
+    set cells [dict get $clusters [lindex $entry 0]]
+    foreach role [list $kind ${kind}_0 ${kind}_1] {
+      if {![dict exists $cells $role]} continue
+      set inst [dict get $cells $role]
+      if {$inst in $used} continue
+      lappend used $inst
+      return $inst
+    }
+  }
+  utl::error FLW 992 "No spare $kind is left."
+}
+
+# Reset, from the nearest branch of its buffer tree without held wires
+set reset_net ""
+foreach iterm [$take_d_gate getITerms] {
+  if {[$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+  if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+  set on_tree 0
+  foreach entry [tree_nets $groups_n_net 0] { if {[lindex $entry 0] eq [$iterm getNet]} { set on_tree 1 } }
+  if {!$on_tree} { set reset_net [$iterm getNet] }
+}
+if {$reset_net eq ""} { utl::error FLW 990 "The take pair's D gate has no reset input." }
+
+set root $reset_net
+set root_polarity 1
+while {1} {
+  set source [driver $root]
+  if {$source eq ""} break
+  set master [[[$source getInst] getMaster] getName]
+  if {![regexp {^(BUF|HB|INV)} $master]} break
+  if {[string match INV* $master]} { set root_polarity [expr {1 - $root_polarity}] }
+  set root [[[$source getInst] findITerm A] getNet]
+}
+set near_box [[dict get [dict get $clusters [lindex $order 0 0]] aoi22] getBBox]
+set best ""
+foreach entry [tree_nets $root $root_polarity] {
+  lassign $entry net polarity
+  if {!$polarity || ![usable $net]} continue
+  set distance inf
+  foreach iterm [$net getITerms] {
+    set box [[$iterm getInst] getBBox]
+    set distance [expr {min($distance, abs([$box xCenter] - [$near_box xCenter]) + abs([$box yCenter] - [$near_box yCenter]))}]
+  }
+  if {$best eq "" || $distance < $best_distance} {
+    set best $net
+    set best_distance $distance
+  }
+}
+if {$best eq ""} { utl::error FLW 985 "No branch of the reset tree is free of held-layer wires." }
+set reset_net $best
+utl::info FLW 986 [format "Reset taken from %s, %.1f um from the nearest cluster." [$reset_net getName] [expr {$best_distance / double($dbu)}]]
+
+# take[0] in its true polarity, from an existing inverter without held
+# wires, or else from a spare one
+require $take_n_net "take\[0\] QN"
+set take_net ""
+foreach iterm [$take_n_net getITerms] {
+  if {[$iterm isOutputSignal]} continue
+  set inst [$iterm getInst]
+  if {[string match INV* [[$inst getMaster] getName]] && [usable [[output_of $inst] getNet]]} {
+    set take_net [[output_of $inst] getNet]
+  }
+}
+require $pending_n_net "pending context valid QN"
+require $groups_n_net "LOAD_GROUPS QN"
+
+# Next take pair, restart ? ~groups_restart : take[0], forced to 1 by the
+# reset. The pending copy's next value already holds the reset, and a NOR2
+# clears the hold term, so that one AOI22 drives the pair's D pins and the
+# late restart meets only that gate and an inverter.
+# Each polarity of restart is taken from the first net of its buffer chain
+# that has no held wires, and one that is missing comes from a spare
+# inverter.
+proc restart_of {wanted} {
+  global restart_nets
+  set found ""
+  foreach entry $restart_nets {
+    lassign $entry net polarity
+    if {$polarity != $wanted || ![usable $net]} continue
+    set master [[[driver $net] getInst] getMaster]
+    if {![regexp {^(BUF|HB)} [$master getName]]} { return $net }
+    if {$found eq ""} { set found $net }
+  }
+  return $found
+}
+
+set take_gate [spare aoi22]
+set hold_gate [spare nor2]
+set restart_pos [restart_of 1]
+set restart_n [restart_of 0]
+if {$restart_pos eq "" && $restart_n eq ""} { utl::error FLW 994 "Every net of restart has wires on the held layers." }
+if {$restart_n eq ""} {
+  set restart_inverter [spare inv]
+  set restart_n [output_net $restart_inverter eco_c_restart_n]
+  move_pin [$restart_inverter findITerm A] $restart_pos
+} elseif {$restart_pos eq ""} {
+  set restart_inverter [spare inv]
+  set restart_pos [output_net $restart_inverter eco_c_restart]
+  move_pin [$restart_inverter findITerm A] $restart_n
+}
+utl::info FLW 995 "Restart from [$restart_pos getName], its inverse from [$restart_n getName]."
+set take_next [output_net $take_gate eco_c_take_next]
+set hold_n [output_net $hold_gate eco_c_take_hold_n]
+
+# Inverses that loads with the reset folded in may need
+set inverse_of [dict create]
+foreach {target source} [list take_next_n $take_next hold $hold_n] {
+  if {[lsearch -index 1 $plan $target] < 0} continue
+  set inverter [spare inv]
+  dict set inverse_of $target [output_net $inverter eco_c_$target]
+  move_pin [$inverter findITerm A] $source
+}
+
+# Pending copy, and the rule that a starting load takes
+set pending_flop_spare [spare flop]
+set pending_n_copy [require [[$pending_flop_spare findITerm QN] getNet] "spare flop QN"]
+set pending_inverter [spare inv]
+set groups_gate [spare aoi22]
+set groups_inverter [spare inv]
+set pending_gate [spare nor2]
+
+set pending_net [output_net $pending_inverter eco_c_pending_valid]
+move_pin [$pending_inverter findITerm A] $pending_n_net
+
+set groups_restart [output_net $groups_gate eco_c_groups_restart]
+move_pin [$groups_gate findITerm A1] $pending_net
+move_pin [$groups_gate findITerm A2] $pending_n_copy
+move_pin [$groups_gate findITerm B1] $pending_n_net
+move_pin [$groups_gate findITerm B2] $groups_n_net
+
+set groups_restart_n [output_net $groups_inverter eco_c_groups_restart_n]
+move_pin [$groups_inverter findITerm A] $groups_restart
+
+# The spare flop has no reset pin, so the reset term clears its D.
+set pending_next [output_net $pending_gate eco_c_pending_next]
+move_pin [$pending_gate findITerm A] $groups_restart_n
+move_pin [$pending_gate findITerm B] $reset_net
+move_pin [$pending_flop_spare findITerm D] $pending_next
+if {[lsearch -index 1 $plan pending_next_n] >= 0} {
+  set inverter [spare inv]
+  dict set inverse_of pending_next_n [output_net $inverter eco_c_pending_next_n]
+  move_pin [$inverter findITerm A] $pending_next
+}
+
+if {$take_net eq ""} {
+  set take_inverter [spare inv]
+  set take_net [output_net $take_inverter eco_c_take]
+  move_pin [$take_inverter findITerm A] $take_n_net
+}
+move_pin [$hold_gate findITerm A] $take_net
+move_pin [$hold_gate findITerm B] $reset_net
+
+move_pin [$take_gate findITerm A1] $restart_pos
+move_pin [$take_gate findITerm A2] $pending_next
+move_pin [$take_gate findITerm B1] $restart_n
+move_pin [$take_gate findITerm B2] $hold_n
+foreach flop [list $take_flop [find_flop {^u_scheduler\.u_load_release\.take\\?\[1\\?\]}]] {
+  move_pin [$flop findITerm D] $take_next
+}
+
+# Loads of the unit, by row and polarity
+set targets_of [dict merge [dict create groups_restart $groups_restart groups_restart_n $groups_restart_n \
+  take_n $take_n_net take $take_net pending_next $pending_next hold_n $hold_n take_next $take_next] $inverse_of]
+foreach entry $plan {
+  lassign $entry iterm target
+  if {$target eq "none"} continue
+  if {![dict exists $targets_of $target]} { utl::error FLW 993 "No net is made for $target." }
+  move_pin $iterm [dict get $targets_of $target]
+}
+
+# Every pin left on a net that lost one anchors the wires that stay.
+close $changes
+set changes [open $::env(ECO_CHANGES) a]
+dict for {name net} $touched {
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    puts $changes "kept $name M1 [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+  }
+}
+close $changes
+
+utl::info FLW 984 "Spares used: [join [lmap inst $used { $inst getName }] {, }]."
+write_def $::env(ECO_PATCHED_DEF)
