@@ -518,7 +518,8 @@ $(C_RESULTS)/6_final.gds: $(ECO_C)/rtl.done $(ECO_C)/restart.txt $(C_SCRIPTS)
 	cp $(B_RESULTS)/scan_chains.txt $(C_RESULTS)/scan_chains.txt
 	eco/held_nets.py held $(B_RESULTS)/6_final.def $(ECO_C)/held.txt
 	$(ORFS) FLOW_VARIANT=c run RUN_SCRIPT=$(CURDIR)/eco/eco_c_edit.tcl RUN_LOG_NAME_STEM=eco_c_1_edit \
-	  ECO_START_ODB=$(CURDIR)/$(B_RESULTS)/6_final.odb ECO_HELD_NETS=$(CURDIR)/$(ECO_C)/held.txt \
+	  ECO_START_ODB=$(CURDIR)/$(B_RESULTS)/6_final.odb ECO_START_SPEF=$(CURDIR)/$(B_RESULTS)/6_final.spef \
+	  ECO_HELD_NETS=$(CURDIR)/$(ECO_C)/held.txt \
 	  ECO_RESTART_NETS="$$(awk '$$1 == "match" { printf "%s:%s ", $$2, $$3 }' $(ECO_C)/restart.txt)" \
 	  ECO_CHANGES=$(CURDIR)/$(ECO_C)/changes.txt ECO_PATCHED_DEF=$(CURDIR)/$(ECO_C)/edited.def
 	eco/held_nets.py prepare $(ECO_C)/edited.def $(ECO_C)/changes.txt $(TECH_LEF) $(ECO_C)/patched.def $(ECO_C)/route_nets.txt
@@ -532,6 +533,21 @@ $(C_RESULTS)/6_final.gds: $(ECO_C)/rtl.done $(ECO_C)/restart.txt $(C_SCRIPTS)
 	$(ORFS) FLOW_VARIANT=c do-gds
 
 eco-c: $(C_RESULTS)/6_final.gds
+
+# The cut-back must refuse a net with wires on M6 or M7 that gains a pin,
+# because routing it anew would move its held wires. A copy of the edit's
+# change list gives such a pin to the first held net that the edit left
+# alone.
+.PHONY: eco-c-cases
+eco-c-cases: $(C_RESULTS)/6_final.gds
+	rm -rf $(ECO_C)/cases && mkdir -p $(ECO_C)/cases
+	net=$$(grep -vxFf <(awk '{ print $$2 }' $(ECO_C)/changes.txt) $(ECO_C)/held.txt | head -1); \
+	  { cat $(ECO_C)/changes.txt; echo "gained $$net"; } > $(ECO_C)/cases/changes.txt
+	{ eco/held_nets.py prepare $(ECO_C)/edited.def $(ECO_C)/cases/changes.txt $(TECH_LEF) \
+	  $(ECO_C)/cases/patched.def $(ECO_C)/cases/route_nets.txt; echo "exit $$?"; } > $(ECO_C)/cases/held_gain.log 2>&1
+	grep -E '^(FAIL|exit)' $(ECO_C)/cases/held_gain.log
+	grep -q '^exit 1' $(ECO_C)/cases/held_gain.log
+	grep -q 'gains a pin and has wires on held layers' $(ECO_C)/cases/held_gain.log
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -559,7 +575,7 @@ SIGNOFF_STAGGER ?= 900
 
 signoff:
 	status=0; \
-	for step in xcheck scan clock-check eco eco-check eco-check-cases eco-c equivalence-a equivalence-b \
+	for step in xcheck scan clock-check eco eco-check eco-check-cases eco-c eco-c-cases equivalence-a equivalence-b \
 	            equivalence-c scan-a scan-b scan-c views clock-check-a clock-check-b clock-check-c; do \
 	  $(MAKE) --no-print-directory $$step NUM_CORES=$(NUM_CORES) || { echo "FAIL  make $$step"; status=1; }; \
 	done; \

@@ -459,9 +459,10 @@ proc require {net what} {
 # Spares are taken from the nearest cluster that still has one of the kind,
 # in the order in which the gates are made, most critical first.
 set used {}
-proc spare {kind} {
+proc spare {kind {ranking ""}} {
   global clusters order used
-  foreach entry $order {
+  if {$ranking eq ""} { set ranking $order }
+  foreach entry $ranking {
     set cells [dict get $clusters [lindex $entry 0]]
     foreach role [list $kind ${kind}_0 ${kind}_1] {
       if {![dict exists $cells $role]} continue
@@ -532,37 +533,62 @@ require $groups_n_net "LOAD_GROUPS QN"
 # reset. The pending copy's next value already holds the reset, and a NOR2
 # clears the hold term, so that one AOI22 drives the pair's D pins and the
 # late restart meets only that gate and an inverter.
-# Each polarity of restart is taken from the first net of its buffer chain
-# that has no held wires, and one that is missing comes from a spare
-# inverter.
-proc restart_of {wanted} {
-  global restart_nets
-  set found ""
-  foreach entry $restart_nets {
-    lassign $entry net polarity
-    if {$polarity != $wanted || ![usable $net]} continue
-    set master [[[driver $net] getInst] getMaster]
-    if {![regexp {^(BUF|HB)} [$master getName]]} { return $net }
-    if {$found eq ""} { set found $net }
-  }
-  return $found
-}
+# Restart comes late from the conflict loop, so its true polarity is taken
+# from the buffer output on which it arrives first at SS, which adds the
+# new loads to no gate of the loop, and its inverse from a spare inverter
+# beside the mux. The synthesized inverse hangs behind a hold buffer.
+read_spef $::env(ECO_START_SPEF)
+set ::clock_tree_built 1
+source $::env(FUNC_SDC_FILE)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
 
+set restart_pos ""
+foreach entry $restart_nets {
+  lassign $entry net polarity
+  if {!$polarity || ![usable $net]} continue
+  set source [driver $net]
+  if {![string match BUF* [[[$source getInst] getMaster] getName]]} continue
+  set pin [get_pins "[[$source getInst] getName]/[[$source getMTerm] getName]"]
+  set arrival ""
+  set path [find_timing_paths -through $pin -path_delay max -group_path_count 1]
+  foreach point [get_property $path points] {
+    if {[get_full_name [get_property $point pin]] eq [get_full_name $pin]} { set arrival [get_property $point arrival] }
+  }
+  if {$arrival eq ""} continue
+  utl::info FLW 996 [format "Restart on %s (%s) arrives at %.1f ps." [$net getName] [[[$source getInst] getMaster] getName] $arrival]
+  if {$restart_pos eq "" || $arrival < $restart_arrival} {
+    set restart_pos $net
+    set restart_arrival $arrival
+  }
+}
+if {$restart_pos eq ""} { utl::error FLW 994 "No buffer output of restart is free of held wires." }
 set take_gate [spare aoi22]
 set hold_gate [spare nor2]
-set restart_pos [restart_of 1]
-set restart_n [restart_of 0]
-if {$restart_pos eq "" && $restart_n eq ""} { utl::error FLW 994 "Every net of restart has wires on the held layers." }
-if {$restart_n eq ""} {
-  set restart_inverter [spare inv]
-  set restart_n [output_net $restart_inverter eco_c_restart_n]
-  move_pin [$restart_inverter findITerm A] $restart_pos
-} elseif {$restart_pos eq ""} {
-  set restart_inverter [spare inv]
-  set restart_pos [output_net $restart_inverter eco_c_restart]
-  move_pin [$restart_inverter findITerm A] $restart_n
+
+# Where the chosen net starts far from the multiplexer, a spare buffer of the
+# cluster nearest its driver carries restart over, so that the long wire
+# loads the spare buffer and not the loop's own chain.
+set source_box [[[driver $restart_pos] getInst] getBBox]
+set mux_box [$take_gate getBBox]
+set reach_to_mux [expr {(abs([$source_box xCenter] - [$mux_box xCenter]) + abs([$source_box yCenter] - [$mux_box yCenter])) / double($dbu)}]
+if {$reach_to_mux > 20.0} {
+  set ranking {}
+  dict for {cluster cells} $clusters {
+    set box [[dict get $cells buf] getBBox]
+    lappend ranking [list $cluster [expr {abs([$box xCenter] - [$source_box xCenter]) + abs([$box yCenter] - [$source_box yCenter])}]]
+  }
+  set repeater [spare buf [lsort -real -index 1 $ranking]]
+  set repeated [output_net $repeater eco_c_restart]
+  move_pin [$repeater findITerm A] $restart_pos
+  utl::info FLW 997 [format "Restart is %.1f um from the multiplexer and is carried by %s." $reach_to_mux [$repeater getName]]
+  set restart_pos $repeated
 }
-utl::info FLW 995 "Restart from [$restart_pos getName], its inverse from [$restart_n getName]."
+
+set restart_inverter [spare inv]
+set restart_n [output_net $restart_inverter eco_c_restart_n]
+move_pin [$restart_inverter findITerm A] $restart_pos
+utl::info FLW 995 "Restart from [$restart_pos getName], its inverse from [$restart_inverter getName]."
 set take_next [output_net $take_gate eco_c_take_next]
 set hold_n [output_net $hold_gate eco_c_take_hold_n]
 
