@@ -66,13 +66,13 @@
       "+test=workload",
       "+test=random +seed=1",
       "+test=conflict",
-      "+test=back_to_back",
+      "+test=back_to_back,load_handover",
       "+test=counts +seed=2",
       "+test=chain",
       "+test=hazards +seed=3",
-      "+test=load_chain",
-      "+test=reset_core +seed=4",
-      "+test=reset_ring +seed=5",
+      "+test=load_chain,load_rule,load_sweep",
+      "+test=reset_core,load_reset_core +seed=4",
+      "+test=reset_ring,load_reset_ring +seed=5",
       "+test=crossing",
       "+test=ring"
     ]

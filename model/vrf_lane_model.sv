@@ -156,6 +156,10 @@ package vrf_lane_model_pkg;
     return mix + {16'(id), 8'(pipe), 8'(element), 32'h0};
   endfunction
 
+  function automatic string rule_name(int rule);
+    return rule == 1 ? "by groups of four" : rule == 0 ? "element by element" : "by either rule";
+  endfunction
+
   // ==========================================================================
   // One accepted command
   // ==========================================================================
@@ -185,9 +189,19 @@ package vrf_lane_model_pkg;
     int          complete_cycle;
     bit          dropped;
 
+    // load rule: cycles that bound its sampling, and the rule its followers showed
+    int          sample_first;
+    int          sample_last;
+    int          rule_shown;
+    int          rule_element;
+
     function new();
       complete_cycle = -1;
       dropped        = 0;
+      sample_first   = -1;
+      sample_last    = -1;
+      rule_shown     = -1;
+      rule_element   = -1;
     endfunction
 
     function bit touches(int reg_index, bit as_writer);
@@ -289,6 +303,7 @@ package vrf_lane_model_pkg;
       command.accept_cycle = cycle;
       command.pending      = 0;
       command.writes       = write_used(pipe, write_en);
+      command.sample_first = cycle + 1;
 
       // read streams see every earlier write
       for (int s = 0; s < 3; s++) begin
@@ -354,6 +369,31 @@ package vrf_lane_model_pkg;
 
     function int next_id();
       return commands.size();
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Rule of a load
+    // ------------------------------------------------------------------------
+
+    function void bound_sample(int id, int last);
+      if (commands[id].sample_last < 0 || last < commands[id].sample_last)
+        commands[id].sample_last = last;
+    endfunction
+
+    // Every follower element of one load must show the same rule, 1 for
+    // groups of four and 0 for element by element.
+    function string show_rule(int id, int rule, int element);
+      vrf_command load;
+      load = commands[id];
+      if (load.rule_shown < 0) begin
+        load.rule_shown   = rule;
+        load.rule_element = element;
+        return "";
+      end
+      if (load.rule_shown == rule)
+        return "";
+      return $sformatf("rule: load command %0d element %0d released %s, element %0d %s",
+                       id, element, rule_name(rule), load.rule_element, rule_name(load.rule_shown));
     endfunction
 
     function bit expects_read(int port);

@@ -26,18 +26,31 @@ package vrf_lane_bench_pkg;
   localparam int LOAD_TO_FOLLOWER   = 5;
 
   // Revision under test. ECO A alone releases a load follower element by
-  // element but has no LOAD_GROUPS bit, which comes with ECO B.
-`ifdef VRF_STEPPING_B
+  // element but has no LOAD_GROUPS bit, which comes with ECO B. Stepping C
+  // samples the bit once for each load, at its dispatch.
+`ifdef VRF_STEPPING_C
   localparam bit LOAD_BY_ELEMENT = 1'b1;
   localparam bit HAS_LOAD_GROUPS = 1'b1;
+  localparam bit RULE_PER_LOAD   = 1'b1;
+`elsif VRF_STEPPING_B
+  localparam bit LOAD_BY_ELEMENT = 1'b1;
+  localparam bit HAS_LOAD_GROUPS = 1'b1;
+  localparam bit RULE_PER_LOAD   = 1'b0;
 `elsif VRF_ECO_A
   localparam bit LOAD_BY_ELEMENT = 1'b1;
   localparam bit HAS_LOAD_GROUPS = 1'b0;
+  localparam bit RULE_PER_LOAD   = 1'b0;
 `else
   localparam bit LOAD_BY_ELEMENT = 1'b0;
   localparam bit HAS_LOAD_GROUPS = 1'b0;
+  localparam bit RULE_PER_LOAD   = 1'b0;
 `endif
   localparam logic [31:0] LOAD_GROUPS = 32'h0000_0002;
+
+  // Last core edge, counted from the crossing of a CONTROL write, at which a
+  // load's dispatch cycle can end with the old rule. A dispatch cycle that
+  // ends at the next edge may take either rule.
+  localparam int SWEEP_OLD_EDGE = 3;
 
   // pipeline of the lane and the limit of the slot test
   localparam int COMMAND_TO_OPERAND = 5;
@@ -114,6 +127,7 @@ package vrf_lane_bench_pkg;
     logic [31:0] data;
     int          sends;
     int          first_sent;
+    realtime     sent_time;
     int          passes;
     int          first_passed;
   } ring_result_t;
@@ -274,6 +288,10 @@ package vrf_lane_bench_pkg;
     // LOAD_GROUPS from each listed core cycle on, -1 where it is not known
     load_setting_t load_settings [$];
     int            control_writes;
+
+    // load followers whose rule is judged, and the elements that showed one
+    int            rule_readers [int];
+    int            rule_evidence [2];
 
     // =========================================================================
     // Errors and the end of a run
@@ -459,6 +477,10 @@ package vrf_lane_bench_pkg;
       end else if (command.pipe == PIPE_MASK)
         mask_owed = 0;
 
+      // a load on a quiet lane is dispatched in the next cycle
+      if (RULE_PER_LOAD && was_quiet && command.pipe == PIPE_LOAD)
+        model.bound_sample(id, cycle + 1);
+
       if (was_quiet && command.pipe < PIPE_LOAD) begin
         request_armed  = 1;
         request_port   = read_port(command.pipe, 0);
@@ -561,7 +583,7 @@ package vrf_lane_bench_pkg;
         // base revision. With ECO A a follower released element by element
         // may take the bypass instead, so that read is not certain.
         if (LOAD_BY_ELEMENT && model.event_low[0] > counted && info.producer_pipe == PIPE_LOAD &&
-            load_rule(info.delivered, first_valid[port]) != 1 &&
+            element_rule(info.producer, info.delivered, first_valid[port]) != 1 &&
             info.delivered + SETTLE_CYCLES >= command.accept_cycle)
           model.event_low[0]--;
         timing_checks(port, info);
@@ -609,8 +631,15 @@ package vrf_lane_bench_pkg;
     function void timing_checks(int port, read_info_t info);
       int present;
       int rule;
+      bit watched;
       present = first_valid[port];
       rule    = load_rule(info.delivered, present);
+      watched = info.producer >= 0 && info.producer_pipe == PIPE_LOAD &&
+                ((info.id == group_reader && info.producer == group_writer) || rule_readers.exists(info.id));
+      if (RULE_PER_LOAD && info.producer >= 0 && info.producer_pipe == PIPE_LOAD) begin
+        note_rule(port, info, watched);
+        rule = sampled_rule(info.producer, present);
+      end
 
       // With ECO A and LOAD_GROUPS clear each element is released in its
       // write slot, so nothing comes before the bypass delivers it.
@@ -649,8 +678,7 @@ package vrf_lane_bench_pkg;
         end
       end
 
-      if (info.id == group_reader && info.producer == group_writer && info.delivered >= 0 && rule == 0 &&
-          reader_waits(port, info)) begin
+      if (watched && info.delivered >= 0 && rule == 0 && reader_waits(port, info)) begin
         load_checks++;
         if (present - info.delivered > load_latency_max)
           load_latency_max = present - info.delivered;
@@ -719,6 +747,63 @@ package vrf_lane_bench_pkg;
         else if (load_settings[k].start <= last && load_settings[k].value != value)
           return -1;
       return value;
+    endfunction
+
+    // Rule of a follower element of load command id, delivered and shown in
+    // the given cycles
+    function int element_rule(int id, int delivered, int present);
+      if (RULE_PER_LOAD)
+        return sampled_rule(id, present);
+      return load_rule(delivered, present);
+    endfunction
+
+    // In stepping C the rule is the setting over the cycles in which the load
+    // can have sampled it, else the rule that its followers have shown. The
+    // sample is taken two cycles or more before a follower shows element 0.
+    function int dispatch_rule(int id, int present);
+      vrf_command load;
+      int         last;
+      load = model.get(id);
+      last = load.sample_last;
+      if (last < 0 || present - 2 < last)
+        last = present - 2;
+      if (last < load.sample_first)
+        last = load.sample_first;
+      return load_rule(load.sample_first, last);
+    endfunction
+
+    function int sampled_rule(int id, int present);
+      int rule;
+      rule = dispatch_rule(id, present);
+      return rule >= 0 ? rule : model.get(id).rule_shown;
+    endfunction
+
+    // A follower element shows element by element when it comes before its
+    // group could be released, and groups of four when a reader that waited
+    // comes later than the bypass would bring it.
+    function void note_rule(int port, read_info_t info, bit watched);
+      int    present;
+      int    shown;
+      int    rule;
+      string message;
+      present = first_valid[port];
+      shown   = -1;
+      if (info.delivered < 0 || model.get(info.producer).dropped)
+        return;
+      if (info.group_done < 0 || present < info.group_done + LOAD_TO_FOLLOWER)
+        shown = 0;
+      else if (watched && reader_waits(port, info) && present > info.delivered + WRITE_TO_READER)
+        shown = 1;
+      if (shown < 0)
+        return;
+      rule_evidence[shown]++;
+      rule = dispatch_rule(info.producer, present);
+      if (rule >= 0 && rule != shown)
+        fail($sformatf("rule: R%0d element %0d of load command %0d released %s, dispatched %s",
+                       port, info.element, info.producer, rule_name(shown), rule_name(rule)));
+      message = model.show_rule(info.producer, shown, info.element);
+      if (message != "")
+        fail(message);
     endfunction
 
     // -------------------------------------------------------------------------
@@ -796,6 +881,11 @@ package vrf_lane_bench_pkg;
           write_first[id] = cycle;
         write_last[id] = cycle;
       end
+
+      // the input buffer holds two elements, so element 2 enters after the
+      // load's first bank write and therefore after its dispatch
+      if (RULE_PER_LOAD && w == W_LOAD && element == 2)
+        model.bound_sample(id, cycle);
       transfers++;
     endfunction
 
@@ -975,8 +1065,10 @@ package vrf_lane_bench_pkg;
             control_writes++;
             set_load_groups(-1);
           end
-          if (ring_results[request.tag].sends == 0)
+          if (ring_results[request.tag].sends == 0) begin
             ring_results[request.tag].first_sent = ring_cycle;
+            ring_results[request.tag].sent_time  = $realtime;
+          end
           ring_results[request.tag].sends++;
           ring_last_ours    = 1;
           ring_last_request = request;
@@ -2624,7 +2716,8 @@ package vrf_lane_bench_pkg;
           if (producer < 0)
             continue;
           writer = model.get(producer);
-          if (writer.pipe == PIPE_LOAD && load_rule(writer.delivered[i], held_shown[read_port(pipe, s)][i]) != 0) begin
+          if (writer.pipe == PIPE_LOAD &&
+              element_rule(producer, writer.delivered[i], held_shown[read_port(pipe, s)][i]) != 0) begin
             int last;
             last     = (i / 4) * 4 + 3 < writer.count ? (i / 4) * 4 + 3 : writer.count - 1;
             write[s] = writer.delivered[last] + 2;
@@ -2658,9 +2751,11 @@ package vrf_lane_bench_pkg;
     // follower runs. The testbench cannot tell the core cycle of the write,
     // so elements released between the request and its response are checked
     // for value and order alone, and the others by the setting in force.
+    // Stepping C keeps the load's own rule throughout.
     task automatic load_switch(int port, bit groups_first);
       int writer;
       int earlier [2];
+      int shown;
 
       @(core_done);
 
@@ -2671,6 +2766,7 @@ package vrf_lane_bench_pkg;
       group_writer = writer;
       group_reader = writer + 1;
       earlier      = follower_elements;
+      shown        = rule_evidence[groups_first];
       issue_load(9, ELEMENTS);
       issue_reader(port, 9, ELEMENTS, 30);
       while (!take_first.exists(writer + 1))
@@ -2686,7 +2782,10 @@ package vrf_lane_bench_pkg;
       $display("load chain: R%0d switched %s, %0d elements by groups, %0d by element, %0d either",
                port, groups_first ? "off and on" : "on and off", earlier[1], earlier[0],
                ELEMENTS - earlier[1] - earlier[0]);
-      if (earlier[0] == 0 || earlier[1] == 0)
+      if (RULE_PER_LOAD) begin
+        if (rule_evidence[groups_first] == shown)
+          fail($sformatf("R%0d follower never showed the rule of its load", port));
+      end else if (earlier[0] == 0 || earlier[1] == 0)
         fail($sformatf("R%0d follower did not run under both settings of LOAD_GROUPS", port));
     endtask
 
@@ -3170,12 +3269,453 @@ package vrf_lane_bench_pkg;
       check_registers(0, 31);
     endtask
 
+    // -------------------------------------------------------------------------
+    // One rule for each load
+    // -------------------------------------------------------------------------
+
+    task automatic set_groups(bit groups);
+      csr_write(CSR_CONTROL, groups ? 32'h1 | LOAD_GROUPS : 32'h1);
+    endtask
+
+    // A load and a follower on the given port whose rule is judged
+    function int rule_load(int dst, int count, int port, int follower_count, int not_before = 0);
+      int load;
+      load = model.next_id();
+      issue(PIPE_LOAD, random_range(0, 31), random_range(0, 31), random_range(0, 31),
+            3'(random32()), dst, 1, count, not_before);
+      issue_reader(port, dst, follower_count, 30);
+      rule_readers[load + 1] = load;
+      return load;
+    endfunction
+
+    // The rule that a load's followers showed, against the one expected
+    // (-1 where either is allowed)
+    function void expect_rule(int load, int rule, string what);
+      int shown;
+      shown = model.get(load).rule_shown;
+      if (shown < 0)
+        fail($sformatf("rule: no follower of load command %0d (%s) showed its rule", load, what));
+      else if (rule >= 0 && shown != rule)
+        fail($sformatf("rule: load command %0d (%s) released %s, expected %s",
+                       load, what, rule_name(shown), rule_name(rule)));
+    endfunction
+
+    // A CONTROL write while a load runs changes neither its rule nor the
+    // rule of a load dispatched before it, and sets the rule of the next.
+    task automatic test_load_rule();
+      int ports [5];
+      int checks;
+
+      @(core_done);
+
+      load_registers(0, 31);
+      start_counting();
+      ports  = '{R_STORE, R_MASK, R_FMA0_B, R_ALU_A, R_FMA1_C};
+      checks = load_checks;
+      foreach (ports[k])
+        for (int groups = 0; groups < 2; groups++) begin
+          int first;
+          int second;
+
+          wait_quiet();
+          set_groups(groups);
+          set_traffic(100, 40, 0, 0);
+          first = rule_load(9, ELEMENTS, ports[k], ELEMENTS);
+          pause(PIPE_LOAD, first, 0, 30);
+          while (!take_first.exists(first + 1))
+            @(core_done);
+          wait_cycles(6);
+
+          set_groups(!groups);
+          second = rule_load(10, ELEMENTS, ports[(k + 1) % 5], ELEMENTS);
+          wait_issued();
+          while (model.get(second).delivered[2] < 0)
+            @(core_done);
+          set_groups(groups);
+          wait_quiet();
+
+          expect_rule(first, groups, "written during its data");
+          expect_rule(second, !groups, "dispatched while the first ran");
+          $display("load rule: R%0d and R%0d, first load %s, second %s, %0d shown by groups, %0d by element",
+                   ports[k], ports[(k + 1) % 5], rule_name(model.get(first).rule_shown),
+                   rule_name(model.get(second).rule_shown), rule_evidence[1], rule_evidence[0]);
+        end
+      rule_readers.delete();
+      $display("FIGURE load_rule_to_follower_cycles %0d", load_latency_max);
+      if (load_checks - checks < 100)
+        fail($sformatf("only %0d load followers checked against the element release", load_checks - checks));
+      finish_counters();
+      check_registers(0, 31);
+    endtask
+
+    // Two loads with opposite rules, the second dispatched into the pending
+    // context while the first waits for its data. The data then come at full
+    // rate, so the second load's element 0 is written in the handover cycle.
+    task automatic handover(bit groups, int first_count, int second_count);
+      int first;
+      int second;
+      int checks;
+
+      @(core_done);
+
+      wait_quiet();
+      set_groups(groups);
+      set_traffic(100, 100, 0, 0);
+      checks = load_checks;
+      first  = rule_load(9, first_count, R_STORE, first_count);
+      pause(PIPE_LOAD, first, 0, 100000);
+      set_groups(!groups);
+      second = rule_load(10, second_count, R_MASK, second_count);
+      wait_issued();
+      wait_cycles(25);
+      pause_until[PIPE_LOAD] = cycle + 1;
+      wait_quiet();
+
+      if (model.get(second).delivered[0] != model.get(first).delivered[first_count - 1] + 1)
+        fail($sformatf("load commands %0d and %0d did not hand over in consecutive cycles", first, second));
+      expect_rule(first, groups, "active");
+      expect_rule(second, !groups, "pending");
+      if (load_checks == checks)
+        fail($sformatf("no follower of load commands %0d and %0d checked against the element release",
+                       first, second));
+      $display("load handover: counts %0d and %0d, %s then %s", first_count, second_count,
+               rule_name(model.get(first).rule_shown), rule_name(model.get(second).rule_shown));
+    endtask
+
+    // The second load is accepted in the cycles around the end of the first,
+    // with its follower right behind it, so that the follower is dispatched
+    // near the handover, and its data come 0 to 2 cycles after the first
+    // load's. Element 0 of the second load must follow its own rule there.
+    task automatic late_handover(bit groups, int offset, int delay);
+      localparam int COUNT = 16;
+      int first;
+      int second;
+      int resume;
+      int shown;
+      int due;
+
+      @(core_done);
+
+      wait_quiet();
+      set_groups(groups);
+      set_traffic(100, 100, 0, 0);
+      first = rule_load(9, COUNT, R_STORE, COUNT);
+      pause(PIPE_LOAD, first, 0, 100000);
+      set_groups(!groups);
+      wait_issued();
+      wait_cycles(25);
+      resume                 = cycle + 2;
+      pause_until[PIPE_LOAD] = resume;
+      second                 = rule_load(10, COUNT, R_MASK, COUNT, resume + COUNT - 2 + offset);
+      pause(PIPE_LOAD, second, 0, delay);
+      wait_quiet();
+
+      // The follower waits for element 0 from the cycle after its dispatch,
+      // and element by element it takes the bypass as soon as it may.
+      shown = port_first[(second + 1) * READ_PORTS + R_MASK];
+      due   = model.get(second).delivered[0] + WRITE_TO_READER;
+      if (due < model.get(second + 1).accept_cycle + 4)
+        due = model.get(second + 1).accept_cycle + 4;
+      if (groups && shown > due)
+        fail($sformatf("rule: R%0d element 0 of load command %0d presented in cycle %0d, due by %0d element by element",
+                       R_MASK, second, shown, due));
+      expect_rule(first, groups, "active");
+      expect_rule(second, !groups, "pending near the handover");
+      $display("load handover: second load accepted %0d cycles from the first's last element, data %0d later, follower element 0 shown %0d cycles after its element and %0d after its command",
+               model.get(second).accept_cycle - model.get(first).delivered[COUNT - 1],
+               model.get(second).delivered[0] - model.get(first).delivered[COUNT - 1], shown - model.get(second).delivered[0],
+               shown - model.get(second + 1).accept_cycle);
+    endtask
+
+    task automatic test_load_handover();
+      int counts [2];
+
+      @(core_done);
+
+      load_registers(0, 31);
+      counts = '{1, ELEMENTS};
+      for (int groups = 0; groups < 2; groups++)
+        foreach (counts[i])
+          foreach (counts[j])
+            handover(groups, counts[i], counts[j]);
+      for (int groups = 0; groups < 2; groups++)
+        for (int offset = -3; offset <= 1; offset++)
+          for (int delay = 0; delay <= 2; delay++)
+            late_handover(groups, offset, delay);
+      rule_readers.delete();
+      $display("FIGURE handover_to_follower_cycles %0d", load_latency_max);
+      check_registers(0, 31);
+    endtask
+
+    // Core rising edge, counted from edge 1, that ends the dispatch cycle of
+    // a load accepted in the given cycle on a quiet lane. Edge 1 is the first
+    // core rising edge after the ring edge at which the node raises its
+    // request, one ring cycle after the edge that takes the write.
+    function int dispatch_edge(realtime sent, int accept);
+      longint period_ps;
+      longint raise_ps;
+      longint first_edge;
+      period_ps  = longint'(period_ns * 1000.0);
+      raise_ps   = longint'((sent + 1.5 * RING_PERIOD_NS) * 1000.0);
+      first_edge = (raise_ps - period_ps / 2) / period_ps + 1;
+      return int'(longint'(accept) + 2 - first_edge);
+    endfunction
+
+    // A ring edge that meets a core edge leaves edge 1 undefined.
+    function bit edges_meet(realtime sent);
+      longint period_ps;
+      longint raise_ps;
+      period_ps = longint'(period_ns * 1000.0);
+      raise_ps  = longint'((sent + 1.5 * RING_PERIOD_NS) * 1000.0);
+      return (raise_ps - period_ps / 2) % period_ps == 0;
+    endfunction
+
+    // First cycle from the given one whose load dispatch ends at the target
+    // edge or later
+    function int first_accept(realtime sent, int from, int target);
+      int accept;
+      accept = from;
+      while (dispatch_edge(sent, accept) < target)
+        accept++;
+      return accept;
+    endfunction
+
+    // A load is accepted on a quiet lane a chosen number of core cycles after
+    // a CONTROL write leaves the testbench, so it is dispatched in the next
+    // cycle. Its dispatch cycle is placed on every core edge from before the
+    // crossing to after it, at each ring phase that the sweep meets.
+    task automatic test_load_sweep();
+      localparam int SWEEP_EDGES = 9;
+      localparam int SWEEP_ROUNDS = 4;
+      int outcome [SWEEP_EDGES + 1][2];
+      int placed;
+      bit groups;
+
+      @(core_done);
+
+      load_registers(0, 31);
+      set_groups(0);
+      groups = 0;
+      placed = 0;
+      for (int step = 0; step <= SWEEP_EDGES; step++)
+        outcome[step] = '{0, 0};
+      for (int round = 0; round < SWEEP_ROUNDS; round++)
+        for (int target = 1; target <= SWEEP_EDGES; target++) begin
+          int      load;
+          int      tag;
+          int      accept;
+          int      step;
+          int      shown;
+          realtime sent;
+          ring_result_t result;
+
+          wait_quiet();
+          wait_ring();
+          wait_cycles(round * 3 + target % 3);
+          set_traffic(100, 100, 0, 0);
+          tag = ring_send(1, CSR_CONTROL, groups ? 32'h1 : 32'h1 | LOAD_GROUPS);
+          while (ring_results[tag].sends == 0)
+            @(core_done);
+          sent   = ring_results[tag].sent_time;
+          accept = first_accept(sent, cycle + 1, target);
+          load = rule_load(9 + target % 4, 8, target % 2 == 0 ? R_MASK : R_STORE, 8, accept);
+          pause(PIPE_LOAD, load, 0, 30);
+          ring_wait(tag, result);
+          wait_quiet();
+
+          step  = dispatch_edge(sent, model.get(load).accept_cycle);
+          shown = model.get(load).rule_shown;
+          if (model.get(load).accept_cycle != accept || ring_results[tag].taken_cycle != ring_results[tag].first_sent + 1 ||
+              edges_meet(sent)) begin
+            groups = !groups;
+            continue;
+          end
+          placed++;
+          if (shown < 0)
+            fail($sformatf("rule: no follower of load command %0d showed its rule", load));
+          else begin
+            outcome[step > SWEEP_EDGES ? SWEEP_EDGES : step][shown != groups]++;
+            if (step <= SWEEP_OLD_EDGE && shown != groups)
+              fail($sformatf("rule: load command %0d dispatched in the cycle ending at edge %0d took the new rule",
+                             load, step));
+            if (step > SWEEP_OLD_EDGE + 1 && shown == groups)
+              fail($sformatf("rule: load command %0d dispatched in the cycle ending at edge %0d kept the old rule",
+                             load, step));
+          end
+          groups = !groups;
+        end
+      rule_readers.delete();
+      for (int step = 1; step <= SWEEP_EDGES; step++)
+        $display("load sweep: dispatch ending at edge %0d, %0d old rule, %0d new rule",
+                 step, outcome[step][0], outcome[step][1]);
+      if (placed < SWEEP_EDGES * SWEEP_ROUNDS * 3 / 4)
+        fail($sformatf("only %0d of %0d sweep loads were placed on their step", placed, SWEEP_EDGES * SWEEP_ROUNDS));
+      for (int step = SWEEP_OLD_EDGE - 1; step <= SWEEP_OLD_EDGE + 2; step++)
+        if (outcome[step][0] + outcome[step][1] == 0)
+          fail($sformatf("no sweep load dispatched in the cycle ending at edge %0d", step));
+      check_registers(0, 31);
+    endtask
+
+    // Both load contexts hold loads with groups of four when the core reset
+    // comes. The reset clears LOAD_GROUPS, so a load accepted in the first
+    // cycle after it runs element by element, element 0 included.
+    task automatic load_reset_core(int stage, int hold);
+      int first;
+      int after;
+      int checks;
+
+      @(core_done);
+
+      wait_quiet();
+      set_groups(1);
+      set_traffic(100, 50, 0, 0);
+      first = rule_load(9, ELEMENTS, R_STORE, ELEMENTS);
+      void'(rule_load(10, stage == 2 ? 1 : ELEMENTS, R_MASK, stage == 2 ? 1 : ELEMENTS));
+      if (stage == 1)
+        pause(PIPE_LOAD, first, 0, 100000);
+      wait_issued();
+      case (stage)
+        0: begin
+          while (model.get(first).delivered[20] < 0)
+            @(core_done);
+        end
+        1: wait_cycles(20);
+        default: begin
+          load_percent = 100;
+          while (model.get(first).delivered[ELEMENTS - 2] < 0)
+            @(core_done);
+        end
+      endcase
+      if (model.incomplete() == 0)
+        fail("core reset test found no load in flight");
+      core_reset_pulse(hold);
+
+      // access in the first cycle after the release
+      set_traffic(100, 100, 0, 0);
+      pause_until[PIPE_LOAD] = 0;
+      checks = load_checks;
+      after  = rule_load(11, ELEMENTS, R_STORE, ELEMENTS);
+      pause(PIPE_LOAD, after, 1, 30);
+      wait_cycles(3);
+      if (model.next_id() <= after || model.get(after).accept_cycle != core_release_cycle ||
+          model.get(after).delivered[0] != core_release_cycle)
+        fail("load or its element 0 not accepted in the first cycle after core reset");
+      wait_quiet();
+      expect_rule(after, 0, "after core reset");
+      if (load_checks == checks)
+        fail("no follower of the load after core reset checked against the element release");
+      rule_readers.delete();
+    endtask
+
+    task automatic test_load_reset_core();
+      @(core_done);
+      load_registers(0, 31);
+      load_reset_core(0, 4);
+      load_reset_core(1, 1);
+      load_reset_core(2, 12);
+      check_registers(0, 31);
+    endtask
+
+    // A ring reset alone leaves LOAD_GROUPS and the running loads alone,
+    // apart from a CONTROL write that it catches, which may or may not be
+    // carried out. A CONTROL write in the first ring cycle after the release
+    // sets the rule of the next load.
+    task automatic load_reset_ring(int k);
+      int           first;
+      int           during;
+      int           after;
+      int           tag;
+      bit           groups;
+      bit           caught;
+      ring_result_t result;
+
+      @(core_done);
+
+      wait_quiet();
+      groups = k % 2;
+      caught = k >= 2;
+      set_groups(groups);
+      set_traffic(100, 40, 0, 0);
+      first = rule_load(9, ELEMENTS, R_STORE, ELEMENTS);
+      pause(PIPE_LOAD, first, 0, 30);
+      pause(PIPE_LOAD, first, 8, 20);
+      while (!take_first.exists(first + 1))
+        @(core_done);
+      if (caught) begin
+        tag = ring_send(1, CSR_CONTROL, groups ? 32'h1 : 32'h1 | LOAD_GROUPS);
+        while (!ring_results[tag].taken)
+          @(ring_done);
+        repeat (k - 2) @(ring_done);
+      end
+
+      during = -1;
+      fork
+        ring_reset_pulse(3, 0.9 + 3.1 * k);
+        begin
+          while (vif.ring_rst_n)
+            @(core_done);
+          during = rule_load(10, ELEMENTS, R_MASK, ELEMENTS);
+        end
+      join
+
+      // request in the first ring cycle after the release
+      tag = ring_send(1, CSR_CONTROL, groups ? 32'h1 : 32'h1 | LOAD_GROUPS, 2);
+      ring_wait(tag, result);
+      if (result.lost || result.error || result.taken_cycle != ring_release_cycle + 1)
+        fail("CONTROL write in the first ring cycle after ring reset not taken and answered");
+      after = rule_load(11, 16, R_ALU_A, 16);
+      wait_quiet();
+
+      expect_rule(first, groups, "running through the ring reset");
+      expect_rule(during, caught ? -1 : groups, "dispatched in the ring reset");
+      expect_rule(after, !groups, "after the ring reset");
+      $display("load ring reset %0d: %s, %s, %s", k, rule_name(model.get(first).rule_shown),
+               rule_name(model.get(during).rule_shown), rule_name(model.get(after).rule_shown));
+      rule_readers.delete();
+    endtask
+
+    task automatic test_load_reset_ring();
+      @(core_done);
+      load_registers(0, 31);
+      ring_traffic = 20;
+      for (int k = 0; k < 5; k++)
+        load_reset_ring(k);
+      ring_traffic = 0;
+      check_registers(0, 31);
+    endtask
+
     // =========================================================================
     // Run
     // =========================================================================
 
+    task automatic run_test(string name);
+      case (name)
+        "workload":        test_workload();
+        "random":          test_random();
+        "conflict":        test_conflict();
+        "back_to_back":    test_back_to_back();
+        "counts":          test_counts();
+        "chain":           test_chain();
+        "hazards":         test_hazards();
+        "load_chain":      test_load_chain();
+        "reset_core":      test_reset_core();
+        "reset_ring":      test_reset_ring();
+        "crossing":        test_crossing();
+        "ring":            test_ring();
+        "square":          test_square();
+        "slot_wait":       test_slot_wait();
+        "load_rule":       test_load_rule();
+        "load_handover":   test_load_handover();
+        "load_sweep":      test_load_sweep();
+        "load_reset_core": test_load_reset_core();
+        "load_reset_ring": test_load_reset_ring();
+        default:           fail($sformatf("unknown test %s", name));
+      endcase
+    endtask
+
     task run();
       int seed;
+      int first;
       seed = 1;
       void'($value$plusargs("seed=%d", seed));
       if (!$value$plusargs("test=%s", test_name))
@@ -3223,6 +3763,7 @@ package vrf_lane_bench_pkg;
       held_checks         = 0;
       load_settings       = '{'{start: 0, value: 0}};
       control_writes      = 0;
+      rule_evidence       = '{0, 0};
       ring_next_tag       = 0;
       ring_last_live      = 0;
       ring_last_ours      = 0;
@@ -3280,23 +3821,15 @@ package vrf_lane_bench_pkg;
       if (first_cycle_checks != 1)
         fail("core reset release not seen");
 
-      case (test_name)
-        "workload":     test_workload();
-        "random":       test_random();
-        "conflict":     test_conflict();
-        "back_to_back": test_back_to_back();
-        "counts":       test_counts();
-        "chain":        test_chain();
-        "hazards":      test_hazards();
-        "load_chain":   test_load_chain();
-        "reset_core":   test_reset_core();
-        "reset_ring":   test_reset_ring();
-        "crossing":     test_crossing();
-        "ring":         test_ring();
-        "square":       test_square();
-        "slot_wait":    test_slot_wait();
-        default:        fail($sformatf("unknown test %s", test_name));
-      endcase
+      // a run may list several tests, separated by commas
+      first = 0;
+      for (int i = 0; i <= test_name.len(); i++)
+        if (i == test_name.len() || test_name[i] == ",") begin
+          if (first > 0)
+            wait_quiet();
+          run_test(test_name.substr(first, i - 1));
+          first = i + 1;
+        end
 
       wait_quiet();
       if (model.unchecked_reads > 0)

@@ -11,24 +11,11 @@ build=${BUILD:-build/bench/verilator}
 design_file=${DESIGN:-design.json}
 jobs=${JOBS:-8}
 period_ns=1.176
-runs=(
-  "+test=workload"
-  "+test=random +seed=1"
-  "+test=conflict"
-  "+test=back_to_back"
-  "+test=counts +seed=2"
-  "+test=chain"
-  "+test=hazards +seed=3"
-  "+test=load_chain"
-  "+test=reset_core +seed=4"
-  "+test=reset_ring +seed=5"
-  "+test=crossing"
-  "+test=ring"
-)
 
-# Sources and bench defines of the design file, with the simulation models of
-# the macros
+# Sources, bench defines and runs of the design file, with the simulation
+# models of the macros
 mapfile -t design < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' "$design_file")
+mapfile -t runs < <(python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' "$design_file")
 mapfile -t defines < <(python3 -c 'import json, sys; bench = json.load(open(sys.argv[1]))["bench"]; print("".join("+define+%s\n" % d for d in bench.get("defines", [])), end="")' "$design_file")
 bench=(model/vrf_lane_model.sv tb/vrf_lane_if.sv tb/vrf_lane_bench.sv tb/vrf_lane_tb.sv)
 models=(sim/fakeram7_128x64.sv sim/ICGx1_ASAP7_75t_R.sv)
