@@ -516,11 +516,17 @@ context free, and a later cycle for one that waits at the head of the queue.
 A load dispatched into the pending context keeps the value while it waits and
 carries it into the active context at the handover, the cycle in which the
 active load takes its last element. The load release unit loads its
-registers in that cycle from the pending copy, so the releases of element 0
-already follow the rule of the new load. A load dispatched straight into an
-idle active context starts in its dispatch cycle, by the value sampled there.
-The active copy is held in the unit's ``take`` bits (1 for rule 0), and the
-pending copy in ``groups_pending``.
+registers in that cycle from the pending copy, so the releases from the next
+cycle on follow the rule of the new load. The dependency terms of the
+handover cycle itself decide whether a follower takes element 0 of the new
+load from the bypass in the next cycle, and they read the unit's registers,
+which still hold the rule of the load that ends. In that cycle the unit's
+``take`` bit of a proceeding load (``take[1]``) therefore comes from the
+pending copy instead, selected by registers alone (the active load at its
+last element and the pending context valid). A load dispatched straight into
+an idle active context starts in its dispatch cycle, by the value sampled
+there. The active copy is held in the unit's ``take`` bits (1 for rule 0),
+and the pending copy in ``groups_pending``.
 
 A write of ``CONTROL`` crosses from the ring clock (section 7), so the core
 cycle in which the new value appears is known only to within one cycle. The

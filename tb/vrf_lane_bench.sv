@@ -282,6 +282,7 @@ package vrf_lane_bench_pkg;
     int            follower_elements [2];
     int            held_reader;
     int            held_checks;
+    int            handover_reader;
     int            held_shown [READ_PORTS][ELEMENTS];
     int            held_taken [READ_PORTS][ELEMENTS];
 
@@ -679,12 +680,14 @@ package vrf_lane_bench_pkg;
       end
 
       if (watched && info.delivered >= 0 && rule == 0 && reader_waits(port, info)) begin
+        int bound;
+        bound = info.delivered + WRITE_TO_READER + older_groups_live(info.producer, info.delivered + 1);
         load_checks++;
         if (present - info.delivered > load_latency_max)
           load_latency_max = present - info.delivered;
-        if (present > info.delivered + WRITE_TO_READER)
-          fail($sformatf("R%0d load follower element %0d presented %0d cycles after its load element",
-                         port, info.element, present - info.delivered));
+        if (present > bound)
+          fail($sformatf("R%0d load follower element %0d presented %0d cycles after its load element, due by %0d",
+                         port, info.element, present - info.delivered, bound - info.delivered));
       end
 
       if (info.id == chain_reader && info.producer == chain_writer && info.delivered >= 0 &&
@@ -705,6 +708,34 @@ package vrf_lane_bench_pkg;
         return last_id[port] == info.id && last_taken[port] == last_present[port] &&
                last_present[port] <= info.delivered + 2;
       return model.get(info.id).accept_cycle + 20 <= info.delivered;
+    endfunction
+
+    // Element 0 of a follower that is dispatched in the cycle after its
+    // command, released element by element. A load element written in the
+    // follower's dispatch cycle or earlier is read from the bank, so it comes
+    // at request to operand, one cycle after the bypass would bring it.
+    function int first_due(int reader, int delivered);
+      int accept;
+      accept = model.get(reader).accept_cycle;
+      if (delivered > accept)
+        return delivered + WRITE_TO_READER;
+      return accept + COMMAND_TO_OPERAND;
+    endfunction
+
+    // A read group of an older command can win the bank of a load element in
+    // its write slot, so the write and its bypass come a cycle later for each
+    // such group. A pipe counts when its group may be live in the slot, which
+    // it is not once it took its last element by slot + 1, because a word is
+    // taken two cycles after its grant at the soonest.
+    function int older_groups_live(int load, int slot);
+      bit live [int];
+      foreach (pipe_queue[p])
+        if (pipe_queue[p].size() > 0 && pipe_queue[p][0] < load)
+          live[p] = 1;
+      foreach (take_last[id])
+        if (id < load && take_last[id] > slot + 1)
+          live[model.get(id).pipe] = 1;
+      return live.num();
     endfunction
 
     // -------------------------------------------------------------------------
@@ -793,6 +824,8 @@ package vrf_lane_bench_pkg;
       if (info.group_done < 0 || present < info.group_done + LOAD_TO_FOLLOWER)
         shown = 0;
       else if (watched && reader_waits(port, info) && present > info.delivered + WRITE_TO_READER)
+        shown = 1;
+      else if (info.id == handover_reader && info.element == 0 && present > first_due(info.id, info.delivered))
         shown = 1;
       if (shown < 0)
         return;
@@ -933,6 +966,8 @@ package vrf_lane_bench_pkg;
       group_reader  = -1;
       held_reader   = -1;
       set_load_groups(0);
+
+      handover_reader = -1;
     endfunction
 
     // =========================================================================
@@ -3407,15 +3442,13 @@ package vrf_lane_bench_pkg;
       resume                 = cycle + 2;
       pause_until[PIPE_LOAD] = resume;
       second                 = rule_load(10, COUNT, R_MASK, COUNT, resume + COUNT - 2 + offset);
+      handover_reader        = second + 1;
       pause(PIPE_LOAD, second, 0, delay);
       wait_quiet();
+      handover_reader = -1;
 
-      // The follower waits for element 0 from the cycle after its dispatch,
-      // and element by element it takes the bypass as soon as it may.
       shown = port_first[(second + 1) * READ_PORTS + R_MASK];
-      due   = model.get(second).delivered[0] + WRITE_TO_READER;
-      if (due < model.get(second + 1).accept_cycle + 4)
-        due = model.get(second + 1).accept_cycle + 4;
+      due   = first_due(second + 1, model.get(second).delivered[0]);
       if (groups && shown > due)
         fail($sformatf("rule: R%0d element 0 of load command %0d presented in cycle %0d, due by %0d element by element",
                        R_MASK, second, shown, due));
