@@ -563,29 +563,43 @@ foreach entry $restart_nets {
   }
 }
 if {$restart_pos eq ""} { utl::error FLW 994 "No buffer output of restart is free of held wires." }
-set take_gate [spare aoi22]
-set hold_gate [spare nor2]
+# Spares are ranked by distance from the cell whose pins they join, so that
+# the gates behind the late restart and behind take[1] stand by the take
+# pair, and the handover select by the context registers.
+proc near_point {x y} {
+  global clusters
+  set ranking {}
+  dict for {cluster cells} $clusters {
+    set center [[dict get $cells aoi22] getBBox]
+    lappend ranking [list $cluster [expr {abs([$center xCenter] - $x) + abs([$center yCenter] - $y)}]]
+  }
+  return [lsort -real -index 1 $ranking]
+}
+
+proc near {inst} {
+  set box [$inst getBBox]
+  return [near_point [$box xCenter] [$box yCenter]]
+}
+
+set take_gate [spare aoi22 [near $take_flop]]
+set hold_gate [spare nor2 [near $take_flop]]
 
 # Where the chosen net starts far from the multiplexer, a spare buffer of the
 # cluster nearest its driver carries restart over, so that the long wire
 # loads the spare buffer and not the loop's own chain.
-set source_box [[[driver $restart_pos] getInst] getBBox]
+set source_inst [[driver $restart_pos] getInst]
+set source_box [$source_inst getBBox]
 set mux_box [$take_gate getBBox]
 set reach_to_mux [expr {(abs([$source_box xCenter] - [$mux_box xCenter]) + abs([$source_box yCenter] - [$mux_box yCenter])) / double($dbu)}]
 if {$reach_to_mux > 20.0} {
-  set ranking {}
-  dict for {cluster cells} $clusters {
-    set box [[dict get $cells buf] getBBox]
-    lappend ranking [list $cluster [expr {abs([$box xCenter] - [$source_box xCenter]) + abs([$box yCenter] - [$source_box yCenter])}]]
-  }
-  set repeater [spare buf [lsort -real -index 1 $ranking]]
+  set repeater [spare buf [near $source_inst]]
   set repeated [output_net $repeater eco_c_restart]
   move_pin [$repeater findITerm A] $restart_pos
   utl::info FLW 997 [format "Restart is %.1f um from the multiplexer and is carried by %s." $reach_to_mux [$repeater getName]]
   set restart_pos $repeated
 }
 
-set restart_inverter [spare inv]
+set restart_inverter [spare inv [near $take_flop]]
 set restart_n [output_net $restart_inverter eco_c_restart_n]
 move_pin [$restart_inverter findITerm A] $restart_pos
 utl::info FLW 995 "Restart from [$restart_pos getName], its inverse from [$restart_inverter getName]."
@@ -596,26 +610,32 @@ set hold_n [output_net $hold_gate eco_c_take_hold_n]
 set inverse_of [dict create]
 foreach {target source} [list take_next_n $take_next hold $hold_n] {
   if {[lsearch -index 1 $plan $target] < 0} continue
-  set inverter [spare inv]
+  set inverter [spare inv [near $take_flop]]
   dict set inverse_of $target [output_net $inverter eco_c_$target]
   move_pin [$inverter findITerm A] $source
 }
 
+# Pending context valid in its true polarity, made beside its register, so
+# that the register's own net stays short
+set pending_inverter [spare inv [near $pending_flop]]
+set pending_net [output_net $pending_inverter eco_c_pending_valid]
+move_pin [$pending_inverter findITerm A] $pending_n_net
+
 # Pending copy, and the rule that a starting load takes
 set pending_flop_spare [spare flop]
 set pending_n_copy [require [[$pending_flop_spare findITerm QN] getNet] "spare flop QN"]
-set pending_inverter [spare inv]
 set groups_gate [spare aoi22]
 set groups_inverter [spare inv]
 set pending_gate [spare nor2]
+set pending_far_inverter [spare inv]
 
-set pending_net [output_net $pending_inverter eco_c_pending_valid]
-move_pin [$pending_inverter findITerm A] $pending_n_net
+set pending_far_n [output_net $pending_far_inverter eco_c_pending_valid_n]
+move_pin [$pending_far_inverter findITerm A] $pending_net
 
 set groups_restart [output_net $groups_gate eco_c_groups_restart]
 move_pin [$groups_gate findITerm A1] $pending_net
 move_pin [$groups_gate findITerm A2] $pending_n_copy
-move_pin [$groups_gate findITerm B1] $pending_n_net
+move_pin [$groups_gate findITerm B1] $pending_far_n
 move_pin [$groups_gate findITerm B2] $groups_n_net
 
 set groups_restart_n [output_net $groups_inverter eco_c_groups_restart_n]
@@ -633,7 +653,7 @@ if {[lsearch -index 1 $plan pending_next_n] >= 0} {
 }
 
 if {$take_net eq ""} {
-  set take_inverter [spare inv]
+  set take_inverter [spare inv [near $take_flop]]
   set take_net [output_net $take_inverter eco_c_take]
   move_pin [$take_inverter findITerm A] $take_n_net
 }
@@ -647,6 +667,57 @@ move_pin [$take_gate findITerm B2] $hold_n
 foreach flop [list $take_flop [find_flop {^u_scheduler\.u_load_release\.take\\?\[1\\?\]}]] {
   move_pin [$flop findITerm D] $take_next
 }
+
+# In the handover cycle the take pair still holds the rule of the load that
+# ends, and its proceed bit, take[1], then serves element 0 of the pending
+# load alone. The bit's QN net therefore carries
+# handover ? groups_pending : ~take[1] from here on, selected by registers
+# only (the active load at its last element and the pending context valid).
+# The gates that QN fed, its buffer tree among them, move to that net and
+# keep their places, and the scan path behind the flop stays as it is. An
+# OAI22 gives the selection in this polarity, and a NAND2 with its inputs
+# joined gives take[1] itself.
+set take1_flop [find_flop {^u_scheduler\.u_load_release\.take\\?\[1\\?\]}]
+set take1_n_net [require [[$take1_flop findITerm QN] getNet] "take\[1\] QN"]
+set at_last_flop [find_flop {^u_scheduler\.write_at_last_q\\?\[3\\?\]}]
+set at_last_n_net [require [[$at_last_flop findITerm QN] getNet] "load at its last element QN"]
+set take1_loads {}
+foreach iterm [$take1_n_net getITerms] {
+  if {[$iterm isOutputSignal]} continue
+  if {[[$iterm getMTerm] getName] eq "SI" || [string match scan_* [[$iterm getInst] getName]]} continue
+  lappend take1_loads $iterm
+}
+
+# The select is made beside the context registers and carried to the take
+# pair by a spare buffer half way, and its inverse is made there by a NAND2
+# with its inputs joined, so that no x1 gate drives the long wire alone.
+set handover_gate [spare nor2 [near $pending_flop]]
+set take1_gate [spare oai22 [near $take1_flop]]
+set take1_copy [spare nand2 [near $take1_flop]]
+set handover_inverter [spare nand2 [near $take1_flop]]
+
+set handover_source [output_net $handover_gate eco_c_handover_source]
+move_pin [$handover_gate findITerm A] $at_last_n_net
+move_pin [$handover_gate findITerm B] $pending_n_net
+set from [$handover_gate getBBox]
+set to [$take1_flop getBBox]
+set handover_repeater [spare buf [near_point [expr {([$from xCenter] + [$to xCenter]) / 2}] [expr {([$from yCenter] + [$to yCenter]) / 2}]]]
+set handover [output_net $handover_repeater eco_c_handover]
+move_pin [$handover_repeater findITerm A] $handover_source
+set handover_n [output_net $handover_inverter eco_c_handover_n]
+move_pin [$handover_inverter findITerm A] $handover
+move_pin [$handover_inverter findITerm B] $handover
+set take1_net [output_net $take1_copy eco_c_take1]
+move_pin [$take1_copy findITerm A] $take1_n_net
+move_pin [$take1_copy findITerm B] $take1_n_net
+
+set take1_out_n [output_net $take1_gate eco_c_take1_out_n]
+move_pin [$take1_gate findITerm A1] $handover_n
+move_pin [$take1_gate findITerm A2] $pending_n_copy
+move_pin [$take1_gate findITerm B1] $handover
+move_pin [$take1_gate findITerm B2] $take1_net
+foreach iterm $take1_loads { move_pin $iterm $take1_out_n }
+utl::info FLW 998 "take\[1\] QN had [llength $take1_loads] loads, moved behind the handover select."
 
 # Loads of the unit, by row and polarity
 set targets_of [dict merge [dict create groups_restart $groups_restart groups_restart_n $groups_restart_n \

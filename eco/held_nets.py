@@ -21,6 +21,7 @@
 import re
 import sys
 
+PIN = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
 POINT = re.compile(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+(-?\d+))?\s*\)")
 
 
@@ -471,7 +472,10 @@ def splice(patched, nets_path, routed, out_path):
     missing = listed - set(routed_nets)
     if missing:
         sys.exit(f"FAIL  nets not routed: {' '.join(sorted(missing))}")
-    unrouted = [name for name, text in routed_nets.items() if "+ ROUTED" not in text]
+    # A net left with one pin, such as a tie net whose loads all moved, has
+    # nothing to route.
+    unrouted = [name for name, text in routed_nets.items()
+                if "+ ROUTED" not in text and len(PIN.findall(text.split("+")[0])) > 1]
     if unrouted:
         sys.exit(f"FAIL  nets without wires: {' '.join(sorted(unrouted))}")
 
