@@ -559,15 +559,15 @@ eco-c-cases: $(C_RESULTS)/6_final.gds
 # command. A failing step does not stop the later ones, and make fails at
 # the end if any step failed.
 #
-# The three sign-off runs go side by side, because the constraint audit of
+# The four sign-off runs go side by side, because the constraint audit of
 # each is single-threaded and takes most of an hour and a half. A run holds
 # about 5 GB in the command itself, up to 6.5 GB in each tile of its routing
 # check, which fills its first half hour, and up to 2 GB in each other tool.
 # At five tools a run reached 16.5 GB, and three of them ten minutes apart
 # reached 39.8 GB, and ran out of memory beside other jobs in run 018. Each
 # run therefore gets three tools, and the runs start 15 minutes apart, so
-# that no more than two routing checks meet. The proofs run beside them on
-# up to four threads and 1.5 GB.
+# that no more than two routing checks meet, and three runs took 30.3 GB in
+# run 022. The proofs run beside them on up to four threads and 1.5 GB.
 SIGNOFF_OUT     ?= build/signoff
 SIGNOFF_ARGS    ?=
 SIGNOFF_JOBS    ?= 3
