@@ -271,11 +271,7 @@ views: $(VIEWS)/base/vrf_lane_shift_FF.lib $(VIEWS)/b/vrf_lane_shift_FF.lib $(VI
 	    [ $$code = 0 ] || { echo "FAIL  hand-off constraints of $$variant, mode $$mode"; status=1; }; \
 	  done; \
 	done; \
-	if cmp -s $(VIEWS)/b/vrf_lane.lef $(VIEWS)/c/vrf_lane.lef; then \
-	  echo "pass  abstract of stepping C equals stepping B's"; \
-	else \
-	  echo "FAIL  abstract of stepping C differs from stepping B's"; diff $(VIEWS)/b/vrf_lane.lef $(VIEWS)/c/vrf_lane.lef | head; status=1; \
-	fi; \
+	scripts/same_abstract.py $(VIEWS)/b/vrf_lane.lef $(VIEWS)/c/vrf_lane.lef || status=1; \
 	$(MAKE) --no-print-directory views-cases NUM_CORES=$(NUM_CORES) || status=1; \
 	exit $$status
 
@@ -339,12 +335,14 @@ spare-map: $(FINAL_GDS)
 # Each check of the views must fail on its bad input: the abstract of
 # release 1.0, whose supply pins lie under the M7 obstruction, the project's
 # own constraints, which source files outside the views, and a copy of the
-# hand-off constraints with a misspelt port. A synthetic abstract with M7
-# supply straps under a whole M7 obstruction must pass once it is cut.
+# hand-off constraints with a misspelt port, and a copy of stepping C's
+# abstract with one pin shape moved, against stepping B's. A synthetic
+# abstract with M7 supply straps under a whole M7 obstruction must pass
+# once it is cut.
 VIEW_CASES := $(BUILD)/view_cases
 
 .PHONY: views-cases
-views-cases: $(VIEWS)/base/vrf_lane_shift_FF.lib
+views-cases: $(VIEWS)/base/vrf_lane_shift_FF.lib $(VIEWS)/c/vrf_lane_shift_FF.lib
 	rm -rf $(VIEW_CASES) && mkdir -p $(VIEW_CASES)/misspelt
 	{ scripts/check_abstract.py tests/cases/abstract_release_1_0.lef $(TECH_LEF); echo "exit $$?"; } \
 	  | tee $(VIEW_CASES)/release_1_0.log
@@ -365,6 +363,9 @@ views-cases: $(VIEWS)/base/vrf_lane_shift_FF.lib
 	  sta -no_splash -exit scripts/check_handoff_sdc.tcl; echo "exit $$?"; } > $(VIEW_CASES)/misspelt_port.log 2>&1
 	grep -E '^(Warning|FAIL|exit)' $(VIEW_CASES)/misspelt_port.log
 	grep -q '^exit 1' $(VIEW_CASES)/misspelt_port.log
+	sed '0,/^ *RECT /s/RECT  *\([0-9.]*\) /RECT 0.5 /' $(VIEWS)/c/vrf_lane.lef > $(VIEW_CASES)/abstract_moved_rect.lef
+	! cmp -s $(VIEWS)/c/vrf_lane.lef $(VIEW_CASES)/abstract_moved_rect.lef
+	! scripts/same_abstract.py $(VIEWS)/b/vrf_lane.lef $(VIEW_CASES)/abstract_moved_rect.lef
 
 include tools/equivalence.mk
 
