@@ -342,3 +342,121 @@ abstract written from it.
        three M7 straps of each net cross it too.
      - Corrected in the integration notes, section 2.
      - Reading of the DEF of run 019.
+
+2 Spare cells and stepping C
+============================
+
+The plan's section on spare cells and stepping C was reviewed twice against
+the requirements, the plan and the specification, each time in one pass
+that looked for faults of every kind. The first pass found S1 to S3, and
+the second, made before the RTL and flow changes, found C1 to C6. Each row
+gives the failing case, its severity, the fix and the cover. Runs 023 to 025
+are the spare placement, the stepping C route and the release run of
+release 1.2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - S1
+     - high
+     - The ECO netlists come from patched RTL, which has no spares. The
+       chain rebuild drops the spare flops and the layout update removes
+       every spare whose signal the new netlist lacks, so the ECO A database
+       loses about 100 clock sinks and stepping B hands no spares on.
+     - Each ECO netlist takes every spare of the layout it starts from,
+       with its ties and its chain place, before the layout update, and the
+       start cells are locked through the update. The ECO check fails on a
+       spare that is missing, moved or rewired.
+     - ``make eco-check`` (784 of 784 spares kept in the ECO A database and
+       in stepping B, runs 023 and 025), ``make eco-check-cases`` (fails on
+       a copy with one spare removed), and the frozen clock tree of
+       variants ``a`` and ``b`` in sign-off.
+   * - S2
+     - medium
+     - With back-to-back loads the unit's registers are loaded a cycle
+       ahead of use, so element 0 of the second load follows the first
+       load's rule, and a load of count 1 follows it entirely.
+     - One copy of ``LOAD_GROUPS`` for each load context, sampled at
+       dispatch and carried into the active context at the handover. The
+       unit's restart row takes the pending copy, and in the handover cycle
+       its ``take[1]`` bit does too, selected by registers alone. The first
+       RTL of stepping C lacked the second part, and the bench run below
+       failed on it (element 0 took the bypass under rule 1, and reached its
+       follower in 5 cycles under rule 0).
+     - Bench ``test=load_handover`` (opposite rules through the pending
+       context, counts 1 and 64, one rule per load and at most 3 cycles
+       under rule 0) on stepping C, and the equivalence of stepping C with
+       its RTL.
+   * - S3
+     - low
+     - A load dispatched while the ring write lands can take either rule,
+       so a bench that expects one outcome fails on some clock phases.
+     - The specification states the window (section 10): the old rule up to
+       one edge, either rule for one edge, the new rule after it.
+     - Bench ``test=load_sweep`` (the dispatch cycle swept across the
+       write, either rule accepted in the window, one rule per load).
+   * - C1
+     - high
+     - A copy loaded a cycle after dispatch from a registered strobe can be
+       stale at the handover: a load dispatched into the pending context in
+       the cycle before the active load's last element would start with the
+       old rule on element 0.
+     - The pending copy follows ``LOAD_GROUPS`` while the pending context
+       is empty and holds from the dispatch edge itself, so no strobe is
+       used.
+     - Bench ``test=load_handover`` and ``test=load_rule`` on stepping C.
+   * - C2
+     - medium
+     - The rule of the cycle of a restart depends on restart, which comes
+       late from the conflict loop, so spare wiring joins the loop's tail.
+     - Loads of the restart row take the pending copy, which comes from
+       registers, and loads of the other rows take the active copy. Only
+       the take pair and two gates that serve both rows take a spare AOI22
+       behind restart, from the cluster nearest the take pair, and restart
+       reaches it over a spare buffer, so the loop's own chain gains no
+       wire. The handover select of ``take[1]`` takes registers alone.
+     - Setup at SS of stepping C in sign-off (run 025), with the paths
+       through the spare gates named in the run record of run 024.
+   * - C3
+     - medium
+     - The buffered ``LOAD_GROUPS`` net that must leave the unit's gates
+       runs on M6 and M7, so routing it anew would change the held layers.
+     - Nets that only lose pins keep their wires, cut back on M1 to M5 from
+       each lost pin to the junction with the rest of the net. A net that
+       gains a pin must have no wire on M6, M7, V5 or V6, and the edit takes
+       such a branch or a spare where it has a choice.
+     - The frozen check of variant ``c`` (9 of 9 items, run 024), and
+       ``make eco-c-cases`` (the cut-back fails on a held net that gains a
+       pin).
+   * - C4
+     - low
+     - At about 50 clusters a regular grid leaves cells 26 um from every
+       center once clusters are moved off the SRAMs and the keep-out.
+     - The pitch is derived with a micron kept for legalization (9 by 6
+       tiles), and clusters are added where the rows are not covered, 56 in
+       all (floorplan notes, section 9).
+     - The floorplan check of the reach (worst 23.71 um, run 023). It
+       failed when run on a copy of the placed layout with ten clusters
+       removed.
+   * - C5
+     - low
+     - A ring reset during the ``CONTROL`` write loses the response, so the
+       rule of the next loads cannot be told from the pins.
+     - The specification states that the rule is unknown until
+       ``CONTROL`` is read back.
+     - Bench ``test=load_reset_ring`` on stepping C.
+   * - C6
+     - low
+     - Stepping B's rule that a new ``LOAD_GROUPS`` value acts on a running
+       load contradicts stepping C, so the bench's per-cycle model fails on
+       stepping C.
+     - The specification and the interface description give stepping C
+       its own row, and the bench model samples the rule once for each load
+       under stepping C.
+     - Bench ``test=load_rule`` and ``test=load_chain`` on stepping C.

@@ -313,21 +313,27 @@ its slowest branch takes well under that period.
 
 The base revision is built from the RTL. Stepping B is the base with ECO A
 and ECO B, each a script on the routed database before it, with the clock
-tree frozen and the new flops on existing clock leaves and scan chains. The
-databases are listed below by their flow variant under
-``build/flow/results/asap7/vrf_lane/``.
+tree frozen and the new flops on existing clock leaves and scan chains.
+Stepping C is stepping B with its connections changed on M1 to M5 and spare
+cells of the base taken into use, so that its base layers and its M6 and M7
+are those of stepping B. The databases are listed below by their flow
+variant under ``build/flow/results/asap7/vrf_lane/``.
 
-==========  ========  =========================  ==============================
-Revision    Variant   Built from                 ``CONTROL`` bit 1
-==========  ========  =========================  ==============================
-Base        ``base``  RTL, whole flow            reads 0, writes have no effect
-ECO A       ``a``     base database and ECO A    reads 0, writes have no effect
-Stepping B  ``b``     ECO A database and ECO B   ``LOAD_GROUPS``, reset 0
-==========  ========  =========================  ==============================
+==========  ========  ====================================  ================================
+Revision    Variant   Built from                            ``CONTROL`` bit 1
+==========  ========  ====================================  ================================
+Base        ``base``  RTL, whole flow                       reads 0, writes have no effect
+ECO A       ``a``     base database and ECO A               reads 0, writes have no effect
+Stepping B  ``b``     ECO A database and ECO B              ``LOAD_GROUPS``, reset 0
+Stepping C  ``c``     stepping B, connections on M1 to M5   ``LOAD_GROUPS``, taken by each
+                                                            load at dispatch, reset 0
+==========  ========  ====================================  ================================
 
-The base and stepping B are handed over. The ECO A database is kept to
-sign off each ECO on its own, and is not for hand-off. The sign-off status of
-each database is given in section 12.
+The base, stepping B and stepping C are handed over. The ECO A database is
+kept to sign off each ECO on its own, and is not for hand-off. Stepping C
+uses the abstract, Liberty views and pin order of stepping B, and its
+abstract is checked to equal stepping B's. The sign-off status of each
+database is given in section 12.
 
 ECO A releases a follower of the load port element by element, as for the
 other write ports, and ECO B adds ``LOAD_GROUPS``, which turns ECO A off
@@ -346,7 +352,55 @@ after the register changes, and never on an element already granted. Which eleme
 fixed at the pins, because the write crosses from the ring clock. A core
 reset clears the bit, so firmware that wants the base behaviour on stepping B
 must write it after every core reset. A 1 written to bit 1 reads back as 1
-only in stepping B, which lets firmware tell the revisions apart.
+in steppings B and C, which lets firmware tell them from the base.
+
+In stepping C each load takes the value of ``LOAD_GROUPS`` in its dispatch
+cycle and keeps it for all of its elements and every follower, while it
+waits in the pending context and while it runs. A write of the bit therefore
+acts on loads dispatched after it and never on a load already dispatched. A
+load dispatched within one core cycle of the register write may take
+either value, and one for all of its elements (specification, section 10).
+Firmware that needs a known rule for a load writes the bit and reads
+``CONTROL`` back before it issues the load.
+
+10.1 Spare cells
+----------------
+
+The base carries 56 clusters of 14 spare cells each, which every later
+revision keeps in place. Their places, with each cell's coordinates and
+chain place, are listed in the spare map (``doc/spare_map.rst``, generated
+from the final base layout by ``make spare-map``), and their mix and grid in
+the floorplan notes, section 9. A spare gate has its inputs tied to its own
+cluster's tie cells and its output open, and a spare flop is on a
+``core_clk`` leaf without a clock gate and in a scan chain. Stepping C uses
+17 of them, listed below, and the rest stay free.
+
+=======  ========  ==================================================  ========
+Cluster  Cell      Function in stepping C                              Distance
+=======  ========  ==================================================  ========
+06       flop_0    pending copy of ``LOAD_GROUPS``                     9 um
+06       nor2_1    its next value, cleared by the reset                9 um
+06       aoi22     next value of the take pair, selected by restart    9 um
+06       inv_0     inverse of restart                                  9 um
+06       nor2_0    hold term of the take pair, with the reset          9 um
+06       inv_1     inverse of the take pair's next value               9 um
+06       oai22     ``take[1]`` in the handover cycle                   9 um
+06       nand2_0   ``take[1]`` of the register, as an inverter         9 um
+06       nand2_1   inverse of the handover select, as an inverter      9 um
+05       aoi22     rule of a load that starts                          27 um
+05       inv_0     inverse of that rule                                27 um
+05       inv_1     inverse of the pending context valid                27 um
+05       buf       handover select, carried toward the take pair       27 um
+04       nor2_0    handover select, beside the context registers       52 um
+04       inv_0     pending context valid, beside its register          52 um
+04       buf       restart, carried from the loop's buffer chain       52 um
+15       inv_0     ``take[0]`` in its true polarity                    32 um
+=======  ========  ==================================================  ========
+
+The distance is from the cluster's center to the take pair of the load
+release unit, which most of the new signals reach. Clusters 04 and 05 lie
+beside the context registers and on the way from them, which is where their
+gates are placed on purpose.
 
 11 Hand-off views
 =================
