@@ -115,6 +115,52 @@ checks that a core reset clears the bit, and ``test=ring`` its read and write
 access. The bench on the stepping-B RTL printed a load-to-follower latency
 of 3 cycles (5 for groups of four).
 
+Stepping C runs the twelve runs with the define ``VRF_STEPPING_C``
+(``eco/design_c.json``, variant ``c``), and five more cases join four of
+them. In stepping C every follower element of a load records the rule it
+showed, and a load fails when it shows both rules or a rule other than the
+one it took at dispatch. Where ``LOAD_GROUPS`` changed while the load could
+still have sampled it, the rule is the one that its followers showed first.
+The cases are listed below, with the run that each joins.
+
+===================  ====================================  ==========================================
+Case                 Joins the run                         Checks
+===================  ====================================  ==========================================
+``load_rule``        ``test=load_chain``                   a ``CONTROL`` write during a load on five
+                                                           follower ports in both directions, the
+                                                           next load through the pending context with
+                                                           the new rule, a third write without effect
+``load_handover``    ``test=back_to_back``                 back-to-back loads with opposite rules
+                                                           through the pending context, counts 1 and
+                                                           64 in all four pairs and both orders, the
+                                                           second load placed around the handover
+                                                           with its data 0 to 2 cycles later
+``load_sweep``       ``test=load_chain``                   loads dispatched at edges 1 to 9 of the
+                                                           ``CONTROL`` crossing, 4 rounds each, against
+                                                           the window of the specification, section 10
+``load_reset_core``  ``test=reset_core +seed=4``           core reset with both load contexts full, at
+                                                           three points, and a load accepted in the
+                                                           first cycle after it
+``load_reset_ring``  ``test=reset_ring +seed=5``           ring reset during a load, with and without
+                                                           a ``CONTROL`` write in it, and a write taken
+                                                           in the first ring cycle after it
+===================  ====================================  ==========================================
+
+Every case checks one rule for all elements of each load and at most 3
+cycles from a load element to a waiting follower under rule 0, plus one
+cycle for each older read group that may still run in the load's write
+slot, because such a group can win the load's bank first (specification,
+section 3.4). The first stepping C RTL failed three of the twelve runs:
+element 0 of a load promoted from the pending context followed the rule of
+the load before it, because the dependency terms of the handover cycle read
+the take bit of the load that ends. The fix (specification, section 10)
+gives that bit the pending copy in the handover cycle, and the twelve runs
+pass. The stepping C cases were seen to fail on the stepping-B RTL
+(``load_rule``, ``load_handover``, ``load_sweep`` and ``load_reset_ring``),
+on the first stepping C RTL, and on a mutant that inverts the bit that a
+load takes at dispatch. ``load_reset_core`` passes on stepping B, which has
+no copy that a reset could leave stale, so no bad input was found for it.
+
 The testbench was seen to fail on three bad inputs: a store element with one
 bit flipped at the pins, a model that expects a wrong result for one
 element, and a store consumer that never takes, which the watchdog caught.
