@@ -612,9 +612,12 @@ unit:
 	SIM="$(UNIT_SIM)" tests/unit/run_scheduler.sh
 	SIM="$(UNIT_SIM)" tests/unit/run_datapath.sh
 
-# Control outputs must be known after reset in a four-state simulation.
-xcheck:
+# Control outputs must be known after reset in a four-state simulation, in
+# the RTL of the base and of steppings B and C.
+xcheck: $(ECO)/c/rtl.done
 	SIM="$(UNIT_SIM)" tests/xcheck/run_xcheck.sh
+	SIM="$(UNIT_SIM)" OUT=$(CURDIR)/$(BUILD)/xcheck_b tests/xcheck/run_xcheck.sh $(ECO)/b/rtl
+	SIM="$(UNIT_SIM)" OUT=$(CURDIR)/$(BUILD)/xcheck_c tests/xcheck/run_xcheck.sh $(ECO)/c/rtl
 
 # The Murphi models take about five minutes, so they stay out of CI.
 model:
