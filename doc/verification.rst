@@ -161,6 +161,14 @@ on the first stepping C RTL, and on a mutant that inverts the bit that a
 load takes at dispatch. ``load_reset_core`` passes on stepping B, which has
 no copy that a reset could leave stale, so no bad input was found for it.
 
+In run 025 the run ``test=load_chain,load_rule,load_sweep`` of stepping C
+failed on the synthesized and the final netlist from the all-ones start of
+the sign-off command's gate-level runs: the follower R6, which the case
+switches off and on, showed no rule for one load. It passed on the RTL and
+from the other start states. The miss stays open, and the check that a
+follower shows its load's rule, which takes the rule from the first element
+that tells the two rules apart, is its first suspect.
+
 The testbench was seen to fail on three bad inputs: a store element with one
 bit flipped at the pins, a model that expects a wrong result for one
 element, and a store consumer that never takes, which the watchdog caught.
