@@ -469,20 +469,21 @@ that starts or ends at an SRAM, the SRAM clock's lead over the bank
 registers, the power and the static IR drop. The Liberty views hold port
 arcs only, which start or end at port registers and pass through no SRAM.
 
-12 Figures of run 022
+12 Figures of run 025
 =====================
 
-Run 022, the release run of 1.1, built the three databases with
-``make signoff`` from a clean checkout of commit 68928d7 and ran the
+Run 025, the release run of 1.2, built the four databases with
+``make signoff`` from a clean checkout of commit 96a25ed and ran the
 project's own checks, the proofs and the sign-off command on each. Its
 figures are listed here as one set. The sign-off verdicts are listed below.
 
 ==========  ================================  ===================================
 Database    Sign-off command                  Own scripts
 ==========  ================================  ===================================
-Base        SIGNOFF PASS (28 passed)          all passed
-ECO A       SIGNOFF PASS (29 passed)          all passed
-Stepping B  SIGNOFF PASS (29 passed)          all passed
+Base        SIGNOFF PASS (28 passed)          all passed                         
+ECO A       SIGNOFF PASS (29 passed)          equivalence job, no answer         
+Stepping B  SIGNOFF PASS (29 passed)          equivalence job, no answer         
+Stepping C  SIGNOFF FAIL (28 passed)          all passed                         
 ==========  ================================  ===================================
 
 The insertion delays and the delays of the ``scan_en`` tree below are
@@ -493,7 +494,8 @@ early derate and late ones the late derate, and the mean is taken midway
 between the two, as the port budgets count it. The ``scan_en`` delays
 count from the input delay at the port, so they hold the delay of the
 ``BUFx2_ASAP7_75t_R`` that the constraints assume as its driver. The tables
-were generated in run 022.
+were generated in run 025. Stepping C keeps the clock tree and the
+``scan_en`` tree of stepping B, wires and cells alike.
 
 .. include:: insertion_delay.rst
 
@@ -502,16 +504,16 @@ port register rows cover the 1,449 registers of the data ports. The sign-off
 command's own port register skew, which also counts the late-clocked bank
 registers, is given in its row.
 
-==========================================  ============  ============  ========
-Check                                       Base          Stepping B    Limit
-==========================================  ============  ============  ========
-SRAM clock ahead of bank registers, FF      57.0 ps       57.0 ps       >= 50 ps
-Port registers from the mean, SS            20.7 ps       20.8 ps       <= 30 ps
-Port registers from the mean, FF            14.1 ps       13.5 ps       <= 30 ps
-Registers at ports from the mean, sign-off  51.8 ps       53.0 ps       <= 58.8 ps
-Setup slack at SS                           +89.0 ps      +85.4 ps      >= 0
-Hold slack at FF                            +14.3 ps      +14.1 ps      >= 0
-==========================================  ============  ============  ========
+==========================================  ============  ============  ============  ==========
+Check                                       Base          Stepping B    Stepping C    Limit
+==========================================  ============  ============  ============  ==========
+SRAM clock ahead of bank registers, FF      71.0 ps       71.0 ps       71.0 ps       >= 50 ps
+Port registers from the mean, SS            20.7 ps       19.8 ps       19.8 ps       <= 30 ps
+Port registers from the mean, FF            12.5 ps       12.5 ps       12.5 ps       <= 30 ps
+Registers at ports from the mean, sign-off  50.3 ps       50.3 ps       50.3 ps       <= 58.8 ps
+Setup slack at SS                           +96.9 ps      +76.5 ps      +33.7 ps      >= 0
+Hold slack at FF                            +14.5 ps      +14.5 ps      +14.5 ps      >= 0
+==========================================  ============  ============  ============  ==========
 
 The static IR drop and power are listed below. The sign-off command computes
 the drop from the power of the sustained workload, with ideal supplies on
@@ -520,24 +522,25 @@ same drop as a share of the 0.63 V of the SS corner, the basis of the share
 in section 4. Every figure here is an estimate, because the SRAM power
 rests on the typical-only view.
 
-==========================  ==================  ==================  ===============
-Figure                      Base                Stepping B          Share of 0.63 V
-==========================  ==================  ==================  ===============
-Worst rail drop             4.77 mV (0.68%)     4.77 mV (0.68%)     0.76%
-Power, of which SRAMs       94.8 mW, 86.9 mW    94.9 mW, 86.9 mW    --
-==========================  ==================  ==================  ===============
+==========================  ==================  ==================  ==================  ===============
+Figure                      Base                Stepping B          Stepping C          Share of 0.63 V
+==========================  ==================  ==================  ==================  ===============
+Worst rail drop             4.78 mV (0.68%)     4.78 mV (0.68%)     4.78 mV (0.68%)     0.76%
+Power, of which SRAMs       95.1 mW, 86.9 mW    95.2 mW, 86.9 mW    95.2 mW, 86.9 mW    --
+==========================  ==================  ==================  ==================  ===============
 
-The scan chains of the three databases are listed below, with the number of
-flops on each. A chain of odd length inverts its pattern.
+The scan chains of the four databases are listed below, with the number of
+flops on each, spare flops included. A chain of odd length inverts its
+pattern.
 
-=============  ==============  ==============  ==============  ==========
-Chain          Base            ECO A           Stepping B      Clock
-=============  ==============  ==============  ==============  ==========
-0 to 18        430 each        430 each        430 each        core_clk
-19             419             419             420             core_clk
-20             98              98              98              ring_clk
-Total          8,687           8,687           8,688           --
-=============  ==============  ==============  ==============  ==========
+=============  ==============  ==============  ==============  ==============  ==========
+Chain          Base            ECO A           Stepping B      Stepping C      Clock
+=============  ==============  ==============  ==============  ==============  ==========
+0 to 18        436 each        436 each        436 each        436 each        core_clk
+19             417             417             418             418             core_clk
+20             98              98              98              98              ring_clk
+Total          8,799           8,799           8,800           8,800           --
+=============  ==============  ==============  ==============  ==============  ==========
 
 13 Known weaknesses and open items
 ==================================
@@ -548,6 +551,12 @@ The items below are open for the block itself.
   release unit, so that ECO A changes the unit alone (review R17).
 * The ring crossing relies on the ring reset lasting longer than two core
   cycles and on the power-on order of section 7.
+* The project's own equivalence jobs of the ECO A database and of stepping
+  B end with no answer since the spares and the locked update (run 025).
+  The sign-off command's equivalence checks pass both.
+* Stepping C's handover select of ``take[1]`` reaches the conflict loop
+  through four spare gates in three clusters, and its setup margin at SS is
+  33.7 ps against stepping B's 76.5 ps.
 
 The items below are open for integration. None of them has been tried at
 the top level.
@@ -556,7 +565,7 @@ the top level.
   between its M8 straps (section 4) falls in the top's share. No top-level
   grid has been drawn over the abstract.
 * The 1% IR-drop share of section 4 is not a sign-off limit of the block.
-  The base's worst drop of run 022 is 0.76% of 0.63 V.
+  The base's worst drop of run 025 is 0.76% of 0.63 V.
 * The DRC deck ran on 69 of the die's 345 windows and left the markers in
   15 rules that stock blocks also break unjudged. LVS traced metal to the
   cells' pins without device extraction, with the SRAMs as black boxes.

@@ -86,6 +86,20 @@ Run  Flow      RTL           Depth  Stage      WNS (ps)  TNS (ps)   Hold (ps)  O
 022  68928d7   f4bdebb       6      sign-off   +89.0     0          +14.3      --        0    13,411
 022  68928d7   ECO A         6      sign-off   +88.8     0          +14.3      --        0    --
 022  68928d7   ECO A and B   6      sign-off   +85.4     0          +14.1      --        0    --
+023  a9f28b8   f4bdebb       6      placement  +33.1     0          +17.4      --        --   13,239
+023  a9f28b8   f4bdebb       6      grt        +61.1     0          +9.7       1         --   13,481
+023  a9f28b8   f4bdebb       6      route      +90.5     0          +15.1      --        0    13,500
+023  a9f28b8   f4bdebb       6      sign-off   +96.9     0          +14.5      --        --   13,500
+023  872fcb4   ECO A         6      sign-off   +59.8     0          +14.5      --        --   --
+023  872fcb4   ECO A and B   6      sign-off   +76.5     0          +14.5      --        --   --
+024  92d21c8   ECO C         6      sign-off   +33.7     0          +14.5      --        --   --
+025  96a25ed   f4bdebb       6      placement  +33.1     0          +17.4      --        --   13,239
+025  96a25ed   f4bdebb       6      grt        +61.1     0          +9.7       1         --   13,481
+025  96a25ed   f4bdebb       6      route      +90.5     0          +15.1      --        0    13,500
+025  96a25ed   f4bdebb       6      sign-off   +96.9     0          +14.5      --        0    13,500
+025  96a25ed   ECO A         6      sign-off   +59.8     0          +14.5      --        0    --
+025  96a25ed   ECO A and B   6      sign-off   +76.5     0          +14.5      --        0    --
+025  96a25ed   ECO C         6      sign-off   +33.7     0          +14.5      --        0    --
 ===  ========  ============  =====  =========  ========  =========  =========  ========  ===  ==========
 
 Area is the standard cells with taps plus the SRAMs, from ``report_design_area``.

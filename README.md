@@ -8,20 +8,68 @@ and four write streams (two FMA pipes, the ALU and the load unit) through a
 16-to-10 read crossbar, a 4-to-16 write crossbar, per-port skew buffers, a
 chaining bypass and a slot scheduler. With 14 streams in distinct slots it
 moves 14 elements per cycle. It is built in ASAP7 at 850 MHz at the slow
-corner, as one flat level with about 48,000 cells and 16 macros as placed.
-Stepping B adds two functional ECOs on the routed base: load chaining by
-element (ECO A) and a control bit that turns it off (ECO B).
+corner, as one flat level with about 49,000 cells and 16 macros as placed,
+56 clusters of spare cells among them. Stepping B adds two functional ECOs
+on the routed base: load chaining by element (ECO A) and a control bit that
+turns it off (ECO B). Stepping C changes only connections on M1 to M5 of
+stepping B, with spare cells, so that each load keeps the value of that bit
+that it took at dispatch.
 
-![Routed layout](runs/022-routed.png)
+![Routed layout](runs/025-routed.png)
 
-The picture shows the routed base layout of run 022: the control band with
+The picture shows the routed base layout of run 025: the control band with
 the scheduler at the south, two rows of eight SRAMs in four pair columns, the
 datapath band under the north pin wall, the keep-out at the south-east
-corner, and the vertical M7 straps that are the block's supply pins.
+corner, and the vertical M7 straps that are the block's supply pins. The
+spare clusters are marked in `runs/023-spares.png`.
+
+## Release 1.2
+
+Release 1.2 is commit 96a25ed (run 025), and it is not signed off. One
+`make signoff` from a clean clone of that commit beside the project's
+checkout, with an empty build folder, built the base, the ECO A database,
+stepping B and stepping C to GDS, ran every own script of each, the proofs
+and the hand-off views of the base, stepping B and stepping C. It gave the
+sign-off command `--release` together with `--record`, which the command
+refuses, so the sign-off section of the same `make signoff` was run again
+in that build with `--record` alone, and no run of release 1.2 had
+`--release`.
+
+The sign-off runs gave SIGNOFF PASS for the base (28 checks), the ECO A
+database (29) and stepping B (29), and SIGNOFF FAIL for stepping C (28
+passed), whose only failure is the gate-level run of
+`test=load_chain,load_rule,load_sweep` from the all-ones start, where a
+follower showed no rule for one load. That run passes on the RTL and from
+the other start states. Two own scripts failed as well: the own
+equivalence jobs of the ECO A database and of stepping B ended with no
+answer, while the sign-off command's equivalence checks passed both. All
+three items stand in `signoff/pending`.
+
+Release 1.2 changes the block as follows:
+
+- the base carries 56 clusters of 14 spare cells each, on a 9 by 6 grid of
+  25 um reach with two clusters added where the SRAMs and the keep-out left
+  rows uncovered (floorplan notes, section 9), gate inputs tied through
+  each cluster's own tie cells and spare flops on the ungated core clock
+  and in the scan chains (436 flops a chain at most);
+- ECO A and ECO B hand every spare on: their netlists take the spares of
+  the layout they start from, the start cells are locked through the
+  update, and the ECO check fails on a spare that is missing, moved or
+  rewired;
+- stepping C gives each load context its own copy of `LOAD_GROUPS`, taken
+  at dispatch, so that every element of one load follows one rule
+  (specification, section 10), and it is made on stepping B's final layout
+  by changing connections on M1 to M5 alone, with 17 spare cells; M6, M7,
+  V5, V6, every cell and the fill stay as in stepping B, which the
+  sign-off command's frozen check of variant `c` holds;
+- stepping C's abstract is checked to equal stepping B's, and its timing
+  views are written like the others;
+- `make signoff` runs four sign-off runs 15 minutes apart.
 
 ## Release 1.1
 
-Release 1.1 is commit 68928d7, and it is signed off (run 022). One
+Release 1.1 is commit 68928d7, and it is signed off (run 022), and it still
+builds from that commit. One
 `make signoff` from a clean clone of that commit beside the project's
 checkout, with an empty build folder, built the base, the ECO A database and
 stepping B to GDS, ran every own script of each, the proofs and the hand-off
@@ -66,64 +114,73 @@ lack of memory, so that run passed only when started again alone.
 
 ## Targets and results
 
-The figures below come from run 022 at commit 68928d7, from the sign-off
+The figures below come from run 025 at commit 96a25ed, from the sign-off
 command unless the row names an own script, and the bench figures from the
 sign-off runs of the testbench in that run. The last column gives the base
-of release 1.0 (run 018, commit 4ce1727).
+of release 1.1 (run 022, commit 68928d7).
 
-| Target | Specification | Base | ECO A | Stepping B | Base, run 018 |
-|---|---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS, 28 checks | PASS, 29 checks | PASS, 29 checks | PASS, 27 checks |
-| Setup at SS, TT and FF, routed and extracted, 35 ps uncertainty | >= 0 | +89.0 ps at SS | +88.8 ps at SS | +85.4 ps at SS | +87.2 ps |
-| Hold at SS, TT and FF, 8 ps uncertainty | >= 0 | +14.3 ps at FF | +14.3 ps at FF | +14.1 ps at FF | +13.7 ps |
-| Port budgets (north 470 ps, east 590 ps, west 640 ps, ring 40%) | input and output delays of the constraints | met | met | met | met |
-| Registers at ports from their mean, sign-off | <= 58.8 ps | 51.8 ps | 51.8 ps | 53.0 ps | 44.3 ps |
-| Data port registers from the mean clock arrival, own check | <= 30 ps | 20.7 ps at SS, 14.1 ps at FF | 20.7 ps, 14.0 ps | 20.8 ps, 13.5 ps | 25.3 ps, 15.0 ps |
-| SRAM clock ahead of bank registers at FF, own check | >= 50 ps | 57.0 ps | 57.0 ps | 57.0 ps | 59.4 ps |
-| Utilization (cells with taps and SRAMs, core less keep-out), own check | 45% | 45.8% after the tree | -- | -- | 45.8% |
-| Outline | at most 31,540 um2, aspect 1.3 to 1.6 | 31,540 um2, 1.569 | same | same | same |
-| SLVT share of cells, own check | <= 32% | 0.6% after the tree | -- | -- | 0.4% |
-| Cells as placed | about 50,000 | 48,041 (SKEW_DEPTH 6, the largest accepted) | 48,052 | 48,088 | 47,866 |
-| Static IR drop per rail, 3 mW per SRAM (estimate), fed at the M7 pins | <= 3% | 0.68% (4.77 mV, 0.76% of 0.63 V) | 0.68% | 0.68% | 0.85% at the M6 pins |
-| DRC, LVS, router checks | clean | clean | clean | clean | clean |
-| Supply pins reachable from M8, own check of the abstract | every pin | 40 of 40 on M7, none obstructed | -- | 40 of 40 | 0 of 54 (fails) |
-| Scan chains, own check | <= 500 flops | 21 chains of at most 430, all shifted | same | at most 430, all shifted | same |
-| Sustained workload | 14 accesses per cycle | 14.000 (13.645 over the whole run) | 14.000 | 14.000 | 14.000 |
-| Request to operand | <= 6 cycles | 5 | 5 | 5 | 5 |
-| Write to chained reader | <= 3 cycles | 3 (load port: groups of four, 5) | 3, load port included | 3, load port included (groups of four under `LOAD_GROUPS`, 5) | 3 |
-| Coverage of lines and branches | >= 90% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% |
-| Mutants caught, all and control | >= 85%, >= 70% | 100%, 100% | 96.7%, 100% (survivor proved equivalent) | 100%, 95% (survivor proved equivalent) | 100%, 100% |
-| ECO cells added or moved, own check | <= 250 each | -- | 29 and 3 | 47 and 10 (against ECO A) | -- |
-| ECO equivalence with the changed RTL | proved | -- | equivalent (own job and sign-off) | equivalent (own job and sign-off) | -- |
+| Target | Specification | Base | ECO A | Stepping B | Stepping C | Base, run 022 |
+|---|---|---|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | PASS, 28 checks | PASS, 29 checks | PASS, 29 checks | FAIL, 28 checks | PASS, 28 checks |
+| Setup at SS, TT and FF, routed and extracted, 35 ps uncertainty | >= 0 | +96.9 ps at SS | +59.8 ps | +76.5 ps | +33.7 ps | +89.0 ps |
+| Hold at SS, TT and FF, 8 ps uncertainty | >= 0 | +14.5 ps at FF | +14.5 ps | +14.5 ps | +14.5 ps | +14.3 ps |
+| Port budgets (north 470 ps, east 590 ps, west 640 ps, ring 40%) | input and output delays of the constraints | met | met | met | met | met |
+| Registers at ports from their mean, sign-off | <= 58.8 ps | 50.3 ps | 50.3 ps | 50.3 ps | 50.3 ps | 51.8 ps |
+| Data port registers from the mean clock arrival, own check | <= 30 ps | 20.7 ps at SS, 12.5 ps at FF | 20.7 ps, 12.5 ps | 19.8 ps, 12.5 ps | 19.8 ps, 12.5 ps | 20.7 ps, 14.1 ps |
+| SRAM clock ahead of bank registers at FF, own check | >= 50 ps | 71.0 ps | 71.0 ps | 71.0 ps | 71.0 ps | 57.0 ps |
+| Utilization (cells with taps and SRAMs, core less keep-out), own check | 45% | 46.3% after the tree (45.9% without the spares) | -- | -- | -- | 45.8% |
+| Outline | at most 31,540 um2, aspect 1.3 to 1.6 | 31,540 um2, 1.569 | same | same | same | same |
+| SLVT share of cells, own check | <= 32% | 0.4% after the tree | -- | -- | -- | 0.6% |
+| Cells as placed | about 50,000 | 48,678 (SKEW_DEPTH 6, 784 spares) | 48,860 | 48,953 | 48,953 | 48,041 |
+| Spare clusters, own check | every placed cell within 25 um of a cluster | 56 clusters of 14 cells, worst 23.71 um | 784 of 784 kept | 784 of 784 kept | 17 used, 767 free | none |
+| Static IR drop per rail, 3 mW per SRAM (estimate), fed at the M7 pins | <= 3% | 0.68% (4.78 mV, 0.76% of 0.63 V) | 0.68% | 0.68% | 0.68% | 0.68% (4.77 mV) |
+| DRC, LVS, router checks | clean | clean | clean | clean | clean | clean |
+| Frozen layout against the database before | as configured | -- | ports and clock tree kept | ports and clock tree kept | ports, pins, outline, clock tree, base layers, M6, M7, V5, V6 kept | -- |
+| Supply pins reachable from M8, own check of the abstract | every pin | 40 of 40 on M7, none obstructed | -- | 40 of 40 | equal to stepping B's | 40 of 40 |
+| Scan chains, own check | <= 500 flops | 21 chains of at most 436, all shifted | same | at most 436, all shifted | same | at most 430 |
+| Sustained workload | 14 accesses per cycle | 14.000 (13.645 over the whole run) | 14.000 | 14.000 | 14.000 | 14.000 |
+| Request to operand | <= 6 cycles | 5 | 5 | 5 | 5 | 5 |
+| Write to chained reader | <= 3 cycles | 3 (load port: groups of four, 5) | 3, load port included | 3, load port included (groups of four under `LOAD_GROUPS`, 5) | 3, load port included, by each load's own rule (4 behind an older read group's bank win) | 3 |
+| Coverage of lines and branches | >= 90% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% |
+| Mutants caught, all and control | >= 85%, >= 70% | 100.0%, 100.0% | 96.7%, 100.0% | 100.0%, 100.0% | 100.0%, 100.0% | 100%, 100% |
+| ECO cells added or moved, own check | <= 250 each | -- | 198 and 0 | 105 and 0 (against ECO A) | none: connections on M1 to M5 alone | -- |
+| ECO equivalence with the changed RTL | proved | -- | sign-off: equivalent; own job: no answer (open) | sign-off: equivalent; own job: no answer (open) | equivalent (own job and sign-off) | -- |
 
 The sign-off command's port register skew also counts the bank registers
 at the SRAM pins, which the plan clocks late on purpose (review R10).
+ECO A and stepping B keep less setup margin than in run 022, because the
+start cells are locked through each ECO's layout update, so that its repair
+buffers the restart path instead of resizing and moving the cells on it
+(run 023). Stepping C's worst path runs through the spare gates of the
+handover select of `take[1]` into the conflict loop (run 024).
 
-Power in the sustained workload is 94.8 mW for the base, of which 86.9 mW
-is in the SRAMs. SRAM timing and power rest on the
-typical-only view and are estimates.
+Power in the sustained workload is 95.1 mW for the base, of which 86.9 mW is in the SRAMs. SRAM timing and power rest on
+the typical-only view and are estimates.
 
 ## Hand-off views
 
 `make views` writes the views of each revision under
-`build/flow/views/base/` and `build/flow/views/b/`, and checks the abstract
-and the constraints of both. The views are listed below.
+`build/flow/views/base/`, `build/flow/views/b/` and `build/flow/views/c/`,
+checks the abstract and the constraints of each, and checks that stepping
+C's abstract equals stepping B's. The views are listed below.
 
 | View | File | Make target |
 |---|---|---|
-| Layout | `vrf_lane.gds` | `make views` (from `make final` for the base, `make eco` for stepping B) |
-| Abstract | `vrf_lane.lef`, supply pins on M7 open from above, keep-out free below M6 | `make views`, checked by `scripts/check_abstract.py` |
+| Layout | `vrf_lane.gds` | `make views` (from `make final` for the base, `make eco` for stepping B, `make eco-c` for stepping C) |
+| Abstract | `vrf_lane.lef`, supply pins on M7 open from above, keep-out free below M6 | `make views`, checked by `scripts/check_abstract.py`, and stepping C's against stepping B's by `scripts/same_abstract.py` |
 | Timing at SS and FF, mode `func` | `vrf_lane_func_SS.lib`, `vrf_lane_func_FF.lib` (also as `vrf_lane_SS.lib`, `vrf_lane_FF.lib`) | `make views` |
 | Timing at SS and FF, mode `shift` | `vrf_lane_shift_SS.lib`, `vrf_lane_shift_FF.lib` | `make views` |
 | Netlist | `vrf_lane.v` | `make views` |
 | Parasitics | `vrf_lane.spef` | `make views` |
 | Constraints of both modes, stand-alone | `vrf_lane.func.sdc`, `vrf_lane.shift.sdc` | `make views`, checked by `scripts/check_handoff_sdc.tcl` |
 | Clock insertion and `scan_en` delays at SS and FF | `doc/insertion_delay.rst`, generated by `scripts/insertion_table.py` | `make views` |
+| Spare cell map | `doc/spare_map.rst`, generated by `scripts/spare_map.py` from the final base | `make spare-map` |
 | Pin order | `flow/pins.tcl`, the input of the pin script | committed |
 | SRAM views | the kit's `fakeram7_128x64` LEF and Liberty | not copied |
 
 The integration notes (doc/integration.rst) give the outline, pins, power
-grid, clocks, budgets, resets, ring registers, scan chains and revisions.
+grid, clocks, budgets, resets, ring registers, scan chains, revisions and
+spare cells.
 
 ## RTL freeze
 
@@ -133,8 +190,10 @@ a waiting command's slot for ever), and at commit f4bdebb, which moved the
 load port's chaining rule into a load release unit so that each ECO fits
 its limit of 250 cells (runs 013 to 017). The second change is proved equal
 to the RTL of 75e5c47 at every output of the scheduler, the only module
-that it touched (`make proofs`). Stepping B changes the RTL only through
-the patches in `eco/`, which make applies to copies.
+that it touched (`make proofs`). Steppings B and C change the RTL only
+through the patches in `eco/`, which make applies to copies: ECO A and ECO B
+to rtl/ for stepping B, and the third patch to stepping B's copy for
+stepping C.
 
 ## Closed and open
 
@@ -142,23 +201,29 @@ Closed:
 
 - the specification, the interface description, the floorplan sizes, the
   integration notes and the review table with its reviews of the plan (R1
-  to R16), of the load release unit (R17 to R20) and of the supply pins on
-  M7 (R21 to R28) (doc/);
-- the reference model, the RTL, and the testbench of the three databases,
+  to R16), of the load release unit (R17 to R20), of the supply pins on M7
+  (R21 to R28) and of the spare cells and stepping C (S1 to S3, C1 to C6)
+  (doc/);
+- the reference model, the RTL, and the testbench of the four databases,
   whose twelve runs pass on each, with full line and branch coverage;
-- constraints for the modes `func` and `shift`, the floorplan, the power
-  grid with its supply pins on M7, scan, the clock tree with the early SRAM
-  branch, routing with a setup and hold repair on the routed wires, GDS and
-  the hand-off views of both revisions;
-- the base, the ECO A database and stepping B, signed off in one
-  `make signoff` from a clean checkout of release 1.1 (run 022) with every
-  own script passing, each ECO a script on the routed database before it,
-  within 250 cells and proved equivalent to its RTL;
+- constraints for the modes `func` and `shift`, the floorplan with its
+  spare clusters, the power grid with its supply pins on M7, scan, the clock
+  tree with the early SRAM branch, routing with a setup and hold repair on
+  the routed wires, GDS and the hand-off views of the three revisions;
+- the base, the ECO A database and stepping B, each with SIGNOFF PASS in run
+  025, ECO A and ECO B within 250 cells each and every spare handed on from
+  the base, and stepping C built as a change of connections on M1 to M5
+  alone, which passed every sign-off check but the gate-level runs of one
+  testbench run;
 - the proof of the new base RTL against the frozen RTL, and of the
   surviving mutants of ECO A and stepping B against their RTL
   (`make proofs`).
 
-Open: no item stands in `signoff/pending`.
+Open: stepping C's gate-level run of `test=load_chain,load_rule,load_sweep` from
+the all-ones start, and the own equivalence jobs of the ECO A database and
+of stepping B, which end with no answer since the spares and the locked
+update, stand in `signoff/pending`. Release 1.2 has no `make signoff` that
+ended with exit status 0, and none of its sign-off runs had `--release`.
 
 Known weaknesses:
 
@@ -168,9 +233,30 @@ Known weaknesses:
   no other module changed, and not by a proof of the whole block;
 - the conflict loop misses the plan's 800 ps by about 200 ps while meeting
   the clock (run 009);
-- which element of a running follower first sees a new `LOAD_GROUPS` value
-  is not fixed at the pins, because the write crosses from the ring clock,
-  and the testbench checks those elements for value and order only;
+- locking the start cells through each ECO's layout update costs ECO A
+  29 ps and stepping B 9 ps of setup margin against run 022, and ECO A now
+  adds 198 cells of its 250 (run 023);
+- stepping C finds the restart of the load release unit by comparing
+  simulation traces of the RTL and the stepping-B netlist, and classes the
+  loads of `LOAD_GROUPS` by evaluating the unit's logic on random register
+  states; both rest on the tests and samples that they ran, and the
+  equivalence of stepping C with its RTL is the proof that the edit is
+  right;
+- the handover select of `take[1]` in stepping C reaches the conflict loop
+  through four spare gates and two clusters, and leaves 33.7 ps of setup at
+  SS against stepping B's 76.5 ps;
+- stepping C's run `test=load_chain,load_rule,load_sweep` fails on its
+  netlists from the all-ones start of the sign-off command's gate-level
+  runs, where a follower shows no rule for one load, and the cause is not
+  known (run 025, `signoff/pending`);
+- the testbench allows one cycle more on a load follower for each older
+  read group that may still run in the load's write slot, which assumes that
+  such a group costs the load's write one cycle at most, and it counts no
+  older FMA or ALU write stream;
+- in stepping B, which element of a running follower first sees a new
+  `LOAD_GROUPS` value is not fixed at the pins, because the write crosses
+  from the ring clock, and the testbench checks those elements for value
+  and order only;
 - the ring crossing relies on the ring reset lasting longer than two core
   cycles, and on the power-on order of the two resets (specification,
   section 6); the crossing models in `model/murphi/` show both conditions;
@@ -188,18 +274,16 @@ It runs the testbench, coverage and the mutants through the sign-off command,
 the unit tests, the four-state reset check, the flow through detailed
 placement with its checks (unconstrained endpoints, constraints that match
 nothing, macro legality, supply connections, the load bypass, the early
-sign-off run and the floorplan and scan check), and the equivalence check of
-the placed netlist against the RTL. It took 10.8 minutes on 8 threads from a
-clean checkout of commit 7a48db8 with an empty HOME.
+sign-off run, the floorplan, scan and spare check, and the spare check on a
+bad input), and the equivalence check of the placed netlist against the
+RTL. It took 13.0 minutes on 8 threads from a clean checkout of commit
+96a25ed with an empty HOME, beside the layout of run 025.
 
-`make signoff` rebuilds the three databases to GDS and runs every own
+`make signoff` rebuilds the four databases to GDS and runs every own
 script, the proofs and a whole sign-off run of each database. It needs
-8 threads for the layout, then three sign-off runs of three tools each
-and the proofs on four threads, 15 cores in all, and about 31 GB of memory:
-run 022 peaked at 30.3 GB for the machine, with 13.0, 15.2 and 13.7 GB for
-the base, ECO A and stepping B runs. It took 2 hours 10 minutes on a
-machine of 15 cores and 47 GB with no other job, of which 20 minutes for
-the layout and the own scripts and 80 to 81 minutes for each sign-off run.
+8 threads for the layout, then four sign-off runs of three tools each,
+started 15 minutes apart, and the proofs on four threads, 15 cores in all,
+and about 40 GB of memory: run 025 peaked at 39.4 GB for the machine, with 12.9, 15.2, 14.2 and 15.4 GB for the base, ECO A, stepping B and stepping C runs. In run 025 the layout and the own scripts took 42 minutes and the four sign-off runs 115 minutes, on a machine of 15 cores and 47 GB, 157 minutes together.
 
 `make proofs` runs the proofs alone (about 15 minutes on four threads),
 `make lockstep` the lockstep simulation of both schedulers, and
@@ -218,15 +302,15 @@ ASAP7 platform.
 | Folder | Contents |
 |---|---|
 | `rtl/` | the RTL of the base revision, one module per file |
-| `eco/` | the RTL patches of ECO A and ECO B, the design files of both ECO databases and the ECO layout scripts |
+| `eco/` | the RTL patches of ECO A, ECO B and ECO C, the design files of the ECO databases, the ECO layout scripts, and the net finder, edit, cut-back and routing scripts of stepping C |
 | `sim/` | behavioural models of the SRAM and the clock gate cell, for simulation |
 | `model/` | the reference model, and the Murphi models of the crossing and the chaining rules |
-| `tb/` | the top-level testbench of the three databases |
+| `tb/` | the top-level testbench of the four databases |
 | `tests/` | the testbench runner, unit tests, the four-state check, the lockstep simulation of the scheduler, the invariants and proof runner in `tests/formal/`, and test inputs |
 | `constraints/` | timing constraints by mode |
-| `flow/` | floorplan, pins, macros, power grid with its supply pins, scan, clock tree, routed repair and view hooks, the abstract's pin cut, and the flow settings |
+| `flow/` | floorplan, pins, macros, power grid with its supply pins, spare clusters, scan, clock tree, routed repair and view hooks, the abstract's pin cut, the pictures, and the flow settings |
 | `tools/` | the tool-specific make include, synthesis script, repair and ECO hooks and equivalence job |
-| `scripts/` | the layout, floorplan, load bypass, clock, scan, ECO, abstract and hand-off constraint checks, the pin, insertion and routing usage tables, the RTL invariant and equivalence proofs, and the memory sampler of `make signoff` |
-| `signoff/` | the sign-off configurations of the three databases, the locked limits and the open items |
+| `scripts/` | the layout, floorplan and spare, load bypass, clock, scan, ECO and spare hand-on, abstract and hand-off constraint checks, the abstract comparison, the pin, insertion, spare map and routing usage tables, the RTL invariant and equivalence proofs, and the memory sampler of `make signoff` |
+| `signoff/` | the sign-off configurations of the four databases, the locked limits and the open items |
 | `doc/` | specification, interface description, floorplan sizes, integration notes, verification and review table |
 | `runs/` | the table of runs and a record of each run that decided something |
