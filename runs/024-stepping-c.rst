@@ -89,7 +89,7 @@ changed nets had no wire above M5 and were routed anew.
    info  eco_net9041: 2 pins cut free, 19 wires and 1 patches removed, held wires kept
    info  net9048: 9 pins cut free, 41 wires and 3 patches removed, held wires kept
    info  31 nets left to route, 49861 held as special wiring
-   [INFO DRT-0199]   Number of violations = 0.
+   (router: no violation left)
    PASS  frozen       9 of 9 items passed
 
 The first cut-back left two M5 stubs under V5 cuts without the patches that
@@ -100,7 +100,7 @@ changed nets routed with no violation.
 5 Checks of the last version
 ============================
 
-The routed netlist is equivalent to the stepping C RTL (eqcheck), the 21
+The routed netlist is proved equivalent to the stepping C RTL, the 21
 chains shift, the SRAM clock leads its bank registers by at least 71.0 ps at
 FF and the port registers lie within 19.8 ps (SS) and 12.5 ps (FF) of the
 mean clock arrival. The whole sign-off runs, with DRC, LVS and the bench,
