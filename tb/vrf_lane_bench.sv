@@ -19,6 +19,7 @@ package vrf_lane_bench_pkg;
   localparam int         STALL_LIMIT     = 1500;
   localparam int         RING_TIMEOUT    = 400;
   localparam int         SKEW_DEPTH      = 6;
+  localparam real        RESET_START_NS  = 0.1;
 
   // sequencer timing model and load chaining of the base revision
   localparam int REQUEST_TO_OPERAND = 6;
@@ -3794,13 +3795,17 @@ package vrf_lane_bench_pkg;
       follower_elements   = '{0, 0};
       held_reader         = -1;
       held_checks         = 0;
+      handover_reader     = -1;
       load_settings       = '{'{start: 0, value: 0}};
       control_writes      = 0;
       rule_evidence       = '{0, 0};
       ring_next_tag       = 0;
+      ring_last_in        = '0;
       ring_last_live      = 0;
       ring_last_ours      = 0;
+      ring_last_request   = '{default: 0};
       ring_holding        = 0;
+      ring_held           = '{default: 0};
       ring_traffic        = 0;
       ring_insist         = 0;
       ring_cycle          = 0;
@@ -3811,6 +3816,7 @@ package vrf_lane_bench_pkg;
       for (int p = 0; p < READ_PORTS; p++) begin
         first_valid[p]  = 0;
         was_waiting[p]  = 0;
+        held_data[p]    = '0;
         last_present[p] = 0;
         last_taken[p]   = 0;
         last_id[p]      = -1;
@@ -3832,8 +3838,6 @@ package vrf_lane_bench_pkg;
         refused[w] = {};
       set_traffic(100, 100, 0, 0);
 
-      vif.core_rst_n      = 0;
-      vif.ring_rst_n      = 0;
       vif.core_high_edges = 0;
       vif.ring_high_edges = 0;
       vif.seq_cmd_valid   = 0;
@@ -3843,8 +3847,14 @@ package vrf_lane_bench_pkg;
         vif.wr_data[w] = '0;
       vif.ring_in          = '0;
 
-      // both resets, then the ring first
-      #(3.2 * RING_PERIOD_NS);
+      // Both resets fall after time 0 and before the first clock edge, so
+      // that every asynchronous clear sees an edge from any start state.
+      #(RESET_START_NS);
+      vif.core_rst_n = 0;
+      vif.ring_rst_n = 0;
+
+      // ring released first
+      #(3.2 * RING_PERIOD_NS - RESET_START_NS);
       @(ring_done);
       vif.ring_rst_n = 1;
       wait_cycles(5);

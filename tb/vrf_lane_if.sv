@@ -9,34 +9,34 @@ interface vrf_lane_if (
 );
 
   // resets
-  logic        core_rst_n;
-  logic        ring_rst_n;
+  logic        core_rst_n = 1'b1;
+  logic        ring_rst_n = 1'b1;
   int          core_high_edges;
   int          ring_high_edges;
 
   // sequencer commands
-  logic        seq_cmd_valid;
+  logic        seq_cmd_valid    = '0;
   wire         seq_cmd_ready;
-  logic [2:0]  seq_cmd_pipe;
-  logic [4:0]  seq_cmd_src_a;
-  logic [4:0]  seq_cmd_src_b;
-  logic [4:0]  seq_cmd_src_c;
-  logic [2:0]  seq_cmd_read_en;
-  logic [4:0]  seq_cmd_dst;
-  logic        seq_cmd_write_en;
-  logic [6:0]  seq_cmd_count;
+  logic [2:0]  seq_cmd_pipe     = '0;
+  logic [4:0]  seq_cmd_src_a    = '0;
+  logic [4:0]  seq_cmd_src_b    = '0;
+  logic [4:0]  seq_cmd_src_c    = '0;
+  logic [2:0]  seq_cmd_read_en  = '0;
+  logic [4:0]  seq_cmd_dst      = '0;
+  logic        seq_cmd_write_en = '0;
+  logic [6:0]  seq_cmd_count    = '0;
   wire  [5:0]  seq_busy;
 
   // read ports R0 to R9 and write ports W0 to W3
   wire  [9:0]  rd_valid;
-  logic [9:0]  rd_ready;
+  logic [9:0]  rd_ready         = '0;
   wire  [63:0] rd_data [10];
-  logic [3:0]  wr_valid;
+  logic [3:0]  wr_valid         = '0;
   wire  [3:0]  wr_ready;
-  logic [63:0] wr_data [4];
+  logic [63:0] wr_data [4]      = '{default: '0};
 
   // register ring
-  logic [49:0] ring_in;
+  logic [49:0] ring_in          = '0;
   wire         ring_out_valid;
   wire         ring_out_resp;
   wire         ring_out_write;

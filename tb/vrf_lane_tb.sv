@@ -14,14 +14,16 @@ module vrf_lane_tb;
   // Clocks
   // ==========================================================================
 
+  // Both clocks start low from their declarations. Set low at time 0
+  // instead, a clock that started high would fall there, and the testbench
+  // would count one cycle more than from a low start.
   real  period_ns;
-  logic core_clk;
-  logic ring_clk;
+  logic core_clk = 1'b0;
+  logic ring_clk = 1'b0;
 
   initial begin
     period_ns = 1.176;
     void'($value$plusargs("period_ns=%f", period_ns));
-    core_clk = 0;
     forever #(period_ns / 2.0) core_clk = ~core_clk;
   end
 
@@ -30,7 +32,6 @@ module vrf_lane_tb;
     int seed;
     seed = 1;
     void'($value$plusargs("seed=%d", seed));
-    ring_clk = 0;
     #(0.31 + (seed % 9) * 0.97);
     forever #(RING_PERIOD_NS / 2.0) ring_clk = ~ring_clk;
   end
@@ -49,26 +50,21 @@ module vrf_lane_tb;
   // Inputs of the design other than the resets are driven from here, copied
   // from the testbench at each falling edge, because the simulator does not
   // pass writes through the virtual interface on to the design's logic.
-  logic        seq_cmd_valid;
-  logic [2:0]  seq_cmd_pipe;
-  logic [4:0]  seq_cmd_src_a;
-  logic [4:0]  seq_cmd_src_b;
-  logic [4:0]  seq_cmd_src_c;
-  logic [2:0]  seq_cmd_read_en;
-  logic [4:0]  seq_cmd_dst;
-  logic        seq_cmd_write_en;
-  logic [6:0]  seq_cmd_count;
-  logic [9:0]  rd_ready;
-  logic [3:0]  wr_valid;
-  logic [63:0] wr_data [4];
-  logic [49:0] ring_in;
-
-  initial begin
-    seq_cmd_valid = 0;
-    rd_ready      = '0;
-    wr_valid      = '0;
-    ring_in       = '0;
-  end
+  // They start at 0, so that the design sees the same inputs from every
+  // start state of the simulator.
+  logic        seq_cmd_valid    = '0;
+  logic [2:0]  seq_cmd_pipe     = '0;
+  logic [4:0]  seq_cmd_src_a    = '0;
+  logic [4:0]  seq_cmd_src_b    = '0;
+  logic [4:0]  seq_cmd_src_c    = '0;
+  logic [2:0]  seq_cmd_read_en  = '0;
+  logic [4:0]  seq_cmd_dst      = '0;
+  logic        seq_cmd_write_en = '0;
+  logic [6:0]  seq_cmd_count    = '0;
+  logic [9:0]  rd_ready         = '0;
+  logic [3:0]  wr_valid         = '0;
+  logic [63:0] wr_data [4]      = '{default: '0};
+  logic [49:0] ring_in          = '0;
 
   vrf_lane dut (
     .core_clk         (core_clk),
@@ -154,9 +150,10 @@ module vrf_lane_tb;
 
   // Both resets reach the design through non-blocking copies, so that a reset
   // that falls inside a cycle is seen as an edge everywhere in the design,
-  // also where the reset passes through logic on its way to a flop.
-  logic core_rst_drive;
-  logic ring_rst_drive;
+  // also where the reset passes through logic on its way to a flop. Like the
+  // resets, the copies start released.
+  logic core_rst_drive = 1'b1;
+  logic ring_rst_drive = 1'b1;
 
   always @(bus.core_rst_n)
     core_rst_drive <= bus.core_rst_n;
