@@ -161,13 +161,39 @@ on the first stepping C RTL, and on a mutant that inverts the bit that a
 load takes at dispatch. ``load_reset_core`` passes on stepping B, which has
 no copy that a reset could leave stale, so no bad input was found for it.
 
+In stepping C the case of ``test=load_chain`` that changes ``LOAD_GROUPS``
+while a follower runs stops the load for 16 cycles before each group of four
+after the first. The follower has then taken the group before and waits for
+the first element of the next, and only a waiting follower can show a
+release by groups of four. The follower must show the rule that the load
+took at dispatch in all 15 of those groups and the other rule in none.
+
 In run 025 the run ``test=load_chain,load_rule,load_sweep`` of stepping C
 failed on the synthesized and the final netlist from the all-ones start of
-the sign-off command's gate-level runs: the follower R6, which the case
-switches off and on, showed no rule for one load. It passed on the RTL and
-from the other start states. The miss stays open, and the check that a
-follower shows its load's rule, which takes the rule from the first element
-that tells the two rules apart, is its first suspect.
+the sign-off command's gate-level runs (``R6 follower never showed the rule
+of its load``, cycle 10592). The RTL fails in the same way from an all-ones
+start. Two faults of the testbench met there. The clocks were set low by an
+assignment at time 0, so from an all-ones start both fell at time 0, and the
+testbench counted one core cycle and one ring cycle more than from zeros.
+Every alignment of the traffic to a 16-cycle boundary then fell one cycle
+later against the design's slots, and the traffic changed with the start
+state. The check itself rested on chance, because the load ran at 30% of
+cycles without pauses and a follower shows groups of four only where it
+waits. On the stepping C RTL it failed for 6 of 40 seeds from zeros.
+
+The clocks, the design inputs and the copies of the resets now take their
+start values in their declarations, both resets fall at 0.1 ns so that every
+asynchronous clear sees an edge, and the case pauses the load as described
+above. Every run of the four revisions' RTL prints the same lines from
+zeros, from all ones and from three random starts, apart from the ring
+outputs while the ring is in reset, and ``test=load_chain`` passes for all
+40 seeds. The check was seen to fail on a copy of the testbench that expects
+the other rule (one error for each of the three followers), on a copy
+without the pauses (4 and 2 of 15 groups shown), and on two changes of the
+stepping C RTL that use the current ``LOAD_GROUPS`` instead of the load's
+copy, one for the release bound of a proceeding load and one for the take
+bit. The gate-level runs were not repeated, because no netlist was rebuilt,
+so the miss stays listed until the next full sign-off run.
 
 The testbench was seen to fail on three bad inputs: a store element with one
 bit flipped at the pins, a model that expects a wrong result for one

@@ -2788,10 +2788,12 @@ package vrf_lane_bench_pkg;
     // so elements released between the request and its response are checked
     // for value and order alone, and the others by the setting in force.
     // Stepping C keeps the load's own rule throughout.
+    localparam int SWITCH_PAUSE = 16;
+
     task automatic load_switch(int port, bit groups_first);
       int writer;
       int earlier [2];
-      int shown;
+      int evidence [2];
 
       @(core_done);
 
@@ -2802,9 +2804,19 @@ package vrf_lane_bench_pkg;
       group_writer = writer;
       group_reader = writer + 1;
       earlier      = follower_elements;
-      shown        = rule_evidence[groups_first];
+      evidence     = rule_evidence;
       issue_load(9, ELEMENTS);
       issue_reader(port, 9, ELEMENTS, 30);
+
+      // In stepping C the load stops before each group of four after the
+      // first, so that the follower has taken the group before and waits for
+      // the first element of the next. Only a waiting follower shows a
+      // release by groups, and it then shows the load's rule in every group.
+      // The pause is twice the 8 cycles from a group's last load element to
+      // its last follower element under groups of four.
+      if (RULE_PER_LOAD)
+        for (int element = 4; element < ELEMENTS; element += 4)
+          pause(PIPE_LOAD, writer, element, SWITCH_PAUSE);
       while (!take_first.exists(writer + 1))
         @(core_done);
       wait_cycles(8);
@@ -2819,8 +2831,15 @@ package vrf_lane_bench_pkg;
                port, groups_first ? "off and on" : "on and off", earlier[1], earlier[0],
                ELEMENTS - earlier[1] - earlier[0]);
       if (RULE_PER_LOAD) begin
-        if (rule_evidence[groups_first] == shown)
-          fail($sformatf("R%0d follower never showed the rule of its load", port));
+        for (int rule = 0; rule < 2; rule++)
+          evidence[rule] = rule_evidence[rule] - evidence[rule];
+        $display("load chain: R%0d follower of a load %s, %0d elements shown by groups, %0d by element",
+                 port, rule_name(groups_first), evidence[1], evidence[0]);
+        if (evidence[!groups_first] > 0)
+          fail($sformatf("R%0d follower showed a rule other than that of its load", port));
+        else if (evidence[groups_first] < ELEMENTS / 4 - 1)
+          fail($sformatf("R%0d follower showed the rule of its load at %0d elements, fewer than its %0d paused groups",
+                         port, evidence[groups_first], ELEMENTS / 4 - 1));
       end else if (earlier[0] == 0 || earlier[1] == 0)
         fail($sformatf("R%0d follower did not run under both settings of LOAD_GROUPS", port));
     endtask
