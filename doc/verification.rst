@@ -46,7 +46,8 @@ Run                            Checks
                                element on each write port, busy bits and status
 ``test=counts +seed=2``        counts 1, 8 and 64 mixed, a load of one then a store, context reuse
 ``test=chain``                 a writer that pauses and resumes, at most 3 cycles to the reader,
-                               crossbar and bypass words at one edge
+                               crossbar and bypass words at one edge, a reader on every port of
+                               the other pipes behind each arithmetic writer
 ``test=hazards +seed=3``       write after read and write after write on every pair of ports
 ``test=load_chain``            load followers on every read port, released by groups of four,
                                followers held by another operand of their group while the load
@@ -179,7 +180,8 @@ Every alignment of the traffic to a 16-cycle boundary then fell one cycle
 later against the design's slots, and the traffic changed with the start
 state. The check itself rested on chance, because the load ran at 30% of
 cycles without pauses and a follower shows groups of four only where it
-waits. On the stepping C RTL it failed for 6 of 40 seeds from zeros.
+waits. With the start values defined and no pauses, it failed for 6 of 40
+seeds of ``test=load_chain`` on the stepping C RTL.
 
 The clocks, the design inputs and the copies of the resets now take their
 start values in their declarations, both resets fall at 0.1 ns so that every
@@ -187,13 +189,24 @@ asynchronous clear sees an edge, and the case pauses the load as described
 above. Every run of the four revisions' RTL prints the same lines from
 zeros, from all ones and from three random starts, apart from the ring
 outputs while the ring is in reset, and ``test=load_chain`` passes for all
-40 seeds. The check was seen to fail on a copy of the testbench that expects
+40 seeds from zeros and from all ones. The check was seen to fail on a copy of the testbench that expects
 the other rule (one error for each of the three followers), on a copy
 without the pauses (4 and 2 of 15 groups shown), and on two changes of the
 stepping C RTL that use the current ``LOAD_GROUPS`` instead of the load's
 copy, one for the release bound of a proceeding load and one for the take
 bit. The gate-level runs were not repeated, because no netlist was rebuilt,
 so the miss stays listed until the next full sign-off run.
+
+With the traffic fixed, one mutant of stepping C in control logic survived
+the sign-off command's draw: the condition that moves a read operand's
+record of the pending ALU write context into the active one, stuck at 1.
+The reader then forgets an active ALU writer one cycle after its dispatch.
+The earlier testbench had caught it only from the all-ones start, whose
+traffic ran one cycle later, on an FMA1 operand-c reader (R5). The case
+added to ``test=chain`` puts a reader on every port of the other pipes
+behind each arithmetic writer that holds back its first element, and it
+catches the mutant, so the draw of stepping C is caught in full (30 of 30,
+and 20 of 20 in control logic).
 
 The testbench was seen to fail on three bad inputs: a store element with one
 bit flipped at the pins, a model that expects a wrong result for one

@@ -2418,6 +2418,31 @@ package vrf_lane_bench_pkg;
       chain_reader = -1;
     endtask
 
+    // A reader on every port of the other pipes follows an arithmetic
+    // writer that holds back its first element. The reader records the
+    // writer at dispatch and must keep that record until the writer has
+    // passed each element, or it reads the old value from the bank.
+    task automatic chain_every_port();
+      int writers [3];
+
+      @(core_done);
+
+      writers = '{PIPE_FMA0, PIPE_FMA1, PIPE_ALU};
+      foreach (writers[k])
+        for (int port = 0; port < READ_PORTS; port++) begin
+          int writer;
+          if (read_pipe(port) == writers[k])
+            continue;
+          wait_quiet();
+          set_traffic(100, 100, 0, 0);
+          writer = model.next_id();
+          issue_writer(writers[k], 12, ELEMENTS, 14);
+          issue_reader(port, 12, ELEMENTS, 13);
+          pause(writers[k], writer, 0, 20);
+        end
+      wait_quiet();
+    endtask
+
     task automatic test_chain();
       @(core_done);
       load_registers(0, 31);
@@ -2428,6 +2453,7 @@ package vrf_lane_bench_pkg;
       chain_behind_own(PIPE_FMA0, PIPE_ALU);
       chain_behind_own(PIPE_FMA1, PIPE_ALU);
       chain_behind_own(PIPE_ALU, PIPE_FMA0);
+      chain_every_port();
       $display("FIGURE write_to_reader_cycles %0d", chain_latency_max);
       $display("chain: %0d elements checked against the write-to-reader limit", chain_checks);
       if (chain_checks < 64)
