@@ -469,21 +469,23 @@ that starts or ends at an SRAM, the SRAM clock's lead over the bank
 registers, the power and the static IR drop. The Liberty views hold port
 arcs only, which start or end at port registers and pass through no SRAM.
 
-12 Figures of run 025
+12 Figures of run 026
 =====================
 
-Run 025, the release run of 1.2, built the four databases with
-``make signoff`` from a clean checkout of commit 96a25ed and ran the
-project's own checks, the proofs and the sign-off command on each. Its
-figures are listed here as one set. The sign-off verdicts are listed below.
+Run 026, the release run of 1.2, built the four databases with
+``make signoff`` from a clean checkout of commit d427ead and ran the
+project's own checks, the proofs and the sign-off command with
+``--release`` on each. Its routed layouts are those of run 025, byte for
+byte in DEF, and its figures are listed here as one set. The sign-off
+verdicts are listed below.
 
 ==========  ================================  ===================================
-Database    Sign-off command                  Own scripts
+Database    Sign-off command, ``--release``   Own scripts
 ==========  ================================  ===================================
-Base        SIGNOFF PASS (28 passed)          all passed                         
-ECO A       SIGNOFF PASS (29 passed)          equivalence job, no answer         
-Stepping B  SIGNOFF PASS (29 passed)          equivalence job, no answer         
-Stepping C  SIGNOFF FAIL (28 passed)          all passed                         
+Base        SIGNOFF PASS (29 passed)          all passed
+ECO A       SIGNOFF PASS (30 passed)          all passed
+Stepping B  SIGNOFF PASS (30 passed)          all passed
+Stepping C  SIGNOFF PASS (30 passed)          all passed
 ==========  ================================  ===================================
 
 The insertion delays and the delays of the ``scan_en`` tree below are
@@ -494,8 +496,9 @@ early derate and late ones the late derate, and the mean is taken midway
 between the two, as the port budgets count it. The ``scan_en`` delays
 count from the input delay at the port, so they hold the delay of the
 ``BUFx2_ASAP7_75t_R`` that the constraints assume as its driver. The tables
-were generated in run 025. Stepping C keeps the clock tree and the
-``scan_en`` tree of stepping B, wires and cells alike.
+were generated in run 025 and are unchanged in run 026. Stepping C keeps
+the clock tree and the ``scan_en`` tree of stepping B, wires and cells
+alike.
 
 .. include:: insertion_delay.rst
 
@@ -551,9 +554,9 @@ The items below are open for the block itself.
   release unit, so that ECO A changes the unit alone (review R17).
 * The ring crossing relies on the ring reset lasting longer than two core
   cycles and on the power-on order of section 7.
-* The project's own equivalence jobs of the ECO A database and of stepping
-  B end with no answer since the spares and the locked update (run 025).
-  The sign-off command's equivalence checks pass both.
+* The project's own equivalence jobs prove the ECO A database and stepping
+  B only after a reset of both clocks, since the search finds no relation
+  between their registers without it once the base carries spares.
 * Stepping C's handover select of ``take[1]`` reaches the conflict loop
   through four spare gates in three clusters, and its setup margin at SS is
   33.7 ps against stepping B's 76.5 ps.
@@ -565,7 +568,7 @@ the top level.
   between its M8 straps (section 4) falls in the top's share. No top-level
   grid has been drawn over the abstract.
 * The 1% IR-drop share of section 4 is not a sign-off limit of the block.
-  The base's worst drop of run 025 is 0.76% of 0.63 V.
+  The base's worst drop of run 026 is 0.76% of 0.63 V.
 * The DRC deck ran on 69 of the die's 345 windows and left the markers in
   15 rules that stock blocks also break unjudged. LVS traced metal to the
   cells' pins without device extraction, with the SRAMs as black boxes.

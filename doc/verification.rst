@@ -194,8 +194,9 @@ the other rule (one error for each of the three followers), on a copy
 without the pauses (4 and 2 of 15 groups shown), and on two changes of the
 stepping C RTL that use the current ``LOAD_GROUPS`` instead of the load's
 copy, one for the release bound of a proceeding load and one for the take
-bit. The gate-level runs were not repeated, because no netlist was rebuilt,
-so the miss stays listed until the next full sign-off run.
+bit. With this testbench, the gate-level runs of stepping C passed on the
+netlists of run 025, and every gate-level run of the four databases passed
+in run 026.
 
 With the traffic fixed, one mutant of stepping C in control logic survived
 the sign-off command's draw: the condition that moves a read operand's

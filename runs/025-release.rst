@@ -155,3 +155,5 @@ second run with it alone did not fit in the session. The own equivalence
 jobs of the ECO A database and stepping B gave no answer (section 2). The
 make call as a whole ended with a failure, so release 1.2 does not meet
 the rule of one ``make signoff`` with exit status 0.
+
+Run 026 closed the three misses of this run.

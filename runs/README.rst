@@ -100,6 +100,10 @@ Run  Flow      RTL           Depth  Stage      WNS (ps)  TNS (ps)   Hold (ps)  O
 025  96a25ed   ECO A         6      sign-off   +59.8     0          +14.5      --        0    --
 025  96a25ed   ECO A and B   6      sign-off   +76.5     0          +14.5      --        0    --
 025  96a25ed   ECO C         6      sign-off   +33.7     0          +14.5      --        0    --
+026  d427ead   f4bdebb       6      sign-off   +96.9     0          +14.5      --        0    13,500
+026  d427ead   ECO A         6      sign-off   +59.8     0          +14.5      --        0    --
+026  d427ead   ECO A and B   6      sign-off   +76.5     0          +14.5      --        0    --
+026  d427ead   ECO C         6      sign-off   +33.7     0          +14.5      --        0    --
 ===  ========  ============  =====  =========  ========  =========  =========  ========  ===  ==========
 
 Area is the standard cells with taps plus the SRAMs, from ``report_design_area``.
