@@ -351,8 +351,9 @@ the requirements, the plan and the specification, each time in one pass
 that looked for faults of every kind. The first pass found S1 to S3, and
 the second, made before the RTL and flow changes, found C1 to C6. Each row
 gives the failing case, its severity, the fix and the cover. Runs 023 to 025
-are the spare placement, the stepping C route and the release run of
-release 1.2.
+are the spare placement, the stepping C route and the first release run of
+release 1.2. Run 026, its signed-off release run, passed the sign-off runs,
+testbench runs, ECO checks and cut-back cases listed here again.
 
 .. list-table::
    :header-rows: 1

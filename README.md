@@ -17,7 +17,8 @@ that it took at dispatch.
 
 ![Routed layout](runs/025-routed.png)
 
-The picture shows the routed base layout of run 025: the control band with
+The picture shows the routed base layout of run 025, whose routed DEF run
+026 rebuilt byte for byte: the control band with
 the scheduler at the south, two rows of eight SRAMs in four pair columns, the
 datapath band under the north pin wall, the keep-out at the south-east
 corner, and the vertical M7 straps that are the block's supply pins. The
@@ -25,25 +26,24 @@ spare clusters are marked in `runs/023-spares.png`.
 
 ## Release 1.2
 
-Release 1.2 is commit 96a25ed (run 025), and it is not signed off. One
-`make signoff` from a clean clone of that commit beside the project's
-checkout, with an empty build folder, built the base, the ECO A database,
-stepping B and stepping C to GDS, ran every own script of each, the proofs
-and the hand-off views of the base, stepping B and stepping C. It gave the
-sign-off command `--release` together with `--record`, which the command
-refuses, so the sign-off section of the same `make signoff` was run again
-in that build with `--record` alone, and no run of release 1.2 had
-`--release`.
+Release 1.2 is commit d427ead, and it is signed off (run 026). One
+`make signoff NUM_CORES=8 SIGNOFF_ARGS=--release` from a clean clone of that
+commit beside the project's checkout, with an empty build folder, built the
+base, the ECO A database, stepping B and stepping C to GDS, ran every own
+script of each, the proofs and the hand-off views of the base, stepping B
+and stepping C, and a whole run of the sign-off command on each database,
+every one with `--release`. It ended with exit status 0 and SIGNOFF PASS for
+all four (29, 30, 30 and 30 checks), with every own script and proof
+passing, in 2 hours 16 minutes on a machine of 15 cores and 47 GB with no
+other job.
 
-The sign-off runs gave SIGNOFF PASS for the base (28 checks), the ECO A
-database (29) and stepping B (29), and SIGNOFF FAIL for stepping C (28
-passed), whose only failure is the gate-level run of
-`test=load_chain,load_rule,load_sweep` from the all-ones start, where a
-follower showed no rule for one load. That run passes on the RTL and from
-the other start states. Two own scripts failed as well: the own
-equivalence jobs of the ECO A database and of stepping B ended with no
-answer, while the sign-off command's equivalence checks passed both. All
-three items stand in `signoff/pending`.
+Its first candidate, commit 96a25ed (run 025), passed the base, ECO A and
+stepping B, and failed stepping C on one gate-level run of the testbench,
+whose traffic changed with the simulator's start state. Its own equivalence
+jobs of the ECO A database and stepping B ended with no answer. Commit
+d427ead starts the testbench from defined values and makes its stepping C
+rule check independent of chance, and proves the two ECO databases in mode
+`reset` (runs/026-release.rst).
 
 Release 1.2 changes the block as follows:
 
@@ -64,7 +64,11 @@ Release 1.2 changes the block as follows:
   sign-off command's frozen check of variant `c` holds;
 - stepping C's abstract is checked to equal stepping B's, and its timing
   views are written like the others;
-- `make signoff` runs four sign-off runs 15 minutes apart.
+- `make signoff` runs four sign-off runs 15 minutes apart;
+- the testbench drives the design from defined start values, so that its
+  traffic is the same from every start state of the simulator, and the
+  stepping C case that changes `LOAD_GROUPS` during a load pauses the load
+  so that its follower must show the load's rule in every group.
 
 ## Release 1.1
 
@@ -114,14 +118,14 @@ lack of memory, so that run passed only when started again alone.
 
 ## Targets and results
 
-The figures below come from run 025 at commit 96a25ed, from the sign-off
+The figures below come from run 026 at commit d427ead, from the sign-off
 command unless the row names an own script, and the bench figures from the
 sign-off runs of the testbench in that run. The last column gives the base
 of release 1.1 (run 022, commit 68928d7).
 
 | Target | Specification | Base | ECO A | Stepping B | Stepping C | Base, run 022 |
 |---|---|---|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | PASS, 28 checks | PASS, 29 checks | PASS, 29 checks | FAIL, 28 checks | PASS, 28 checks |
+| Sign-off verdict, `--release` | SIGNOFF PASS | PASS, 29 checks | PASS, 30 checks | PASS, 30 checks | PASS, 30 checks | PASS, 28 checks (without `--release`) |
 | Setup at SS, TT and FF, routed and extracted, 35 ps uncertainty | >= 0 | +96.9 ps at SS | +59.8 ps | +76.5 ps | +33.7 ps | +89.0 ps |
 | Hold at SS, TT and FF, 8 ps uncertainty | >= 0 | +14.5 ps at FF | +14.5 ps | +14.5 ps | +14.5 ps | +14.3 ps |
 | Port budgets (north 470 ps, east 590 ps, west 640 ps, ring 40%) | input and output delays of the constraints | met | met | met | met | met |
@@ -144,7 +148,7 @@ of release 1.1 (run 022, commit 68928d7).
 | Coverage of lines and branches | >= 90% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% |
 | Mutants caught, all and control | >= 85%, >= 70% | 100.0%, 100.0% | 96.7%, 100.0% | 100.0%, 100.0% | 100.0%, 100.0% | 100%, 100% |
 | ECO cells added or moved, own check | <= 250 each | -- | 198 and 0 | 105 and 0 (against ECO A) | none: connections on M1 to M5 alone | -- |
-| ECO equivalence with the changed RTL | proved | -- | sign-off: equivalent; own job: no answer (open) | sign-off: equivalent; own job: no answer (open) | equivalent (own job and sign-off) | -- |
+| ECO equivalence with the changed RTL | proved | -- | equivalent (own job after reset, and sign-off) | equivalent (own job after reset, and sign-off) | equivalent (own job and sign-off) | -- |
 
 The sign-off command's port register skew also counts the bank registers
 at the SRAM pins, which the plan clocks late on purpose (review R10).
@@ -210,20 +214,18 @@ Closed:
   spare clusters, the power grid with its supply pins on M7, scan, the clock
   tree with the early SRAM branch, routing with a setup and hold repair on
   the routed wires, GDS and the hand-off views of the three revisions;
-- the base, the ECO A database and stepping B, each with SIGNOFF PASS in run
-  025, ECO A and ECO B within 250 cells each and every spare handed on from
-  the base, and stepping C built as a change of connections on M1 to M5
-  alone, which passed every sign-off check but the gate-level runs of one
-  testbench run;
+- the base, the ECO A database, stepping B and stepping C, each with
+  SIGNOFF PASS with `--release` in run 026, ECO A and ECO B within 250 cells
+  each and every spare handed on from the base, and stepping C built as a
+  change of connections on M1 to M5 alone;
+- the own equivalence jobs of the three ECO databases, of which ECO A and
+  stepping B are proved after a reset of both clocks (tools/README.rst,
+  section 4);
 - the proof of the new base RTL against the frozen RTL, and of the
   surviving mutants of ECO A and stepping B against their RTL
   (`make proofs`).
 
-Open: stepping C's gate-level run of `test=load_chain,load_rule,load_sweep` from
-the all-ones start, and the own equivalence jobs of the ECO A database and
-of stepping B, which end with no answer since the spares and the locked
-update, stand in `signoff/pending`. Release 1.2 has no `make signoff` that
-ended with exit status 0, and none of its sign-off runs had `--release`.
+Open: nothing stands in `signoff/pending`.
 
 Known weaknesses:
 
@@ -245,10 +247,13 @@ Known weaknesses:
 - the handover select of `take[1]` in stepping C reaches the conflict loop
   through four spare gates and two clusters, and leaves 33.7 ps of setup at
   SS against stepping B's 76.5 ps;
-- stepping C's run `test=load_chain,load_rule,load_sweep` fails on its
-  netlists from the all-ones start of the sign-off command's gate-level
-  runs, where a follower shows no rule for one load, and the cause is not
-  known (run 025, `signoff/pending`);
+- the own equivalence jobs prove the ECO A database and stepping B only
+  from a reset of both clocks, because in mode `replace` the search finds
+  no relation between their registers since the base carries spares, and
+  they prove on 4 threads but not within their budget on 8;
+- `test=load_rule` of stepping C still tells the rule of a load from
+  follower elements that happen to wait, and some of its loads show only
+  one such element;
 - the testbench allows one cycle more on a load follower for each older
   read group that may still run in the load's write slot, which assumes that
   such a group costs the load's write one cycle at most, and it counts no
@@ -276,14 +281,18 @@ placement with its checks (unconstrained endpoints, constraints that match
 nothing, macro legality, supply connections, the load bypass, the early
 sign-off run, the floorplan, scan and spare check, and the spare check on a
 bad input), and the equivalence check of the placed netlist against the
-RTL. It took 13.0 minutes on 8 threads from a clean checkout of commit
-96a25ed with an empty HOME, beside the layout of run 025.
+RTL. It took 7.0 minutes on 8 threads from a clean checkout of commit
+a9e9333 with an empty HOME, with no other job on the machine.
 
 `make signoff` rebuilds the four databases to GDS and runs every own
 script, the proofs and a whole sign-off run of each database. It needs
 8 threads for the layout, then four sign-off runs of three tools each,
 started 15 minutes apart, and the proofs on four threads, 15 cores in all,
-and about 40 GB of memory: run 025 peaked at 39.4 GB for the machine, with 12.9, 15.2, 14.2 and 15.4 GB for the base, ECO A, stepping B and stepping C runs. In run 025 the layout and the own scripts took 42 minutes and the four sign-off runs 115 minutes, on a machine of 15 cores and 47 GB, 157 minutes together.
+and about 41 GB of memory: run 026 peaked at 40.5 GB for the machine,
+with 13.5, 14.3, 13.5 and 12.5 GB for the base, ECO A, stepping B and
+stepping C runs. In run 026 the layout and the own scripts took 35 minutes
+and the four sign-off runs 99 minutes, on a machine of 15 cores and 47 GB,
+136 minutes together.
 
 `make proofs` runs the proofs alone (about 15 minutes on four threads),
 `make lockstep` the lockstep simulation of both schedulers, and
