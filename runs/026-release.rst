@@ -34,7 +34,7 @@ and of stepping B, no answer    relation between the registers once the      bot
 ==============================  ===========================================  ==========================================
 
 The testbench change is described in the verification notes, section 2,
-and the equivalence settings in ``tools/README.rst``, section 4. Before
+and the equivalence settings in Tools, section 4. Before
 this run, the gate-level runs of stepping C on the netlists of run 025
 passed with the new testbench (24 of 25 items, the last being the open row
 itself), and the bench, coverage and mutants passed on the RTL of all four

@@ -43,7 +43,7 @@ whose traffic changed with the simulator's start state. Its own equivalence
 jobs of the ECO A database and stepping B ended with no answer. Commit
 d427ead starts the testbench from defined values and makes its stepping C
 rule check independent of chance, and proves the two ECO databases in mode
-`reset` (runs/026-release.rst).
+`reset` (run 026).
 
 Release 1.2 changes the block as follows:
 
@@ -219,8 +219,7 @@ Closed:
   each and every spare handed on from the base, and stepping C built as a
   change of connections on M1 to M5 alone;
 - the own equivalence jobs of the three ECO databases, of which ECO A and
-  stepping B are proved after a reset of both clocks (tools/README.rst,
-  section 4);
+  stepping B are proved after a reset of both clocks (Tools, section 4);
 - the proof of the new base RTL against the frozen RTL, and of the
   surviving mutants of ECO A and stepping B against their RTL
   (`make proofs`).
