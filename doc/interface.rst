@@ -80,8 +80,8 @@ A command is accepted when ``seq_cmd_valid`` and ``seq_cmd_ready`` are high.
 The pipe codes, the read streams and the write stream of each pipe are given
 in the specification (section 2). The count must lie in 1 to 64, read enable a
 must be set for the FMA, ALU, MASK and STORE pipes, and the write enable must
-be set for the LOAD pipe. A command with pipe code 6 or 7 is accepted and has
-no effect.
+be set for the LOAD pipe. A command with pipe code 6 or 7 is accepted and
+dropped at once, without taking a place in the command queue.
 
 Commands are dispatched in order, and a command waits for the read ports of
 its pipe. A pipe that takes its operands only together with another pipe's
@@ -101,17 +101,17 @@ delivers one element for each element of a load.
 A ring packet has the fields below on ``ring_in_*`` and ``ring_out_*``. The
 other fields are not defined while valid is low.
 
-=========  =====  ===============================================================
+=========  =====  ==================================================================
 Field      Width  Meaning
-=========  =====  ===============================================================
+=========  =====  ==================================================================
 ``valid``  1      the ring cycle holds a packet
 ``resp``   1      0 request, 1 response
 ``write``  1      request is a register write (copied into the response)
 ``error``  1      response only: the request was not carried out
 ``node``   6      request: destination node; response: responding node
 ``addr``   8      register address (copied into the response)
-``data``   32     request: write data; response: read data, 0 for a write
-=========  =====  ===============================================================
+``data``   32     request: write data; response: read data, 0 for a write or an error
+=========  =====  ==================================================================
 
 Every packet that the node does not take leaves on ``ring_out_*`` one ring
 cycle after it arrived, unchanged. The node takes a request whose ``node``
@@ -119,8 +119,8 @@ equals ``ring_node_id`` when it holds no earlier request, and sends its
 response in the first ring cycle in which its output slot is free, which is a
 cycle whose incoming slot was empty or held the request that it takes. A
 request to this node that arrives while the node holds an earlier request
-leaves unchanged, so it returns later. A response carries ``node`` equal to
-``ring_node_id``.
+leaves unchanged, so it returns later. The node holds a request until its
+response has left. A response carries ``node`` equal to ``ring_node_id``.
 
 5 Registers
 ===========
@@ -145,10 +145,12 @@ valid. While ``COUNT_EN`` is 1, each counter adds its events of every cycle:
 the number of SRAM accesses started, the number of read groups and write
 streams that requested a bank and did not proceed, and the number of read
 groups and write streams that had an element to take but were held by a
-dependency. Events reach the counters within four cycles. A counter wraps at
-2^32. A write to a counter loads it, and a write in a cycle with events wins
-over them. Writes to ``STATUS`` are ignored. A request to any other address
-gets an error response and changes nothing.
+dependency. A read group that a dependency holds, with or without a credit,
+or whose bypass writer does not proceed, counts as a chain stall and not as a
+conflict stall. Events reach the counters within four cycles. A counter wraps
+at 2^32. A write to a counter loads it, and a write in a cycle with events
+wins over them. Writes to ``STATUS`` are ignored and get a normal response. A
+request to any other address gets an error response and changes nothing.
 
 6 Where requests meet
 =====================

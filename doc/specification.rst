@@ -81,8 +81,8 @@ A sequencer command starts one pipe. It names the pipe, up to three source
 registers with a read enable each, a destination register with a write
 enable, and the element count (1 to 64, always from element 0). The pipe codes
 are FMA0 0, FMA1 1, ALU 2, MASK 3, STORE 4 and LOAD 5. The fields that each
-pipe uses are given below. A command with pipe code 6 or 7 is accepted and has
-no effect.
+pipe uses are given below. A command with pipe code 6 or 7 is accepted and
+dropped at once, without taking a place in the command queue.
 
 =====  ==============================  =================  ==================
 Pipe   Read streams                    Write stream       Latency L (cycles)
@@ -130,12 +130,13 @@ following hold.
   becomes active in the cycle after the active one takes its last element.
 * The slots of its read streams and the predicted slot of its write stream are
   free in the slot map. The pipe's own read group is left out of the test of
-  the read slots, because it ends before the new read streams start. The
-  other context of its own write port is left out of the test of the write
-  slot alone, because it ends before the new write stream starts, while the
-  new read streams overlap it in time. The command's own streams are not
-  tested against each other, so a predicted write slot that equals one of
-  its own read slots does not hold it, and the grant resolves the two.
+  the read slots and of the write slot, because it ends before the new
+  streams start. The other context of its own write port is left out of the
+  test of the write slot alone, because it ends before the new write stream
+  starts, while the new read streams overlap it in time. The command's own
+  streams are not tested against each other, so a predicted write slot that
+  equals one of its own read slots does not hold it, and the grant resolves
+  the two.
 
 The slot map holds, for each of the 16 slots, whether it is taken by a read
 stream of a valid read group, by an FMA or ALU write context (active or
@@ -155,11 +156,13 @@ only by streams that did not advance in the previous cycle. These are the
 cycles in which the command is valid, its write port has a free context, its
 pipe has no read group, and its slots are taken but would be free without the
 read groups that did not proceed, the write contexts whose predicted slot
-moved back and a load stream that did not write. After 15 such cycles the
-command is dispatched without the slot test, and oldest-first grant resolves
-the streams that then share a slot. The count is cleared at each dispatch. A
-command that waits for streams that advance is not counted, so it still waits
-for a rotation that fits or for a stream to end.
+moved back and a load stream that did not write. A stream that changed from
+the pending to the active context in that cycle does not count as moved back.
+From the cycle after the 15th such cycle on, the command is dispatched without
+the slot test, and oldest-first grant resolves the streams that then share a
+slot. The count is cleared at each dispatch. A command that waits for streams
+that advance is not counted, so it still waits for a rotation that fits or for
+a stream to end.
 
 The busy bit of a pipe (``seq_busy``) is high in
 each cycle after a cycle in which the head command was for that pipe and was
@@ -191,9 +194,11 @@ The predicted write slot is therefore
     (slot_a + r_dst - r_a - d_max - L - 4) mod 16
 
 where slot_a is the slot of operand a. A write context keeps this slot and
-moves it back by one in each cycle in which its command's read group is valid
-and does not advance, and in each cycle in which the write stream has written
-at least one element, has not ended and does not write.
+moves it back by one in each cycle in which either of the following holds.
+
+* Its command's read group is valid and does not advance.
+* The write stream has written at least one element, has not ended and does
+  not write.
 
 3.4 Requests and grant
 ----------------------
@@ -231,14 +236,17 @@ when its bank write is granted, and a read stream passes it when its bank read
 is granted or its bypass is taken. A record is cleared when its stream ends,
 in the same cycle, before its context can be reused.
 
-The stream that a reader follows is the youngest write stream that it
-recorded. Dependencies allow a reader element i in one of three ways.
+The stream that a reader follows is the youngest write stream whose record
+it still holds. Dependencies allow a reader element i in one of three ways.
 
 * From the bank, when every recorded stream has passed element i in an
   earlier cycle.
 * From the bypass, when every recorded stream but the followed writer has
   passed element i, the followed writer's next element is i and the followed
-  writer proceeds in the same cycle. Such an operand requests no bank.
+  writer proceeds in the same cycle. Such an operand requests no bank. The
+  writer's proceed is needed for the group to proceed, not for it to be
+  ready, so the group requests its other banks while the writer is active
+  and its next element is i.
 * A follower of the load port (W3) is released for element i only when the
   load has written all elements of the group of four that holds i (elements
   4k to 4k + 3, or up to the load's count), and it then reads from the bank.
