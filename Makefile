@@ -374,28 +374,46 @@ include tools/equivalence.mk
 # ----------------------------------------------------------------------------
 
 # ECO A and then ECO B are applied to copies of rtl/, which stays the base
-# revision's, and ECO C to a copy of stepping B's.
+# revision's, and ECO C to a copy of stepping B's. The mend of ECO A's
+# follower term is applied on top of ECO A (a) and of ECO B (b), and the
+# copies without it (a0, b0) give the databases that the mend starts from.
 ECO := $(BUILD)/eco
 
-$(STAMPS)/eco_a_rtl.sha: FORCE
+$(STAMPS)/eco_a0_rtl.sha: FORCE
 	$(call stamp,$(RTL_FILES) eco/eco_a.patch,)
 
-$(STAMPS)/eco_b_rtl.sha: $(STAMPS)/eco_a_rtl.sha FORCE
+$(STAMPS)/eco_a_rtl.sha: $(STAMPS)/eco_a0_rtl.sha FORCE
+	$(call stamp,$< eco/eco_mend.patch,)
+
+$(STAMPS)/eco_b0_rtl.sha: $(STAMPS)/eco_a0_rtl.sha FORCE
 	$(call stamp,$< eco/eco_b.patch,)
+
+$(STAMPS)/eco_b_rtl.sha: $(STAMPS)/eco_b0_rtl.sha FORCE
+	$(call stamp,$< eco/eco_mend.patch,)
 
 $(STAMPS)/eco_c_rtl.sha: $(STAMPS)/eco_b_rtl.sha FORCE
 	$(call stamp,$< eco/eco_c.patch,)
 
 eco-rtl: $(ECO)/b/rtl.done $(ECO)/c/rtl.done
 
-$(ECO)/a/rtl.done: $(STAMPS)/eco_a_rtl.sha
-	rm -rf $(ECO)/a/rtl && mkdir -p $(ECO)/a && cp -r rtl $(ECO)/a/
-	patch -d $(ECO)/a -p1 -s < eco/eco_a.patch
+$(ECO)/a0/rtl.done: $(STAMPS)/eco_a0_rtl.sha
+	rm -rf $(ECO)/a0/rtl && mkdir -p $(ECO)/a0 && cp -r rtl $(ECO)/a0/
+	patch -d $(ECO)/a0 -p1 -s < eco/eco_a.patch
 	touch $@
 
-$(ECO)/b/rtl.done: $(STAMPS)/eco_b_rtl.sha $(ECO)/a/rtl.done
-	rm -rf $(ECO)/b/rtl && mkdir -p $(ECO)/b && cp -r $(ECO)/a/rtl $(ECO)/b/
-	patch -d $(ECO)/b -p1 -s < eco/eco_b.patch
+$(ECO)/a/rtl.done: $(STAMPS)/eco_a_rtl.sha $(ECO)/a0/rtl.done
+	rm -rf $(ECO)/a/rtl && mkdir -p $(ECO)/a && cp -r $(ECO)/a0/rtl $(ECO)/a/
+	patch -d $(ECO)/a -p1 -s < eco/eco_mend.patch
+	touch $@
+
+$(ECO)/b0/rtl.done: $(STAMPS)/eco_b0_rtl.sha $(ECO)/a0/rtl.done
+	rm -rf $(ECO)/b0/rtl && mkdir -p $(ECO)/b0 && cp -r $(ECO)/a0/rtl $(ECO)/b0/
+	patch -d $(ECO)/b0 -p1 -s < eco/eco_b.patch
+	touch $@
+
+$(ECO)/b/rtl.done: $(STAMPS)/eco_b_rtl.sha $(ECO)/b0/rtl.done
+	rm -rf $(ECO)/b/rtl && mkdir -p $(ECO)/b && cp -r $(ECO)/b0/rtl $(ECO)/b/
+	patch -d $(ECO)/b -p1 -s < eco/eco_mend.patch
 	touch $@
 
 $(ECO)/c/rtl.done: $(STAMPS)/eco_c_rtl.sha $(ECO)/b/rtl.done
@@ -411,9 +429,13 @@ $(ECO)/c/rtl.done: $(STAMPS)/eco_c_rtl.sha $(ECO)/b/rtl.done
 # the database that it starts from, and has that routed database take on
 # the netlist. Only the new cells are placed and the changed nets routed,
 # and the clock tree keeps its cells. The result stands as a variant of the
-# flow (a, then b), which the flow finishes to GDS.
-ECO_FROM_a := base
-ECO_FROM_b := a
+# flow, which the flow finishes to GDS. ECO A gives a0 and ECO B gives b0 on
+# it, as for the release before the mend, and the mend is an ECO of its own
+# on each of them, which leaves their load release units as they were.
+ECO_FROM_a0 := base
+ECO_FROM_a  := a0
+ECO_FROM_b0 := a0
+ECO_FROM_b  := b0
 
 define eco_rules
 $(BUILD)/results/asap7/vrf_lane/$(1)/6_final.gds: $(ECO)/$(1)/rtl.done $(BUILD)/results/asap7/vrf_lane/$(ECO_FROM_$(1))/6_final.gds \
@@ -438,18 +460,19 @@ $(BUILD)/results/asap7/vrf_lane/$(1)/6_final.gds: $(ECO)/$(1)/rtl.done $(BUILD)/
 	$(ORFS) FLOW_VARIANT=$(1) do-gds
 endef
 
+$(eval $(call eco_rules,a0))
 $(eval $(call eco_rules,a))
+$(eval $(call eco_rules,b0))
 $(eval $(call eco_rules,b))
 
 eco: $(BUILD)/results/asap7/vrf_lane/b/6_final.gds
 
 # Cells that each ECO added or moved, against the limit of 250
-eco-check: $(BUILD)/results/asap7/vrf_lane/b/6_final.gds
+eco-check: $(BUILD)/results/asap7/vrf_lane/a/6_final.gds $(BUILD)/results/asap7/vrf_lane/b/6_final.gds
 	status=0; \
-	for variant in a b; do \
-	  from=$$([ $$variant = a ] && echo base || echo a); \
-	  echo "ECO $$variant on $$from:"; \
-	  scripts/check_eco.py $(RESULTS)/../$$from/6_final.def $(RESULTS)/../$$variant/6_final.def 250 || status=1; \
+	for step in base:a0 a0:a a0:b0 b0:b; do \
+	  echo "$${step#*:} on $${step%:*}:"; \
+	  scripts/check_eco.py $(RESULTS)/../$${step%:*}/6_final.def $(RESULTS)/../$${step#*:}/6_final.def 250 || status=1; \
 	done; \
 	exit $$status
 

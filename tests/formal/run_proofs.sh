@@ -28,6 +28,7 @@ rm -rf "$out/eco_a" "$out/eco_b"
 mkdir -p "$out/eco_a" "$out/eco_b"
 cp -r rtl "$out/eco_a/"
 patch -s -d "$out/eco_a" -p1 < eco/eco_a.patch || { echo "FAIL eco/eco_a.patch does not apply"; exit 1; }
+patch -s -d "$out/eco_a" -p1 < eco/eco_mend.patch || { echo "FAIL eco/eco_mend.patch does not apply"; exit 1; }
 cp -r "$out/eco_a/rtl" "$out/eco_b/"
 patch -s -d "$out/eco_b" -p1 < eco/eco_b.patch || { echo "FAIL eco/eco_b.patch does not apply"; exit 1; }
 eco_a=$out/eco_a/rtl
