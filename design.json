@@ -67,7 +67,7 @@
       "+test=counts +seed=2",
       "+test=chain",
       "+test=hazards +seed=3",
-      "+test=load_chain",
+      "+test=load_chain,load_behind_fma",
       "+test=reset_core +seed=4",
       "+test=reset_ring +seed=5",
       "+test=crossing",

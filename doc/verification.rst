@@ -60,6 +60,26 @@ Run                            Checks
                                consecutive ring cycles, errors in core reset
 =============================  ====================================================================
 
+One case joins ``test=load_chain`` in all four revisions. An ALU command
+follows a load of v3 on operand a and reads v1 on operand b, while an older
+FMA0 write of v3 holds back its four results for 140 cycles. The ALU group
+must request no bank until the FMA0 write has passed element 0
+(specification, sections 3.4 and 3.5). A store of v17 needs bank 1 for its
+element 0 in the same cycles as the stalled operand b, and it must take its
+last element within 84 cycles of its acceptance. The bound is 5 cycles of
+request to operand, at most 16 cycles held by the slot test and one cycle for
+each of the other 63 elements. On the RTL of every revision the store is
+dispatched at once and takes its last element 68 cycles after acceptance.
+The case is listed below.
+
+===================  ====================================  ==========================================
+Case                 Joins the run                         Checks
+===================  ====================================  ==========================================
+``load_behind_fma``  ``test=load_chain``                   a load follower held by an older FMA0
+                                                           write of its register, and a store on the
+                                                           bank of its other operand within 84 cycles
+===================  ====================================  ==========================================
+
 The figures that the runs print are listed below, from the sign-off runs
 of the three databases in run 022, which gave the same figures as runs 018
 and 020.

@@ -2979,6 +2979,65 @@ package vrf_lane_bench_pkg;
     endtask
 
     // -------------------------------------------------------------------------
+    // Load follower behind an older writer
+    // -------------------------------------------------------------------------
+
+    // An ALU command follows a load of v3 on operand a and reads v1 on
+    // operand b, while an older FMA0 write of v3 holds back its results. Its
+    // group must request no bank until the FMA0 write has passed element 0.
+    // A store of v17 needs bank 1 for element 0, which the stalled operand b
+    // asks for in every cycle, so a group that requests without proceeding
+    // wins that bank as the older command and starves the store.
+    localparam int HOLD_RESULTS = 140;
+
+    task automatic test_load_behind_fma();
+      int start;
+      int first;
+      int store;
+      int offsets [4];
+      int span;
+      int bound;
+
+      @(core_done);
+
+      load_registers(0, 31);
+      csr_write(CSR_CONTROL, 32'h1);
+      wait_quiet();
+      set_traffic(100, 100, 0, 0);
+
+      // FMA0, LOAD, ALU and STORE accepted in cycles 0, 4, 5 and 7
+      start   = cycle + 16;
+      first   = model.next_id();
+      store   = first + 3;
+      offsets = '{0, 4, 5, 7};
+      hold_until[W_FMA0] = start + HOLD_RESULTS;
+      issue(PIPE_FMA0, 7, 0, 0, 3'b001, 3, 1, 4, start + offsets[0]);
+      issue(PIPE_LOAD, 0, 0, 0, 3'b000, 3, 1, 4, start + offsets[1]);
+      issue(PIPE_ALU, 3, 1, 0, 3'b011, 0, 0, 4, start + offsets[2]);
+      issue(PIPE_STORE, 17, 0, 0, 3'b001, 0, 0, ELEMENTS, start + offsets[3]);
+      wait_quiet();
+
+      foreach (offsets[k])
+        if (model.get(first + k).accept_cycle != start + offsets[k])
+          fail($sformatf("command %0d accepted in cycle %0d, planned %0d", first + k,
+                         model.get(first + k).accept_cycle - start, offsets[k]));
+      if (!write_first.exists(first) || write_first[first] != start + HOLD_RESULTS)
+        fail($sformatf("FMA0 results of command %0d not held until cycle %0d", first, HOLD_RESULTS));
+
+      // The store waits at most SLOT_WAIT_LIMIT cycles counted by the slot
+      // test and one more where its rotation meets the fixed write slot of
+      // the held FMA0 context. It then shows element 0 after the pipeline's
+      // COMMAND_TO_OPERAND and one element a cycle after that.
+      span  = take_last[store] - model.get(store).accept_cycle;
+      bound = COMMAND_TO_OPERAND + SLOT_WAIT_LIMIT + 1 + ELEMENTS - 1;
+      $display("load behind FMA0: store took its last element %0d cycles after acceptance, bound %0d",
+               span, bound);
+      if (span > bound)
+        fail($sformatf("store of v17 behind a held load follower took its last element %0d cycles after acceptance, bound %0d",
+                       span, bound));
+    endtask
+
+    // -------------------------------------------------------------------------
     // Core reset in mid-traffic
     // -------------------------------------------------------------------------
 
@@ -3788,6 +3847,7 @@ package vrf_lane_bench_pkg;
         "load_sweep":      test_load_sweep();
         "load_reset_core": test_load_reset_core();
         "load_reset_ring": test_load_reset_ring();
+        "load_behind_fma": test_load_behind_fma();
         default:           fail($sformatf("unknown test %s", name));
       endcase
     endtask
