@@ -8,9 +8,19 @@ group's register, so the conflict loop gains one gate. Applied with patch
 -p1 after ECO A, and so to the ECO A database, stepping B and stepping C.
 
 diff -ruN a/rtl/vrf_sched_depend.sv b/rtl/vrf_sched_depend.sv
---- a/rtl/vrf_sched_depend.sv	2026-12-22 04:36:49.162424486 +0000
-+++ b/rtl/vrf_sched_depend.sv	2026-12-22 04:36:49.281175072 +0000
-@@ -129,6 +129,7 @@
+--- a/rtl/vrf_sched_depend.sv	2026-12-22 06:17:16.556023816 +0000
++++ b/rtl/vrf_sched_depend.sv	2026-12-22 06:17:16.709918006 +0000
+@@ -61,7 +61,8 @@
+   // the proceed and dispatch signals that it depends on. Those signals only
+   // pick among the results, a write proceed before a little logic and a
+   // group proceed or dispatch in front of the register, so the conflict
+-  // loop ends one or two gates after the grant.
++  // loop ends one or two gates after the grant. The load's shared term of a
++  // group is taken behind its picks, one gate more in front of group_dep_ok.
+   localparam int HOLD     = 0;
+   localparam int ADVANCE  = 1;
+   localparam int START    = 2;
+@@ -129,6 +130,7 @@
    logic [2:0][9:0][3:0]                     bypass_port;
    logic [2:0][GROUPS-1:0]                   group_ok;
    logic [2:0][GROUPS-1:0][3:0]              group_port;
@@ -18,7 +28,7 @@ diff -ruN a/rtl/vrf_sched_depend.sv b/rtl/vrf_sched_depend.sv
  
    // writer terms
    logic [1:0][3:0][3:0][GROUPS-1:0]         read_clear_by_group;
-@@ -154,6 +155,8 @@
+@@ -154,6 +156,8 @@
    logic [9:0][3:0]                          bypass_port_next;
    logic [GROUPS-1:0]                        group_ok_next;
    logic [GROUPS-1:0][3:0]                   group_port_next;
@@ -27,7 +37,7 @@ diff -ruN a/rtl/vrf_sched_depend.sv b/rtl/vrf_sched_depend.sv
    logic [3:0]                               write_ok_running;
    logic [3:0]                               write_ok_next;
  
-@@ -540,6 +543,20 @@
+@@ -540,6 +544,20 @@
      end
    end
  
@@ -48,7 +58,7 @@ diff -ruN a/rtl/vrf_sched_depend.sv b/rtl/vrf_sched_depend.sv
    // --------------------------------------------------------------------------
    // Writer terms for each outcome
    // --------------------------------------------------------------------------
-@@ -694,6 +711,20 @@
+@@ -694,6 +712,20 @@
      .picked     ({group_port_next, group_ok_next})
    );
  
@@ -69,7 +79,7 @@ diff -ruN a/rtl/vrf_sched_depend.sv b/rtl/vrf_sched_depend.sv
    vrf_sched_pick #(.WIDTH(4)) u_write_go (
      .select     (write_go),
      .when_set   (write_ok_written),
-@@ -722,7 +753,7 @@
+@@ -722,7 +754,7 @@
      end else begin
        op_use_bank       <= use_bank_next;
        op_bypass_port    <= bypass_port_next;
