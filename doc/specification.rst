@@ -260,8 +260,9 @@ for a reader that advances, and a bit that allows a follower to take the
 load's next element from the bypass in its write slot. The registers are
 loaded in every cycle from the load's element registers, with the load's
 proceed as the last select. The read ports compare their elements with the
-bound and treat the load's bypass as that of the other write ports, so the
-rule of a revision is set by this unit alone.
+bound and treat the load's bypass as that of the other write ports, counted
+among a reader's bypass writers, so the rule of a revision is set by this
+unit alone.
 
 =========================  =====  ==============================  ==============================
 Register                   Bits   Base revision, or rule 1        Steppings B and C, rule 0
@@ -493,10 +494,11 @@ for the load release unit of section 3.5 (run 015), because the ECOs of run
 change keeps the base's behaviour at its pins. A later change to the RTL
 needs a reason from a sign-off report, a review finding or a failing test,
 given in its commit message. Stepping B is the routed base database with
-two ECOs, each a script of at most 250 added or moved cells, with the clock
-tree frozen. Its RTL is the base RTL with the two patches of ``eco/``
-applied in order to a copy, and both patches change the load release unit
-alone, apart from the control bit.
+ECO A, ECO B and a mend of ECO A's follower term, each a script of at most
+250 added or moved cells, with the clock tree frozen. Its RTL is the base RTL
+with the three patches of ``eco/`` (ECO A, the mend and ECO B) applied to a
+copy. ECO A and ECO B change the load release unit alone, apart from the
+control bit, and the mend changes one dependency term.
 
 ECO A releases a follower of the load port for element i as for the other
 write ports (section 3.5): from the bypass when the load is the followed
@@ -507,12 +509,17 @@ is released by whole groups of four from the bank, as in the base revision,
 and never takes the load bypass. The load release unit loads its registers
 from the bit, so a new value of the bit acts on the releases from the second
 core cycle after the register changes, and never on an element already
-granted. The intermediate database with ECO A alone is kept as variant
-``a`` of the flow and signed off on its own.
+granted. The mend counts the load's bypass among the bypass writers of a
+reader, so that a follower of the load waits, and requests no bank, while an
+older writer of its register is at the element. It is an ECO of its own on
+the routed database of ECO A and on that of ECO B, so that the load release
+unit of each stays as ECO A and ECO B built it. The intermediate database
+with ECO A and the mend is kept as variant ``a`` of the flow and signed off
+on its own.
 
 Stepping C is stepping B with one more change, made on the routed stepping-B
-database with spare cells alone. Its RTL is the stepping-B RTL with the third
-patch of ``eco/``. Each load context of the load port (active and pending)
+database with spare cells alone. Its RTL is the stepping-B RTL with stepping
+C's patch of ``eco/``. Each load context of the load port (active and pending)
 keeps its own copy of ``LOAD_GROUPS``, so a write of ``CONTROL`` never
 changes the rule of a load that has been dispatched. Every element of one
 load, element 0 included, follows one rule, and every follower of that load

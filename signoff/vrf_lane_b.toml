@@ -3,8 +3,9 @@
 # Sign-off configuration of stepping B
 # ----------------------------------------------------------------------------
 
-# Run with -D variant=b -D design=eco/design_b.json. Stepping B is the ECO A
-# database with ECO B, which keeps its ports and clock tree and adds one flop.
+# Run with -D variant=b -D design=eco/design_b.json. Stepping B is ECO A, ECO B
+# and the mend of ECO A's follower term on the base. It keeps the ports and
+# clock tree of the ECO A database and adds one flop.
 include = "signoff/vrf_lane.toml"
 
 [frozen]
