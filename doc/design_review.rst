@@ -461,3 +461,80 @@ testbench runs, ECO checks and cut-back cases listed here again.
        its own row, and the bench model samples the rule once for each load
        under stepping C.
      - Bench ``test=load_rule`` and ``test=load_chain`` on stepping C.
+
+3 Mend of ECO A's follower term
+===============================
+
+The mend of the dependency term (specification, section 10) and the chain
+of ECO databases that carries it were reviewed in one pass against the
+requirements, the specification and the interface description, which
+looked for faults of every kind. The pass worked the mended term over every
+state of the read operand's writers by a short enumeration (1,236 states,
+rules 0 and 1, which matched section 3.5 exactly, where ECO A alone got 11
+wrong) and the other cases by reading. It found no functional fault in the
+mend and the faults below. Run 027 is the sign-off run of the mended
+databases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - M1
+     - high
+     - Commands C (FMA0, masked, writes v10), G (ALU, reads v10 and v5) and
+       M (MASK, reads v21), in that order, which the order rule of the
+       interface description, section 3, allows. The FMA0 pipe takes C's
+       operands only with the mask, so C's write stream waits at element 0.
+       G follows it and is ready (sections 3.4 and 3.5), so its operand b
+       requests bank 5 in every cycle and stalls. M, forced in by the slot
+       test after 15 counted cycles, also needs bank 5 for element 0 and
+       loses to the older G in every cycle. No stream moves again.
+     - None in this change. The case holds in every revision, the frozen
+       base included, because a group requests its other banks while its
+       bypass writer cannot proceed. A fix makes a group ready only when
+       every writer whose bypass it takes is ready, which changes the grant
+       of every revision and needs its own review and ECO. It is listed
+       among the known weaknesses.
+     - Not covered. Found by reading, not run in the bench.
+   * - M2
+     - medium
+     - The databases ``a0`` and ``b0`` are not proved or signed off again,
+       the frozen table of stepping B starts at the ECO A database and not
+       at ``b0``, and no figure gives ECO A and the mend together.
+     - ``a0`` and ``b0`` are built by the scripts and patches of release
+       1.2. ``make eco-check`` checks each of the four ECO steps against the
+       limit of 250 cells, the mend as an ECO of its own, and the two
+       together are given in run 027. The frozen tables of variants ``a``
+       and ``b`` still hold the ports and the clock tree from the base on.
+     - ``make eco-check`` and the frozen checks of variants ``a`` and ``b``
+       in run 027.
+   * - M3
+     - medium
+     - The specification (sections 3.5 and 10) and the sign-off
+       configuration comments described stepping B as two patches that
+       change the load release unit alone.
+     - Both sections and the comments name the mend and its term.
+     - This change.
+   * - M4
+     - low
+     - The pick module keeps its select as the last gate in front of the
+       register, but the shared term is taken behind the picks of
+       ``group_dep_ok``, one gate more on the conflict loop.
+     - None. The term is taken at the register so that the group terms
+       keep their functions and the ECO stays small. The comment at the
+       head of the dependency module names the extra gate.
+     - Setup at SS of the ECO A database, stepping B and stepping C in run
+       027.
+   * - M5
+     - low
+     - Stepping C's handover select of ``take[1]`` must be checked for
+       setup, and on the mended stepping B ``take[1]`` also reaches the new
+       term.
+     - None needed. Stepping C's edit moves every load of ``take[1]``
+       (one, as before the mend) behind the handover select.
+     - Setup at SS of stepping C in run 027.
