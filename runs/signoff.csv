@@ -7,7 +7,7 @@ vrf_lane-a,bench_load_to_follower_cycles,3
 vrf_lane-a,bench_request_to_operand_cycles,5
 vrf_lane-a,bench_slot_wait_to_operand_cycles,20
 vrf_lane-a,bench_write_to_reader_cycles,3
-vrf_lane-a,cell_area_um2,7587.2
+vrf_lane-a,cell_area_um2,7592.86
 vrf_lane-a,core_area_um2,29986.7
 vrf_lane-a,die_area_um2,31539.7
 vrf_lane-a,excepted_endpoints,708
@@ -15,11 +15,11 @@ vrf_lane-a,exceptions,10
 vrf_lane-a,hold_slack_ns,0.014537
 vrf_lane-a,max_delays_ns,11.176
 vrf_lane-a,period_ns,1.176
-vrf_lane-a,power_mw,95.1448
-vrf_lane-a,setup_slack_ns,0.05977
-vrf_lane-a,synth_cells,41512
+vrf_lane-a,power_mw,95.1454
+vrf_lane-a,setup_slack_ns,0.059579
+vrf_lane-a,synth_cells,41577
 vrf_lane-a,timed_endpoints,38984
-vrf_lane-a,wire_length_um,582118
+vrf_lane-a,wire_length_um,582525
 vrf_lane-b,bench_accesses_per_cycle,14
 vrf_lane-b,bench_accesses_per_cycle_run,13.645
 vrf_lane-b,bench_boundary_gap_cycles,0
@@ -29,7 +29,7 @@ vrf_lane-b,bench_load_to_follower_cycles,3
 vrf_lane-b,bench_request_to_operand_cycles,5
 vrf_lane-b,bench_slot_wait_to_operand_cycles,20
 vrf_lane-b,bench_write_to_reader_cycles,3
-vrf_lane-b,cell_area_um2,7595.12
+vrf_lane-b,cell_area_um2,7601.62
 vrf_lane-b,core_area_um2,29986.7
 vrf_lane-b,die_area_um2,31539.7
 vrf_lane-b,excepted_endpoints,712
@@ -37,11 +37,11 @@ vrf_lane-b,exceptions,10
 vrf_lane-b,hold_slack_ns,0.014537
 vrf_lane-b,max_delays_ns,11.176
 vrf_lane-b,period_ns,1.176
-vrf_lane-b,power_mw,95.1547
-vrf_lane-b,setup_slack_ns,0.076497
-vrf_lane-b,synth_cells,41504
+vrf_lane-b,power_mw,95.1561
+vrf_lane-b,setup_slack_ns,0.076908
+vrf_lane-b,synth_cells,41626
 vrf_lane-b,timed_endpoints,38992
-vrf_lane-b,wire_length_um,583219
+vrf_lane-b,wire_length_um,583661
 vrf_lane-base,bench_accesses_per_cycle,14
 vrf_lane-base,bench_accesses_per_cycle_run,13.645
 vrf_lane-base,bench_boundary_gap_cycles,0
@@ -74,7 +74,7 @@ vrf_lane-c,bench_load_to_follower_cycles,3
 vrf_lane-c,bench_request_to_operand_cycles,5
 vrf_lane-c,bench_slot_wait_to_operand_cycles,20
 vrf_lane-c,bench_write_to_reader_cycles,3
-vrf_lane-c,cell_area_um2,7595.12
+vrf_lane-c,cell_area_um2,7601.62
 vrf_lane-c,core_area_um2,29986.7
 vrf_lane-c,die_area_um2,31539.7
 vrf_lane-c,excepted_endpoints,712
@@ -82,8 +82,8 @@ vrf_lane-c,exceptions,10
 vrf_lane-c,hold_slack_ns,0.014537
 vrf_lane-c,max_delays_ns,11.176
 vrf_lane-c,period_ns,1.176
-vrf_lane-c,power_mw,95.1554
-vrf_lane-c,setup_slack_ns,0.033668
-vrf_lane-c,synth_cells,41552
+vrf_lane-c,power_mw,95.1568
+vrf_lane-c,setup_slack_ns,0.031945
+vrf_lane-c,synth_cells,41646
 vrf_lane-c,timed_endpoints,38994
-vrf_lane-c,wire_length_um,583616
+vrf_lane-c,wire_length_um,584061
