@@ -104,6 +104,10 @@ Run  Flow      RTL           Depth  Stage      WNS (ps)  TNS (ps)   Hold (ps)  O
 026  d427ead   ECO A         6      sign-off   +59.8     0          +14.5      --        0    --
 026  d427ead   ECO A and B   6      sign-off   +76.5     0          +14.5      --        0    --
 026  d427ead   ECO C         6      sign-off   +33.7     0          +14.5      --        0    --
+027  07d1fcc   f4bdebb       6      sign-off   +96.9     0          +14.5      --        0    13,500
+027  07d1fcc   ECO A, mend   6      sign-off   +59.6     0          +14.5      --        0    --
+027  07d1fcc   B and mend    6      sign-off   +76.9     0          +14.5      --        0    --
+027  07d1fcc   ECO C         6      sign-off   +31.9     0          +14.5      --        0    --
 ===  ========  ============  =====  =========  ========  =========  =========  ========  ===  ==========
 
 Area is the standard cells with taps plus the SRAMs, from ``report_design_area``.
