@@ -477,23 +477,22 @@ that starts or ends at an SRAM, the SRAM clock's lead over the bank
 registers, the power and the static IR drop. The Liberty views hold port
 arcs only, which start or end at port registers and pass through no SRAM.
 
-12 Figures of run 026
+12 Figures of run 027
 =====================
 
-Run 026, the release run of 1.2, built the four databases with
-``make signoff`` from a clean checkout of commit d427ead and ran the
-project's own checks, the proofs and the sign-off command with
-``--release`` on each. Its routed layouts are those of run 025, byte for
-byte in DEF, and its figures are listed here as one set. The sign-off
-verdicts are listed below.
+Run 027 built the four databases, with the mend of ECO A's follower term,
+by ``make signoff`` from a clean checkout of commit 07d1fcc and ran the
+project's own checks, the proofs and the sign-off command on each, with
+``--record`` and without ``--release``. Its figures are listed here as one
+set. The sign-off verdicts are listed below.
 
 ==========  ================================  ===================================
-Database    Sign-off command, ``--release``   Own scripts
+Database    Sign-off command                  Own scripts
 ==========  ================================  ===================================
-Base        SIGNOFF PASS (29 passed)          all passed
-ECO A       SIGNOFF PASS (30 passed)          all passed
-Stepping B  SIGNOFF PASS (30 passed)          all passed
-Stepping C  SIGNOFF PASS (30 passed)          all passed
+Base        SIGNOFF PASS (28 passed)          all passed
+ECO A       SIGNOFF PASS (29 passed)          all passed
+Stepping B  SIGNOFF PASS (29 passed)          all passed
+Stepping C  SIGNOFF PASS (29 passed)          all passed
 ==========  ================================  ===================================
 
 The insertion delays and the delays of the ``scan_en`` tree below are
@@ -504,7 +503,7 @@ early derate and late ones the late derate, and the mean is taken midway
 between the two, as the port budgets count it. The ``scan_en`` delays
 count from the input delay at the port, so they hold the delay of the
 ``BUFx2_ASAP7_75t_R`` that the constraints assume as its driver. The tables
-were generated in run 025 and are unchanged in run 026. Stepping C keeps
+were generated in run 027. Stepping C keeps
 the clock tree and the ``scan_en`` tree of stepping B, wires and cells
 alike.
 
@@ -522,7 +521,7 @@ SRAM clock ahead of bank registers, FF      71.0 ps       71.0 ps       71.0 ps 
 Port registers from the mean, SS            20.7 ps       19.8 ps       19.8 ps       <= 30 ps
 Port registers from the mean, FF            12.5 ps       12.5 ps       12.5 ps       <= 30 ps
 Registers at ports from the mean, sign-off  50.3 ps       50.3 ps       50.3 ps       <= 58.8 ps
-Setup slack at SS                           +96.9 ps      +76.5 ps      +33.7 ps      >= 0
+Setup slack at SS                           +96.9 ps      +76.9 ps      +31.9 ps      >= 0
 Hold slack at FF                            +14.5 ps      +14.5 ps      +14.5 ps      >= 0
 ==========================================  ============  ============  ============  ==========
 
@@ -559,7 +558,8 @@ Total          8,799           8,799           8,800           8,800           -
 The items below are open for the block itself.
 
 * The base carries the read ports' load bypass terms, held off by the load
-  release unit, so that ECO A changes the unit alone (review R17).
+  release unit, so that ECO A changes the unit alone and its mend one
+  dependency term (review R17).
 * The ring crossing relies on the ring reset lasting longer than two core
   cycles and on the power-on order of section 7.
 * The project's own equivalence jobs prove the ECO A database and stepping
@@ -567,7 +567,15 @@ The items below are open for the block itself.
   between their registers without it once the base carries spares.
 * Stepping C's handover select of ``take[1]`` reaches the conflict loop
   through four spare gates in three clusters, and its setup margin at SS is
-  33.7 ps against stepping B's 76.5 ps.
+  31.9 ps against stepping B's 76.9 ps.
+* A read group requests its other banks while the writer whose bypass it
+  takes cannot proceed, so a masked FMA command, a command that follows its
+  write and a later MASK command on that command's other bank can deadlock
+  in every revision (review M1). The mend of ECO A removes only the case in
+  which that writer is the load, held by an older writer.
+* The mend is an ECO of its own on the databases of ECO A and ECO B, each
+  within 250 cells. ECO A and the mend together add 268 cells to the base
+  (run 027).
 
 The items below are open for integration. None of them has been tried at
 the top level.
@@ -576,7 +584,7 @@ the top level.
   between its M8 straps (section 4) falls in the top's share. No top-level
   grid has been drawn over the abstract.
 * The 1% IR-drop share of section 4 is not a sign-off limit of the block.
-  The base's worst drop of run 026 is 0.76% of 0.63 V.
+  The base's worst drop of run 027 is 0.76% of 0.63 V.
 * The DRC deck ran on 69 of the die's 345 windows and left the markers in
   15 rules that stock blocks also break unjudged. LVS traced metal to the
   cells' pins without device extraction, with the SRAMs as black boxes.
