@@ -10,8 +10,9 @@ chaining bypass and a slot scheduler. With 14 streams in distinct slots it
 moves 14 elements per cycle. It is built in ASAP7 at 850 MHz at the slow
 corner, as one flat level with about 49,000 cells and 16 macros as placed,
 56 clusters of spare cells among them. Stepping B adds two functional ECOs
-on the routed base: load chaining by element (ECO A) and a control bit that
-turns it off (ECO B). Stepping C changes only connections on M1 to M5 of
+on the routed base, load chaining by element (ECO A) and a control bit that
+turns it off (ECO B), and a mend of ECO A's follower term, made as an ECO of
+its own. Stepping C changes only connections on M1 to M5 of
 stepping B, with spare cells, so that each load keeps the value of that bit
 that it took at dispatch.
 
@@ -23,6 +24,32 @@ the scheduler at the south, two rows of eight SRAMs in four pair columns, the
 datapath band under the north pin wall, the keep-out at the south-east
 corner, and the vertical M7 straps that are the block's supply pins. The
 spare clusters are marked in `runs/023-spares.png`.
+
+## Mend of ECO A's follower term
+
+Main carries a mend of ECO A, signed off by run 027 at commit 07d1fcc. In
+the ECO A database and steppings B and C, a reader that followed the load
+port while an older FMA or ALU writer of its register stood at the same
+element was counted as ready. Its group requested its other banks in every
+cycle and never proceeded, and it held off younger streams on those banks
+(a store took 202 cycles instead of 68). The mend (`eco/eco_mend.patch`)
+counts the load's bypass among a reader's bypass writers (specification,
+sections 3.5 and 10). It is an ECO of its own on the routed ECO A database
+and on stepping B before it, which adds 70 and 79 cells and keeps the load
+release units of ECO A and ECO B, so that stepping C is made on the new
+stepping B by the same edit and the same 17 spare cells. The databases
+before the mend (flow variants `a0` and `b0`) are built by the scripts and
+patches of release 1.2. The testbench case `load_behind_fma` fails before
+the mend and passes after it.
+
+One `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` from a clean clone of
+commit 07d1fcc, with an empty build folder, built the four databases, ran
+every own script and the proofs, and ended with SIGNOFF PASS for the base,
+the ECO A database, stepping B and stepping C (28, 29, 29 and 29 checks),
+in 2 hours 20 minutes, and wrote its figures into `runs/signoff.csv`. No
+run of it had `--release`, so this state is signed off but is not a release.
+Commit 3bde4a7 changes a comment of the mend's patch alone, and its
+synthesized netlists and routed DEFs are byte for byte those of 07d1fcc.
 
 ## Release 1.2
 
@@ -118,15 +145,15 @@ lack of memory, so that run passed only when started again alone.
 
 ## Targets and results
 
-The figures below come from run 026 at commit d427ead, from the sign-off
+The figures below come from run 027 at commit 07d1fcc, from the sign-off
 command unless the row names an own script, and the bench figures from the
 sign-off runs of the testbench in that run. The last column gives the base
 of release 1.1 (run 022, commit 68928d7).
 
 | Target | Specification | Base | ECO A | Stepping B | Stepping C | Base, run 022 |
 |---|---|---|---|---|---|---|
-| Sign-off verdict, `--release` | SIGNOFF PASS | PASS, 29 checks | PASS, 30 checks | PASS, 30 checks | PASS, 30 checks | PASS, 28 checks (without `--release`) |
-| Setup at SS, TT and FF, routed and extracted, 35 ps uncertainty | >= 0 | +96.9 ps at SS | +59.8 ps | +76.5 ps | +33.7 ps | +89.0 ps |
+| Sign-off verdict (without `--release`) | SIGNOFF PASS | PASS, 28 checks | PASS, 29 checks | PASS, 29 checks | PASS, 29 checks | PASS, 28 checks |
+| Setup at SS, TT and FF, routed and extracted, 35 ps uncertainty | >= 0 | +96.9 ps at SS | +59.6 ps | +76.9 ps | +31.9 ps | +89.0 ps |
 | Hold at SS, TT and FF, 8 ps uncertainty | >= 0 | +14.5 ps at FF | +14.5 ps | +14.5 ps | +14.5 ps | +14.3 ps |
 | Port budgets (north 470 ps, east 590 ps, west 640 ps, ring 40%) | input and output delays of the constraints | met | met | met | met | met |
 | Registers at ports from their mean, sign-off | <= 58.8 ps | 50.3 ps | 50.3 ps | 50.3 ps | 50.3 ps | 51.8 ps |
@@ -135,7 +162,7 @@ of release 1.1 (run 022, commit 68928d7).
 | Utilization (cells with taps and SRAMs, core less keep-out), own check | 45% | 46.3% after the tree (45.9% without the spares) | -- | -- | -- | 45.8% |
 | Outline | at most 31,540 um2, aspect 1.3 to 1.6 | 31,540 um2, 1.569 | same | same | same | same |
 | SLVT share of cells, own check | <= 32% | 0.4% after the tree | -- | -- | -- | 0.6% |
-| Cells as placed | about 50,000 | 48,678 (SKEW_DEPTH 6, 784 spares) | 48,860 | 48,953 | 48,953 | 48,041 |
+| Cells as placed | about 50,000 | 48,678 (SKEW_DEPTH 6, 784 spares) | 48,921 | 49,026 | 49,026 | 48,041 |
 | Spare clusters, own check | every placed cell within 25 um of a cluster | 56 clusters of 14 cells, worst 23.71 um | 784 of 784 kept | 784 of 784 kept | 17 used, 767 free | none |
 | Static IR drop per rail, 3 mW per SRAM (estimate), fed at the M7 pins | <= 3% | 0.68% (4.78 mV, 0.76% of 0.63 V) | 0.68% | 0.68% | 0.68% | 0.68% (4.77 mV) |
 | DRC, LVS, router checks | clean | clean | clean | clean | clean | clean |
@@ -147,7 +174,7 @@ of release 1.1 (run 022, commit 68928d7).
 | Write to chained reader | <= 3 cycles | 3 (load port: groups of four, 5) | 3, load port included | 3, load port included (groups of four under `LOAD_GROUPS`, 5) | 3, load port included, by each load's own rule (4 behind an older read group's bank win) | 3 |
 | Coverage of lines and branches | >= 90% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% |
 | Mutants caught, all and control | >= 85%, >= 70% | 100.0%, 100.0% | 96.7%, 100.0% | 100.0%, 100.0% | 100.0%, 100.0% | 100%, 100% |
-| ECO cells added or moved, own check | <= 250 each | -- | 198 and 0 | 105 and 0 (against ECO A) | none: connections on M1 to M5 alone | -- |
+| ECO cells added or moved, own check | <= 250 each | -- | ECO A 198 and 0, mend 70 and 0 (268 together) | ECO B 105 and 0, mend 79 and 0 | none: connections on M1 to M5 alone | -- |
 | ECO equivalence with the changed RTL | proved | -- | equivalent (own job after reset, and sign-off) | equivalent (own job after reset, and sign-off) | equivalent (own job and sign-off) | -- |
 
 The sign-off command's port register skew also counts the bank registers
@@ -195,9 +222,9 @@ load port's chaining rule into a load release unit so that each ECO fits
 its limit of 250 cells (runs 013 to 017). The second change is proved equal
 to the RTL of 75e5c47 at every output of the scheduler, the only module
 that it touched (`make proofs`). Steppings B and C change the RTL only
-through the patches in `eco/`, which make applies to copies: ECO A and ECO B
-to rtl/ for stepping B, and the third patch to stepping B's copy for
-stepping C.
+through the patches in `eco/`, which make applies to copies: ECO A, the
+mend and ECO B to rtl/ for stepping B, and stepping C's patch to stepping
+B's copy for stepping C.
 
 ## Closed and open
 
@@ -206,27 +233,43 @@ Closed:
 - the specification, the interface description, the floorplan sizes, the
   integration notes and the review table with its reviews of the plan (R1
   to R16), of the load release unit (R17 to R20), of the supply pins on M7
-  (R21 to R28) and of the spare cells and stepping C (S1 to S3, C1 to C6)
-  (doc/);
+  (R21 to R28), of the spare cells and stepping C (S1 to S3, C1 to C6) and
+  of the mend of ECO A (M1 to M5) (doc/);
 - the reference model, the RTL, and the testbench of the four databases,
   whose twelve runs pass on each, with full line and branch coverage;
+- the mend of ECO A's follower term, as an ECO of its own on the ECO A
+  database and stepping B, with the testbench case that fails without it;
 - constraints for the modes `func` and `shift`, the floorplan with its
   spare clusters, the power grid with its supply pins on M7, scan, the clock
   tree with the early SRAM branch, routing with a setup and hold repair on
   the routed wires, GDS and the hand-off views of the three revisions;
 - the base, the ECO A database, stepping B and stepping C, each with
-  SIGNOFF PASS with `--release` in run 026, ECO A and ECO B within 250 cells
-  each and every spare handed on from the base, and stepping C built as a
-  change of connections on M1 to M5 alone;
+  SIGNOFF PASS in run 027 (and with `--release` in run 026, before the
+  mend), ECO A, ECO B and the mend within 250 cells each and every spare
+  handed on from the base, and stepping C built as a change of connections
+  on M1 to M5 alone;
 - the own equivalence jobs of the three ECO databases, of which ECO A and
   stepping B are proved after a reset of both clocks (Tools, section 4);
 - the proof of the new base RTL against the frozen RTL, and of the
   surviving mutants of ECO A and stepping B against their RTL
   (`make proofs`).
 
-Open: nothing stands in `signoff/pending`.
+Open: nothing stands in `signoff/pending`. No `--release` run has been made
+since the mend.
 
 Known weaknesses:
+
+- a read group requests its other banks while the writer whose bypass it
+  takes cannot proceed, so a masked FMA command, a command that follows its
+  write and a later MASK command on that command's other bank can deadlock
+  in every revision, the base included (review M1); this was found by
+  reading and is not covered by a bench run, and the mend removes only the
+  case in which that writer is the load, held by an older writer;
+- ECO A and the mend together add 268 cells to the base, each within 250
+  on its own; made as one change, as first tried, ECO A came to 268 to 336
+  cells and stepping C's edit could not run on the new stepping B (run 027);
+- the bench case of the mend leaves the slot-wait part of its bound
+  unexercised and sees the held group only through the store's timing;
 
 - the base carries the read ports' load bypass terms, held off by a register
   of the load release unit, so that ECO A changes that unit alone (R17);
@@ -235,7 +278,7 @@ Known weaknesses:
 - the conflict loop misses the plan's 800 ps by about 200 ps while meeting
   the clock (run 009);
 - locking the start cells through each ECO's layout update costs ECO A
-  29 ps and stepping B 9 ps of setup margin against run 022, and ECO A now
+  29 ps and stepping B 9 ps of setup margin against run 022, and ECO A
   adds 198 cells of its 250 (run 023);
 - stepping C finds the restart of the load release unit by comparing
   simulation traces of the RTL and the stepping-B netlist, and classes the
@@ -244,8 +287,8 @@ Known weaknesses:
   equivalence of stepping C with its RTL is the proof that the edit is
   right;
 - the handover select of `take[1]` in stepping C reaches the conflict loop
-  through four spare gates and two clusters, and leaves 33.7 ps of setup at
-  SS against stepping B's 76.5 ps;
+  through four spare gates and two clusters, and leaves 31.9 ps of setup at
+  SS against stepping B's 76.9 ps;
 - the own equivalence jobs prove the ECO A database and stepping B only
   from a reset of both clocks, because in mode `replace` the search finds
   no relation between their registers since the base carries spares, and
@@ -287,11 +330,11 @@ a9e9333 with an empty HOME, with no other job on the machine.
 script, the proofs and a whole sign-off run of each database. It needs
 8 threads for the layout, then four sign-off runs of three tools each,
 started 15 minutes apart, and the proofs on four threads, 15 cores in all,
-and about 41 GB of memory: run 026 peaked at 40.5 GB for the machine,
-with 13.5, 14.3, 13.5 and 12.5 GB for the base, ECO A, stepping B and
-stepping C runs. In run 026 the layout and the own scripts took 35 minutes
-and the four sign-off runs 99 minutes, on a machine of 15 cores and 47 GB,
-136 minutes together.
+and about 41 GB of memory: run 027 peaked at 39.0 GB for the machine,
+with 13.3, 13.4, 13.8 and 13.9 GB for the base, ECO A, stepping B and
+stepping C runs. In run 027 the layout and the own scripts took about 50
+minutes and the four sign-off runs 90 minutes, on a machine of 15 cores and
+47 GB, 140 minutes together, with a CI run beside it for 11 minutes.
 
 `make proofs` runs the proofs alone (about 15 minutes on four threads),
 `make lockstep` the lockstep simulation of both schedulers, and
@@ -310,7 +353,7 @@ ASAP7 platform.
 | Folder | Contents |
 |---|---|
 | `rtl/` | the RTL of the base revision, one module per file |
-| `eco/` | the RTL patches of ECO A, ECO B and ECO C, the design files of the ECO databases, the ECO layout scripts, and the net finder, edit, cut-back and routing scripts of stepping C |
+| `eco/` | the RTL patches of ECO A, the mend of ECO A, ECO B and ECO C, the design files of the ECO databases, the ECO layout scripts, and the net finder, edit, cut-back and routing scripts of stepping C |
 | `sim/` | behavioural models of the SRAM and the clock gate cell, for simulation |
 | `model/` | the reference model, and the Murphi models of the crossing and the chaining rules |
 | `tb/` | the top-level testbench of the four databases |
