@@ -323,8 +323,8 @@ placement with its checks (unconstrained endpoints, constraints that match
 nothing, macro legality, supply connections, the load bypass, the early
 sign-off run, the floorplan, scan and spare check, and the spare check on a
 bad input), and the equivalence check of the placed netlist against the
-RTL. It took 7.0 minutes on 8 threads from a clean checkout of commit
-a9e9333 with an empty HOME, with no other job on the machine.
+RTL. It took 6.4 minutes on 8 threads from a clean checkout of commit
+6b09d8e with an empty HOME, with no other job on the machine.
 
 `make signoff` rebuilds the four databases to GDS and runs every own
 script, the proofs and a whole sign-off run of each database. It needs
