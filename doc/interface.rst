@@ -86,7 +86,10 @@ dropped at once, without taking a place in the command queue.
 Commands are dispatched in order, and a command waits for the read ports of
 its pipe. A pipe that takes its operands only together with another pipe's
 stream (a masked operation, which takes its operands with the mask) must
-therefore be given the command of that stream before its own next command.
+therefore be given the command of that stream before any command whose
+dispatch has to wait for the masked command, such as its own next command, or
+a command of a pipe or write port whose earlier commands follow the masked
+command's write.
 
 The values that a read stream presents are those of the register's elements
 after every write of an earlier command and before every write of a later one.
