@@ -65,7 +65,7 @@
       "+test=conflict",
       "+test=back_to_back",
       "+test=counts +seed=2",
-      "+test=chain",
+      "+test=chain,mask_behind_reader",
       "+test=hazards +seed=3",
       "+test=load_chain,load_behind_fma",
       "+test=reset_core +seed=4",

@@ -60,25 +60,46 @@ Run                            Checks
                                consecutive ring cycles, errors in core reset
 =============================  ====================================================================
 
-One case joins ``test=load_chain`` in all four revisions. An ALU command
-follows a load of v3 on operand a and reads v1 on operand b, while an older
-FMA0 write of v3 holds back its four results for 140 cycles. The ALU group
-must request no bank until the FMA0 write has passed element 0
+Two cases join existing runs in all four revisions. In ``load_behind_fma`` an
+ALU command follows a load of v3 on operand a and reads v1 on operand b, while
+an older FMA0 write of v3 holds back its four results for 140 cycles. The ALU
+group must request no bank until the FMA0 write has passed element 0
 (specification, sections 3.4 and 3.5). A store of v17 needs bank 1 for its
 element 0 in the same cycles as the stalled operand b, and it must take its
 last element within 84 cycles of its acceptance. The bound is 5 cycles of
 request to operand, at most 16 cycles held by the slot test and one cycle for
 each of the other 63 elements. On the RTL of every revision the store is
 dispatched at once and takes its last element 68 cycles after acceptance.
-The case is listed below.
 
-===================  ====================================  ==========================================
-Case                 Joins the run                         Checks
-===================  ====================================  ==========================================
-``load_behind_fma``  ``test=load_chain``                   a load follower held by an older FMA0
-                                                           write of its register, and a store on the
-                                                           bank of its other operand within 84 cycles
-===================  ====================================  ==========================================
+In ``mask_behind_reader`` a masked FMA0 command writes v10 from v7, v8 and
+v9, and the FMA0 pipe takes its operands only together with the mask
+(interface description, section 3). A reader of v10 on operand a and v5 on
+operand b is accepted one cycle later, and the MASK command of v21 five
+cycles after the FMA0 command. Element 0 of v5 and of v21 lie in bank 5. The
+reader must request no bank while the FMA0 write has no data, because as the
+older command it would take bank 5 from the MASK stream in every cycle
+(specification, sections 3.4 and 3.5). The case runs with an ALU reader and
+then with an FMA1 reader, and all three commands must end within 58 and 60
+cycles of the first acceptance. The bound allows 16 cycles for the reader's
+dispatch, 17 for the MASK command held by the slot test, 4 from dispatch to
+operand, 3 for the other mask elements, the FMA0 latency, 3 cycles of write to
+chained reader, the reader's latency and 8 cycles of bank conflicts. On the
+RTL of every revision the commands end 24 cycles after the first acceptance
+with the ALU reader, and 42 cycles with the FMA1 reader, whose MASK command
+is held 17 cycles by the slot test. A lane that hangs is cleared by a core
+reset, so that the second part still runs. The cases are listed below.
+
+======================  ====================  ==========================================
+Case                    Joins the run         Checks
+======================  ====================  ==========================================
+``load_behind_fma``     ``test=load_chain``   a load follower held by an older FMA0
+                                              write of its register, and a store on the
+                                              bank of its other operand within 84 cycles
+``mask_behind_reader``  ``test=chain``        an ALU and an FMA1 reader chained to a
+                                              masked FMA0 write, with the MASK stream on
+                                              the bank of the other operand, all three
+                                              commands ended within 58 and 60 cycles
+======================  ====================  ==========================================
 
 The figures that the runs print are listed below, from the sign-off runs
 of the three databases in run 022, which gave the same figures as runs 018

@@ -68,7 +68,7 @@
       "+test=conflict",
       "+test=back_to_back,load_handover",
       "+test=counts +seed=2",
-      "+test=chain",
+      "+test=chain,mask_behind_reader",
       "+test=hazards +seed=3",
       "+test=load_chain,load_rule,load_sweep,load_behind_fma",
       "+test=reset_core,load_reset_core +seed=4",

@@ -3038,6 +3038,109 @@ package vrf_lane_bench_pkg;
     endtask
 
     // -------------------------------------------------------------------------
+    // MASK stream behind a chained reader
+    // -------------------------------------------------------------------------
+
+    // A masked FMA0 command writes v10, a reader follows it on operand a and
+    // reads v5 on operand b, and the MASK command reads v21. Element 0 of v5
+    // and of v21 lie in bank 5. The reader must request no bank while the
+    // FMA0 write has no data, because as the older command it would take
+    // bank 5 from the MASK stream in every cycle and the FMA0 pipe would
+    // never get its mask.
+    localparam int MASKED_COUNT = 4;
+
+    // Kept below STALL_LIMIT, so that the case reports a hang before the
+    // watchdog ends the run.
+    localparam int HANG_CYCLES = 1000;
+
+    // The reader is accepted in cycle 1 and dispatched within a rotation of
+    // 16 cycles. The MASK command is dispatched at most SLOT_WAIT_LIMIT + 2
+    // cycles later, because the slot test does not count the cycle in which
+    // its rotation meets the fixed write slot of the FMA0 context, and the
+    // dispatch comes in the cycle after the last counted one. Its last
+    // element comes COMMAND_TO_OPERAND - 1 + MASKED_COUNT - 1 cycles after
+    // the dispatch, and the FMA0 latency, the write to the chained reader and
+    // the reader's latency follow. Eight cycles are allowed for bank
+    // conflicts.
+    function int mask_behind_bound(int reader_pipe);
+      return 1 + 16 + SLOT_WAIT_LIMIT + 2 + COMMAND_TO_OPERAND - 1 + MASKED_COUNT - 1 +
+             LATENCY_FMA + WRITE_TO_READER + pipe_latency(reader_pipe) + 8;
+    endfunction
+
+    task automatic mask_behind_reader(int reader_pipe);
+      string name;
+      string outcome;
+      int    start;
+      int    first;
+      int    offsets [3];
+      int    bound;
+      int    span;
+      bit    ended;
+
+      @(core_done);
+
+      wait_quiet();
+      set_traffic(100, 100, 0, 0);
+      name = reader_pipe == PIPE_ALU ? "ALU" : "FMA1";
+
+      // FMA0, reader and MASK accepted in cycles 0, 1 and 5
+      masked_fma0 = 1;
+      start       = cycle + 16;
+      first       = model.next_id();
+      offsets     = '{0, 1, 5};
+      issue(PIPE_FMA0, 7, 8, 9, 3'b111, 10, 1, MASKED_COUNT, start + offsets[0]);
+      issue(reader_pipe, 10, 5, 0, 3'b011, 12, 1, MASKED_COUNT, start + offsets[1]);
+      issue(PIPE_MASK, 21, 0, 0, 3'b001, 0, 0, MASKED_COUNT, start + offsets[2]);
+      wait_issued();
+      foreach (offsets[k])
+        if (model.get(first + k).accept_cycle != start + offsets[k])
+          fail($sformatf("command %0d accepted in cycle %0d, planned %0d", first + k,
+                         model.get(first + k).accept_cycle - start, offsets[k]));
+
+      // end of all three commands, or a hang
+      bound = mask_behind_bound(reader_pipe);
+      ended = 0;
+      while (!ended && cycle - start < HANG_CYCLES) begin
+        @(core_done);
+        ended = 1;
+        for (int id = first; id < first + 3; id++)
+          if (model.get(id).complete_cycle < 0)
+            ended = 0;
+      end
+      span = cycle - start;
+      if (ended) begin
+        span = 0;
+        for (int id = first; id < first + 3; id++)
+          if (model.get(id).complete_cycle - start > span)
+            span = model.get(id).complete_cycle - start;
+      end
+      outcome = ended ? "all three commands ended" : "commands still running";
+      $display("mask behind %s: %s %0d cycles after the FMA0 command was accepted, bound %0d",
+               name, outcome, span, bound);
+      if (!ended)
+        fail($sformatf("mask behind %s: FMA0, %s and MASK commands not ended %0d cycles after the first was accepted, bound %0d",
+                       name, name, span, bound));
+      else if (span > bound)
+        fail($sformatf("mask behind %s: FMA0, %s and MASK commands ended %0d cycles after the first was accepted, bound %0d",
+                       name, name, span, bound));
+
+      // A hung lane is cleared by a core reset, so that the next part still
+      // runs. The registers being written are then undefined in the model.
+      if (!ended)
+        core_reset_pulse(4);
+      masked_fma0 = 0;
+      wait_quiet();
+      check_registers(10, 12);
+    endtask
+
+    task automatic test_mask_behind_reader();
+      @(core_done);
+      load_registers(0, 31);
+      mask_behind_reader(PIPE_ALU);
+      mask_behind_reader(PIPE_FMA1);
+    endtask
+
+    // -------------------------------------------------------------------------
     // Core reset in mid-traffic
     // -------------------------------------------------------------------------
 
@@ -3828,27 +3931,28 @@ package vrf_lane_bench_pkg;
 
     task automatic run_test(string name);
       case (name)
-        "workload":        test_workload();
-        "random":          test_random();
-        "conflict":        test_conflict();
-        "back_to_back":    test_back_to_back();
-        "counts":          test_counts();
-        "chain":           test_chain();
-        "hazards":         test_hazards();
-        "load_chain":      test_load_chain();
-        "reset_core":      test_reset_core();
-        "reset_ring":      test_reset_ring();
-        "crossing":        test_crossing();
-        "ring":            test_ring();
-        "square":          test_square();
-        "slot_wait":       test_slot_wait();
-        "load_rule":       test_load_rule();
-        "load_handover":   test_load_handover();
-        "load_sweep":      test_load_sweep();
-        "load_reset_core": test_load_reset_core();
-        "load_reset_ring": test_load_reset_ring();
-        "load_behind_fma": test_load_behind_fma();
-        default:           fail($sformatf("unknown test %s", name));
+        "workload":           test_workload();
+        "random":             test_random();
+        "conflict":           test_conflict();
+        "back_to_back":       test_back_to_back();
+        "counts":             test_counts();
+        "chain":              test_chain();
+        "hazards":            test_hazards();
+        "load_chain":         test_load_chain();
+        "reset_core":         test_reset_core();
+        "reset_ring":         test_reset_ring();
+        "crossing":           test_crossing();
+        "ring":               test_ring();
+        "square":             test_square();
+        "slot_wait":          test_slot_wait();
+        "load_rule":          test_load_rule();
+        "load_handover":      test_load_handover();
+        "load_sweep":         test_load_sweep();
+        "load_reset_core":    test_load_reset_core();
+        "load_reset_ring":    test_load_reset_ring();
+        "load_behind_fma":    test_load_behind_fma();
+        "mask_behind_reader": test_mask_behind_reader();
+        default:              fail($sformatf("unknown test %s", name));
       endcase
     endtask
 
