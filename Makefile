@@ -6,7 +6,8 @@
 SHELL         := /bin/bash
 NUM_CORES     ?= 8
 BUILD         ?= build/flow
-RESULTS       := $(BUILD)/results/asap7/vrf_lane/base
+RESULTS       := $(BUILD)/results/asap7/vrf_lane/frozen
+BASE_RESULTS  := $(BUILD)/results/asap7/vrf_lane/base
 STAMPS        := $(BUILD)/stamps
 PLACE_DEF     := $(BUILD)/place/vrf_lane.placed.def
 PLACE_NETLIST := $(BUILD)/place/vrf_lane.placed.v
@@ -14,6 +15,8 @@ CTS_REPORT    := $(BUILD)/cts/clock_slow.rpt
 GRT_REPORT    := $(BUILD)/route/global_slow.rpt
 ROUTE_REPORT  := $(BUILD)/route/route_slow.rpt
 FINAL_GDS     := $(RESULTS)/6_final.gds
+BASE_GDS      := $(BASE_RESULTS)/6_final.gds
+FROZEN_RTL    := $(BUILD)/eco/frozen
 FLOW_HOME     ?= /opt/orfs/flow
 PLATFORM_DIR  := $(FLOW_HOME)/platforms/asap7
 
@@ -29,7 +32,7 @@ SDC_FILES  := $(wildcard constraints/*.sdc)
 DONT_USE_CELLS := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* DHL* DLL* DFF*_ASAP7_75t_SL
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(BUILD) \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(CURDIR)/$(BUILD) FLOW_VARIANT=frozen \
   OPENROAD_EXE=$(LAYOUT_EXE) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)'
 
 .PHONY: all synth floorplan place cts grt route final ci-flow early check paths picture scan clean FORCE eco-c \
@@ -51,7 +54,7 @@ define stamp
 endef
 
 $(STAMPS)/synth.sha: FORCE
-	$(call stamp,$(RTL_FILES) $(SDC_FILES) tools/synth.tcl tools/tools.mk,$(DONT_USE_CELLS) $(RTL_PARAMETERS))
+	$(call stamp,$(RTL_FILES) eco/eco_grant.patch $(SDC_FILES) tools/synth.tcl tools/tools.mk,$(DONT_USE_CELLS) $(RTL_PARAMETERS))
 
 $(STAMPS)/floorplan.sha: $(STAMPS)/synth.sha FORCE
 	$(call stamp,$< flow/config.mk flow/plan.tcl flow/floorplan.tcl flow/pins.tcl flow/scan_swap.tcl flow/macro_place.tcl flow/pdn.tcl flow/pdn_post.tcl,$(NUM_CORES))
@@ -75,13 +78,21 @@ $(STAMPS)/final.sha: $(STAMPS)/route.sha FORCE
 # Synthesis
 # ----------------------------------------------------------------------------
 
+# The layout was frozen before the mend of the grant, which is an ECO on it
+# (eco/eco_grant.patch). The frozen layout is built from a copy of rtl/ with
+# the mend taken back.
 synth: $(RESULTS)/1_synth.odb
 
-$(RESULTS)/1_synth.odb: $(STAMPS)/synth.sha
+$(FROZEN_RTL)/rtl.done: $(STAMPS)/synth.sha
+	rm -rf $(FROZEN_RTL) && mkdir -p $(FROZEN_RTL) && cp -r rtl $(FROZEN_RTL)/
+	patch -d $(FROZEN_RTL) -p1 -R -s < eco/eco_grant.patch
+	touch $@
+
+$(RESULTS)/1_synth.odb: $(STAMPS)/synth.sha $(FROZEN_RTL)/rtl.done
 	@mkdir -p $(BUILD)/synth $(RESULTS)
 	NUM_CORES=$(NUM_CORES) PLATFORM_DIR=$(PLATFORM_DIR) VRF_SDC=$(FUNC_SDC) DONT_USE_CELLS='$(DONT_USE_CELLS)' \
 	  RTL_PARAMETERS='$(RTL_PARAMETERS)' \
-	  $(SYNTH_CMD) $(BUILD)/synth/vrf_lane.v $(BUILD)/synth $(RTL_FILES) > $(BUILD)/synth/synth.log 2>&1 \
+	  $(SYNTH_CMD) $(BUILD)/synth/vrf_lane.v $(BUILD)/synth $(addprefix $(FROZEN_RTL)/,$(RTL_FILES)) > $(BUILD)/synth/synth.log 2>&1 \
 	  || { tail -20 $(BUILD)/synth/synth.log; exit 1; }
 	@grep -E 'FLOW-040|^cells|^area|worst slack' $(BUILD)/synth/synth.log
 	cp $(BUILD)/synth/vrf_lane.v $(RESULTS)/1_2_yosys.v
@@ -140,7 +151,7 @@ $(GRT_REPORT): $(STAMPS)/grt.sha | $(CTS_REPORT)
 	  ROUTE_REPORT=$(CURDIR)/$(@D)/global_fast.rpt
 	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/report_route.tcl RUN_LOG_NAME_STEM=5_1_report_slow \
 	  ROUTE_ODB=5_1_grt.odb ROUTE_PARASITICS=global ROUTE_REPORT=$(CURDIR)/$@
-	@sed -n '/Final congestion report/,/^Total/p' $(BUILD)/logs/asap7/vrf_lane/base/5_1_grt.log
+	@sed -n '/Final congestion report/,/^Total/p' $(BUILD)/logs/asap7/vrf_lane/frozen/5_1_grt.log
 
 # ----------------------------------------------------------------------------
 # Detailed route and filler cells
@@ -231,17 +242,17 @@ picture-spares: $(PLACE_DEF)
 	  QT_QPA_PLATFORM=offscreen openroad -no_splash -gui flow/picture_spares.tcl
 
 # The chain list comes from the stitching, one flop a line in chain order.
-scan: $(FINAL_GDS)
-	NETLIST=$(RESULTS)/6_final.v CHAINS=$(RESULTS)/scan_chains.txt PLATFORM_DIR=$(PLATFORM_DIR) \
+scan: $(BASE_GDS)
+	NETLIST=$(BASE_RESULTS)/6_final.v CHAINS=$(BASE_RESULTS)/scan_chains.txt PLATFORM_DIR=$(PLATFORM_DIR) \
 	  OUT=$(BUILD)/scan_shift scripts/scan_shift.sh
 
 # SRAM clock lead and port register skew of the routed design, by corner
-clock-check: $(FINAL_GDS)
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_clock.tcl RUN_LOG_NAME_STEM=6_9_clock_slow \
-	  CHECK_ODB=$(CURDIR)/$(RESULTS)/6_final.odb CHECK_SPEF=$(CURDIR)/$(RESULTS)/6_final.spef CHECK_CORNER=SS
-	$(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_clock.tcl RUN_LOG_NAME_STEM=6_9_clock_fast \
+clock-check: $(BASE_GDS)
+	$(ORFS) FLOW_VARIANT=base run RUN_SCRIPT=$(CURDIR)/scripts/check_clock.tcl RUN_LOG_NAME_STEM=6_9_clock_slow \
+	  CHECK_ODB=$(CURDIR)/$(BASE_RESULTS)/6_final.odb CHECK_SPEF=$(CURDIR)/$(BASE_RESULTS)/6_final.spef CHECK_CORNER=SS
+	$(ORFS) FLOW_VARIANT=base run RUN_SCRIPT=$(CURDIR)/scripts/check_clock.tcl RUN_LOG_NAME_STEM=6_9_clock_fast \
 	  LIB_FILES='$$(BC_NLDM_LIB_FILES) $$(ADDITIONAL_LIBS)' \
-	  CHECK_ODB=$(CURDIR)/$(RESULTS)/6_final.odb CHECK_SPEF=$(CURDIR)/$(RESULTS)/6_final.spef CHECK_CORNER=FF
+	  CHECK_ODB=$(CURDIR)/$(BASE_RESULTS)/6_final.odb CHECK_SPEF=$(CURDIR)/$(BASE_RESULTS)/6_final.spef CHECK_CORNER=FF
 
 # ----------------------------------------------------------------------------
 # Hand-off views
@@ -328,9 +339,9 @@ $(INSERTION): $(VIEWS_REPORT)/base/insertion_FF.txt $(VIEWS_REPORT)/b/insertion_
 # Spare cells of the final base layout, with their chain places, for the
 # integration notes
 .PHONY: spare-map
-spare-map: $(FINAL_GDS)
-	scripts/spare_map.py $(RESULTS)/6_final.def doc/spare_map.rst \
-	  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) --chains $(RESULTS)/scan_chains.txt
+spare-map: $(BASE_GDS)
+	scripts/spare_map.py $(BASE_RESULTS)/6_final.def doc/spare_map.rst \
+	  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) --chains $(BASE_RESULTS)/scan_chains.txt
 
 # Each check of the views must fail on its bad input: the abstract of
 # release 1.0, whose supply pins lie under the M7 obstruction, the project's
@@ -374,46 +385,35 @@ include tools/equivalence.mk
 # ----------------------------------------------------------------------------
 
 # ECO A and then ECO B are applied to copies of rtl/, which stays the base
-# revision's, and ECO C to a copy of stepping B's. The mend of ECO A's
-# follower term is applied on top of ECO A (a) and of ECO B (b), and the
-# copies without it (a0, b0) give the databases that the mend starts from.
+# revision's, and ECO C to a copy of stepping B's.
 ECO := $(BUILD)/eco
 
-$(STAMPS)/eco_a0_rtl.sha: FORCE
+$(STAMPS)/eco_base_rtl.sha: FORCE
+	$(call stamp,$(RTL_FILES),)
+
+$(STAMPS)/eco_a_rtl.sha: FORCE
 	$(call stamp,$(RTL_FILES) eco/eco_a.patch,)
 
-$(STAMPS)/eco_a_rtl.sha: $(STAMPS)/eco_a0_rtl.sha FORCE
-	$(call stamp,$< eco/eco_mend.patch,)
-
-$(STAMPS)/eco_b0_rtl.sha: $(STAMPS)/eco_a0_rtl.sha FORCE
+$(STAMPS)/eco_b_rtl.sha: $(STAMPS)/eco_a_rtl.sha FORCE
 	$(call stamp,$< eco/eco_b.patch,)
-
-$(STAMPS)/eco_b_rtl.sha: $(STAMPS)/eco_b0_rtl.sha FORCE
-	$(call stamp,$< eco/eco_mend.patch,)
 
 $(STAMPS)/eco_c_rtl.sha: $(STAMPS)/eco_b_rtl.sha FORCE
 	$(call stamp,$< eco/eco_c.patch,)
 
 eco-rtl: $(ECO)/b/rtl.done $(ECO)/c/rtl.done
 
-$(ECO)/a0/rtl.done: $(STAMPS)/eco_a0_rtl.sha
-	rm -rf $(ECO)/a0/rtl && mkdir -p $(ECO)/a0 && cp -r rtl $(ECO)/a0/
-	patch -d $(ECO)/a0 -p1 -s < eco/eco_a.patch
+$(ECO)/base/rtl.done: $(STAMPS)/eco_base_rtl.sha
+	rm -rf $(ECO)/base/rtl && mkdir -p $(ECO)/base && cp -r rtl $(ECO)/base/
 	touch $@
 
-$(ECO)/a/rtl.done: $(STAMPS)/eco_a_rtl.sha $(ECO)/a0/rtl.done
-	rm -rf $(ECO)/a/rtl && mkdir -p $(ECO)/a && cp -r $(ECO)/a0/rtl $(ECO)/a/
-	patch -d $(ECO)/a -p1 -s < eco/eco_mend.patch
+$(ECO)/a/rtl.done: $(STAMPS)/eco_a_rtl.sha
+	rm -rf $(ECO)/a/rtl && mkdir -p $(ECO)/a && cp -r rtl $(ECO)/a/
+	patch -d $(ECO)/a -p1 -s < eco/eco_a.patch
 	touch $@
 
-$(ECO)/b0/rtl.done: $(STAMPS)/eco_b0_rtl.sha $(ECO)/a0/rtl.done
-	rm -rf $(ECO)/b0/rtl && mkdir -p $(ECO)/b0 && cp -r $(ECO)/a0/rtl $(ECO)/b0/
-	patch -d $(ECO)/b0 -p1 -s < eco/eco_b.patch
-	touch $@
-
-$(ECO)/b/rtl.done: $(STAMPS)/eco_b_rtl.sha $(ECO)/b0/rtl.done
-	rm -rf $(ECO)/b/rtl && mkdir -p $(ECO)/b && cp -r $(ECO)/b0/rtl $(ECO)/b/
-	patch -d $(ECO)/b -p1 -s < eco/eco_mend.patch
+$(ECO)/b/rtl.done: $(STAMPS)/eco_b_rtl.sha $(ECO)/a/rtl.done
+	rm -rf $(ECO)/b/rtl && mkdir -p $(ECO)/b && cp -r $(ECO)/a/rtl $(ECO)/b/
+	patch -d $(ECO)/b -p1 -s < eco/eco_b.patch
 	touch $@
 
 $(ECO)/c/rtl.done: $(STAMPS)/eco_c_rtl.sha $(ECO)/b/rtl.done
@@ -429,13 +429,12 @@ $(ECO)/c/rtl.done: $(STAMPS)/eco_c_rtl.sha $(ECO)/b/rtl.done
 # the database that it starts from, and has that routed database take on
 # the netlist. Only the new cells are placed and the changed nets routed,
 # and the clock tree keeps its cells. The result stands as a variant of the
-# flow, which the flow finishes to GDS. ECO A gives a0 and ECO B gives b0 on
-# it, as for the release before the mend, and the mend is an ECO of its own
-# on each of them, which leaves their load release units as they were.
-ECO_FROM_a0 := base
-ECO_FROM_a  := a0
-ECO_FROM_b0 := a0
-ECO_FROM_b  := b0
+# flow, which the flow finishes to GDS. The mend of the grant gives the
+# base on the frozen layout, ECO A the ECO A database on the base, and ECO B
+# stepping B on the ECO A database.
+ECO_FROM_base := frozen
+ECO_FROM_a    := base
+ECO_FROM_b    := a
 
 define eco_rules
 $(BUILD)/results/asap7/vrf_lane/$(1)/6_final.gds: $(ECO)/$(1)/rtl.done $(BUILD)/results/asap7/vrf_lane/$(ECO_FROM_$(1))/6_final.gds \
@@ -460,17 +459,16 @@ $(BUILD)/results/asap7/vrf_lane/$(1)/6_final.gds: $(ECO)/$(1)/rtl.done $(BUILD)/
 	$(ORFS) FLOW_VARIANT=$(1) do-gds
 endef
 
-$(eval $(call eco_rules,a0))
+$(eval $(call eco_rules,base))
 $(eval $(call eco_rules,a))
-$(eval $(call eco_rules,b0))
 $(eval $(call eco_rules,b))
 
 eco: $(BUILD)/results/asap7/vrf_lane/b/6_final.gds
 
 # Cells that each ECO added or moved, against the limit of 250
-eco-check: $(BUILD)/results/asap7/vrf_lane/a/6_final.gds $(BUILD)/results/asap7/vrf_lane/b/6_final.gds
+eco-check: $(BASE_GDS) $(BUILD)/results/asap7/vrf_lane/a/6_final.gds $(BUILD)/results/asap7/vrf_lane/b/6_final.gds
 	status=0; \
-	for step in base:a0 a0:a a0:b0 b0:b; do \
+	for step in frozen:base base:a a:b; do \
 	  echo "$${step#*:} on $${step%:*}:"; \
 	  scripts/check_eco.py $(RESULTS)/../$${step%:*}/6_final.def $(RESULTS)/../$${step#*:}/6_final.def 250 || status=1; \
 	done; \
@@ -485,7 +483,7 @@ eco-check-cases: $(BUILD)/results/asap7/vrf_lane/a/6_final.gds
 	rm -rf $(ECO_CASES) && mkdir -p $(ECO_CASES)
 	sed -f tests/cases/eco_spare_removed.sed $(RESULTS)/../a/6_final.def > $(ECO_CASES)/spare_removed.def
 	! cmp -s $(RESULTS)/../a/6_final.def $(ECO_CASES)/spare_removed.def
-	{ scripts/check_eco.py $(RESULTS)/6_final.def $(ECO_CASES)/spare_removed.def 250; echo "exit $$?"; } \
+	{ scripts/check_eco.py $(BASE_RESULTS)/6_final.def $(ECO_CASES)/spare_removed.def 250; echo "exit $$?"; } \
 	  > $(ECO_CASES)/spare_removed.log 2>&1
 	grep -E '^(pass|FAIL|exit)' $(ECO_CASES)/spare_removed.log
 	grep -q '^exit 1' $(ECO_CASES)/spare_removed.log

@@ -331,7 +331,6 @@ if {$take_net eq ""} { utl::error FLW 978 "No inverter gives take\[0\] in its tr
 
 # A load that reaches only the take pair is left alone.
 set plan {}
-set failed 0
 foreach load $unit_loads {
   lassign $load iterm polarity net folded
   set where "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
@@ -344,17 +343,16 @@ foreach load $unit_loads {
     if {$folded} { set target [expr {$polarity ? "hold_n" : "hold"}] }
   } elseif {$rows eq ""} {
     set target none
-  } elseif {$folded} {
-    # The take pair's next value is this term for both rows at once.
-    set target [expr {$polarity ? "take_next_n" : "take_next"}]
   } else {
-    set target both
-    incr failed
+    # The take pair's next value is this term for both rows at once. It
+    # carries the reset too, which changes nothing for a load whose own net
+    # does not, because every register of the unit takes its reset value
+    # then.
+    set target [expr {$polarity ? "take_next_n" : "take_next"}]
   }
   lappend plan [list $iterm $target]
   utl::info FLW 981 "$where ([expr {$polarity ? "true" : "inverse"}][expr {$folded ? ", with reset" : ""}]) acts with restart {$rows}: $target"
 }
-if {$failed} { utl::error FLW 980 "$failed loads act in the restart row and in the other rows." }
 
 # ----------------------------------------------------------------------------
 # Spare clusters
@@ -527,7 +525,33 @@ foreach iterm [$take_n_net getITerms] {
   }
 }
 require $pending_n_net "pending context valid QN"
-require $groups_n_net "LOAD_GROUPS QN"
+
+# LOAD_GROUPS in the polarity of its QN, from the first net of its buffer
+# and inverter tree without held wires, or else through a spare inverter
+# from one of the other polarity.
+set groups_source ""
+foreach entry [tree_nets $groups_n_net 0] {
+  lassign $entry net polarity
+  if {![usable $net]} continue
+  if {$polarity == 0} {
+    set groups_source $net
+    set groups_polarity 0
+    break
+  }
+  if {$groups_source eq ""} {
+    set groups_source $net
+    set groups_polarity 1
+  }
+}
+if {$groups_source eq ""} { utl::error FLW 991 "LOAD_GROUPS QN ([$groups_n_net getName]) and its tree have wires on the held layers." }
+if {$groups_polarity} {
+  set groups_source_inverter [spare inv]
+  set groups_n_net [output_net $groups_source_inverter eco_c_groups_n]
+  move_pin [$groups_source_inverter findITerm A] $groups_source
+} else {
+  set groups_n_net $groups_source
+}
+utl::info FLW 999 "LOAD_GROUPS QN is taken from [$groups_n_net getName]."
 
 # Next take pair, restart ? ~groups_restart : take[0], forced to 1 by the
 # reset. The pending copy's next value already holds the reset, and a NOR2
@@ -543,26 +567,35 @@ source $::env(FUNC_SDC_FILE)
 set_propagated_clock [all_clocks]
 source $::env(PLATFORM_DIR)/setRC.tcl
 
+# Where every buffer output of restart has held wires, the true polarity is
+# taken from the loop's own gate and always carried by a spare buffer, so
+# that the loop gains one small input and no wire.
 set restart_pos ""
-foreach entry $restart_nets {
-  lassign $entry net polarity
-  if {!$polarity || ![usable $net]} continue
-  set source [driver $net]
-  if {![string match BUF* [[[$source getInst] getMaster] getName]]} continue
-  set pin [get_pins "[[$source getInst] getName]/[[$source getMTerm] getName]"]
-  set arrival ""
-  set path [find_timing_paths -through $pin -path_delay max -group_path_count 1]
-  foreach point [get_property $path points] {
-    if {[get_full_name [get_property $point pin]] eq [get_full_name $pin]} { set arrival [get_property $point arrival] }
+set restart_repeated 0
+foreach kinds {{BUF*} {*}} {
+  foreach entry $restart_nets {
+    lassign $entry net polarity
+    if {!$polarity || ![usable $net]} continue
+    set source [driver $net]
+    if {![string match $kinds [[[$source getInst] getMaster] getName]]} continue
+    set pin [get_pins "[[$source getInst] getName]/[[$source getMTerm] getName]"]
+    set arrival ""
+    set path [find_timing_paths -through $pin -path_delay max -group_path_count 1]
+    foreach point [get_property $path points] {
+      if {[get_full_name [get_property $point pin]] eq [get_full_name $pin]} { set arrival [get_property $point arrival] }
+    }
+    if {$arrival eq ""} continue
+    utl::info FLW 996 [format "Restart on %s (%s) arrives at %.1f ps." [$net getName] [[[$source getInst] getMaster] getName] $arrival]
+    if {$restart_pos eq "" || $arrival < $restart_arrival} {
+      set restart_pos $net
+      set restart_arrival $arrival
+    }
   }
-  if {$arrival eq ""} continue
-  utl::info FLW 996 [format "Restart on %s (%s) arrives at %.1f ps." [$net getName] [[[$source getInst] getMaster] getName] $arrival]
-  if {$restart_pos eq "" || $arrival < $restart_arrival} {
-    set restart_pos $net
-    set restart_arrival $arrival
-  }
+  if {$restart_pos ne ""} break
+  set restart_repeated 1
 }
-if {$restart_pos eq ""} { utl::error FLW 994 "No buffer output of restart is free of held wires." }
+if {$restart_pos eq ""} { utl::error FLW 994 "No net of restart in its true polarity is free of held wires." }
+
 # Spares are ranked by distance from the cell whose pins they join, so that
 # the gates behind the late restart and behind take[1] stand by the take
 # pair, and the handover select by the context registers.
@@ -591,7 +624,7 @@ set source_inst [[driver $restart_pos] getInst]
 set source_box [$source_inst getBBox]
 set mux_box [$take_gate getBBox]
 set reach_to_mux [expr {(abs([$source_box xCenter] - [$mux_box xCenter]) + abs([$source_box yCenter] - [$mux_box yCenter])) / double($dbu)}]
-if {$reach_to_mux > 20.0} {
+if {$reach_to_mux > 20.0 || $restart_repeated} {
   set repeater [spare buf [near $source_inst]]
   set repeated [output_net $repeater eco_c_restart]
   move_pin [$repeater findITerm A] $restart_pos

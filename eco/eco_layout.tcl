@@ -34,6 +34,12 @@ foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
 }
 
+# The start is timed on its extracted wires before the update. Timed on
+# estimates, the update judged the edit's cost against a slack that the
+# routed start does not have, and buffered paths that the edit left alone.
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+report_worst_slack -max -digits 1
+
 set eco_setup_margin 60
 source $::env(ECO_NETLIST_HOOK)
 

@@ -4,8 +4,12 @@ The dependency terms count the load's bypass among the bypass candidates of
 a reader, so that a follower of the load waits, and requests no bank, while
 an older writer of its register is at the element. The term is picked by the
 group's proceed and dispatch like the other group terms and taken at the
-group's register, so the conflict loop gains one gate. Applied with patch
--p1 after ECO A, and so to the ECO A database, stepping B and stepping C.
+group's register, so the conflict loop gains one gate. It was applied with
+patch -p1 after ECO A, as an ECO of its own on the ECO A database and on
+stepping B, up to commit 0b12324 (run 027). The mend of the grant
+(eco_grant.patch) holds such a group, because the load's write is not ready
+while the older writer is at the element, so the build no longer applies
+this patch.
 
 diff -ruN a/rtl/vrf_sched_depend.sv b/rtl/vrf_sched_depend.sv
 --- a/rtl/vrf_sched_depend.sv	2026-12-22 06:17:16.556023816 +0000

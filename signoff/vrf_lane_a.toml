@@ -4,10 +4,9 @@
 # ----------------------------------------------------------------------------
 
 # Run with -D variant=a -D design=eco/design_a.json. The database is the base
-# layout with ECO A and then the mend of its follower term, which change the
-# load release unit and one dependency term and keep the ports and the clock
-# tree of the base.
-include = "signoff/vrf_lane.toml"
+# layout with ECO A, which changes the load release unit and keeps the ports
+# and the clock tree of the base.
+include = "signoff/vrf_lane_common.toml"
 
 [frozen]
 start  = "$build/results/asap7/vrf_lane/base/6_final.def"

@@ -3,10 +3,10 @@
 # Sign-off configuration of stepping B
 # ----------------------------------------------------------------------------
 
-# Run with -D variant=b -D design=eco/design_b.json. Stepping B is ECO A, ECO B
-# and the mend of ECO A's follower term on the base. It keeps the ports and
-# clock tree of the ECO A database and adds one flop.
-include = "signoff/vrf_lane.toml"
+# Run with -D variant=b -D design=eco/design_b.json. Stepping B is ECO A and
+# ECO B on the base. It keeps the ports and clock tree of the ECO A database
+# and adds one flop.
+include = "signoff/vrf_lane_common.toml"
 
 [frozen]
 start  = "$build/results/asap7/vrf_lane/a/6_final.def"
