@@ -41,9 +41,9 @@ define eq_job
 	cd $(realpath $(BUILD))/$(1) && $(EQ_TOOL) --config job.yaml
 endef
 
-# The placed netlist of the base revision, in CI
+# The placed netlist of the frozen layout, in CI
 equivalence: $(PLACE_DEF)
-	$(call eq_job,eqcheck,$(RTL_FILES),$(BUILD)/synth/stages,$(EQ_NETLIST),replace)
+	$(call eq_job,eqcheck,$(addprefix $(FROZEN_RTL)/,$(RTL_FILES)),$(BUILD)/synth/stages,$(EQ_NETLIST),replace)
 
 # Each ECO's routed netlist against the RTL of its revision
 equivalence-a: $(BUILD)/results/asap7/vrf_lane/a/6_final.gds
