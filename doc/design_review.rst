@@ -473,7 +473,9 @@ state of the read operand's writers by a short enumeration (1,236 states,
 rules 0 and 1, which matched section 3.5 exactly, where ECO A alone got 11
 wrong) and the other cases by reading. It found no functional fault in the
 mend and the faults below. Run 027 is the sign-off run of the mended
-databases.
+databases. The mend of the grant (section 4) implies this mend, and the
+build no longer applies it, so the databases ``a0`` and ``b0`` of M2 are
+no longer built.
 
 .. list-table::
    :header-rows: 1
@@ -494,13 +496,13 @@ databases.
        requests bank 5 in every cycle and stalls. M, forced in by the slot
        test after 15 counted cycles, also needs bank 5 for element 0 and
        loses to the older G in every cycle. No stream moves again.
-     - None in this change. The case holds in every revision, the frozen
-       base included, because a group requests its other banks while its
-       bypass writer cannot proceed. A fix makes a group ready only when
-       every writer whose bypass it takes is ready, which changes the grant
-       of every revision and needs its own review and ECO. It is listed
-       among the known weaknesses.
-     - Not covered. Found by reading, not run in the bench.
+     - A read group is ready only while every writer whose bypass it takes
+       is ready (specification, section 3.5), in every revision. The change
+       is the mend of the grant, an ECO on the frozen base layout, and ECO
+       A, its mend, ECO B and stepping C are made again on the mended base.
+     - Testbench case ``mask_behind_reader`` in ``test=chain`` of every
+       revision, which hangs on the RTL before the change and ends in 24
+       and 42 cycles after it. Sign-off of all four databases in run 028.
    * - M2
      - medium
      - The databases ``a0`` and ``b0`` are not proved or signed off again,
@@ -538,3 +540,68 @@ databases.
      - None needed. Stepping C's edit moves every load of ``take[1]``
        (one, as before the mend) behind the handover select.
      - Setup at SS of stepping C in run 027.
+
+4 Mend of the grant
+===================
+
+The mend of the grant (specification, sections 3.4, 3.5 and 10), which
+makes a read group ready only while every writer whose bypass it takes is
+ready, was reviewed in one pass against the requirements, the
+specification, the interface description and the scheduler RTL of every
+revision, looking for deadlock, starvation, latency, throughput and counter
+faults. The pass found none in the change. It ran the testbench on the RTL
+of the base, the ECO A database, stepping B and stepping C with the change,
+where every run passed with 14.000 accesses per cycle, 5 cycles from
+request to operand and 3 from write to chained reader, and a random probe
+of masked FMA0 commands with ALU, FMA1, store and load readers of the
+result placed before the MASK command, which passed 40 seeds in each
+revision with the change and hung on every seed without it. The probe is
+not part of the testbench. Progress, the cycle of the bypass take and the
+counting of the held group as a chain stall were worked by reading. It
+also found that the mend of ECO A's follower term is implied by the new
+ready term, since the load then has no ready write while an older writer
+holds its element. The built databases keep that mend. Static timing was
+not part of the pass. The faults below were shown.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - G1
+     - low
+     - The comment of the new term said that it adds no path through the
+       grant. Its inputs are registers, but it reaches every ``lost`` bit
+       through the group's ready. A unit-gate count of the grant unit alone
+       gives 16 levels from ``write_held`` and ``write_accept`` where it
+       gave 14, and 14 from ``group_bypass_port`` where it gave 4.
+     - The comment says that the term reaches the loop only through the
+       group's ready. Setup at SS of every database is judged again.
+     - Setup at SS of all four databases in run 028.
+   * - G2
+     - low
+     - The testbench's pipe step clears its record that FMA0 took an
+       element when an FMA1 or ALU take follows in the same cycle, and the
+       MASK pipe draws its own ready after FMA0 has taken. In a random run
+       of masked commands under back-pressure (probe seed 11) the mask
+       falls behind its FMA0 command, and the testbench later reports a
+       hang that the lane did not cause.
+     - None in this change. The committed cases run masked commands at
+       full traffic, where FMA0 takes its elements before any reader, so
+       they are not affected. Listed among the known weaknesses.
+     - Not covered.
+   * - G3
+     - low
+     - The testbench's model retires a load at its last transfer at the
+       pins, so a load whose one element is in the input buffer while it
+       still waits for a load context is not counted as waiting, and the
+       busy check reports ``seq_busy[5]`` high with no command waiting
+       (``test=random`` with seeds 7 and 15, with and without the change).
+       The specification (section 3.2) requires the bit to be high.
+     - None in this change. The committed run uses seed 1. Listed among
+       the known weaknesses.
+     - Not covered.

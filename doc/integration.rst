@@ -311,34 +311,31 @@ its slowest branch takes well under that period.
 10 Revisions
 ============
 
-The base revision is built from the RTL. Stepping B is the base with ECO A,
-ECO B and the mend of ECO A's follower term, each a script on the routed
-database before it, with the clock tree frozen and the new flops on existing
-clock leaves and scan chains. The mend is an ECO of its own on the database
-of ECO A and on that of ECO B, which leaves their load release units as ECO A
-and ECO B built them, so that stepping C's edit finds the nets that it
-rewires. Stepping C is stepping B with its connections changed on M1 to M5
-and spare cells of the base taken into use, so that its base layers and its
-M6 and M7 are those of stepping B. The databases are listed below by their
-flow variant under ``build/flow/results/asap7/vrf_lane/``.
+The base revision is the frozen layout with the mend of the grant, a script
+on that routed layout. The frozen layout is built from the RTL with the
+mend's patch taken back. Stepping B is the base with ECO A and ECO B, each
+a script on the routed database before it, with the clock tree frozen and
+the new flops on existing clock leaves and scan chains. Stepping C is
+stepping B with its connections changed on M1 to M5 and spare cells of the
+base taken into use, so that its base layers and its M6 and M7 are those
+of stepping B. The databases are listed below by their flow variant under
+``build/flow/results/asap7/vrf_lane/``.
 
-==========  ========  ====================================  ================================
-Revision    Variant   Built from                            ``CONTROL`` bit 1
-==========  ========  ====================================  ================================
-Base        ``base``  RTL, whole flow                       reads 0, writes have no effect
---          ``a0``    base database and ECO A               reads 0, writes have no effect
-ECO A       ``a``     ``a0`` and the mend                   reads 0, writes have no effect
---          ``b0``    ``a0`` and ECO B                      ``LOAD_GROUPS``, reset 0
-Stepping B  ``b``     ``b0`` and the mend                   ``LOAD_GROUPS``, reset 0
-Stepping C  ``c``     stepping B, connections on M1 to M5   ``LOAD_GROUPS``, taken by each
-                                                            load at dispatch, reset 0
-==========  ========  ====================================  ================================
+==========  ==========  ====================================  ================================
+Revision    Variant     Built from                            ``CONTROL`` bit 1
+==========  ==========  ====================================  ================================
+--          ``frozen``  RTL without the mend of the grant,    reads 0, writes have no effect
+                        whole flow
+Base        ``base``    ``frozen`` and the mend of the grant  reads 0, writes have no effect
+ECO A       ``a``       base database and ECO A               reads 0, writes have no effect
+Stepping B  ``b``       ECO A database and ECO B              ``LOAD_GROUPS``, reset 0
+Stepping C  ``c``       stepping B, connections on M1 to M5   ``LOAD_GROUPS``, taken by each
+                                                              load at dispatch, reset 0
+==========  ==========  ====================================  ================================
 
 The base, stepping B and stepping C are handed over. The ECO A database is
-kept to sign off each ECO on its own, and is not for hand-off. The
-databases ``a0`` and ``b0`` are built by the scripts and patches that built
-the ECO A database and stepping B of release 1.2, and are not signed off
-again. Stepping C
+kept to sign off each ECO on its own, and is not for hand-off. The frozen
+layout is not signed off on its own. Stepping C
 uses the abstract, Liberty views and pin order of stepping B, and its
 abstract is checked to equal stepping B's. The sign-off status of each
 database is given in section 12.
@@ -558,8 +555,7 @@ Total          8,799           8,799           8,800           8,800           -
 The items below are open for the block itself.
 
 * The base carries the read ports' load bypass terms, held off by the load
-  release unit, so that ECO A changes the unit alone and its mend one
-  dependency term (review R17).
+  release unit, so that ECO A changes the unit alone (review R17).
 * The ring crossing relies on the ring reset lasting longer than two core
   cycles and on the power-on order of section 7.
 * The project's own equivalence jobs prove the ECO A database and stepping
@@ -568,14 +564,6 @@ The items below are open for the block itself.
 * Stepping C's handover select of ``take[1]`` reaches the conflict loop
   through four spare gates in three clusters, and its setup margin at SS is
   31.9 ps against stepping B's 76.9 ps.
-* A read group requests its other banks while the writer whose bypass it
-  takes cannot proceed, so a masked FMA command, a command that follows its
-  write and a later MASK command on that command's other bank can deadlock
-  in every revision (review M1). The mend of ECO A removes only the case in
-  which that writer is the load, held by an older writer.
-* The mend is an ECO of its own on the databases of ECO A and ECO B, each
-  within 250 cells. ECO A and the mend together add 268 cells to the base
-  (run 027).
 
 The items below are open for integration. None of them has been tried at
 the top level.

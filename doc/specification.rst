@@ -217,7 +217,8 @@ takes the bypass has its writer proceed, and otherwise the whole group stalls.
 A write stream proceeds if it wins its bank. Every other requester of a
 granted bank stalls, even where the winner itself stalls. Only proceeding
 requesters access a bank. Oldest-first priority guarantees progress, because
-the oldest requester wins every bank it asks for.
+the oldest requester wins every bank it asks for, and a read group that takes
+the bypass requests only while its writer, which is older, requests too.
 
 The grant, the stall and the update of every element counter close in one
 cycle, because a stall must hold the counter before its next slot.
@@ -243,10 +244,9 @@ it still holds. Dependencies allow a reader element i in one of three ways.
   earlier cycle.
 * From the bypass, when every recorded stream but the followed writer has
   passed element i, the followed writer's next element is i and the followed
-  writer proceeds in the same cycle. Such an operand requests no bank. The
-  writer's proceed is needed for the group to proceed, not for it to be
-  ready, so the group requests its other banks while the writer is active
-  and its next element is i.
+  writer proceeds in the same cycle. Such an operand requests no bank. A
+  group whose bypass writer does not request is not ready and requests no
+  bank.
 * A follower of the load port (W3) is released for element i only when the
   load has written all elements of the group of four that holds i (elements
   4k to 4k + 3, or up to the load's count), and it then reads from the bank.
@@ -487,18 +487,21 @@ of the cells.
 10 Revisions
 ============
 
-The RTL of the base revision was frozen at commit 69e5332 and changed twice
-after the freeze: at commit 75e5c47 for the slot test of section 3.2, and
+The RTL of the base revision was frozen at commit 69e5332 and changed three
+times after the freeze: at commit 75e5c47 for the slot test of section 3.2,
 for the load release unit of section 3.5 (run 015), because the ECOs of run
-014 added or moved more than twice the 250 cells that each may. The second
-change keeps the base's behaviour at its pins. A later change to the RTL
-needs a reason from a sign-off report, a review finding or a failing test,
-given in its commit message. Stepping B is the routed base database with
-ECO A, ECO B and a mend of ECO A's follower term, each a script of at most
-250 added or moved cells, with the clock tree frozen. Its RTL is the base RTL
-with the three patches of ``eco/`` (ECO A, the mend and ECO B) applied to a
-copy. ECO A and ECO B change the load release unit alone, apart from the
-control bit, and the mend changes one dependency term.
+014 added or moved more than twice the 250 cells that each may, and for the
+ready term of a read group that takes the bypass (section 3.5, review M1).
+The second change keeps the base's behaviour at its pins. The layout of the
+second change stays frozen, and the third change, the mend of the grant, is
+an ECO script on it of at most 250 added or moved cells. Its patch in
+``eco/`` is taken back from a copy of the RTL to build the frozen layout. A
+later change to the RTL needs a reason from a sign-off report, a review
+finding or a failing test, given in its commit message. Stepping B is the
+routed base database with ECO A and ECO B, each a script of at most 250
+added or moved cells, with the clock tree frozen. Its RTL is the base RTL
+with the two patches of ``eco/`` (ECO A and ECO B) applied to a copy. ECO A
+and ECO B change the load release unit alone, apart from the control bit.
 
 ECO A releases a follower of the load port for element i as for the other
 write ports (section 3.5): from the bypass when the load is the followed
@@ -509,13 +512,10 @@ is released by whole groups of four from the bank, as in the base revision,
 and never takes the load bypass. The load release unit loads its registers
 from the bit, so a new value of the bit acts on the releases from the second
 core cycle after the register changes, and never on an element already
-granted. The mend counts the load's bypass among the bypass writers of a
-reader, so that a follower of the load waits, and requests no bank, while an
-older writer of its register is at the element. It is an ECO of its own on
-the routed database of ECO A and on that of ECO B, so that the load release
-unit of each stays as ECO A and ECO B built it. The intermediate database
-with ECO A and the mend is kept as variant ``a`` of the flow and signed off
-on its own.
+granted. A follower of the load whose register has an older writer at the
+element waits and requests no bank, because the load's write is then not
+ready (section 3.5). The database with ECO A alone is kept as variant ``a``
+of the flow and signed off on its own.
 
 Stepping C is stepping B with one more change, made on the routed stepping-B
 database with spare cells alone. Its RTL is the stepping-B RTL with stepping
