@@ -108,6 +108,11 @@ Run  Flow      RTL           Depth  Stage      WNS (ps)  TNS (ps)   Hold (ps)  O
 027  07d1fcc   ECO A, mend   6      sign-off   +59.6     0          +14.5      --        0    --
 027  07d1fcc   B and mend    6      sign-off   +76.9     0          +14.5      --        0    --
 027  07d1fcc   ECO C         6      sign-off   +31.9     0          +14.5      --        0    --
+028  07fdf18   07fdf18       6      route      +91.7     0          --         --        --   --
+028  07fdf18   ECO C         6      route      -101.7    --         --         --        --   --
+028  5754ea3   f4bdebb       6      route      +86.0     0          --         --        --   --
+028  5754ea3   07fdf18       6      route      +66.8     0          --         --        --   --
+028  5754ea3   ECO C         6      route      -4.4      --         --         --        --   --
 ===  ========  ============  =====  =========  ========  =========  =========  ========  ===  ==========
 
 Area is the standard cells with taps plus the SRAMs, from ``report_design_area``.

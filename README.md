@@ -9,12 +9,12 @@ and four write streams (two FMA pipes, the ALU and the load unit) through a
 chaining bypass and a slot scheduler. With 14 streams in distinct slots it
 moves 14 elements per cycle. It is built in ASAP7 at 850 MHz at the slow
 corner, as one flat level with about 49,000 cells and 16 macros as placed,
-56 clusters of spare cells among them. Stepping B adds two functional ECOs
-on the routed base, load chaining by element (ECO A) and a control bit that
-turns it off (ECO B), and a mend of ECO A's follower term, made as an ECO of
-its own. Stepping C changes only connections on M1 to M5 of
-stepping B, with spare cells, so that each load keeps the value of that bit
-that it took at dispatch.
+56 clusters of spare cells among them. The base is the frozen layout with
+one ECO, the mend of the grant. Stepping B adds two functional ECOs on the
+routed base, load chaining by element (ECO A) and a control bit that turns
+it off (ECO B). Stepping C changes only connections on M1 to M5 of stepping
+B, with spare cells, so that each load keeps the value of that bit that it
+took at dispatch.
 
 ![Routed layout](runs/025-routed.png)
 
@@ -25,31 +25,41 @@ datapath band under the north pin wall, the keep-out at the south-east
 corner, and the vertical M7 straps that are the block's supply pins. The
 spare clusters are marked in `runs/023-spares.png`.
 
-## Mend of ECO A's follower term
+## Mend of the grant
 
-Main carries a mend of ECO A, signed off by run 027 at commit 07d1fcc. In
-the ECO A database and steppings B and C, a reader that followed the load
-port while an older FMA or ALU writer of its register stood at the same
-element was counted as ready. Its group requested its other banks in every
-cycle and never proceeded, and it held off younger streams on those banks
-(a store took 202 cycles instead of 68). The mend (`eco/eco_mend.patch`)
-counts the load's bypass among a reader's bypass writers (specification,
-sections 3.5 and 10). It is an ECO of its own on the routed ECO A database
-and on stepping B before it, which adds 70 and 79 cells and keeps the load
-release units of ECO A and ECO B, so that stepping C is made on the new
-stepping B by the same edit and the same 17 spare cells. The databases
-before the mend (flow variants `a0` and `b0`) are built by the scripts and
-patches of release 1.2. The testbench case `load_behind_fma` fails before
-the mend and passes after it.
+Main carries the mend of the grant (commits 07fdf18 to 5754ea3). A read
+group whose operand waited on the bypass of an active writer counted as
+ready whether or not that writer requested, so it requested its other banks
+and held younger streams off them. A masked FMA0 command, a command that
+reads its result with another operand in the bank of the MASK stream's
+first element, and the MASK command after it deadlocked the lane in every
+revision (review M1). A read group is now ready only while every writer
+whose bypass it takes is ready (specification, section 3.5). The testbench
+case `mask_behind_reader` hangs on the RTL before the change and ends in 24
+and 42 cycles after it, in all four revisions.
 
-One `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` from a clean clone of
-commit 07d1fcc, with an empty build folder, built the four databases, ran
-every own script and the proofs, and ended with SIGNOFF PASS for the base,
-the ECO A database, stepping B and stepping C (28, 29, 29 and 29 checks),
-in 2 hours 20 minutes, and wrote its figures into `runs/signoff.csv`. No
-run of it had `--release`, so this state is signed off but is not a release.
-Commit 3bde4a7 changes a comment of the mend's patch alone, and its
-synthesized netlists and routed DEFs are byte for byte those of 07d1fcc.
+The layout of the RTL before the change stays frozen (flow variant
+`frozen`), and the mend is an ECO on it (`eco/eco_grant.patch`), which
+gives the base. A new layout of the changed RTL was tried first and changed
+the synthesized netlist throughout, so that stepping C's edit could not be
+made on it within timing. ECO A, ECO B and stepping C are made again on the
+mended base by the scripts of release 1.2, with two changes: the ECO layout
+step times its start on extracted wires before the update, and stepping C's
+edit also handles a load of `LOAD_GROUPS` that acts in both rows and
+restart or `LOAD_GROUPS` without a net free of M6 and M7 wires (run 028).
+The mend of ECO A's follower term is no longer applied, because the new
+ready term holds the same group. Its patch stays in `eco/` and ran up to
+commit 0b12324 (run 027).
+
+The build of commit 5754ea3 gave setup at SS of +86.0 ps for the frozen
+layout, +66.8 ps for the base, +64.7 ps for ECO A and +64.0 ps for stepping
+B in the flow's reports, and +17.4 ps for stepping C in the sign-off
+command's slack check. ECO A adds 191 cells and ECO B 64, and stepping C
+uses 17 spare cells. The mend of the grant adds 260 cells against the limit
+of 250 and stands in `signoff/pending`. Run 028, a `make signoff` with
+`--record` of that commit, is the sign-off run of these databases, and its
+record gives its verdicts. The targets table below still holds the figures
+of run 027, before the mend of the grant.
 
 ## Release 1.2
 
@@ -215,16 +225,20 @@ spare cells.
 
 ## RTL freeze
 
-The base RTL was frozen at commit 69e5332 and changed twice after the
+The base RTL was frozen at commit 69e5332 and changed three times after the
 freeze: at commit 75e5c47 for a review finding (a stalled stream could hold
-a waiting command's slot for ever), and at commit f4bdebb, which moved the
+a waiting command's slot for ever), at commit f4bdebb, which moved the
 load port's chaining rule into a load release unit so that each ECO fits
-its limit of 250 cells (runs 013 to 017). The second change is proved equal
-to the RTL of 75e5c47 at every output of the scheduler, the only module
-that it touched (`make proofs`). Steppings B and C change the RTL only
-through the patches in `eco/`, which make applies to copies: ECO A, the
-mend and ECO B to rtl/ for stepping B, and stepping C's patch to stepping
-B's copy for stepping C.
+its limit of 250 cells (runs 013 to 017), and at commit 07fdf18 for the
+ready term of a read group that takes the bypass (review M1). The second
+change is proved equal to the RTL of 75e5c47 at every output of the
+scheduler under the current grant unit (`make proofs`). The layout of the
+second change stays frozen (flow variant `frozen`, built from rtl/ with
+`eco/eco_grant.patch` taken back), and the third change is an ECO on it,
+the mend of the grant, which gives the base. Steppings B and C change the
+RTL only through the patches in `eco/`, which make applies to copies: ECO A
+and ECO B to rtl/ for stepping B, and stepping C's patch to stepping B's
+copy for stepping C.
 
 ## Closed and open
 
@@ -233,12 +247,13 @@ Closed:
 - the specification, the interface description, the floorplan sizes, the
   integration notes and the review table with its reviews of the plan (R1
   to R16), of the load release unit (R17 to R20), of the supply pins on M7
-  (R21 to R28), of the spare cells and stepping C (S1 to S3, C1 to C6) and
-  of the mend of ECO A (M1 to M5) (doc/);
+  (R21 to R28), of the spare cells and stepping C (S1 to S3, C1 to C6), of
+  the mend of ECO A (M1 to M5) and of the mend of the grant (G1 to G3)
+  (doc/);
 - the reference model, the RTL, and the testbench of the four databases,
   whose twelve runs pass on each, with full line and branch coverage;
-- the mend of ECO A's follower term, as an ECO of its own on the ECO A
-  database and stepping B, with the testbench case that fails without it;
+- the mend of the grant, as an ECO on the frozen layout, with the
+  testbench case that hangs without it;
 - constraints for the modes `func` and `shift`, the floorplan with its
   spare clusters, the power grid with its supply pins on M7, scan, the clock
   tree with the early SRAM branch, routing with a setup and hold repair on
@@ -254,21 +269,24 @@ Closed:
   surviving mutants of ECO A and stepping B against their RTL
   (`make proofs`).
 
-Open: nothing stands in `signoff/pending`. No `--release` run has been made
-since the mend.
+Open: the cell count of the mend of the grant stands in `signoff/pending`.
+No `--release` run has been made since release 1.2.
 
 Known weaknesses:
 
-- a read group requests its other banks while the writer whose bypass it
-  takes cannot proceed, so a masked FMA command, a command that follows its
-  write and a later MASK command on that command's other bank can deadlock
-  in every revision, the base included (review M1); this was found by
-  reading and is not covered by a bench run, and the mend removes only the
-  case in which that writer is the load, held by an older writer;
-- ECO A and the mend together add 268 cells to the base, each within 250
-  on its own; made as one change, as first tried, ECO A came to 268 to 336
-  cells and stepping C's edit could not run on the new stepping B (run 027);
-- the bench case of the mend leaves the slot-wait part of its bound
+- the mend of the grant adds 260 cells to the frozen layout against the
+  limit of 250, 217 of them buffers of the layout update's repair of the
+  conflict loop (`signoff/pending`);
+- the testbench's masked FMA0 pairs each FMA0 take with a mask take
+  without comparing the elements, and under back-pressure its pipe step
+  can let the mask fall behind, which a random probe of masked commands
+  showed as a false hang (review G2); the committed cases run masked
+  commands at full traffic;
+- `test=random` with seeds 7 and 15 reports `seq_busy[5]` high with no
+  command waiting, because the testbench's model retires a load at its last
+  transfer at the pins while the load still waits for a context (review
+  G3); the committed run uses seed 1;
+- the bench case `load_behind_fma` leaves the slot-wait part of its bound
   unexercised and sees the held group only through the store's timing;
 
 - the base carries the read ports' load bypass terms, held off by a register
@@ -323,8 +341,9 @@ placement with its checks (unconstrained endpoints, constraints that match
 nothing, macro legality, supply connections, the load bypass, the early
 sign-off run, the floorplan, scan and spare check, and the spare check on a
 bad input), and the equivalence check of the placed netlist against the
-RTL. It took 6.4 minutes on 8 threads from a clean checkout of commit
-6b09d8e with an empty HOME, with no other job on the machine.
+RTL. It passed in 18 minutes on 8 threads from a clean checkout of commit
+5754ea3 with an empty HOME, beside the start of a `make signoff` run, and
+in 6.4 minutes with no other job on the machine at commit 6b09d8e.
 
 `make signoff` rebuilds the four databases to GDS and runs every own
 script, the proofs and a whole sign-off run of each database. It needs
@@ -353,7 +372,7 @@ ASAP7 platform.
 | Folder | Contents |
 |---|---|
 | `rtl/` | the RTL of the base revision, one module per file |
-| `eco/` | the RTL patches of ECO A, the mend of ECO A, ECO B and ECO C, the design files of the ECO databases, the ECO layout scripts, and the net finder, edit, cut-back and routing scripts of stepping C |
+| `eco/` | the RTL patches of the mend of the grant, ECO A, ECO B and ECO C, and of the mend of ECO A, which the build no longer applies, the design files of the ECO databases, the ECO layout scripts, and the net finder, edit, cut-back and routing scripts of stepping C |
 | `sim/` | behavioural models of the SRAM and the clock gate cell, for simulation |
 | `model/` | the reference model, and the Murphi models of the crossing and the chaining rules |
 | `tb/` | the top-level testbench of the four databases |
