@@ -53,4 +53,4 @@ equivalence-b: $(BUILD)/results/asap7/vrf_lane/b/6_final.gds
 	$(call eq_job,eqcheck_b,$(addprefix $(ECO)/b/,$(RTL_FILES)),$(ECO)/b/synth,$(BUILD)/results/asap7/vrf_lane/b/6_final.v,reset)
 
 equivalence-c: $(BUILD)/results/asap7/vrf_lane/c/6_final.gds
-	$(call eq_job,eqcheck_c,$(addprefix $(ECO)/c/,$(RTL_FILES)),$(ECO)/c/synth,$(BUILD)/results/asap7/vrf_lane/c/6_final.v,replace)
+	$(call eq_job,eqcheck_c,$(addprefix $(ECO)/c/,$(RTL_FILES)),$(ECO)/c/synth,$(BUILD)/results/asap7/vrf_lane/c/6_final.v,reset)
