@@ -64,7 +64,12 @@ repair option that changes a few cells at a time left the count at 260.
 
 ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` runs in a clean clone
 of commit 5754ea3 beside the project's checkout, with build/ linked to an
-empty folder, from 21:17 on a machine of 15 cores and 47 GB. The CI run of
+empty folder, from 21:17 on a machine of 15 cores and 47 GB. Stepping C's
+own equivalence job in mode ``replace`` ended with no answer after 30
+minutes, so at 22:15 the make run was stopped, the four sign-off runs were
+started by hand with the same commands, 6 minutes apart, and the remaining
+own scripts ran beside them, with stepping C's job in mode ``reset``
+(commit 3c86162), which proved it. The CI run of
 the same commit ran beside it for its first 18 minutes and passed. Its own
 scripts ended as below before the sign-off runs started.
 
@@ -96,8 +101,27 @@ Mend of ECO A on a0 and b0                  70, 79          not applied
 Commands of ``mask_behind_reader``          hang            24 and 42
 ==========================================  ==============  ==============
 
+At 23:55, when the state had to land, the sign-off runs had not ended.
+Every check that had ended passed, as listed below, and none had failed.
+
+.. code-block:: text
+
+   base  24 passed; not ended: clocks, sdc, constrained, exceptions, goals
+   a     24 passed; not ended: clocks, sdc, constrained, exceptions, goals
+   b     22 passed; not ended: drc, mutants and the five above
+   c     22 passed; not ended: drc, mutants and the five above
+   mutants of the base: survivor 5, rtl/vrf_sched_age.sv:81, fresh[0]
+         stuck at 1 in the logic of order_next (also in ECO A, and in CI)
+   PROOFS PASS (17 runs)
+   pass  make scan-a, scan-b, scan-c, clock-check-a, clock-check-b,
+         clock-check-c, views
+
 4 Not run
 =========
+
+The runs were stopped before their clock, constraint and goal checks had
+ended, so no database of this state is signed off and ``runs/signoff.csv``
+was not renewed.
 
 No run had ``--release``. The hand-off views were built by ``make
 signoff``, and ``make spare-map``, ``make lockstep`` and ``make model`` were
