@@ -101,17 +101,18 @@ Mend of ECO A on a0 and b0                  70, 79          not applied
 Commands of ``mask_behind_reader``          hang            24 and 42
 ==========================================  ==============  ==============
 
-At 23:55, when the state had to land, the sign-off runs had not ended.
+At 00:02, when the state had to land, the sign-off runs had not ended.
 Every check that had ended passed, as listed below, and none had failed.
 
 .. code-block:: text
 
    base  24 passed; not ended: clocks, sdc, constrained, exceptions, goals
    a     24 passed; not ended: clocks, sdc, constrained, exceptions, goals
-   b     22 passed; not ended: drc, mutants and the five above
-   c     22 passed; not ended: drc, mutants and the five above
+   b     24 passed; not ended: clocks, sdc, constrained, exceptions, goals
+   c     23 passed; not ended: mutants and the five above
    mutants of the base: survivor 5, rtl/vrf_sched_age.sv:81, fresh[0]
-         stuck at 1 in the logic of order_next (also in ECO A, and in CI)
+         stuck at 1 in the logic of order_next (also in ECO A, stepping B
+         and CI)
    PROOFS PASS (17 runs)
    pass  make scan-a, scan-b, scan-c, clock-check-a, clock-check-b,
          clock-check-c, views

@@ -58,12 +58,12 @@ command's slack check. ECO A adds 191 cells and ECO B 64, and stepping C
 uses 17 spare cells. The mend of the grant adds 260 cells against the limit
 of 250 and stands in `signoff/pending`. Run 028, the sign-off run of
 commit 5754ea3, had not ended when this state landed. Every check that had
-ended passed: 24 on the base and on ECO A and 22 on steppings B and C,
-among them setup and hold at every corner, parasitics, LVS, IR drop, the
-frozen checks, equivalence, the testbench, gate-level runs and coverage,
-DRC on the base and ECO A, and the mutants of the base and ECO A. The
-clock, constraint and goal checks had not ended on any database, nor DRC
-and the mutants on steppings B and C. The own scripts passed, except the
+ended passed: 24 on the base, ECO A and stepping B and 23 on stepping C,
+among them setup and hold at every corner, parasitics, DRC, LVS, IR drop,
+the frozen checks, equivalence, the testbench, gate-level runs, coverage
+and the mutants of the base, ECO A and stepping B. The clock, constraint
+and goal checks had not ended on any database, nor the mutants on stepping
+C. The own scripts passed, except the
 cell count of the mend of the grant and stepping C's own equivalence job
 in mode `replace`, which proved it in mode `reset` (commit 3c86162). The
 proofs passed. Main is therefore not signed off since the mend of the
@@ -280,8 +280,7 @@ Closed:
 
 Open: the cell count of the mend of the grant stands in `signoff/pending`.
 Run 028 had not ended its clock, constraint and goal checks on any
-database, nor DRC and the mutants on steppings B and C, so main is not
-signed off. No `--release` run has been made since release 1.2.
+database, nor the mutants on stepping C, so main is not signed off. No `--release` run has been made since release 1.2.
 
 Known weaknesses:
 
@@ -297,8 +296,8 @@ Known weaknesses:
   command waiting, because the testbench's model retires a load at its last
   transfer at the pins while the load still waits for a context (review
   G3); the committed run uses seed 1;
-- one mutant survives the testbench on the base and on ECO A (run 028, and
-  the CI run of 5754ea3): `fresh[0]` stuck at 1 in the age unit's
+- one mutant survives the testbench on the base, ECO A and stepping B (run
+  028, and the CI run of 5754ea3): `fresh[0]` stuck at 1 in the age unit's
   `order_next` (rtl/vrf_sched_age.sv, line 81); it needs a better test;
 - the bench case `load_behind_fma` leaves the slot-wait part of its bound
   unexercised and sees the held group only through the store's timing;
