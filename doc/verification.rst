@@ -60,7 +60,7 @@ Run                            Checks
                                consecutive ring cycles, errors in core reset
 =============================  ====================================================================
 
-Two cases join existing runs in all four revisions. In ``load_behind_fma`` an
+Three cases join existing runs in all four revisions. In ``load_behind_fma`` an
 ALU command follows a load of v3 on operand a and reads v1 on operand b, while
 an older FMA0 write of v3 holds back its four results for 140 cycles. The ALU
 group must request no bank until the FMA0 write has passed element 0
@@ -99,6 +99,10 @@ Case                    Joins the run         Checks
                                               masked FMA0 write, with the MASK stream on
                                               the bank of the other operand, all three
                                               commands ended within 58 and 60 cycles
+``older_fma0``          ``test=conflict``     an FMA0 group stalled one slot back into
+                                              the slot of a younger store wins the bank,
+                                              and the store takes 64 elements in 65
+                                              cycles, FMA0 in 68, one conflict stall
 ======================  ====================  ==========================================
 
 The figures that the runs print are listed below, from the sign-off runs

@@ -65,7 +65,7 @@
     "plusargs": [
       "+test=workload",
       "+test=random +seed=1",
-      "+test=conflict",
+      "+test=conflict,older_fma0",
       "+test=back_to_back",
       "+test=counts +seed=2",
       "+test=chain,mask_behind_reader",

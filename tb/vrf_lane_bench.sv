@@ -3141,6 +3141,66 @@ package vrf_lane_bench_pkg;
     endtask
 
     // -------------------------------------------------------------------------
+    // Older FMA0 group against a younger stream
+    // -------------------------------------------------------------------------
+
+    // An FMA0 command reads v2 on operand a, and a store of v7 is accepted
+    // six cycles later, which puts its stream one slot behind. A group that
+    // stops taking is granted on its credits for SKEW_DEPTH + 1 -
+    // GRANT_TO_OPERAND more cycles, so a pause of that length stalls the FMA0
+    // group for one cycle and moves it into the store's slot. Both then ask
+    // for one bank, and the older FMA0 group must win it.
+    localparam int OLDER_PAUSE = SKEW_DEPTH + 1 - GRANT_TO_OPERAND;
+
+    task automatic test_older_fma0();
+      int          start;
+      int          first;
+      int          store;
+      int          offsets [2];
+      int          fma0_span;
+      int          store_span;
+      logic [31:0] stalls;
+
+      @(core_done);
+
+      load_registers(2, 2);
+      load_registers(7, 7);
+      start_counting();
+      set_traffic(100, 100, 0, 0);
+
+      // FMA0 and STORE accepted in cycles 0 and 6
+      start   = cycle + 16;
+      first   = model.next_id();
+      store   = first + 1;
+      offsets = '{0, 6};
+      issue(PIPE_FMA0, 2, 0, 0, 3'b001, 0, 0, ELEMENTS, start + offsets[0]);
+      issue(PIPE_STORE, 7, 0, 0, 3'b001, 0, 0, ELEMENTS, start + offsets[1]);
+      pause(PIPE_FMA0, first, 16, OLDER_PAUSE);
+      wait_quiet();
+      csr_read(CSR_CONFLICT_STALLS, stalls);
+
+      foreach (offsets[k])
+        if (model.get(first + k).accept_cycle != start + offsets[k])
+          fail($sformatf("command %0d accepted in cycle %0d, planned %0d", first + k,
+                         model.get(first + k).accept_cycle - start, offsets[k]));
+
+      // The one conflict stall must be the store's, in which case it takes
+      // one cycle more than its elements and FMA0 loses only its pause.
+      fma0_span  = take_last[first] - take_first[first] + 1;
+      store_span = take_last[store] - take_first[store] + 1;
+      $display("older FMA0: FMA0 took 64 elements in %0d cycles, store in %0d, conflict stalls %0d",
+               fma0_span, store_span, stalls);
+      if (fma0_span != ELEMENTS + OLDER_PAUSE)
+        fail($sformatf("older FMA0 group took 64 elements in %0d cycles, expected %0d",
+                       fma0_span, ELEMENTS + OLDER_PAUSE));
+      if (store_span != ELEMENTS + 1)
+        fail($sformatf("younger store took 64 elements in %0d cycles, expected %0d with one stall",
+                       store_span, ELEMENTS + 1));
+      if (stalls != 1)
+        fail($sformatf("%0d conflict stalls counted for one shared bank, expected 1", stalls));
+    endtask
+
+    // -------------------------------------------------------------------------
     // Core reset in mid-traffic
     // -------------------------------------------------------------------------
 
@@ -3952,6 +4012,7 @@ package vrf_lane_bench_pkg;
         "load_reset_ring":    test_load_reset_ring();
         "load_behind_fma":    test_load_behind_fma();
         "mask_behind_reader": test_mask_behind_reader();
+        "older_fma0":         test_older_fma0();
         default:              fail($sformatf("unknown test %s", name));
       endcase
     endtask
