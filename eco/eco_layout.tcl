@@ -34,10 +34,13 @@ foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "PLACED"} { $inst setPlacementStatus LOCKED }
 }
 
-# The start is timed on its extracted wires before the update. Timed on
-# estimates, the update judged the edit's cost against a slack that the
-# routed start does not have, and buffered paths that the edit left alone.
+# The start's wires are extracted before the update. Without the
+# extraction the update buffered paths that the edit left alone (ECO B, run
+# 028). The extraction is read back, so that the log holds the start's
+# slack on its routed wires and not on none.
 extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/eco_start.spef
+read_spef $::env(RESULTS_DIR)/eco_start.spef
 report_worst_slack -max -digits 1
 
 set eco_setup_margin 60
