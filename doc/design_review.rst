@@ -590,10 +590,16 @@ not part of the pass. The faults below were shown.
        of masked commands under back-pressure (probe seed 11) the mask
        falls behind its FMA0 command, and the testbench later reports a
        hang that the lane did not cause.
-     - None in this change. The committed cases run masked commands at
-       full traffic, where FMA0 takes its elements before any reader, so
-       they are not affected. Listed among the known weaknesses.
-     - Not covered.
+     - Fixed in the testbench. The pipe step keeps the FMA0 take through
+       the later pipes of the cycle, and the MASK pipe takes in the cycles
+       in which FMA0 takes and in no other, without a ready of its own.
+     - The probe ``tests/cases/masked_probe.patch``, applied to a copy of
+       the testbench (``+test=masked_probe``, seeds 1 to 40). Before the
+       fix every seed hung on the RTL of the base and of stepping C (seed
+       11: no transfer for 1500 cycles with 3 commands outstanding, cycle
+       4077). After it every seed passes on the RTL of the base, ECO A,
+       stepping B and stepping C, and 23 seeds still hang on the RTL before
+       the mend of the grant. The probe is not one of the twelve runs.
    * - G3
      - low
      - The testbench's model retires a load at its last transfer at the
@@ -602,6 +608,14 @@ not part of the pass. The faults below were shown.
        busy check reports ``seq_busy[5]`` high with no command waiting
        (``test=random`` with seeds 7 and 15, with and without the change).
        The specification (section 3.2) requires the bit to be high.
-     - None in this change. The committed run uses seed 1. Listed among
-       the known weaknesses.
-     - Not covered.
+     - Fixed in the reference model. A load of one or two elements counts
+       as waiting for its pipe until the load port has taken the element
+       two places after its first, since the two-entry input buffer can
+       hold all of its elements before it is dispatched. A false
+       ``seq_busy[5]`` in that span is not caught.
+     - ``test=random`` with seeds 1 to 20 on the RTL of the base and of
+       stepping C. Before the fix seeds 5, 7 and 15 failed on the base and
+       seeds 5 and 15 on stepping C, and after it every seed passes. With
+       ``seq_busy[5]`` also raised while a STORE command waits, in a copy
+       of the RTL, seeds 1, 7 and 15 fail the check. With both fixes the
+       twelve runs pass on the RTL of all four revisions.

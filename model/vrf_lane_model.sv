@@ -251,6 +251,12 @@ package vrf_lane_model_pkg;
     int          pipe_pending [8];
     int          last_activity;
 
+    // A load with fewer than three elements can pass them all into the
+    // two-entry input buffer before its dispatch, so it counts as waiting
+    // until the port has taken the element two places after its first.
+    int          load_elements;
+    int          load_held [$];
+
     // control registers
     logic [31:0] control;
     bit          count_uncertain;
@@ -274,6 +280,7 @@ package vrf_lane_model_pkg;
       pending_commands = 0;
       last_activity    = 0;
       unchecked_reads  = 0;
+      load_elements    = 0;
       for (int p = 0; p < 8; p++)
         pipe_pending[p] = 0;
       for (int p = 0; p < READ_PORTS; p++)
@@ -423,7 +430,10 @@ package vrf_lane_model_pkg;
       if (command.pending == 0) begin
         command.complete_cycle = cycle;
         pending_commands--;
-        pipe_pending[command.pipe]--;
+        if (command.pipe == PIPE_LOAD && command.count < 3)
+          load_held.push_back(load_elements - command.count + 3);
+        else
+          pipe_pending[command.pipe]--;
       end
     endfunction
 
@@ -522,6 +532,14 @@ package vrf_lane_model_pkg;
       command.delivered[element] = cycle;
       count_bank_event(1);
 
+      if (port == W_LOAD) begin
+        load_elements++;
+        while (load_held.size() > 0 && load_held[0] <= load_elements) begin
+          void'(load_held.pop_front());
+          pipe_pending[PIPE_LOAD]--;
+        end
+      end
+
       command.write_next++;
       if (command.write_next == command.count)
         void'(write_queue[port].pop_front());
@@ -563,6 +581,8 @@ package vrf_lane_model_pkg;
       pending_commands = 0;
       for (int p = 0; p < 8; p++)
         pipe_pending[p] = 0;
+      load_elements    = 0;
+      load_held        = {};
       last_activity    = cycle;
       clear_registers();
     endfunction

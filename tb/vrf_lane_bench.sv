@@ -514,8 +514,9 @@ package vrf_lane_bench_pkg;
         allow = cycle >= pause_until[pipe] && noise_chance(pipe_ready[pipe]);
         if (masked && pipe == PIPE_FMA0)
           allow = allow && vif.rd_valid[R_MASK];
+        // the mask follows every FMA0 take, whatever its own draw
         if (masked && pipe == PIPE_MASK)
-          allow = allow && fma0_took;
+          allow = fma0_took;
 
         if (pipe_queue[pipe].size() == 0) begin
           for (int s = 0; s < 3; s++)
@@ -553,7 +554,8 @@ package vrf_lane_bench_pkg;
         end
         if (allow && all_valid) begin
           take_element(pipe, command, transfers);
-          fma0_took = pipe == PIPE_FMA0;
+          if (pipe == PIPE_FMA0)
+            fma0_took = 1;
         end
       end
     endfunction

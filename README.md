@@ -287,15 +287,6 @@ Known weaknesses:
 - the mend of the grant adds 260 cells to the frozen layout against the
   limit of 250, 217 of them buffers of the layout update's repair of the
   conflict loop (`signoff/pending`);
-- the testbench's masked FMA0 pairs each FMA0 take with a mask take
-  without comparing the elements, and under back-pressure its pipe step
-  can let the mask fall behind, which a random probe of masked commands
-  showed as a false hang (review G2); the committed cases run masked
-  commands at full traffic;
-- `test=random` with seeds 7 and 15 reports `seq_busy[5]` high with no
-  command waiting, because the testbench's model retires a load at its last
-  transfer at the pins while the load still waits for a context (review
-  G3); the committed run uses seed 1;
 - one mutant survives the testbench on the base, ECO A and stepping B (run
   028, and the CI run of 5754ea3): `fresh[0]` stuck at 1 in the age unit's
   `order_next` (rtl/vrf_sched_age.sv, line 81); it needs a better test;
