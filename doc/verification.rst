@@ -100,9 +100,11 @@ Case                    Joins the run         Checks
                                               the bank of the other operand, all three
                                               commands ended within 58 and 60 cycles
 ``older_fma0``          ``test=conflict``     an FMA0 group stalled one slot back into
-                                              the slot of a younger store wins the bank,
-                                              and the store takes 64 elements in 65
-                                              cycles, FMA0 in 68, one conflict stall
+                                              the slot of a younger store, and then of
+                                              a younger ALU group, wins the bank, and
+                                              in each round the younger stream takes 64
+                                              elements in 65 cycles, FMA0 in 68, with
+                                              one conflict stall
 ======================  ====================  ==========================================
 
 The figures that the runs print are listed below, from the sign-off runs

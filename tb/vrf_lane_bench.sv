@@ -3146,60 +3146,72 @@ package vrf_lane_bench_pkg;
     // Older FMA0 group against a younger stream
     // -------------------------------------------------------------------------
 
-    // An FMA0 command reads v2 on operand a, and a store of v7 is accepted
-    // six cycles later, which puts its stream one slot behind. A group that
-    // stops taking is granted on its credits for SKEW_DEPTH + 1 -
+    // An FMA0 command reads v2 on operand a, and a younger stream of v7 is
+    // accepted YOUNGER_OFFSET cycles later, which puts it one slot behind. A
+    // group that stops taking is granted on its credits for SKEW_DEPTH + 1 -
     // GRANT_TO_OPERAND more cycles, so a pause of that length stalls the FMA0
-    // group for one cycle and moves it into the store's slot. Both then ask
-    // for one bank, and the older FMA0 group must win it.
-    localparam int OLDER_PAUSE = SKEW_DEPTH + 1 - GRANT_TO_OPERAND;
+    // group for one cycle and moves it into the younger slot. Both then ask
+    // for one bank, and the older FMA0 group must win it. The round is run
+    // against a store and against an ALU read group, because the age unit
+    // keeps a separate order bit for each pair of groups.
+    localparam int OLDER_PAUSE    = SKEW_DEPTH + 1 - GRANT_TO_OPERAND;
+    localparam int YOUNGER_OFFSET = 6;
 
-    task automatic test_older_fma0();
+    task automatic older_fma0_against(int younger_pipe);
+      string       name;
       int          start;
       int          first;
-      int          store;
+      int          younger;
       int          offsets [2];
       int          fma0_span;
-      int          store_span;
+      int          younger_span;
       logic [31:0] stalls;
 
       @(core_done);
 
-      load_registers(2, 2);
-      load_registers(7, 7);
       start_counting();
       set_traffic(100, 100, 0, 0);
+      name = younger_pipe == PIPE_ALU ? "ALU" : "store";
 
-      // FMA0 and STORE accepted in cycles 0 and 6
+      // FMA0 and the younger command accepted in cycles 0 and 6
       start   = cycle + 16;
       first   = model.next_id();
-      store   = first + 1;
-      offsets = '{0, 6};
+      younger = first + 1;
+      offsets = '{0, YOUNGER_OFFSET};
       issue(PIPE_FMA0, 2, 0, 0, 3'b001, 0, 0, ELEMENTS, start + offsets[0]);
-      issue(PIPE_STORE, 7, 0, 0, 3'b001, 0, 0, ELEMENTS, start + offsets[1]);
+      issue(younger_pipe, 7, 0, 0, 3'b001, 0, 0, ELEMENTS, start + offsets[1]);
       pause(PIPE_FMA0, first, 16, OLDER_PAUSE);
       wait_quiet();
       csr_read(CSR_CONFLICT_STALLS, stalls);
 
       foreach (offsets[k])
         if (model.get(first + k).accept_cycle != start + offsets[k])
-          fail($sformatf("command %0d accepted in cycle %0d, planned %0d", first + k,
-                         model.get(first + k).accept_cycle - start, offsets[k]));
+          fail($sformatf("older FMA0 against %s: command %0d accepted in cycle %0d, planned %0d",
+                         name, first + k, model.get(first + k).accept_cycle - start, offsets[k]));
 
-      // The one conflict stall must be the store's, in which case it takes
-      // one cycle more than its elements and FMA0 loses only its pause.
-      fma0_span  = take_last[first] - take_first[first] + 1;
-      store_span = take_last[store] - take_first[store] + 1;
-      $display("older FMA0: FMA0 took 64 elements in %0d cycles, store in %0d, conflict stalls %0d",
-               fma0_span, store_span, stalls);
+      // The one conflict stall must be the younger stream's, in which case it
+      // takes one cycle more than its elements and FMA0 loses only its pause.
+      fma0_span    = take_last[first] - take_first[first] + 1;
+      younger_span = take_last[younger] - take_first[younger] + 1;
+      $display("older FMA0 against %s: FMA0 took 64 elements in %0d cycles, %s in %0d, conflict stalls %0d",
+               name, fma0_span, name, younger_span, stalls);
       if (fma0_span != ELEMENTS + OLDER_PAUSE)
-        fail($sformatf("older FMA0 group took 64 elements in %0d cycles, expected %0d",
-                       fma0_span, ELEMENTS + OLDER_PAUSE));
-      if (store_span != ELEMENTS + 1)
-        fail($sformatf("younger store took 64 elements in %0d cycles, expected %0d with one stall",
-                       store_span, ELEMENTS + 1));
+        fail($sformatf("older FMA0 group against %s took 64 elements in %0d cycles, expected %0d",
+                       name, fma0_span, ELEMENTS + OLDER_PAUSE));
+      if (younger_span != ELEMENTS + 1)
+        fail($sformatf("younger %s took 64 elements in %0d cycles, expected %0d with one stall",
+                       name, younger_span, ELEMENTS + 1));
       if (stalls != 1)
-        fail($sformatf("%0d conflict stalls counted for one shared bank, expected 1", stalls));
+        fail($sformatf("older FMA0 against %s: %0d conflict stalls counted for one shared bank, expected 1",
+                       name, stalls));
+    endtask
+
+    task automatic test_older_fma0();
+      @(core_done);
+      load_registers(2, 2);
+      load_registers(7, 7);
+      older_fma0_against(PIPE_STORE);
+      older_fma0_against(PIPE_ALU);
     endtask
 
     // -------------------------------------------------------------------------
