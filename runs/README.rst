@@ -113,6 +113,10 @@ Run  Flow      RTL           Depth  Stage      WNS (ps)  TNS (ps)   Hold (ps)  O
 028  5754ea3   f4bdebb       6      route      +86.0     0          --         --        --   --
 028  5754ea3   07fdf18       6      route      +66.8     0          --         --        --   --
 028  5754ea3   ECO C         6      route      -4.4      --         --         --        --   --
+029  fdd899f   07fdf18       6      sign-off   +81.1     0          +14.5      --        0    13,519
+029  fdd899f   ECO A         6      sign-off   +79.6     0          +14.5      --        0    --
+029  fdd899f   ECO A and B   6      sign-off   +78.7     0          +14.5      --        0    --
+029  fdd899f   ECO C         6      sign-off   +17.4     0          +14.5      --        0    --
 ===  ========  ============  =====  =========  ========  =========  =========  ========  ===  ==========
 
 Area is the standard cells with taps plus the SRAMs, from ``report_design_area``.
