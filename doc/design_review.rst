@@ -502,7 +502,7 @@ no longer built.
        A, its mend, ECO B and stepping C are made again on the mended base.
      - Testbench case ``mask_behind_reader`` in ``test=chain`` of every
        revision, which hangs on the RTL before the change and ends in 24
-       and 42 cycles after it. Sign-off of all four databases in run 028.
+       and 42 cycles after it. Sign-off of all four databases in run 029.
    * - M2
      - medium
      - The databases ``a0`` and ``b0`` are not proved or signed off again,
@@ -581,7 +581,9 @@ not part of the pass. The faults below were shown.
        gave 14, and 14 from ``group_bypass_port`` where it gave 4.
      - The comment says that the term reaches the loop only through the
        group's ready. Setup at SS of every database is judged again.
-     - Setup at SS of all four databases in run 028.
+     - Setup at SS of all four databases in run 029, +81.1 ps for the
+       base, +79.6 ps for ECO A, +78.7 ps for stepping B and +17.4 ps for
+       stepping C.
    * - G2
      - low
      - The testbench's pipe step clears its record that FMA0 took an

@@ -474,19 +474,20 @@ that starts or ends at an SRAM, the SRAM clock's lead over the bank
 registers, the power and the static IR drop. The Liberty views hold port
 arcs only, which start or end at port registers and pass through no SRAM.
 
-12 Figures of run 027
+12 Figures of run 029
 =====================
 
-Run 027 built the four databases, with the mend of ECO A's follower term,
-by ``make signoff`` from a clean checkout of commit 07d1fcc and ran the
-project's own checks, the proofs and the sign-off command on each, with
+Run 029 built the frozen layout, the base with the mend of the grant, ECO
+A, stepping B and stepping C in a clean checkout, ran the project's own
+checks and the proofs at commit 23a094c, and ran the sign-off command on
+each database at commit fdd899f, which changes only a testbench case, with
 ``--record`` and without ``--release``. Its figures are listed here as one
 set. The sign-off verdicts are listed below.
 
 ==========  ================================  ===================================
 Database    Sign-off command                  Own scripts
 ==========  ================================  ===================================
-Base        SIGNOFF PASS (28 passed)          all passed
+Base        SIGNOFF PASS (29 passed)          all but the mend's cell count
 ECO A       SIGNOFF PASS (29 passed)          all passed
 Stepping B  SIGNOFF PASS (29 passed)          all passed
 Stepping C  SIGNOFF PASS (29 passed)          all passed
@@ -500,7 +501,7 @@ early derate and late ones the late derate, and the mean is taken midway
 between the two, as the port budgets count it. The ``scan_en`` delays
 count from the input delay at the port, so they hold the delay of the
 ``BUFx2_ASAP7_75t_R`` that the constraints assume as its driver. The tables
-were generated in run 027. Stepping C keeps
+were generated in run 029. Stepping C keeps
 the clock tree and the ``scan_en`` tree of stepping B, wires and cells
 alike.
 
@@ -514,11 +515,11 @@ registers, is given in its row.
 ==========================================  ============  ============  ============  ==========
 Check                                       Base          Stepping B    Stepping C    Limit
 ==========================================  ============  ============  ============  ==========
-SRAM clock ahead of bank registers, FF      71.0 ps       71.0 ps       71.0 ps       >= 50 ps
-Port registers from the mean, SS            20.7 ps       19.8 ps       19.8 ps       <= 30 ps
+SRAM clock ahead of bank registers, FF      71.0 ps       70.8 ps       70.8 ps       >= 50 ps
+Port registers from the mean, SS            20.7 ps       20.6 ps       20.6 ps       <= 30 ps
 Port registers from the mean, FF            12.5 ps       12.5 ps       12.5 ps       <= 30 ps
 Registers at ports from the mean, sign-off  50.3 ps       50.3 ps       50.3 ps       <= 58.8 ps
-Setup slack at SS                           +96.9 ps      +76.9 ps      +31.9 ps      >= 0
+Setup slack at SS                           +81.1 ps      +78.7 ps      +17.4 ps      >= 0
 Hold slack at FF                            +14.5 ps      +14.5 ps      +14.5 ps      >= 0
 ==========================================  ============  ============  ============  ==========
 
@@ -533,7 +534,7 @@ rests on the typical-only view.
 Figure                      Base                Stepping B          Stepping C          Share of 0.63 V
 ==========================  ==================  ==================  ==================  ===============
 Worst rail drop             4.78 mV (0.68%)     4.78 mV (0.68%)     4.78 mV (0.68%)     0.76%
-Power, of which SRAMs       95.1 mW, 86.9 mW    95.2 mW, 86.9 mW    95.2 mW, 86.9 mW    --
+Power                       95.1 mW             95.2 mW             95.2 mW             --
 ==========================  ==================  ==================  ==================  ===============
 
 The scan chains of the four databases are listed below, with the number of
@@ -558,12 +559,15 @@ The items below are open for the block itself.
   release unit, so that ECO A changes the unit alone (review R17).
 * The ring crossing relies on the ring reset lasting longer than two core
   cycles and on the power-on order of section 7.
-* The project's own equivalence jobs prove the ECO A database and stepping
-  B only after a reset of both clocks, since the search finds no relation
-  between their registers without it once the base carries spares.
-* Stepping C's handover select of ``take[1]`` reaches the conflict loop
-  through four spare gates in three clusters, and its setup margin at SS is
-  31.9 ps against stepping B's 76.9 ps.
+* The project's own equivalence jobs prove the ECO A database, stepping B
+  and stepping C only after a reset of both clocks, since the search finds
+  no relation between their registers without it once the base carries
+  spares.
+* Stepping C's restart term reaches the load release unit through a spare
+  buffer and three spare gates, and its setup margin at SS is 17.4 ps
+  against stepping B's 78.7 ps.
+* The mend of the grant adds 260 cells to the frozen layout against the
+  limit of 250 for an ECO, 217 of them repair buffers of the conflict loop.
 
 The items below are open for integration. None of them has been tried at
 the top level.
@@ -572,7 +576,7 @@ the top level.
   between its M8 straps (section 4) falls in the top's share. No top-level
   grid has been drawn over the abstract.
 * The 1% IR-drop share of section 4 is not a sign-off limit of the block.
-  The base's worst drop of run 027 is 0.76% of 0.63 V.
+  The base's worst drop of run 029 is 0.76% of 0.63 V.
 * The DRC deck ran on 69 of the die's 345 windows and left the markers in
   15 rules that stock blocks also break unjudged. LVS traced metal to the
   cells' pins without device extraction, with the SRAMs as black boxes.

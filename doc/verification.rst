@@ -131,6 +131,12 @@ control logic: the reset value of one bit of a read operand's element
 counter, which is loaded at every dispatch before any term reads it. That
 mutant is proved equivalent to the stepping-B RTL (section 6).
 
+In run 029 the base, stepping B and stepping C runs caught all 30 mutants
+and all 20 in control logic, and the ECO A runs 29 and 20. The survivor of
+ECO A is the copy of the followed-load term for the FMA1 operand a reader
+described below. The age unit's mutant of run 028, which marked the FMA0
+group younger than a later ALU group, is caught by ``older_fma0``.
+
 Run 018 left two survivors in ECO A, both in the load's chaining terms,
 and runs 020 and 022 the second of them alone. The first lowers the release bound by
 two for a follower whose group is held while the load writes. The bench of run 018 did not hold a follower in that way, and

@@ -44,31 +44,24 @@ gives the base. A new layout of the changed RTL was tried first and changed
 the synthesized netlist throughout, so that stepping C's edit could not be
 made on it within timing. ECO A, ECO B and stepping C are made again on the
 mended base by the scripts of release 1.2, with two changes: the ECO layout
-step times its start on extracted wires before the update, and stepping C's
+step extracts the start's wires before the update, and stepping C's
 edit also handles a load of `LOAD_GROUPS` that acts in both rows and
 restart or `LOAD_GROUPS` without a net free of M6 and M7 wires (run 028).
 The mend of ECO A's follower term is no longer applied, because the new
 ready term holds the same group. Its patch stays in `eco/` and ran up to
 commit 0b12324 (run 027).
 
-The build of commit 5754ea3 gave setup at SS of +86.0 ps for the frozen
-layout, +66.8 ps for the base, +64.7 ps for ECO A and +64.0 ps for stepping
-B in the flow's reports, and +17.4 ps for stepping C in the sign-off
-command's slack check. ECO A adds 191 cells and ECO B 64, and stepping C
-uses 17 spare cells. The mend of the grant adds 260 cells against the limit
-of 250 and stands in `signoff/pending`. Run 028, the sign-off run of
-commit 5754ea3, had not ended when this state landed. Every check that had
-ended passed: 24 on the base, ECO A and stepping B and 23 on stepping C,
-among them setup and hold at every corner, parasitics, DRC, LVS, IR drop,
-the frozen checks, equivalence, the testbench, gate-level runs, coverage
-and the mutants of the base, ECO A and stepping B. The clock, constraint
-and goal checks had not ended on any database, nor the mutants on stepping
-C. The own scripts passed, except the
-cell count of the mend of the grant and stepping C's own equivalence job
-in mode `replace`, which proved it in mode `reset` (commit 3c86162). The
-proofs passed. Main is therefore not signed off since the mend of the
-grant, and the last whole sign-off is run 027 of commit 07d1fcc. The
-targets table below still holds the figures of run 027.
+Run 029 rebuilt the four databases in a clean clone and ran the own
+scripts of `make signoff` at commit 23a094c, and then the same four
+sign-off runs with `--record` at commit fdd899f, which changes only a
+testbench case and the verification notes. Each run gave SIGNOFF PASS.
+Setup at SS in the sign-off command's slack check is +81.1 ps for the base,
++79.6 ps for ECO A, +78.7 ps for stepping B and +17.4 ps for stepping C.
+ECO A adds 191 cells and ECO B 64, and stepping C uses 17 spare cells.
+Every own script passed but one: the mend of the grant adds 260 cells
+against the limit of 250, which stands in `signoff/pending`, so main is not
+signed off in full. The proofs passed. The targets table below holds the
+figures of run 029.
 
 ## Release 1.2
 
@@ -164,24 +157,24 @@ lack of memory, so that run passed only when started again alone.
 
 ## Targets and results
 
-The figures below come from run 027 at commit 07d1fcc, from the sign-off
+The figures below come from run 029 at commit fdd899f, from the sign-off
 command unless the row names an own script, and the bench figures from the
 sign-off runs of the testbench in that run. The last column gives the base
 of release 1.1 (run 022, commit 68928d7).
 
 | Target | Specification | Base | ECO A | Stepping B | Stepping C | Base, run 022 |
 |---|---|---|---|---|---|---|
-| Sign-off verdict (without `--release`) | SIGNOFF PASS | PASS, 28 checks | PASS, 29 checks | PASS, 29 checks | PASS, 29 checks | PASS, 28 checks |
-| Setup at SS, TT and FF, routed and extracted, 35 ps uncertainty | >= 0 | +96.9 ps at SS | +59.6 ps | +76.9 ps | +31.9 ps | +89.0 ps |
+| Sign-off verdict (without `--release`) | SIGNOFF PASS | PASS, 29 checks | PASS, 29 checks | PASS, 29 checks | PASS, 29 checks | PASS, 28 checks |
+| Setup at SS, TT and FF, routed and extracted, 35 ps uncertainty | >= 0 | +81.1 ps at SS | +79.6 ps | +78.7 ps | +17.4 ps | +89.0 ps |
 | Hold at SS, TT and FF, 8 ps uncertainty | >= 0 | +14.5 ps at FF | +14.5 ps | +14.5 ps | +14.5 ps | +14.3 ps |
 | Port budgets (north 470 ps, east 590 ps, west 640 ps, ring 40%) | input and output delays of the constraints | met | met | met | met | met |
 | Registers at ports from their mean, sign-off | <= 58.8 ps | 50.3 ps | 50.3 ps | 50.3 ps | 50.3 ps | 51.8 ps |
-| Data port registers from the mean clock arrival, own check | <= 30 ps | 20.7 ps at SS, 12.5 ps at FF | 20.7 ps, 12.5 ps | 19.8 ps, 12.5 ps | 19.8 ps, 12.5 ps | 20.7 ps, 14.1 ps |
-| SRAM clock ahead of bank registers at FF, own check | >= 50 ps | 71.0 ps | 71.0 ps | 71.0 ps | 71.0 ps | 57.0 ps |
+| Data port registers from the mean clock arrival, own check | <= 30 ps | 20.7 ps at SS, 12.5 ps at FF | 20.7 ps, 12.5 ps | 20.6 ps, 12.5 ps | 20.6 ps, 12.5 ps | 20.7 ps, 14.1 ps |
+| SRAM clock ahead of bank registers at FF, own check | >= 50 ps | 71.0 ps | 71.0 ps | 70.8 ps | 70.8 ps | 57.0 ps |
 | Utilization (cells with taps and SRAMs, core less keep-out), own check | 45% | 46.3% after the tree (45.9% without the spares) | -- | -- | -- | 45.8% |
 | Outline | at most 31,540 um2, aspect 1.3 to 1.6 | 31,540 um2, 1.569 | same | same | same | same |
 | SLVT share of cells, own check | <= 32% | 0.4% after the tree | -- | -- | -- | 0.6% |
-| Cells as placed | about 50,000 | 48,678 (SKEW_DEPTH 6, 784 spares) | 48,921 | 49,026 | 49,026 | 48,041 |
+| Cells as placed | about 50,000 | 48,919 (SKEW_DEPTH 6, 784 spares) | 49,095 | 49,137 | 49,137 | 48,041 |
 | Spare clusters, own check | every placed cell within 25 um of a cluster | 56 clusters of 14 cells, worst 23.71 um | 784 of 784 kept | 784 of 784 kept | 17 used, 767 free | none |
 | Static IR drop per rail, 3 mW per SRAM (estimate), fed at the M7 pins | <= 3% | 0.68% (4.78 mV, 0.76% of 0.63 V) | 0.68% | 0.68% | 0.68% | 0.68% (4.77 mV) |
 | DRC, LVS, router checks | clean | clean | clean | clean | clean | clean |
@@ -193,18 +186,19 @@ of release 1.1 (run 022, commit 68928d7).
 | Write to chained reader | <= 3 cycles | 3 (load port: groups of four, 5) | 3, load port included | 3, load port included (groups of four under `LOAD_GROUPS`, 5) | 3, load port included, by each load's own rule (4 behind an older read group's bank win) | 3 |
 | Coverage of lines and branches | >= 90% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% | 100%, 100% |
 | Mutants caught, all and control | >= 85%, >= 70% | 100.0%, 100.0% | 96.7%, 100.0% | 100.0%, 100.0% | 100.0%, 100.0% | 100%, 100% |
-| ECO cells added or moved, own check | <= 250 each | -- | ECO A 198 and 0, mend 70 and 0 (268 together) | ECO B 105 and 0, mend 79 and 0 | none: connections on M1 to M5 alone | -- |
-| ECO equivalence with the changed RTL | proved | -- | equivalent (own job after reset, and sign-off) | equivalent (own job after reset, and sign-off) | equivalent (own job and sign-off) | -- |
+| ECO cells added or moved, own check | <= 250 each | mend of the grant 260 and 0 (missed, pending) | ECO A 191 and 0 | ECO B 64 and 0 | none: connections on M1 to M5 alone | -- |
+| ECO equivalence with the changed RTL | proved | equivalent (sign-off) | equivalent (own job after reset, and sign-off) | equivalent (own job after reset, and sign-off) | equivalent (own job after reset, and sign-off) | -- |
 
 The sign-off command's port register skew also counts the bank registers
 at the SRAM pins, which the plan clocks late on purpose (review R10).
-ECO A and stepping B keep less setup margin than in run 022, because the
-start cells are locked through each ECO's layout update, so that its repair
-buffers the restart path instead of resizing and moving the cells on it
-(run 023). Stepping C's worst path runs through the spare gates of the
-handover select of `take[1]` into the conflict loop (run 024).
+The base keeps less setup margin than in run 022, because the mend of the
+grant adds a term of the writers' readiness to the conflict loop (run 028).
+Stepping C's worst path runs from the command queue through the restart
+term, the spare buffer that repeats it and three spare gates of the edit
+into the load release unit (run 029).
 
-Power in the sustained workload is 95.1 mW for the base, of which 86.9 mW is in the SRAMs. SRAM timing and power rest on
+Power in the sustained workload is 95.1 mW for the base and 95.2 mW for
+stepping B in run 029. SRAM timing and power rest on
 the typical-only view and are estimates.
 
 ## Hand-off views
@@ -268,28 +262,25 @@ Closed:
   tree with the early SRAM branch, routing with a setup and hold repair on
   the routed wires, GDS and the hand-off views of the three revisions;
 - the base, the ECO A database, stepping B and stepping C, each with
-  SIGNOFF PASS in run 027 (and with `--release` in run 026, before the
-  mend), ECO A, ECO B and the mend within 250 cells each and every spare
+  SIGNOFF PASS in run 029 (and with `--release` in run 026, before the
+  mend of the grant), ECO A and ECO B within 250 cells each and every spare
   handed on from the base, and stepping C built as a change of connections
   on M1 to M5 alone;
-- the own equivalence jobs of the three ECO databases, of which ECO A and
-  stepping B are proved after a reset of both clocks (Tools, section 4);
+- the own equivalence jobs of the three ECO databases, each proved after
+  a reset of both clocks (Tools, section 4);
 - the proof of the new base RTL against the frozen RTL, and of the
   surviving mutants of ECO A and stepping B against their RTL
   (`make proofs`).
 
-Open: the cell count of the mend of the grant stands in `signoff/pending`.
-Run 028 had not ended its clock, constraint and goal checks on any
-database, nor the mutants on stepping C, so main is not signed off. No `--release` run has been made since release 1.2.
+Open: the cell count of the mend of the grant stands in `signoff/pending`,
+so main is not signed off in full although every sign-off run of run 029
+passed. No `--release` run has been made since release 1.2.
 
 Known weaknesses:
 
 - the mend of the grant adds 260 cells to the frozen layout against the
   limit of 250, 217 of them buffers of the layout update's repair of the
   conflict loop (`signoff/pending`);
-- one mutant survives the testbench on the base, ECO A and stepping B (run
-  028, and the CI run of 5754ea3): `fresh[0]` stuck at 1 in the age unit's
-  `order_next` (rtl/vrf_sched_age.sv, line 81); it needs a better test;
 - the bench case `load_behind_fma` leaves the slot-wait part of its bound
   unexercised and sees the held group only through the store's timing;
 
@@ -299,22 +290,23 @@ Known weaknesses:
   no other module changed, and not by a proof of the whole block;
 - the conflict loop misses the plan's 800 ps by about 200 ps while meeting
   the clock (run 009);
-- locking the start cells through each ECO's layout update costs ECO A
-  29 ps and stepping B 9 ps of setup margin against run 022, and ECO A
-  adds 198 cells of its 250 (run 023);
+- the start cells are locked through each ECO's layout update, so that
+  its repair buffers paths instead of resizing and moving start cells (run
+  023), and ECO A adds 191 cells of its 250 (run 029);
 - stepping C finds the restart of the load release unit by comparing
   simulation traces of the RTL and the stepping-B netlist, and classes the
   loads of `LOAD_GROUPS` by evaluating the unit's logic on random register
   states; both rest on the tests and samples that they ran, and the
   equivalence of stepping C with its RTL is the proof that the edit is
   right;
-- the handover select of `take[1]` in stepping C reaches the conflict loop
-  through four spare gates and two clusters, and leaves 31.9 ps of setup at
-  SS against stepping B's 76.9 ps;
-- the own equivalence jobs prove the ECO A database and stepping B only
-  from a reset of both clocks, because in mode `replace` the search finds
-  no relation between their registers since the base carries spares, and
-  they prove on 4 threads but not within their budget on 8;
+- stepping C's restart term reaches the load release unit through a spare
+  buffer and three spare gates, and leaves 17.4 ps of setup at SS against
+  stepping B's 78.7 ps (run 029);
+- the own equivalence jobs prove the ECO A database, stepping B and
+  stepping C only from a reset of both clocks, because in mode `replace`
+  the search finds no relation between their registers since the base
+  carries spares, and the jobs of ECO A and stepping B prove on 4 threads
+  but not within their budget on 8;
 - `test=load_rule` of stepping C still tells the rule of a load from
   follower elements that happen to wait, and some of its loads show only
   one such element;
@@ -345,19 +337,20 @@ placement with its checks (unconstrained endpoints, constraints that match
 nothing, macro legality, supply connections, the load bypass, the early
 sign-off run, the floorplan, scan and spare check, and the spare check on a
 bad input), and the equivalence check of the placed netlist against the
-RTL. It passed in 18 minutes on 8 threads from a clean checkout of commit
-5754ea3 with an empty HOME, beside the start of a `make signoff` run, and
-in 6.4 minutes with no other job on the machine at commit 6b09d8e.
+RTL. It passed in 19 minutes on 8 threads from a clean checkout of commit
+fdd899f with an empty HOME, beside the end of the sign-off runs of run
+029, and in 6.4 minutes with no other job on the machine at commit 6b09d8e.
 
 `make signoff` rebuilds the four databases to GDS and runs every own
 script, the proofs and a whole sign-off run of each database. It needs
 8 threads for the layout, then four sign-off runs of three tools each,
 started 15 minutes apart, and the proofs on four threads, 15 cores in all,
-and about 41 GB of memory: run 027 peaked at 39.0 GB for the machine,
-with 13.3, 13.4, 13.8 and 13.9 GB for the base, ECO A, stepping B and
+and about 41 GB of memory: run 029 peaked at 39.2 GB for the machine,
+with 13.1, 13.8, 13.9 and 14.1 GB for the base, ECO A, stepping B and
 stepping C runs. In run 027 the layout and the own scripts took about 50
 minutes and the four sign-off runs 90 minutes, on a machine of 15 cores and
-47 GB, 140 minutes together, with a CI run beside it for 11 minutes.
+47 GB, 140 minutes together. In run 029 the own scripts took 46 minutes
+and the four sign-off runs 160 minutes.
 
 `make proofs` runs the proofs alone (about 15 minutes on four threads),
 `make lockstep` the lockstep simulation of both schedulers, and
