@@ -499,7 +499,7 @@ no longer built.
      - A read group is ready only while every writer whose bypass it takes
        is ready (specification, section 3.5), in every revision. The change
        is the mend of the grant, an ECO on the frozen base layout, and ECO
-       A, its mend, ECO B and stepping C are made again on the mended base.
+       A, ECO B and stepping C are made again on the mended base.
      - Testbench case ``mask_behind_reader`` in ``test=chain`` of every
        revision, which hangs on the RTL before the change and ends in 24
        and 42 cycles after it. Sign-off of all four databases in run 029.
@@ -560,8 +560,8 @@ not part of the testbench. Progress, the cycle of the bypass take and the
 counting of the held group as a chain stall were worked by reading. It
 also found that the mend of ECO A's follower term is implied by the new
 ready term, since the load then has no ready write while an older writer
-holds its element. The built databases keep that mend. Static timing was
-not part of the pass. The faults below were shown.
+holds its element. Static timing was not part of the pass. The faults
+below were shown.
 
 .. list-table::
    :header-rows: 1

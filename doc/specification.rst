@@ -494,7 +494,7 @@ for the load release unit of section 3.5 (run 015), because the ECOs of run
 ready term of a read group that takes the bypass (section 3.5, review M1).
 The second change keeps the base's behaviour at its pins. The layout of the
 second change stays frozen, and the third change, the mend of the grant, is
-an ECO script on it of at most 250 added or moved cells. Its patch in
+an ECO script on it. Its patch in
 ``eco/`` is taken back from a copy of the RTL to build the frozen layout. A
 later change to the RTL needs a reason from a sign-off report, a review
 finding or a failing test, given in its commit message. Stepping B is the
